@@ -1,0 +1,537 @@
+recoup specification
+====================
+
+recoup takes a block that has been placed, routed and extracted, and recovers
+standard-cell leakage by swapping cells to a slower threshold voltage (Vt),
+downsizing them, and removing buffers and hold cells that the routed block no
+longer needs. Sign-off timing must hold in every mode at the slow and fast
+corners when it is done. The result is a replayable change list, the edited
+netlist, DEF and database, and a report with a line for every candidate.
+
+The decision engine (``recoup-engine``) is a C++ program. Everything that
+reads or edits the database, runs the timer, reroutes or extracts is Tcl in
+OpenROAD, driven by the ``recoup`` command. The two sides meet only through
+files in a run folder, in the formats below, so the engine can be tested
+alone on small hand-written snapshots and every pass of a run can be read
+afterwards.
+
+Units everywhere in files: time in ps, capacitance in fF, leakage in nW,
+distance in um. Slacks are positive when met.
+
+
+Running recoup
+--------------
+
+::
+
+    recoup run --inputs BLOCK.tcl --settings SETTINGS --out RUN_DIR
+
+``--inputs`` describes the block, ``--settings`` the tool's own settings.
+The settings file is the same for every block; ``etc/recoup.settings`` is
+the default and a run after a netlist drop uses it unchanged. ``RUN_DIR``
+must be empty or absent. Exit status 0 means that the result was written and
+every bar held in the tool's own timing; 1 means that a result was written
+with failures named in the report; 2 means bad or unsupported input, in
+which case one line beginning ``recoup: error:`` is printed and nothing is
+written except ``RUN_DIR/error.txt`` with the same line.
+
+Other subcommands:
+
+==================================================  ==========================================
+command                                             purpose
+==================================================  ==========================================
+``recoup check --inputs F``                         load and check the inputs only
+``recoup replay --inputs F --changes C --out D``    replay a change list onto the start
+                                                    database, reroute and write (the null
+                                                    run uses it too)
+``recoup-engine plan RUN_DIR PASS``                 one planning pass of the engine
+``recoup-engine settle RUN_DIR ROUND``              one settling round of the engine
+==================================================  ==========================================
+
+
+Inputs file
+-----------
+
+The inputs file is Tcl, evaluated in a safe interpreter that knows only the
+commands below. Paths are relative to the file's folder. A command used
+twice where one is allowed, an unknown command or a missing file is an
+input error.
+
+================================  ===========================================================
+command                           meaning
+================================  ===========================================================
+``design NAME``                   top module name
+``odb FILE``                      routed database; or ``def FILE`` with ``lef FILE ...``
+                                  (technology LEF first)
+``netlist FILE``                  Verilog netlist of the routed block
+``mode NAME SDC ...``             one mode, its SDC files in order; the first mode is the main
+``corner NAME ROLE LIB ...``      one corner; ROLE is ``slow``, ``typical`` or ``fast``;
+                                  Liberty files, ``.gz`` allowed
+``rcx CORNER FILE``               extraction rules for the corner (OpenRCX ``extRules``)
+``layer_rc CORNER LAYER R C``     a ``set_layer_rc`` the judge applies too (for layers the
+                                  rules leave without resistance)
+``spef CORNER FILE``              the owner's parasitics (optional); checked, never timed
+``target_lef FILE ...``           LEF of every flavour or size the tool may choose
+``target_lib CORNER FILE ...``    Liberty of those cells, each corner
+``dont_use PATTERN ...``          masters never chosen as a target (glob)
+``dont_touch PATTERN ...``        instances or nets held in addition to database flags
+``keep_placement PATTERN ...``    instances that keep their place (same-footprint swaps only)
+``site NAME``                     placement site of core rows (for legalization)
+================================  ===========================================================
+
+Exactly one corner must have each of the roles slow and fast, and one must be
+typical. A scene is one mode at one corner of role slow or fast; a block with
+two modes has four scenes.
+
+
+Settings file
+-------------
+
+One setting a line, ``name value``, ``#`` starting a comment. Values are
+numbers or words. Every setting has a default, and an unknown name is an
+input error.
+
+==========================  =======  ===================================================
+name                        default  meaning
+==========================  =======  ===================================================
+``setup_guard_ps``          10       setup guard of the first pass
+``hold_guard_ps``           10       hold guard of the first pass
+``model_tolerance_ps``      3        largest engine-to-timer difference taken as agreement
+``start_tolerance_ps``      1        largest difference between the tool's start slack
+                                     and the judge's at any endpoint
+``spef_tolerance_pct``      25       net capacitance difference above which an owner's
+                                     SPEF net is taken as not belonging to the database
+``spef_mismatch_pct``       1        share of mismatching nets that refuses the SPEF
+``probe_nets``              2000     largest number of nets in the noise probe sample
+``probe_percentile``        99       percentile of setup slack loss used as setup noise
+``max_passes``              3        planning passes
+``max_reroutes``            2        reroutes in settling, the first one included
+``scene_jobs``              4        scene sessions run side by side
+``threads``                 4        threads of each OpenROAD session
+``remove_buffers``          1        allow buffer and hold-cell removal
+``resize``                  1        allow downsizing
+``vt_swap``                 1        allow Vt swaps
+==========================  =======  ===================================================
+
+
+Run folder
+----------
+
+=================================  ====================================================
+path                               contents
+=================================  ====================================================
+``inputs.tcl``, ``settings``       copies of the inputs file and the settings as read
+``libs.tsv``                       every Liberty file with its corner and role
+``masters.tsv``                    footprint of every master in the database and targets
+``snap/P/``                        snapshot of planning pass P (0 is the start)
+``pass/P/changes.txt``             cumulative change list after pass P
+``pass/P/predict.tsv``             the engine's predicted slack at each endpoint
+``pass/P/moves.tsv``               moves of pass P with their kind and saving
+``probe/``                         noise probe: nets, slack changes, guards
+``reroute/R/``                     database, DEF and list of touched nets of reroute R
+``settle/R/``                      snapshot after reroute R and the settle decisions
+``result/``                        ``changes.txt``, ``netlist.v``, ``result.def``,
+                                   ``result.odb``, ``report.txt``, ``candidates.tsv``
+``log/``                           every session's log
+=================================  ====================================================
+
+
+Snapshot format
+---------------
+
+A snapshot is a folder of tab-separated files. Each begins with one header
+line ``# recoup snapshot 1 FILE`` (FILE is the file's own name), followed by
+one line of column names, then the rows. A reader must reject a file whose
+header line or column names differ from this section, and must reject a row
+with the wrong number of fields. Names are the database's names with ``/``
+as the hierarchy divider and no escapes; a pin is ``INSTANCE/PIN`` and a top
+port is its bare name.
+
+``masters.tsv`` (run folder, not per pass)
+    ``master library width height footprint``. ``footprint`` is a hash of
+    the LEF size, site, pin names and pin shapes. Two masters with equal
+    footprint can be swapped without moving or rerouting anything.
+
+``cells.tsv``
+    ``instance master status dont_touch class``. ``status`` is the
+    placement status (``PLACED``, ``FIRM``, ``LOCKED``, ``FIXED``) with
+    ``KEEP`` added after a comma where ``keep_placement`` names it
+    (``FIRM,KEEP``). ``dont_touch`` is 0 or 1. ``class`` is one of
+    ``comb``, ``buffer``, ``inverter``, ``flop``, ``latch``, ``clock_gate``,
+    ``clock`` (any other cell on a clock network), ``port_buffer``,
+    ``macro``, ``physical`` (tap, fill, decap, tie, antenna).
+
+``pins.tsv``
+    ``pin instance lib_pin direction net``. ``direction`` is ``in`` or
+    ``out``; top ports appear with instance ``-``.
+
+``nets.tsv``
+    ``net driver dont_touch clock wire_cap_slow wire_cap_fast fanout``.
+    ``clock`` is 1 for nets of the clock network, clock-gate outputs
+    included. Wire capacitance is the extracted total at each role's corner.
+
+Each scene has a subfolder ``scene_MODE_CORNER/`` with:
+
+``scene.tsv``
+    ``mode corner role`` (one row).
+
+``timing.tsv``
+    ``pin slew_rise slew_fall arrival_max_rise arrival_max_fall
+    required_max_rise required_max_fall arrival_min_rise arrival_min_fall
+    required_min_rise required_min_fall``. Slew is the late slew. A value
+    the timer does not have is ``-`` (for example no required time on an
+    unconstrained pin).
+
+``arcs.tsv``
+    ``from to kind sense delay_rise delay_fall``. ``kind`` is ``cell`` or
+    ``net``; ``sense`` is ``positive``, ``negative`` or ``non_unate``.
+    ``delay_rise`` is the late delay to a rising ``to``. Net arcs run from
+    the driver pin to each load pin and carry the wire delay alone.
+
+``loads.tsv``
+    ``net total_cap max_cap driver_max_slew max_fanout``. Limits the timer
+    does not have are ``-``.
+
+``endpoints.tsv``
+    ``pin check clock slack required arrival``. ``check`` is one of
+    ``setup``, ``hold``, ``recovery``, ``removal``, ``clock_gating_setup``,
+    ``clock_gating_hold``, ``max_delay``, ``min_delay``, ``output_setup``,
+    ``output_hold``. One row for the worst path of each check at each pin.
+
+``latches.tsv``
+    ``instance d q borrow max_borrow``. ``borrow`` is the time the latch
+    borrows in this scene, 0 if none.
+
+``violations.tsv``
+    ``pin kind value limit``, the electrical violations of the scene:
+    ``kind`` is ``slew``, ``cap`` or ``fanout``.
+
+
+Engine files
+------------
+
+Besides the snapshots, the engine reads these files of the run folder, all
+tab-separated with the same header rule as the snapshot files
+(``# recoup snapshot 1 FILE`` and a line of column names).
+
+``libs.tsv``
+    ``corner role file``, one row for every Liberty file, target libraries
+    included.
+
+``settings``
+    the settings file as read, in its own format.
+
+``probe/guards.tsv``
+    ``check noise_ps endpoints``, rows ``setup`` and ``hold``. Absent until
+    the noise probe has ended; the engine then uses the first-pass guards.
+
+``recoup-engine plan RUN_DIR P`` reads ``snap/0`` (the start, for the
+limits), ``snap/P`` (the timing it plans on) and, for P above 0,
+``pass/P-1/changes.txt`` and ``pass/P-1/predict.tsv``. It writes
+``pass/P/``:
+
+``changes.txt``
+    the cumulative change list after this pass.
+
+``predict.tsv``
+    ``scene pin check slack``: predicted slack after this pass's change list,
+    for every endpoint row of ``snap/P``.
+
+``moves.tsv``
+    ``instance kind old_master new_master saved_nw slack_used_ps pass``, one
+    row for each move of the change list, ``kind`` as in the change list.
+
+``candidates.tsv``
+    as ``result/candidates.tsv`` in the report.
+
+``guards.tsv``
+    ``check first_pass_ps noise_ps prediction_ps guard_ps``, the guards this
+    pass used.
+
+``recoup-engine settle RUN_DIR R`` reads ``snap/0``, ``settle/R/snap`` (the
+re-extracted timing after reroute R), the last change list and the null
+noise measured so far, and writes ``settle/R/changes.txt``,
+``settle/R/actions.tsv`` (``instance action reason endpoint``) and
+``settle/R/failing.tsv`` (``scene pin check slack limit``, what would still
+fail a bar). Its exit status is 0 when nothing would fail, 3 when a reroute
+is needed for the remaining repairs, 1 when failures remain that it cannot
+repair, and 2 on bad input, with one ``recoup-engine: error:`` line.
+
+
+Change list
+-----------
+
+Plain text, one change a line, fields separated by spaces::
+
+    # recoup change list 1
+    # start fft_top 3f9a0c17...
+    swap   u_bfly2/U3412  NAND2x1_ASAP7_75t_L  NAND2x1_ASAP7_75t_R
+    size   u_cmul1/U118   BUFx4_ASAP7_75t_L    BUFx2_ASAP7_75t_L
+    remove hold_1207      BUFx2_ASAP7_75t_L
+
+The first line is the format line. The second names the top and the SHA-256
+of the start database file. ``swap`` changes the master to one of equal
+footprint, ``size`` to one of another footprint, and ``remove`` takes out a
+buffer: its input net is kept and every load of its output net moves onto
+the input net, so a chain of buffers can be removed in any order. Lines
+apply in order; an instance appears at most once. A change list is always
+relative to the start: settling undoes a move by dropping its line.
+
+Replay checks the checksum, then applies every line to an in-memory copy of
+the start. The real database is edited only if every line applied cleanly:
+the old master is as stated, the new master is in the database or the target
+libraries with the same logic function and pin names, no dont-touch rule is
+broken, and a removed cell is a buffer whose output is not a port. Otherwise
+replay stops naming the first bad line and leaves the database as it was.
+
+
+Report
+------
+
+``result/candidates.tsv`` has a row for every candidate the engine
+considered: ``instance master kind target action reason saved_nw``. ``kind``
+is ``swap``, ``size`` or ``remove``; ``target`` is the chosen or best
+master (``-`` for a removal); ``action`` is ``applied``, ``rejected``,
+``undone`` or ``restored``. A cell that offers no candidate at all is listed
+once with kind ``-`` and its reason. Reason codes:
+
+==================  ============================================================
+reason              meaning
+==================  ============================================================
+``ok``              applied and kept
+``dont_touch``      instance is dont-touch
+``dont_touch_net``  on a dont-touch net; only same-footprint swaps allowed
+``clock_network``   tree buffer, clock gate, clock mux or divider cell
+``clock_pin``       connected to a clock net; only same-footprint swaps allowed
+``placement_kept``  placement-locked; only same-footprint swaps allowed
+``port_buffer``     drives or is driven by a port; Vt swap only
+``physical``        macro, tap, fill, decap, tie or antenna cell
+``no_variant``      no allowed master of lower leakage with the same function
+``dont_use``        every cheaper variant is in the dont-use list
+``not_removable``   removal would change the logic or merge a port
+``setup``           would break the setup limit of an endpoint (first one named)
+``hold``            would break the hold limit of an endpoint
+``slew``            would add or worsen a slew violation
+``cap``             would add or worsen a capacitance violation
+``fanout``          would add or worsen a fanout violation
+``held_cone``       in the cone of an endpoint where engine and timer disagreed
+``mispredicted``    applied, then undone after a check pass disagreed
+``guard_raised``    applied, then undone when the measured guards rose
+``settle``          undone in settling to repair a bar
+==================  ============================================================
+
+``result/report.txt`` gives, before and after: standard-cell leakage at the
+typical corner, the Vt mix by count and by leakage, setup WNS, TNS and
+failing endpoints per mode at the slow corner, worst hold slack per mode and
+corner, electrical violation counts, cell count; then the guards used, moves
+per pass by kind, settle rounds and reroutes, time per stage, and any bar
+still failing with its endpoints.
+
+
+The engine
+----------
+
+Candidates
+~~~~~~~~~~
+
+A candidate is a move on one instance:
+
+- a Vt swap to a master of lower typical leakage with the same function,
+  pin names and footprint;
+- a downsize to a master of lower typical leakage with the same function and
+  pin names and another footprint;
+- the removal of a buffer (a single-input, single-output cell whose function
+  is its input). Inverters are never removed.
+
+Masters come from the database and the target libraries, minus ``dont_use``.
+Leakage is Liberty's ``cell_leakage_power`` at the typical corner.
+
+Protected cells
+~~~~~~~~~~~~~~~
+
+=====================================================  ====================
+cells                                                  allowed moves
+=====================================================  ====================
+dont-touch instance (database flag or list)            none
+on a dont-touch net                                    same-footprint swap
+status FIRM, LOCKED or FIXED, or ``keep_placement``    same-footprint swap
+clock network (class ``clock``, ``clock_gate``)        none
+any other cell with a pin on a clock net (flops,       same-footprint swap
+latches)
+port buffer                                            same-footprint swap
+macro, physical                                        none
+=====================================================  ====================
+
+A cell on a clock net keeps its pins in place, because its clock net must
+keep its wires through every reroute. Same-footprint swaps move no pin, so
+such a cell is held fixed in legalization.
+
+Timing model
+~~~~~~~~~~~~
+
+The engine builds a pin graph for each scene from ``arcs.tsv``, seeded with
+the timer's arrivals, required times and slews. A move changes:
+
+- the moved cell's arc delays by the difference of the NLDM tables of new
+  and old master, at the timer's input slew and output load;
+- the delay of the driver of each input net, by the table difference at the
+  net's new load (pin capacitance of the new master);
+- the delay of each fanout arc, by the table difference for the changed
+  output slew of the moved cell;
+- for a flop or latch swapped to another master, the required time at its
+  data pin by the difference of its setup (hold, recovery, removal)
+  constraint tables at the timer's data and clock slews.
+
+A removal merges the two nets: the driver sees both nets' wire capacitance
+and the moved loads' pin capacitance, and each moved load gets the two wire
+delays in series, the buffer's cell delay dropping out.
+
+Arrivals are propagated forward and required times backward from the changed
+arcs, rise and fall apart, by arc sense (a non-unate arc takes the worse of
+both). Each endpoint's new slack is its new required minus its new arrival.
+
+A latch that borrows in a scene has its D-to-Q arc as a through arc, so a
+later arrival at D moves the arrival at Q by the same amount; its D pin is an
+endpoint whose limit is that the borrow stays within ``max_borrow``. A latch
+that does not borrow ends paths at D and starts them at Q; a move that would
+make it borrow is judged as a through arc from then on.
+
+Limits
+~~~~~~
+
+For every endpoint, in every scene:
+
+============================  =======================================================
+check                         limit after the move
+============================  =======================================================
+setup, met at start           slack at least ``min(setup guard, start slack)``
+setup, failing at start       slack at least the start slack
+hold, met at start            slack at least ``min(hold guard, start slack)``
+hold, failing at start        slack at least the start slack
+slew, capacitance, fanout     no new violation; an existing one no worse
+============================  =======================================================
+
+Recovery and clock-gating checks follow setup's row, removal and
+clock-gating hold follow hold's row. An endpoint at +3 ps with an 8 ps guard
+therefore keeps +3 ps as its limit and blocks no unrelated move.
+
+Guards
+~~~~~~
+
+The guards are worked out inside every run and nothing is stored for a
+block. The first pass uses ``setup_guard_ps`` and ``hold_guard_ps``. After
+that each guard is the noise part plus the prediction part, never below the
+first-pass value:
+
+- noise part, from the noise probe: for setup the ``probe_percentile``
+  percentile of slack loss over its endpoints, for hold the largest loss;
+- prediction part: the largest difference between the engine's predicted
+  slack and the timer's over all check passes so far, setup and hold apart.
+
+The probe reroutes, with no edits, the nets of a sample of at most
+``probe_nets`` removal and resize candidates in a scratch copy of the start,
+so that it ends within the first pass. When the measured guards exceed the
+first pass's, the engine undoes accepted moves, most slack consumed first,
+until every endpoint meets its limit under the new guards, before anything
+is rerouted.
+
+Passes
+~~~~~~
+
+Moves are ranked by leakage saved per picosecond of slack consumed at the
+worst scene, and accepted greedily while every endpoint they reach holds its
+limit. Swaps and removals share one queue. A pass has no fixed size: it
+takes every move its own timing allows. The scene sessions then apply the
+cumulative change list, re-time and export the next snapshot. In the next
+pass, any endpoint where engine and timer differ by more than
+``model_tolerance_ps`` has the moves in its fan-in cone undone and the cone
+held for the rest of the run. At most ``max_passes`` passes are made.
+
+
+Reroute, extraction and settling
+--------------------------------
+
+Replay works on the start database: fillers removed, the changes made,
+unchanged cells locked while changed ones are legalized, wires destroyed on
+every net whose pins changed or moved, incremental global route, detailed
+route, fill and global connect. The database and DEF are written straight
+after detailed route, since extraction drops the router's patches, and a
+separate session loads that file to extract every corner with the judge's
+rules. Every net the router touched is listed in ``reroute/R/nets.txt``.
+
+The wires of dont-touch nets and clock nets are compared with the start
+after each reroute. Any difference stops the run with an error naming the
+net.
+
+Settling acts only on what would fail a bar: a setup endpoint below minus
+the setup noise that met at start, a TNS or failing count worse than at
+start, any negative hold slack, or a new electrical violation. It repairs in
+place first:
+
+1. setup failures: undo swaps in the failing cone, smallest saving first,
+   then faster Vt variants of equal footprint;
+2. hold failures: slower Vt variants of equal footprint on the data path
+   near the endpoint, each checked against setup in every scene;
+3. only if that is not enough: restore removed buffers and sizes, or insert
+   a hold buffer at the endpoint, which takes one more reroute.
+
+At most ``max_reroutes`` reroutes are made in all, and the last round is in
+place, so the written result is the one that was timed. If the result still
+fails a bar that the start met, the tool writes the best version seen that
+meets every bar (at worst the start with no edits), names the failures it
+could not repair in the report, and exits 1.
+
+
+Bad input
+---------
+
+Every check below runs before anything is written. Each gives one line
+``recoup: error: ...`` and exit status 2.
+
+========================================  =========================================
+input                                     message names
+========================================  =========================================
+inputs file syntax, unknown command       file, line
+missing or unreadable file                file
+database not detail routed                count of unrouted signal nets
+netlist does not match the database       first differing instance or connection
+Liberty missing a master of the database  master, corner
+SDC fails to read                         file, the timer's message
+SPEF does not belong to the database      count of mismatching nets, first net
+target master with no LEF or Liberty      master
+no corner of role slow, typical or fast   role
+change list checksum or line bad          line number and reason
+========================================  =========================================
+
+
+Bars
+----
+
+The tool's own timing never decides a bar. The judge runs in fresh
+processes on the start, on the tool's result and on a null run, which
+replays an empty change list but destroys and reroutes exactly the nets that
+the tool's final reroute touched. It runs ``signoff`` on each, and a fresh
+OpenSTA session for each mode and corner on signoff's parasitics for the
+figures that signoff does not compare.
+
+==========================  ==============================================================
+bar                         measured as
+==========================  ==============================================================
+leakage                     standard-cell leakage at the typical corner, macros excluded,
+                            ``report_power`` with default activity; ASAP7 block at least
+                            25% below the start; IHP block below the start and below the
+                            greedy baseline
+setup TNS, failing count    slow corner, each mode, no worse than the start
+new setup failures          no endpoint that met setup at the start is below minus the
+                            null run's largest setup loss at an endpoint that met
+hold                        no negative hold slack in any mode at any corner
+electrical                  each slew, capacitance and fanout violation of the result is
+                            one of the start's or the null run's
+dont-touch and clock nets   wires identical to the start's
+placement, routing          signoff placement and routing checks, no marker the start lacks
+logic                       signoff equivalence and frozen logic against the start netlist
+==========================  ==============================================================
+
+The tool's start slacks must equal the judge's start slacks within
+``start_tolerance_ps`` at every endpoint, since both extract with the same
+rules.
