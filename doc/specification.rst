@@ -344,7 +344,10 @@ A candidate is a move on one instance:
   is its input). Inverters are never removed.
 
 Masters come from the database and the target libraries, minus ``dont_use``.
-Leakage is Liberty's ``cell_leakage_power`` at the typical corner.
+Leakage is taken from the typical corner's Liberty: ``cell_leakage_power``
+where the cell has it, else the sum of its ``leakage_power`` groups that
+have no ``when`` condition, else the mean over its ``when`` states. The
+engine uses it only to rank moves; the bar is measured by the judge.
 
 Protected cells
 ~~~~~~~~~~~~~~~
