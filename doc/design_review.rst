@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan of recoup was reviewed before design work began, by reading it
+against the requirements and working concrete cases through it. Each fault
+below was shown with a failing case and the plan was fixed. The last column
+names the test or run that covers the fix, or says that none exists yet.
+Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
+second review of the plan and the requirements.
+
+Severity is *serious* where the case leads to a wrong or illegal result or a
+missed bar, *moderate* where it costs time or leaves a check without force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A check pass times a buffer removal on the start parasitics. The loads
+       moved onto the buffer's input net have no parasitic node, so the timer
+       sees them unannotated: hold reads pessimistic, setup optimistic, and
+       good removals are undone or inflate the guard.
+     - serious
+     - Scene sessions join the two extracted networks at the buffer's input
+       and output nodes and annotate the merged net, as the engine models it.
+     - not yet covered
+   * - R2
+     - The start is timed on the owner's SPEF (nominal, or stale) and the
+       result on the judge's extraction, which scales capacitance by corner.
+       Every endpoint then reads worse after the reroute, and settling strips
+       good moves or reports false failures.
+     - serious
+     - The start is extracted at every corner with the judge's rules and all
+       timing uses that. The owner's SPEF is compared net by net and refused
+       when it does not belong to the database.
+     - not yet covered
+   * - R3
+     - A removed hold cell leaves an endpoint at the guard, the reroute takes
+       it below zero, and settling undoes swaps and picks faster Vt, which
+       makes hold worse. The run ends with hold failures after three
+       reroutes.
+     - serious
+     - Hold failures are repaired in place by slowing the data path (slower
+       Vt of equal footprint), checked against setup in every mode. Restores
+       come last and the last round is in place. The hold guard uses the
+       largest probe loss.
+     - not yet covered
+   * - R4
+     - A database written after extraction loses the router's patches, so the
+       routing check finds markers on a clean route.
+     - serious
+     - The database and DEF are written straight after detailed route and
+       extraction runs in a separate session.
+     - not yet covered
+   * - R5
+     - A stock ASAP7 run with LVT and SLVT only puts no RVT master in the
+       database, so every LVT to RVT swap fails and the 25% budget cannot be
+       met.
+     - serious
+     - Target libraries are an explicit input. The stock FFT run gets all
+       three flavours, LVT first, and the budget is worked out again from
+       the start's real Vt mix.
+     - not yet covered
+   * - R6
+     - Two chained hold buffers are removed by net name. The first removal
+       drops the net the second names, and replay fails half way with the
+       database changed.
+     - moderate
+     - A removal names only the buffer, and replay applies the whole list to
+       an in-memory copy before touching the database.
+     - not yet covered
+   * - R7
+     - An endpoint that meets setup at the start but below the guard breaks
+       its limit before any move, so either no move is accepted or settling
+       chases it into SLVT.
+     - serious
+     - The setup limit of an endpoint met at the start is the lower of the
+       guard and its start slack.
+     - not yet covered
+   * - R8
+     - The ECO reroute rips up neighbours, dont-touch nets and clock trunks
+       among them, which moves latency and breaks the dont-touch order
+       unnoticed.
+     - serious
+     - Dont-touch and clock nets keep their wires. They are compared with
+       the start after every reroute and by the judge, and a difference
+       stops the run.
+     - not yet covered
+   * - R9
+     - Guards stored as per-block figures need a tool run to measure, and
+       after a netlist drop the old figure belongs to another netlist.
+     - serious
+     - Guards are worked out inside every run from a documented default, the
+       noise probe and the largest check-pass error.
+     - not yet covered
+   * - R10
+     - A restore-and-reroute settle round costs about 20 minutes, and three
+       of them push the run to nearly two hours.
+     - moderate
+     - At most two reroutes, in-place repair first, the last round in place.
+     - not yet covered
+   * - R11
+     - Four checked batches of a few thousand moves cannot reach the 20,000
+       or more swaps that the ASAP7 budget needs.
+     - moderate
+     - A pass has no fixed size. It takes every move its timing allows and
+       the check pass times them all.
+     - not yet covered
+   * - R12
+     - The shipped fakeram7 models OR each write into the stored word, and
+       four of them are empty stubs, so the smoke test fails or tests
+       nothing.
+     - moderate
+     - The block carries its own behavioural models of the macros it uses.
+     - not yet covered
+   * - S1
+     - On the one-Vt IHP block a reroute takes 5 ps from an unedited
+       endpoint with 2 ps of hold slack. Settling has no slower Vt, a
+       smaller driver needs a reroute, and the last round is in place, so
+       the block is written with a hold violation.
+     - serious
+     - Settling may insert a hold buffer at the endpoint, which takes a
+       reroute. If a bar the start met still fails after the last round, the
+       best version that meets every bar is written, at worst the start
+       with no edits.
+     - not built yet (the IHP block does not exist)
+   * - S2
+     - A flop swapped to a slower flavour needs more setup time. The engine
+       moves only delays, so it predicts slack the timer does not see, undoes
+       moves and raises the guard for every endpoint.
+     - serious
+     - The engine reads the setup, hold, recovery and removal tables and
+       moves the required time at a swapped cell's data pin by their
+       difference.
+     - not yet covered
+   * - S3
+     - The noise probe reroutes every candidate's nets and outlasts the
+       planning passes that need its guards. With the default guard the
+       first pass leaves an endpoint at 6 ps, the probe measures 12 ps of
+       loss, and nothing undoes the move.
+     - serious
+     - The probe works on a bounded sample of nets so it ends within the
+       first pass, and when the measured guards rise the engine undoes moves
+       until every endpoint meets its new limit before any reroute.
+     - not yet covered
+   * - S4
+     - A flop outside the arrays is downsized. Its clock pin moves, replay
+       destroys the leaf clock net, and the clock wire comparison stops the
+       run after a full reroute.
+     - serious
+     - A cell with a pin on a clock net takes only swaps of equal footprint
+       and is held fixed in legalization.
+     - not yet covered
