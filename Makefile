@@ -1,0 +1,33 @@
+# recoup build, tests and block runs
+
+SHELL := /bin/bash
+BUILD ?= build
+JOBS ?= 4
+
+.PHONY: all engine test test-engine test-fft-rtl test-tcl test-layout test-judge test-e2e
+
+all: engine
+
+engine:
+	cmake -S engine -B $(BUILD)/engine -DCMAKE_BUILD_TYPE=Release >/dev/null
+	cmake --build $(BUILD)/engine -j$(JOBS)
+
+test:
+	bash tests/run_all.sh
+
+test-engine: engine
+	ctest --test-dir $(BUILD)/engine --output-on-failure
+
+test-fft-rtl:
+	bash tests/cases/fft/tb/run.sh reduced
+
+test-tcl: engine
+	bash tests/tcl/run.sh
+
+test-layout:
+	bash tests/layout/run.sh
+
+test-judge:
+	bash tests/judge/run.sh
+
+-include mk/*.mk

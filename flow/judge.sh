@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Judge a recoup result against its start and null run, in fresh processes
+#
+# usage: flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v
+#            --result RESULT.odb --null NULL.odb --leakage-pct N --out FOLDER
+#            [--baseline FIGURES_DIR] [--dont-touch "PATTERN ..."] [-j CORES]
+#
+# The signoff configuration takes the database judged as [vars] odb, the start database as
+# start_odb and the start netlist as start_netlist. signoff writes each database's netlist itself,
+# and equivalence is proved against the start netlist.
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/.." && pwd)
+
+config="" start="" start_netlist="" result="" null=""
+leakage_pct="" baseline="" dont_touch="" out="" cores=3
+while [ $# -gt 0 ]; do
+    case $1 in
+        --config) config=$2 ;;
+        --start) start=$2 ;;
+        --start-netlist) start_netlist=$2 ;;
+        --result) result=$2 ;;
+        --null) null=$2 ;;
+        --leakage-pct) leakage_pct=$2 ;;
+        --baseline) baseline=$2 ;;
+        --dont-touch) dont_touch=$2 ;;
+        --out) out=$2 ;;
+        -j) cores=$2 ;;
+        *) echo "judge: unknown option $1" >&2; exit 2 ;;
+    esac
+    shift 2
+done
+for name in config start start_netlist result null leakage_pct out; do
+    if [ -z "${!name}" ]; then
+        echo "judge: --${name//_/-} is required" >&2
+        exit 2
+    fi
+done
+for file in "$config" "$start" "$start_netlist" "$result" "$null"; do
+    if [ ! -s "$file" ]; then
+        echo "judge: missing or empty file $file" >&2
+        exit 2
+    fi
+done
+
+# signoff takes paths from the project's root
+absolute() { (cd "$(dirname "$1")" && echo "$(pwd)/$(basename "$1")"); }
+start=$(absolute "$start")
+start_netlist=$(absolute "$start_netlist")
+result=$(absolute "$result")
+null=$(absolute "$null")
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+rm -rf "$out"/start "$out"/result "$out"/null "$out"/wires.tsv "$out"/bars.tsv
+failed=0
+
+# signoff and our own figures, for each database
+for run in start result null; do
+    database=${!run}
+    folder=$out/$run
+    mkdir -p "$folder"
+    echo "judge: signoff on the $run ($database)"
+    (cd "$root" && signoff run "$config" --only timing,placement,routing,logic --out "$folder/signoff" \
+        -j "$cores" -D odb="$database" -D start_odb="$start" -D start_netlist="$start_netlist") \
+        >"$folder/signoff.log" 2>&1
+    status=$?
+    tail -n 1 "$folder/signoff.log"
+    if [ $status -gt 1 ] || [ ! -s "$folder/signoff/report.json" ]; then
+        echo "judge: signoff could not run on the $run (exit $status), see $folder/signoff.log" >&2
+        failed=1
+        continue
+    fi
+
+    jq -r '"# recoup signoff 1",
+        (.checks | to_entries[] | .key as $check |
+            ([$check, "*", .value.status, ""] | @tsv),
+            ((.value.items // [])[] | [$check, .name, .status, (.text // "" | gsub("[\t\n]"; " "))] | @tsv)),
+        (.figures | to_entries[] | ["figure", .key, "value", (.value | tostring)] | @tsv),
+        "# end"' "$folder/signoff/report.json" >"$folder/signoff.tsv" || failed=1
+
+    echo "judge: figures of the $run"
+    "$here/measure.sh" "$folder/signoff" "$folder/figures" "$cores" >"$folder/figures.log" 2>&1 || {
+        echo "judge: measuring the $run failed, see $folder/figures.log" >&2
+        failed=1
+    }
+done
+
+# Clock nets as the start's timing sees them, in any mode
+awk -F'\t' '$1 == "clock_net" { print $2 }' "$out"/start/figures/*/*/figures.tsv 2>/dev/null \
+    | sort -u >"$out/clock_nets.txt"
+echo "judge: clock and dont-touch wires"
+WIRES_START=$start WIRES_RESULT=$result WIRES_CLOCK_NETS=$out/clock_nets.txt WIRES_DONT_TOUCH=$dont_touch \
+    WIRES_OUT=$out/wires.tsv timeout 3600 openroad -no_splash -no_init -exit "$here/wires.tcl" \
+    >"$out/wires.log" 2>&1 || {
+    echo "judge: wire comparison failed, see $out/wires.log" >&2
+    failed=1
+}
+
+echo
+baseline_option=()
+if [ -n "$baseline" ]; then
+    baseline_option=(--baseline "$baseline")
+fi
+tclsh "$here/compare.tcl" "$out" --leakage-pct "$leakage_pct" "${baseline_option[@]}" || failed=1
+if [ $failed -ne 0 ]; then
+    echo "JUDGE FAIL (table in $out/bars.tsv)"
+    exit 1
+fi
+echo "JUDGE PASS (table in $out/bars.tsv)"
