@@ -199,8 +199,10 @@ Each scene has a subfolder ``scene_MODE_CORNER/`` with:
     ``output_hold``. One row for the worst path of each check at each pin.
 
 ``latches.tsv``
-    ``instance d q borrow max_borrow``. ``borrow`` is the time the latch
-    borrows in this scene, 0 if none.
+    ``instance d q borrow max_borrow``. ``d`` and ``q`` are full pin names.
+    ``borrow`` is the time the latch borrows in this scene, 0 if none. A
+    move that would take a borrow beyond ``max_borrow`` is refused with
+    reason ``setup``.
 
 ``violations.tsv``
     ``pin kind value limit``, the electrical violations of the scene:
@@ -217,6 +219,15 @@ tab-separated with the same header rule as the snapshot files
 ``libs.tsv``
     ``corner role file``, one row for every Liberty file, target libraries
     included.
+
+``start.txt``
+    ``design sha256``, the top's name and the SHA-256 of the start database
+    file, written by the load stage and copied into every change list.
+
+``dont_use.tsv``
+    ``pattern``, one glob a row from the inputs' ``dont_use`` lines. A
+    master that matches is never chosen as a target, though cells already
+    using it are still candidates for moves to other masters.
 
 ``settings``
     the settings file as read, in its own format.
@@ -235,7 +246,8 @@ limits), ``snap/P`` (the timing it plans on) and, for P above 0,
 
 ``predict.tsv``
     ``scene pin check slack``: predicted slack after this pass's change list,
-    for every endpoint row of ``snap/P``.
+    for every endpoint row of ``snap/P``. ``scene`` is ``MODE_CORNER``, the
+    name of the scene folder without its ``scene_`` prefix.
 
 ``moves.tsv``
     ``instance kind old_master new_master saved_nw slack_used_ps pass``, one
@@ -273,7 +285,9 @@ The first line is the format line. The second names the top and the SHA-256
 of the start database file. ``swap`` changes the master to one of equal
 footprint, ``size`` to one of another footprint, and ``remove`` takes out a
 buffer: its input net is kept and every load of its output net moves onto
-the input net, so a chain of buffers can be removed in any order. Lines
+the input net, so a chain of buffers can be removed in any order. Settling
+may also write ``insert NAME MASTER PIN``, which puts a new buffer named
+NAME in front of the load pin PIN on its net. Lines
 apply in order; an instance appears at most once. A change list is always
 relative to the start: settling undoes a move by dropping its line.
 
@@ -338,8 +352,8 @@ A candidate is a move on one instance:
 
 - a Vt swap to a master of lower typical leakage with the same function,
   pin names and footprint;
-- a downsize to a master of lower typical leakage with the same function and
-  pin names and another footprint;
+- a downsize to a master of lower typical leakage and smaller area with the
+  same function and pin names and another footprint (never an upsize);
 - the removal of a buffer (a single-input, single-output cell whose function
   is its input). Inverters are never removed.
 
