@@ -1,0 +1,44 @@
+# Engine cases, each run by check_case.py on a copy in the build tree
+
+find_package(Python3 REQUIRED COMPONENTS Interpreter)
+
+if(NOT RECOUP_ENGINE)
+  set(RECOUP_ENGINE $<TARGET_FILE:recoup-engine>)
+endif()
+
+set(ENGINE_CASE_DIR ${CMAKE_CURRENT_LIST_DIR}/../cases/engine)
+
+set(ENGINE_CASES
+  vt_swap_accept_refuse
+  no_upsize_for_leakage
+  vt_swap_helps_hold
+  r7_endpoint_below_guard
+  buffer_removal_merge
+  buffer_chain_removal
+  hold_cell_removal_guard
+  swap_removal_share_slack
+  protected_cells
+  latch_borrow
+  flop_setup_constraint
+  guards_first_pass
+  guards_raised_undo
+  misprediction_held_cone
+  electrical_slew_cap
+  no_batch_limit_300
+  asap7_gzip_liberty
+  bad_header_line
+  bad_column_names
+  bad_field_count
+  unknown_setting
+  missing_liberty
+  settle_hold_in_place
+  settle_setup_undo_swap
+  settle_restore_needed
+)
+
+foreach(case IN LISTS ENGINE_CASES)
+  add_test(NAME engine_${case}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_LIST_DIR}/check_case.py
+            ${RECOUP_ENGINE} ${ENGINE_CASE_DIR}/${case} ${CMAKE_CURRENT_BINARY_DIR}/${case})
+  set_tests_properties(engine_${case} PROPERTIES TIMEOUT 180 LABELS engine)
+endforeach()

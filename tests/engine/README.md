@@ -1,0 +1,60 @@
+# Engine unit cases
+
+Each folder under `tests/cases/engine/` holds one run folder (`run/`) as the scene sessions would leave it, and an `expect` file with the facts that the engine's output must show. The cases are written from the specification alone, and every expected slack is worked out by hand from the Liberty tables in `tests/cases/engine/lib/`.
+
+`check_case.py` copies the case into the build tree, adds the shared `lib/` folder to the run folder, runs `recoup-engine plan RUN_DIR P` or `recoup-engine settle RUN_DIR R` with the run folder as working directory, and checks the facts. CMake registers every case as a ctest test named `engine_CASE`. The engine's CMake file provides `RECOUP_ENGINE`, and we fall back to the `recoup-engine` target when it is not set.
+
+A file in `run/` whose name ends in `.in` has `${NAME}` replaced by the environment variable and loses the suffix. The ASAP7 case uses this to read the kit's gzip Liberty from `$FLOW_HOME`. An unset variable fails the test, it is never skipped.
+
+## Library
+
+The small libraries have the ASAP7 names of INV, BUF, NAND2, DFFHQN and DHL cells in two sizes and two Vt flavours (L and R), plus TIEHIx1. Every table is 2x2 and linear in both indices, so interpolation is exact anywhere in range. At the slow corner (ss) a cell arc takes
+
+    delay = a + k * load + 0.1 * input_slew
+    output slew = 10 + m * load
+
+with load in fF and times in ps. The fast corner (ff) halves every time value, the typical corner (tt) scales it by 0.75 and carries the leakage used for ranking.
+
+| cell | a (L / R) | k (L / R) | m | input pin cap | max_capacitance | tt leakage (L / R) |
+|---|---|---|---|---|---|---|
+| INVx1 | 10 / 14 | 4 / 5 | 8 | 0.5 | 10 | 500 / 50 pW |
+| INVx2 | 10 / 14 | 2 / 2.5 | 4 | 1.0 | 20 | 1000 / 100 pW |
+| BUFx2 | 20 / 24 | 4 / 5 | 8 | 0.5 | 8 | 800 / 80 pW |
+| BUFx4 | 20 / 24 | 2 / 2.5 | 4 | 1.0 | 16 | 1600 / 160 pW |
+| NAND2x1 | 12 / 16 | 4 / 5 | 8 | 0.5 | 4 | 600 / 60 pW |
+| NAND2x2 | 12 / 16 | 2 / 2.5 | 4 | 1.0 | 12 | 1200 / 120 pW |
+| DFFHQNx1 (CLK to QN) | 30 / 36 | 4 / 5 | 8 | 0.5 | 8 | 2000 / 200 pW |
+| DFFHQNx2 (CLK to QN) | 30 / 36 | 2 / 2.5 | 4 | 1.0 | 16 | 3000 / 300 pW |
+| DHLx1 (CLK to Q) | 25 / 30 | 4 / 5 | 8 | 0.5 | 8 | 1500 / 150 pW |
+| DHLx2 (CLK to Q) | 25 / 30 | 2 / 2.5 | 4 | 1.0 | 16 | 2500 / 250 pW |
+
+The latch D to Q arc is 5 ps faster than its CLK to Q arc. Setup is 10 / 16 ps (flop) and 8 / 12 ps (latch), hold is 4 / 6 ps, for L / R at the slow corner. The flops and latches give their leakage only as `leakage_power` groups with `when` states, so the engine must take the mean.
+
+The masters that a case lists in `masters.tsv` are the ones in its database and targets. Most cases list no larger size of an x1 cell, because INVx2 RVT leaks less than INVx1 LVT and we want those cases to test one thing at a time. `no_upsize_for_leakage` lists them all.
+
+## Expect files
+
+One fact a line, `#` starts a comment. Numbers in `guard` and `candidate` rows match within 0.01, and `*` matches anything.
+
+| fact | meaning |
+|---|---|
+| `command plan P` or `command settle R` | the engine call, exactly one a file |
+| `exit N` | exit status, 0 when not given |
+| `change VERB INSTANCE OLD [NEW]` | this line is in the change list |
+| `unchanged INSTANCE` | the change list has no line for the instance |
+| `changes N` | the change list has N lines |
+| `candidate INSTANCE KIND TARGET ACTION REASON` | a matching row in `candidates.tsv` |
+| `reason INSTANCE REASON` | some row of the instance in `candidates.tsv` has this reason |
+| `predict SCENE PIN CHECK SLACK TOLERANCE` | predicted slack in `predict.tsv` (scene as `func_ss`) |
+| `saved INSTANCE NW TOLERANCE` | `saved_nw` of the instance in `moves.tsv` |
+| `guard CHECK FIRST NOISE PREDICTION GUARD` | the row of `guards.tsv` |
+| `action INSTANCE ENDPOINT` | a row of `settle/R/actions.tsv` |
+| `failing N` | `settle/R/failing.tsv` has N rows |
+| `error TEXT` | the only output line is a `recoup-engine: error:` line containing TEXT |
+| `no_output` | the run folder is unchanged after the call |
+
+Besides the listed facts, every run that does not expect exit status 2 is checked for the output files of its step, their header and column lines, field counts, a change list whose lines name each instance once with its start master and the right footprint relation, removals that give the same netlist in either order, a `moves.tsv` row and an applied candidate row for every change, and a `predict.tsv` row for every endpoint row of the snapshot.
+
+## Generated case
+
+`no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. Run the script again after changing it.
