@@ -224,10 +224,11 @@ tab-separated with the same header rule as the snapshot files
     ``design sha256``, the top's name and the SHA-256 of the start database
     file, written by the load stage and copied into every change list.
 
-``dont_use.tsv``
-    ``pattern``, one glob a row from the inputs' ``dont_use`` lines. A
-    master that matches is never chosen as a target, though cells already
-    using it are still candidates for moves to other masters.
+``inputs.tcl``
+    the copy of the inputs file. The engine reads only its ``design`` and
+    ``dont_use`` lines: a master that matches a ``dont_use`` glob is never
+    chosen as a target, though cells already using it are still candidates
+    for moves to other masters.
 
 ``settings``
     the settings file as read, in its own format.
@@ -260,9 +261,10 @@ limits), ``snap/P`` (the timing it plans on) and, for P above 0,
     ``check first_pass_ps noise_ps prediction_ps guard_ps``, the guards this
     pass used.
 
-``recoup-engine settle RUN_DIR R`` reads ``snap/0``, ``settle/R/snap`` (the
-re-extracted timing after reroute R), the last change list and the null
-noise measured so far, and writes ``settle/R/changes.txt``,
+``recoup-engine settle RUN_DIR R`` makes settle round R, counted from 0. It
+reads ``snap/0``, ``settle/R/snap`` (the timing after the last reroute, or
+after the last in-place round), the last change list (the highest
+``settle/r`` below R, else the last pass) and the probe's noise, and writes ``settle/R/changes.txt``,
 ``settle/R/actions.tsv`` (``instance action reason endpoint``) and
 ``settle/R/failing.tsv`` (``scene pin check slack limit``, what would still
 fail a bar). Its exit status is 0 when nothing would fail, 3 when a reroute

@@ -1,0 +1,552 @@
+#include "common.h"
+#include "run.h"
+
+#include <algorithm>
+#include <cmath>
+#include <deque>
+#include <dirent.h>
+#include <iostream>
+
+namespace recoup {
+
+namespace {
+
+// Cells nearest a failing endpoint that in-place repair tries, to bound its time
+constexpr size_t kNearCells = 64;
+
+struct Action {
+    std::string instance;
+    std::string action;
+    std::string reason;
+    std::string endpoint;
+};
+
+bool isSetupCheck(const std::string& check) {
+    return check == "setup" || check == "recovery" || check == "clock_gating_setup" ||
+           check == "max_delay" || check == "output_setup";
+}
+
+struct Failure {
+    int scene = 0;
+    int endpoint = 0;
+};
+
+class Settler {
+public:
+    Settler(const std::string& runFolder, int round) : folder_(runFolder), round_(round) {}
+
+    int run();
+
+private:
+    std::string folder_;
+    int round_;
+    std::unique_ptr<RunState> state_;
+    ChangeList list_;
+    std::map<std::string, Change> changes_;  // by instance
+    std::vector<std::string> order_;
+    std::vector<Action> actions_;
+    double setupNoise_ = 0.0;
+
+    std::string lastChangeList() const;
+    int reroutesMade() const;
+    void setBars();
+    bool failsBar(const Scene& scene, const Endpoint& endpoint) const;
+    std::vector<Failure> failures() const;
+    std::vector<std::pair<std::string, ViolationRecord>> newViolations() const;
+    bool restoreOnNet(const ViolationRecord& violation);
+    void repairSetup(const Failure& failure);
+    void repairHold(const Failure& failure);
+    bool restore(const Failure& failure);
+    void dropChange(const std::string& instance);
+    void setChange(const std::string& instance, const std::string& master);
+    std::vector<std::pair<int, int>> coneByDepth(const Scene& scene, int pin) const;
+    std::vector<std::string> variants(int instance) const;
+    std::map<std::string, std::vector<std::string>> bySignature_;
+};
+
+// Settle rounds and reroutes are counted apart, since a round may be in place only.
+int Settler::reroutesMade() const {
+    int count = 0;
+    std::string base = folder_ + "/reroute";
+    if (DIR* directory = opendir(base.c_str())) {
+        while (dirent* entry = readdir(directory)) {
+            std::string name = entry->d_name;
+            if (!name.empty() && name.find_first_not_of("0123456789") == std::string::npos) {
+                count++;
+            }
+        }
+        closedir(directory);
+    }
+    return std::max(count, 1);
+}
+
+std::string Settler::lastChangeList() const {
+    for (int r = round_ - 1; r >= 0; r--) {
+        std::string path = folder_ + "/settle/" + std::to_string(r) + "/changes.txt";
+        if (fileExists(path)) {
+            return path;
+        }
+    }
+    for (int p = 64; p >= 0; p--) {
+        std::string path = folder_ + "/pass/" + std::to_string(p) + "/changes.txt";
+        if (fileExists(path)) {
+            return path;
+        }
+    }
+    fail("no change list under " + folder_ + "/pass or " + folder_ + "/settle");
+}
+
+// A bar, as settling judges it: met setup may lose the reroute noise, hold may not go negative.
+void Settler::setBars() {
+    for (Scene& scene : state_->scenes) {
+        for (Endpoint& endpoint : scene.endpoints) {
+            if (endpoint.setupLike) {
+                endpoint.limit = endpoint.startSlack >= 0 ? -setupNoise_ : endpoint.startSlack;
+            } else {
+                endpoint.limit = std::min(0.0, endpoint.startSlack);
+            }
+        }
+    }
+}
+
+bool Settler::failsBar(const Scene& scene, const Endpoint& endpoint) const {
+    double slack = state_->engine->currentSlack(scene, endpoint);
+    return slack < endpoint.limit - 1e-6;
+}
+
+// An endpoint already failing setup at the start fails a bar only when its slow scene's
+// TNS or failing count is worse than at the start.
+std::vector<Failure> Settler::failures() const {
+    std::map<std::string, std::pair<double, int>> startTotals;
+    for (const SceneRecord& scene : state_->start.scenes) {
+        auto& totals = startTotals[scene.name];
+        for (const EndpointRecord& endpoint : scene.endpoints) {
+            if (isSetupCheck(endpoint.check) && endpoint.slack < 0) {
+                totals.first += endpoint.slack;
+                totals.second++;
+            }
+        }
+    }
+
+    std::vector<Failure> found;
+    for (size_t s = 0; s < state_->scenes.size(); s++) {
+        const Scene& scene = state_->scenes[s];
+        double total = 0.0;
+        int count = 0;
+        std::vector<Failure> oldFailures;
+        for (size_t e = 0; e < scene.endpoints.size(); e++) {
+            const Endpoint& endpoint = scene.endpoints[e];
+            double slack = state_->engine->currentSlack(scene, endpoint);
+            bool setup = isSetupCheck(endpoint.check);
+            if (setup && slack < 0) {
+                total += slack;
+                count++;
+            }
+            if (!failsBar(scene, endpoint)) {
+                continue;
+            }
+            Failure failure{static_cast<int>(s), static_cast<int>(e)};
+            if (endpoint.setupLike && endpoint.startSlack < 0) {
+                oldFailures.push_back(failure);
+            } else {
+                found.push_back(failure);
+            }
+        }
+        const auto& start = startTotals[scene.name];
+        bool worse = total < start.first - 1e-6 || count > start.second;
+        if (scene.role == Role::Slow && worse) {
+            found.insert(found.end(), oldFailures.begin(), oldFailures.end());
+        }
+    }
+    return found;
+}
+
+std::vector<std::pair<std::string, ViolationRecord>> Settler::newViolations() const {
+    std::set<std::string> before;
+    for (const SceneRecord& scene : state_->start.scenes) {
+        for (const ViolationRecord& violation : scene.violations) {
+            before.insert(scene.name + "\t" + violation.pin + "\t" + violation.kind);
+        }
+    }
+    std::vector<std::pair<std::string, ViolationRecord>> added;
+    for (const SceneRecord& scene : state_->current.scenes) {
+        for (const ViolationRecord& violation : scene.violations) {
+            if (!before.count(scene.name + "\t" + violation.pin + "\t" + violation.kind)) {
+                added.push_back({scene.name, violation});
+            }
+        }
+    }
+    return added;
+}
+
+// Instances of the fan-in cone with their distance from the endpoint, nearest first
+std::vector<std::pair<int, int>> Settler::coneByDepth(const Scene& scene, int pin) const {
+    const Design& design = *state_->design;
+    std::vector<int> depth(design.pins.size(), -1);
+    std::deque<int> work = {pin};
+    depth[pin] = 0;
+    std::map<int, int> instances;
+    while (!work.empty()) {
+        int current = work.front();
+        work.pop_front();
+        int instance = design.pins[current].instance;
+        if (instance >= 0 && instances.count(instance) == 0) {
+            instances[instance] = depth[current];
+        }
+        for (int index : scene.fanin[current]) {
+            const Arc& arc = scene.arcs[index];
+            if (arc.active && depth[arc.from] < 0) {
+                depth[arc.from] = depth[current] + (arc.cell ? 1 : 0);
+                work.push_back(arc.from);
+            }
+        }
+    }
+    std::vector<std::pair<int, int>> ordered;
+    for (const auto& [instance, distance] : instances) {
+        ordered.push_back({distance, instance});
+    }
+    std::sort(ordered.begin(), ordered.end());
+    return ordered;
+}
+
+void Settler::dropChange(const std::string& instance) {
+    changes_.erase(instance);
+    order_.erase(std::remove(order_.begin(), order_.end(), instance), order_.end());
+}
+
+void Settler::setChange(const std::string& instance, const std::string& master) {
+    const std::string startMaster = state_->startMasterOf(instance);
+    if (master == startMaster) {
+        dropChange(instance);
+        return;
+    }
+    Change change;
+    change.instance = instance;
+    change.oldMaster = startMaster;
+    change.newMaster = master;
+    change.kind = state_->sameFootprint(startMaster, master) ? MoveKind::Swap : MoveKind::Size;
+    if (changes_.count(instance) == 0) {
+        order_.push_back(instance);
+    }
+    changes_[instance] = change;
+}
+
+// Undo same-footprint swaps in the cone, smallest saving first, then try faster variants.
+void Settler::repairSetup(const Failure& failure) {
+    Scene& scene = state_->scenes[failure.scene];
+    const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+    Design& design = *state_->design;
+    Engine& engine = *state_->engine;
+    std::string endpointName = design.pins[endpoint.pin].name;
+    auto cone = coneByDepth(scene, endpoint.pin);
+
+    std::vector<std::pair<double, int>> swaps;
+    for (const auto& [distance, instance] : cone) {
+        auto change = changes_.find(design.instances[instance].name);
+        if (change != changes_.end() && change->second.kind == MoveKind::Swap) {
+            double saving = state_->leakage(change->second.oldMaster) -
+                            state_->leakage(change->second.newMaster);
+            swaps.push_back({saving, instance});
+        }
+    }
+    std::sort(swaps.begin(), swaps.end());
+    for (const auto& [saving, instance] : swaps) {
+        if (!failsBar(scene, endpoint)) {
+            return;
+        }
+        const std::string& name = design.instances[instance].name;
+        Verdict verdict = engine.tryMove(instance, MoveKind::Swap, state_->startMasterOf(name));
+        if (verdict.accepted) {
+            dropChange(name);
+            actions_.push_back({name, "undone", "setup", endpointName});
+        }
+    }
+
+    // faster variants of equal footprint, nearest the endpoint first
+    size_t tried = 0;
+    for (const auto& [distance, instance] : cone) {
+        if (!failsBar(scene, endpoint) || tried++ >= kNearCells) {
+            return;
+        }
+        Instance& target = design.instances[instance];
+        std::string previous = target.master;
+        std::string best;
+        double bestSlack = engine.currentSlack(scene, endpoint);
+        for (const std::string& master : variants(instance)) {
+            Verdict verdict = engine.tryMove(instance, MoveKind::Swap, master);
+            if (!verdict.accepted) {
+                continue;
+            }
+            double slack = engine.currentSlack(scene, endpoint);
+            engine.forceMaster(instance, previous);
+            if (slack > bestSlack + 1e-6) {
+                bestSlack = slack;
+                best = master;
+            }
+        }
+        if (!best.empty() && engine.tryMove(instance, MoveKind::Swap, best).accepted) {
+            setChange(target.name, best);
+            actions_.push_back({target.name, "swap", "setup", endpointName});
+        }
+    }
+}
+
+// Same function, same footprint as at the start, allowed and known in every scene
+std::vector<std::string> Settler::variants(int instance) const {
+    const Instance& target = state_->design->instances[instance];
+    std::vector<std::string> found;
+    if (target.dontTouch || target.kind == "clock" || target.kind == "clock_gate" ||
+        target.kind == "macro" || target.kind == "physical") {
+        return found;
+    }
+    const LibCell* current = state_->libraries->typical().cell(target.master);
+    if (!current) {
+        return found;
+    }
+    const std::string startMaster = state_->startMasterOf(target.name);
+    auto group = bySignature_.find(current->signature);
+    if (group == bySignature_.end()) {
+        return found;
+    }
+    for (const std::string& master : group->second) {
+        if (master != target.master && state_->sameFootprint(startMaster, master) &&
+            !state_->barred(master) && state_->inEveryScene(master)) {
+            found.push_back(master);
+        }
+    }
+    return found;
+}
+
+// Slower variants of equal footprint near the endpoint, each checked on every scene.
+void Settler::repairHold(const Failure& failure) {
+    Scene& scene = state_->scenes[failure.scene];
+    const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+    Design& design = *state_->design;
+    Engine& engine = *state_->engine;
+    std::string endpointName = design.pins[endpoint.pin].name;
+    auto cone = coneByDepth(scene, endpoint.pin);
+
+    size_t tried = 0;
+    for (const auto& [distance, instance] : cone) {
+        if (!failsBar(scene, endpoint) || tried++ >= kNearCells) {
+            return;
+        }
+        Instance& target = design.instances[instance];
+        if (target.kind == "flop" || target.kind == "latch") {
+            continue;
+        }
+        double leakageNow = state_->leakage(target.master);
+        std::vector<std::pair<double, std::string>> slower;
+        for (const std::string& master : variants(instance)) {
+            double leakage = state_->leakage(master);
+            if (leakage >= 0 && leakage < leakageNow) {
+                slower.push_back({leakage, master});
+            }
+        }
+        std::sort(slower.begin(), slower.end());
+        std::string previous = target.master;
+        for (const auto& [leakage, master] : slower) {
+            double before = engine.currentSlack(scene, endpoint);
+            if (!engine.tryMove(instance, MoveKind::Swap, master).accepted) {
+                continue;
+            }
+            if (engine.currentSlack(scene, endpoint) <= before + 1e-6) {
+                engine.forceMaster(instance, previous);
+                continue;
+            }
+            setChange(target.name, master);
+            actions_.push_back({target.name, "swap", "hold", endpointName});
+            break;
+        }
+    }
+}
+
+// Restoring removals and sizes in the cone needs a reroute, so it is only listed.
+bool Settler::restore(const Failure& failure) {
+    const Scene& scene = state_->scenes[failure.scene];
+    const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+    std::string endpointName = state_->design->pins[endpoint.pin].name;
+    std::vector<int> pins = state_->faninCone(scene, {endpoint.pin});
+    std::vector<std::string> restores;
+    for (int pin : pins) {
+        int instance = state_->design->pins[pin].instance;
+        if (instance < 0) {
+            continue;
+        }
+        const std::string& name = state_->design->instances[instance].name;
+        auto change = changes_.find(name);
+        if (change != changes_.end() && change->second.kind == MoveKind::Size) {
+            restores.push_back(name);
+        }
+    }
+    for (const std::string& name : state_->removalsFeeding(pins)) {
+        if (changes_.count(name)) {
+            restores.push_back(name);
+        }
+    }
+    std::sort(restores.begin(), restores.end());
+    restores.erase(std::unique(restores.begin(), restores.end()), restores.end());
+    for (const std::string& name : restores) {
+        dropChange(name);
+        actions_.push_back({name, "restored", endpoint.setupLike ? "setup" : "hold", endpointName});
+    }
+    return !restores.empty();
+}
+
+bool Settler::restoreOnNet(const ViolationRecord& violation) {
+    int pin = state_->design->findPin(violation.pin);
+    int net = pin >= 0 ? state_->design->pins[pin].net : -1;
+    if (net < 0) {
+        return false;
+    }
+    const Net& target = state_->design->nets[net];
+    std::vector<int> pins = target.loads;
+    if (target.driver >= 0) {
+        pins.push_back(target.driver);
+    }
+    std::vector<std::string> restores;
+    for (int member : pins) {
+        int instance = state_->design->pins[member].instance;
+        if (instance < 0) {
+            continue;
+        }
+        const std::string& name = state_->design->instances[instance].name;
+        auto change = changes_.find(name);
+        if (change != changes_.end() && change->second.kind == MoveKind::Size) {
+            restores.push_back(name);
+        }
+    }
+    for (const std::string& name : state_->removalsFeeding(pins)) {
+        if (changes_.count(name)) {
+            restores.push_back(name);
+        }
+    }
+    std::sort(restores.begin(), restores.end());
+    restores.erase(std::unique(restores.begin(), restores.end()), restores.end());
+    for (const std::string& name : restores) {
+        dropChange(name);
+        actions_.push_back({name, "restored", violation.kind, violation.pin});
+    }
+    return !restores.empty();
+}
+
+int Settler::run() {
+    std::string out = folder_ + "/settle/" + std::to_string(round_);
+    state_ = std::make_unique<RunState>(folder_, out + "/snap");
+    int maxReroutes = static_cast<int>(state_->settings["max_reroutes"]);
+    list_ = readChangeList(lastChangeList());
+    std::string design;
+    std::string checksum;
+    if (fileExists(folder_ + "/start.txt")) {
+        readStart(folder_, design, checksum);
+        if (design != list_.design || checksum != list_.checksum) {
+            fail("the last change list's start line does not match start.txt");
+        }
+    }
+    state_->checkChanges(list_);
+    state_->indexRemovals(list_);
+    for (const Change& change : list_.changes) {
+        changes_[change.instance] = change;
+        order_.push_back(change.instance);
+    }
+    if (state_->noise.present) {
+        setupNoise_ = state_->noise.setup;
+    }
+    for (const auto& [master, record] : state_->masters) {
+        if (const LibCell* cell = state_->libraries->typical().cell(master)) {
+            bySignature_[cell->signature].push_back(master);
+        }
+    }
+    state_->setStartSlacks();
+    state_->engine->setLimits({0.0, 0.0});
+    setBars();
+
+    // in place first
+    for (const Failure& failure : failures()) {
+        const Scene& scene = state_->scenes[failure.scene];
+        if (!failsBar(scene, scene.endpoints[failure.endpoint])) {
+            continue;
+        }
+        if (scene.endpoints[failure.endpoint].setupLike) {
+            repairSetup(failure);
+        } else {
+            repairHold(failure);
+        }
+    }
+
+    // electrical violations the start lacks: undo a swap on the driving cell in place,
+    // restore removals and sizes on the net otherwise
+    std::vector<std::pair<std::string, ViolationRecord>> electrical;
+    for (const auto& [sceneName, violation] : newViolations()) {
+        int pin = state_->design->findPin(violation.pin);
+        int net = pin >= 0 ? state_->design->pins[pin].net : -1;
+        int driver = net >= 0 ? state_->design->nets[net].driver : -1;
+        int instance = driver >= 0 ? state_->design->pins[driver].instance : -1;
+        std::string name = instance >= 0 ? state_->design->instances[instance].name : "";
+        auto change = changes_.find(name);
+        if (change != changes_.end() && change->second.kind == MoveKind::Swap) {
+            state_->engine->forceMaster(instance, state_->startMasterOf(name));
+            dropChange(name);
+            actions_.push_back({name, "undone", violation.kind, violation.pin});
+        } else {
+            electrical.push_back({sceneName, violation});
+        }
+    }
+
+    // what still fails, and whether a reroute may fix it
+    std::vector<Failure> remaining = failures();
+    bool rerouteLeft = reroutesMade() < maxReroutes;
+    bool restored = false;
+    if (rerouteLeft) {
+        for (const Failure& failure : remaining) {
+            restored = restore(failure) || restored;
+        }
+        for (const auto& [sceneName, violation] : electrical) {
+            restored = restoreOnNet(violation) || restored;
+        }
+    }
+
+    makeDirectories(out);
+    TableWriter actions(out + "/actions.tsv", {"instance", "action", "reason", "endpoint"});
+    for (const Action& action : actions_) {
+        actions.row({action.instance, action.action, action.reason, action.endpoint});
+    }
+    TableWriter failing(out + "/failing.tsv", {"scene", "pin", "check", "slack", "limit"});
+    for (const Failure& failure : remaining) {
+        const Scene& scene = state_->scenes[failure.scene];
+        const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+        failing.row({scene.name, state_->design->pins[endpoint.pin].name, endpoint.check,
+                     formatNumber(state_->engine->currentSlack(scene, endpoint)),
+                     formatNumber(endpoint.limit)});
+    }
+    for (const auto& [sceneName, violation] : electrical) {
+        failing.row({sceneName, violation.pin, violation.kind,
+                     formatNumber(violation.limit - violation.value), formatNumber(violation.limit)});
+    }
+    ChangeList result;
+    result.design = list_.design;
+    result.checksum = list_.checksum;
+    for (const std::string& name : order_) {
+        result.changes.push_back(changes_.at(name));
+    }
+    actions.close();
+    failing.close();
+    writeChangeList(out + "/changes.txt", result);
+
+    std::cerr << "recoup-engine: settle " << round_ << ": " << actions_.size() << " actions, "
+              << remaining.size() << " endpoints and " << electrical.size()
+              << " electrical violations still failing\n";
+    if (remaining.empty() && electrical.empty()) {
+        return 0;
+    }
+    return restored ? 3 : 1;
+}
+
+}  // namespace
+
+int runSettle(const std::string& runFolder, int round) {
+    Settler settler(runFolder, round);
+    return settler.run();
+}
+
+}  // namespace recoup

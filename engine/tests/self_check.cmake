@@ -1,0 +1,48 @@
+# Runs the engine on a copy of the tiny case: MODE plan checks its decisions,
+# MODE bad_header checks that a broken snapshot stops it before anything is written.
+
+file(REMOVE_RECURSE ${WORK})
+file(MAKE_DIRECTORY ${WORK})
+file(COPY ${CASE}/run DESTINATION ${WORK})
+set(run ${WORK}/run)
+
+function(expect_line file text)
+  file(READ ${file} content)
+  string(FIND "${content}" "${text}" position)
+  if(position EQUAL -1)
+    message(FATAL_ERROR "${file} lacks the line '${text}'")
+  endif()
+endfunction()
+
+if(MODE STREQUAL "plan")
+  execute_process(COMMAND ${ENGINE} plan ${run} 0 RESULT_VARIABLE status ERROR_VARIABLE messages)
+  if(NOT status EQUAL 0)
+    message(FATAL_ERROR "plan exited with ${status}: ${messages}")
+  endif()
+
+  # the swap costs 4 ps of setup, the removal would take 20 ps of hold
+  expect_line(${run}/pass/0/changes.txt "swap i1 INV_L INV_R\n")
+  expect_line(${run}/pass/0/candidates.tsv "b1\tBUF_L\tremove\t-\trejected\thold\t7\n")
+  expect_line(${run}/pass/0/candidates.tsv "i0\tINV_L\t-\t-\trejected\tdont_touch\t0\n")
+  expect_line(${run}/pass/0/predict.tsv "func_ss\tout\toutput_setup\t52\n")
+  expect_line(${run}/pass/0/predict.tsv "func_ss\tout\toutput_hold\t12\n")
+  expect_line(${run}/pass/0/moves.tsv "i1\tswap\tINV_L\tINV_R\t4.5\t4\t0\n")
+
+elseif(MODE STREQUAL "bad_header")
+  file(READ ${run}/snap/0/cells.tsv content)
+  string(REPLACE "# recoup snapshot 1 cells.tsv" "# recoup snapshot 2 cells.tsv" content "${content}")
+  file(WRITE ${run}/snap/0/cells.tsv "${content}")
+  execute_process(COMMAND ${ENGINE} plan ${run} 0 RESULT_VARIABLE status ERROR_VARIABLE messages)
+  if(NOT status EQUAL 2)
+    message(FATAL_ERROR "plan exited with ${status} on a bad header, expected 2")
+  endif()
+  if(NOT messages MATCHES "^recoup-engine: error: [^\n]*cells.tsv, line 1: ")
+    message(FATAL_ERROR "unexpected message: ${messages}")
+  endif()
+  if(EXISTS ${run}/pass/0)
+    message(FATAL_ERROR "pass/0 was written although the input was bad")
+  endif()
+
+else()
+  message(FATAL_ERROR "unknown MODE ${MODE}")
+endif()
