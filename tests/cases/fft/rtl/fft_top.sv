@@ -1,0 +1,116 @@
+// Streaming FFT test block: clocks, resets, control domain and the datapath
+module fft_top #(
+`ifdef FFT_REDUCED
+  parameter int LOG2N             = 4,
+  parameter int WIDTH             = 8,
+  parameter int TWIDDLE_WIDTH     = 8,
+  parameter int SRAM_DELAY_MIN    = 128,
+  parameter int REORDER_RAM_WORDS = 8
+`else
+  parameter int LOG2N             = 10,
+  parameter int WIDTH             = 10,
+  parameter int TWIDDLE_WIDTH     = 10,
+  parameter int SRAM_DELAY_MIN    = 128,
+  parameter int REORDER_RAM_WORDS = 896
+`endif
+) (
+  input  logic             clk_pll,
+  input  logic             clk_ref,
+  input  logic             clk_sel,
+  input  logic             rst_core_n,
+  input  logic             rst_ctrl_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_re,
+  input  logic [WIDTH-1:0] in_im,
+
+  output logic             out_valid,
+  output logic             out_first,
+  output logic [WIDTH-1:0] out_re,
+  output logic [WIDTH-1:0] out_im,
+
+  output logic             clk_ctrl,
+  input  logic             cfg_valid,
+  output logic             cfg_ready,
+  input  logic [LOG2N-1:0] cfg_scale,
+  output logic [15:0]      stat_frames,
+  output logic             stat_overflow
+);
+
+  // Clocks
+  logic clk_core;
+
+  fft_clkmux u_clkmux (.clk_pll(clk_pll), .clk_ref(clk_ref), .clk_sel(clk_sel), .clk_out(clk_core));
+
+  fft_clkdiv u_clkdiv (.clk_in(clk_core), .clk_out(clk_ctrl));
+
+  // Resets
+  logic core_run, ctrl_run;
+
+  fft_reset_sync u_sync_core (.clk(clk_core), .rst_n(rst_core_n), .run(core_run));
+
+  fft_reset_sync u_sync_ctrl (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .run(ctrl_run));
+
+  assign in_ready = core_run;
+  assign cfg_ready = ctrl_run;
+
+  // Control domain
+  logic [LOG2N-1:0] scale_q;
+  logic frame_event, overflow_event;
+
+  always_ff @(posedge clk_ctrl)
+    if (!ctrl_run) begin
+      scale_q <= '1;
+      stat_frames <= '0;
+      stat_overflow <= 1'b0;
+    end else begin
+      if (cfg_valid)
+        scale_q <= cfg_scale;
+      if (frame_event)
+        stat_frames <= stat_frames + 1'b1;
+      if (overflow_event)
+        stat_overflow <= 1'b1;
+    end
+
+  // Core domain
+  logic core_reset;
+  logic advance;
+  logic wr_valid;
+  logic [LOG2N-1:0] wr_pos;
+  logic [WIDTH-1:0] wr_re, wr_im;
+  logic overflow, frame_done;
+
+  assign core_reset = !core_run;
+  assign advance = in_valid && core_run;
+
+  fft_core #(
+    .LOG2N(LOG2N), .WIDTH(WIDTH), .TWIDDLE_WIDTH(TWIDDLE_WIDTH), .SRAM_DELAY_MIN(SRAM_DELAY_MIN)
+  ) u_core (
+    .clk(clk_core), .reset(core_reset), .advance(advance),
+    .in_re(in_re), .in_im(in_im), .scale(scale_q),
+    .wr_valid(wr_valid), .wr_pos(wr_pos), .wr_re(wr_re), .wr_im(wr_im),
+    .overflow(overflow)
+  );
+
+  fft_reorder #(.LOG2N(LOG2N), .WIDTH(WIDTH), .RAM_WORDS(REORDER_RAM_WORDS)) u_reorder (
+    .clk(clk_core), .reset(core_reset),
+    .wr_valid(wr_valid), .wr_pos(wr_pos), .wr_re(wr_re), .wr_im(wr_im),
+    .out_valid(out_valid), .out_first(out_first), .out_re(out_re), .out_im(out_im),
+    .frame_done(frame_done)
+  );
+
+  // Events for the control domain are held two core cycles, so exactly one
+  // edge of the divided clock sees each of them whatever its phase. These
+  // registers have no reset, so that a frame that ends just before a core
+  // reset is still counted. They clear within two cycles of the reset anyway.
+  logic frame_done_q, overflow_q;
+
+  always_ff @(posedge clk_core) begin
+    frame_done_q <= frame_done;
+    overflow_q <= overflow;
+    frame_event <= frame_done || frame_done_q;
+    overflow_event <= overflow || overflow_q;
+  end
+
+endmodule

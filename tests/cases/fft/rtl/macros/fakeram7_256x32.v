@@ -1,0 +1,23 @@
+// Behavioral model of fakeram7_256x32 for simulation only.
+// A write replaces the word and leaves rd_out unchanged. A read returns the
+// word at the next edge. With ce_in low nothing changes and rd_out holds.
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0] addr_in,
+  input             we_in,
+  input      [31:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+
+endmodule

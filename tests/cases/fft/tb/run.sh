@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Smoke test of the FFT block in Verilator: run.sh [full|reduced]
+set -u
+
+config=${1:-reduced}
+case "$config" in
+  full)    defines=() ;;
+  reduced) defines=(-DFFT_REDUCED) ;;
+  *) echo "usage: $0 [full|reduced]" >&2; exit 2 ;;
+esac
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../../.." && pwd)
+out=${FFT_SIM_DIR:-$root/build/fft-rtl/sim}/$config
+rtl=$here/../rtl
+mkdir -p "$out"
+
+if ! command -v verilator > /dev/null; then
+  echo "verilator not found"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+verilate() {
+  local top=$1 dir=$2
+  shift 2
+  verilator --binary --timing -j "${FFT_SIM_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 \
+    -CFLAGS -O1 --top-module "$top" -Mdir "$dir" "$@" > "$dir.log" 2>&1
+}
+
+passed=0
+failed=0
+
+# A run passes only if it exits cleanly and its last line, Verilator's own
+# closing report aside, is BENCH PASS
+record() {
+  local name=$1 log=$2 status=$3
+  local last
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+    passed=$((passed + 1))
+    echo "pass  $name: $(grep -h 'passed,' "$log" | tail -n 1)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (log $log)"
+    grep -h 'ERROR\|passed,' "$log" | head -n 8 | sed 's/^/      /'
+  fi
+}
+
+# SRAM models
+if verilate sram_model_tb "$out/sram_obj" "$here/sram_model_tb.sv" "$rtl"/macros/*.v; then
+  timeout 60 "$out/sram_obj/Vsram_model_tb" > "$out/sram.log" 2>&1
+  record "sram models" "$out/sram.log" $?
+else
+  failed=$((failed + 1))
+  echo "FAIL  sram models: build failed, see $out/sram_obj.log"
+fi
+
+# Block
+runs=(
+  "+test=stream +seed=1"
+  "+test=stream +seed=2 +clk_sel=1 +ref_period_ns=2.0"
+  "+test=schedule +seed=3"
+  "+test=core_reset +seed=4"
+  "+test=ctrl_reset +seed=5"
+  "+test=stream +seed=6 +gap=0"
+)
+
+if verilate fft_tb "$out/fft_obj" "${defines[@]}" "$here/fft_tb.sv" "$rtl"/*.sv \
+     "$rtl/cells_sim.v" "$rtl"/macros/*.v; then
+  for args in "${runs[@]}"; do
+    name=${args//+/}
+    log=$out/${name// /_}.log
+    # shellcheck disable=SC2086
+    timeout 600 "$out/fft_obj/Vfft_tb" $args +period_ns=1.0 > "$log" 2>&1
+    record "$name" "$log" $?
+  done
+else
+  failed=$((failed + 1))
+  echo "FAIL  fft_tb: build failed, see $out/fft_obj.log"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
