@@ -24,10 +24,10 @@ test-fft-rtl:
 test-tcl: engine
 	bash tests/tcl/run.sh
 
-test-layout:
+test-layout: devblock
 	bash tests/layout/run.sh
 
-test-judge:
+test-judge: devblock
 	bash tests/judge/run.sh
 
 -include mk/*.mk

@@ -24,6 +24,14 @@ proc recoup::fail {message} {
     return -code error -errorcode RECOUP $message
 }
 
+# OpenROAD sends the Tcl stderr channel to stdout, so the error line is
+# written to the process's own stderr file instead
+proc recoup::error_line {message} {
+    set handle [open /dev/stderr w]
+    puts $handle "recoup: error: $message"
+    close $handle
+}
+
 # Inputs file
 
 proc recoup::read_inputs {path} {

@@ -1,0 +1,1 @@
+dont_touch place140 net140

@@ -1,0 +1,244 @@
+#!/bin/bash
+# Layout tests of replay, reroute, wire comparison and extraction on the development block
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/layout
+cases=$root/tests/cases/replay
+build=$root/build/tcl-layout/tests
+devblock=${DEVBLOCK:-$root/build/devblock}
+start=$devblock/results/asap7/gcd/base/6_final.odb
+passed=0
+failed=0
+
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1: $2"; failed=$((failed + 1)); }
+
+openroad_run() {
+    timeout 1800 openroad -no_init -no_splash -exit "$@"
+}
+
+# replay NAME INPUTS CHANGES: runs in $build/NAME, returns the exit status
+replay() {
+    local out=$build/$1
+    rm -rf "$out"
+    mkdir -p "$out"
+    local began=$(date +%s)
+    RECOUP_INPUTS=$2 RECOUP_CHANGES=$3 RECOUP_OUT=$out \
+        openroad_run "$root/tcl/replay.tcl" > "$out.stdout" 2> "$out.stderr"
+    local status=$?
+    echo "    replay $1: exit $status, $(( $(date +%s) - began )) s"
+    return $status
+}
+
+changes() {
+    sed "s/@START@/$2/" "$cases/$1" > "$build/$1"
+    echo "$build/$1"
+}
+
+violations() {
+    sed -n 's/^recoup: router violations \([0-9]*\)$/\1/p' "$1" | tail -1
+}
+
+if [ ! -f "$start" ]; then
+    fail setup "no development block at $start (make devblock)"
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
+command -v openroad > /dev/null || { fail setup "openroad not found"; echo "$passed passed, $failed failed"; exit 1; }
+
+rm -rf "$build"
+mkdir -p "$build"
+"$here/gcd_inputs.sh" "$build" "$cases/dont_touch.tcl"
+inputs=$build/inputs.tcl
+sha=$(sha256sum "$start" | cut -d' ' -f1)
+
+# Swaps only: no reroute, every wire as it was
+if replay swap "$inputs" "$(changes swap.txt "$sha")"; then
+    out=$build/swap
+    nets_start=$(awk '/^NETS /,/^END NETS/' "$devblock/results/asap7/gcd/base/6_final.def" | md5sum)
+    nets_result=$(awk '/^NETS /,/^END NETS/' "$out/result.def" | md5sum)
+    if ! grep -q "^recoup: swaps only, no reroute" "$out.stdout"; then
+        fail swap "a reroute ran"
+    elif [ -s "$out/nets.txt" ]; then
+        fail swap "nets differ: $(head -3 "$out/nets.txt" | tr '\n' ' ')"
+    elif [ "$nets_start" != "$nets_result" ]; then
+        fail swap "NETS section of the DEF differs from the start"
+    elif ! grep -q "COMPONENTS" "$out/result.def" || ! grep -q "place153 BUFx2_ASAP7_75t_R" "$out/result.def"; then
+        fail swap "swap not in the written DEF"
+    else
+        pass swap
+    fi
+else
+    fail swap "$(cat "$build/swap.stderr")"
+fi
+
+# Resize and removal: clean reroute, nets listed, held nets kept
+if replay resize_remove "$inputs" "$(changes resize_remove.txt "$sha")"; then
+    out=$build/resize_remove
+    count=$(violations "$out.stdout")
+    missing=""
+    for net in net36 net161 net136 net137; do
+        grep -qx "$net" "$out/nets.txt" || missing="$missing $net"
+    done
+    if [ "$count" != "0" ]; then
+        fail resize_remove "router violations '$count'"
+    elif [ -n "$missing" ]; then
+        fail resize_remove "nets.txt lacks$missing"
+    elif awk 'NR > 2 && $3 != 1' "$out/wires.tsv" | grep -q .; then
+        fail resize_remove "held nets changed"
+    elif ! grep -q "net140	dont_touch	1" "$out/wires.tsv"; then
+        fail resize_remove "dont-touch net140 not compared"
+    else
+        pass resize_remove
+    fi
+else
+    fail resize_remove "$(cat "$build/resize_remove.stderr")"
+fi
+
+# Bad lines leave the start as it was and name the line
+for entry in bad_old_master:4 bad_unknown_master:4 bad_dont_touch:4 bad_checksum:2 bad_not_buffer:4; do
+    name=${entry%:*}
+    line=${entry#*:}
+    replay "$name" "$inputs" "$(changes "$name.txt" "$sha")"
+    status=$?
+    out=$build/$name
+    if [ $status -eq 0 ]; then
+        fail "$name" "replay accepted the list"
+    elif ! grep -q "^recoup: error: change list line $line:" "$out.stderr"; then
+        fail "$name" "message does not name line $line: $(cat "$out.stderr")"
+    elif [ "$(sha256sum "$start" | cut -d' ' -f1)" != "$sha" ]; then
+        fail "$name" "start database changed"
+    elif ls "$out"/result.* "$out"/nets.txt > /dev/null 2>&1; then
+        fail "$name" "result files written"
+    else
+        pass "$name"
+    fi
+done
+
+# A chain of three buffers removed in any order
+chain=$build/chain.odb
+RECOUP_INPUTS=$inputs CHAIN_ODB=$chain openroad_run "$here/make_chain.tcl" > "$build/chain.stdout" 2>&1
+if [ ! -f "$chain" ] || ! grep -q "router_violations 0" "$chain.names"; then
+    fail chain "cannot build the chain fixture"
+else
+    read head head_master middle middle_master last last_master < "$chain.names"
+    START_ODB=$chain "$here/gcd_inputs.sh" "$build/chain" "$cases/dont_touch.tcl"
+    chain_sha=$(sha256sum "$chain" | cut -d' ' -f1)
+    head_line="remove $head BUFx2_ASAP7_75t_R"
+    middle_line="remove $middle $middle_master"
+    last_line="remove $last $last_master"
+    for order in "1 2 3" "3 2 1" "2 3 1"; do
+        list=$build/chain_${order// /}.txt
+        printf '# recoup change list 1\n# start gcd %s\n' "$chain_sha" > "$list"
+        for index in $order; do
+            case $index in
+                1) echo "$head_line" ;;
+                2) echo "$middle_line" ;;
+                3) echo "$last_line" ;;
+            esac >> "$list"
+        done
+        name=chain_${order// /}
+        if replay "$name" "$build/chain/inputs.tcl" "$list"; then
+            out=$build/$name
+            count=$(violations "$out.stdout")
+            left=$(grep -cE "^ *- ($head|$middle|$last) " "$out/result.def")
+            if [ "$count" != "0" ]; then
+                fail "$name" "router violations '$count'"
+            elif [ "$left" != "0" ]; then
+                fail "$name" "$left chain buffers left in the DEF"
+            else
+                pass "$name"
+            fi
+        else
+            fail "$name" "$(cat "$build/$name.stderr")"
+        fi
+    done
+fi
+
+# A changed held net is caught
+result=$build/resize_remove/result.odb
+if [ -f "$result" ]; then
+    for held in net140 clknet_0_clk; do
+        mkdir -p "$build/held_$held"
+        RECOUP_INPUTS=$inputs RESULT_ODB=$result OUT=$build/held_$held HELD_NET=$held \
+            openroad_run "$here/held_change.tcl" > "$build/held_$held.stdout" 2>&1
+        if grep -q "^BEFORE 0$" "$build/held_$held.stdout" && grep -q "^AFTER 1 $held$" "$build/held_$held.stdout"; then
+            pass "held_$held"
+        else
+            fail "held_$held" "$(grep -E '^(BEFORE|AFTER|Error)' "$build/held_$held.stdout" | tr '\n' ' ')"
+        fi
+    done
+else
+    fail held "no rerouted result to change"
+fi
+
+# The written database reloaded has no marker the router did not report
+if [ -f "$result" ]; then
+    CHECK_ODB=$start CHECK_REPORT=$build/drc_start.txt openroad_run "$here/check_drc.tcl" > "$build/drc_start.stdout" 2>&1
+    CHECK_ODB=$result CHECK_REPORT=$build/drc_result.txt openroad_run "$here/check_drc.tcl" > "$build/drc_result.stdout" 2>&1
+    if ! grep -q "^MARKERS" "$build/drc_start.stdout" || ! grep -q "^MARKERS" "$build/drc_result.stdout"; then
+        fail reload_drc "rule check did not run"
+    else
+        new=$(sort "$build/drc_result.txt" | comm -23 - <(sort "$build/drc_start.txt") | wc -l)
+        if [ "$new" != "0" ] || [ "$(violations "$build/resize_remove.stdout")" != "0" ]; then
+            fail reload_drc "$new markers the start lacks"
+        else
+            pass reload_drc
+        fi
+    fi
+
+    # The same check on a copy written after extraction must find the lost patches
+    cat > "$build/extract_then_write.tcl" <<EOF
+read_db $result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $FLOW_HOME/platforms/asap7/rcx_patterns.rules
+write_db $build/extracted.odb
+EOF
+    openroad_run "$build/extract_then_write.tcl" > "$build/extracted.stdout" 2>&1
+    CHECK_ODB=$build/extracted.odb CHECK_REPORT=$build/drc_extracted.txt openroad_run "$here/check_drc.tcl" > "$build/drc_extracted.stdout" 2>&1
+    lost=$(sort "$build/drc_extracted.txt" 2>/dev/null | comm -23 - <(sort "$build/drc_start.txt") | wc -l)
+    if [ "$lost" -gt 0 ]; then
+        pass reload_drc_control
+    else
+        fail reload_drc_control "no marker found on a database written after extraction"
+    fi
+fi
+
+# Extraction of every corner
+if [ -f "$result" ]; then
+    began=$(date +%s)
+    RECOUP_INPUTS=$inputs RECOUP_ODB=$result RECOUP_OUT=$build/spef \
+        openroad_run "$root/tcl/extract.tcl" > "$build/extract.stdout" 2>&1
+    echo "    extract: exit $?, $(( $(date +%s) - began )) s"
+    if grep -q "^\*D_NET" "$build/spef/WC.spef" 2>/dev/null && grep -q "^\*D_NET" "$build/spef/BC.spef" 2>/dev/null; then
+        pass extract
+    else
+        fail extract "no SPEF for WC and BC"
+    fi
+fi
+
+# Noise probe on a few nets, against a start snapshot timed the same way
+run=$build/probe_run
+mkdir -p "$run/probe" "$run/start_spef"
+cp "$inputs" "$run/inputs.tcl"
+: > "$run/settings"
+printf 'net106\nnet108\nnet112\nnet113\nnet132\n' > "$run/probe/nets.txt"
+RECOUP_INPUTS=$inputs RECOUP_ODB=$start RECOUP_OUT=$run/start_spef \
+    openroad_run "$root/tcl/extract.tcl" > "$run/start_extract.log" 2>&1
+for scene in "func WC slow" "func BC fast"; do
+    RECOUP_RUN=$run RECOUP_SCENE=$scene RECOUP_SNAP=$run/snap/0 RECOUP_DB=$start RECOUP_SPEF_DIR=$run/start_spef \
+        openroad_run "$root/tcl/scene.tcl" > "$run/start_${scene// /_}.log" 2>&1
+done
+began=$(date +%s)
+RECOUP_INPUTS=$inputs RECOUP_RUN=$run openroad_run "$root/tcl/probe.tcl" > "$run/probe.log" 2>&1
+echo "    probe: exit $?, $(( $(date +%s) - began )) s"
+if [ "$(awk 'NR > 2 {print $1}' "$run/probe/guards.tsv" 2>/dev/null | tr '\n' ' ')" != "setup hold " ]; then
+    fail probe "no guards.tsv with setup and hold rows"
+elif [ "$(sort "$run/probe/route/nets.txt" | comm -13 - <(sort "$run/probe/nets.txt") | wc -l)" != "0" ]; then
+    fail probe "a probed net was not rerouted"
+else
+    pass probe
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
