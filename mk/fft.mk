@@ -1,0 +1,25 @@
+# FFT test block: stock ORFS start and its sign-off
+
+FFT_FLOW := tests/cases/fft/flow/flow.sh
+FFT_CHECKS ?= timing,placement,routing,logic
+FFT_FULL_CORES ?= 8
+FFT_REDUCED_CORES ?= 4
+
+.PHONY: fft-start fft-start-reduced fft-signoff fft-signoff-reduced
+
+# A start is rebuilt only when its inputs change, since the work folder is named by their hash.
+fft-start:
+	NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full
+	NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full report
+
+fft-start-reduced:
+	NUM_CORES=$(FFT_REDUCED_CORES) $(FFT_FLOW) reduced
+	NUM_CORES=$(FFT_REDUCED_CORES) $(FFT_FLOW) reduced report
+
+fft-signoff:
+	signoff run signoff/fft.toml -j $(FFT_FULL_CORES) --only $(FFT_CHECKS) --out build/fft/signoff/full \
+	    -D size=full -D design=tests/cases/fft/design.json -D work=$$($(FFT_FLOW) full --where)
+
+fft-signoff-reduced:
+	signoff run signoff/fft.toml -j $(FFT_REDUCED_CORES) --only $(FFT_CHECKS) --out build/fft/signoff/reduced \
+	    -D size=reduced -D design=tests/cases/fft/flow/reduced.json -D work=$$($(FFT_FLOW) reduced --where)

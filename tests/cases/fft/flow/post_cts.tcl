@@ -1,0 +1,77 @@
+# Fakeram clocks onto the register tree, then timing repair against the built tree
+
+global macro_clocks held_for_tree
+set block [ord::get_db_block]
+
+foreach name $held_for_tree {
+    [$block findInst $name] setDoNotTouch 1
+}
+
+# Nets below root that clock registers directly. The walk follows tree buffers and inverters only, so
+# gated branches behind the word clock gates are left out.
+proc ::register_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach entry $macro_clocks {
+    lassign $entry name root_name
+    set inst [$block findInst $name]
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+        error "post_cts: clock net $root_name of $name is gone"
+    }
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set best ""
+    foreach net [::register_leaves $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "post_cts: no register leaf below $root_name for $name"
+    }
+    [$inst findITerm clk] connect [lindex $best 1]
+    puts [format "post_cts: %s clock on %s, %.1f um from its driver" $name [[lindex $best 1] getName] \
+        [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Port budgets count from the mean clock arrival, which exists only now
+set ::clock_tree_built 1
+source $::env(FFT_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose

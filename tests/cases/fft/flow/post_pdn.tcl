@@ -1,0 +1,24 @@
+# Supplies of the dont-touch cells, then the storage arrays
+
+# global_connect skips dont-touch instances, and odb refuses to connect their pins while the flag is set.
+# The flag is lifted for the moment that their supply pins are joined by hand.
+set block [ord::get_db_block]
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {![dict exists $supplies $kind]} continue
+        set net [dict get $supplies $kind]
+        if {$net eq "NULL"} {
+            error "post_pdn: the block has no supply net for $kind"
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            $inst setDoNotTouch 0
+            $iterm connect $net
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+source [file join [file dirname [info script]] arrays.tcl]

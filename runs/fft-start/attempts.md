@@ -1,0 +1,100 @@
+# FFT start: stock flow attempts
+
+The start is `fft_top` at full size through the stock ORFS flow (`make fft-start`), with the settings in `tests/cases/fft/flow/`. It is accepted when the routed block's slow-corner setup WNS in mode func lies between -10% and -5% of the period and hold is clean in both modes at both corners. Figures below come from the flow's logs and from `flow.sh SIZE report`, which times `6_final.odb` on the flow's own extraction in one session a mode and corner. Runtimes are on 7 cores for the full block and 3 for the reduced one.
+
+## Attempts at full size
+
+| # | period | RTL | cells after synthesis | outcome | runtime |
+|---|---|---|---|---|---|
+| 1 | 980 ps | first drop | 89,365 | stopped at detailed placement (DPL-0033) | 21 min |
+| 2 | 980 ps | second drop | 51,195 | stopped at macro placement (MPL-0034) | 6 min |
+| 3 | 980 ps | second drop | 51,195 | stopped by hand after synthesis, period too long | 3 min |
+| 4 | 690 ps | second drop | 51,195 | stopped by hand after the tree, period too short | 27 min |
+| 5 | 925 ps | second drop | 51,195 | stopped by hand in global routing, overflow at the arrays | 42 min |
+| 6 | 885 ps | second drop | 51,195 | running | |
+
+### 1: array cells resized in place
+
+Global placement and the resizer ran, and detailed placement then refused the block:
+
+    [WARNING DPL-0005] Overlap check failed (30).
+     u_reorder.u_latch_array.g_bit\[11\].u_hold (DLLx3_ASAP7_75t_L) overlaps u_reorder.u_latch_array.g_bit\[10\].u_hold (DLLx3_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Each negative latch of the hold row drives a whole column of the latch array, so `repair_design` upsized it from x1 to x3 where it stood. The cells are FIRM and abutted, so the legalizer could not make room. Holding the array cells dont-touch through global routing was tried next on the reduced block. It stopped the repair after the tree instead:
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_reorder.u_latch_array.g_bit\[15\].u_hold/Q'.
+
+The fix bars the x2 and x3 sizes of `DFFHQN`, `DHL` and `DLL` in `DONT_USE_CELLS`, so array cells can only change their threshold voltage. This first RTL was also twice the planned size, and the RTL was replaced before the next attempt.
+
+### 2: macro column past the core
+
+    [ERROR MPL-0034] Cannot place u_reorder.g_page\[0\].g_wide\[1\].u_ram at (2.052, 99.63) (10.412, 141.63), outside of the core (2.052, 2.16) (141.642, 141.48).
+
+`macros.tcl` tested whether a macro fitted in its column before rounding its y up to the row grid, and the rounding pushed it 0.15 um past the core. The test now follows the rounding. The core had also come out smaller than planned, because `CORE_UTILIZATION` counts only the standard cells. With 10,800 um2 of cells after synthesis and 4,250 um2 of macros, 41% now gives a core of about 165 um a side and leaves the routed block near 65%.
+
+### 3: period too long
+
+Timing of the synthesized netlist at 980 ps, ideal clocks and all cells LVT, left the twiddle multipliers at 845 ps and every path but the unbuffered reorder write data with slack. A run at that period would have ended with positive slack, which says nothing about the block's limit, so it was stopped and the period cut to 690 ps.
+
+### 4: period too short
+
+It was restarted twice in its first minutes, because flow inputs changed and with them the work folder's hash. After the tree, timed at the slow corner alone, the block was far short of the band:
+
+    worst slack max -198.35
+    tns max -531735.94
+    u_reorder.u_latch_array.g_word[126].u_gate/ENA (ICGx1_ASAP7_75t_L)  859.5 1057.9 -198.4 (VIOLATED)
+
+Of the 400 worst endpoints, 255 are word clock-gate enables and 119 are delay-line flops, and 396 of those 400 paths start at `in_valid`. The input budget is 40% of the period, and `advance` (`in_valid` and the core's run flag) enables every pipeline register and the write decode of both arrays without a register in between. The tree adds to this, because the word clock gates are clocked about 110 ps ahead of the registers so that the gated rows line up with the rest. Both paths lose about 0.6 ps of slack for every picosecond taken off the period (slack = 0.6 P - 615 ps for the flops, 0.6 P - 625 ps for the gates). WNS of -7% of the period then needs P = 925 ps, which attempt 5 uses. The block's limit is therefore set by this port path and not by its arithmetic.
+
+### 5: congestion at the arrays
+
+After the tree the slow corner was close, at -20.7 ps with one failing endpoint (a word clock-gate enable), so repair had gained more than the straight-line estimate above. Global routing then ran its 30 rounds without clearing the overflow, which sat at the sides of the two arrays:
+
+    violation type: Horizontal congestion
+    	srcs: ... net:u_reorder.u_latch_array.word_q\[1068\] net:u_reorder.u_latch_array.word_q\[1070\] ...
+    	comment: capacity:24 usage:27 overflow:3
+
+Of the 173 overflowed cells in the 25th round's report, 103 lie in the 20 um squares beside the latch array and 48 beside the flip-flop array. Each array row has 20 outputs that go sideways to the read mux, in rows that have about 17 horizontal tracks. The run was stopped there. The reduced start had meanwhile shown a fault of the flow itself (see below), so the next attempt needed new inputs anyway.
+
+For attempt 6 the global router's capacity cut is 10% instead of the platform's 25%, set in `pre_grt.tcl` so the placer does not see it, and the two arrays stand 12 um apart instead of 4. The tree had put the block 2.2% short at 925 ps. `signoff help closing` puts the detailed router's gain over global routing on ASAP7 at 20 to 45 ps, so attempt 6 shortens the period by 40 ps to 885 ps to stay inside the band.
+
+## Reduced configuration
+
+The reduced block (`FFT_REDUCED`, 6,762 cells after synthesis, two `fakeram7_128x64`, 8-word arrays) runs at 620 ps with the same settings. Its runs found the traps below, each now handled in the flow.
+
+| message | cause | fix |
+|---|---|---|
+| ODB-0369 in the PDN step | `global_connect` skips dont-touch cells, and odb will not connect their supply pins | `post_pdn.tcl` lifts the flag, connects VDD and VSS, and sets it again |
+| CTS-0114 | `clk_ctrl` and `clk_div` on one net | the forwarded clock is created only once the tree is built |
+| ODB-0370 in CTS | the tree builder reconnects the synchronizer flops' clock pins | every dont-touch flag is lifted for the tree and set again straight after it |
+| STA-0103 in power recovery | the flow calls `report_power` without `-scene` in a two-corner run | `pre_grt.tcl` makes such a call report the slow corner |
+| RSZ-3009 after the tree | array cells held dont-touch | see attempt 1 |
+| sign-off `electrical`, no buffer at `in_ready`, `rst_core_n`, `rst_ctrl_n` | `buffer_ports` leaves out ports whose net meets a dont-touch cell | `pre_gpl.tcl` lifts the synchronizer flops' flags for that step and `post_gpl.tcl` sets them again |
+
+The last complete reduced run before the port fix (`build/fft/reduced/cc568b0f8dc5`, 27 min to GDS on 3 cores) gave these figures, from `flow.sh reduced report`:
+
+| mode, corner | setup WNS | setup TNS | hold WNS |
+|---|---|---|---|
+| func, slow | 0.00 ps | 0 | 25.5 ps |
+| func, fast | 65.0 ps | 0 | 6.8 ps |
+| ref, slow | 306.7 ps | 0 | 26.5 ps |
+| ref, fast | 302.5 ps | 0 | 6.8 ps |
+
+It has 8,015 cells and 38.3% utilization, two macros, 288 array cells (all FIRM) and 87.0% LVT, 5.8% RVT and 7.3% SLVT cells, against all LVT after synthesis. Sign-off (`--only timing,placement,routing,logic`) passed 14 checks and failed `electrical` on the three unbuffered ports above. Its slack figures match the report's (setup 0 ps, hold 6.8 ps).
+
+A borrowing path through the negative latch row, at the slow corner in mode func:
+
+    Endpoint: u_reorder.u_latch_array.g_bit[12].u_hold
+              (negative level-sensitive latch clocked by clk_core)
+      78.0  580.5   time borrowed from endpoint
+              0.0   slack (MET)
+    max time borrow                       277.8
+    actual time borrow                     78.0
+
+The path starts at the last butterfly's output register, so write data that arrives after the falling edge borrows from the high phase while the word's positive latches are open.
+
+## Not checked yet
+
+No full-size attempt has reached the end of the flow, so there is no full-size figure after global routing yet, and the band has not been met. The reduced run with the port fix has not finished either. `report.tcl` was seen to fail on a copy of the reduced `6_final.odb` whose mux had lost its dont-touch, and `arrays.tcl` on a block without arrays.
