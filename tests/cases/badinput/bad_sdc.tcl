@@ -1,0 +1,11 @@
+# expect: SDC fails to read: .*bad.sdc
+design gcd
+odb @BLOCK@/6_final.odb
+netlist @BLOCK@/6_final.v
+mode func @BLOCK@/6_final.sdc
+mode broken bad.sdc
+corner WC slow @SLOW_LIBS@
+corner TC typical @TYPICAL_LIBS@
+corner BC fast @FAST_LIBS@
+rcx WC @RCX@
+rcx BC @RCX@

@@ -1,0 +1,10 @@
+# expect: missing or unreadable file .*/no_such_netlist.v
+design gcd
+odb @BLOCK@/6_final.odb
+netlist no_such_netlist.v
+mode func @BLOCK@/6_final.sdc
+corner WC slow @SLOW_LIBS@
+corner TC typical @TYPICAL_LIBS@
+corner BC fast @FAST_LIBS@
+rcx WC @RCX@
+rcx BC @RCX@

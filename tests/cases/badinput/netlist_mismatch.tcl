@@ -1,0 +1,10 @@
+# expect: netlist does not match the database: .* is on .* in the netlist, on .* in the database
+design gcd
+odb @BLOCK@/6_final.odb
+netlist @WORK@/mismatch.v
+mode func @BLOCK@/6_final.sdc
+corner WC slow @SLOW_LIBS@
+corner TC typical @TYPICAL_LIBS@
+corner BC fast @FAST_LIBS@
+rcx WC @RCX@
+rcx BC @RCX@

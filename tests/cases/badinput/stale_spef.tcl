@@ -1,0 +1,11 @@
+# expect: SPEF does not belong to the database: .* has [0-9]+ of [0-9]+ nets off by more than 25% \(first 
+design gcd
+odb @BLOCK@/6_final.odb
+netlist @BLOCK@/6_final.v
+mode func @BLOCK@/6_final.sdc
+corner WC slow @SLOW_LIBS@
+corner TC typical @TYPICAL_LIBS@
+corner BC fast @FAST_LIBS@
+rcx WC @RCX@
+rcx BC @RCX@
+spef WC @WORK@/scaled.spef

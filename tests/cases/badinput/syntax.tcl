@@ -1,0 +1,11 @@
+# expect: syntax.tcl, line 3: invalid command name "place_everything"
+design gcd
+place_everything now
+odb @BLOCK@/6_final.odb
+netlist @BLOCK@/6_final.v
+mode func @BLOCK@/6_final.sdc
+corner WC slow @SLOW_LIBS@
+corner TC typical @TYPICAL_LIBS@
+corner BC fast @FAST_LIBS@
+rcx WC @RCX@
+rcx BC @RCX@

@@ -1,0 +1,11 @@
+# expect: target master with no LEF: fakeram7_64x25
+design gcd
+odb @BLOCK@/6_final.odb
+netlist @BLOCK@/6_final.v
+mode func @BLOCK@/6_final.sdc
+corner WC slow @SLOW_LIBS@
+corner TC typical @TYPICAL_LIBS@
+corner BC fast @FAST_LIBS@
+rcx WC @RCX@
+rcx BC @RCX@
+target_lib WC @NLDM@/fakeram7_64x25.lib

@@ -1,0 +1,155 @@
+#!/usr/bin/env bash
+# Tests of the recoup command and its OpenROAD sessions on the small routed block
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/badinput
+work=${RECOUP_TEST_WORK:-$root/build/tcl-timing/tests}
+block=${RECOUP_TEST_BLOCK:-$root/build/devblock/results/asap7/gcd/base}
+nldm=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+rcx=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/rcx_patterns.rules
+recoup=$root/bin/recoup
+passed=0
+failed=0
+
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1: $2"; failed=$((failed + 1)); }
+
+# A missing block or kit is a failure, not a skip.
+for file in "$block/6_final.odb" "$block/6_final.v" "$block/6_final.sdc" "$block/6_final.spef" \
+            "$block/4_cts.odb" "$rcx"; do
+    if [ ! -r "$file" ]; then
+        fail setup "missing $file"
+        echo "$passed passed, $failed failed"
+        exit 1
+    fi
+done
+
+rm -rf "$work"
+mkdir -p "$work"
+
+libs() {
+    local corner=$1 skip=${2:-none} family vt
+    for vt in LVT RVT SLVT; do
+        for family in AO INVBUF OA SEQ SIMPLE; do
+            [ "$family" = "$skip" ] && continue
+            ls "$nldm"/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib* | grep -v 250407 | head -1
+        done
+    done | tr '\n' ' '
+}
+slow_libs=$(libs SS)
+typical_libs=$(libs TT)
+fast_libs=$(libs FF)
+slow_no_invbuf=$(libs SS INVBUF)
+
+expand() {
+    sed -e "s#@BLOCK@#$block#g" -e "s#@NLDM@#$nldm#g" -e "s#@RCX@#$rcx#g" -e "s#@WORK@#$work#g" \
+        -e "s#@SLOW_LIBS_NO_INVBUF@#$slow_no_invbuf#g" -e "s#@SLOW_LIBS@#$slow_libs#g" \
+        -e "s#@TYPICAL_LIBS@#$typical_libs#g" -e "s#@FAST_LIBS@#$fast_libs#g" "$1" > "$2"
+}
+
+# Broken inputs made at test time from the routed block
+sed -E '0,/\.A\(([^)]*)\)/s//.A(reset)/' "$block/6_final.v" > "$work/mismatch.v"
+awk '/^\*D_NET/ { $3 = $3 * 2 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 }
+     cap && $1 ~ /^[0-9]+$/ { $NF = $NF * 2 } { print }' "$block/6_final.spef" > "$work/scaled.spef"
+cp "$cases/bad.sdc" "$work/bad.sdc"
+
+# Good inputs pass the checks
+expand "$cases/good.tcl" "$work/good.tcl"
+if "$recoup" check --inputs "$work/good.tcl" > "$work/good.log" 2>&1; then
+    pass good_inputs
+else
+    fail good_inputs "recoup check refused good inputs: $(grep 'recoup: error' "$work/good.log")"
+fi
+
+# The owner's own SPEF of the block is accepted
+expand "$cases/good_spef.tcl" "$work/good_spef.tcl"
+if "$recoup" check --inputs "$work/good_spef.tcl" > "$work/good_spef.log" 2>&1 \
+   && grep -q "owner SPEF .* nets differ by more than" "$work/good_spef.log"; then
+    pass owner_spef_accepted
+else
+    fail owner_spef_accepted "$(grep 'recoup: error' "$work/good_spef.log")"
+fi
+
+# Every bad input gives one error line, exit status 2 and only error.txt
+for template in "$cases"/*.tcl; do
+    name=$(basename "$template" .tcl)
+    expect=$(sed -n 's/^# expect: //p' "$template")
+    [ -z "$expect" ] && continue
+    expand "$template" "$work/$name.tcl"
+    out=$work/run_$name
+    "$recoup" run --inputs "$work/$name.tcl" --settings "$root/etc/recoup.settings" --out "$out" \
+        > "$work/$name.stdout" 2> "$work/$name.stderr"
+    status=$?
+    line=$(grep '^recoup: error: ' "$work/$name.stderr")
+    if [ $status -ne 2 ]; then
+        fail "$name" "exit status $status, expected 2 ($line)"
+    elif [ "$(echo "$line" | wc -l)" -ne 1 ] || ! echo "$line" | grep -Eq -- "$expect"; then
+        fail "$name" "message '$line' does not match '$expect'"
+    elif [ "$(ls -A "$out")" != "error.txt" ]; then
+        fail "$name" "run folder holds $(ls -A "$out" | tr '\n' ' ')"
+    elif [ "$(cat "$out/error.txt")" != "$line" ]; then
+        fail "$name" "error.txt differs from the printed line"
+    else
+        pass "$name"
+    fi
+done
+
+# A run folder that is not empty is refused and left alone
+mkdir -p "$work/busy"
+echo keep > "$work/busy/notes.txt"
+"$recoup" run --inputs "$work/good.tcl" --out "$work/busy" > /dev/null 2> "$work/busy.stderr"
+status=$?
+if [ $status -eq 2 ] && grep -q "must be empty or absent" "$work/busy.stderr" \
+   && [ "$(ls -A "$work/busy")" = "notes.txt" ]; then
+    pass busy_run_folder
+else
+    fail busy_run_folder "exit status $status, folder holds $(ls -A "$work/busy" | tr '\n' ' ')"
+fi
+
+# A change list with a bad checksum is refused naming its line
+"$recoup" replay --inputs "$work/good.tcl" --changes "$cases/bad_checksum.txt" --out "$work/replay" \
+    > /dev/null 2> "$work/replay.stderr"
+status=$?
+line=$(grep '^recoup: error: ' "$work/replay.stderr")
+if [ $status -ne 2 ]; then
+    fail bad_checksum "exit status $status, expected 2 ($line)"
+elif ! echo "$line" | grep -Eq "line 2.*checksum"; then
+    fail bad_checksum "message '$line' does not name line 2 and the checksum"
+elif [ -e "$work/replay" ] && [ -n "$(ls -A "$work/replay")" ]; then
+    fail bad_checksum "output folder holds $(ls -A "$work/replay" | tr '\n' ' ')"
+else
+    pass bad_checksum
+fi
+
+# Buffer removal is timed on the joined RC networks
+if RECOUP_TEST_DB=$block/6_final.odb RECOUP_TEST_SPEF=$block/6_final.spef \
+   RECOUP_TEST_SDC=$block/6_final.sdc RECOUP_TEST_LIBS="$slow_libs" RECOUP_TEST_OUT=$work/merge \
+   openroad -no_init -no_splash -exit "$root/tests/tcl/merge_test.tcl" > "$work/merge.log" 2>&1 \
+   && grep -q "^ok: merged wire delay matches" "$work/merge.log"; then
+    pass merged_parasitics
+else
+    fail merged_parasitics "$(grep -E '^(FAIL|Error)' "$work/merge.log" | head -1)"
+fi
+
+# The pass loop end to end with the stand-in engine and a fixed change list
+expand "$cases/good.tcl" "$work/standin.tcl"
+printf 'scene_jobs 3\nthreads 1\nmax_passes 2\n' > "$work/standin.settings"
+RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$root/tests/cases/standin/gcd_changes.txt \
+    "$recoup" run --inputs "$work/standin.tcl" --settings "$work/standin.settings" --out "$work/standin" \
+    > "$work/standin.log" 2>&1
+status=$?
+missing=""
+for file in snap/0/cells.tsv snap/0/nets.tsv snap/1/scene_func_WC/timing.tsv pass/0/changes.txt \
+            result/changes.txt result/netlist.v result/result.def result/result.odb result/report.txt \
+            result/candidates.tsv; do
+    [ -s "$work/standin/$file" ] || missing="$missing $file"
+done
+if [ $status -le 1 ] && [ -z "$missing" ]; then
+    pass standin_run
+else
+    fail standin_run "exit status $status, missing:$missing ($(grep 'recoup: error' "$work/standin.log"))"
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
