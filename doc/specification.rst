@@ -102,7 +102,7 @@ name                        default  meaning
 ``spef_tolerance_pct``      25       net capacitance difference above which an owner's
                                      SPEF net is taken as not belonging to the database
 ``spef_mismatch_pct``       1        share of mismatching nets that refuses the SPEF
-``probe_nets``              2000     largest number of nets in the noise probe sample
+``probe_nets``              200      largest number of nets in the noise probe sample
 ``probe_percentile``        99       percentile of setup slack loss used as setup noise
 ``max_passes``              3        planning passes
 ``max_reroutes``            2        reroutes in settling, the first one included

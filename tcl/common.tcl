@@ -8,7 +8,7 @@ namespace eval recoup {
         start_tolerance_ps 1
         spef_tolerance_pct 25
         spef_mismatch_pct 1
-        probe_nets 2000
+        probe_nets 200
         probe_percentile 99
         max_passes 3
         max_reroutes 2

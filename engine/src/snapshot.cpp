@@ -165,8 +165,9 @@ void readScene(SceneRecord& scene) {
                       row.error("kind must be cell or net, not '" + row.text(2) + "'");
                   }
                   arc.sense = parseSense(row, 3);
-                  arc.delay[0] = row.number(4);
-                  arc.delay[1] = row.number(5);
+                  // A transition the arc does not have is NaN, which the max and min of propagation skip
+                  arc.delay[0] = row.numberOrMissing(4);
+                  arc.delay[1] = row.numberOrMissing(5);
                   scene.arcs.push_back(std::move(arc));
               });
 
