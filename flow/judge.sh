@@ -4,6 +4,7 @@
 # usage: flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v
 #            --result RESULT.odb --null NULL.odb --leakage-pct N --out FOLDER
 #            [--baseline FIGURES_DIR] [--dont-touch "PATTERN ..."] [-j CORES]
+#            [--define NAME=VALUE ...]
 #
 # The signoff configuration takes the database judged as [vars] odb, the start database as
 # start_odb and the start netlist as start_netlist. signoff writes each database's netlist itself,
@@ -15,6 +16,7 @@ root=$(cd "$here/.." && pwd)
 
 config="" start="" start_netlist="" result="" null=""
 leakage_pct="" baseline="" dont_touch="" out="" cores=3
+defines=()
 while [ $# -gt 0 ]; do
     case $1 in
         --config) config=$2 ;;
@@ -27,6 +29,7 @@ while [ $# -gt 0 ]; do
         --dont-touch) dont_touch=$2 ;;
         --out) out=$2 ;;
         -j) cores=$2 ;;
+        --define) defines+=(-D "$2") ;;
         *) echo "judge: unknown option $1" >&2; exit 2 ;;
     esac
     shift 2
@@ -62,7 +65,7 @@ for run in start result null; do
     mkdir -p "$folder"
     echo "judge: signoff on the $run ($database)"
     (cd "$root" && signoff run "$config" --only timing,placement,routing,logic --out "$folder/signoff" \
-        -j "$cores" -D odb="$database" -D start_odb="$start" -D start_netlist="$start_netlist") \
+        -j "$cores" -D odb="$database" -D start_odb="$start" -D start_netlist="$start_netlist" "${defines[@]}") \
         >"$folder/signoff.log" 2>&1
     status=$?
     tail -n 1 "$folder/signoff.log"

@@ -16,6 +16,31 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 
+copy_tree() {
+    mkdir -p "$1/build"
+    (cd "$root" && git ls-files -z | xargs -0 cp --parents -t "$1")
+    for kept in devblock fft; do
+        [ -e "$root/build/$kept" ] && ln -s "$(readlink -f "$root/build/$kept")" "$1/build/$kept"
+    done
+}
+
+# Each check must pass on a clean copy first, so a check that cannot run is never taken as a catch
+declare -A clean=()
+count=0
+while IFS=$'\t' read -r id group file line operator before after check status; do
+    [ "$id" = "id" ] || [ "$status" != "active" ] || [ -n "${clean[$check]:-}" ] && continue
+    count=$((count + 1))
+    tree=$work/clean-$count/tree
+    copy_tree "$tree"
+    if (cd "$tree" && eval "$check") >"$work/clean-$count/check.log" 2>&1; then
+        clean[$check]=pass
+        echo "clean copy passes: $check"
+    else
+        clean[$check]=fail
+        echo "FAIL  clean copy fails: $check (see $work/clean-$count/check.log)"
+    fi
+done <"$table"
+
 while IFS=$'\t' read -r id group file line operator before after check status; do
     [ "$id" = "id" ] && continue
     if [ "$status" != "active" ]; then
@@ -23,12 +48,14 @@ while IFS=$'\t' read -r id group file line operator before after check status; d
         continue
     fi
 
+    if [ "${clean[$check]:-}" != pass ]; then
+        echo "FAIL  $id: its check does not pass on a clean copy"
+        missed=$((missed + 1))
+        continue
+    fi
+
     tree=$work/$id/tree
-    mkdir -p "$tree/build"
-    (cd "$root" && git ls-files -z | xargs -0 cp --parents -t "$tree")
-    for kept in devblock fft; do
-        [ -e "$root/build/$kept" ] && ln -s "$(readlink -f "$root/build/$kept")" "$tree/build/$kept"
-    done
+    copy_tree "$tree"
 
     if ! python3 "$root/tests/faults/plant.py" "$tree/$file" "$line" "$before" "$after" >"$work/$id/plant.log" 2>&1; then
         echo "FAIL  $id: could not plant ($(tail -n 1 "$work/$id/plant.log"))"
