@@ -28,7 +28,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - Scene sessions join the two extracted networks at the buffer's input
        and output nodes and annotate the merged net, as the engine models it.
-     - not yet covered
+     - ``tests/tcl/merge_test.tcl``: the delay to a moved load on the
+       joined networks equals an Elmore figure worked out from the SPEF
+       text (1.401 ps), not the unannotated 0.000 ps
    * - R2
      - The start is timed on the owner's SPEF (nominal, or stale) and the
        result on the judge's extraction, which scales capacitance by corner.
@@ -38,7 +40,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - The start is extracted at every corner with the judge's rules and all
        timing uses that. The owner's SPEF is compared net by net and refused
        when it does not belong to the database.
-     - not yet covered
+     - ``tests/cases/badinput/stale_spef.tcl`` (a stale SPEF is refused
+       with nothing written); the start tolerance against the judge is
+       not yet measured
    * - R3
      - A removed hold cell leaves an endpoint at the guard, the reroute takes
        it below zero, and settling undoes swaps and picks faster Vt, which
@@ -49,14 +53,16 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        Vt of equal footprint), checked against setup in every mode. Restores
        come last and the last round is in place. The hold guard uses the
        largest probe loss.
-     - not yet covered
+     - ``engine_settle_hold_in_place`` (in-place repair by a slower
+       variant, setup checked); no full-size run yet
    * - R4
      - A database written after extraction loses the router's patches, so the
        routing check finds markers on a clean route.
      - serious
      - The database and DEF are written straight after detailed route and
        extraction runs in a separate session.
-     - not yet covered
+     - ``tests/layout`` reload case: the written database has no marker
+       the start lacks, while a copy written after extraction has 5,789
    * - R5
      - A stock ASAP7 run with LVT and SLVT only puts no RVT master in the
        database, so every LVT to RVT swap fails and the 25% budget cannot be
@@ -65,7 +71,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - Target libraries are an explicit input. The stock FFT run gets all
        three flavours, LVT first, and the budget is worked out again from
        the start's real Vt mix.
-     - not yet covered
+     - FFT stock flow with all three flavours, LVT first
+       (``runs/fft-start``); a target flavour outside the database is not
+       yet tested
    * - R6
      - Two chained hold buffers are removed by net name. The first removal
        drops the net the second names, and replay fails half way with the
@@ -73,7 +81,8 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - moderate
      - A removal names only the buffer, and replay applies the whole list to
        an in-memory copy before touching the database.
-     - not yet covered
+     - ``engine_buffer_chain_removal``; ``tests/layout`` chain removal in
+       three orders and five bad lists that leave the database unchanged
    * - R7
      - An endpoint that meets setup at the start but below the guard breaks
        its limit before any move, so either no move is accepted or settling
@@ -81,7 +90,7 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - The setup limit of an endpoint met at the start is the lower of the
        guard and its start slack.
-     - not yet covered
+     - ``engine_r7_endpoint_below_guard``
    * - R8
      - The ECO reroute rips up neighbours, dont-touch nets and clock trunks
        among them, which moves latency and breaks the dont-touch order
@@ -90,34 +99,41 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - Dont-touch and clock nets keep their wires. They are compared with
        the start after every reroute and by the judge, and a difference
        stops the run.
-     - not yet covered
+     - ``tests/layout`` held-net cases and the judge's ``wires_clock``
+       and ``wires_dont_touch`` cases; the first resize on the
+       development block did move a clock trunk until held nets were
+       routed as fixed
    * - R9
      - Guards stored as per-block figures need a tool run to measure, and
        after a netlist drop the old figure belongs to another netlist.
      - serious
      - Guards are worked out inside every run from a documented default, the
        noise probe and the largest check-pass error.
-     - not yet covered
+     - ``engine_guards_first_pass``, ``engine_guards_raised_undo``; the
+       netlist-drop run is not built yet
    * - R10
      - A restore-and-reroute settle round costs about 20 minutes, and three
        of them push the run to nearly two hours.
      - moderate
      - At most two reroutes, in-place repair first, the last round in place.
-     - not yet covered
+     - ``engine_settle_restore_needed`` (exit 3 only while a reroute is
+       left); no full-size timing yet
    * - R11
      - Four checked batches of a few thousand moves cannot reach the 20,000
        or more swaps that the ASAP7 budget needs.
      - moderate
      - A pass has no fixed size. It takes every move its timing allows and
        the check pass times them all.
-     - not yet covered
+     - ``engine_no_batch_limit_300``; 6,101 moves in one pass on the
+       reduced FFT
    * - R12
      - The shipped fakeram7 models OR each write into the stored word, and
        four of them are empty stubs, so the smoke test fails or tests
        nothing.
      - moderate
      - The block carries its own behavioural models of the macros it uses.
-     - not yet covered
+     - ``tests/cases/fft/tb/sram_model_tb.sv``, seen failing on a copy of
+       the shipped model
    * - S1
      - On the one-Vt IHP block a reroute takes 5 ps from an unedited
        endpoint with 2 ps of hold slack. Settling has no slower Vt, a
@@ -137,7 +153,7 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - The engine reads the setup, hold, recovery and removal tables and
        moves the required time at a swapped cell's data pin by their
        difference.
-     - not yet covered
+     - ``engine_flop_setup_constraint``
    * - S3
      - The noise probe reroutes every candidate's nets and outlasts the
        planning passes that need its guards. With the default guard the
@@ -147,7 +163,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - The probe works on a bounded sample of nets so it ends within the
        first pass, and when the measured guards rise the engine undoes moves
        until every endpoint meets its new limit before any reroute.
-     - not yet covered
+     - ``engine_guards_raised_undo``; the probe is bounded by
+       ``probe_nets``, since 2,000 nets took 35 minutes on the reduced
+       FFT
    * - S4
      - A flop outside the arrays is downsized. Its clock pin moves, replay
        destroys the leaf clock net, and the clock wire comparison stops the
@@ -155,4 +173,5 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - A cell with a pin on a clock net takes only swaps of equal footprint
        and is held fixed in legalization.
-     - not yet covered
+     - ``engine_protected_cells`` (reason ``clock_pin``); replay also
+       refuses a resize on a cell with a clock pin

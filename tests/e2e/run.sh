@@ -1,0 +1,44 @@
+#!/bin/bash
+# Reduced FFT end to end: stock start, recoup, null run and judge
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+out=build/e2e
+cores=${E2E_CORES:-8}
+
+make fft-start-reduced FFT_REDUCED_CORES="$cores"
+work=$(tests/cases/fft/flow/flow.sh reduced --where)
+start=$work/results/asap7/fft_reduced/base
+
+rm -rf "$out"
+tests/cases/fft/flow/recoup_inputs.sh reduced "$out"
+
+# recoup exits 1 when it wrote a result with failures named; the judge decides
+status=0
+bin/recoup run --inputs "$out/inputs.tcl" --settings etc/recoup.settings --out "$out/run" || status=$?
+if [ $status -gt 1 ]; then
+    echo "e2e: recoup failed with exit $status"
+    exit 1
+fi
+sed -n '1,40p' "$out/run/result/report.txt"
+
+flow/null_run.sh --inputs "$out/inputs.tcl" --run "$out/run" --out "$out/null"
+
+# The leakage bar belongs to the full-size block; here every other bar must hold
+judge_status=0
+flow/judge.sh --config signoff/fft-judge.toml --define size=reduced \
+    --define design=tests/cases/fft/flow/reduced.json \
+    --start "$start/6_final.odb" --start-netlist "$start/1_2_yosys.v" \
+    --result "$out/run/result/result.odb" --null "$out/null/result.odb" \
+    --leakage-pct 25 --out "$out/judge" -j "$cores" || judge_status=$?
+if [ ! -s "$out/judge/bars.tsv" ]; then
+    echo "e2e: the judge wrote no bars (exit $judge_status)"
+    exit 1
+fi
+awk -F'\t' '$1 == "leakage"' "$out/judge/bars.tsv"
+failing=$(awk -F'\t' 'NR > 1 && $1 != "leakage" && $6 != "PASS"' "$out/judge/bars.tsv")
+if [ -n "$failing" ]; then
+    echo "e2e: bars failing besides leakage:"
+    echo "$failing"
+    exit 1
+fi
+echo "e2e: every bar but leakage holds on the reduced block"
