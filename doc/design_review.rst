@@ -124,8 +124,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - moderate
      - A pass has no fixed size. It takes every move its timing allows and
        the check pass times them all.
-     - ``engine_no_batch_limit_300``; 6,101 moves in one pass on the
-       reduced FFT
+     - ``engine_no_batch_limit_300``; the first pass on the reduced FFT
+       took 6,103 moves, most of them undone by the check pass (see
+       ``runs/``)
    * - R12
      - The shipped fakeram7 models OR each write into the stored word, and
        four of them are empty stubs, so the smoke test fails or tests
