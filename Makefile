@@ -21,8 +21,8 @@ test-engine: engine
 test-fft-rtl:
 	bash tests/cases/fft/tb/run.sh reduced
 
-test-tcl: engine
-	bash tests/tcl/run.sh
+test-tcl: engine devblock
+	bash tests/tcl/run_tests.sh
 
 test-layout: devblock
 	bash tests/layout/run.sh

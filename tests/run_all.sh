@@ -26,6 +26,10 @@ suite() {
     grep -E '^[0-9]+ passed, [0-9]+ failed|tests passed|tests failed' "$log" | tail -n 1 | sed 's/^/    /'
 }
 
+# The reduced stock start takes longest, so it starts first and the short suites run beside it
+make fft-start-reduced FFT_REDUCED_CORES=6 >build/test-logs/fft-start-reduced.log 2>&1 &
+start_job=$!
+
 suite engine make test-engine
 suite fft-rtl make test-fft-rtl
 suite fft-frozen bash tests/cases/fft/check_frozen.sh
@@ -33,7 +37,13 @@ suite devblock make devblock
 suite tcl make test-tcl
 suite layout make test-layout
 suite judge make test-judge
+echo "=== waiting for the reduced start"
+if ! wait $start_job; then
+    echo "    the reduced start failed, last lines of build/test-logs/fft-start-reduced.log:"
+    tail -n 25 build/test-logs/fft-start-reduced.log | sed 's/^/    /'
+fi
 suite e2e-reduced bash tests/e2e/run.sh
+suite faults bash tests/faults/run.sh
 
 echo
 if ((failed)); then
