@@ -20,6 +20,7 @@ add_executable(recoup-engine
   src/run.cpp
   src/plan.cpp
   src/settle.cpp
+  src/predict.cpp
   src/main.cpp)
 target_compile_options(recoup-engine PRIVATE -Wall -Wextra)
 target_link_libraries(recoup-engine PRIVATE ZLIB::ZLIB Threads::Threads)
@@ -30,7 +31,7 @@ set(RECOUP_ENGINE $<TARGET_FILE:recoup-engine>)
 # own quick checks
 add_test(NAME engine_self_usage COMMAND recoup-engine)
 set_tests_properties(engine_self_usage PROPERTIES WILL_FAIL TRUE)
-foreach(mode plan bad_header)
+foreach(mode plan bad_header predict)
   add_test(NAME engine_self_${mode}
     COMMAND ${CMAKE_COMMAND} -DENGINE=${RECOUP_ENGINE} -DMODE=${mode}
             -DCASE=${CMAKE_CURRENT_SOURCE_DIR}/tests/tiny

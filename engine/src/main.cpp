@@ -11,6 +11,8 @@ namespace {
 const char* kUsage =
     "usage: recoup-engine plan RUN_DIR PASS\n"
     "       recoup-engine settle RUN_DIR ROUND\n"
+    "       recoup-engine predict RUN_DIR PASS CHANGES OUT\n"
+    "       recoup-engine accuracy PREDICT SNAPSHOT\n"
     "       recoup-engine liberty FILE ...\n";
 
 int parseIndex(const std::string& text, const char* what) {
@@ -65,6 +67,13 @@ int main(int argc, char** argv) {
                 return recoup::runPlan(folder, parseIndex(argv[3], "PASS"));
             }
             return recoup::runSettle(folder, parseIndex(argv[3], "ROUND"));
+        }
+        if (command == "predict" && argc == 6) {
+            return recoup::runPredict(folderArgument(argv[2]), parseIndex(argv[3], "PASS"),
+                                      argv[4], argv[5]);
+        }
+        if (command == "accuracy" && argc == 4) {
+            return recoup::runAccuracy(argv[2], folderArgument(argv[3]));
         }
         std::cerr << "recoup-engine: error: bad command line\n" << kUsage;
         return 2;

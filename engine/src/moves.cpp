@@ -14,6 +14,9 @@ namespace {
 
 constexpr double kEpsilon = 1e-6;
 
+// Slew change at a load pin below which its cell is not evaluated again (ps)
+constexpr double kSlewStep = 0.05;
+
 TimingKind constraintKind(const std::string& check) {
     if (check == "setup" || check == "clock_gating_setup") {
         return TimingKind::Setup;
@@ -111,7 +114,11 @@ double LibrarySet::leakage(const std::string& master) const {
 // Engine
 
 Engine::Engine(Design& designIn, std::vector<Scene>& scenesIn, const LibrarySet& libraries)
-    : design(designIn), scenes(scenesIn), libraries_(libraries) {}
+    : design(designIn), scenes(scenesIn), libraries_(libraries) {
+    for (const Instance& instance : design.instances) {
+        referenceMaster_.push_back(instance.master);
+    }
+}
 
 void Engine::setLimits(const Guards& guards) {
     guards_ = guards;
@@ -207,97 +214,127 @@ void Engine::changeSlew(Scene& scene, SceneChange& change, int pin,
     scene.setSlew(pin, std::max(0.0, value[0]), std::max(0.0, value[1]));
 }
 
-// The driver of a net sees a new load: its arcs change by the table difference.
-void Engine::updateDriver(Scene& scene, SceneChange& change, int net, double capBefore,
-                          double capAfter) {
-    int driver = design.nets[net].driver;
-    if (driver < 0 || design.pins[driver].instance < 0) {
-        return;
+const LibCell* Engine::referenceCell(const Scene& scene, int instance) const {
+    if (static_cast<size_t>(instance) < referenceMaster_.size()) {
+        return cell(scene, referenceMaster_[instance]);
     }
-    const Instance& instance = design.instances[design.pins[driver].instance];
-    auto moved = change.newDriver.find(driver);
-    const LibCell* driverCell =
-        moved != change.newDriver.end() ? moved->second : cell(scene, instance.master);
-    std::array<double, 2> slewOld = {-kInfinity, -kInfinity};
-    std::array<double, 2> slewNew = {-kInfinity, -kInfinity};
-    for (int index : scene.fanin[driver]) {
-        const Arc& arc = scene.arcs[index];
-        if (!arc.cell) {
-            continue;
-        }
-        std::array<double, 2> delayBefore, slewBefore, delayAfter, slewAfter;
-        const std::string& from = design.pins[arc.from].libPin;
-        const std::string& to = design.pins[driver].libPin;
-        if (!arcValues(driverCell, from, to, scene.slew[arc.from], capBefore, delayBefore,
-                       slewBefore) ||
-            !arcValues(driverCell, from, to, scene.slew[arc.from], capAfter, delayAfter,
-                       slewAfter)) {
-            continue;
-        }
-        scene.setDelay(index, arc.delay[0] + delayAfter[0] - delayBefore[0],
-                       arc.delay[1] + delayAfter[1] - delayBefore[1]);
-        if (!arc.active) {
-            continue;
-        }
-        for (int t = 0; t < 2; t++) {
-            slewOld[t] = std::max(slewOld[t], slewBefore[t]);
-            slewNew[t] = std::max(slewNew[t], slewAfter[t]);
-        }
-    }
-    std::array<double, 2> slewChange = {0.0, 0.0};
-    for (int t = 0; t < 2; t++) {
-        if (std::isfinite(slewOld[t]) && std::isfinite(slewNew[t])) {
-            slewChange[t] = slewNew[t] - slewOld[t];
-        }
-    }
-    if (slewChange[0] != 0.0 || slewChange[1] != 0.0) {
-        changeSlew(scene, change, driver,
-                   {scene.slew[driver][0] + slewChange[0], scene.slew[driver][1] + slewChange[1]});
+    return cell(scene, design.instances[instance].master);
+}
+
+void Engine::schedule(Scene& scene, SceneChange& change, int driver) {
+    if (driver >= 0) {
+        change.work.insert({scene.level[driver], driver});
     }
 }
 
-// A load pin sees a new input slew: the arcs of its cell change by the table difference.
-void Engine::updateFanout(Scene& scene, SceneChange& change, int pin,
-                          const std::array<double, 2>& newSlew) {
-    std::array<double, 2> oldSlew = scene.slew[pin];
-    changeSlew(scene, change, pin, newSlew);
+void Engine::scheduleNet(Scene& scene, SceneChange& change, int net) {
+    if (net >= 0) {
+        schedule(scene, change, design.nets[net].driver);
+    }
+}
+
+// Drivers are taken in level order, so a cell is evaluated once after all its inputs moved.
+void Engine::settleSlews(Scene& scene, SceneChange& change) {
+    while (!change.work.empty()) {
+        int driver = change.work.begin()->second;
+        change.work.erase(change.work.begin());
+        refreshDriver(scene, change, driver);
+    }
+}
+
+// A cell output: every arc into it is the timer's delay plus the table difference between
+// the reference point (the timer's master, input slew and load) and the present one.
+void Engine::refreshDriver(Scene& scene, SceneChange& change, int driver) {
+    const Pin& pin = design.pins[driver];
+    if (pin.instance >= 0 && !design.instances[pin.instance].removed) {
+        const LibCell* now = cell(scene, design.instances[pin.instance].master);
+        const LibCell* then = referenceCell(scene, pin.instance);
+        double load = pin.net >= 0 ? scene.loads[pin.net].totalCap : 0.0;
+        double referenceLoad = pin.net >= 0 ? scene.referenceCap[pin.net] : 0.0;
+        std::array<double, 2> slewNow = {-kInfinity, -kInfinity};
+        std::array<double, 2> slewThen = {-kInfinity, -kInfinity};
+        for (int index : scene.fanin[driver]) {
+            const Arc& arc = scene.arcs[index];
+            if (!arc.cell) {
+                continue;
+            }
+            const std::string& from = design.pins[arc.from].libPin;
+            std::array<double, 2> delayBefore, slewBefore, delayAfter, slewAfter;
+            if (!arcValues(then, from, pin.libPin, scene.referenceSlew[arc.from], referenceLoad,
+                           delayBefore, slewBefore) ||
+                !arcValues(now, from, pin.libPin, scene.slew[arc.from], load, delayAfter,
+                           slewAfter)) {
+                continue;
+            }
+            double rise = arc.reference[0] + delayAfter[0] - delayBefore[0];
+            double fall = arc.reference[1] + delayAfter[1] - delayBefore[1];
+            if (std::fabs(rise - arc.delay[0]) > 1e-9 || std::fabs(fall - arc.delay[1]) > 1e-9) {
+                scene.setDelay(index, rise, fall);
+            }
+            if (!arc.active) {
+                continue;
+            }
+            for (int t = 0; t < 2; t++) {
+                slewThen[t] = std::max(slewThen[t], slewBefore[t]);
+                slewNow[t] = std::max(slewNow[t], slewAfter[t]);
+            }
+        }
+        std::array<double, 2> value = scene.slew[driver];
+        for (int t = 0; t < 2; t++) {
+            if (std::isfinite(slewThen[t]) && std::isfinite(slewNow[t])) {
+                value[t] = scene.referenceSlew[driver][t] + slewNow[t] - slewThen[t];
+            }
+        }
+        if (std::fabs(value[0] - scene.slew[driver][0]) > 1e-9 ||
+            std::fabs(value[1] - scene.slew[driver][1]) > 1e-9) {
+            changeSlew(scene, change, driver, value);
+        }
+    }
+    if (pin.net < 0) {
+        return;
+    }
+    for (int load : design.nets[pin.net].loads) {
+        refreshLoad(scene, change, load,
+                    {scene.slew[driver][0] + scene.degrade[load][0],
+                     scene.slew[driver][1] + scene.degrade[load][1]});
+    }
+}
+
+// Small slew changes are dropped here, which bounds how far one move reaches. The next
+// refresh of the pin works from the reference again, so nothing accumulates.
+void Engine::refreshLoad(Scene& scene, SceneChange& change, int pin,
+                         const std::array<double, 2>& value) {
+    if (std::fabs(value[0] - scene.slew[pin][0]) < kSlewStep &&
+        std::fabs(value[1] - scene.slew[pin][1]) < kSlewStep) {
+        return;
+    }
+    changeSlew(scene, change, pin, value);
+    for (int index : scene.fanout[pin]) {
+        if (scene.arcs[index].cell) {
+            schedule(scene, change, scene.arcs[index].to);
+        }
+    }
+    refreshShifts(scene, change, pin);
+}
+
+// Constraints of a register pin, from the reference master and slews to the present ones
+void Engine::refreshShifts(Scene& scene, SceneChange& change, int pin) {
     int instanceIndex = design.pins[pin].instance;
     if (instanceIndex < 0) {
         return;
     }
-    const Instance& instance = design.instances[instanceIndex];
-    const LibCell* loadCell = cell(scene, instance.master);
-    for (int index : scene.fanout[pin]) {
-        const Arc& arc = scene.arcs[index];
-        if (!arc.cell) {
-            continue;
-        }
-        int out = arc.to;
-        int outNet = design.pins[out].net;
-        double load = outNet >= 0 ? scene.loads[outNet].totalCap : 0.0;
-        std::array<double, 2> delayBefore, slewBefore, delayAfter, slewAfter;
-        const std::string& from = design.pins[pin].libPin;
-        const std::string& to = design.pins[out].libPin;
-        if (!arcValues(loadCell, from, to, oldSlew, load, delayBefore, slewBefore) ||
-            !arcValues(loadCell, from, to, scene.slew[pin], load, delayAfter, slewAfter)) {
-            continue;
-        }
-        scene.setDelay(index, arc.delay[0] + delayAfter[0] - delayBefore[0],
-                       arc.delay[1] + delayAfter[1] - delayBefore[1]);
-    }
-
-    // a data pin of a register: its constraint moves with the slew
+    const LibCell* now = cell(scene, design.instances[instanceIndex].master);
+    const LibCell* then = referenceCell(scene, instanceIndex);
     for (int endpointIndex : scene.endpointsAt[pin]) {
         Endpoint& endpoint = scene.endpoints[endpointIndex];
         if (constraintKind(endpoint.check) == TimingKind::Other) {
             continue;
         }
-        std::array<double, 2> shift = endpoint.shift;
+        std::array<double, 2> shift;
         for (int t = 0; t < 2; t++) {
-            double before = constraintValue(scene, loadCell, instanceIndex, endpoint, t, oldSlew);
-            double after =
-                constraintValue(scene, loadCell, instanceIndex, endpoint, t, scene.slew[pin]);
-            shift[t] += endpoint.setupLike ? before - after : after - before;
+            double before = constraintValue(scene, then, instanceIndex, endpoint, t, true);
+            double after = constraintValue(scene, now, instanceIndex, endpoint, t, false);
+            shift[t] = endpoint.setupLike ? before - after : after - before;
         }
         scene.setShift(endpointIndex, shift[0], shift[1]);
         change.shifted.push_back(endpointIndex);
@@ -306,8 +343,7 @@ void Engine::updateFanout(Scene& scene, SceneChange& change, int pin,
 
 // Setup (or hold, recovery, removal) value of the constraint at an endpoint's data pin
 double Engine::constraintValue(const Scene& scene, const LibCell* libCell, int instance,
-                               const Endpoint& endpoint, int transition,
-                               const std::array<double, 2>& dataSlew) const {
+                               const Endpoint& endpoint, int transition, bool reference) const {
     if (!libCell) {
         return 0.0;
     }
@@ -315,6 +351,7 @@ double Engine::constraintValue(const Scene& scene, const LibCell* libCell, int i
     if (!pin) {
         return 0.0;
     }
+    const auto& slews = reference ? scene.referenceSlew : scene.slew;
     TimingKind kind = constraintKind(endpoint.check);
     double worst = -kInfinity;
     for (const TimingGroup& group : pin->timing) {
@@ -328,106 +365,46 @@ double Engine::constraintValue(const Scene& scene, const LibCell* libCell, int i
         int clockPin = design.pinOf(instance, group.relatedPin);
         double clockSlew = 0.0;
         if (clockPin >= 0) {
-            clockSlew = scene.slew[clockPin][group.fallingEdge ? 1 : 0];
+            clockSlew = slews[clockPin][group.fallingEdge ? 1 : 0];
         }
-        double value = table.lookup(dataSlew[transition], clockSlew);
+        double value = table.lookup(slews[endpoint.pin][transition], clockSlew);
         worst = std::max(worst, value);
     }
     return std::isfinite(worst) ? worst : 0.0;
 }
 
+// Caps and work for a new master; the design's master is set by the caller before settling.
 void Engine::applyMaster(Scene& scene, SceneChange& change, int instanceIndex,
                          const LibCell* oldCell, const LibCell* newCell) {
     const Instance& instance = design.instances[instanceIndex];
-
-    // input pins load their nets differently
     for (int pin : instance.pins) {
         const Pin& target = design.pins[pin];
-        if (target.output || target.net < 0) {
+        if (target.net < 0) {
+            continue;
+        }
+        change.constrained.push_back(pin);
+        if (target.output) {
+            change.newDriver[pin] = newCell;
+            change.oldDriver[pin] = oldCell;
+            schedule(scene, change, pin);
             continue;
         }
         double delta = libCap(newCell, target.libPin) - libCap(oldCell, target.libPin);
         if (std::fabs(delta) < 1e-12) {
             continue;
         }
-        double before = scene.loads[target.net].totalCap;
-        changeCap(scene, change, target.net, before + delta);
-        updateDriver(scene, change, target.net, before, before + delta);
+        changeCap(scene, change, target.net, scene.loads[target.net].totalCap + delta);
+        scheduleNet(scene, change, target.net);
     }
+}
 
-    // own arcs, and the output slew they give the fanout
-    for (int out : instance.pins) {
-        const Pin& outPin = design.pins[out];
-        if (!outPin.output) {
-            continue;
-        }
-        change.newDriver[out] = newCell;
-        change.oldDriver[out] = oldCell;
-        double load = outPin.net >= 0 ? scene.loads[outPin.net].totalCap : 0.0;
-        std::array<double, 2> slewOld = {-kInfinity, -kInfinity};
-        std::array<double, 2> slewNew = {-kInfinity, -kInfinity};
-        for (int index : scene.fanin[out]) {
-            const Arc& arc = scene.arcs[index];
-            if (!arc.cell) {
-                continue;
-            }
-            const std::string& from = design.pins[arc.from].libPin;
-            std::array<double, 2> delayBefore, slewBefore, delayAfter, slewAfter;
-            if (!arcValues(oldCell, from, outPin.libPin, scene.slew[arc.from], load, delayBefore,
-                           slewBefore) ||
-                !arcValues(newCell, from, outPin.libPin, scene.slew[arc.from], load, delayAfter,
-                           slewAfter)) {
-                continue;
-            }
-            scene.setDelay(index, arc.delay[0] + delayAfter[0] - delayBefore[0],
-                           arc.delay[1] + delayAfter[1] - delayBefore[1]);
-            if (!arc.active) {
-                continue;
-            }
-            for (int t = 0; t < 2; t++) {
-                slewOld[t] = std::max(slewOld[t], slewBefore[t]);
-                slewNew[t] = std::max(slewNew[t], slewAfter[t]);
-            }
-        }
-        std::array<double, 2> slewChange = {0.0, 0.0};
-        for (int t = 0; t < 2; t++) {
-            if (std::isfinite(slewOld[t]) && std::isfinite(slewNew[t])) {
-                slewChange[t] = slewNew[t] - slewOld[t];
-            }
-        }
-        if (slewChange[0] == 0.0 && slewChange[1] == 0.0) {
-            continue;
-        }
-        changeSlew(scene, change, out,
-                   {scene.slew[out][0] + slewChange[0], scene.slew[out][1] + slewChange[1]});
-        if (outPin.net < 0) {
-            continue;
-        }
-        for (int load : design.nets[outPin.net].loads) {
-            updateFanout(scene, change, load,
-                         {scene.slew[load][0] + slewChange[0], scene.slew[load][1] + slewChange[1]});
-        }
+// Settles slews after the netlist edit, then arrivals.
+void Engine::finish(Scene& scene, SceneChange& change, std::vector<int>& reached) {
+    settleSlews(scene, change);
+    for (int pin : change.constrained) {
+        refreshShifts(scene, change, pin);
     }
-
-    // the register's own constraints
-    for (int pin : instance.pins) {
-        for (int endpointIndex : scene.endpointsAt[pin]) {
-            Endpoint& endpoint = scene.endpoints[endpointIndex];
-            if (constraintKind(endpoint.check) == TimingKind::Other) {
-                continue;
-            }
-            std::array<double, 2> shift = endpoint.shift;
-            for (int t = 0; t < 2; t++) {
-                double before = constraintValue(scene, oldCell, instanceIndex, endpoint, t,
-                                                scene.slew[pin]);
-                double after = constraintValue(scene, newCell, instanceIndex, endpoint, t,
-                                               scene.slew[pin]);
-                shift[t] += endpoint.setupLike ? before - after : after - before;
-            }
-            scene.setShift(endpointIndex, shift[0], shift[1]);
-            change.shifted.push_back(endpointIndex);
-        }
-    }
+    scene.propagate(reached);
 }
 
 bool Engine::removable(int instanceIndex, std::string& reason) const {
@@ -490,13 +467,10 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
     double capOut = scene.loads[outNet].totalCap;
     double capAfter = capIn - libCap(bufferCell, design.pins[input].libPin) + capOut;
     changeCap(scene, change, inNet, capAfter);
-    std::array<double, 2> driverSlew = scene.slew[driver];
-    updateDriver(scene, change, inNet, capIn, capAfter);
-    std::array<double, 2> driverSlewChange = {scene.slew[driver][0] - driverSlew[0],
-                                              scene.slew[driver][1] - driverSlew[1]};
+    schedule(scene, change, driver);
     change.fanoutBefore[inNet] = design.nets[inNet].fanout;
 
-    // wire delays in series, the buffer's own delay drops out
+    // wire delays and slew degradation in series, the buffer's own delay drops out
     std::array<double, 2> firstWire = {0.0, 0.0};
     for (int index : scene.fanin[input]) {
         const Arc& arc = scene.arcs[index];
@@ -510,8 +484,6 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
             scene.setActive(index, false);
         }
     }
-    std::array<double, 2> inputSlew = scene.slew[input];
-    std::array<double, 2> outputSlew = scene.slew[output];
     for (int load : design.nets[outNet].loads) {
         std::array<double, 2> secondWire = {0.0, 0.0};
         for (int index : scene.fanin[load]) {
@@ -522,11 +494,8 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
             }
         }
         scene.addArc(driver, load, firstWire[0] + secondWire[0], firstWire[1] + secondWire[1]);
-        std::array<double, 2> newSlew;
-        for (int t = 0; t < 2; t++) {
-            newSlew[t] = scene.slew[load][t] + inputSlew[t] + driverSlewChange[t] - outputSlew[t];
-        }
-        updateFanout(scene, change, load, newSlew);
+        scene.setDegrade(load, scene.degrade[load][0] + scene.degrade[input][0],
+                         scene.degrade[load][1] + scene.degrade[input][1]);
     }
 }
 
@@ -719,8 +688,7 @@ Verdict Engine::tryMove(int instanceIndex, MoveKind kind, const std::string& new
     }
 
     std::string oldMaster = design.instances[instanceIndex].master;
-    bool good = true;
-    for (size_t s = 0; s < scenes.size() && good; s++) {
+    for (size_t s = 0; s < scenes.size(); s++) {
         Scene& scene = scenes[s];
         if (kind == MoveKind::Remove) {
             applyRemoval(scene, changes[s], instanceIndex);
@@ -738,8 +706,9 @@ Verdict Engine::tryMove(int instanceIndex, MoveKind kind, const std::string& new
             owner->instances[instanceIndex].master = oldMaster;
         });
     }
+    bool good = true;
     for (size_t s = 0; s < scenes.size() && good; s++) {
-        scenes[s].propagate(reached[s]);
+        finish(scenes[s], changes[s], reached[s]);
         good = checkScene(scenes[s], changes[s], reached[s], verdict);
     }
 
@@ -765,20 +734,37 @@ Verdict Engine::tryMove(int instanceIndex, MoveKind kind, const std::string& new
 }
 
 void Engine::forceMaster(int instanceIndex, const std::string& newMaster) {
+    forceMove(instanceIndex, MoveKind::Swap, newMaster);
+}
+
+void Engine::forceMove(int instanceIndex, MoveKind kind, const std::string& newMaster) {
     std::string oldMaster = design.instances[instanceIndex].master;
-    for (Scene& scene : scenes) {
-        SceneChange change;
+    std::vector<SceneChange> changes(scenes.size());
+    for (size_t s = 0; s < scenes.size(); s++) {
+        if (kind == MoveKind::Remove) {
+            applyRemoval(scenes[s], changes[s], instanceIndex);
+        } else {
+            applyMaster(scenes[s], changes[s], instanceIndex, cell(scenes[s], oldMaster),
+                        cell(scenes[s], newMaster));
+        }
+    }
+    if (kind == MoveKind::Remove) {
+        removeConnectivity(instanceIndex);
+    } else {
+        design.instances[instanceIndex].master = newMaster;
+    }
+    for (size_t s = 0; s < scenes.size(); s++) {
+        Scene& scene = scenes[s];
         std::vector<int> reached;
-        applyMaster(scene, change, instanceIndex, cell(scene, oldMaster), cell(scene, newMaster));
-        scene.propagate(reached);
-        reached.insert(reached.end(), change.shifted.begin(), change.shifted.end());
+        finish(scene, changes[s], reached);
+        reached.insert(reached.end(), changes[s].shifted.begin(), changes[s].shifted.end());
         for (int index : reached) {
             Endpoint& endpoint = scene.endpoints[index];
             endpoint.current = currentSlack(scene, endpoint);
         }
         scene.commit();
     }
-    design.instances[instanceIndex].master = newMaster;
+    design.journal.clear();
 }
 
 int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& loads) {
@@ -831,9 +817,13 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
     }
 
     // timing on every scene, from the start's figures where it had them
+    while (referenceMaster_.size() < design.instances.size()) {
+        referenceMaster_.push_back(design.instances[referenceMaster_.size()].master);
+    }
     for (Scene& scene : scenes) {
         auto memory = buffer.scenes.find(scene.name);
-        BufferScene figures = memory != buffer.scenes.end() ? memory->second : BufferScene();
+        bool known = memory != buffer.scenes.end();
+        BufferScene figures = known ? memory->second : BufferScene();
         const LibCell* bufferCell = cell(scene, buffer.master);
         scene.addPin();
         scene.addPin();
@@ -858,20 +848,34 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
         double after = std::max(0.0, before - outLoad.totalCap +
                                          libCap(bufferCell, buffer.inputLibPin));
         changeCap(scene, change, mergedNet, after);
-        updateDriver(scene, change, mergedNet, before, after);
+        schedule(scene, change, driver);
 
-        scene.setSlew(inputPin, figures.inputSlew[0], figures.inputSlew[1]);
-        scene.setSlew(outputPin, figures.outputSlew[0], figures.outputSlew[1]);
-        scene.addArc(driver, inputPin, figures.inputWire[0], figures.inputWire[1]);
-        int cellArc = scene.addArc(inputPin, outputPin, figures.cellDelay[0],
-                                   figures.cellDelay[1], true);
-        if (memory == buffer.scenes.end() && bufferCell) {
-            std::array<double, 2> delay, slew;
-            if (arcValues(bufferCell, buffer.inputLibPin, buffer.outputLibPin,
-                          scene.slew[driver], outLoad.totalCap, delay, slew)) {
-                scene.setDelay(cellArc, delay[0], delay[1]);
+        // The buffer's arc is referred to the start's delay, slews and load, or to the
+        // present ones where the start did not time it.
+        std::array<double, 2> cellDelay = figures.cellDelay;
+        std::array<double, 2> inputSlew = figures.inputSlew;
+        std::array<double, 2> outputSlew = figures.outputSlew;
+        double referenceCap = figures.outputLoad.totalCap;
+        if (!known) {
+            inputSlew = scene.slew[driver];
+            referenceCap = outLoad.totalCap;
+            arcValues(bufferCell, buffer.inputLibPin, buffer.outputLibPin, inputSlew,
+                      outLoad.totalCap, cellDelay, outputSlew);
+        }
+        scene.referenceCap[outputNet] = referenceCap;
+        scene.referenceSlew[inputPin] = inputSlew;
+        scene.referenceSlew[outputPin] = outputSlew;
+        scene.setSlew(inputPin, inputSlew[0], inputSlew[1]);
+        scene.setSlew(outputPin, outputSlew[0], outputSlew[1]);
+        std::array<double, 2> inputDegrade = {0.0, 0.0};
+        if (known) {
+            for (int t = 0; t < 2; t++) {
+                inputDegrade[t] = figures.inputSlew[t] - figures.driverSlew[t];
             }
         }
+        scene.setDegrade(inputPin, inputDegrade[0], inputDegrade[1]);
+        scene.addArc(driver, inputPin, figures.inputWire[0], figures.inputWire[1]);
+        scene.addArc(inputPin, outputPin, cellDelay[0], cellDelay[1], true);
         for (int load : loads) {
             std::array<double, 2> wire = {0.0, 0.0};
             for (int index : scene.fanin[load]) {
@@ -881,19 +885,25 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
                     scene.setActive(index, false);
                 }
             }
-            auto known = figures.outputWire.find(design.pins[load].name);
-            if (known != figures.outputWire.end()) {
-                wire = known->second;
+            auto wireKnown = figures.outputWire.find(design.pins[load].name);
+            if (wireKnown != figures.outputWire.end()) {
+                wire = wireKnown->second;
             }
             scene.addArc(outputPin, load, wire[0], wire[1]);
+            std::array<double, 2> degrade = {scene.degrade[load][0] - inputDegrade[0],
+                                             scene.degrade[load][1] - inputDegrade[1]};
             auto slew = figures.loadSlew.find(design.pins[load].name);
             if (slew != figures.loadSlew.end()) {
-                updateFanout(scene, change, load, slew->second);
+                for (int t = 0; t < 2; t++) {
+                    degrade[t] = slew->second[t] - figures.outputSlew[t];
+                }
             }
+            scene.setDegrade(load, degrade[0], degrade[1]);
         }
+        schedule(scene, change, outputPin);
 
         std::vector<int> reached;
-        scene.propagate(reached);
+        finish(scene, change, reached);
         reached.insert(reached.end(), change.shifted.begin(), change.shifted.end());
         for (int index : reached) {
             Endpoint& endpoint = scene.endpoints[index];

@@ -44,6 +44,7 @@ struct BufferScene {
     std::array<double, 2> cellDelay = {0.0, 0.0};
     std::array<double, 2> inputSlew = {0.0, 0.0};
     std::array<double, 2> outputSlew = {0.0, 0.0};
+    std::array<double, 2> driverSlew = {0.0, 0.0};
     std::map<std::string, std::array<double, 2>> outputWire;  // by load pin
     std::map<std::string, std::array<double, 2>> loadSlew;
     NetLoad outputLoad;
@@ -57,6 +58,7 @@ struct RemovedBuffer {
     std::string inputLibPin;
     std::string outputLibPin;
     std::string outputNet;
+    std::string driverPin;
     double outputWire[2] = {0.0, 0.0};
     std::vector<std::string> loads;
     std::map<std::string, BufferScene> scenes;
@@ -79,6 +81,7 @@ public:
 
     // Applies a move without limits, as for undoing earlier moves.
     void forceMaster(int instance, const std::string& newMaster);
+    void forceMove(int instance, MoveKind kind, const std::string& newMaster);
 
     // Puts a removed buffer back between the driver and the given load pins, without limits
     int restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& loads);
@@ -109,24 +112,31 @@ private:
         std::map<int, const LibCell*> newDriver;  // output pin of a moved cell
         std::map<int, const LibCell*> oldDriver;
         std::map<int, int> fanoutBefore;
+        std::set<std::pair<int, int>> work;  // level, driver pin
+        std::vector<int> constrained;        // pins of a moved register
     };
+
+    std::vector<std::string> referenceMaster_;  // per instance, as the timer saw it
 
     bool arcValues(const LibCell* cell, const std::string& from, const std::string& to,
                    const std::array<double, 2>& inputSlew, double load,
                    std::array<double, 2>& delay, std::array<double, 2>& slew) const;
     double libCap(const LibCell* cell, const std::string& pin) const;
+    const LibCell* referenceCell(const Scene& scene, int instance) const;
     void changeCap(Scene& scene, SceneChange& change, int net, double newCap);
     void changeSlew(Scene& scene, SceneChange& change, int pin, const std::array<double, 2>& value);
-    void updateDriver(Scene& scene, SceneChange& change, int net, double capBefore,
-                      double capAfter);
-    void updateFanout(Scene& scene, SceneChange& change, int pin,
-                      const std::array<double, 2>& newSlew);
+    void schedule(Scene& scene, SceneChange& change, int driver);
+    void scheduleNet(Scene& scene, SceneChange& change, int net);
+    void settleSlews(Scene& scene, SceneChange& change);
+    void refreshDriver(Scene& scene, SceneChange& change, int driver);
+    void refreshLoad(Scene& scene, SceneChange& change, int pin, const std::array<double, 2>& value);
+    void refreshShifts(Scene& scene, SceneChange& change, int pin);
     double constraintValue(const Scene& scene, const LibCell* cell, int instance,
-                           const Endpoint& endpoint, int transition,
-                           const std::array<double, 2>& dataSlew) const;
+                           const Endpoint& endpoint, int transition, bool reference) const;
     void applyMaster(Scene& scene, SceneChange& change, int instance, const LibCell* oldCell,
                      const LibCell* newCell);
     void applyRemoval(Scene& scene, SceneChange& change, int instance);
+    void finish(Scene& scene, SceneChange& change, std::vector<int>& reached);
     void removeConnectivity(int instance);
     void driverPins(const SceneChange& change, int driver, const LibPin*& oldPin,
                     const LibPin*& newPin) const;

@@ -274,6 +274,12 @@ void RunState::rememberBuffers(const std::set<std::string>& names) {
         if (buffer.inputPin.empty() || buffer.outputPin.empty() || buffer.outputNet.empty()) {
             continue;
         }
+        for (int pin : startDesign_->instances[instance].pins) {
+            const Pin& startPin = startDesign_->pins[pin];
+            if (!startPin.output && startPin.net >= 0 && startDesign_->nets[startPin.net].driver >= 0) {
+                buffer.driverPin = startDesign_->pins[startDesign_->nets[startPin.net].driver].name;
+            }
+        }
         pinOwner[buffer.inputPin] = name;
         pinOwner[buffer.outputPin] = name;
         removed_[name] = buffer;
@@ -313,6 +319,9 @@ void RunState::rememberBuffers(const std::set<std::string>& names) {
             };
             slewOf(buffer.inputPin, figures.inputSlew);
             slewOf(buffer.outputPin, figures.outputSlew);
+            if (!slewOf(buffer.driverPin, figures.driverSlew)) {
+                figures.driverSlew = figures.inputSlew;
+            }
             for (const std::string& load : buffer.loads) {
                 std::array<double, 2> slew = {0.0, 0.0};
                 if (slewOf(load, slew)) {
@@ -321,6 +330,7 @@ void RunState::rememberBuffers(const std::set<std::string>& names) {
             }
             auto load = scene.loads.find(buffer.outputNet);
             if (load != scene.loads.end()) {
+                figures.outputLoad.totalCap = load->second.totalCap;
                 figures.outputLoad.maxCap = load->second.maxCap;
                 figures.outputLoad.maxSlew = load->second.maxSlew;
                 figures.outputLoad.maxFanout = load->second.maxFanout;

@@ -17,6 +17,9 @@ namespace recoup {
 
 int runPlan(const std::string& runFolder, int pass);
 int runSettle(const std::string& runFolder, int round);
+int runPredict(const std::string& runFolder, int pass, const std::string& changesPath,
+               const std::string& outPath);
+int runAccuracy(const std::string& predictPath, const std::string& snapshot);
 
 struct MoveRecord {
     MoveKind kind = MoveKind::Swap;

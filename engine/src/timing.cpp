@@ -141,6 +141,9 @@ void Design::rollback(size_t mark) {
 
 namespace {
 
+// Arrival mismatch at a fanin below which the timer and the graph are taken to agree (ps)
+constexpr double kAlignTolerance = 1.0;
+
 bool isSetupLike(const std::string& check) {
     return check == "setup" || check == "recovery" || check == "clock_gating_setup" ||
            check == "max_delay" || check == "output_setup";
@@ -173,6 +176,8 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
         arc.sense = static_cast<uint8_t>(arcRecord.sense);
         arc.delay[0] = arcRecord.delay[0];
         arc.delay[1] = arcRecord.delay[1];
+        arc.reference[0] = arc.delay[0];
+        arc.reference[1] = arc.delay[1];
         int index = static_cast<int>(arcs.size());
         fanin[arc.to].push_back(index);
         fanout[arc.from].push_back(index);
@@ -253,7 +258,26 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
     }
     violations = record.violations;
 
+    // reference point of every difference the engine takes
+    referenceSlew = slew;
+    referenceCap.assign(loads.size(), 0.0);
+    for (size_t n = 0; n < loads.size(); n++) {
+        referenceCap[n] = loads[n].totalCap;
+    }
+    degrade.assign(pinCount, {0.0, 0.0});
+    for (const Net& net : design.nets) {
+        if (net.driver < 0) {
+            continue;
+        }
+        for (int load : net.loads) {
+            for (int t = 0; t < 2; t++) {
+                degrade[load][t] = slew[load][t] - slew[net.driver][t];
+            }
+        }
+    }
+
     relevel();
+    alignToTimer();
 
     // model arrivals from the start points
     model.assign(pinCount, {-kInfinity, -kInfinity, kInfinity, kInfinity});
@@ -272,6 +296,69 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
         endpoint.current = endpoint.slack;
     }
     recording_ = true;
+}
+
+// The graph alone does not give the timer's arrivals: exceptions, clock and mode choices
+// and CRPR make some fanin arcs reach past a pin's arrival and leave others short. Each arc
+// gets an offset so that the graph reproduces the timer's arrival at every timed pin, and a
+// change upstream then moves the pin from the timer's figure, not from a path the timer
+// never counted.
+void Scene::alignToTimer() {
+    for (size_t pin = 0; pin < fanin.size(); pin++) {
+        const std::array<double, 8>& to = timer[pin];
+        std::array<double, 4> arrival = {to[0], to[1], to[4], to[5]};
+        std::array<double, 4> slack = {to[2] - to[0], to[3] - to[1], to[4] - to[6],
+                                       to[5] - to[7]};
+        std::array<double, 4> nearest = {kInfinity, kInfinity, -kInfinity, -kInfinity};
+        for (int index : fanin[pin]) {
+            Arc& arc = arcs[index];
+            if (!arc.active) {
+                continue;
+            }
+            const std::array<double, 8>& from = timer[arc.from];
+            std::array<int, 4> pick = {0, 1, 4, 5};
+            if (arc.sense == 1) {
+                pick = {1, 0, 5, 4};
+            } else if (arc.sense == 2) {
+                pick = {from[0] >= from[1] ? 0 : 1, from[0] >= from[1] ? 0 : 1,
+                        from[4] <= from[5] ? 4 : 5, from[4] <= from[5] ? 4 : 5};
+            }
+            for (int i = 0; i < 4; i++) {
+                double reach = from[pick[i]] + arc.delay[i % 2];
+                double gap = arrival[i] - reach;
+                arc.offset[i] = std::nan("");
+                if (!std::isfinite(gap)) {
+                    continue;
+                }
+                bool late = i < 2;
+                bool beyond = late ? gap < -kAlignTolerance : gap > kAlignTolerance;
+                double fromSlack = late ? from[pick[i] + 2] - from[pick[i]]
+                                        : from[pick[i]] - from[pick[i] + 2];
+                double margin = fromSlack - slack[i];
+                if (beyond && std::isfinite(margin) && margin > 0.0) {
+                    // A fanin that reaches past the pin's arrival belongs to a path the
+                    // timer times against another clock or exception. It moves the pin
+                    // only once its own slack falls to the pin's.
+                    gap += late ? -margin : margin;
+                }
+                arc.offset[i] = gap;
+                nearest[i] = late ? std::min(nearest[i], gap) : std::max(nearest[i], gap);
+            }
+        }
+        for (int index : fanin[pin]) {
+            Arc& arc = arcs[index];
+            for (int i = 0; i < 4; i++) {
+                double& offset = arc.offset[i];
+                if (std::isnan(offset) || !arc.active) {
+                    offset = 0.0;
+                } else if (i < 2) {
+                    offset = std::min(offset, 0.0) + std::max(nearest[i], 0.0);
+                } else {
+                    offset = std::max(offset, 0.0) + std::min(nearest[i], 0.0);
+                }
+            }
+        }
+    }
 }
 
 void Scene::relevel() {
@@ -374,10 +461,10 @@ bool Scene::recompute(int pin) {
             maxRise = maxFall = std::max(from[0], from[1]);
             minRise = minFall = std::min(from[2], from[3]);
         }
-        value[0] = std::max(value[0], maxRise + arc.delay[0]);
-        value[1] = std::max(value[1], maxFall + arc.delay[1]);
-        value[2] = std::min(value[2], minRise + arc.delay[0]);
-        value[3] = std::min(value[3], minFall + arc.delay[1]);
+        value[0] = std::max(value[0], maxRise + arc.delay[0] + arc.offset[0]);
+        value[1] = std::max(value[1], maxFall + arc.delay[1] + arc.offset[1]);
+        value[2] = std::min(value[2], minRise + arc.delay[0] + arc.offset[2]);
+        value[3] = std::min(value[3], minFall + arc.delay[1] + arc.offset[3]);
     }
     if (!driven) {
         const std::array<double, 8>& figures = timer[pin];
@@ -469,6 +556,8 @@ int Scene::addArc(int from, int to, double rise, double fall, bool cell) {
     arc.sense = 0;
     arc.delay[0] = rise;
     arc.delay[1] = fall;
+    arc.reference[0] = rise;
+    arc.reference[1] = fall;
     int index = static_cast<int>(arcs.size());
     arcs.push_back(arc);
     fanin[to].push_back(index);
@@ -516,6 +605,8 @@ void Scene::addPin() {
     fanout.emplace_back();
     level.push_back(0);
     slew.push_back({0.0, 0.0});
+    referenceSlew.push_back({0.0, 0.0});
+    degrade.push_back({0.0, 0.0});
     model.push_back({-kInfinity, -kInfinity, kInfinity, kInfinity});
     base.push_back({-kInfinity, -kInfinity, kInfinity, kInfinity});
     const double nan = std::nan("");
@@ -527,12 +618,19 @@ void Scene::addPin() {
 
 void Scene::addNet(const NetLoad& load) {
     loads.push_back(load);
+    referenceCap.push_back(load.totalCap);
 }
 
 void Scene::setSlew(int pin, double rise, double fall) {
     journal_.push_back({EntryKind::Slew, pin, {slew[pin][0], slew[pin][1], 0, 0}});
     slew[pin][0] = rise;
     slew[pin][1] = fall;
+}
+
+void Scene::setDegrade(int pin, double rise, double fall) {
+    journal_.push_back({EntryKind::Degrade, pin, {degrade[pin][0], degrade[pin][1], 0, 0}});
+    degrade[pin][0] = rise;
+    degrade[pin][1] = fall;
 }
 
 void Scene::setCap(int net, double cap) {
@@ -572,6 +670,10 @@ void Scene::rollback(size_t mark) {
         case EntryKind::Slew:
             slew[entry.index][0] = entry.values[0];
             slew[entry.index][1] = entry.values[1];
+            break;
+        case EntryKind::Degrade:
+            degrade[entry.index][0] = entry.values[0];
+            degrade[entry.index][1] = entry.values[1];
             break;
         case EntryKind::Cap:
             loads[entry.index].totalCap = entry.values[0];

@@ -75,6 +75,8 @@ struct Arc {
     uint8_t sense = 0;  // 0 positive, 1 negative, 2 non-unate
     bool active = true;
     double delay[2] = {0.0, 0.0};
+    double reference[2] = {0.0, 0.0};  // the timer's delay, or the delay it was added with
+    double offset[4] = {0.0, 0.0, 0.0, 0.0};  // max rise, max fall, min rise, min fall
 };
 
 struct Endpoint {
@@ -123,6 +125,9 @@ public:
 
     // per pin, [transition]
     std::vector<std::array<double, 2>> slew;
+    std::vector<std::array<double, 2>> referenceSlew;  // the timer's
+    std::vector<std::array<double, 2>> degrade;        // load slew over its driver's
+    std::vector<double> referenceCap;                  // per net, the timer's
     std::vector<std::array<double, 4>> model;  // max rise, max fall, min rise, min fall
     std::vector<std::array<double, 4>> base;
     std::vector<std::array<double, 8>> timer;  // arrival max, required max, arrival min, required min
@@ -144,6 +149,7 @@ public:
     void addPin();
     void addNet(const NetLoad& load);
     void setSlew(int pin, double rise, double fall);
+    void setDegrade(int pin, double rise, double fall);
     void setCap(int net, double cap);
     void setShift(int endpoint, double rise, double fall);
 
@@ -157,7 +163,7 @@ public:
     double arrivalChange(int pin, bool late) const;
 
 private:
-    enum class EntryKind : uint8_t { Model, Delay, Active, Added, Slew, Cap, Shift };
+    enum class EntryKind : uint8_t { Model, Delay, Active, Added, Slew, Cap, Shift, Degrade };
     struct Entry {
         EntryKind kind;
         int index;
@@ -171,6 +177,7 @@ private:
 
     void touch(int pin);
     bool recompute(int pin);
+    void alignToTimer();
 };
 
 }  // namespace recoup

@@ -1,5 +1,6 @@
 # Runs the engine on a copy of the tiny case: MODE plan checks its decisions,
-# MODE bad_header checks that a broken snapshot stops it before anything is written.
+# MODE bad_header checks that a broken snapshot stops it before anything is written,
+# MODE predict checks that replaying the plan's own list gives the plan's prediction.
 
 file(REMOVE_RECURSE ${WORK})
 file(MAKE_DIRECTORY ${WORK})
@@ -41,6 +42,40 @@ elseif(MODE STREQUAL "bad_header")
   endif()
   if(EXISTS ${run}/pass/0)
     message(FATAL_ERROR "pass/0 was written although the input was bad")
+  endif()
+
+elseif(MODE STREQUAL "predict")
+  execute_process(COMMAND ${ENGINE} plan ${run} 0 RESULT_VARIABLE status ERROR_VARIABLE messages)
+  if(NOT status EQUAL 0)
+    message(FATAL_ERROR "plan exited with ${status}: ${messages}")
+  endif()
+  execute_process(COMMAND ${ENGINE} predict ${run} 0 ${run}/pass/0/changes.txt ${WORK}/predict.tsv
+                  RESULT_VARIABLE status ERROR_VARIABLE messages)
+  if(NOT status EQUAL 0)
+    message(FATAL_ERROR "predict exited with ${status}: ${messages}")
+  endif()
+  file(READ ${run}/pass/0/predict.tsv planned)
+  file(READ ${WORK}/predict.tsv replayed)
+  string(REGEX REPLACE "^[^\n]*\n" "" planned "${planned}")
+  string(REGEX REPLACE "^[^\n]*\n" "" replayed "${replayed}")
+  if(NOT planned STREQUAL replayed)
+    message(FATAL_ERROR "predict differs from the plan's own prediction")
+  endif()
+
+  # a prediction that misses endpoints must fail the comparison
+  execute_process(COMMAND ${ENGINE} accuracy ${WORK}/predict.tsv ${run}/snap/0
+                  RESULT_VARIABLE status OUTPUT_VARIABLE report)
+  if(NOT status EQUAL 0 OR NOT report MATCHES "\nall\t")
+    message(FATAL_ERROR "accuracy exited with ${status}: ${report}")
+  endif()
+  file(STRINGS ${WORK}/predict.tsv rows)
+  list(REMOVE_AT rows -1)
+  list(JOIN rows "\n" shortened)
+  file(WRITE ${WORK}/short/predict.tsv "${shortened}\n")
+  execute_process(COMMAND ${ENGINE} accuracy ${WORK}/short/predict.tsv ${run}/snap/0
+                  RESULT_VARIABLE status OUTPUT_QUIET ERROR_QUIET)
+  if(NOT status EQUAL 1)
+    message(FATAL_ERROR "accuracy exited with ${status} on a short prediction, expected 1")
   endif()
 
 else()
