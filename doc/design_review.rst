@@ -6,7 +6,8 @@ against the requirements and working concrete cases through it. Each fault
 below was shown with a failing case and the plan was fixed. The last column
 names the test or run that covers the fix, or says that none exists yet.
 Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
-second review of the plan and the requirements.
+second review of the plan and the requirements, and S5 from the first
+runs on the reduced FFT.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -176,3 +177,14 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        and is held fixed in legalization.
      - ``engine_protected_cells`` (reason ``clock_pin``); replay also
        refuses a resize on a cell with a clock pin
+   * - S5
+     - The first pass on the reduced FFT took 6,103 moves. Its largest
+       prediction error, 255 ps at one multiplier endpoint, became the
+       guard of every endpoint for the rest of the run, and the run kept
+       42 swaps.
+     - serious
+     - The prediction part of the guard is the 99th percentile of the
+       error. The cones of endpoints beyond the model tolerance are still
+       undone and held, and settling repairs what the reroute shows.
+     - run records in ``runs/recoup-reduced``; no unit case separates the
+       percentile from the largest error yet

@@ -444,8 +444,11 @@ first-pass value:
 
 - noise part, from the noise probe: for setup the ``probe_percentile``
   percentile of slack loss over its endpoints, for hold the largest loss;
-- prediction part: the largest difference between the engine's predicted
-  slack and the timer's over all check passes so far, setup and hold apart.
+- prediction part: the ``probe_percentile`` percentile of the difference
+  between the engine's predicted slack and the timer's, setup and hold
+  apart, the largest such figure over all check passes so far. The
+  endpoints beyond ``model_tolerance_ps`` have their cones undone and held,
+  so a single outlier does not set the margin of every other endpoint.
 
 The probe reroutes, with no edits, the nets of a sample of at most
 ``probe_nets`` removal and resize candidates in a scratch copy of the start,

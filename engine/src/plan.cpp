@@ -125,6 +125,16 @@ void Planner::readPrevious() {
     }
 }
 
+static double percentileOf(std::vector<double> values, double percentile) {
+    if (values.empty()) {
+        return 0.0;
+    }
+    std::sort(values.begin(), values.end());
+    size_t rank = static_cast<size_t>(std::ceil(percentile / 100.0 * values.size()));
+    rank = std::min(std::max<size_t>(rank, 1), values.size());
+    return values[rank - 1];
+}
+
 void Planner::workOutGuards() {
     const Settings& settings = state_->settings;
     setupGuard_.first = settings["setup_guard_ps"];
@@ -139,9 +149,11 @@ void Planner::workOutGuards() {
         return;
     }
 
-    // prediction part: the largest error of every check pass so far
+    // prediction part: a high percentile of the error, the largest over every check pass so far
     double setupError = 0.0;
     double holdError = 0.0;
+    std::vector<double> setupErrors;
+    std::vector<double> holdErrors;
     std::string lastGuards = folder_ + "/pass/" + std::to_string(pass_ - 1) + "/guards.tsv";
     if (fileExists(lastGuards)) {
         readTable(lastGuards, {"check", "first_pass_ps", "noise_ps", "prediction_ps", "guard_ps"},
@@ -172,10 +184,15 @@ void Planner::workOutGuards() {
             if (error > tolerance) {
                 mispredicted_.push_back({static_cast<int>(s), static_cast<int>(e)});
             }
-            double& worst = endpoint.setupLike ? setupError : holdError;
-            worst = std::max(worst, error);
+            (endpoint.setupLike ? setupErrors : holdErrors).push_back(error);
         }
     }
+
+    // The cones of the endpoints beyond tolerance are undone and held, so one outlier
+    // must not set the margin of every other endpoint for the rest of the run
+    double percentile = settings["probe_percentile"];
+    setupError = std::max(setupError, percentileOf(setupErrors, percentile));
+    holdError = std::max(holdError, percentileOf(holdErrors, percentile));
     setupGuard_.prediction = setupError;
     holdGuard_.prediction = holdError;
     double setupNoise = std::isnan(setupGuard_.noise) ? 0.0 : setupGuard_.noise;
