@@ -23,3 +23,8 @@ fft-signoff:
 fft-signoff-reduced:
 	signoff run signoff/fft.toml -j $(FFT_REDUCED_CORES) --only $(FFT_CHECKS) --out build/fft/signoff/reduced \
 	    -D size=reduced -D design=tests/cases/fft/flow/reduced.json -D work=$$($(FFT_FLOW) reduced --where)
+
+.PHONY: fft-recoup
+# recoup, the null run and the judge on the full-size start
+fft-recoup:
+	E2E_CORES=$(FFT_FULL_CORES) bash tests/e2e/run.sh full

@@ -1,16 +1,23 @@
 #!/bin/bash
-# Reduced FFT end to end: stock start, recoup, null run and judge
+# FFT end to end: stock start, recoup, null run and judge (reduced in CI, full by make fft-recoup)
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/e2e
+size=${1:-reduced}
+out=build/e2e/$size
 cores=${E2E_CORES:-8}
 
-make fft-start-reduced FFT_REDUCED_CORES="$cores"
-work=$(tests/cases/fft/flow/flow.sh reduced --where)
-start=$work/results/asap7/fft_reduced/base
+if [ "$size" = full ]; then
+    make fft-start FFT_FULL_CORES="$cores"
+    design=tests/cases/fft/design.json
+else
+    make fft-start-reduced FFT_REDUCED_CORES="$cores"
+    design=tests/cases/fft/flow/reduced.json
+fi
+work=$(tests/cases/fft/flow/flow.sh "$size" --where)
+start=$work/results/asap7/fft_$size/base
 
 rm -rf "$out"
-tests/cases/fft/flow/recoup_inputs.sh reduced "$out"
+tests/cases/fft/flow/recoup_inputs.sh "$size" "$out"
 
 # recoup exits 1 when it wrote a result with failures named; the judge decides
 status=0
@@ -23,10 +30,8 @@ sed -n '1,40p' "$out/run/result/report.txt"
 
 flow/null_run.sh --inputs "$out/inputs.tcl" --run "$out/run" --out "$out/null"
 
-# The leakage bar belongs to the full-size block; here every other bar must hold
 judge_status=0
-flow/judge.sh --config signoff/fft-judge.toml --define size=reduced \
-    --define design=tests/cases/fft/flow/reduced.json \
+flow/judge.sh --config signoff/fft-judge.toml --define size="$size" --define design="$design" \
     --start "$start/6_final.odb" --start-netlist "$start/1_2_yosys.v" \
     --result "$out/run/result/result.odb" --null "$out/null/result.odb" \
     --leakage-pct 25 --out "$out/judge" -j "$cores" || judge_status=$?
@@ -35,6 +40,11 @@ if [ ! -s "$out/judge/bars.tsv" ]; then
     exit 1
 fi
 awk -F'\t' '$1 == "leakage"' "$out/judge/bars.tsv"
+if [ "$size" = full ]; then
+    exit $judge_status
+fi
+
+# The leakage bar belongs to the full-size block; on the reduced one every other bar must hold
 failing=$(awk -F'\t' 'NR > 1 && $1 != "leakage" && $6 != "PASS"' "$out/judge/bars.tsv")
 if [ -n "$failing" ]; then
     echo "e2e: bars failing besides leakage:"
