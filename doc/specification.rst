@@ -464,10 +464,17 @@ Moves are ranked by leakage saved per picosecond of slack consumed at the
 worst scene, and accepted greedily while every endpoint they reach holds its
 limit. Swaps and removals share one queue. A pass has no fixed size: it
 takes every move its own timing allows. The scene sessions then apply the
-cumulative change list, re-time and export the next snapshot. In the next
-pass, any endpoint where engine and timer differ by more than
-``model_tolerance_ps`` has the moves in its fan-in cone undone and the cone
-held for the rest of the run. At most ``max_passes`` passes are made.
+cumulative change list, re-time and export the next snapshot.
+
+The next pass starts from the timer's figures. An endpoint where engine and
+timer differ by more than ``model_tolerance_ps`` has its fan-in cone held
+for the rest of the run, so no new move enters it. The moves already in the
+cone stay where the timer shows the endpoint within its limit, and are
+undone (reason ``mispredicted``) where it does not. Moves the timer has
+already timed carry no model error, so the limits they must meet use the
+first-pass guard or the noise part, whichever is larger. The prediction
+part of the guard applies only to the new moves of the pass. At most
+``max_passes`` passes are made.
 
 
 Reroute, extraction and settling
