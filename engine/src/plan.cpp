@@ -66,6 +66,7 @@ private:
     void readPrevious();
     void workOutGuards();
     void undoMispredicted();
+    std::set<std::string> instancesBehindShortEndpoints();
     void undoForGuards();
     void undo(const std::string& instance, const std::string& reason);
     void choose();
@@ -251,12 +252,37 @@ void Planner::undoMispredicted() {
             instances.insert(removed);
         }
     }
+    // the cone takes no new move; what it holds is undone only where the timer shows a short endpoint
+    std::set<std::string> failing = instancesBehindShortEndpoints();
     for (const std::string& name : instances) {
         held_.insert(name);
-        if (moves_.count(name)) {
+        if (moves_.count(name) && failing.count(name)) {
             undo(name, "mispredicted");
         }
     }
+}
+
+std::set<std::string> Planner::instancesBehindShortEndpoints() {
+    std::set<std::string> names;
+    Engine& engine = *state_->engine;
+    for (const auto& [sceneIndex, endpointIndex] : mispredicted_) {
+        Scene& scene = state_->scenes[sceneIndex];
+        const Endpoint& endpoint = scene.endpoints[endpointIndex];
+        if (engine.meetsLimit(scene, endpoint, engine.currentSlack(scene, endpoint))) {
+            continue;
+        }
+        std::vector<int> pins = state_->faninCone(scene, {endpoint.pin});
+        for (int pin : pins) {
+            int instance = state_->design->pins[pin].instance;
+            if (instance >= 0) {
+                names.insert(state_->design->instances[instance].name);
+            }
+        }
+        for (const std::string& removed : state_->removalsFeeding(pins)) {
+            names.insert(removed);
+        }
+    }
+    return names;
 }
 
 // Guards above the first pass's may leave endpoints short: undo moves in their cones,
@@ -663,9 +689,16 @@ int Planner::run() {
     }
     state_->setStartSlacks();
     workOutGuards();
-    state_->engine->setLimits({setupGuard_.guard, holdGuard_.guard});
+
+    // Moves the timer has already timed carry no model error, so they answer to the noise alone
+    double setupNoise = std::isnan(setupGuard_.noise) ? 0.0 : setupGuard_.noise;
+    double holdNoise = std::isnan(holdGuard_.noise) ? 0.0 : holdGuard_.noise;
+    state_->engine->setLimits({std::max(setupGuard_.first, setupNoise),
+                               std::max(holdGuard_.first, holdNoise)});
     undoMispredicted();
     undoForGuards();
+
+    state_->engine->setLimits({setupGuard_.guard, holdGuard_.guard});
     choose();
     write();
     if (previous_.checksum == "-") {
