@@ -444,9 +444,9 @@ first-pass value:
 
 - noise part, from the noise probe: for setup the ``probe_percentile``
   percentile of slack loss over its endpoints, for hold the largest loss;
-- prediction part: the ``probe_percentile`` percentile of the difference
-  between the engine's predicted slack and the timer's, setup and hold
-  apart, the largest such figure over all check passes so far. The
+- prediction part: the ``probe_percentile`` percentile (nearest rank) of
+  the absolute difference between the engine's predicted slack and the
+  timer's, setup and hold apart, the largest such figure over all check passes so far. The
   endpoints beyond ``model_tolerance_ps`` have their cones undone and held,
   so a single outlier does not set the margin of every other endpoint.
 

@@ -9,10 +9,12 @@ FFT_REDUCED_CORES ?= 4
 
 # A start is rebuilt only when its inputs change, since the work folder is named by their hash.
 fft-start:
+	@mkdir -p build/fft
 	NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full
 	NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full report
 
 fft-start-reduced:
+	@mkdir -p build/fft
 	NUM_CORES=$(FFT_REDUCED_CORES) $(FFT_FLOW) reduced
 	NUM_CORES=$(FFT_REDUCED_CORES) $(FFT_FLOW) reduced report
 

@@ -23,6 +23,7 @@ set(ENGINE_CASES
   guards_first_pass
   guards_raised_undo
   misprediction_held_cone
+  misprediction_short_endpoint
   electrical_slew_cap
   no_batch_limit_300
   asap7_gzip_liberty
