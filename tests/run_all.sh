@@ -7,16 +7,35 @@ mkdir -p build/test-logs
 passed=0
 failed=0
 failures=()
+misses=()
+
+# A suite named in known_misses.txt is a listed miss: it runs, its failure is printed
+# and does not fail the run, and a pass fails the run until the line is removed
+known_miss() {
+    grep -E "^$1[[:space:]]" tests/known_misses.txt 2>/dev/null | cut -f2-
+}
 
 suite() {
     local name=$1
     shift
     local log=build/test-logs/$name.log
+    local reason
+    reason=$(known_miss "$name")
     echo "=== $name"
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "    passed ($((SECONDS - start)) s)"
+        if [ -n "$reason" ]; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "    passed but is listed as a known miss; remove it from tests/known_misses.txt"
+        else
+            passed=$((passed + 1))
+            echo "    passed ($((SECONDS - start)) s)"
+        fi
+    elif [ -n "$reason" ]; then
+        misses+=("$name")
+        echo "    MISS, listed ($((SECONDS - start)) s): $reason"
+        tail -n 10 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -46,6 +65,9 @@ suite e2e-reduced bash tests/e2e/run.sh
 suite faults bash tests/faults/run.sh
 
 echo
+if ((${#misses[@]})); then
+    echo "listed misses: ${misses[*]}"
+fi
 if ((failed)); then
     echo "failed suites: ${failures[*]}"
 fi
