@@ -327,3 +327,17 @@ proc recoup::tsv_close {handle path} {
     close $handle
     file rename -force $path.tmp $path
 }
+
+# Name lookups that accept the plain names used in every recoup file
+
+proc recoup::find_instance {block name} {
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+        set instance [$block findInst [recoup::escape_name $name]]
+    }
+    return $instance
+}
+
+proc recoup::escape_name {name} {
+    return [regsub -all {([][])} $name {\\\1}]
+}

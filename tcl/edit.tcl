@@ -61,20 +61,6 @@ proc recoup::write_changes {path design checksum changes} {
     file rename -force $path.tmp $path
 }
 
-# Name lookups that accept the plain names used in every recoup file
-
-proc recoup::find_instance {block name} {
-    set instance [$block findInst $name]
-    if {$instance eq "NULL"} {
-        set instance [$block findInst [recoup::escape_name $name]]
-    }
-    return $instance
-}
-
-proc recoup::escape_name {name} {
-    return [regsub -all {([][])} $name {\\\1}]
-}
-
 proc recoup::signal_iterms {instance direction} {
     set result {}
     foreach iterm [$instance getITerms] {

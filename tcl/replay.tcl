@@ -162,7 +162,7 @@ proc recoup::buffer_nets {inst} {
 # Move the loads of a buffer's output net onto its input net and take out the
 # buffer and its output net. Returns the input and output net names.
 proc recoup::remove_buffer {block name} {
-    set inst [$block findInst $name]
+    set inst [recoup::find_instance $block $name]
     lassign [recoup::buffer_nets $inst] input output
     set input_name [$input getName]
     set output_name [$output getName]
@@ -193,7 +193,7 @@ proc recoup::sync_block {block desired masters start_names} {
         set name [$want getName]
         set master_name [recoup::dict_get_or $masters $name [[$want getMaster] getName]]
         set master [$db findMaster $master_name]
-        set inst [$block findInst $name]
+        set inst [recoup::find_instance $block $name]
         if {$inst eq "NULL"} {
             set inst [odb::dbInst_create $block $master $name]
             $inst setOrient [$want getOrient]
@@ -249,7 +249,7 @@ proc recoup::sync_block {block desired masters start_names} {
             continue
         }
         set name [$inst getName]
-        if {[$desired findInst $name] ne "NULL"} {
+        if {[recoup::find_instance $desired $name] ne "NULL"} {
             continue
         }
         if {![dict exists $start_names $name]} {
@@ -356,7 +356,7 @@ proc recoup::replay {out} {
             recoup::fail "$where: $name already changed on line [dict get $seen $name]"
         }
         dict set seen $name $number
-        set inst [$start_block findInst $name]
+        set inst [recoup::find_instance $start_block $name]
         if {$inst eq "NULL"} {
             recoup::fail "$where: no instance $name in the start database"
         }
@@ -431,7 +431,7 @@ proc recoup::replay {out} {
                 lappend touched {*}[recoup::remove_buffer $block $name]
                 continue
             }
-            set inst [$block findInst $name]
+            set inst [recoup::find_instance $block $name]
             set master [$db findMaster $new]
             set resized [expr {[recoup::master_footprint [$inst getMaster]] ne [recoup::master_footprint $master]}]
             $inst swapMaster $master
@@ -446,7 +446,7 @@ proc recoup::replay {out} {
         set moved [recoup::legalize $block $changed]
         set reroute [concat $touched $extra]
         foreach name [lsort -unique [concat $changed $moved]] {
-            foreach iterm [[$block findInst $name] getITerms] {
+            foreach iterm [[recoup::find_instance $block $name] getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} {
                     lappend reroute [$net getName]
@@ -494,6 +494,11 @@ proc recoup::replay {out} {
         file rename -force $out/$file.tmp $out/$file
     }
     utl::report "recoup: [llength $changed_nets] nets differ from the start"
+}
+
+# A test may source this file for its procedures alone
+if {[info exists ::recoup_library_only]} {
+    return
 }
 
 foreach name {RECOUP_INPUTS RECOUP_CHANGES RECOUP_OUT} {

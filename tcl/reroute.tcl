@@ -28,7 +28,7 @@ proc recoup::legalize {block changed} {
     }
     set before [dict create]
     foreach name $changed {
-        set inst [$block findInst $name]
+        set inst [recoup::find_instance $block $name]
         $inst setPlacementStatus PLACED
         dict set before $name [$inst getLocation]
     }
@@ -36,11 +36,11 @@ proc recoup::legalize {block changed} {
     detailed_placement
 
     dict for {name status} $saved {
-        [$block findInst $name] setPlacementStatus $status
+        [recoup::find_instance $block $name] setPlacementStatus $status
     }
     set moved {}
     dict for {name location} $before {
-        if {[[$block findInst $name] getLocation] ne $location} {
+        if {[[recoup::find_instance $block $name] getLocation] ne $location} {
             lappend moved $name
         }
     }

@@ -240,5 +240,12 @@ else
     pass probe
 fi
 
+# Footprints
+if START=$start openroad_run "$here/footprint.tcl" > "$build/footprint.log" 2>&1; then
+    pass footprint
+else
+    fail footprint "$(grep '^footprint:' "$build/footprint.log" | head -n 3 | tr '\n' ' ')"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
