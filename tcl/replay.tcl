@@ -410,9 +410,11 @@ proc recoup::replay {out} {
     }
     utl::report "recoup: [llength [dict get $changes changes]] changes checked"
 
-    # Edit the database
+    # Edit the database. Swaps of equal footprint wait until after the route, because the
+    # router revisits the pins of a swapped cell and rewired the clock nets of swapped flops.
     set changed {}
     set touched {}
+    set late_swaps {}
     set routing [expr {[llength $extra] > 0 || $base ne ""}]
     foreach change [dict get $changes changes] {
         if {[lindex $change 1] ne "swap"} {
@@ -434,9 +436,11 @@ proc recoup::replay {out} {
             set inst [recoup::find_instance $block $name]
             set master [$db findMaster $new]
             set resized [expr {[recoup::master_footprint [$inst getMaster]] ne [recoup::master_footprint $master]}]
-            $inst swapMaster $master
             if {$resized} {
+                $inst swapMaster $master
                 lappend changed $name
+            } else {
+                lappend late_swaps $inst $master
             }
         }
     }
@@ -467,7 +471,13 @@ proc recoup::replay {out} {
         recoup::detailed_route_eco $block $out/replay.log $held
         recoup::release_nets $block [dict keys $held]
         utl::report "recoup: router violations [drt::detailed_route_num_drvs]"
+        foreach {inst master} $late_swaps {
+            $inst swapMaster $master
+        }
     } else {
+        foreach {inst master} $late_swaps {
+            $inst swapMaster $master
+        }
         utl::report "recoup: swaps only, no reroute"
     }
 

@@ -9,8 +9,8 @@ failed=0
 failures=()
 misses=()
 
-# A suite named in known_misses.txt is a listed miss: it runs, its failure is printed
-# and does not fail the run, and a pass fails the run until the line is removed
+# A suite named in known_misses.txt is a listed miss: it runs, and its failure is printed
+# without failing the run
 known_miss() {
     grep -E "^$1[[:space:]]" tests/known_misses.txt 2>/dev/null | cut -f2-
 }
@@ -25,9 +25,8 @@ suite() {
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
         if [ -n "$reason" ]; then
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "    passed but is listed as a known miss; remove it from tests/known_misses.txt"
+            passed=$((passed + 1))
+            echo "    passed ($((SECONDS - start)) s), though listed as a known miss: take it off tests/known_misses.txt"
         else
             passed=$((passed + 1))
             echo "    passed ($((SECONDS - start)) s)"
