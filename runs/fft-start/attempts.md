@@ -11,7 +11,7 @@ The start is `fft_top` at full size through the stock ORFS flow (`make fft-start
 | 3 | 980 ps | second drop | 51,195 | stopped by hand after synthesis, period too long | 3 min |
 | 4 | 690 ps | second drop | 51,195 | stopped by hand after the tree, period too short | 27 min |
 | 5 | 925 ps | second drop | 51,195 | stopped by hand in global routing, overflow at the arrays | 42 min |
-| 6 | 885 ps | second drop | 51,195 | running | |
+| 6 | 885 ps | second drop | 51,195 | stopped by hand in detailed routing, 21,782 violations after the first iteration | 71 min to the stop |
 
 ### 1: array cells resized in place
 
@@ -60,6 +60,15 @@ Of the 173 overflowed cells in the 25th round's report, 103 lie in the 20 um squ
 
 For attempt 6 the global router's capacity cut is 10% instead of the platform's 25%, set in `pre_grt.tcl` so the placer does not see it, and the two arrays stand 12 um apart instead of 4. The tree had put the block 2.2% short at 925 ps. `signoff help closing` puts the detailed router's gain over global routing on ASAP7 at 20 to 45 ps, so attempt 6 shortens the period by 40 ps to 885 ps to stay inside the band.
 
+### 6: detailed routing far from clean
+
+Global routing finished with the lowered capacity cut, and detailed routing began at 09:22. Its first iteration ended with 21,782 violations, against a few hundred on the reduced block:
+
+    [INFO DRT-0199]   Number of violations = 21782.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The run was stopped there at 10:33, because the machine was needed for the test runs and the later iterations would have taken past the end of the working day. Every stage database up to `5_1_grt.odb` is kept in `build/fft/full/3dd46228e808`, so the next attempt can resume at detailed routing with the same inputs. The violations have not been read by type or place yet; the congestion beside the arrays in attempt 5 is the first suspect, and the period has not been judged after routing.
+
 ## Reduced configuration
 
 The reduced block (`FFT_REDUCED`, 6,762 cells after synthesis, two `fakeram7_128x64`, 8-word arrays) runs at 620 ps with the same settings. Its runs found the traps below, each now handled in the flow.
@@ -97,4 +106,4 @@ The path starts at the last butterfly's output register, so write data that arri
 
 ## Not checked yet
 
-No full-size attempt has reached the end of the flow, so there is no full-size figure after global routing yet, and the band has not been met. The reduced run with the port fix has not finished either. `report.tcl` was seen to fail on a copy of the reduced `6_final.odb` whose mux had lost its dont-touch, and `arrays.tcl` on a block without arrays.
+No full-size attempt has reached the end of the flow, so there is no full-size figure after global routing yet, and the band has not been met. The reduced run with the port fix (`build/fft/reduced/5f790114fed9`, the committed flow) finished with a func slow-corner setup WNS of -5.7 ps at 620 ps and hold clean in both modes at both corners (22.7 ps slow, 5.2 ps fast); sign-off has not been run on it. `report.tcl` was seen to fail on a copy of the reduced `6_final.odb` whose mux had lost its dont-touch, and `arrays.tcl` on a block without arrays.
