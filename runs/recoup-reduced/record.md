@@ -58,10 +58,49 @@ undid the moves in 6,056 mispredicted cones and held them, and the guard's
 prediction part rose to 255 ps, which stopped every later move. 42 swaps
 survived to the result, which timed clean.
 
-The fix under way is slew propagation through every affected arc, checked
-with a `predict` mode that times a fixed change list and compares it with
-the timer's snapshot of the same list. Until it lands the tool saves almost
-nothing on a block whose endpoints sit near zero slack.
+## Run 3: prediction model reworked, guard at the 99th percentile
 
-The noise probe on 200 nets took 415 seconds and measured 8.9 ps of setup
-noise (99th percentile) and 8.3 ps of hold noise (largest).
+Commit 4a40c17. The engine now aligns its graph to the timer's arrival at
+every pin, which had hidden real changes behind later fanins, and carries
+slew changes downstream through every affected cell. Timed against the same
+first-pass list with the new `predict` and `accuracy` subcommands:
+
+| predicted minus timer slack | before | after |
+|---|---|---|
+| median | +6.4 ps | +2.1 ps |
+| 95th percentile of the size | 95.3 ps | 23.2 ps |
+| within 5 ps | 40% | 50% |
+| worst | +255 ps | -74 ps |
+
+The guard's prediction part became the 99th percentile of the error, so
+one outlier no longer sets every margin. It still came out at 28 ps for
+setup and 31 ps for hold, and the rule that undid every move in a
+mispredicted cone left 137 changes after the second pass. The run was
+stopped there.
+
+## Run 4: mispredicted cones held, moves kept where the timer agrees
+
+Commit dca9789. A cone whose endpoint the engine mispredicted now takes no
+new move, and its moves are undone only where the timer shows the endpoint
+below its limit. Moves the timer has timed answer to the noise and the
+first-pass guard, not to the prediction part.
+
+    pass 0  6,131 changes
+    pass 1  3,037 changes
+    pass 2  3,012 changes (1,673 swaps, 901 sizes, 438 removals)
+    engine's estimate of the saving: 3,992 nW of 14,924 (26.7%)
+
+The second pass's predictions, timed by the third check pass, had a median
+error of -0.3 ps and 78% of endpoints within 5 ps. The run then stopped at
+replay, which did not find `stat_frames[5]$_SDFFE_PN0P_`: the database keeps
+the brackets escaped and the snapshot names do not (fixed in 9e4493b). With
+that fixed, the same list replayed to a clean route but changed the wires of
+90 held clock nets, the leaf nets of flops that had been swapped to RVT.
+The router revisits the pins of a swapped cell, so replay now makes swaps
+of equal footprint after the detailed route (37e1aeb). The list then
+replayed with every held net unchanged and no router violation, in 14
+minutes for 2,493 rerouted nets.
+
+No run on this block has yet reached the judge. The CI end-to-end run is
+the first with all of these fixes, and its figures are not part of this
+record.
