@@ -452,10 +452,10 @@ first-pass value:
 
 The probe reroutes, with no edits, the nets of a sample of at most
 ``probe_nets`` removal and resize candidates in a scratch copy of the start,
-so that it ends within the first pass. When the measured guards exceed the
-first pass's, the engine undoes accepted moves, most slack consumed first,
-until every endpoint meets its limit under the new guards, before anything
-is rerouted.
+so that it ends within the first pass. When the measured noise exceeds the
+first pass's guard, the engine undoes accepted moves, most slack consumed
+first, until every endpoint meets its limit for timed moves (see Passes),
+before anything is rerouted.
 
 Passes
 ~~~~~~

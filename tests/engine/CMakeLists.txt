@@ -22,6 +22,8 @@ set(ENGINE_CASES
   flop_setup_constraint
   guards_first_pass
   guards_raised_undo
+  guards_percentile
+  guards_timed_moves
   misprediction_held_cone
   misprediction_short_endpoint
   electrical_slew_cap

@@ -55,6 +55,6 @@ One fact a line, `#` starts a comment. Numbers in `guard` and `candidate` rows m
 
 Besides the listed facts, every run that does not expect exit status 2 is checked for the output files of its step, their header and column lines, field counts, a change list whose lines name each instance once with its start master and the right footprint relation, removals that give the same netlist in either order, a `moves.tsv` row and an applied candidate row for every change, and a `predict.tsv` row for every endpoint row of the snapshot.
 
-## Generated case
+## Generated cases
 
-`no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. Run the script again after changing it.
+`no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. `guards_percentile/run/` and `guards_timed_moves/run/` are written by the `make_case.py` beside them. Run a script again after changing it.
