@@ -186,5 +186,6 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - The prediction part of the guard is the 99th percentile of the
        error. The cones of endpoints beyond the model tolerance are still
        undone and held, and settling repairs what the reroute shows.
-     - run records in ``runs/recoup-reduced``; no unit case separates the
-       percentile from the largest error yet
+     - ``engine_guards_percentile`` (one 40 ps outlier among 200 endpoints
+       leaves the guard at 11 ps), ``engine_guards_timed_moves``; run
+       records in ``runs/recoup-reduced``

@@ -47,7 +47,7 @@ from. Run records are in `runs/`.
 | part | state | evidence |
 |---|---|---|
 | specification and review table | formats, limits, bars; R1 to R12, S1 to S4 from reviews of the plan and S5 from the first runs, each row naming its test | `doc/` |
-| engine | plan, settle, predict and accuracy subcommands; 26 specification cases and 4 self-checks | `make test-engine` |
+| engine | plan, settle, predict and accuracy subcommands; 28 specification cases and 4 self-checks | `make test-engine` |
 | OpenROAD layer | load and input checks, start extraction, one session a scene, export, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, extraction, noise probe, settling, outputs | `tests/tcl` (15 cases), `tests/layout` (17 cases) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics, null run, bars table; every bar seen failing once | `tests/judge` (23 cases) |
 | FFT test block | RTL, own SRAM models, smoke test with a reset of each domain alone, stock flow in two modes, arrays placed one word a row | `tests/cases/fft`, `runs/fft-start` |
