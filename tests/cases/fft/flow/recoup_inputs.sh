@@ -15,13 +15,14 @@ done
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 macros=$(grep -ohE '\bfakeram7_[0-9]+x[0-9]+\b' "$results/6_final.v" | sort -u)
 
+# The same library releases as the platform's own lists
 libs() {
     local corner=$1 files=""
     for vt in LVT RVT SLVT; do
-        for group in AO INVBUF OA SIMPLE; do
-            files+=" $(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz)"
+        for group in AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120; do
+            files+=" $lib_dir/asap7sc7p5t_${group%_*}_${vt}_${corner}_nldm_${group#*_}.lib.gz"
         done
-        files+=" $(ls "$lib_dir"/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib)"
+        files+=" $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib"
     done
     for macro in $macros; do
         files+=" $lib_dir/$macro.lib"
