@@ -1,5 +1,14 @@
 # Clock and dont-touch net wires of a result against its start
 
+# The timer names nets plainly; the database keeps brackets escaped
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [regsub -all {([][])} $name {\\\1}]]
+    }
+    return $net
+}
+
 proc setting {name {default ""}} {
     if {[info exists ::env($name)]} {
         return $::env($name)
@@ -84,8 +93,8 @@ puts $handle [join {net kind status detail} \t]
 set compared 0
 set changed 0
 dict for {name kind} $kinds {
-    set before [$start findNet $name]
-    set after [$result findNet $name]
+    set before [find_net $start $name]
+    set after [find_net $result $name]
     if {$before eq "NULL"} {
         error "wires: $name is not a net of the start"
     }

@@ -65,7 +65,9 @@ from. Run records are in `runs/`.
 | changes planned on the reduced FFT | 3,012 (1,673 swaps, 901 sizes, 438 removals), 26.7% of leakage by the engine's own estimate, not a bar figure | commit dca9789, run 4 |
 | replay of those changes | 14 minutes, 2,493 nets rerouted, no router violation, every held net unchanged | commit 37e1aeb, run 4 |
 
-No leakage figure from the judge exists yet for any block.
+| judged on the reduced FFT: leakage at the typical corner, macros excluded | 15,053 to 11,869 nW, 21.15% less; TNS, new failures, hold, electrical, routing and logic pass; placement fails on filler overlaps | commit 2ee316e, run 5 of `runs/recoup-reduced` |
+
+The 25% leakage bar belongs to the full-size block, which has no run yet.
 
 ### Known issues and open items
 
@@ -82,9 +84,12 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
 2. **No full-size recoup run.** `make fft-recoup` waits for the accepted
    start, so the 25% leakage bar is unmet and unmeasured, as are the
    one-hour run time and the full-size figures the review table asks for.
-3. **The reduced end-to-end run has not reached the judge** outside CI; it
-   is a listed miss until it has. Its first runs stopped at replay on two
-   faults, both fixed (run 4 of `runs/recoup-reduced`).
+3. **The reduced end-to-end run fails placement** and is a listed miss.
+   After the settle reroute from the routed result, refill put decap
+   fillers over the fillers already there (30,534 overlaps). Every other
+   bar but leakage held (run 5 of `runs/recoup-reduced`), and the judge's
+   wire comparison, which had stopped on an escaped net name, has been
+   fixed and rerun on that result by hand only.
 4. **Engine prediction error.** The largest remaining causes are the lumped
    wire model of a merged net after a buffer removal (up to 61 ps on one
    arc), downsized cells looked up at the total rather than the effective
@@ -106,9 +111,8 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
    run.
 9. **Not built:** the IHP FEC decoder and its greedy baseline, the
    netlist-drop run, hold-buffer insertion in settling (the `insert` line of
-   the change list, S1), a settle reroute from a routed base and the
-   fallback to the best passing version (written, never run), and scene
-   sessions kept alive between passes.
+   the change list, S1), the fallback to the best passing version (written,
+   never run), and scene sessions kept alive between passes.
 10. **CI time.** `make test` takes over an hour on this machine, most of it
     the reduced block's stock flow, the end-to-end run and the planted
     faults; the aim is twenty minutes.

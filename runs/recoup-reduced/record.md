@@ -101,6 +101,52 @@ of equal footprint after the detailed route (37e1aeb). The list then
 replayed with every held net unchanged and no router violation, in 14
 minutes for 2,493 rerouted nets.
 
-No run on this block has yet reached the judge. The CI end-to-end run is
-the first with all of these fixes, and its figures are not part of this
-record.
+## Run 5: end to end with every fix
+
+Commit 2ee316e, `bash tests/e2e/run.sh reduced`, on the start of the
+committed flow (`build/fft/reduced/5f790114fed9`). The first CI run of the
+end-to-end test had stopped before recoup, since a glob in the inputs
+script took two releases of one library; 2ee316e names the releases.
+
+    pass 0  5,510 changes     pass 1  3,210     pass 2  3,210
+    final list: 3159 changes (swap 2771, remove 381, size 7)
+    Standard-cell leakage at the typical corner (nW, macros excluded)
+      start 15088.3, result 11891.6, saved 21.2%
+    Settling: 2 rounds, 2 reroutes
+
+| scene | setup WNS start / result | setup TNS start / result | worst hold start / result |
+|---|---|---|---|
+| func, slow | -3.8 / 0.0 ps | -3.8 / 0.0 ps | 22.7 / 22.6 ps |
+| func, fast | 83.2 / 69.7 ps | 0 / 0 | 5.2 / 5.2 ps |
+| ref, slow | 284.7 / 284.5 ps | 0 / 0 | 22.7 / 22.6 ps |
+| ref, fast | 290.8 / 290.7 ps | 0 / 0 | 5.2 / 5.2 ps |
+
+These are the tool's own figures, on its own extraction. The first reroute
+left new slew violations (358 ps against the 320 ps limit) at the loads of
+nets merged by removals, so settling restored those removals and rerouted
+once more from the routed result, the first time that path ran. The run
+took 26 minutes: 7 waiting for the probe and 16 in the two reroutes.
+
+The null run rerouted the same 616 nets, and the judge then ran signoff
+and its own sessions on the start, the result and the null run:
+
+| bar | verdict | figure |
+|---|---|---|
+| leakage, typical corner, macros excluded | short of 25% | 15,053 to 11,869 nW, 21.15% less |
+| setup TNS and failing endpoints, slow, each mode | pass | func -5.7 to -1.3 ps, 1 to 1 endpoint |
+| new setup failures beyond the null run's noise | pass | none (noise 3.7 ps slow, 4.3 ps fast) |
+| hold, every mode and corner | pass | no negative slack |
+| electrical | pass | no violation at start or result |
+| routing, logic (equiv, frozen, structure, crossings) | pass | no marker or failure the start lacks |
+| placement | fail | 30,534 filler overlaps |
+| clock and dont-touch wires | could not run, then pass | see below |
+
+The placement failure is replay's: the second reroute started from the
+routed result, and refill put decap fillers over the fillers that result
+already had (`FILLER_0_112_1` over `FILLER_0_112`). The wire comparison
+stopped on a clock net whose name has brackets, which the database keeps
+escaped; with the lookup fixed it compared 222 clock and dont-touch nets of
+this result and found none changed. Our worst setup slack agreed with
+signoff's within 1 ps in all 18 scene and run pairs. The reduced block's
+leakage is not a bar figure, since the 25% bar belongs to the full-size
+block; it is given here because it is the only judged leakage figure so far.
