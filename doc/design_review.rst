@@ -42,8 +42,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        timing uses that. The owner's SPEF is compared net by net and refused
        when it does not belong to the database.
      - ``tests/cases/badinput/stale_spef.tcl`` (a stale SPEF is refused
-       with nothing written); the start tolerance against the judge is
-       not yet measured
+       with nothing written); on the reduced start the tool's worst setup
+       slack was 1.9 ps off the judge's, past the 1 ps tolerance, so this
+       row is still open
    * - R3
      - A removed hold cell leaves an endpoint at the guard, the reroute takes
        it below zero, and settling undoes swaps and picks faster Vt, which

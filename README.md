@@ -122,7 +122,11 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
     router here left nets alone when their wiring was FIXED, except at the
     pins of swapped cells; replay relies on that to hold clock and
     dont-touch wires.
-12. **Multi-corner hold in the stock flow.** With both corners in one
+12. **Start slack against the judge's.** On the reduced start the tool read
+    a worst func slow-corner setup slack of -3.8 ps where signoff read
+    -5.7 ps, beyond the specification's 1 ps start tolerance (R2); the
+    tool does not yet compare the two.
+13. **Multi-corner hold in the stock flow.** With both corners in one
     session the flow reports hold misses of up to -350 ps between the core
     and divided clocks that do not exist one corner at a time, as sign-off
     times them.
