@@ -61,7 +61,9 @@ proc recoup::destroy_wires {block names} {
 
 # Put the recorded fill back wherever it overlaps no cell, then fill the
 # gaps. Gaps get plain fill masters only (those without Liberty), so that the
-# fill adds no leakage the start did not have.
+# fill adds no leakage the start did not have. The gaps are found here, row by
+# row, because the detailed placer's filler_placement does not see fill that
+# is already placed and lays new fill over it.
 proc recoup::refill {block} {
     variable fill
     set db [ord::get_db]
@@ -74,6 +76,7 @@ proc recoup::refill {block} {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
     }
     set masters {}
+    set restored 0
     foreach entry $fill {
         lassign $entry name master_name x y orient
         set master [$db findMaster $master_name]
@@ -90,13 +93,14 @@ proc recoup::refill {block} {
                 }
             }
         }
-        if {!$clear} {
+        if {!$clear || [$block findInst $name] ne "NULL"} {
             continue
         }
         set inst [odb::dbInst_create $block $master $name]
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        incr restored
     }
 
     set masters [lsort -unique $masters]
@@ -109,9 +113,122 @@ proc recoup::refill {block} {
     if {[llength $plain] > 0} {
         set masters $plain
     }
-    if {[llength $masters] > 0} {
-        filler_placement $masters
+    lassign [recoup::fill_gaps $block $masters] added left
+    utl::report "recoup: fill restored $restored, added $added, $left sites left open"
+    if {$left > 0} {
+        recoup::fail "fill left $left sites open in rows that no fill master fits"
     }
+}
+
+# Fills every free site of every row with the given masters, widest first.
+# Returns the count of cells added and of sites left open.
+proc recoup::fill_gaps {block master_names} {
+    set db [ord::get_db]
+    # Occupied spans by row origin; a cell taller than a row blocks each row it crosses
+    set occupied [dict create]
+    set row_list {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend row_list [list [$box yMin] [$box yMax] $row]
+        dict set occupied [$box yMin] {}
+    }
+    set heights [dict create]
+    foreach entry $row_list {
+        lassign $entry y0 y1
+        dict set heights $y0 $y1
+    }
+    set row_starts [lsort -integer [dict keys $heights]]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if {[[$inst getMaster] isBlock]} {
+            foreach start $row_starts {
+                if {$start < $y1 && [dict get $heights $start] > $y0} {
+                    dict lappend occupied $start [list [$box xMin] [$box xMax]]
+                }
+            }
+            continue
+        }
+        for {set y $y0} {$y < $y1} {} {
+            if {![dict exists $heights $y]} {
+                break
+            }
+            dict lappend occupied $y [list [$box xMin] [$box xMax]]
+            set y [dict get $heights $y]
+        }
+    }
+
+    # Fill masters by site, widest first
+    set by_site [dict create]
+    foreach name $master_names {
+        set master [$db findMaster $name]
+        if {$master eq "NULL" || [$master getSite] eq "NULL"} {
+            continue
+        }
+        dict lappend by_site [[$master getSite] getName] [list [$master getWidth] $master]
+    }
+    dict for {site list} $by_site {
+        dict set by_site $site [lsort -integer -decreasing -index 0 $list]
+    }
+
+    set added 0
+    set left 0
+    set serial 0
+    foreach entry $row_list {
+        lassign $entry y0 y1 row
+        set site [[$row getSite] getName]
+        set pitch [$row getSpacing]
+        set box [$row getBBox]
+        set low [$box xMin]
+        set high [$box xMax]
+        set spans [lsort -integer -index 0 [dict get $occupied $y0]]
+        set cursor $low
+        set gaps {}
+        foreach span $spans {
+            lassign $span a b
+            if {$b <= $low || $a >= $high} {
+                continue
+            }
+            if {$a > $cursor} {
+                lappend gaps [list $cursor $a]
+            }
+            set cursor [expr {max($cursor, $b)}]
+        }
+        if {$cursor < $high} {
+            lappend gaps [list $cursor $high]
+        }
+        foreach gap $gaps {
+            lassign $gap a b
+            # Round inward to the site grid of the row
+            set a [expr {$low + (($a - $low + $pitch - 1) / $pitch) * $pitch}]
+            set b [expr {$low + (($b - $low) / $pitch) * $pitch}]
+            if {$b <= $a} {
+                continue
+            }
+            set choices [expr {[dict exists $by_site $site] ? [dict get $by_site $site] : {}}]
+            set x $a
+            foreach choice $choices {
+                lassign $choice width master
+                while {$x + $width <= $b} {
+                    while {[$block findInst "RECOUP_FILL_$serial"] ne "NULL"} {
+                        incr serial
+                    }
+                    set inst [odb::dbInst_create $block $master "RECOUP_FILL_$serial"]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $y0
+                    $inst setPlacementStatus PLACED
+                    incr x $width
+                    incr added
+                }
+            }
+            incr left [expr {($b - $x) / $pitch}]
+        }
+    }
+    return [list $added $left]
 }
 
 # Detailed route of what the incremental global route left open. DRT-1231 on a
