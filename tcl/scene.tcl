@@ -26,14 +26,15 @@ proc recoup::scene_main {} {
     recoup::read_corner_libs $inputs $corner
     set_cmd_units -time ps -capacitance fF
 
-    # Constraints
+    # Parasitics, constraints, then parasitics again, in the judge's order. An SDC can set its port
+    # budgets from the layout's clock arrival, which needs the wires, and an SDC load reaches a net only
+    # once its parasitics are read again.
+    set spef $env(RECOUP_SPEF_DIR)/$corner.spef
+    read_spef $spef
     foreach sdc [dict get $inputs modes $mode] {
         read_sdc $sdc
     }
     set_propagated_clock [all_clocks]
-
-    # Parasitics
-    set spef $env(RECOUP_SPEF_DIR)/$corner.spef
     read_spef $spef
 
     # Changes

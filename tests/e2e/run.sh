@@ -40,9 +40,15 @@ if [ ! -s "$out/judge/bars.tsv" ]; then
     exit 1
 fi
 awk -F'\t' '$1 == "leakage"' "$out/judge/bars.tsv"
+
+# The tool times the start on its own extraction, and must read what the judge reads
+slack_status=0
+python3 tests/e2e/start_slack.py --run "$out/run" --table "$out/judge/start/figures/table.tsv" || slack_status=$?
 if [ "$size" = full ]; then
+    [ $slack_status -eq 0 ] || exit 1
     exit $judge_status
 fi
+[ $slack_status -eq 0 ] || exit 1
 
 # The leakage bar belongs to the full-size block; on the reduced one every other bar must hold
 failing=$(awk -F'\t' 'NR > 1 && $1 != "leakage" && $6 != "PASS"' "$out/judge/bars.tsv")
