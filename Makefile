@@ -25,7 +25,7 @@ test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh
 
 test-layout: devblock
-	bash tests/layout/run.sh
+	bash tests/layout/run.sh; replay=$$?; bash tests/layout/fill.sh; fill=$$?; [ $$replay -eq 0 ] && [ $$fill -eq 0 ]
 
 test-judge: devblock
 	bash tests/judge/run.sh
