@@ -15,53 +15,88 @@ known_miss() {
     grep -E "^$1[[:space:]]" tests/known_misses.txt 2>/dev/null | cut -f2-
 }
 
-suite() {
+# run_suite NAME COMMAND... runs a suite and keeps its exit status and time; report_suite NAME prints
+# and counts it. Suites that share nothing run side by side this way.
+run_suite() {
     local name=$1
     shift
+    local began=$SECONDS
+    "$@" >"build/test-logs/$name.log" 2>&1
+    echo "$? $((SECONDS - began))" >"build/test-logs/$name.status"
+}
+
+report_suite() {
+    local name=$1
     local log=build/test-logs/$name.log
-    local reason
+    local reason status took
     reason=$(known_miss "$name")
     echo "=== $name"
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
+    if [ ! -s "build/test-logs/$name.status" ]; then
+        status=1
+        took=0
+        echo "suite did not record its status" >>"$log"
+    else
+        read -r status took <"build/test-logs/$name.status"
+    fi
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
         if [ -n "$reason" ]; then
-            passed=$((passed + 1))
-            echo "    passed ($((SECONDS - start)) s), though listed as a known miss: take it off tests/known_misses.txt"
+            echo "    passed ($took s), though listed as a known miss: take it off tests/known_misses.txt"
         else
-            passed=$((passed + 1))
-            echo "    passed ($((SECONDS - start)) s)"
+            echo "    passed ($took s)"
         fi
     elif [ -n "$reason" ]; then
         misses+=("$name")
-        echo "    MISS, listed ($((SECONDS - start)) s): $reason"
+        echo "    MISS, listed ($took s): $reason"
         tail -n 10 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "    FAILED ($((SECONDS - start)) s), last lines of $log:"
+        echo "    FAILED ($took s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
     grep -E '^[0-9]+ passed, [0-9]+ failed|tests passed|tests failed' "$log" | tail -n 1 | sed 's/^/    /'
 }
 
+suite() {
+    run_suite "$@"
+    report_suite "$1"
+}
+
 # The reduced stock start takes longest, so it starts first and the short suites run beside it
-make fft-start-reduced FFT_REDUCED_CORES=6 >build/test-logs/fft-start-reduced.log 2>&1 &
+rm -f build/test-logs/*.status
+make fft-start-reduced FFT_REDUCED_CORES=8 >build/test-logs/fft-start-reduced.log 2>&1 &
 start_job=$!
 
 suite engine make test-engine
 suite fft-rtl make test-fft-rtl
 suite fft-frozen bash tests/cases/fft/check_frozen.sh
 suite devblock make devblock
-suite tcl make test-tcl
-suite layout make test-layout
+
+# Both use the development block, each in a build folder of its own
+run_suite tcl make test-tcl &
+tcl_job=$!
+run_suite layout make test-layout &
+layout_job=$!
+wait $tcl_job $layout_job
+report_suite tcl
+report_suite layout
 suite judge make test-judge
+
 echo "=== waiting for the reduced start"
 if ! wait $start_job; then
     echo "    the reduced start failed, last lines of build/test-logs/fft-start-reduced.log:"
     tail -n 25 build/test-logs/fft-start-reduced.log | sed 's/^/    /'
 fi
-suite e2e-reduced bash tests/e2e/run.sh
-suite faults bash tests/faults/run.sh
+
+# The planted faults work on copies of the tree, so they run beside the end-to-end run
+run_suite e2e-reduced bash tests/e2e/run.sh &
+e2e_job=$!
+run_suite faults bash tests/faults/run.sh &
+faults_job=$!
+wait $e2e_job $faults_job
+report_suite e2e-reduced
+report_suite faults
 
 echo
 if ((${#misses[@]})); then

@@ -24,23 +24,32 @@ copy_tree() {
     done
 }
 
-# Each check must pass on a clean copy first, so a check that cannot run is never taken as a catch
+# Each check must pass on a clean copy first, so a check that cannot run is never taken as a catch.
+# The clean checks run side by side, then the planted ones, each in a tree of its own.
 declare -A clean=()
+declare -A clean_dir=()
 count=0
 while IFS=$'\t' read -r id group file line operator before after check status; do
-    [ "$id" = "id" ] || [ "$status" != "active" ] || [ -n "${clean[$check]:-}" ] && continue
+    [ "$id" = "id" ] || [ "$status" != "active" ] || [ -n "${clean_dir[$check]:-}" ] && continue
     count=$((count + 1))
-    tree=$work/clean-$count/tree
-    copy_tree "$tree"
-    if (cd "$tree" && eval "$check") >"$work/clean-$count/check.log" 2>&1; then
+    dir=$work/clean-$count
+    clean_dir[$check]=$dir
+    copy_tree "$dir/tree"
+    ( (cd "$dir/tree" && eval "$check") >"$dir/check.log" 2>&1; echo $? >"$dir/status" ) &
+done <"$table"
+wait
+for check in "${!clean_dir[@]}"; do
+    dir=${clean_dir[$check]}
+    if [ "$(cat "$dir/status" 2>/dev/null)" = 0 ]; then
         clean[$check]=pass
         echo "clean copy passes: $check"
     else
         clean[$check]=fail
-        echo "FAIL  clean copy fails: $check (see $work/clean-$count/check.log)"
+        echo "FAIL  clean copy fails: $check (see $dir/check.log)"
     fi
-done <"$table"
+done
 
+planted=()
 while IFS=$'\t' read -r id group file line operator before after check status; do
     [ "$id" = "id" ] && continue
     if [ "$status" != "active" ]; then
@@ -63,14 +72,25 @@ while IFS=$'\t' read -r id group file line operator before after check status; d
         continue
     fi
 
-    if (cd "$tree" && eval "$check") >"$work/$id/check.log" 2>&1; then
+    printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$id" "$file" "$operator" "$before" "$after" "$check" >"$work/$id/fault"
+    ( (cd "$tree" && eval "$check") >"$work/$id/check.log" 2>&1; echo $? >"$work/$id/status" ) &
+    planted+=("$id")
+done <"$table"
+wait
+
+for id in "${planted[@]}"; do
+    IFS=$'\t' read -r _ file operator before after check <"$work/$id/fault"
+    if [ "$(cat "$work/$id/status" 2>/dev/null)" = 0 ]; then
         echo "FAIL  $id: $check passed with $operator '$before' -> '$after' in $file"
+        missed=$((missed + 1))
+    elif [ ! -s "$work/$id/status" ]; then
+        echo "FAIL  $id: its check left no status"
         missed=$((missed + 1))
     else
         echo "PASS  $id: caught by $check ($file, $operator)"
         caught=$((caught + 1))
     fi
-done <"$table"
+done
 
 echo "$caught passed, $missed failed"
 ((missed == 0 && caught >= 3))

@@ -23,8 +23,11 @@ replay() {
     rm -rf "$out"
     mkdir -p "$out"
     local began=$(date +%s)
+    # Replay reopens /dev/stderr for its error line and kills itself after a failed
+    # route, so the log is opened for appending to keep that line ahead of the shell's
+    : > "$out.stderr"
     RECOUP_INPUTS=$2 RECOUP_CHANGES=$3 RECOUP_OUT=$out \
-        openroad_run "$root/tcl/replay.tcl" > "$out.stdout" 2> "$out.stderr"
+        openroad_run "$root/tcl/replay.tcl" > "$out.stdout" 2>> "$out.stderr"
     local status=$?
     echo "    replay $1: exit $status, $(( $(date +%s) - began )) s"
     return $status
