@@ -183,10 +183,13 @@ Each scene has a subfolder ``scene_MODE_CORNER/`` with:
     unconstrained pin).
 
 ``arcs.tsv``
-    ``from to kind sense delay_rise delay_fall``. ``kind`` is ``cell`` or
-    ``net``; ``sense`` is ``positive``, ``negative`` or ``non_unate``.
-    ``delay_rise`` is the late delay to a rising ``to``. Net arcs run from
-    the driver pin to each load pin and carry the wire delay alone.
+    ``from to kind sense delay_rise delay_fall early_rise early_fall``.
+    ``kind`` is ``cell`` or ``net``; ``sense`` is ``positive``, ``negative``
+    or ``non_unate``. ``delay_rise`` is the late delay to a rising ``to``
+    and ``early_rise`` the early one, both with the scene's derates. Net
+    arcs run from the driver pin to each load pin and carry the wire delay
+    alone. A file without the two early columns is read with early delays
+    equal to the late ones.
 
 ``loads.tsv``
     ``net total_cap max_cap driver_max_slew max_fanout``. Limits the timer
@@ -389,7 +392,8 @@ Timing model
 ~~~~~~~~~~~~
 
 The engine builds a pin graph for each scene from ``arcs.tsv``, seeded with
-the timer's arrivals, required times and slews. A move changes:
+the timer's arrivals, required times and slews. Late arrivals travel on late
+delays and early arrivals on early delays. A move changes:
 
 - the moved cell's arc delays by the difference of the NLDM tables of new
   and old master, at the timer's input slew and output load;
@@ -400,6 +404,25 @@ the timer's arrivals, required times and slews. A move changes:
 - for a flop or latch swapped to another master, the required time at its
   data pin by the difference of its setup (hold, recovery, removal)
   constraint tables at the timer's data and clock slews.
+
+A table difference is scaled to the timer before it is added. The late delay
+of a cell arc moves by the difference times the ratio of the timer's late
+delay to the old master's table value at the timer's slew and load, and the
+early delay by the same difference times the ratio of the timer's early delay
+to that table value. The ratios carry the scene's derates and the timer's
+effective load, which the tables alone do not see. A ratio outside 0.5 to 2,
+or a table value under 1 ps, is taken as 1. On the reduced FFT the
+unscaled differences left the engine 5 to 14 ps optimistic at the slow
+corner, on long paths of swapped cells, because the scene derates cells by
+1.05 late and 0.95 early.
+
+Clock arrivals never move. The driver of a clock net keeps its delays and
+slew when the load on that net changes, for example when a flop on the net
+takes another flavour. The engine does not move the capture edges that the
+same tree times, so a launch moved alone would show slack changes that do
+not exist. On the reduced FFT the swaps of cells on clock nets moved the
+setup slack of a synchronizer stage (flop to flop, neither swapped) by
+0.03 ps in the timer, where the launch-only model predicted 24.5 ps.
 
 A removal merges the two nets: the driver sees both nets' wire capacitance
 and the moved loads' pin capacitance, and each moved load gets the two wire

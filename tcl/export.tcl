@@ -182,9 +182,75 @@ proc recoup::export_netlist {inputs snap} {
 
 proc recoup::export_clock_nets {snap mode} {
     file mkdir $snap/parts
-    set handle [open $snap/parts/clock_$mode.txt.tmp w]
+    set names [dict create]
     foreach net [sta::find_all_clk_nets] {
-        puts $handle [recoup::plain_name [$net getName]]
+        dict set names [recoup::plain_name [$net getName]] 1
+    }
+
+    # The timer's clock network starts at a generated clock's source pin, so the divider
+    # register and any gate in front of that pin look like data. Their nets are walked back
+    # to the first register or port and counted as clock nets, which makes their drivers
+    # clock-network cells.
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            foreach pin [get_property $clock sources] {
+                set name [get_full_name $pin]
+                set slash [string last / $name]
+                if {$slash < 0} {
+                    continue
+                }
+                set instance [recoup::find_instance $block [string range $name 0 [expr {$slash - 1}]]]
+                if {$instance ne "NULL"} {
+                    set iterm [$instance findITerm [string range $name [expr {$slash + 1}] end]]
+                    if {$iterm ne "NULL"} {
+                        lappend queue $iterm
+                    }
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set iterm [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set instance [$iterm getInst]
+        set key "[$instance getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $seen $key]} {
+            continue
+        }
+        dict set seen $key 1
+        set lib_cell [sta::find_liberty_cell [[$instance getMaster] getName]]
+        set register [expr {$lib_cell ne "NULL" && $lib_cell ne ""
+                            && [recoup::lib_cell_kind $lib_cell] in {flop latch}}]
+        if {[$iterm isOutputSignal]} {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set names [recoup::plain_name [[$iterm getNet] getName]] 1
+            }
+            if {$register} {
+                continue
+            }
+        }
+        foreach input [$instance getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set net [$input getNet]
+            if {[$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set names [recoup::plain_name [$net getName]] 1
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend queue $driver
+            }
+        }
+    }
+
+    set handle [open $snap/parts/clock_$mode.txt.tmp w]
+    foreach name [dict keys $names] {
+        puts $handle $name
     }
     close $handle
     file rename -force $snap/parts/clock_$mode.txt.tmp $snap/parts/clock_$mode.txt
@@ -232,12 +298,98 @@ proc recoup::worst_path {vertex rise_fall min_max} {
     return [list [recoup::ps [lindex $worst 0]] [recoup::ps [lindex $worst 1]]]
 }
 
+# Derate factors as the timer holds them. The graph's arc delays carry none, because the
+# timer applies derates while it propagates arrivals, so we read them back through its own
+# SDC writer. A factor is keyed by scope, name, delay type, clock or data, edge and side.
+proc recoup::derate_factors {dir} {
+    set path $dir/derates.sdc.tmp
+    write_sdc $path
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    file delete $path
+
+    set scopes {get_lib_cells lib_cell get_cells instance get_nets net}
+    set choices {types {cell_delay cell_check net_delay} paths {clock data}
+        edges {rise fall} sides {early late}}
+    set factors [dict create]
+    foreach line $lines {
+        if {![regexp {^set_timing_derate ([^\[]*?)\s*(\[(\w+) .*\])?$} $line -> words objects command]} {
+            continue
+        }
+        set scope global
+        set names -
+        if {$objects ne ""} {
+            if {![dict exists $scopes $command]} {
+                recoup::fail "timing derate on $command objects is not supported: $line"
+            }
+            set scope [dict get $scopes $command]
+            set names {}
+            foreach object [uplevel #0 [list subst $objects]] {
+                lappend names [expr {$scope eq "lib_cell" ? [$object name] : [get_full_name $object]}]
+            }
+        }
+
+        # a group of flags left out means all of its choices, and no type means cell and net delays
+        set given [dict create types {} paths {} edges {} sides {}]
+        foreach word [lrange $words 0 end-1] {
+            set found 0
+            dict for {group members} $choices {
+                if {[string range $word 1 end] in $members} {
+                    dict lappend given $group [string range $word 1 end]
+                    set found 1
+                }
+            }
+            if {!$found && $word ni {-static -dynamic}} {
+                recoup::fail "timing derate option $word is not supported: $line"
+            }
+        }
+        dict for {group members} $choices {
+            if {[dict get $given $group] eq ""} {
+                dict set given $group [expr {$group eq "types" ? {cell_delay net_delay} : $members}]
+            }
+        }
+        set value [lindex $words end]
+        if {![string is double -strict $value]} {
+            recoup::fail "timing derate without a factor: $line"
+        }
+        foreach name $names {
+            foreach type [dict get $given types] {
+                foreach clock_data [dict get $given paths] {
+                    foreach edge [dict get $given edges] {
+                        foreach side [dict get $given sides] {
+                            dict set factors $scope,$name,$type,$clock_data,$edge,$side $value
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $factors
+}
+
+# Most specific factor first: instance, then library cell, then the design's
+proc recoup::derate {factors keys} {
+    foreach key $keys {
+        if {[dict exists $factors $key]} {
+            return [dict get $factors $key]
+        }
+    }
+    return 1.0
+}
+
 proc recoup::export_timing {dir} {
     set timing [recoup::tsv_open $dir/timing.tsv {pin slew_rise slew_fall
         arrival_max_rise arrival_max_fall required_max_rise required_max_fall
         arrival_min_rise arrival_min_fall required_min_rise required_min_fall}]
-    set arcs [recoup::tsv_open $dir/arcs.tsv {from to kind sense delay_rise delay_fall}]
+    set arcs [recoup::tsv_open $dir/arcs.tsv {from to kind sense delay_rise delay_fall
+        early_rise early_fall}]
     set scene [sta::cmd_scene]
+    set derates [recoup::derate_factors $dir]
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [recoup::plain_name [$net getName]] 1
+    }
     set senses {positive_unate positive negative_unate negative non_unate non_unate}
     set skipped_roles {setup hold recovery removal width period skew nochange
         "clock gating setup" "clock gating hold" "data check setup" "data check hold"}
@@ -280,28 +432,55 @@ proc recoup::export_timing {dir} {
                 || [$edge is_disabled_loop]} {
                 continue
             }
-            set rise -
-            set fall -
+            # The timer derates a cell arc by its from edge and a wire by its to edge. Arcs of
+            # the clock network take the clock factors, launching arcs of registers the data ones.
+            set from_pin [$edge from_pin]
+            set net [$from_pin net]
+            set clock_data data
+            if {$net ne "NULL" && [dict exists $clock_nets [get_full_name $net]]
+                && $role ni {"Reg Clk to Q" "Latch En to Q"}} {
+                set clock_data clock
+            }
+            if {$role eq "wire"} {
+                set type net_delay
+                set scopes [list net,[expr {$net eq "NULL" ? "-" : [get_full_name $net]}] global,-]
+            } else {
+                set type cell_delay
+                set instance [$from_pin instance]
+                set lib_cell [$instance liberty_cell]
+                set scopes [list instance,[get_full_name $instance]]
+                if {$lib_cell ne "NULL"} {
+                    lappend scopes lib_cell,[$lib_cell name]
+                }
+                lappend scopes global,-
+            }
+
+            # late delay is the largest over the edge's arcs, early the smallest
+            set delays [dict create rise,max - fall,max - rise,min - fall,min -]
             foreach arc [$edge timing_arcs] {
-                set delay [$edge arc_delay $arc $scene max]
-                if {[$arc to_edge_name] eq "rise"} {
-                    if {$rise eq "-" || $delay > $rise} {
-                        set rise $delay
+                set to_edge [$arc to_edge_name]
+                set derate_edge [expr {$role eq "wire" ? $to_edge : [$arc from_edge_name]}]
+                foreach min_max {max min} side {late early} {
+                    set keys {}
+                    foreach scope $scopes {
+                        lappend keys $scope,$type,$clock_data,$derate_edge,$side
                     }
-                } elseif {$fall eq "-" || $delay > $fall} {
-                    set fall $delay
+                    set delay [expr {[$edge arc_delay $arc $scene $min_max]
+                                     * [recoup::derate $derates $keys]}]
+                    set held [dict get $delays $to_edge,$min_max]
+                    if {$held eq "-" || ($min_max eq "max" ? $delay > $held : $delay < $held)} {
+                        dict set delays $to_edge,$min_max $delay
+                    }
                 }
             }
             set kind [expr {$role eq "wire" ? "net" : "cell"}]
             set sense [string map $senses [$edge sense]]
-            if {$rise ne "-"} {
-                set rise [recoup::ps $rise]
+            set row [list $from [dict get $names [[$edge to] pin]] $kind $sense]
+            foreach column {rise,max fall,max rise,min fall,min} {
+                set delay [dict get $delays $column]
+                lappend row [expr {$delay eq "-" ? "-" : [recoup::ps $delay]}]
             }
-            if {$fall ne "-"} {
-                set fall [recoup::ps $fall]
-            }
-            set to [dict get $names [[$edge to] pin]]
-            puts $arcs "$from\t$to\t$kind\t$sense\t$rise\t$fall"
+            puts $arcs [join $row \t]
             incr edges
         }
         $edge_iterator finish

@@ -17,6 +17,20 @@ constexpr double kEpsilon = 1e-6;
 // Slew change at a load pin below which its cell is not evaluated again (ps)
 constexpr double kSlewStep = 0.05;
 
+// Table value below which the timer's delay is not compared with it (ps)
+constexpr double kRatioFloor = 1.0;
+
+// Scale of a table difference: the timer's delay over the table's at the same point. It
+// carries the scene's derate and the timer's effective load. A ratio far from 1 means the
+// two figures do not describe the same arc, and the difference is then taken as it is.
+double timerRatio(double timer, double table) {
+    if (!std::isfinite(timer) || !std::isfinite(table) || table < kRatioFloor) {
+        return 1.0;
+    }
+    double ratio = timer / table;
+    return ratio < 0.5 || ratio > 2.0 ? 1.0 : ratio;
+}
+
 TimingKind constraintKind(const std::string& check) {
     if (check == "setup" || check == "clock_gating_setup") {
         return TimingKind::Setup;
@@ -243,9 +257,18 @@ void Engine::settleSlews(Scene& scene, SceneChange& change) {
 }
 
 // A cell output: every arc into it is the timer's delay plus the table difference between
-// the reference point (the timer's master, input slew and load) and the present one.
+// the reference point (the timer's master, input slew and load) and the present one, scaled
+// to the timer. The late and the early delay each have their own scale.
 void Engine::refreshDriver(Scene& scene, SceneChange& change, int driver) {
     const Pin& pin = design.pins[driver];
+
+    // The driver of a clock net keeps its delays and slew. Capture edges on the same tree
+    // are not moved by the graph, so moving a launch alone would show slack that the timer
+    // never sees.
+    if (pin.net >= 0 && design.nets[pin.net].clock) {
+        return;
+    }
+
     if (pin.instance >= 0 && !design.instances[pin.instance].removed) {
         const LibCell* now = cell(scene, design.instances[pin.instance].master);
         const LibCell* then = referenceCell(scene, pin.instance);
@@ -266,10 +289,19 @@ void Engine::refreshDriver(Scene& scene, SceneChange& change, int driver) {
                            slewAfter)) {
                 continue;
             }
-            double rise = arc.reference[0] + delayAfter[0] - delayBefore[0];
-            double fall = arc.reference[1] + delayAfter[1] - delayBefore[1];
-            if (std::fabs(rise - arc.delay[0]) > 1e-9 || std::fabs(fall - arc.delay[1]) > 1e-9) {
-                scene.setDelay(index, rise, fall);
+            ArcDelays delays;
+            bool moved = false;
+            for (int t = 0; t < 2; t++) {
+                double difference = delayAfter[t] - delayBefore[t];
+                delays.late[t] = arc.reference[t] +
+                                 difference * timerRatio(arc.reference[t], delayBefore[t]);
+                delays.early[t] = arc.earlyReference[t] +
+                                  difference * timerRatio(arc.earlyReference[t], delayBefore[t]);
+                moved = moved || std::fabs(delays.late[t] - arc.delay[t]) > 1e-9 ||
+                        std::fabs(delays.early[t] - arc.early[t]) > 1e-9;
+            }
+            if (moved) {
+                scene.setDelay(index, delays);
             }
             if (!arc.active) {
                 continue;
@@ -471,11 +503,11 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
     change.fanoutBefore[inNet] = design.nets[inNet].fanout;
 
     // wire delays and slew degradation in series, the buffer's own delay drops out
-    std::array<double, 2> firstWire = {0.0, 0.0};
+    ArcDelays firstWire;
     for (int index : scene.fanin[input]) {
         const Arc& arc = scene.arcs[index];
         if (arc.active && arc.from == driver) {
-            firstWire = {arc.delay[0], arc.delay[1]};
+            firstWire = scene.delays(index);
             scene.setActive(index, false);
         }
     }
@@ -485,15 +517,18 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
         }
     }
     for (int load : design.nets[outNet].loads) {
-        std::array<double, 2> secondWire = {0.0, 0.0};
+        ArcDelays merged = firstWire;
         for (int index : scene.fanin[load]) {
             const Arc& arc = scene.arcs[index];
             if (arc.active && arc.from == output) {
-                secondWire = {arc.delay[0], arc.delay[1]};
+                for (int t = 0; t < 2; t++) {
+                    merged.late[t] += arc.delay[t];
+                    merged.early[t] += arc.early[t];
+                }
                 scene.setActive(index, false);
             }
         }
-        scene.addArc(driver, load, firstWire[0] + secondWire[0], firstWire[1] + secondWire[1]);
+        scene.addArc(driver, load, merged);
         scene.setDegrade(load, scene.degrade[load][0] + scene.degrade[input][0],
                          scene.degrade[load][1] + scene.degrade[input][1]);
     }
@@ -852,7 +887,7 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
 
         // The buffer's arc is referred to the start's delay, slews and load, or to the
         // present ones where the start did not time it.
-        std::array<double, 2> cellDelay = figures.cellDelay;
+        ArcDelays cellDelay = figures.cellDelay;
         std::array<double, 2> inputSlew = figures.inputSlew;
         std::array<double, 2> outputSlew = figures.outputSlew;
         double referenceCap = figures.outputLoad.totalCap;
@@ -860,7 +895,8 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
             inputSlew = scene.slew[driver];
             referenceCap = outLoad.totalCap;
             arcValues(bufferCell, buffer.inputLibPin, buffer.outputLibPin, inputSlew,
-                      outLoad.totalCap, cellDelay, outputSlew);
+                      outLoad.totalCap, cellDelay.late, outputSlew);
+            cellDelay.early = cellDelay.late;
         }
         scene.referenceCap[outputNet] = referenceCap;
         scene.referenceSlew[inputPin] = inputSlew;
@@ -874,14 +910,14 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
             }
         }
         scene.setDegrade(inputPin, inputDegrade[0], inputDegrade[1]);
-        scene.addArc(driver, inputPin, figures.inputWire[0], figures.inputWire[1]);
-        scene.addArc(inputPin, outputPin, cellDelay[0], cellDelay[1], true);
+        scene.addArc(driver, inputPin, figures.inputWire);
+        scene.addArc(inputPin, outputPin, cellDelay, true);
         for (int load : loads) {
-            std::array<double, 2> wire = {0.0, 0.0};
+            ArcDelays wire;
             for (int index : scene.fanin[load]) {
                 const Arc& arc = scene.arcs[index];
                 if (arc.active && arc.from == driver && !arc.cell) {
-                    wire = {arc.delay[0], arc.delay[1]};
+                    wire = scene.delays(index);
                     scene.setActive(index, false);
                 }
             }
@@ -889,7 +925,7 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
             if (wireKnown != figures.outputWire.end()) {
                 wire = wireKnown->second;
             }
-            scene.addArc(outputPin, load, wire[0], wire[1]);
+            scene.addArc(outputPin, load, wire);
             std::array<double, 2> degrade = {scene.degrade[load][0] - inputDegrade[0],
                                              scene.degrade[load][1] - inputDegrade[1]};
             auto slew = figures.loadSlew.find(design.pins[load].name);
@@ -920,12 +956,12 @@ double Engine::estimateCost(int instanceIndex, MoveKind kind, const std::string&
     double cost = 0.0;
     for (Scene& scene : scenes) {
         if (kind == MoveKind::Remove) {
-            // hold slack lost is about the buffer's own delay
+            // hold slack lost is about the buffer's own early delay
             for (int pin : instance.pins) {
                 for (int index : scene.fanin[pin]) {
                     const Arc& arc = scene.arcs[index];
                     if (arc.cell && arc.active) {
-                        cost = std::max(cost, std::min(arc.delay[0], arc.delay[1]));
+                        cost = std::max(cost, std::min(arc.early[0], arc.early[1]));
                     }
                 }
             }

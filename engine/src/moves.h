@@ -40,12 +40,12 @@ struct Verdict {
 
 // What a removed buffer looked like at the start, so that it can be put back
 struct BufferScene {
-    std::array<double, 2> inputWire = {0.0, 0.0};
-    std::array<double, 2> cellDelay = {0.0, 0.0};
+    ArcDelays inputWire;
+    ArcDelays cellDelay;
     std::array<double, 2> inputSlew = {0.0, 0.0};
     std::array<double, 2> outputSlew = {0.0, 0.0};
     std::array<double, 2> driverSlew = {0.0, 0.0};
-    std::map<std::string, std::array<double, 2>> outputWire;  // by load pin
+    std::map<std::string, ArcDelays> outputWire;  // by load pin
     std::map<std::string, std::array<double, 2>> loadSlew;
     NetLoad outputLoad;
 };

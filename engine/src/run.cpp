@@ -9,6 +9,14 @@
 
 namespace recoup {
 
+namespace {
+
+ArcDelays recordDelays(const ArcRecord& arc) {
+    return {{arc.delay[0], arc.delay[1]}, {arc.early[0], arc.early[1]}};
+}
+
+}  // namespace
+
 RunState::RunState(const std::string& runFolder, const std::string& snapshotFolder,
                    const std::set<std::string>& removed)
     : folder(runFolder) {
@@ -291,7 +299,7 @@ void RunState::rememberBuffers(const std::set<std::string>& names) {
         for (const ArcRecord& arc : scene.arcs) {
             auto to = pinOwner.find(arc.to);
             if (to != pinOwner.end() && !arc.cell && to->first == removed_[to->second].inputPin) {
-                removed_[to->second].scenes[scene.name].inputWire = {arc.delay[0], arc.delay[1]};
+                removed_[to->second].scenes[scene.name].inputWire = recordDelays(arc);
             }
             auto from = pinOwner.find(arc.from);
             if (from == pinOwner.end()) {
@@ -300,9 +308,9 @@ void RunState::rememberBuffers(const std::set<std::string>& names) {
             RemovedBuffer& buffer = removed_[from->second];
             BufferScene& figures = buffer.scenes[scene.name];
             if (arc.cell && arc.from == buffer.inputPin && arc.to == buffer.outputPin) {
-                figures.cellDelay = {arc.delay[0], arc.delay[1]};
+                figures.cellDelay = recordDelays(arc);
             } else if (!arc.cell && arc.from == buffer.outputPin) {
-                figures.outputWire[arc.to] = {arc.delay[0], arc.delay[1]};
+                figures.outputWire[arc.to] = recordDelays(arc);
             }
         }
         for (auto& [name, buffer] : removed_) {

@@ -41,16 +41,27 @@ void Row::error(const std::string& message) const {
 
 void readTable(const std::string& path, const std::vector<std::string>& columns,
                const std::function<void(const Row&)>& handle) {
+    readTable(path, std::vector<std::vector<std::string>>{columns},
+              [&](const Row& row, size_t) { handle(row); });
+}
+
+void readTable(const std::string& path, const std::vector<std::vector<std::string>>& layouts,
+               const std::function<void(const Row&, size_t layout)>& handle) {
     if (!fileExists(path)) {
         fail("missing file " + path);
     }
     std::string text = readWholeFile(path);
     std::string name = path.substr(path.find_last_of('/') + 1);
     std::string expectedHeader = "# recoup snapshot 1 " + name;
-    std::string expectedColumns;
-    for (size_t i = 0; i < columns.size(); i++) {
-        expectedColumns += (i ? "\t" : "") + columns[i];
+    std::vector<std::string> expectedColumns;
+    for (const std::vector<std::string>& columns : layouts) {
+        std::string joined;
+        for (size_t i = 0; i < columns.size(); i++) {
+            joined += (i ? "\t" : "") + columns[i];
+        }
+        expectedColumns.push_back(joined);
     }
+    size_t layout = 0;
 
     size_t position = 0;
     int line = 0;
@@ -72,27 +83,33 @@ void readTable(const std::string& path, const std::vector<std::string>& columns,
             continue;
         }
         if (line == 2) {
-            if (content != expectedColumns) {
-                std::string shown = expectedColumns;
+            auto match = std::find(expectedColumns.begin(), expectedColumns.end(), content);
+            if (match == expectedColumns.end()) {
+                std::string shown;
+                for (size_t i = 0; i < expectedColumns.size(); i++) {
+                    shown += (i ? "' or '" : "") + expectedColumns[i];
+                }
                 std::replace(shown.begin(), shown.end(), '\t', ' ');
                 fail(path + ", line 2: columns must be '" + shown + "'");
             }
+            layout = static_cast<size_t>(match - expectedColumns.begin());
             continue;
         }
         if (content.empty() && position >= text.size()) {
             break;
         }
         std::vector<std::string_view> fields = splitTabs(content);
-        if (fields.size() != columns.size()) {
+        size_t width = layouts[layout].size();
+        if (fields.size() != width) {
             fail(path + ", line " + std::to_string(line) + ": " + std::to_string(fields.size()) +
-                 " fields, expected " + std::to_string(columns.size()));
+                 " fields, expected " + std::to_string(width));
         }
         for (const std::string_view& field : fields) {
             if (field.empty()) {
                 fail(path + ", line " + std::to_string(line) + ": empty field");
             }
         }
-        handle(Row(path, line, std::move(fields)));
+        handle(Row(path, line, std::move(fields)), layout);
     }
     if (line < 2) {
         fail(path + ": header or column line missing");
@@ -152,8 +169,13 @@ void readScene(SceneRecord& scene) {
     }
     scene.name = scene.mode + "_" + scene.corner;
 
-    readTable(base + "arcs.tsv", {"from", "to", "kind", "sense", "delay_rise", "delay_fall"},
-              [&](const Row& row) {
+    // files without the early columns time early paths on the late delays
+    const std::vector<std::string> lateColumns = {"from", "to", "kind", "sense", "delay_rise",
+                                                  "delay_fall"};
+    std::vector<std::string> bothColumns = lateColumns;
+    bothColumns.insert(bothColumns.end(), {"early_rise", "early_fall"});
+    readTable(base + "arcs.tsv", std::vector<std::vector<std::string>>{bothColumns, lateColumns},
+              [&](const Row& row, size_t layout) {
                   ArcRecord arc;
                   arc.from = row.text(0);
                   arc.to = row.text(1);
@@ -168,6 +190,8 @@ void readScene(SceneRecord& scene) {
                   // A transition the arc does not have is NaN, which the max and min of propagation skip
                   arc.delay[0] = row.numberOrMissing(4);
                   arc.delay[1] = row.numberOrMissing(5);
+                  arc.early[0] = layout == 0 ? row.numberOrMissing(6) : arc.delay[0];
+                  arc.early[1] = layout == 0 ? row.numberOrMissing(7) : arc.delay[1];
                   scene.arcs.push_back(std::move(arc));
               });
 

@@ -34,6 +34,10 @@ private:
 void readTable(const std::string& path, const std::vector<std::string>& columns,
                const std::function<void(const Row&)>& handle);
 
+// The same for a file with one of several column layouts, telling handle which one it has
+void readTable(const std::string& path, const std::vector<std::vector<std::string>>& layouts,
+               const std::function<void(const Row&, size_t layout)>& handle);
+
 enum class Role { Slow, Typical, Fast };
 
 struct CellRecord {
@@ -67,7 +71,8 @@ struct ArcRecord {
     std::string to;
     bool cell = true;
     int sense = 0;  // 0 positive, 1 negative, 2 non-unate
-    double delay[2] = {0.0, 0.0};
+    double delay[2] = {0.0, 0.0};  // late
+    double early[2] = {0.0, 0.0};
 };
 
 struct TimingRecord {

@@ -174,10 +174,12 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
         arc.to = pinIndex(arcRecord.to, "arcs.tsv");
         arc.cell = arcRecord.cell;
         arc.sense = static_cast<uint8_t>(arcRecord.sense);
-        arc.delay[0] = arcRecord.delay[0];
-        arc.delay[1] = arcRecord.delay[1];
-        arc.reference[0] = arc.delay[0];
-        arc.reference[1] = arc.delay[1];
+        for (int t = 0; t < 2; t++) {
+            arc.delay[t] = arcRecord.delay[t];
+            arc.early[t] = arcRecord.early[t];
+            arc.reference[t] = arc.delay[t];
+            arc.earlyReference[t] = arc.early[t];
+        }
         int index = static_cast<int>(arcs.size());
         fanin[arc.to].push_back(index);
         fanout[arc.from].push_back(index);
@@ -324,7 +326,7 @@ void Scene::alignToTimer() {
                         from[4] <= from[5] ? 4 : 5, from[4] <= from[5] ? 4 : 5};
             }
             for (int i = 0; i < 4; i++) {
-                double reach = from[pick[i]] + arc.delay[i % 2];
+                double reach = from[pick[i]] + (i < 2 ? arc.delay[i] : arc.early[i - 2]);
                 double gap = arrival[i] - reach;
                 arc.offset[i] = std::nan("");
                 if (!std::isfinite(gap)) {
@@ -463,8 +465,8 @@ bool Scene::recompute(int pin) {
         }
         value[0] = std::max(value[0], maxRise + arc.delay[0] + arc.offset[0]);
         value[1] = std::max(value[1], maxFall + arc.delay[1] + arc.offset[1]);
-        value[2] = std::min(value[2], minRise + arc.delay[0] + arc.offset[2]);
-        value[3] = std::min(value[3], minFall + arc.delay[1] + arc.offset[3]);
+        value[2] = std::min(value[2], minRise + arc.early[0] + arc.offset[2]);
+        value[3] = std::min(value[3], minFall + arc.early[1] + arc.offset[3]);
     }
     if (!driven) {
         const std::array<double, 8>& figures = timer[pin];
@@ -533,12 +535,20 @@ void Scene::propagate(std::vector<int>& reachedEndpoints) {
     dirty_.clear();
 }
 
-void Scene::setDelay(int arc, double rise, double fall) {
+void Scene::setDelay(int arc, const ArcDelays& delays) {
     Arc& target = arcs[arc];
-    journal_.push_back({EntryKind::Delay, arc, {target.delay[0], target.delay[1], 0, 0}});
-    target.delay[0] = rise;
-    target.delay[1] = fall;
+    journal_.push_back({EntryKind::Delay, arc, {target.delay[0], target.delay[1],
+                                               target.early[0], target.early[1]}});
+    for (int t = 0; t < 2; t++) {
+        target.delay[t] = delays.late[t];
+        target.early[t] = delays.early[t];
+    }
     touch(target.to);
+}
+
+ArcDelays Scene::delays(int arc) const {
+    const Arc& source = arcs[arc];
+    return {{source.delay[0], source.delay[1]}, {source.early[0], source.early[1]}};
 }
 
 void Scene::setActive(int arc, bool active) {
@@ -548,16 +558,18 @@ void Scene::setActive(int arc, bool active) {
     touch(target.to);
 }
 
-int Scene::addArc(int from, int to, double rise, double fall, bool cell) {
+int Scene::addArc(int from, int to, const ArcDelays& delays, bool cell) {
     Arc arc;
     arc.from = from;
     arc.to = to;
     arc.cell = cell;
     arc.sense = 0;
-    arc.delay[0] = rise;
-    arc.delay[1] = fall;
-    arc.reference[0] = rise;
-    arc.reference[1] = fall;
+    for (int t = 0; t < 2; t++) {
+        arc.delay[t] = delays.late[t];
+        arc.early[t] = delays.early[t];
+        arc.reference[t] = delays.late[t];
+        arc.earlyReference[t] = delays.early[t];
+    }
     int index = static_cast<int>(arcs.size());
     arcs.push_back(arc);
     fanin[to].push_back(index);
@@ -656,6 +668,8 @@ void Scene::rollback(size_t mark) {
         case EntryKind::Delay:
             arcs[entry.index].delay[0] = entry.values[0];
             arcs[entry.index].delay[1] = entry.values[1];
+            arcs[entry.index].early[0] = entry.values[2];
+            arcs[entry.index].early[1] = entry.values[3];
             break;
         case EntryKind::Active:
             arcs[entry.index].active = entry.values[0] != 0.0;

@@ -74,9 +74,17 @@ struct Arc {
     bool cell = true;
     uint8_t sense = 0;  // 0 positive, 1 negative, 2 non-unate
     bool active = true;
-    double delay[2] = {0.0, 0.0};
+    double delay[2] = {0.0, 0.0};  // late, for max arrivals
+    double early[2] = {0.0, 0.0};  // for min arrivals
     double reference[2] = {0.0, 0.0};  // the timer's delay, or the delay it was added with
+    double earlyReference[2] = {0.0, 0.0};
     double offset[4] = {0.0, 0.0, 0.0, 0.0};  // max rise, max fall, min rise, min fall
+};
+
+// Late and early delay of an arc, rise then fall
+struct ArcDelays {
+    std::array<double, 2> late = {0.0, 0.0};
+    std::array<double, 2> early = {0.0, 0.0};
 };
 
 struct Endpoint {
@@ -143,9 +151,10 @@ public:
     size_t mark() const { return journal_.size(); }
     void rollback(size_t mark);
     void commit() { journal_.clear(); }
-    void setDelay(int arc, double rise, double fall);
+    void setDelay(int arc, const ArcDelays& delays);
     void setActive(int arc, bool active);
-    int addArc(int from, int to, double rise, double fall, bool cell = false);
+    int addArc(int from, int to, const ArcDelays& delays, bool cell = false);
+    ArcDelays delays(int arc) const;
     void addPin();
     void addNet(const NetLoad& load);
     void setSlew(int pin, double rise, double fall);

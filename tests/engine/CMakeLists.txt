@@ -37,6 +37,11 @@ set(ENGINE_CASES
   settle_hold_in_place
   settle_setup_undo_swap
   settle_restore_needed
+  early_late_scaling
+  ratio_clamped
+  clock_net_load_frozen
+  arcs_without_early_columns
+  arcs_seven_columns
 )
 
 foreach(case IN LISTS ENGINE_CASES)

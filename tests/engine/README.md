@@ -55,6 +55,18 @@ One fact a line, `#` starts a comment. Numbers in `guard` and `candidate` rows m
 
 Besides the listed facts, every run that does not expect exit status 2 is checked for the output files of its step, their header and column lines, field counts, a change list whose lines name each instance once with its start master and the right footprint relation, removals that give the same netlist in either order, a `moves.tsv` row and an applied candidate row for every change, and a `predict.tsv` row for every endpoint row of the snapshot.
 
+## Timing model cases
+
+These cases time their cells with late and early delays that differ from the table values, as a derated scene does. Two of them add an SLVT cell of their own, in a `tiny7_SL` library beside the run files, because the shared library has no cell with a table value under 1 ps or with a heavier clock pin.
+
+| case | what it shows |
+|---|---|
+| `early_late_scaling` | with derates of 1.05 late and 0.95 early, a 12 ps table difference moves setup slack by 12.6 ps and hold slack by 11.4 ps, and a swap that fits the guard only unscaled is refused |
+| `ratio_clamped` | a timer-to-table ratio of 2.2 or 0.45, and an SLVT inverter with a 0.8 ps table value, give the bare table difference |
+| `clock_net_load_frozen` | an SLVT flop with a 1.5 fF clock pin is swapped to LVT, the clock buffer keeps its delay and slew, and only the path the flop launches moves |
+| `arcs_without_early_columns` | a six-column `arcs.tsv` is read with early delays equal to the late ones |
+| `arcs_seven_columns` | an `arcs.tsv` with `early_rise` but no `early_fall` is refused with nothing written |
+
 ## Generated cases
 
 `no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. `guards_percentile/run/` and `guards_timed_moves/run/` are written by the `make_case.py` beside them. Run a script again after changing it.
