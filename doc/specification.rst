@@ -432,6 +432,16 @@ Arrivals are propagated forward and required times backward from the changed
 arcs, rise and fall apart, by arc sense (a non-unate arc takes the worse of
 both). Each endpoint's new slack is its new required minus its new arrival.
 
+The graph is aligned to the timer at every timed pin. A fanin whose own slack
+exceeds the pin's by more than the gap between their arrivals is timed
+against another required time (another clock, an exception, or less clock
+reconvergence credit), and it moves the pin only once its slack falls to the
+pin's. On the reduced FFT the rule was first applied only to fanins that
+reached past the pin's arrival. Swaps were then predicted up to 13 ps
+pessimistic at delay-line flops whose input-port path had 17.7 ps less
+reconvergence credit than their flop path, and one buffer removal elsewhere
+125 ps pessimistic.
+
 A latch that borrows in a scene has its D-to-Q arc as a through arc, so a
 later arrival at D moves the arrival at Q by the same amount; its D pin is an
 endpoint whose limit is that the borrow stays within ``max_borrow``. A latch

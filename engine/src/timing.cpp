@@ -337,10 +337,11 @@ void Scene::alignToTimer() {
                 double fromSlack = late ? from[pick[i] + 2] - from[pick[i]]
                                         : from[pick[i]] - from[pick[i] + 2];
                 double margin = fromSlack - slack[i];
-                if (beyond && std::isfinite(margin) && margin > 0.0) {
-                    // A fanin that reaches past the pin's arrival belongs to a path the
-                    // timer times against another clock or exception. It moves the pin
-                    // only once its own slack falls to the pin's.
+                if ((beyond || margin > std::fabs(gap)) && std::isfinite(margin) && margin > 0.0) {
+                    // A fanin with more slack than its arrival explains is timed against
+                    // another required time: another clock, an exception, or less clock
+                    // reconvergence credit. It moves the pin only once its own slack falls
+                    // to the pin's.
                     gap += late ? -margin : margin;
                 }
                 arc.offset[i] = gap;
