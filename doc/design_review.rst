@@ -6,8 +6,8 @@ against the requirements and working concrete cases through it. Each fault
 below was shown with a failing case and the plan was fixed. The last column
 names the test or run that covers the fix, or says that none exists yet.
 Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
-second review of the plan and the requirements, and S5 from the first
-runs on the reduced FFT.
+second review of the plan and the requirements, and S5 to S8 from runs on
+the reduced FFT.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -42,9 +42,13 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        timing uses that. The owner's SPEF is compared net by net and refused
        when it does not belong to the database.
      - ``tests/cases/badinput/stale_spef.tcl`` (a stale SPEF is refused
-       with nothing written); on the reduced start the tool's worst setup
-       slack was 1.9 ps off the judge's, past the 1 ps tolerance, so this
-       row is still open
+       with nothing written); ``tests/e2e/start_slack.py`` in the reduced
+       end-to-end run compares the tool's worst setup and hold slack of
+       every scene with the judge's. It failed on the first runs (-3.847
+       against -5.705 ps at func slow), because scenes read the SDC before
+       the parasitics and the SDC's port budgets come from the layout's
+       clock arrival. Scenes now read parasitics, SDC, then parasitics
+       again, as the judge does, and the same start then reads -5.705 ps
    * - R3
      - A removed hold cell leaves an endpoint at the guard, the reroute takes
        it below zero, and settling undoes swaps and picks faster Vt, which
@@ -190,3 +194,40 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - ``engine_guards_percentile`` (one 40 ps outlier among 200 endpoints
        leaves the guard at 11 ps), ``engine_guards_timed_moves``; run
        records in ``runs/recoup-reduced``
+   * - S6
+     - The engine added bare table differences to the timer's derated
+       delays, timed early arrivals on late delays, and let a swap on a
+       clock net move launch arrivals while capture edges stayed put. After
+       the first pass on the reduced FFT, 814 of 984 slow-corner hold
+       endpoints were predicted more than 3 ps optimistic, and their cones
+       were undone and held.
+     - serious
+     - Snapshots carry derated early and late arc delays. Differences are
+       scaled by the timer's delay over the table value, early arrivals
+       travel on early delays, clock arrivals never move, and the cones in
+       front of generated clock sources count as clock network.
+     - ``engine_early_late_scaling``, ``engine_ratio_clamped``,
+       ``engine_clock_net_load_frozen``, ``engine_arcs_without_early_columns``,
+       ``engine_arcs_seven_columns``; ``engine/tools/accuracy.py`` on the
+       same moves: 234 such hold endpoints
+   * - S7
+     - Alignment to the timer gave a fanin its extra slack only when it
+       reached past the pin's arrival. A fanin with less clock
+       reconvergence credit that fell short was treated as the pin's worst
+       path, and one buffer removal on the reduced FFT was predicted 125 ps
+       pessimistic.
+     - moderate
+     - Every fanin whose slack exceeds the pin's by more than its arrival
+       gap moves the pin only once its slack falls to the pin's.
+     - ``engine/tools/accuracy.py`` on the reduced FFT's first-pass moves
+       (worst removal error +21 ps); no engine case yet
+   * - S8
+     - Refill after a reroute restored the recorded fill and then ran the
+       placer's filler placement, which does not see fill already placed.
+       Every refill laid a second layer of fill, 30,534 overlaps on the
+       reduced FFT after two reroutes.
+     - serious
+     - Refill finds the free sites of each row itself and fills only those.
+     - ``tests/layout/fill.sh`` (replay onto the start, again onto that
+       result, and a settle-like list: legal placement, every site
+       covered); the previous code fails it with 353 overlaps
