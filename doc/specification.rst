@@ -444,9 +444,14 @@ reconvergence credit than their flop path, and one buffer removal elsewhere
 
 A latch that borrows in a scene has its D-to-Q arc as a through arc, so a
 later arrival at D moves the arrival at Q by the same amount; its D pin is an
-endpoint whose limit is that the borrow stays within ``max_borrow``. A latch
-that does not borrow ends paths at D and starts them at Q; a move that would
-make it borrow is judged as a through arc from then on.
+endpoint whose limit is that the borrow stays within ``max_borrow``. An
+earlier arrival at D moves Q earlier only by as much as the latch borrowed,
+because Q cannot change before the latch opens. Once the borrow is used up,
+the D pin's slack is the time by which D arrives before the latch opens, as
+the timer reports it (a borrow of 78 ps and an arrival 110 ps earlier give a
+slack of 32 ps and move Q 78 ps earlier). A latch that does not borrow ends
+paths at D and starts them at Q; a move that would make it borrow is judged
+as a through arc from then on.
 
 Limits
 ~~~~~~

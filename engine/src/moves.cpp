@@ -586,8 +586,12 @@ bool Engine::meetsLimit(const Scene& scene, const Endpoint& endpoint, double sla
 double Engine::currentSlack(const Scene& scene, const Endpoint& endpoint) const {
     if (endpoint.latch >= 0) {
         const Latch& latch = scene.latches[endpoint.latch];
-        double over = scene.borrowNow(endpoint) - latch.maxBorrow;
-        return endpoint.slack - std::max(0.0, over);
+        double borrow = scene.borrowNow(endpoint);
+        if (borrow < 0.0) {
+            // D now arrives before the latch opens
+            return endpoint.slack - borrow;
+        }
+        return endpoint.slack - std::max(0.0, borrow - latch.maxBorrow);
     }
     return scene.endpointSlack(endpoint);
 }

@@ -278,6 +278,12 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
         }
     }
 
+    onClockNet.assign(pinCount, false);
+    for (size_t p = 0; p < pinCount; p++) {
+        int net = design.pins[p].net;
+        onClockNet[p] = net >= 0 && design.nets[net].clock;
+    }
+
     relevel();
     alignToTimer();
 
@@ -337,11 +343,13 @@ void Scene::alignToTimer() {
                 double fromSlack = late ? from[pick[i] + 2] - from[pick[i]]
                                         : from[pick[i]] - from[pick[i] + 2];
                 double margin = fromSlack - slack[i];
-                if ((beyond || margin > std::fabs(gap)) && std::isfinite(margin) && margin > 0.0) {
-                    // A fanin with more slack than its arrival explains is timed against
-                    // another required time: another clock, an exception, or less clock
-                    // reconvergence credit. It moves the pin only once its own slack falls
-                    // to the pin's.
+                // A fanin with more slack than its arrival explains is timed against
+                // another required time: another clock, an exception, or less clock
+                // reconvergence credit. It moves the pin only once its own slack falls
+                // to the pin's. A clock pin has no data slack, so a latch's enable arc
+                // keeps its own arrival and still holds Q once the latch stops borrowing.
+                bool shortOfSlack = !beyond && !onClockNet[arc.from] && margin > std::fabs(gap);
+                if ((beyond || shortOfSlack) && std::isfinite(margin) && margin > 0.0) {
                     gap += late ? -margin : margin;
                 }
                 arc.offset[i] = gap;

@@ -140,6 +140,7 @@ public:
     std::vector<std::array<double, 4>> base;
     std::vector<std::array<double, 8>> timer;  // arrival max, required max, arrival min, required min
     std::vector<bool> timed;
+    std::vector<bool> onClockNet;  // pins of clock nets, whose slack is no data slack
 
     std::vector<NetLoad> loads;
     std::vector<Endpoint> endpoints;
