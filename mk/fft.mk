@@ -26,6 +26,17 @@ fft-signoff-reduced:
 	signoff run signoff/fft.toml -j $(FFT_REDUCED_CORES) --only $(FFT_CHECKS) --out build/fft/signoff/reduced \
 	    -D size=reduced -D design=tests/cases/fft/flow/reduced.json -D work=$$($(FFT_FLOW) reduced --where)
 
+.PHONY: fft-record fft-picture
+# Start figures for the record: sign-off, then the judge's figures of every mode and corner
+fft-record: fft-start fft-signoff
+	flow/measure.sh build/fft/signoff/full build/fft/record/figures $(FFT_FULL_CORES)
+	cat build/fft/record/figures/table.tsv
+
+fft-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_PNG=runs/fft-start/placement.png \
+	    PICTURE_ODB=$$($(FFT_FLOW) full --where)/results/asap7/fft_full/base/6_final.odb \
+	    openroad -gui -no_init flow/picture.tcl
+
 .PHONY: fft-recoup
 # recoup, the null run and the judge on the full-size start
 fft-recoup:

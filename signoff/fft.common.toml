@@ -20,5 +20,5 @@ model = ["tests/cases/fft/rtl/macros/fakeram7_256x32.v"]
 
 [[allow]]
 what = "latch"
-names = ["u_reorder.u_latch_array.*"]
+names = ["u_reorder.g_half*.u_latch_array.*"]
 reason = "the reorder buffer's second page is a latch array"

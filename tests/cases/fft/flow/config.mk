@@ -48,7 +48,7 @@ export MACRO_PLACE_HALO = 2 2
 export PRE_FLOORPLAN_TCL = $(FFT_FLOW)/dont_touch.tcl
 export POST_PDN_TCL = $(FFT_FLOW)/post_pdn.tcl
 ifeq ($(FFT_SIZE),full)
-export CORE_UTILIZATION = 41
+export CORE_UTILIZATION = 62
 else
 export CORE_UTILIZATION = 35
 endif

@@ -4,7 +4,7 @@ set held_cells {
     u_sync_core.u_stage0 u_sync_core.u_stage1
     u_sync_ctrl.u_stage0 u_sync_ctrl.u_stage1
     u_clkmux.u_mux u_clkmux.u_inv
-    u_clkdiv.u_buf
+    u_clkdiv.u_flop u_clkdiv.u_buf
 }
 
 # Only the nets inside these structures are held. The mux output, the divider output and the synchronizer

@@ -12,6 +12,8 @@ if {[info procs ::flow_report_power] eq ""} {
     }
 }
 
-# The arrays' outputs leave their rows sideways, and with the platform's 25% capacity cut the global router
-# still had overflow at the arrays' edges after 30 rounds. A 10% cut is left for the detailed router to settle.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+# With the platform's 25% capacity cut, the global router kept overflow at the arrays' edges after 30
+# rounds; with a 10% cut it routed, but the detailed router then met 21,782 violations in its first pass,
+# since the cut hid demand that the arrays' pins could not meet. The arrays now leave a free row after each
+# word, and a 20% cut stands between the two.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20

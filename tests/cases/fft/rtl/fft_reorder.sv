@@ -128,17 +128,22 @@ module fft_reorder #(
   assign wr_array_addr = AAW'(wr_addr - LOG2N'(RAM_WORDS));
   assign rd_array_addr = AAW'(rd_addr - LOG2N'(RAM_WORDS));
 
-  fft_ff_array #(.WORDS(ARRAY_WORDS), .WIDTH(2 * WIDTH)) u_ff_array (
-    .clk(clk), .we(wr_valid && !wr_page && wr_bank == BW'(ARRAY_BANK)),
-    .waddr(wr_array_addr), .wdata(wr_data),
-    .raddr(rd_array_addr), .rdata(bank_data[0][ARRAY_BANK])
-  );
+  // The real and imaginary halves take an array each, so that a row carries
+  // WIDTH outputs and not twice that. The row's horizontal tracks then hold
+  // its outputs on their way to the read mux.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    fft_ff_array #(.WORDS(ARRAY_WORDS), .WIDTH(WIDTH)) u_ff_array (
+      .clk(clk), .we(wr_valid && !wr_page && wr_bank == BW'(ARRAY_BANK)),
+      .waddr(wr_array_addr), .wdata(wr_data[h*WIDTH +: WIDTH]),
+      .raddr(rd_array_addr), .rdata(bank_data[0][ARRAY_BANK][h*WIDTH +: WIDTH])
+    );
 
-  fft_latch_array #(.WORDS(ARRAY_WORDS), .WIDTH(2 * WIDTH)) u_latch_array (
-    .clk(clk), .we(wr_valid && wr_page && wr_bank == BW'(ARRAY_BANK)),
-    .waddr(wr_array_addr), .wdata(wr_data),
-    .raddr(rd_array_addr), .rdata(bank_data[1][ARRAY_BANK])
-  );
+    fft_latch_array #(.WORDS(ARRAY_WORDS), .WIDTH(WIDTH)) u_latch_array (
+      .clk(clk), .we(wr_valid && wr_page && wr_bank == BW'(ARRAY_BANK)),
+      .waddr(wr_array_addr), .wdata(wr_data[h*WIDTH +: WIDTH]),
+      .raddr(rd_array_addr), .rdata(bank_data[1][ARRAY_BANK][h*WIDTH +: WIDTH])
+    );
+  end
 
   // Output pipeline: bank read, then select
   logic rd1_valid, rd1_first, rd1_last, rd1_page;

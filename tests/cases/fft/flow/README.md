@@ -6,16 +6,18 @@ This folder takes `fft_top` through the stock ORFS flow on ASAP7, at full size (
 
 ## Floorplan
 
-The core is sized by `CORE_UTILIZATION`, which counts the standard cells only. At full size synthesis gives about 10,800 um2 of cells and the twelve fakeram7 macros take 4,250 um2. The tree, hold buffers and repair add 10 to 20% to the cell area, so about 12,700 um2 of cells and taps and the macros fill 65% of a core of 26,000 um2, about 165 um a side. The synthesized cells alone fill 41% of that core, which is the setting. The reduced block is mostly macro area and uses 35%, which leaves it at 38% when routed.
+The core is sized by `CORE_UTILIZATION`, which ORFS counts over the cells and the macros together. At full size synthesis gives about 10,800 um2, of which the twelve fakeram7 macros take 4,250 um2. The tree, the hold buffers and repair added only about 1% to that in the first full-size runs, so the setting is close to the routed figure: 62% gives a core of about 133 um a side.
 
-The macros stand in columns at the right and left edges of the core (`macros.tcl`). Every fakeram7 pin is on the left edge in M4, so right-hand columns are placed R0 and left-hand ones MY, with the pin edge facing the logic. A 12 um channel is kept in front of each column because every macro input needs 50 ps of hold at each corner, which takes about five buffers an input.
+The macros stand in columns at the right and left edges of the core (`macros.tcl`). They are packed tallest first into as few columns as hold them, stacked 1 um apart since their top and bottom edges have no pins, and the columns alternate between the right and left edges, working inwards. Every fakeram7 pin is on the left edge in M4, so right-hand columns are placed R0 and left-hand ones MY, with the pin edge facing the logic. A 6 um channel is kept in front of each column because every macro input needs 50 ps of hold at each corner, which takes about five buffers an input.
 
-`arrays.tcl` places the reorder buffer's two standard-cell arrays before global placement, as a block of rows each near the middle of the free core, 12 um apart. A word takes one row, its clock gate (`g_word[w].u_gate`) first and then its storage cells in bit order. The latch array's shared negative latches (`g_bit[b].u_hold`) take the bottom row. Cells step over taps and stay on the site grid, and every cell is left FIRM. The script stops with an error if the block has no array cells or a word lacks its gate.
+`arrays.tcl` places the reorder buffer's four standard-cell arrays before global placement, each as a block of rows as near the middle of the free core as it fits, 12 um from the others. A word takes one row, its clock gate (`g_word[w].u_gate`) first and then its storage cells in bit order. The latch arrays' shared negative latches (`g_bit[b].u_hold`) take the bottom row. Cells step over taps and stay on the site grid, and every cell is left FIRM. The script stops with an error if the block has no array cells or a word lacks its gate.
 
-| array | rows (full) | cells (full) | row width (full) | cells (reduced) |
-|---|---|---|---|---|
-| `u_reorder.u_ff_array` | 128 words of 20 bits | 2,688 | 22.6 um | 136 |
-| `u_reorder.u_latch_array` | 128 words of 20 bits and the hold row | 2,708 | 17.2 um | 152 |
+| array | rows (full) | cells (full) | cells (reduced) |
+|---|---|---|---|
+| `u_reorder.g_half[h].u_ff_array` | 128 words of 10 bits | 1,408 | 72 |
+| `u_reorder.g_half[h].u_latch_array` | 128 words of 10 bits and the hold row | 1,418 | 82 |
+
+A row has 10 storage outputs that leave it sideways for the read mux, against about 17 horizontal routing tracks a row on M2, M4 and M6. The first full-size runs kept the whole 20-bit word in one row, and their detailed routing met 21,782 violations in its first pass.
 
 ## Clocks and modes
 
@@ -23,11 +25,11 @@ There is one SDC a mode. Both hold `clk_sel` by case analysis and time the divid
 
 | clock | defined on | func | ref |
 |---|---|---|---|
-| `clk_pll` | port | 885 ps (reduced 620 ps) | not defined |
+| `clk_pll` | port | 870 ps (reduced 620 ps) | not defined |
 | `clk_ref` | port | not defined | 2,000 ps |
 | `clk_core` | `u_clkmux.u_mux/Y`, `-combinational` | as its master | as its master |
-| `clk_div` | `u_clkdiv.u_buf/Y`, divide by 2 | 1,770 ps | 4,000 ps |
-| `clk_ctrl` | port `clk_ctrl`, forwarded `clk_div` | 1,770 ps | 4,000 ps |
+| `clk_div` | `u_clkdiv.u_buf/Y`, divide by 2 | 1,740 ps | 4,000 ps |
+| `clk_ctrl` | port `clk_ctrl`, forwarded `clk_div` | 1,740 ps | 4,000 ps |
 
 `clk_ref` is the PLL's reference and only serves bring-up and test, so the ref mode runs at its own 500 MHz. The mux output carries a `-combinational` clock so that the divided clock's latency is traced through the live mux leg only. The divided clock is created on the divider's output buffer, because a clock on the flop's own output stops the tree builder. `clk_ctrl` shares its net with `clk_div`, and the tree builder stops on two clocks on one net (CTS-0114), so it is created only once `::clock_tree_built` is set. Until then the control ports are timed against `clk_div`.
 
@@ -58,5 +60,5 @@ The array cells are FIRM but not dont-touch. The repair steps still resize FIRM 
 
 - The flow's power recovery calls `report_power` without `-scene`, which stops a two-corner run (STA-0103). `pre_grt.tcl` makes such a call report the slow corner.
 - With both corners in one session, the divided clock gets the slow corner's latency up to the divider at the fast corner too. The flow then reports hold misses of up to 177 ps on `clk_core` to `clk_div` paths and gives up on them (RSZ-0064). Timed one corner at a time, as sign-off does, the reduced block holds at every corner (6.8 ps at worst).
-- The arrays' outputs leave each row sideways, and the global router could not clear the overflow beside them with the platform's 25% capacity cut. `pre_grt.tcl` sets a 10% cut for global routing only, so placement is not affected.
+- `pre_grt.tcl` sets a 20% capacity cut for global routing only, so placement is not affected. With the platform's 25% the global router could not clear the overflow beside the 20-bit arrays, and with 10% the detailed router met demand that the global router had not seen.
 - Report metrics are off (`SKIP_REPORT_METRICS = 1`), because `report_checks -from` does not end where an input selects the clock.
