@@ -150,3 +150,42 @@ this result and found none changed. Our worst setup slack agreed with
 signoff's within 1 ps in all 18 scene and run pairs. The reduced block's
 leakage is not a bar figure, since the 25% bar belongs to the full-size
 block; it is given here because it is the only judged leakage figure so far.
+
+## Run 6: engine accuracy, refill and start slack fixed
+
+Tool at commit 60edb0e (engine early delays, derate scaling, frozen clock
+arrivals and the wider alignment rule; refill by free sites; scenes reading
+the parasitics before the SDC), on a new reduced start
+(`build/fft/reduced/7ba0718ed03f`, from flow inputs committed later with the
+reorder arrays split into a real and an imaginary half and the macros packed
+by height). That start is not hold clean: the
+flow's power recovery had moved the divider flop to RVT, and a core-to-divided
+clock path missed hold by 14.0 ps at the slow corner and 13.1 ps at the fast
+one. It also has 68 slew violations at the slow corner on one 67-load net
+whose driver recovery shrank to `INVx2_ASAP7_75t_R`.
+
+The prediction part of the hold guard fell from 27.6 to 4.7 ps against run 5,
+and pass 0 took 4,807 moves. The setup part stayed at 19.7 ps. Its largest
+errors were positive latches of the latch arrays, predicted at 0 ps while
+the timer read up to 31.9 ps, because their D paths got faster than their
+borrow; the engine now reads that margin as slack (commit 08ddc0a, after
+this run). The run took 32 minutes, 17 of them in the two reroutes and 10
+waiting for the probe, on a machine shared with two full-size flows.
+
+| bar | verdict | figure |
+|---|---|---|
+| leakage, typical corner, macros excluded | short of 25% | 17,569 to 13,540 nW, 22.93% less |
+| setup TNS and failing endpoints, slow | pass | func -1.94 to 0 ps, 2 to 0 endpoints |
+| new setup failures beyond the null run's noise | pass | none |
+| hold, every mode and corner | pass | no negative slack, against -14.0 ps at the start |
+| electrical | pass | 68 slew violations at start and result, none new |
+| placement, routing, logic | pass | no failure the start lacks |
+| clock and dont-touch wires | pass | 350 clock and 4 dont-touch nets identical |
+| start slack, tool against judge | pass | every scene equal to 0.001 ps |
+
+    47 bars passed, 2 failed
+    leakage  func/TT  17568.6798  13540.4393  at least 25% less  FAIL  22.93% less
+
+Settling repaired the start's hold miss on its own, since any negative hold
+slack is a failure it acts on. The flow now holds the divider flop
+dont-touch, which is the start CI builds.
