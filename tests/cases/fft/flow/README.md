@@ -15,7 +15,7 @@ The macros stand in columns at the right and left edges of the core (`macros.tcl
 | array | rows (full) | cells (full) | cells (reduced) |
 |---|---|---|---|
 | `u_reorder.g_half[h].u_ff_array` | 128 words of 10 bits | 1,408 | 72 |
-| `u_reorder.g_half[h].u_latch_array` | 128 words of 10 bits and the hold row | 1,418 | 82 |
+| `u_reorder.g_half[h].u_latch_array` | 128 words of 10 bits and the hold row | 1,418 | 80 |
 
 A row has 10 storage outputs that leave it sideways for the read mux, against about 17 horizontal routing tracks a row on M2, M4 and M6. The first full-size runs kept the whole 20-bit word in one row, and their detailed routing met 21,782 violations in its first pass.
 
