@@ -433,7 +433,8 @@ arcs, rise and fall apart, by arc sense (a non-unate arc takes the worse of
 both). Each endpoint's new slack is its new required minus its new arrival.
 
 The graph is aligned to the timer at every timed pin. A fanin whose own slack
-exceeds the pin's by more than the gap between their arrivals is timed
+exceeds the pin's by more than the gap between the pin's arrival and the
+fanin's arrival plus its arc delay is timed
 against another required time (another clock, an exception, or less clock
 reconvergence credit), and it moves the pin only once its slack falls to the
 pin's. On the reduced FFT the rule was first applied only to fanins that
@@ -444,12 +445,13 @@ reconvergence credit than their flop path, and one buffer removal elsewhere
 
 A latch that borrows in a scene has its D-to-Q arc as a through arc, so a
 later arrival at D moves the arrival at Q by the same amount; its D pin is an
-endpoint whose limit is that the borrow stays within ``max_borrow``. An
-earlier arrival at D moves Q earlier only by as much as the latch borrowed,
-because Q cannot change before the latch opens. Once the borrow is used up,
-the D pin's slack is the time by which D arrives before the latch opens, as
-the timer reports it (a borrow of 78 ps and an arrival 110 ps earlier give a
-slack of 32 ps and move Q 78 ps earlier). A latch that does not borrow ends
+endpoint whose limit is that the borrow stays within ``max_borrow``. Once D
+arrives before the latch opens, Q follows the enable arc again, so an
+earlier arrival at D moves Q earlier by at most the borrow (exactly the
+borrow when the D-to-Q and enable-to-Q delays are equal), and the D pin's
+slack is the time by which D arrives before the latch opens, as the timer
+reports it. A borrow of 78 ps and an arrival 110 ps earlier give a slack of
+32 ps. A latch that does not borrow ends
 paths at D and starts them at Q; a move that would make it borrow is judged
 as a through arc from then on.
 

@@ -42,6 +42,8 @@ set(ENGINE_CASES
   clock_net_load_frozen
   arcs_without_early_columns
   arcs_seven_columns
+  latch_borrow_ends
+  align_less_credit
 )
 
 foreach(case IN LISTS ENGINE_CASES)
