@@ -219,8 +219,8 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - moderate
      - Every fanin whose slack exceeds the pin's by more than its arrival
        gap moves the pin only once its slack falls to the pin's.
-     - ``engine/tools/accuracy.py`` on the reduced FFT's first-pass moves
-       (worst removal error +21 ps); no engine case yet
+     - ``engine_align_less_credit``; ``engine/tools/accuracy.py`` on the
+       reduced FFT's first-pass moves (worst removal error +21 ps)
    * - S8
      - Refill after a reroute restored the recorded fill and then ran the
        placer's filler placement, which does not see fill already placed.

@@ -58,21 +58,18 @@ out=$(cd "$out" && pwd)
 rm -rf "$out"/start "$out"/result "$out"/null "$out"/wires.tsv "$out"/bars.tsv
 failed=0
 
-# signoff and our own figures, for each database
-for run in start result null; do
-    database=${!run}
-    folder=$out/$run
+# signoff and our own figures, for each database, the three side by side
+judge_one() {
+    local run=$1 database=$2
+    local folder=$out/$run
     mkdir -p "$folder"
-    echo "judge: signoff on the $run ($database)"
     (cd "$root" && signoff run "$config" --only timing,placement,routing,logic --out "$folder/signoff" \
         -j "$cores" -D odb="$database" -D start_odb="$start" -D start_netlist="$start_netlist" "${defines[@]}") \
         >"$folder/signoff.log" 2>&1
-    status=$?
-    tail -n 1 "$folder/signoff.log"
+    local status=$?
     if [ $status -gt 1 ] || [ ! -s "$folder/signoff/report.json" ]; then
         echo "judge: signoff could not run on the $run (exit $status), see $folder/signoff.log" >&2
-        failed=1
-        continue
+        return 1
     fi
 
     jq -r '"# recoup signoff 1",
@@ -80,13 +77,25 @@ for run in start result null; do
             ([$check, "*", .value.status, ""] | @tsv),
             ((.value.items // [])[] | [$check, .name, .status, (.text // "" | gsub("[\t\n]"; " "))] | @tsv)),
         (.figures | to_entries[] | ["figure", .key, "value", (.value | tostring)] | @tsv),
-        "# end"' "$folder/signoff/report.json" >"$folder/signoff.tsv" || failed=1
+        "# end"' "$folder/signoff/report.json" >"$folder/signoff.tsv" || return 1
 
-    echo "judge: figures of the $run"
     "$here/measure.sh" "$folder/signoff" "$folder/figures" "$cores" >"$folder/figures.log" 2>&1 || {
         echo "judge: measuring the $run failed, see $folder/figures.log" >&2
-        failed=1
+        return 1
     }
+}
+
+jobs_started=()
+for run in start result null; do
+    echo "judge: signoff and figures of the $run (${!run})"
+    judge_one "$run" "${!run}" &
+    jobs_started+=($!)
+done
+for job in "${jobs_started[@]}"; do
+    wait "$job" || failed=1
+done
+for run in start result null; do
+    tail -n 1 "$out/$run/signoff.log" 2>/dev/null
 done
 
 # Clock nets as the start's timing sees them, in any mode
