@@ -12,6 +12,10 @@ The start is `fft_top` at full size through the stock ORFS flow (`make fft-start
 | 4 | 690 ps | second drop | 51,195 | stopped by hand after the tree, period too short | 27 min |
 | 5 | 925 ps | second drop | 51,195 | stopped by hand in global routing, overflow at the arrays | 42 min |
 | 6 | 885 ps | second drop | 51,195 | stopped by hand in detailed routing, 21,782 violations after the first iteration | 71 min to the stop |
+| 7a | 870 ps | arrays split | 51,222 | 62% utilization; stopped by hand in the second detailed-routing iteration | 111 min to the stop |
+| 7b | 870 ps | arrays split | 51,222 | 55% utilization; stopped by hand in global routing, divider flop moved to RVT | 48 min to the stop |
+| 8a | 815 ps | arrays split | 51,222 | 62%, divider flop dont-touch | see below |
+| 8b | 845 ps | arrays split | 51,222 | 62%, divider flop dont-touch | see below |
 
 ### 1: array cells resized in place
 
@@ -68,6 +72,26 @@ Global routing finished with the lowered capacity cut, and detailed routing bega
     [INFO DRT-0195] Start 1st optimization iteration.
 
 The run was stopped there at 10:33, because the machine was needed for the test runs and the later iterations would have taken past the end of the working day. Every stage database up to `5_1_grt.odb` is kept in `build/fft/full/3dd46228e808`, so the next attempt can resume at detailed routing with the same inputs. The violations have not been read by type or place yet; the congestion beside the arrays in attempt 5 is the first suspect, and the period has not been judged after routing.
+
+The violations were mostly on M2 and M3 and of the kinds that pin access leaves (end-of-line keep-out, spacing, shorts), which pointed at the densest pins. Each array row had 20 storage outputs that leave it sideways for the read mux, against about 17 horizontal tracks a row on M2, M4 and M6. The reorder arrays were therefore split into a real and an imaginary half, four arrays of 10-bit words, so a row carries 10 outputs. A trial with a free row after every word made the arrays too tall to fit beside the macro columns.
+
+### 7: arrays split, utilization 62% and 55%
+
+The first full runs had come out at 42% utilization, because ORFS counts the macros in `CORE_UTILIZATION` and the tree and repair added only about 1% of area. Two runs were made side by side, at 62% (7a) and 55% (7b), both at 870 ps, with the macros packed tallest first into columns 1 um apart (`macros.tcl`, since the old packing by name left no room for the arrays at 62%) and a 20% global-route capacity cut.
+
+Both met 870 ps after the tree (the repair went from -123.6 ps to 0). At global routing, 7a read -57.3 ps of setup WNS, 63% utilization and no overflow (17% of the tracks used). Its detailed routing still began with 19,336 violations, of the same kinds as attempt 6, after a first iteration of 61 minutes:
+
+    [INFO DRT-0199]   Number of violations = 19336.
+    Metal Spacing     1076    427      0   1143      0   1140 ...
+    eolKeepOut           0   5061      0    573      0    712 ...
+
+So the arrays were not the main cause. The reduced block shows the same mix (1,423 after the first iteration, on 8,006 cells) and its router clears them in five iterations; on the full block the first iteration alone took an hour on 7 threads of a shared machine. 7a was stopped in its second iteration, because a start at 870 ps would end above the band once detailed routing gains its usual 20 to 45 ps.
+
+7b was stopped after global routing: the flow's power recovery had moved the divider flop `u_clkdiv.u_flop` to RVT. On the reduced block the same swap left a core-to-divided-clock path 14.0 ps short of hold, so the flop is now held dont-touch with the rest of the clock structure. The reduced start then still misses hold by 4.3 ps at the fast corner on a path of the same kind, which the stock flow's two-corner hold repair reports as beyond repair (RSZ-0064).
+
+### 8: the period for the band
+
+A repair run on 7a's tree at 800 ps, one session, reached -37.7 ps after the tree. Attempt 8 ran 815 ps (8a) and 845 ps (8b) side by side with the divider fix. 8b read -89.8 ps at global routing (-10.6%), so after detailed routing it should lie inside the band.
 
 ## Reduced configuration
 
