@@ -25,11 +25,11 @@ There is one SDC a mode. Both hold `clk_sel` by case analysis and time the divid
 
 | clock | defined on | func | ref |
 |---|---|---|---|
-| `clk_pll` | port | 870 ps (reduced 620 ps) | not defined |
+| `clk_pll` | port | 845 ps (reduced 620 ps) | not defined |
 | `clk_ref` | port | not defined | 2,000 ps |
 | `clk_core` | `u_clkmux.u_mux/Y`, `-combinational` | as its master | as its master |
-| `clk_div` | `u_clkdiv.u_buf/Y`, divide by 2 | 1,740 ps | 4,000 ps |
-| `clk_ctrl` | port `clk_ctrl`, forwarded `clk_div` | 1,740 ps | 4,000 ps |
+| `clk_div` | `u_clkdiv.u_buf/Y`, divide by 2 | 1,690 ps | 4,000 ps |
+| `clk_ctrl` | port `clk_ctrl`, forwarded `clk_div` | 1,690 ps | 4,000 ps |
 
 `clk_ref` is the PLL's reference and only serves bring-up and test, so the ref mode runs at its own 500 MHz. The mux output carries a `-combinational` clock so that the divided clock's latency is traced through the live mux leg only. The divided clock is created on the divider's output buffer, because a clock on the flop's own output stops the tree builder. `clk_ctrl` shares its net with `clk_div`, and the tree builder stops on two clocks on one net (CTS-0114), so it is created only once `::clock_tree_built` is set. Until then the control ports are timed against `clk_div`.
 
