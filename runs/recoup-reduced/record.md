@@ -189,3 +189,20 @@ waiting for the probe, on a machine shared with two full-size flows.
 Settling repaired the start's hold miss on its own, since any negative hold
 slack is a failure it acts on. The flow now holds the divider flop
 dont-touch, which is the start CI builds.
+
+## Run 7: the start CI builds, judge side by side
+
+Commit 491638b on `build/fft/reduced/ac793dc09b07`, the reduced start of the
+committed flow (divider flop dont-touch). That start misses hold by 4.3 ps at
+the fast corner on a core-to-divided-clock path and has the same 68 slew
+violations. The latch fix lowered the prediction part of the setup guard
+from 19.7 to 15.3 ps. The run took 28 minutes, the judge's three sign-off
+runs side by side 11 more.
+
+    47 bars passed, 2 failed
+    leakage  func/TT  17570.8534  13534.2980  at least 25% less  FAIL  22.97% less
+    start slack: every scene within 1 ps of the judge
+    e2e: every bar but leakage holds on the reduced block
+
+Hold is again clean at every corner in the result. This run takes the
+end-to-end suite off the list of known misses.
