@@ -40,4 +40,4 @@ fft-picture:
 .PHONY: fft-recoup
 # recoup, the null run and the judge on the full-size start
 fft-recoup:
-	E2E_CORES=$(FFT_FULL_CORES) bash tests/e2e/run.sh full
+	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh full

@@ -21,7 +21,13 @@ tests/cases/fft/flow/recoup_inputs.sh "$size" "$out"
 
 # recoup exits 1 when it wrote a result with failures named; the judge decides
 status=0
-bin/recoup run --inputs "$out/inputs.tcl" --settings etc/recoup.settings --out "$out/run" || status=$?
+# Threads a session are the machine's matter, so a run-time copy of the settings may raise them
+settings=etc/recoup.settings
+if [ -n "${E2E_THREADS:-}" ]; then
+    settings=$out/recoup.settings
+    sed "s/^threads .*/threads             $E2E_THREADS/" etc/recoup.settings >"$settings"
+fi
+bin/recoup run --inputs "$out/inputs.tcl" --settings "$settings" --out "$out/run" || status=$?
 if [ $status -gt 1 ]; then
     echo "e2e: recoup failed with exit $status"
     exit 1
