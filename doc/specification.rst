@@ -333,8 +333,8 @@ reason              meaning
 ``slew``            would add or worsen a slew violation
 ``cap``             would add or worsen a capacitance violation
 ``fanout``          would add or worsen a fanout violation
-``held_cone``       in the cone of an endpoint where engine and timer disagreed
-``mispredicted``    applied, then undone after a check pass disagreed
+``held_cone``       in the cone of an endpoint the engine predicted above the timer
+``mispredicted``    applied, then undone after a check pass found it predicted too high
 ``guard_raised``    applied, then undone when the measured guards rose
 ``settle``          undone in settling to repair a bar
 ==================  ============================================================
@@ -485,10 +485,19 @@ first-pass value:
 - noise part, from the noise probe: for setup the ``probe_percentile``
   percentile of slack loss over its endpoints, for hold the largest loss;
 - prediction part: the ``probe_percentile`` percentile (nearest rank) of
-  the absolute difference between the engine's predicted slack and the
-  timer's, setup and hold apart, the largest such figure over all check passes so far. The
-  endpoints beyond ``model_tolerance_ps`` have their cones undone and held,
-  so a single outlier does not set the margin of every other endpoint.
+  the amount by which the engine's predicted slack exceeded the timer's,
+  setup and hold apart, the largest such figure over all check passes so
+  far. A prediction below the timer's slack counts as zero. The endpoints
+  predicted more than ``model_tolerance_ps`` above the timer have their
+  cones undone and held, so a single outlier does not set the margin of
+  every other endpoint.
+
+Only an optimistic prediction can let a move break a limit. A pessimistic
+one only costs moves the engine refuses, and the next pass starts from the
+timer's slack. On the reduced FFT, 116 of the 246 slow-corner setup
+endpoints beyond 3 ps after the first pass were pessimistic, most of them
+positive latches of the latch arrays, and they had raised the setup guard
+and held their cones.
 
 The probe reroutes, with no edits, the nets of a sample of at most
 ``probe_nets`` removal and resize candidates in a scratch copy of the start,
@@ -506,8 +515,8 @@ limit. Swaps and removals share one queue. A pass has no fixed size: it
 takes every move its own timing allows. The scene sessions then apply the
 cumulative change list, re-time and export the next snapshot.
 
-The next pass starts from the timer's figures. An endpoint where engine and
-timer differ by more than ``model_tolerance_ps`` has its fan-in cone held
+The next pass starts from the timer's figures. An endpoint that the engine
+predicted more than ``model_tolerance_ps`` above the timer has its fan-in cone held
 for the rest of the run, so no new move enters it. The moves already in the
 cone stay where the timer shows the endpoint within its limit, and are
 undone (reason ``mispredicted``) where it does not. Moves the timer has

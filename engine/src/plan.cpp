@@ -181,7 +181,9 @@ void Planner::workOutGuards() {
             if (found == predicted.end()) {
                 continue;
             }
-            double error = std::fabs(found->second - endpoint.slack);
+            // Only an optimistic prediction threatens a bar. A pessimistic one costs moves the
+            // engine refuses, and the next pass starts from the timer's slack anyway.
+            double error = std::max(0.0, found->second - endpoint.slack);
             if (error > tolerance) {
                 mispredicted_.push_back({static_cast<int>(s), static_cast<int>(e)});
             }

@@ -26,6 +26,7 @@ set(ENGINE_CASES
   guards_timed_moves
   misprediction_held_cone
   misprediction_short_endpoint
+  misprediction_pessimistic
   electrical_slew_cap
   no_batch_limit_300
   asap7_gzip_liberty

@@ -12,6 +12,7 @@ SOURCE = os.path.join(HERE, "..", "misprediction_held_cone", "run")
 PATHS = 200
 OUTLIER = 100
 CLOSE = 150
+NEAR_TOLERANCE = 50
 TWO_STAGE = 200
 
 # tiny7 INVx1 at the slow corner: delay = a + k * load + 0.1 * slew, slew = 10 + 8 * load
@@ -64,7 +65,9 @@ def timer_error(k):
     if k == TWO_STAGE:
         return -2.5
     if k == CLOSE:
-        return -1.0
+        return 1.0
+    if k == NEAR_TOLERANCE:
+        return 2.0
     return (0.0, 0.25, -0.5, 0.75, -0.25, 0.5)[k % 6]
 
 
@@ -281,12 +284,14 @@ errors = {k: {stages(k)[0][0]: timer_error(k)} for k in range(1, PATHS + 1)}
 timed = write_snapshot(os.path.join(RUN, "snap", "1"), flavour, errors)
 
 # the figures the expect file relies on
-for check in ("setup", "hold"):
-    misses = {scene: [abs(timed[key] - predicted[key]) for key in timed
+for check, expected in (("setup", 1.0), ("hold", 0.5)):
+    misses = {scene: [max(0.0, predicted[key] - timed[key]) for key in timed
                       if key[0] == scene and key[2] == check] for scene in ("func_ss", "func_ff")}
     pooled = nearest_rank(misses["func_ss"] + misses["func_ff"], 99)
     each = max(nearest_rank(values, 99) for values in misses.values())
-    assert abs(pooled - 1.0) < 1e-9 and abs(each - 1.0) < 1e-9, (check, pooled, each)
+    assert abs(pooled - expected) < 1e-9 and abs(each - expected) < 1e-9, (check, pooled, each)
+beyond = sorted(key for key in timed if predicted[key] - timed[key] > 3)
+assert beyond == [("func_ff", "f100/D", "setup"), ("func_ss", "f100/D", "setup")], beyond
 assert abs(start[("func_ss", "f200/D", "setup")] - 20.5) < 1e-9
 assert abs(predicted[("func_ss", "f200/D", "setup")] - 15.0) < 1e-9
 assert abs(timed[("func_ss", "f200/D", "setup")] - 17.5) < 1e-9

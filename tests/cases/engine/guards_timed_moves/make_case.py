@@ -281,12 +281,14 @@ errors = {k: {stages(k)[0][0]: timer_error(k)} for k in range(1, PATHS + 1)}
 timed = write_snapshot(os.path.join(RUN, "snap", "1"), flavour, errors)
 
 # the figures the expect file relies on
-for check in ("setup", "hold"):
-    misses = {scene: [abs(timed[key] - predicted[key]) for key in timed
+for check, expected in (("setup", 8.0), ("hold", 2.5)):
+    misses = {scene: [max(0.0, predicted[key] - timed[key]) for key in timed
                       if key[0] == scene and key[2] == check] for scene in ("func_ss", "func_ff")}
     pooled = nearest_rank(misses["func_ss"] + misses["func_ff"], 99)
     each = max(nearest_rank(values, 99) for values in misses.values())
-    assert abs(pooled - 8.0) < 1e-9 and abs(each - 8.0) < 1e-9, (check, pooled, each)
+    assert abs(pooled - expected) < 1e-9 and abs(each - expected) < 1e-9, (check, pooled, each)
+beyond = sorted(key[:2] for key in timed if predicted[key] - timed[key] > 3)
+assert beyond == [(scene, "f%d/D" % k) for scene in ("func_ff", "func_ss") for k in LATE], beyond
 assert abs(start[("func_ss", "f4/D", "setup")] - 17.0) < 1e-9
 assert abs(timed[("func_ss", "f4/D", "setup")] - 11.0) < 1e-9
 assert abs(start[("func_ss", "f5/D", "setup")] - 20.0) < 1e-9

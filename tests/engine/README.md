@@ -74,6 +74,12 @@ These cases time their cells with late and early delays that differ from the tab
 | `latch_borrow_ends` | a buffer removal brings D of a latch that borrows 16.3 ps in 28.3 ps earlier. D reads the 12 ps by which it now arrives before the latch opens, and the flop behind Q gains only the 16.3 ps borrow |
 | `align_less_credit` | a NAND input on a path with more reconvergence credit is slowed by 12 ps. With 35 ps more slack than the NAND output the endpoint does not move, and with 6 ps more it loses the 6 ps excess |
 
+## Misprediction cases
+
+| case | what it shows |
+|---|---|
+| `misprediction_pessimistic` | f1/D gets 20 ps more setup slack than predicted, and the hold of f2/D comes in 20 ps under its prediction. Only the cone of f2/D is held, a new move enters the cone of f1/D, and the prediction part is 0 ps for setup and 20 ps for hold |
+
 ## Generated cases
 
 `no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. `guards_percentile/run/` and `guards_timed_moves/run/` are written by the `make_case.py` beside them. Run a script again after changing it.
