@@ -487,17 +487,20 @@ first-pass value:
 - prediction part: the ``probe_percentile`` percentile (nearest rank) of
   the amount by which the engine's predicted slack exceeded the timer's,
   setup and hold apart, the largest such figure over all check passes so
-  far. A prediction below the timer's slack counts as zero. The endpoints
-  predicted more than ``model_tolerance_ps`` above the timer have their
-  cones undone and held, so a single outlier does not set the margin of
-  every other endpoint.
+  far. A prediction below the timer's slack counts as zero. The guard
+  covers every error up to its prediction part. The endpoints predicted
+  above the timer by more than that part, and by more than
+  ``model_tolerance_ps``, have their cones undone and held, so a single
+  outlier does not set the margin of every other endpoint.
 
 Only an optimistic prediction can let a move break a limit. A pessimistic
 one only costs moves the engine refuses, and the next pass starts from the
 timer's slack. On the reduced FFT, 116 of the 246 slow-corner setup
 endpoints beyond 3 ps after the first pass were pessimistic, most of them
 positive latches of the latch arrays, and they had raised the setup guard
-and held their cones.
+and held their cones. With cones held at every miss beyond 3 ps, a later run
+still refused 356 swaps of SLVT cells as held cones while its setup guard
+already covered misses up to 12.9 ps.
 
 The probe reroutes, with no edits, the nets of a sample of at most
 ``probe_nets`` removal and resize candidates in a scratch copy of the start,
@@ -516,7 +519,8 @@ takes every move its own timing allows. The scene sessions then apply the
 cumulative change list, re-time and export the next snapshot.
 
 The next pass starts from the timer's figures. An endpoint that the engine
-predicted more than ``model_tolerance_ps`` above the timer has its fan-in cone held
+predicted above the timer by more than the guard's prediction part (and by
+more than ``model_tolerance_ps``) has its fan-in cone held
 for the rest of the run, so no new move enters it. The moves already in the
 cone stay where the timer shows the endpoint within its limit, and are
 undone (reason ``mispredicted``) where it does not. Moves the timer has

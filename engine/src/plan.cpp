@@ -172,6 +172,12 @@ void Planner::workOutGuards() {
         predicted[sceneKey(row.text(0), row.text(1), row.text(2))] = row.number(3);
     });
     double tolerance = settings["model_tolerance_ps"];
+    struct Miss {
+        int scene;
+        int endpoint;
+        double error;
+    };
+    std::vector<Miss> misses;
     for (size_t s = 0; s < state_->scenes.size(); s++) {
         const Scene& scene = state_->scenes[s];
         for (size_t e = 0; e < scene.endpoints.size(); e++) {
@@ -185,17 +191,25 @@ void Planner::workOutGuards() {
             // engine refuses, and the next pass starts from the timer's slack anyway.
             double error = std::max(0.0, found->second - endpoint.slack);
             if (error > tolerance) {
-                mispredicted_.push_back({static_cast<int>(s), static_cast<int>(e)});
+                misses.push_back({static_cast<int>(s), static_cast<int>(e), error});
             }
             (endpoint.setupLike ? setupErrors : holdErrors).push_back(error);
         }
     }
 
-    // The cones of the endpoints beyond tolerance are undone and held, so one outlier
-    // must not set the margin of every other endpoint for the rest of the run
+    // The guard's prediction part covers every error up to it. The cones of the endpoints
+    // beyond it are undone and held, so one outlier must not set the margin of every
+    // other endpoint for the rest of the run.
     double percentile = settings["probe_percentile"];
     setupError = std::max(setupError, percentileOf(setupErrors, percentile));
     holdError = std::max(holdError, percentileOf(holdErrors, percentile));
+    for (const Miss& miss : misses) {
+        const Endpoint& endpoint = state_->scenes[miss.scene].endpoints[miss.endpoint];
+        double covered = std::max(tolerance, endpoint.setupLike ? setupError : holdError);
+        if (miss.error > covered) {
+            mispredicted_.push_back({miss.scene, miss.endpoint});
+        }
+    }
     setupGuard_.prediction = setupError;
     holdGuard_.prediction = holdError;
     double setupNoise = std::isnan(setupGuard_.noise) ? 0.0 : setupGuard_.noise;

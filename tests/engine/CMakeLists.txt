@@ -27,6 +27,7 @@ set(ENGINE_CASES
   misprediction_held_cone
   misprediction_short_endpoint
   misprediction_pessimistic
+  misprediction_covered
   electrical_slew_cap
   no_batch_limit_300
   asap7_gzip_liberty

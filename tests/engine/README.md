@@ -76,10 +76,15 @@ These cases time their cells with late and early delays that differ from the tab
 
 ## Misprediction cases
 
+Each of these cases has two hand-timed paths (u0 and u1 in front of f1/D, u3 or u2 and u3 in front of f2/D) and 120 added paths, one swapped inverter each, that pass 0 predicted well. The added paths put ten misses of the same size into every scene for setup and ten for hold, so the nearest-rank 99th percentile (rank 121 of 122 in a scene, rank 242 of both scenes pooled) is that size. A miss at one of the hand-timed endpoints is then either an outlier above the prediction part or covered by it.
+
 | case | what it shows |
 |---|---|
-| `misprediction_pessimistic` | f1/D gets 20 ps more setup slack than predicted, and the hold of f2/D comes in 20 ps under its prediction. Only the cone of f2/D is held, a new move enters the cone of f1/D, and the prediction part is 0 ps for setup and 20 ps for hold |
+| `misprediction_held_cone` | with a 1 ps prediction part, a 6 ps miss at f1/D holds its cone. u1 stays because the timer keeps f1/D within its limit, and u0 gets no move |
+| `misprediction_short_endpoint` | a 4.25 ps miss leaves f1/D at 9.75 ps, under the 10 ps limit of timed moves, so u1 is undone as `mispredicted` and u0 is held |
+| `misprediction_pessimistic` | f1/D gets 20 ps more setup slack than predicted, and the hold of f2/D comes in 20 ps under its prediction. Only the cone of f2/D is held, a new move enters the cone of f1/D, and both prediction parts are 1 ps |
+| `misprediction_covered` | with a 5 ps prediction part, misses of 5 ps and 4 ps at f1/D are beyond the 3 ps model tolerance but covered by the guard. The cone is not held, u1 stays and u0 is swapped against the 11 ps guard |
 
 ## Generated cases
 
-`no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. `guards_percentile/run/` and `guards_timed_moves/run/` are written by the `make_case.py` beside them. Run a script again after changing it.
+`no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. `guards_percentile/run/` and `guards_timed_moves/run/` are written by the `make_case.py` beside them. The misprediction cases keep their hand-timed files in `base/`, and their `make_case.py` copies those into `run/` and adds the 120 paths. The script that adds them sits in `misprediction_held_cone/`, and `misprediction_covered` starts from that case's `base/` with other predictions at f1/D and 6 ps of probe noise. Run a script again after changing it, or after changing a `base/` it reads.
