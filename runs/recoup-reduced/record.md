@@ -206,3 +206,17 @@ runs side by side 11 more.
 
 Hold is again clean at every corner in the result. This run takes the
 end-to-end suite off the list of known misses.
+
+## Run 8: guards from optimistic errors only
+
+Commit 886cc85, same start as run 7. Pessimistic misses no longer raise the
+guard or hold cones. The prediction part of the setup guard fell from 15.3
+to 12.9 ps, but the saving hardly moved:
+
+    47 bars passed, 2 failed
+    leakage  func/TT  17570.8534  13525.2948  at least 25% less  FAIL  23.02% less
+
+Of the SLVT cells' swap candidates, 356 were still refused as held cones
+and 194 undone as mispredicted, since every optimistic miss beyond 3 ps
+held its cone although the guard covered misses up to 12.9 ps. Commit
+172f22f holds cones only beyond the guard's prediction part.
