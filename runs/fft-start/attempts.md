@@ -14,7 +14,7 @@ The start is `fft_top` at full size through the stock ORFS flow (`make fft-start
 | 6 | 885 ps | second drop | 51,195 | stopped by hand in detailed routing, 21,782 violations after the first iteration | 71 min to the stop |
 | 7a | 870 ps | arrays split | 51,222 | 62% utilization; stopped by hand in the second detailed-routing iteration | 111 min to the stop |
 | 7b | 870 ps | arrays split | 51,222 | 55% utilization; stopped by hand in global routing, divider flop moved to RVT | 48 min to the stop |
-| 8a | 815 ps | arrays split | 51,222 | 62%, divider flop dont-touch | see below |
+| 8a | 815 ps | arrays split | 51,222 | 62%, divider flop dont-touch; stopped by hand at the start of detailed routing, for the memory 8b needed | 94 min to the stop |
 | 8b | 845 ps | arrays split | 51,222 | 62%, divider flop dont-touch | see below |
 
 ### 1: array cells resized in place
@@ -91,7 +91,20 @@ So the arrays were not the main cause. The reduced block shows the same mix (1,4
 
 ### 8: the period for the band
 
-A repair run on 7a's tree at 800 ps, one session, reached -37.7 ps after the tree. Attempt 8 ran 815 ps (8a) and 845 ps (8b) side by side with the divider fix. 8b read -89.8 ps at global routing (-10.6%), so after detailed routing it should lie inside the band.
+A repair run on 7a's tree at 800 ps, one session, reached -37.7 ps after the tree. Attempt 8 ran 815 ps (8a) and 845 ps (8b) side by side with the divider fix. 8b read -89.8 ps at global routing (-10.6%) with 63% utilization and no overflow (17% of the tracks used), so once detailed routing gains its usual 20 to 45 ps it should lie inside the band. 8a was stopped to leave 8b the memory its detailed route needed (17 GB).
+
+| stage of 8b | time |
+|---|---|
+| synthesis | 2 min 51 s |
+| floorplan, macros, arrays, grid | 4 min 52 s |
+| placement | 7 min 38 s |
+| clock tree and repair | 11 min 56 s |
+| global route, repair and power recovery | 27 min 36 s |
+| detailed route, first iteration (10 threads) | 39 min, 19,654 violations |
+| second iteration | 68 min, 3,724 violations |
+| third iteration, 40% done | 18 min, 3,472 violations |
+
+The detailed route of 8b was stopped in its third iteration, because at that rate it would not end before the runs had to stop for the day, and a first-iteration route of the same database was run instead with its violations written out, to see where they sit.
 
 ## Reduced configuration
 

@@ -220,3 +220,29 @@ Of the SLVT cells' swap candidates, 356 were still refused as held cones
 and 194 undone as mispredicted, since every optimistic miss beyond 3 ps
 held its cone although the guard covered misses up to 12.9 ps. Commit
 172f22f holds cones only beyond the guard's prediction part.
+
+## Run 9: cones held only beyond the guard
+
+Commit 172f22f, same start as runs 7 and 8. A miss that the guard's
+prediction part (12.9 ps) already covers no longer holds its cone, so the
+second and third passes kept 371 moves in the final list, against 140 in
+run 8. The
+final list has 3,877 changes (3,328 swaps, 521 removals, 28 sizes). The run
+took 31 minutes, 15 of them in the two reroutes and 11 waiting for the
+probe, and the judge about 17 more.
+
+    49 bars passed, 0 failed
+    JUDGE PASS (table in build/e2e/reduced/judge/bars.tsv)
+    leakage  func/TT  17570.8534  12909.5743  at least 25% less  PASS  26.53% less
+    start slack: every scene within 1 ps of the judge
+
+| bar | verdict | figure |
+|---|---|---|
+| leakage, typical corner, macros excluded | pass | 17,571 to 12,910 nW, 26.53% less |
+| setup TNS and failing endpoints, slow | pass | func -1.94 to 0 ps, 2 to 0 endpoints |
+| new setup failures beyond the null run's noise | pass | none |
+| hold, every mode and corner | pass | no negative slack, against -4.3 ps at the fast corner at the start |
+| electrical, placement, routing, logic, wires | pass | no failure the start lacks |
+
+The leakage bar belongs to the full-size block, so this is not a bar
+figure. It is the first judged run at or above 25% on either block.
