@@ -6,7 +6,7 @@ against the requirements and working concrete cases through it. Each fault
 below was shown with a failing case and the plan was fixed. The last column
 names the test or run that covers the fix, or says that none exists yet.
 Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
-second review of the plan and the requirements, and S5 to S8 from runs on
+second review of the plan and the requirements, and S5 to S9 from runs on
 the reduced FFT.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
@@ -231,3 +231,15 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - ``tests/layout/fill.sh`` (replay onto the start, again onto that
        result, and a settle-like list: legal placement, every site
        covered); the previous code fails it with 353 overlaps
+   * - S9
+     - Every miss beyond 3 ps, pessimistic ones too, raised the prediction
+       part of the guard and held its cone, although the guard already
+       covered misses up to its own size. On the reduced FFT 116 of 246
+       slow-corner setup misses were pessimistic, and 356 swaps of SLVT
+       cells were refused as held cones; leakage stayed at 23.0% less.
+     - serious
+     - Guards count only optimistic errors, and cones are held only for
+       misses beyond the guard's prediction part.
+     - ``engine_misprediction_pessimistic``,
+       ``engine_misprediction_covered``, ``engine_misprediction_held_cone``;
+       run 9 of ``runs/recoup-reduced`` (26.53% less, every bar holds)

@@ -17,11 +17,12 @@ own timing. `doc/specification.rst` gives the formats, rules and bars, and
 
     make test
 
-This builds the engine and runs every suite in order (engine unit tests,
-the FFT block's smoke test and frozen-file check, the development block,
-the Tcl layer, the layout side, the judge, and the reduced FFT end to end),
-and closes with a line `N passed, N failed`. CI runs it through `.ci/run`,
-which installs what it needs first.
+This builds the engine and runs every suite (engine unit tests, the FFT
+block's smoke test and frozen-file check, the development block, the Tcl
+layer, the layout side, the judge, the reduced FFT end to end and the
+planted faults), and closes with a line `N passed, N failed`. Suites that
+share nothing run side by side. CI runs it through `.ci/run`, which
+installs what it needs first.
 
 ## Layout
 
@@ -46,87 +47,94 @@ from. Run records are in `runs/`.
 
 | part | state | evidence |
 |---|---|---|
-| specification and review table | formats, limits, bars; R1 to R12, S1 to S4 from reviews of the plan and S5 from the first runs, each row naming its test | `doc/` |
-| engine | plan, settle, predict and accuracy subcommands; 28 specification cases and 4 self-checks | `make test-engine` |
-| OpenROAD layer | load and input checks, start extraction, one session a scene, export, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, extraction, noise probe, settling, outputs | `tests/tcl` (15 cases), `tests/layout` (17 cases) |
-| judge | signoff plus one OpenSTA session a scene on signoff's parasitics, null run, bars table; every bar seen failing once | `tests/judge` (23 cases) |
-| FFT test block | RTL, own SRAM models, smoke test with a reset of each domain alone, stock flow in two modes, arrays placed one word a row | `tests/cases/fft`, `runs/fft-start` |
-| planted faults | three rows drawn and committed before any run: F1 (engine) and F3 (constraints) caught; F2 (layer) was missed by the layout suite and is caught by the footprint case added for it | `tests/faults` |
+| specification and review table | formats, limits, bars; R1 to R12, S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, each row naming its test | `doc/` |
+| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; 37 specification cases and 4 self-check groups | `make test-engine` (41 ctest tests), `engine/tools/accuracy.py` |
+| OpenROAD layer | load and input checks, start extraction, one session a scene reading parasitics, SDC and parasitics again as the judge does, export, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill by free sites, extraction, noise probe, settling, outputs | `tests/tcl` (15 cases), `tests/layout` (17 cases and 5 fill cases) |
+| judge | signoff plus one OpenSTA session a scene on signoff's parasitics, null run, bars table, the tool's start slack against the judge's; every bar seen failing once | `tests/judge` (23 cases), `tests/e2e/start_slack.py` |
+| FFT test block | RTL with four standard-cell arrays of 10-bit words, own SRAM models, smoke test with a reset of each domain alone, stock flow in two modes, arrays placed one word a row | `tests/cases/fft`, `runs/fft-start` |
+| planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
+| reduced FFT end to end | every bar holds, leakage 26.53% less | run 9 of `runs/recoup-reduced`, commit 172f22f |
 
 ### Figures so far
 
 | figure | value | from |
 |---|---|---|
-| FFT cells after synthesis, full / reduced | 47,495 / 6,288, counted without buffers and ties | RTL commit 410e6f9, `runs/fft-start/attempts.md` |
-| reduced start, func slow-corner setup WNS at 620 ps | -5.7 ps, hold clean in both modes at both corners | `build/fft/reduced/5f790114fed9`, flow commit b78e615 |
-| reduced start, latch borrow at the slow corner | 78.0 of 277.8 ps at `u_reorder.u_latch_array.g_bit[12].u_hold` | `runs/fft-start/attempts.md` |
-| engine prediction error, reduced FFT, first pass of 6,103 moves | median 2.1 ps, 95th percentile of the size 23 ps, worst 74 ps (was 6.4, 95 and 255 ps) | commit ab17d33, run 3 of `runs/recoup-reduced` |
-| engine prediction error, second pass | median -0.3 ps, 78% of endpoints within 5 ps | commit dca9789, run 4 |
-| changes planned on the reduced FFT | 3,012 (1,673 swaps, 901 sizes, 438 removals), 26.7% of leakage by the engine's own estimate, not a bar figure | commit dca9789, run 4 |
-| replay of those changes | 14 minutes, 2,493 nets rerouted, no router violation, every held net unchanged | commit 37e1aeb, run 4 |
+| FFT cells after synthesis, full / reduced | 47,591 / 6,212, counted without buffers, ties and macros | commit d5e64b8, `tests/cases/fft/README.rst` |
+| judged on the reduced FFT: leakage at the typical corner, macros excluded | 17,571 to 12,910 nW, 26.53% less; TNS, new failures, hold, electrical, placement, routing, logic and wires pass (49 of 49 bars) | commit 172f22f, run 9 of `runs/recoup-reduced` |
+| the same, before cones were held only beyond the guard | 22.97% (run 7, commit 491638b), 23.02% (run 8, commit 886cc85) | `runs/recoup-reduced` |
+| the tool's start slack against the judge's, reduced FFT | equal to 0.001 ps in every scene (was 1.9 ps off at func slow) | runs 7 to 9 |
+| engine prediction, reduced FFT first-pass moves, slow-corner hold endpoints more than 3 ps optimistic | 234 of 984, from 814 | commit d998017, `engine/tools/accuracy.py` |
+| prediction part of the setup guard on the reduced FFT | 12.9 ps (runs 8 and 9), from 15.3 ps (run 7) and 19.7 ps (run 6) | `runs/recoup-reduced` |
+| full-size FFT start, attempt 8b at 845 ps: setup WNS at global routing, utilization | -89.8 ps (-10.6% of the period), 63%, no global-route overflow | `build/fft/full/9318f4346fba` (flow of commit 7c957e8), `runs/fft-start/attempts.md` |
+| full-size detailed routing, attempt 8b, 10 threads | 19,654 violations after the first iteration (39 min), 3,724 after the second (68 min), about 3,470 part-way through the third, then stopped | `runs/fft-start/attempts.md` |
 
-| judged on the reduced FFT: leakage at the typical corner, macros excluded | 15,053 to 11,869 nW, 21.15% less; TNS, new failures, hold, electrical, routing and logic pass; placement fails on filler overlaps | commit 2ee316e, run 5 of `runs/recoup-reduced` |
-
-The 25% leakage bar belongs to the full-size block, which has no run yet.
+The 25% leakage bar belongs to the full-size block, so the reduced block's
+26.53% is not a bar figure.
 
 ### Known issues and open items
 
 Each item is open. None of them is hidden by a test that passes; listed
 misses run in CI and print their failure (`tests/known_misses.txt`).
 
-1. **Full-size FFT start not accepted.** Six stock-flow attempts were
-   stopped or failed: array cells resized in place, a macro placed past the
-   core, a period too long, one too short, global-route overflow beside the
-   arrays, and at 885 ps a detailed route left with 21,782 violations after
-   its first iteration (`runs/fft-start/attempts.md`). The block is frozen
-   only once a start is accepted, so the frozen-file check is a listed miss.
-   The stage databases of the sixth attempt are kept up to global routing.
-2. **No full-size recoup run.** `make fft-recoup` waits for the accepted
-   start, so the 25% leakage bar is unmet and unmeasured, as are the
-   one-hour run time and the full-size figures the review table asks for.
-3. **The reduced end-to-end run fails placement** and is a listed miss.
-   After the settle reroute from the routed result, refill put decap
-   fillers over the fillers already there (30,534 overlaps). Every other
-   bar but leakage held (run 5 of `runs/recoup-reduced`), and the judge's
-   wire comparison, which had stopped on an escaped net name, has been
-   fixed and rerun on that result by hand only.
-4. **Engine prediction error.** The largest remaining causes are the lumped
-   wire model of a merged net after a buffer removal (up to 61 ps on one
-   arc), downsized cells looked up at the total rather than the effective
-   load, and hold delays changed at late slews, since the snapshot carries
-   only the late slew. The hold side is optimistic by about 4 ps at the
-   median, which settling must repair.
+1. **Full-size FFT start.** Eight stock-flow attempts are in
+   `runs/fft-start/attempts.md`. The flow of commit 7c957e8 (arrays split into
+   10-bit words, macros packed by height, 62% utilization, 845 ps, divider
+   flop dont-touch) reached global routing at -10.6% of the period with no
+   overflow, but its detailed routing had not converged when it was stopped
+   to land: 19,654 violations after the first iteration and 3,724 after the
+   second, mostly pin-access kinds on M2 and M3. The reduced block starts
+   with the same mix and converges in five iterations. Where the full-size
+   violations sit is read in the attempts record. No start is accepted, so
+   nothing is frozen and the frozen-file check is a listed miss.
+2. **No full-size recoup run.** `make fft-recoup` needs the accepted start,
+   so the 25% leakage bar is unmet and unmeasured, as are the one-hour run
+   time and the full-size figures the review table asks for.
+3. **Setup prediction error.** The setup guard's prediction part is still
+   12.9 ps on the reduced block, much of it from buffer removals: the
+   engine sums the two wire delays of a merged net and misses the first
+   wire's resistance driving the second net's capacitance. A first Elmore
+   estimate of that term, read back from the first wire's delay, overshot
+   by up to 465 ps on some removals and was not kept.
+4. **Reduced start not hold clean.** The committed flow's reduced start
+   misses hold by 4.3 ps at the fast corner on a core-to-divided-clock path
+   (`stat_frames[4]`), and has 68 slew violations at the slow corner on one
+   net whose driver power recovery shrank. The stock flow's two-corner hold
+   repair reports such paths as beyond repair (RSZ-0064), because with both
+   corners in one session the divided clock's latency mixes them. recoup's
+   settling repairs the miss in runs 6 to 9.
 5. **The FFT's input valid limits its period.** `in_valid` enables every
    pipeline register and the array write decode with no register between,
-   so port paths set the full-size period (885 ps against about 690 ps for
-   the multipliers). The block is left as it is, since it only has to serve
-   as a start for the tool.
-6. **Utilization of the reduced block** is 38%, well under the planned 65%,
-   because its core is sized for the routability of the small arrays.
-7. **Noise probe time.** 200 nets took 415 to 459 s on the reduced block,
-   since the router's pass covers the whole block whatever the sample, so
-   the probe does not yet end within the first pass (S3).
-8. **Replay time.** A list of 3,012 changes took 14 minutes on the reduced
-   block, which scales badly towards the one-hour budget of the full-size
-   run.
+   so port paths set the full-size period. The block is left as it is,
+   since it only has to serve as a start for the tool.
+6. **Utilization of the reduced block** is 39%, well under the planned 65%,
+   because its core is mostly its two macros.
+7. **Noise probe time.** 200 nets took about 630 s on the reduced block on a
+   shared machine, since the router's pass covers the whole block whatever
+   the sample, so the probe does not yet end within the first pass (S3).
+8. **Replay time.** Two reroutes of 3,877 changes took 15 minutes on the
+   reduced block (run 9), which scales badly towards the one-hour budget
+   of the full-size run.
 9. **Not built:** the IHP FEC decoder and its greedy baseline, the
    netlist-drop run, hold-buffer insertion in settling (the `insert` line of
    the change list, S1), the fallback to the best passing version (written,
    never run), and scene sessions kept alive between passes.
-10. **CI time.** `make test` takes over an hour on this machine, most of it
-    the reduced block's stock flow, the end-to-end run and the planted
-    faults; the aim is twenty minutes.
+10. **CI time.** `make test` took 74 minutes in the last clean-clone run,
+    on a machine shared with a full-size flow, most of it the reduced
+    block's stock flow and the end-to-end run; the aim is twenty minutes.
 11. **signoff** compares a start with itself in `frozen` and fails it, so
     the judge takes `equiv` and `frozen` from the result alone. Against the
     closing notes, which say that FIXED wires change nothing, the detailed
     router here left nets alone when their wiring was FIXED, except at the
     pins of swapped cells; replay relies on that to hold clock and
     dont-touch wires.
-12. **Start slack against the judge's.** On the reduced start the tool read
-    a worst func slow-corner setup slack of -3.8 ps where signoff read
-    -5.7 ps, beyond the specification's 1 ps start tolerance (R2); the
-    tool does not yet compare the two.
-13. **Multi-corner hold in the stock flow.** With both corners in one
+12. **Multi-corner hold in the stock flow.** With both corners in one
     session the flow reports hold misses of up to -350 ps between the core
     and divided clocks that do not exist one corner at a time, as sign-off
     times them.
+13. **Latch timing in the engine.** The storage latches of the latch arrays
+    sit behind the borrowing hold-row latches, and the timer's worst arrival
+    at their D pins moved in ways the engine's graph does not reproduce (in
+    run 7 a storage latch's D arrived 34 ps earlier while the hold-row latch
+    driving it had a later Q). Their predictions are pessimistic, up to
+    31 ps in run 7, which neither raises the guard nor holds cones any
+    more, but still refuses moves there.
