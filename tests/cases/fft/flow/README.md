@@ -59,6 +59,6 @@ The array cells are FIRM but not dont-touch. The repair steps still resize FIRM 
 ## Known traps
 
 - The flow's power recovery calls `report_power` without `-scene`, which stops a two-corner run (STA-0103). `pre_grt.tcl` makes such a call report the slow corner.
-- With both corners in one session, the divided clock gets the slow corner's latency up to the divider at the fast corner too. The flow then reports hold misses of up to 177 ps on `clk_core` to `clk_div` paths and gives up on them (RSZ-0064). Timed one corner at a time, as sign-off does, the reduced block holds at every corner (6.8 ps at worst).
+- With both corners in one session, the divided clock gets the slow corner's latency up to the divider at the fast corner too. The flow then reports hold misses of up to 177 ps on `clk_core` to `clk_div` paths and gives up on them (RSZ-0064). Timed one corner at a time, as sign-off does, most of those paths hold, but the reduced start of the committed flow misses by 4.3 ps at the fast corner on one of them (`stat_frames[4]`). An earlier reduced start held at every corner (6.8 ps at worst), and another one, before the divider flop was held dont-touch, missed by 14.0 ps after power recovery had moved that flop to RVT.
 - `pre_grt.tcl` sets a 20% capacity cut for global routing only, so placement is not affected. With the platform's 25% the global router could not clear the overflow beside the 20-bit arrays, and with 10% the detailed router met demand that the global router had not seen.
 - Report metrics are off (`SKIP_REPORT_METRICS = 1`), because `report_checks -from` does not end where an input selects the clock.
