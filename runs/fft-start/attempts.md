@@ -143,4 +143,4 @@ The path starts at the last butterfly's output register, so write data that arri
 
 ## Not checked yet
 
-No full-size attempt has reached the end of the flow, so there is no full-size figure after global routing yet, and the band has not been met. The reduced run with the port fix (`build/fft/reduced/5f790114fed9`, the committed flow) finished with a func slow-corner setup WNS of -5.7 ps at 620 ps and hold clean in both modes at both corners (22.7 ps slow, 5.2 ps fast); sign-off has not been run on it. `report.tcl` was seen to fail on a copy of the reduced `6_final.odb` whose mux had lost its dont-touch, and `arrays.tcl` on a block without arrays.
+No full-size attempt has reached the end of the flow, so the band has not been met after detailed routing and no full-size start has been judged by sign-off. The reduced start of the committed flow (`build/fft/reduced/ac793dc09b07`, 8,006 cells, 38.7% utilization, 77.5% LVT, 11.6% RVT and 10.9% SLVT cells, 304 array cells, all FIRM) reads -1.68 ps of func slow-corner setup WNS at 620 ps. It misses hold by 4.3 ps at the fast corner on `stat_frames[4]` and has 68 slew violations at the slow corner on one net. Sign-off has judged it only inside the end-to-end runs (runs 7 to 9 of `runs/recoup-reduced`), where its worst setup slack equalled our own sessions' in every scene. `report.tcl` was seen to fail on a copy of a reduced `6_final.odb` whose mux had lost its dont-touch, and `arrays.tcl` on a block without arrays.
