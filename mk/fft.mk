@@ -33,7 +33,7 @@ fft-record: fft-start fft-signoff
 	cat build/fft/record/figures/table.tsv
 
 fft-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480 PICTURE_PNG=runs/fft-start/placement.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DENSITY=1 PICTURE_PNG=runs/fft-start/placement.png \
 	    PICTURE_ODB=$$($(FFT_FLOW) full --where)/results/asap7/fft_full/base/6_final.odb \
 	    openroad -gui -no_init flow/picture.tcl
 

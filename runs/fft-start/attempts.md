@@ -104,6 +104,8 @@ A repair run on 7a's tree at 800 ps, one session, reached -37.7 ps after the tre
 | second iteration | 68 min, 3,724 violations |
 | third iteration, 40% done | 18 min, 3,472 violations |
 
+`full-placement-8b.png` shows 8b's global-route database as a placement density map (cells are smaller than a pixel at this size), and `reduced-placement.png` the committed flow's reduced start. Both were made by `flow/picture.tcl` (`make fft-picture` for a finished full-size start). The darkest bins are the four arrays in the middle and the macro columns at the edges.
+
 The detailed route of 8b was stopped in its third iteration, because at that rate it would not end before the runs had to stop for the day, and a first-iteration route of the same database was run instead with its violations written out, to see where they sit.
 
 ## Reduced configuration
