@@ -83,9 +83,11 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
    overflow, but its detailed routing had not converged when it was stopped
    to land: 19,654 violations after the first iteration and 3,724 after the
    second, mostly pin-access kinds on M2 and M3. The reduced block starts
-   with the same mix and converges in five iterations. Where the full-size
-   violations sit is read in the attempts record. No start is accepted, so
-   nothing is frozen and the frozen-file check is a listed miss.
+   with the same mix and converges in five iterations. A separate
+   first-iteration route of the same database put 29% of the markers inside
+   the four arrays, which cover about 9% of the core, and the densest bins
+   in and around them. No start is accepted, so nothing is frozen and the
+   frozen-file check is a listed miss.
 2. **No full-size recoup run.** `make fft-recoup` needs the accepted start,
    so the 25% leakage bar is unmet and unmeasured, as are the one-hour run
    time and the full-size figures the review table asks for.

@@ -106,7 +106,22 @@ A repair run on 7a's tree at 800 ps, one session, reached -37.7 ps after the tre
 
 `full-placement-8b.png` shows 8b's global-route database as a placement density map (cells are smaller than a pixel at this size), and `reduced-placement.png` the committed flow's reduced start. Both were made by `flow/picture.tcl` (`make fft-picture` for a finished full-size start). The darkest bins are the four arrays in the middle and the macro columns at the edges.
 
-The detailed route of 8b was stopped in its third iteration, because at that rate it would not end before the runs had to stop for the day, and a first-iteration route of the same database was run instead with its violations written out, to see where they sit.
+The detailed route of 8b was stopped in its third iteration, because at that rate it would not end before the runs had to stop for the day, and a first-iteration route of the same database was run instead with its violations written out, to see where they sit. It gave the same 19,654 markers in 40 minutes on 14 threads:
+
+| where | markers |
+|---|---|
+| inside the four arrays (about 9% of the core) | 5,756 (29%) |
+| within 7 um of a macro column | 1,602 (8%) |
+| elsewhere | 12,296 (63%) |
+| with a supply net among their sources | 1,016 (5%) |
+
+    Lef58EolKeepOut  M2  5007
+    Recheck          M2  3097
+    Recheck          M3  1698
+    Short            M2  1417
+    Metal Spacing    M1  1004
+
+The ten densest 10 um bins all lie in and around the arrays (x 40 to 90 um, y 50 to 120 um), where the read muxes sit as well. The arrays' abutted rows at full density, with every pin of every cell connected, are the first thing to spread in the next attempt; the rest of the markers are spread over the logic.
 
 ## Reduced configuration
 
