@@ -75,7 +75,7 @@ proc recoup::probe {run} {
     puts $handle "# recoup change list 1"
     puts $handle "# start [dict get $inputs design] [recoup::sha256 $start]"
     close $handle
-    set threads [expr {min(4, int([dict get $settings threads]))}]
+    set threads [expr {int([dict get $settings threads])}]
     recoup::run_sessions [list [list reroute $script_dir/replay.tcl \
         [list RECOUP_INPUTS=$inputs_file RECOUP_CHANGES=$probe/changes.txt RECOUP_OUT=$probe/route \
              RECOUP_EXTRA_NETS=$probe/nets.txt RECOUP_THREADS=$threads] $probe/reroute.log]] 1
