@@ -56,7 +56,7 @@ private:
     std::unique_ptr<RunState> state_;
     ChangeList previous_;
     std::map<std::string, MoveRecord> moves_;  // cumulative, by instance
-    std::vector<std::string> order_;           // change list order
+    std::vector<std::string> order_;           // change list order, undone ones until write
     std::set<std::string> held_;
     std::map<std::string, CandidateRecord> rows_;
     GuardRow setupGuard_;
@@ -110,9 +110,9 @@ void Planner::readPrevious() {
             moves_[change.instance] = move;
         }
     }
+    std::set<std::string> listed(order_.begin(), order_.end());
     for (auto move = moves_.begin(); move != moves_.end();) {
-        bool listed = std::find(order_.begin(), order_.end(), move->first) != order_.end();
-        move = listed ? std::next(move) : moves_.erase(move);
+        move = listed.count(move->first) ? std::next(move) : moves_.erase(move);
     }
     if (fileExists(pathBase + "candidates.tsv")) {
         for (const CandidateRecord& row : readCandidates(pathBase + "candidates.tsv")) {
@@ -241,7 +241,6 @@ void Planner::undo(const std::string& instance, const std::string& reason) {
     row.saved = move->second.saved;
     rows_[instance] = row;
     moves_.erase(move);
-    order_.erase(std::remove(order_.begin(), order_.end(), instance), order_.end());
 }
 
 void Planner::undoMispredicted() {
@@ -618,6 +617,7 @@ void Planner::write() {
     RunState& state = *state_;
     std::string out = folder_ + "/pass/" + std::to_string(pass_);
     makeDirectories(out);
+    compactOrder(order_, moves_);
 
     // change list
     ChangeList list;

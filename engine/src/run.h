@@ -92,4 +92,19 @@ std::map<std::string, MoveRecord> readMoves(const std::string& path);
 std::vector<CandidateRecord> readCandidates(const std::string& path);
 void writeCandidates(const std::string& path, const std::vector<CandidateRecord>& rows);
 
+// Drops the instances a change list no longer holds and keeps one changed again at its
+// last place. Callers leave undone instances in the order instead of erasing them, since
+// each erase costs the whole list.
+template <typename Held>
+void compactOrder(std::vector<std::string>& order, const Held& held) {
+    std::set<std::string> placed;
+    std::vector<std::string> kept;
+    for (auto name = order.rbegin(); name != order.rend(); ++name) {
+        if (held.count(*name) && placed.insert(*name).second) {
+            kept.push_back(*name);
+        }
+    }
+    order.assign(kept.rbegin(), kept.rend());
+}
+
 }  // namespace recoup

@@ -3,7 +3,6 @@
 
 #include <algorithm>
 #include <cmath>
-#include <deque>
 #include <dirent.h>
 #include <iostream>
 
@@ -43,7 +42,7 @@ private:
     std::unique_ptr<RunState> state_;
     ChangeList list_;
     std::map<std::string, Change> changes_;  // by instance
-    std::vector<std::string> order_;
+    std::vector<std::string> order_;  // undone ones until the list is written
     std::vector<Action> actions_;
     double setupNoise_ = 0.0;
 
@@ -60,6 +59,7 @@ private:
     void dropChange(const std::string& instance);
     void setChange(const std::string& instance, const std::string& master);
     std::vector<std::pair<int, int>> coneByDepth(const Scene& scene, int pin) const;
+    mutable std::vector<int> depth_;  // per pin, -1 outside the cone being walked
     std::vector<std::string> variants(int instance) const;
     std::map<std::string, std::vector<std::string>> bySignature_;
 };
@@ -182,24 +182,28 @@ std::vector<std::pair<std::string, ViolationRecord>> Settler::newViolations() co
 // Instances of the fan-in cone with their distance from the endpoint, nearest first
 std::vector<std::pair<int, int>> Settler::coneByDepth(const Scene& scene, int pin) const {
     const Design& design = *state_->design;
-    std::vector<int> depth(design.pins.size(), -1);
-    std::deque<int> work = {pin};
-    depth[pin] = 0;
+    if (depth_.size() < design.pins.size()) {
+        depth_.assign(design.pins.size(), -1);
+    }
+    std::vector<int> work = {pin};
+    depth_[pin] = 0;
     std::map<int, int> instances;
-    while (!work.empty()) {
-        int current = work.front();
-        work.pop_front();
+    for (size_t next = 0; next < work.size(); next++) {
+        int current = work[next];
         int instance = design.pins[current].instance;
         if (instance >= 0 && instances.count(instance) == 0) {
-            instances[instance] = depth[current];
+            instances[instance] = depth_[current];
         }
         for (int index : scene.fanin[current]) {
             const Arc& arc = scene.arcs[index];
-            if (arc.active && depth[arc.from] < 0) {
-                depth[arc.from] = depth[current] + (arc.cell ? 1 : 0);
+            if (arc.active && depth_[arc.from] < 0) {
+                depth_[arc.from] = depth_[current] + (arc.cell ? 1 : 0);
                 work.push_back(arc.from);
             }
         }
+    }
+    for (int visited : work) {
+        depth_[visited] = -1;
     }
     std::vector<std::pair<int, int>> ordered;
     for (const auto& [instance, distance] : instances) {
@@ -211,7 +215,6 @@ std::vector<std::pair<int, int>> Settler::coneByDepth(const Scene& scene, int pi
 
 void Settler::dropChange(const std::string& instance) {
     changes_.erase(instance);
-    order_.erase(std::remove(order_.begin(), order_.end(), instance), order_.end());
 }
 
 void Settler::setChange(const std::string& instance, const std::string& master) {
@@ -526,6 +529,7 @@ int Settler::run() {
     ChangeList result;
     result.design = list_.design;
     result.checksum = list_.checksum;
+    compactOrder(order_, changes_);
     for (const std::string& name : order_) {
         result.changes.push_back(changes_.at(name));
     }
