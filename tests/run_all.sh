@@ -90,7 +90,8 @@ if ! wait $start_job; then
 fi
 
 # The planted faults work on copies of the tree, so they run beside the end-to-end run
-run_suite e2e-reduced bash tests/e2e/run.sh &
+# The router and the noise probe set the end-to-end pace, so its sessions get eight threads
+run_suite e2e-reduced env E2E_THREADS=8 bash tests/e2e/run.sh &
 e2e_job=$!
 run_suite faults bash tests/faults/run.sh &
 faults_job=$!
