@@ -1,11 +1,22 @@
 # Fakeram clocks onto the register tree, then timing repair against the built tree
 
-global macro_clocks held_for_tree
+global macro_clocks held_for_tree array_clocks
 set block [ord::get_db_block]
 
 foreach name $held_for_tree {
     [$block findInst $name] setDoNotTouch 1
 }
+
+# Array storage cells back on their word clock gates
+foreach entry $array_clocks {
+    lassign $entry name pin net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "post_cts: word clock net $net_name is gone"
+    }
+    [[$block findInst $name] findITerm $pin] connect $net
+}
+puts "post_cts: [llength $array_clocks] array storage clock pins joined again"
 
 # Nets below root that clock registers directly. The walk follows tree buffers and inverters only, so
 # gated branches behind the word clock gates are left out.

@@ -28,3 +28,32 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setDoNotTouch 0
     }
 }
+
+# A word clock gate drives its own row of ten storage cells, and the tree builder gave each such net a
+# tree of three BUFx12 at the row's ends, 1,536 buffers over the four full-size arrays. Stacked at the
+# array's edge they jammed detailed routing there. The storage clock pins are cut loose here and joined
+# to their gates again straight after the tree.
+global array_clocks
+set array_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {u_(ff|latch)_array[./]g_word\[\d+\][./]u_gate$} [string map {\\ ""} [$inst getName]]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+        error "pre_cts: word clock gate [$inst getName] drives nothing"
+    }
+    foreach iterm [$gclk getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend array_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gclk getName]]
+        }
+    }
+}
+if {![llength $array_clocks]} {
+    error "pre_cts: no word clock gate with storage cells found"
+}
+foreach entry $array_clocks {
+    lassign $entry name pin net
+    [[[ord::get_db_block] findInst $name] findITerm $pin] disconnect
+}
+puts "pre_cts: [llength $array_clocks] array storage clock pins disconnected"

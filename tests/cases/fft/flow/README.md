@@ -46,7 +46,7 @@ Every input is driven by `BUFx4_ASAP7_75t_R` and every output sees 4 fF. The two
 
 All three threshold voltages are loaded, LVT first, so flops, ties and clock buffers are LVT. Given all three, synthesis spread the first drop of the reduced RTL over every flavour (2,479 LVT, 8,252 RVT and 3,275 SLVT cells), so `flow.sh` adds `*_ASAP7_75t_R` and `*_ASAP7_75t_SL` to `DONT_USE_CELLS` for the synthesis step only. Repair can then reach SLVT and power recovery (`RECOVER_POWER = 100`) RVT. `DONT_USE_CELLS` is given on make's command line, because the platform overwrites it, and adds `DFFHQx4`, which has no scan twin. Synthesis uses an empty `ADDER_MAP_FILE` and `-noabc`, the settings that `signoff help closing` gives for ASAP7 blocks of this size.
 
-The tree is built from `BUFx12_ASAP7_75t_L` with clock wires estimated on M5. The macros' clock pins are cut loose before the tree and then hung on the nearest register leaf, since the tree builder would otherwise give them a tree of their own that runs well ahead of the registers. The timing repair after the tree (`post_cts.tcl`) sources the mode's SDC again with `::clock_tree_built` set, so the port budgets count from the built tree. Hold is repaired with a 15 ps margin.
+The tree is built from `BUFx12_ASAP7_75t_L` with clock wires estimated on M5. The macros' clock pins are cut loose before the tree and then hung on the nearest register leaf, since the tree builder would otherwise give them a tree of their own that runs well ahead of the registers. The arrays' storage cells are cut loose from their word clock gates in the same way and joined to them again after the tree. Left on, each word's ten cells got a tree of three `BUFx12`, whose root buffers stood stacked at the array's edge and held up detailed routing there for hours. The timing repair after the tree (`post_cts.tcl`) sources the mode's SDC again with `::clock_tree_built` set, so the port budgets count from the built tree. Hold is repaired with a 15 ps margin.
 
 ## Dont-touch
 
