@@ -246,3 +246,41 @@ probe, and the judge about 17 more.
 
 The leakage bar belongs to the full-size block, so this is not a bar
 figure. It is the first judged run at or above 25% on either block.
+
+## Run 10: eight threads, on the start without array clock trees
+
+Commit 9986a2b. Two things changed since run 9. The reduced end-to-end
+run now gives each session eight threads (`E2E_THREADS=8`, as CI does),
+and the noise probe takes the `threads` setting instead of at most four.
+The start is new: the flow no longer lets the tree builder put a tree
+below the array word gates (see the FFT start's attempt 11), so the
+reduced start (`build/fft/reduced/dfa8a3f8cd6f`) has 7,762 cells against
+7,871, 124 clock nets against 221, and 16,798 nW of leakage against
+17,571. It is the first reduced start that is hold and slew clean at
+every corner (hold 1.1 ps at the fast corner, where the old one missed by
+4.3 ps, and no slew violation, where the old one had 68).
+
+    49 bars passed, 0 failed
+    JUDGE PASS (table in build/e2e/reduced/judge/bars.tsv)
+    leakage  func/TT  16797.6091  10790.4207  at least 25% less  PASS  35.76% less
+    start slack: every scene within 1 ps of the judge
+
+The final list has 4,413 changes (3,750 swaps, 617 removals, 46 sizes),
+and settling needed one reroute. The run took 462 s against 1,840 s in
+run 9:
+
+| stage | run 9 (s) | run 10 (s) |
+|---|---|---|
+| time | 79 | 47 |
+| plan | 59 | 44 |
+| check | 93 | 55 |
+| probe wait | 631 | 101 |
+| reroute | 920 | 172 |
+| total | 1,840 | 462 |
+
+Most of the gain is the router's threads and the single reroute. The
+probe measured 5.4 ps of setup noise and 1.5 ps of hold noise. The same
+code on the old start (commit d64d4c1, in a clean-clone CI run beside a
+full-size detailed route) gave run 9's result leakage to the hundredth of
+a nanowatt (12,909.57 nW, 26.53% less) in 733 s. Neither figure is a bar figure, since the leakage bar belongs
+to the full-size block.
