@@ -50,3 +50,13 @@ module ICGx1_ASAP7_75t_L (input CLK, ENA, SE, output GCLK);
 
   assign GCLK = CLK && enable;
 endmodule
+
+module ICGx2_ASAP7_75t_L (input CLK, ENA, SE, output GCLK);
+  reg enable;
+
+  always_latch
+    if (!CLK)
+      enable = ENA || SE;
+
+  assign GCLK = CLK && enable;
+endmodule

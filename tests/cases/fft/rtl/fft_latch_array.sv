@@ -26,7 +26,7 @@ module fft_latch_array #(
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic gclk;
 
-    ICGx1_ASAP7_75t_L u_gate (
+    ICGx2_ASAP7_75t_L u_gate (
       .CLK(clk), .ENA(we && waddr == AW'(w)), .SE(1'b0), .GCLK(gclk)
     );
 

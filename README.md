@@ -53,41 +53,46 @@ from. Run records are in `runs/`.
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics, null run, bars table, the tool's start slack against the judge's; every bar seen failing once | `tests/judge` (23 cases), `tests/e2e/start_slack.py` |
 | FFT test block | RTL with four standard-cell arrays of 10-bit words, own SRAM models, smoke test with a reset of each domain alone, stock flow in two modes, arrays placed one word a row | `tests/cases/fft`, `runs/fft-start` |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
-| reduced FFT end to end | every bar holds, leakage 26.53% less | run 9 of `runs/recoup-reduced`, commit 172f22f |
+| reduced FFT end to end | every bar holds, leakage 35.76% less, 462 s | run 10 of `runs/recoup-reduced`, commit 9986a2b |
 
 ### Figures so far
 
 | figure | value | from |
 |---|---|---|
 | FFT cells after synthesis, full / reduced | 47,591 / 6,212, counted without buffers, ties and macros | commit d5e64b8, `tests/cases/fft/README.rst` |
-| judged on the reduced FFT: leakage at the typical corner, macros excluded | 17,571 to 12,910 nW, 26.53% less; TNS, new failures, hold, electrical, placement, routing, logic and wires pass (49 of 49 bars) | commit 172f22f, run 9 of `runs/recoup-reduced` |
+| judged on the reduced FFT: leakage at the typical corner, macros excluded | 16,798 to 10,790 nW, 35.76% less; TNS, new failures, hold, electrical, placement, routing, logic and wires pass (49 of 49 bars) | commit 9986a2b, run 10 of `runs/recoup-reduced`, on the start without array clock trees |
+| the same on the earlier reduced start | 17,571 to 12,910 nW, 26.53% less, 49 of 49 bars | commit 172f22f, run 9 |
 | the same, before cones were held only beyond the guard | 22.97% (run 7, commit 491638b), 23.02% (run 8, commit 886cc85) | `runs/recoup-reduced` |
-| the tool's start slack against the judge's, reduced FFT | equal to 0.001 ps in every scene (was 1.9 ps off at func slow) | runs 7 to 9 |
+| the tool's start slack against the judge's, reduced FFT | equal to 0.001 ps in every scene (was 1.9 ps off at func slow) | runs 7 to 10 |
 | engine prediction, reduced FFT first-pass moves, slow-corner hold endpoints more than 3 ps optimistic | 234 of 984, from 814 | commit d998017, `engine/tools/accuracy.py` |
 | prediction part of the setup guard on the reduced FFT | 12.9 ps (runs 8 and 9), from 15.3 ps (run 7) and 19.7 ps (run 6) | `runs/recoup-reduced` |
 | full-size FFT start, attempt 8b at 845 ps: the flow's setup repair at global routing, utilization | 0.0 ps at the slow corner (the flow's two-corner report reads -89.8 ps), 63%, no global-route overflow | `build/fft/full/9318f4346fba` (flow of commit 7c957e8, the same inputs as commit 67ae045), `runs/fft-start/attempts.md` |
 | attempt 8b's first-iteration detailed route, extracted and timed one corner a session | setup -51.4 ps at the slow corner in mode func (-6.1% of the period, inside the band), hold 7.1 ps at the fast corner | `build/fft/drt-probe/iter0.odb`, attempt 10 of `runs/fft-start/attempts.md` |
-| attempt 8b's detailed route, 12 threads, second run | 19,654, 3,724, 3,575, 609, 242, 145, 123, 107, 103, 87, 40 and 36 violations after iterations 0 to 11 (3 h 10 min), then stopped for the landing | `runs/fft-start/attempts.md` |
+| attempt 8b's detailed route, second and third runs | 19,654, 3,724, 3,575, 609, 242, 145, 123, 107, 103, 87, 40 and 36 violations after iterations 0 to 11 both times (3 h 10 min on 12 threads), 36 of the 40 after iteration 10 in one strip at a latch array's edge | `runs/fft-start/attempts.md` |
+| attempt 11, no tree below the array word gates: tree and global-route stages, cells after global routing | 3 min 11 s and 10 min 50 s (8b: 11 min 56 s and 27 min 36 s), 57,257 (8b: 58,753), no overflow | `build/fft/full/655131a12f1a` (commit 9986a2b), attempt 11 of `runs/fft-start/attempts.md` |
 
 The 25% leakage bar belongs to the full-size block, so the reduced block's
-26.53% is not a bar figure.
+figures are not bar figures.
 
 ### Known issues and open items
 
 Each item is open. None of them is hidden by a test that passes; listed
 misses run in CI and print their failure (`tests/known_misses.txt`).
 
-1. **Full-size FFT start.** Ten stock-flow attempts are in
-   `runs/fft-start/attempts.md`. Attempt 8b (845 ps, the committed flow)
-   should lie inside the band: its first-iteration detailed route, timed on
-   our own extraction one corner a session, read -51.4 ps of setup in mode
-   func at the slow corner (-6.1%) and clean hold at the fast corner. Its
-   detailed route converges slowly, though. Restarted from the kept
-   `5_1_grt.odb` on 12 threads, it was down to 36 markers after its twelfth
-   iteration (3 h 10 min) when the runs had to stop, so no full-size start
-   is routed clean, sign-off has not judged one, nothing is frozen and the
-   frozen-file check is a listed miss. A steeper global-route cut on M2 and
-   M3 (attempt 9) cost 39 ps and was dropped.
+1. **Full-size FFT start.** Eleven stock-flow attempts are in
+   `runs/fft-start/attempts.md`. Attempt 8b (845 ps) should lie inside the
+   band: its first-iteration detailed route, timed on our own extraction
+   one corner a session, read -51.4 ps of setup in mode func at the slow
+   corner (-6.1%) and clean hold at the fast corner. Its detailed route did
+   not converge, though: run twice from the kept `5_1_grt.odb`, it stood at
+   36 markers after twelve iterations and over three hours both times. The
+   router's report after iteration 10 put 36 of its 40 markers in one
+   strip at the edge of a latch array, where the tree builder had stacked
+   the root buffers of 512 small trees that it had built below the word
+   clock gates (1,536 `BUFx12` in all). Attempt 11 builds no tree below
+   those gates. Its detailed route had not finished when the runs had to
+   stop, so no full-size start is routed clean, sign-off has not judged
+   one, nothing is frozen and the frozen-file check is a listed miss.
 2. **No full-size recoup run.** `make fft-recoup` needs the accepted start,
    so the 25% leakage bar is unmet and unmeasured, as are the one-hour run
    time and the full-size figures the review table asks for.
@@ -97,53 +102,50 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
    wire's resistance driving the second net's capacitance. A first Elmore
    estimate of that term, read back from the first wire's delay, overshot
    by up to 465 ps on some removals and was not kept.
-4. **Reduced start not hold clean.** The committed flow's reduced start
-   misses hold by 4.3 ps at the fast corner on a core-to-divided-clock path
-   (`stat_frames[4]`), and has 68 slew violations at the slow corner on one
-   net whose driver power recovery shrank. The stock flow's two-corner hold
-   repair reports such paths as beyond repair (RSZ-0064), because with both
-   corners in one session the divided clock's latency mixes them. recoup's
-   settling repairs the miss in runs 6 to 9.
-5. **The FFT's input valid limits its period.** `in_valid` enables every
+4. **The FFT's input valid limits its period.** `in_valid` enables every
    pipeline register and the array write decode with no register between,
    so port paths set the full-size period. The block is left as it is,
    since it only has to serve as a start for the tool.
-6. **Utilization of the reduced block** is 39%, well under the planned 65%,
+5. **Utilization of the reduced block** is 38%, well under the planned 65%,
    because its core is mostly its two macros.
-7. **Noise probe time.** 200 nets took about 630 s on the reduced block on a
-   shared machine, since the router's pass covers the whole block whatever
-   the sample, so the probe does not yet end within the first pass (S3).
-8. **Replay time.** Two reroutes of 3,877 changes took 15 minutes on the
-   reduced block (run 9), which scales badly towards the one-hour budget
-   of the full-size run.
-9. **Not built:** the IHP FEC decoder and its greedy baseline, the
+6. **Noise probe time.** The router's pass covers the whole block whatever
+   the sample, so the probe does not end within the first pass (S3). In
+   run 10 of the reduced block, on eight threads, recoup still waited
+   101 s for it after its last pass.
+7. **Replay time.** Each detailed route of replay sweeps the whole block,
+   however few nets it reroutes. On the reduced block one reroute of 4,413
+   changes took 172 s on eight threads (run 10), and two of 3,877 took
+   920 s on four (run 9). Scaled by the router's own full-size times, a
+   full-size reroute should take 35 to 45 minutes on 12 threads, which
+   leaves no room for the one-hour budget.
+8. **Not built:** the IHP FEC decoder and its greedy baseline, the
    netlist-drop run, hold-buffer insertion in settling (the `insert` line of
    the change list, S1), the fallback to the best passing version (written,
    never run), and scene sessions kept alive between passes.
-10. **CI time.** `make test` took 53 minutes in the last CI run (commit
-    f8ee9ec), against an aim of twenty. In the last local clean-clone run
-    (commit 56e3ed4, 74 minutes on a shared machine) the reduced end-to-end
-    suite alone took 48 minutes. Its recoup run waits 10 minutes for the
-    noise probe and spends 15 in two reroutes (run 9), because each detailed
-    route sweeps the whole block whatever the edits.
-11. **signoff** compares a start with itself in `frozen` and fails it, so
+9. **CI time.** `make test` took 38 minutes in CI at the last landing
+    (commit b3ea07f), against an aim of twenty. A clean-clone run of
+    `bash .ci/run` at commit d64d4c1, beside a full-size detailed route on
+    14 threads, took 37 minutes: 16 for the reduced stock start, which the
+    end-to-end suite waits on, and 20.5 for that suite. recoup's own part
+    of it has since fallen from 733 to 462 s (run 10).
+10. **signoff** compares a start with itself in `frozen` and fails it, so
     the judge takes `equiv` and `frozen` from the result alone. Against the
     closing notes, which say that FIXED wires change nothing, the detailed
     router here left nets alone when their wiring was FIXED, except at the
     pins of swapped cells; replay relies on that to hold clock and
     dont-touch wires.
-12. **Multi-corner hold in the stock flow.** With both corners in one
+11. **Multi-corner hold in the stock flow.** With both corners in one
     session the flow reports hold misses of up to -350 ps between the core
     and divided clocks that do not exist one corner at a time, as sign-off
     times them.
-13. **Latch timing in the engine.** The storage latches of the latch arrays
+12. **Latch timing in the engine.** The storage latches of the latch arrays
     sit behind the borrowing hold-row latches, and the timer's worst arrival
     at their D pins moved in ways the engine's graph does not reproduce (in
     run 7 a storage latch's D arrived 34 ps earlier while the hold-row latch
     driving it had a later Q). Their predictions are pessimistic, up to
     31 ps in run 7, which neither raises the guard nor holds cones any
     more, but still refuses moves there.
-14. **Global-route timing at full size.** The stock flow repairs setup on
+13. **Global-route timing at full size.** The stock flow repairs setup on
     global-route parasitics, which at full size were about 51 ps optimistic
     against the detailed route (attempt 10 in `runs/fft-start/attempts.md`),
     while on the reduced block the detailed route gained 12 ps. The period

@@ -182,7 +182,34 @@ The restarted route ran on 12 threads, beside a three-thread study of replay on 
 | 10 | 40 | 16 min | 23 min |
 | 11 | 36 | 14 min | 21 min |
 
-From the fifth iteration on, each pass took 9 to 16 minutes on two to four threads' worth of CPU and cleared between 3% and 54% of what was left, so the tail, not the bulk, now sets the run time. The runs had to stop for the landing during iteration 12, 3 hours 15 minutes after the restart, with 36 markers left, so 8b is still not routed clean. Where the last markers sit has not been read, since the router writes its report only at the end. A report every few iterations (`-drc_report_iter_step`) would show them.
+From the fifth iteration on, each pass took 9 to 16 minutes on two to four threads' worth of CPU and cleared between 3% and 54% of what was left, so the tail, not the bulk, now sets the run time. The runs had to stop for the landing during iteration 12, 3 hours 15 minutes after the restart, with 36 markers left, so 8b is still not routed clean. Where the last markers sit was not read then.
+
+### 8b's detailed route, third run, and where its last markers sit
+
+The route was started a third time from the same `5_1_grt.odb`, on 14 threads, and gave the same markers after every iteration up to the eleventh (19,654, 3,724, ... 40, 36). It was 35 minutes behind the second run at that point, since a clean-clone CI run shared the machine for 37 minutes, and it was stopped during iteration 12 with 35 markers left, once their cause was known.
+
+The flow asks the router for a marker report every fifth iteration, which we had missed. The report after iteration 10 (`5_route_drc.rpt-10.rpt` of the work folder) puts 36 of its 40 markers in one strip, 2 um wide and 25 um tall, at the right-hand edge of `u_reorder.g_half[1].u_latch_array`, and the other four at the edges of two more arrays:
+
+    Short          M2 (72.6, 116.6) net10739 / u_latch_array.word_q[586]
+    Metal Spacing  M4 (72.6, 115.1) net10739 / clknet_0_...u_latch_array.g_word[65].gclk
+    Metal Spacing  M4 (72.2, 114.9) ...g_word[63].gclk / clknet_0_...g_word[63].gclk
+
+`net10739` is bit 9's write data, the last column of the array. The `gclk` and `clknet_0_*gclk` nets are the word clocks, and these should not exist in this form: the tree builder had taken every word clock gate's output as a clock net of its own and built a tree of three `BUFx12` for its ten storage cells, 512 trees and 1,536 buffers over the four arrays. The root buffer of each stood just right of the array and a leaf buffer at each end of the row (for word 63: gate at x = 64.1 um, root at 74.0, leaves at 73.2 and 63.2), so every row's clock ran to the right-hand edge and back, and 128 root buffers stood stacked beside bit 9's column. The router spent its last iterations in that strip.
+
+## Attempt 11: no tree below the word clock gates
+
+`pre_cts.tcl` now cuts the storage cells' clock pins loose from the word clock nets before the tree is built, and `post_cts.tcl` joins them again straight after it, the way the macros' clock pins are handled. The tree builder then skips the word clock nets (CTS-0041, no sinks) and treats the gates as its sinks, so each word's gate drives its row directly, as the array is meant to work. Stages 1 to 3 are reused. The reduced block took the change (256 storage clock pins, no tree below any gate). The full-size run (`build/fft/full/655131a12f1a`, stages 1 to 3 taken from an earlier folder with the same inputs) went from the tree onwards:
+
+| | 8b | 11 |
+|---|---|---|
+| tree stage | 11 min 56 s | 3 min 11 s |
+| global-route stage | 27 min 36 s | 10 min 50 s |
+| cells after global routing | 58,753 | 57,257 |
+| flow's two-corner report after global routing, setup WNS / TNS | -89.8 / -760 ps | -32.7 / -227 ps |
+| the same, hold WNS | -237.8 ps | -202.2 ps |
+| global-route overflow | none | none |
+
+The flow's setup repair ended at 0.0 ps after the tree and after global routing, as for 8b. The two-corner report mixes the corners' divided-clock latency (see the README's known issues), so its figures only compare runs of the same kind. Attempt 11's detailed route started on 10 threads at 05:33 and had to stop for the landing before it finished, so neither its markers nor its timing have been read.
 
 ## Reduced configuration
 

@@ -25,11 +25,11 @@ There is one SDC a mode. Both hold `clk_sel` by case analysis and time the divid
 
 | clock | defined on | func | ref |
 |---|---|---|---|
-| `clk_pll` | port | 845 ps (reduced 620 ps) | not defined |
+| `clk_pll` | port | 805 ps (reduced 620 ps) | not defined |
 | `clk_ref` | port | not defined | 2,000 ps |
 | `clk_core` | `u_clkmux.u_mux/Y`, `-combinational` | as its master | as its master |
-| `clk_div` | `u_clkdiv.u_buf/Y`, divide by 2 | 1,690 ps | 4,000 ps |
-| `clk_ctrl` | port `clk_ctrl`, forwarded `clk_div` | 1,690 ps | 4,000 ps |
+| `clk_div` | `u_clkdiv.u_buf/Y`, divide by 2 | 1,610 ps | 4,000 ps |
+| `clk_ctrl` | port `clk_ctrl`, forwarded `clk_div` | 1,610 ps | 4,000 ps |
 
 `clk_ref` is the PLL's reference and only serves bring-up and test, so the ref mode runs at its own 500 MHz. The mux output carries a `-combinational` clock so that the divided clock's latency is traced through the live mux leg only. The divided clock is created on the divider's output buffer, because a clock on the flop's own output stops the tree builder. `clk_ctrl` shares its net with `clk_div`, and the tree builder stops on two clocks on one net (CTS-0114), so it is created only once `::clock_tree_built` is set. Until then the control ports are timed against `clk_div`.
 
@@ -59,6 +59,6 @@ The array cells are FIRM but not dont-touch. The repair steps still resize FIRM 
 ## Known traps
 
 - The flow's power recovery calls `report_power` without `-scene`, which stops a two-corner run (STA-0103). `pre_grt.tcl` makes such a call report the slow corner.
-- With both corners in one session, the divided clock gets the slow corner's latency up to the divider at the fast corner too. The flow then reports hold misses of up to 177 ps on `clk_core` to `clk_div` paths and gives up on them (RSZ-0064). Timed one corner at a time, as sign-off does, most of those paths hold, but the reduced start of the committed flow misses by 4.3 ps at the fast corner on one of them (`stat_frames[4]`). An earlier reduced start held at every corner (6.8 ps at worst), and another one, before the divider flop was held dont-touch, missed by 14.0 ps after power recovery had moved that flop to RVT.
+- With both corners in one session, the divided clock gets the slow corner's latency up to the divider at the fast corner too. The flow then reports hold misses of up to 177 ps on `clk_core` to `clk_div` paths and gives up on them (RSZ-0064). Timed one corner at a time, as sign-off does, those paths hold in the reduced start of the committed flow (1.1 ps at worst, at the fast corner). The reduced start before the array clock change missed by 4.3 ps on one of them (`stat_frames[4]`), and one before the divider flop was held dont-touch missed by 14.0 ps after power recovery had moved that flop to RVT.
 - `pre_grt.tcl` sets a 20% capacity cut for global routing only, so placement is not affected. With the platform's 25% the global router could not clear the overflow beside the 20-bit arrays, and with 10% the detailed router met demand that the global router had not seen.
 - Report metrics are off (`SKIP_REPORT_METRICS = 1`), because `report_checks -from` does not end where an input selects the clock.
