@@ -53,17 +53,18 @@ from. Run records are in `runs/`.
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics, null run, bars table, the tool's start slack against the judge's; every bar seen failing once | `tests/judge` (23 cases), `tests/e2e/start_slack.py` |
 | FFT test block | RTL with four standard-cell arrays of 10-bit words, own SRAM models, smoke test with a reset of each domain alone, stock flow in two modes, arrays placed one word a row | `tests/cases/fft`, `runs/fft-start` |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
-| reduced FFT end to end | every bar holds, leakage 35.76% less, 462 s | run 10 of `runs/recoup-reduced`, commit 9986a2b |
+| reduced FFT end to end | every bar holds, leakage 28.88% less, 430 s | run 11 of `runs/recoup-reduced`, commit a64b9e7 |
 
 ### Figures so far
 
 | figure | value | from |
 |---|---|---|
 | FFT cells after synthesis, full / reduced | 47,591 / 6,212, counted without buffers, ties and macros | commit d5e64b8, `tests/cases/fft/README.rst` |
-| judged on the reduced FFT: leakage at the typical corner, macros excluded | 16,798 to 10,790 nW, 35.76% less; TNS, new failures, hold, electrical, placement, routing, logic and wires pass (49 of 49 bars) | commit 9986a2b, run 10 of `runs/recoup-reduced`, on the start without array clock trees |
+| judged on the reduced FFT: leakage at the typical corner, macros excluded | 15,683 to 11,153 nW, 28.88% less; TNS, new failures, hold, electrical, placement, routing, logic and wires pass (49 of 49 bars) | commit a64b9e7, run 11 of `runs/recoup-reduced`, on the start with ICGx2 word gates |
+| the same on the start without array clock trees, ICGx1 gates | 16,798 to 10,790 nW, 35.76% less; TNS, new failures, hold, electrical, placement, routing, logic and wires pass (49 of 49 bars) | commit 9986a2b, run 10 |
 | the same on the earlier reduced start | 17,571 to 12,910 nW, 26.53% less, 49 of 49 bars | commit 172f22f, run 9 |
 | the same, before cones were held only beyond the guard | 22.97% (run 7, commit 491638b), 23.02% (run 8, commit 886cc85) | `runs/recoup-reduced` |
-| the tool's start slack against the judge's, reduced FFT | equal to 0.001 ps in every scene (was 1.9 ps off at func slow) | runs 7 to 10 |
+| the tool's start slack against the judge's, reduced FFT | equal to 0.001 ps in every scene (was 1.9 ps off at func slow) | runs 7 to 11 |
 | engine prediction, reduced FFT first-pass moves, slow-corner hold endpoints more than 3 ps optimistic | 234 of 984, from 814 | commit d998017, `engine/tools/accuracy.py` |
 | prediction part of the setup guard on the reduced FFT | 12.9 ps (runs 8 and 9), from 15.3 ps (run 7) and 19.7 ps (run 6) | `runs/recoup-reduced` |
 | full-size FFT start, attempt 8b at 845 ps: the flow's setup repair at global routing, utilization | 0.0 ps at the slow corner (the flow's two-corner report reads -89.8 ps), 63%, no global-route overflow | `build/fft/full/9318f4346fba` (flow of commit 7c957e8, the same inputs as commit 67ae045), `runs/fft-start/attempts.md` |
@@ -127,7 +128,7 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
     `bash .ci/run` at commit d64d4c1, beside a full-size detailed route on
     14 threads, took 37 minutes: 16 for the reduced stock start, which the
     end-to-end suite waits on, and 20.5 for that suite. recoup's own part
-    of it has since fallen from 733 to 462 s (run 10).
+    of it has since fallen from 733 to 430 s (run 11).
 10. **signoff** compares a start with itself in `frozen` and fails it, so
     the judge takes `equiv` and `frozen` from the result alone. Against the
     closing notes, which say that FIXED wires change nothing, the detailed

@@ -284,3 +284,20 @@ code on the old start (commit d64d4c1, in a clean-clone CI run beside a
 full-size detailed route) gave run 9's result leakage to the hundredth of
 a nanowatt (12,909.57 nW, 26.53% less) in 733 s. Neither figure is a bar figure, since the leakage bar belongs
 to the full-size block.
+
+## Run 11: ICGx2 word gates
+
+Commit a64b9e7. The word clock gates are now `ICGx2`, which changed the
+synthesized netlist as well, so the reduced start
+(`build/fft/reduced/047cfec87c58`) is another one again: 7,767
+cells, 15,683 nW, setup -12.5 ps at the slow corner in mode func, hold
+4.7 ps at the fast corner, and 71 slew violations at the slow corner.
+
+    49 bars passed, 0 failed
+    JUDGE PASS (table in build/e2e/reduced/judge/bars.tsv)
+    leakage  func/TT  15682.7705  11153.2064  at least 25% less  PASS  28.88% less
+
+The final list has 3,861 changes (3,262 swaps, 557 removals, 42 sizes),
+with one reroute, in 430 s. The tool is the same as in run 10. Its
+start differs in leakage (1,100 nW less), in its setup miss and in its
+netlist, and we have not traced which of these lowered the saving.
