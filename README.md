@@ -71,6 +71,8 @@ from. Run records are in `runs/`.
 | attempt 8b's first-iteration detailed route, extracted and timed one corner a session | setup -51.4 ps at the slow corner in mode func (-6.1% of the period, inside the band), hold 7.1 ps at the fast corner | `build/fft/drt-probe/iter0.odb`, attempt 10 of `runs/fft-start/attempts.md` |
 | attempt 8b's detailed route, second and third runs | 19,654, 3,724, 3,575, 609, 242, 145, 123, 107, 103, 87, 40 and 36 violations after iterations 0 to 11 both times (3 h 10 min on 12 threads), 36 of the 40 after iteration 10 in one strip at a latch array's edge | `runs/fft-start/attempts.md` |
 | attempt 11, no tree below the array word gates: tree and global-route stages, cells after global routing | 3 min 11 s and 10 min 50 s (8b: 11 min 56 s and 27 min 36 s), 57,257 (8b: 58,753), no overflow | `build/fft/full/655131a12f1a` (commit 9986a2b), attempt 11 of `runs/fft-start/attempts.md` |
+| attempt 11 (845 ps), sign-off after detailed routing | setup -19.3 ps at func slow (47 endpoints), hold 7.1 ps at worst, detailed route clean in 23 min, 54,197 cells, 64.8% utilization; clock slew 61.3 ps at the typical corner against 60 | `build/fft/full/655131a12f1a` (commit 9986a2b), attempt 11 |
+| attempt 12 (805 ps, ICGx2 word gates), sign-off | setup -137.9 ps at func slow (2,506 endpoints), 1,036 slew violations, hold clean; whole flow 49 min | `build/fft/full/075ccbab51af` (commit a64b9e7), attempt 12 |
 
 The 25% leakage bar belongs to the full-size block, so the reduced block's
 figures are not bar figures.
@@ -80,20 +82,20 @@ figures are not bar figures.
 Each item is open. None of them is hidden by a test that passes; listed
 misses run in CI and print their failure (`tests/known_misses.txt`).
 
-1. **Full-size FFT start.** Eleven stock-flow attempts are in
-   `runs/fft-start/attempts.md`. Attempt 8b (845 ps) should lie inside the
-   band: its first-iteration detailed route, timed on our own extraction
-   one corner a session, read -51.4 ps of setup in mode func at the slow
-   corner (-6.1%) and clean hold at the fast corner. Its detailed route did
-   not converge, though: run twice from the kept `5_1_grt.odb`, it stood at
-   36 markers after twelve iterations and over three hours both times. The
-   router's report after iteration 10 put 36 of its 40 markers in one
-   strip at the edge of a latch array, where the tree builder had stacked
-   the root buffers of 512 small trees that it had built below the word
-   clock gates (1,536 `BUFx12` in all). Attempt 11 builds no tree below
-   those gates. Its detailed route had not finished when the runs had to
-   stop, so no full-size start is routed clean, sign-off has not judged
-   one, nothing is frozen and the frozen-file check is a listed miss.
+1. **Full-size FFT start.** Twelve stock-flow attempts are in
+   `runs/fft-start/attempts.md`, and none is accepted, so nothing is
+   frozen and the frozen-file check is a listed miss. Attempt 8b (845 ps)
+   never finished its detailed route: the tree builder had put 512 small
+   trees below the array word gates, and their stacked root buffers held
+   the router for hours at one array's edge. Without those trees
+   (attempt 11) the detailed route was clean in 23 minutes, sign-off
+   passed placement, routing and logic, and hold was clean at every
+   corner, but setup missed by only 19.3 ps (-2.3%, outside the band) and
+   the word gates missed the typical-corner clock slew limit by 1.3 ps.
+   Attempt 12 (805 ps, ICGx2 word gates) met the clock slew limit but
+   missed setup by 137.9 ps with 1,036 slew violations, all behind one
+   branch of the buffer tree that repair built on `in_valid`, which the
+   detailed route made far slower than the global route had.
 2. **No full-size recoup run.** `make fft-recoup` needs the accepted start,
    so the 25% leakage bar is unmet and unmeasured, as are the one-hour run
    time and the full-size figures the review table asks for.
@@ -149,6 +151,15 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
 13. **Global-route timing at full size.** The stock flow repairs setup on
     global-route parasitics, which at full size were about 51 ps optimistic
     against the detailed route (attempt 10 in `runs/fft-start/attempts.md`),
-    while on the reduced block the detailed route gained 12 ps. The period
-    of the band was therefore found on a timed first-iteration route, not on
-    the flow's own figures.
+    while on the reduced block the detailed route gained 12 ps. Attempts 11
+    and 12 lost 19 and 94 ps between the flow's last repair at global
+    routing and sign-off, so the flow's own figures do not find the band.
+14. **The judge's figures against sign-off's on the full block.** On
+    attempt 11, `flow/measure.sh` on sign-off's own parasitics read
+    setup at the slow corner in mode func 24.0 ps worse than sign-off and
+    our own report (-43.3 against -19.3 ps, on the same `in_valid`
+    endpoint, 249 failing endpoints against 47), and slow-corner hold
+    2.0 ps worse on a port path. Both are port paths, whose budgets count
+    from the mean register arrival, so the two sessions likely compute
+    that mean differently. It has not been traced. On the reduced block the
+    two agree, and recoup times the start the way the judge does.

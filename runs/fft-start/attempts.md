@@ -107,7 +107,7 @@ A repair run on 7a's tree at 800 ps, one session, reached -37.7 ps after the tre
 | second iteration | 68 min, 3,724 violations |
 | third iteration, 40% done | 18 min, 3,472 violations |
 
-`full-placement-8b.png` shows 8b's global-route database as a placement density map (cells are smaller than a pixel at this size), and `reduced-placement.png` the committed flow's reduced start. Both were made by `flow/picture.tcl` (`make fft-picture` for a finished full-size start). The darkest bins are the four arrays in the middle and the macro columns at the edges.
+A placement density map of 8b's global-route database (cells are smaller than a pixel at this size), made by `flow/picture.tcl`, showed the four arrays in the middle and the macro columns at the edges as the darkest bins. `placement.png` is the same map for attempt 12's final database (`make fft-picture`).
 
 The detailed route of 8b was stopped in its third iteration, because at that rate it would not end before the runs had to stop for the day, and a first-iteration route of the same database was run instead with its violations written out, to see where they sit. It gave the same 19,654 markers in 40 minutes on 14 threads:
 
@@ -209,7 +209,53 @@ The flow asks the router for a marker report every fifth iteration, which we had
 | the same, hold WNS | -237.8 ps | -202.2 ps |
 | global-route overflow | none | none |
 
-The flow's setup repair ended at 0.0 ps after the tree and after global routing, as for 8b. The two-corner report mixes the corners' divided-clock latency (see the README's known issues), so its figures only compare runs of the same kind. Attempt 11's detailed route started on 10 threads at 05:33 and had to stop for the landing before it finished, so neither its markers nor its timing have been read.
+The flow's setup repair ended at 0.0 ps after the tree and after global routing, as for 8b. The two-corner report mixes the corners' divided-clock latency (see the README's known issues), so its figures only compare runs of the same kind.
+
+The detailed route, on 10 threads, was clean after seven iterations and 23 minutes (the stage, with pin access and antenna checks, 23 min 20 s), where 8b's had 36 markers left after twelve and three hours:
+
+| iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|---|
+| markers after it | 13,051 | 1,766 | 1,221 | 46 | 16 | 16 | 0 |
+| elapsed | 5 min 47 s | 6 min 49 s | 3 min 39 s | 1 min 33 s | 13 s | 1 s | 1 min 51 s |
+
+The whole flow from the tree to the final database took 55 minutes. Timed one mode and corner a session (`flow.sh full report`) and by sign-off (`make fft-signoff`, checks timing, placement, routing and logic):
+
+| mode, corner | setup WNS | setup TNS | failing | hold WNS |
+|---|---|---|---|---|
+| func, slow | -19.28 ps | -544.1 ps | 47 | 26.0 ps |
+| func, fast | 83.0 ps | 0 | 0 | 7.1 ps |
+| ref, slow | 282.4 ps | 0 | 0 | 28.1 ps |
+| ref, fast | 290.5 ps | 0 | 0 | 7.1 ps |
+
+It has 54,197 cells at 64.8% utilization (94.2% LVT, 2.8% RVT, 3.0% SLVT by count) and 5,652 array cells, all FIRM. Sign-off passed placement, routing (no violation, no open), logic and electrical, and agreed with our slow-corner setup figure (-0.019276 ns, 47 of 10,456 endpoints). It failed `clocks` at the typical corner:
+
+    slew/func/TT fail 61.276 ps (at most 60), u_reorder.g_half[0].u_ff_array.g_word[43].g_bit[9].u_store/CLK; 40 of 9550 pins over
+
+So attempt 11 is hold clean and routes, but at -2.3% of its period it lies outside the band, and the word clock gates (`ICGx1`) now drive their rows' ten clock pins directly with too slow an edge at the typical corner.
+
+## Attempt 12: 805 ps and ICGx2 word gates
+
+The arrays' word clock gates are `ICGx2` in the RTL, for the clock slew. The period goes from 845 to 805 ps. From 8a and 8b, setup WNS moved about 1.1 ps for each picosecond of period, so -19.3 ps at 845 ps gives about -63 ps (-7.8%) at 805 ps, near the middle of the band (-40.3 to -80.5 ps). Everything from synthesis on runs again.
+
+The whole flow took 49 minutes (`build/fft/full/075ccbab51af`, commit a64b9e7): synthesis 1 min 45 s, floorplan 3 min 15 s, placement 4 min 20 s, tree 5 min 2 s, global routing 15 min 33 s, detailed routing 17 min 8 s (clean after its eighth iteration), fill and final report 2 min 18 s. The flow's setup repair ended at -43.6 ps after global routing, with 10 endpoints failing. After detailed routing it was much worse:
+
+| mode, corner | setup WNS | failing endpoints | hold WNS | slew violations |
+|---|---|---|---|---|
+| func, slow | -137.85 ps | 2,506 | 24.5 ps | 1,036 |
+| func, typical (sign-off) | -70.4 ps | 103 | | 240 |
+| func, fast (sign-off) | -49.0 ps | 66 | | 230 |
+
+Sign-off (timing, placement, routing, logic) failed `slack` and `electrical`, and passed `clocks`, so the ICGx2 gates met the clock slew limit. Every worst path starts at `in_valid`:
+
+     27.3  637.5 v input776/Y (BUFx2_ASAP7_75t_SL)
+     41.3  678.8 v place13391/Y (BUFx5_ASAP7_75t_L)
+    148.7  827.4 v place13388/Y (BUFx4_ASAP7_75t_SL)
+    324.3 1151.7 v _83668_/Y (XNOR2x2_ASAP7_75t_SL)
+           -137.9   slack (VIOLATED)
+
+    slew/func/SS fail 1036 pins over; worst _67257_/C 0.7444 ns (at most 0.32), _83668_/A 0.7443 ns (at most 0.32)
+
+So one branch of the buffer tree that repair built on `in_valid` drives its loads with a 744 ps edge once the wires are real, and those loads are what misses. At global routing the same tree met the slew limit. This is the port path of the README's known issues, whose enable reaches every pipeline register with no register between. Going back towards 845 ps would shrink the miss, but would not explain why the detailed route lengthened that branch so much. We have not yet read the branch's routing against its global-route guide; that and a repair of the tree after the detailed route are the next things to try, ahead of another period.
 
 ## Reduced configuration
 
