@@ -118,9 +118,10 @@ misses run in CI and print their failure (`tests/known_misses.txt`).
 7. **Replay time.** Each detailed route of replay sweeps the whole block,
    however few nets it reroutes. On the reduced block one reroute of 4,413
    changes took 172 s on eight threads (run 10), and two of 3,877 took
-   920 s on four (run 9). Scaled by the router's own full-size times, a
-   full-size reroute should take 35 to 45 minutes on 12 threads, which
-   leaves no room for the one-hour budget.
+   920 s on four (run 9). A whole detailed route of the full block took
+   17 to 23 minutes on 10 or 11 threads in attempts 11 and 12, so two
+   full-size reroutes and the probe may well take most of the one-hour
+   budget. No full-size reroute has been timed.
 8. **Not built:** the IHP FEC decoder and its greedy baseline, the
    netlist-drop run, hold-buffer insertion in settling (the `insert` line of
    the change list, S1), the fallback to the best passing version (written,
