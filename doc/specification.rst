@@ -15,8 +15,8 @@ files in a run folder, in the formats below, so the engine can be tested
 alone on small hand-written snapshots and every pass of a run can be read
 afterwards.
 
-Units everywhere in files: time in ps, capacitance in fF, leakage in nW,
-distance in um. Slacks are positive when met.
+Units everywhere in files: time in ps, capacitance in fF, resistance in kohm,
+leakage in nW, distance in um. Slacks are positive when met.
 
 
 Running recoup
@@ -29,11 +29,12 @@ Running recoup
 ``--inputs`` describes the block, ``--settings`` the tool's own settings.
 The settings file is the same for every block; ``etc/recoup.settings`` is
 the default and a run after a netlist drop uses it unchanged. ``RUN_DIR``
-must be empty or absent. Exit status 0 means that the result was written and
-every bar held in the tool's own timing; 1 means that a result was written
-with failures named in the report; 2 means bad or unsupported input, in
-which case one line beginning ``recoup: error:`` is printed and nothing is
-written except ``RUN_DIR/error.txt`` with the same line.
+must be empty or absent. Exit status 0 means that a settled version met
+every bar in the tool's own timing and was written; 1 means that none did,
+so the start was written unchanged with an empty change list and the report
+names each failing version; 2 means bad or unsupported input, in which case
+one line beginning ``recoup: error:`` is printed and nothing is written
+except ``RUN_DIR/error.txt`` with the same line.
 
 Other subcommands:
 
@@ -44,6 +45,7 @@ command                                             purpose
 ``recoup replay --inputs F --changes C --out D``    replay a change list onto the start
                                                     database, reroute and write (the null
                                                     run uses it too)
+``recoup --version``                                print ``recoup 1.0`` and exit 0
 ``recoup-engine plan RUN_DIR PASS``                 one planning pass of the engine
 ``recoup-engine settle RUN_DIR ROUND``              one settling round of the engine
 ==================================================  ==========================================
@@ -111,6 +113,8 @@ name                        default  meaning
 ``remove_buffers``          1        allow buffer and hold-cell removal
 ``resize``                  1        allow downsizing
 ``vt_swap``                 1        allow Vt swaps
+``electrical_guard_pct``    25       share of a slew or capacitance limit kept free on a
+                                     net that replay routes again (see Guards)
 ==========================  =======  ===================================================
 
 
@@ -183,17 +187,25 @@ Each scene has a subfolder ``scene_MODE_CORNER/`` with:
     unconstrained pin).
 
 ``arcs.tsv``
-    ``from to kind sense delay_rise delay_fall early_rise early_fall``.
-    ``kind`` is ``cell`` or ``net``; ``sense`` is ``positive``, ``negative``
-    or ``non_unate``. ``delay_rise`` is the late delay to a rising ``to``
-    and ``early_rise`` the early one, both with the scene's derates. Net
-    arcs run from the driver pin to each load pin and carry the wire delay
-    alone. A file without the two early columns is read with early delays
+    ``from to kind sense delay_rise delay_fall early_rise early_fall
+    resistance``. ``kind`` is ``cell`` or ``net``; ``sense`` is
+    ``positive``, ``negative`` or ``non_unate``. ``delay_rise`` is the late
+    delay to a rising ``to`` and ``early_rise`` the early one, both with the
+    scene's derates. Net arcs run from the driver pin to each load pin and
+    carry the wire delay alone. ``resistance`` is the resistance of the
+    extracted wire from the driver to the load (the shorter way round a
+    loop), read from the parasitics the scene was timed on. It is given for
+    every load of a net that has a buffer among its loads, the nets a removal
+    would keep, and is ``-`` on other arcs and on every cell arc. A file
+    without the resistance column is read with every resistance unknown, and
+    a file without the two early columns as well is read with early delays
     equal to the late ones.
 
 ``loads.tsv``
     ``net total_cap max_cap driver_max_slew max_fanout``. Limits the timer
-    does not have are ``-``.
+    does not have are ``-``, and the engine then takes the driver's Liberty
+    limit (its pin's ``max_capacitance``, ``max_transition`` or
+    ``max_fanout``, else its library's default).
 
 ``endpoints.tsv``
     ``pin check clock slack required arrival``. ``check`` is one of
@@ -270,7 +282,10 @@ after the last in-place round), the last change list (the highest
 ``settle/r`` below R, else the last pass) and the probe's noise, and writes ``settle/R/changes.txt``,
 ``settle/R/actions.tsv`` (``instance action reason endpoint``) and
 ``settle/R/failing.tsv`` (``scene pin check slack limit``, what would still
-fail a bar). Its exit status is 0 when nothing would fail, 3 when a reroute
+fail a bar). In ``actions.tsv`` ``action`` is ``undone``, ``swap`` or ``restored`` and
+``reason`` is ``setup`` or ``hold`` for a timing repair and ``slew``, ``cap``
+or ``fanout`` for an electrical one, with the failing pin as ``endpoint``.
+Its exit status is 0 when nothing would fail, 3 when a reroute
 is needed for the remaining repairs, 1 when failures remain that it cannot
 repair, and 2 on bad input, with one ``recoup-engine: error:`` line.
 
@@ -330,9 +345,10 @@ reason              meaning
 ``not_removable``   removal would change the logic or merge a port
 ``setup``           would break the setup limit of an endpoint (first one named)
 ``hold``            would break the hold limit of an endpoint
-``slew``            would add or worsen a slew violation
-``cap``             would add or worsen a capacitance violation
-``fanout``          would add or worsen a fanout violation
+``slew``            would take a slew beyond its allowance (see Limits), or, undone,
+                    did so in the check pass
+``cap``             the same for a net's capacitance
+``fanout``          the same for a net's fanout
 ``held_cone``       in the cone of an endpoint the engine predicted above the timer
 ``mispredicted``    applied, then undone after a check pass found it predicted too high
 ``guard_raised``    applied, then undone when the measured guards rose
@@ -345,6 +361,15 @@ failing endpoints per mode at the slow corner, worst hold slack per mode and
 corner, electrical violation counts, cell count; then the guards used, moves
 per pass by kind, settle rounds and reroutes, time per stage, and any bar
 still failing with its endpoints.
+
+The report's first line after the title names the version written, for
+example ``Written: settle round 1 on reroute 0 with 1 swap in place``. When
+no settled version met every bar it reads ``Written: the start, unchanged,
+because no settled version met every bar``, and the end of the report names
+every settle round with its reroute. For each it gives the checks that still
+failed after that round's own repairs and their first five endpoints, from
+``settle/R/failing.tsv``, or for a round whose repairs left nothing predicted
+to fail, the repairs it made in place.
 
 
 The engine
@@ -424,9 +449,57 @@ not exist. On the reduced FFT the swaps of cells on clock nets moved the
 setup slack of a synchronizer stage (flop to flop, neither swapped) by
 0.03 ps in the timer, where the launch-only model predicted 24.5 ps.
 
-A removal merges the two nets: the driver sees both nets' wire capacitance
-and the moved loads' pin capacitance, and each moved load gets the two wire
-delays in series, the buffer's cell delay dropping out.
+A removal merges the two nets, and the engine joins their two extracted
+wire trees at the buffer's input node, as the check pass does (see Passes).
+The buffer's cell delay drops out, and:
+
+- the driver sees both nets' total capacitance less the buffer's input pin,
+  so its delay and slew move by the table difference at that load;
+- the node gains ``dC``, the output net's total capacitance less the input
+  pin. Every moved load gets both wire delays in series, and its late delay
+  also ``R1 * dC``, where ``R1`` is the resistance from the driver to the
+  buffer's input;
+- every load already on the kept net shares part of the path to the
+  buffer's input. Its late delay grows by ``min(R, R1) * dC``, with ``R``
+  its own resistance, which bounds the shared part from above;
+- early delays take no such step, which bounds them from below. The driver's
+  table delay at the full merged load already runs ahead of the timer, which
+  drives such a resistive net with a smaller effective load, so the step
+  would make hold optimistic;
+- the fanout of the kept net is the sum of both nets' loads, less the
+  buffer.
+
+A moved load's arc carries the resistance ``R1`` plus its own, so a chain
+of removals in one pass joins its wires in order. Without a resistance in
+``arcs.tsv`` the first wire is read back as a uniform line with its pins at
+the end: ``R1`` is its late delay over half its wire capacitance plus its
+pins' capacitance. On the full-size FFT that reading fell 18% short of the
+extracted resistance at the median and up to ten times short at a few
+buffers, which is why the scenes export the resistance.
+
+The slew at every load whose wire a removal changed is the root sum of
+squares of the driver's slew and ``k`` times the load's late wire delay, as
+for a single pole. ``k`` is fitted for each load from the timer's own
+figures (``sqrt(load slew^2 - driver slew^2) / wire delay``), which carries
+the slew thresholds and derates. A wire under 0.5 ps takes the scene's
+median, and a fitted value is held within half and twice that median. On
+the full-size FFT ``k`` was 2.8 to 2.9 at the slow corner, against ln 9 =
+2.2 for a bare pole between 10 and 90%. Given the timer's wire delay on the
+joined trees, the rule reproduced the timer's 308 ps at a load of the merged
+net of ``place13388`` within 2 ps. Other
+loads keep the driver's slew plus their own degradation.
+
+As an example take a driver whose wire reaches the buffer's input through
+0.37 kohm, and a buffer whose output net carries 74 fF. Merged, that net's
+loads see 0.37 * 74 = 27.4 ps more wire delay than the two wires in series
+(27.0 ps in the timer on the joined trees).
+
+On the first pass's change list of the full-size FFT (run 2 of
+``runs/recoup-full``), replayed with the ``predict`` subcommand on that run's
+start with the resistances added from its extraction, the 99th percentile of
+the optimistic setup error against the check pass fell from 42.5 ps to
+4.7 ps, and 1,265 setup endpoints were more than 3 ps optimistic instead of
+7,719. The hold figure stayed at 10.3 ps (9.7 ps before).
 
 Arrivals are propagated forward and required times backward from the changed
 arcs, rise and fall apart, by arc sense (a non-unate arc takes the worse of
@@ -467,12 +540,31 @@ setup, met at start           slack at least ``min(setup guard, start slack)``
 setup, failing at start       slack at least the start slack
 hold, met at start            slack at least ``min(hold guard, start slack)``
 hold, failing at start        slack at least the start slack
-slew, capacitance, fanout     no new violation; an existing one no worse
 ============================  =======================================================
 
 Recovery and clock-gating checks follow setup's row, removal and
 clock-gating hold follow hold's row. An endpoint at +3 ps with an 8 ps guard
 therefore keeps +3 ps as its limit and blocks no unrelated move.
+
+For every pin's slew, every net's capacitance and every net's fanout, in
+every scene, a move may not take the value above its allowance, or further
+above it than it was before the move:
+
+==============  ======================================================================
+value           allowance
+==============  ======================================================================
+slew            ``max(L * (1 - g), min(S, L))``, with ``L`` the net's slew limit and
+                ``S`` the pin's slew at the start
+capacitance     the same, with the net's capacitance limit and start capacitance
+fanout          ``max(L, S)``, with the fanout limit and the start fanout
+==============  ======================================================================
+
+``g`` is ``electrical_guard_pct`` / 100 on a net that replay routes again,
+one that gained loads from a removal or carries a pin of a resized cell, and
+0 elsewhere. The start value counts only up to the limit, so a pin that sat
+between the guarded limit and the limit at the start may stay at its start
+value, and one that already broke the limit may not get worse. A move that changes a driver's master takes the new master's Liberty
+limit where the timer's limit was the old master's own.
 
 Guards
 ~~~~~~
@@ -502,6 +594,25 @@ and held their cones. With cones held at every miss beyond 3 ps, a later run
 still refused 356 swaps of SLVT cells as held cones while its setup guard
 already covered misses up to 12.9 ps.
 
+The electrical guard covers the change that a reroute makes to a merged
+net. The engine models the merged net as the two extracted trees joined at
+the buffer's node, which is one legal route of its pins. The router builds
+one new Steiner tree over them instead. That tree is rarely longer in total,
+so the driver's load is bounded within a few percent, but a load can end up
+further down a new trunk, with more resistance in front of it than in either
+old tree, so its slew is not bounded by the model. We bound it with the
+guard, set from the first full-size FFT run (run 2 of ``runs/recoup-full``).
+On the 371 merged nets whose cells the next pass left alone, the first
+reroute moved the worst load slew of a net against the joined extraction
+by up to 17.6% of the limit at the slow corner and 27.9% at the fast one,
+99% of nets within 9.3%, and the capacitance by up to 4.8% of the limit.
+Every one of the 659 pins newly over the slew limit at the slow corner after
+that reroute had a slew above 75% of the limit on the joined trees, and 188
+of the 196 at the fast corner. A guard of 25% therefore refuses the merges
+behind nearly all of them, at a cost of 69 of the 564 nets that pass's
+removals merged. Settling still catches the rare net that moves further.
+Fanout does not change in a reroute and has no guard.
+
 The probe reroutes, with no edits, the nets of a sample of at most
 ``probe_nets`` removal and resize candidates in a scratch copy of the start,
 so that it ends within the first pass. When the measured noise exceeds the
@@ -517,6 +628,15 @@ worst scene, and accepted greedily while every endpoint they reach holds its
 limit. Swaps and removals share one queue. A pass has no fixed size: it
 takes every move its own timing allows. The scene sessions then apply the
 cumulative change list, re-time and export the next snapshot.
+
+The scene sessions time every removal on the joined trees (the check pass).
+The next pass first compares the timer's slews, capacitances and fanouts
+with the allowances above. Where a net exceeds its allowance (slews within
+``model_tolerance_ps`` of it count as met), the removals that moved loads
+onto it, the move of its driver and the sizes of its loads are undone with
+the limit as the reason (``slew``, ``cap`` or ``fanout``) and held for the
+rest of the run, because the engine's model let them through and would take
+them again.
 
 The next pass starts from the timer's figures. An endpoint that the engine
 predicted above the timer by more than the guard's prediction part (and by
@@ -557,11 +677,15 @@ place first:
 3. only if that is not enough: restore removed buffers and sizes, or insert
    a hold buffer at the endpoint, which takes one more reroute.
 
-At most ``max_reroutes`` reroutes are made in all, and the last round is in
-place, so the written result is the one that was timed. If the result still
-fails a bar that the start met, the tool writes the best version seen that
-meets every bar (at worst the start with no edits), names the failures it
-could not repair in the report, and exits 1.
+At most ``max_reroutes`` reroutes and ``max_reroutes`` + 3 rounds are made in
+all, and the last round is in place, so the written result is the one that
+was timed. A round passes only when the engine leaves the change list as it
+was timed. Repairs made in place are timed in one more round before they can
+be written, even when the engine predicts that nothing fails after them.
+Settling stops at the first version that passes, so when none passes the
+best version that meets every bar is the start. The tool then writes the
+start with an empty change list, names the failing versions in the report,
+and exits 1.
 
 
 Bad input

@@ -17,6 +17,7 @@ namespace eval recoup {
         remove_buffers 1
         resize 1
         vt_swap 1
+        electrical_guard_pct 25
     }
 }
 
@@ -254,6 +255,62 @@ proc recoup::read_settings {path} {
     }
     close $handle
     return $settings
+}
+
+# Change lists
+
+# Checks the format and every line's shape. Errors name the file, or the label
+# given, and the line.
+proc recoup::load_change_list {path {label ""}} {
+    if {![file readable $path]} {
+        recoup::fail "missing or unreadable file $path"
+    }
+    set handle [open $path]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    set where [expr {$label eq "" ? "$path, line" : "$label line"}]
+
+    if {[string trim [lindex $lines 0]] ne "# recoup change list 1"} {
+        recoup::fail "$where 1: not a recoup change list"
+    }
+    if {![regexp {^# start (\S+) ([0-9a-f]{64})$} [string trim [lindex $lines 1]] -> design checksum]} {
+        recoup::fail "$where 2: expected # start DESIGN SHA256"
+    }
+
+    set changes {}
+    set seen [dict create]
+    set number 2
+    foreach line [lrange $lines 2 end] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        set kind [lindex $fields 0]
+        switch -- $kind {
+            swap - size {
+                if {[llength $fields] != 4} {
+                    recoup::fail "$where $number: $kind takes an instance, the old and the new master"
+                }
+            }
+            remove {
+                if {[llength $fields] != 3} {
+                    recoup::fail "$where $number: remove takes an instance and its master"
+                }
+            }
+            default {
+                recoup::fail "$where $number: unknown change $kind"
+            }
+        }
+        set instance [lindex $fields 1]
+        if {[dict exists $seen $instance]} {
+            recoup::fail "$where $number: $instance appears twice"
+        }
+        dict set seen $instance 1
+        lappend changes [list $number {*}$fields]
+    }
+    return [dict create design $design checksum $checksum changes $changes path $path]
 }
 
 # Corners and scenes

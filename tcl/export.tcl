@@ -378,12 +378,35 @@ proc recoup::derate {factors keys} {
     return 1.0
 }
 
-proc recoup::export_timing {dir} {
+# Nets with a buffer among their loads, the nets that a removal would keep
+proc recoup::buffer_input_nets {} {
+    set buffers [dict create]
+    set nets [dict create]
+    foreach instance [[ord::get_db_block] getInsts] {
+        set master [[$instance getMaster] getName]
+        if {![dict exists $buffers $master]} {
+            set lib_cell [sta::find_liberty_cell $master]
+            dict set buffers $master [expr {$lib_cell ne "NULL" && $lib_cell ne ""
+                                            && [get_property $lib_cell is_buffer]}]
+        }
+        if {![dict get $buffers $master]} {
+            continue
+        }
+        foreach iterm [$instance getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set nets [recoup::plain_name [[$iterm getNet] getName]] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc recoup::export_timing {dir {resistances {}}} {
     set timing [recoup::tsv_open $dir/timing.tsv {pin slew_rise slew_fall
         arrival_max_rise arrival_max_fall required_max_rise required_max_fall
         arrival_min_rise arrival_min_fall required_min_rise required_min_fall}]
     set arcs [recoup::tsv_open $dir/arcs.tsv {from to kind sense delay_rise delay_fall
-        early_rise early_fall}]
+        early_rise early_fall resistance}]
     set scene [sta::cmd_scene]
     set derates [recoup::derate_factors $dir]
     set clock_nets [dict create]
@@ -475,10 +498,16 @@ proc recoup::export_timing {dir} {
             }
             set kind [expr {$role eq "wire" ? "net" : "cell"}]
             set sense [string map $senses [$edge sense]]
-            set row [list $from [dict get $names [[$edge to] pin]] $kind $sense]
+            set to [dict get $names [[$edge to] pin]]
+            set row [list $from $to $kind $sense]
             foreach column {rise,max fall,max rise,min fall,min} {
                 set delay [dict get $delays $column]
                 lappend row [expr {$delay eq "-" ? "-" : [recoup::ps $delay]}]
+            }
+            if {$kind eq "net" && [dict exists $resistances $to]} {
+                lappend row [format %.5f [dict get $resistances $to]]
+            } else {
+                lappend row -
             }
             puts $arcs [join $row \t]
             incr edges
@@ -630,17 +659,26 @@ proc recoup::export_loads {dir} {
     return $count
 }
 
-proc recoup::export_scene {snap mode corner role} {
+# The parasitics default to those the scene session read: the merged nets of its
+# change list, then the corner's extraction.
+proc recoup::export_scene {snap mode corner role {spef_files ""}} {
     set dir $snap/scene_${mode}_$corner
     file mkdir $dir
     set handle [recoup::tsv_open $dir/scene.tsv {mode corner role}]
     puts $handle "$mode\t$corner\t$role"
     recoup::tsv_close $handle $dir/scene.tsv
 
+    if {$spef_files eq "" && [info exists ::env(RECOUP_SPEF_DIR)]} {
+        set spef_files [list $snap/parts/merged_${mode}_$corner.spef $::env(RECOUP_SPEF_DIR)/$corner.spef]
+    }
+    set figures [dict create]
+    dict set figures resistance [time {
+        set resistances [recoup::wire_resistances $spef_files [recoup::buffer_input_nets]]
+    }]
+
     sta::find_timing_cmd 0
     sta::find_requireds
-    set figures [dict create]
-    dict set figures timing [time {lassign [recoup::export_timing $dir] pins edges}]
+    dict set figures timing [time {lassign [recoup::export_timing $dir $resistances] pins edges}]
     dict set figures endpoints [time {set endpoints [recoup::export_endpoints $dir]}]
     dict set figures loads [time {set violations [recoup::export_loads $dir]}]
     puts "recoup: scene $mode $corner: $pins pins, $edges arcs, $endpoints endpoint checks,\

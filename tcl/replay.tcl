@@ -5,51 +5,6 @@ source $recoup_dir/common.tcl
 source $recoup_dir/wires.tcl
 source $recoup_dir/reroute.tcl
 
-proc recoup::read_changes {path} {
-    if {![file readable $path]} {
-        recoup::fail "cannot read change list $path"
-    }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set lines [split $text \n]
-    if {[string trim [lindex $lines 0]] ne "# recoup change list 1"} {
-        recoup::fail "change list line 1: expected \"# recoup change list 1\""
-    }
-    set start [string trim [lindex $lines 1]]
-    if {[llength $start] != 4 || [lindex $start 0] ne "#" || [lindex $start 1] ne "start"} {
-        recoup::fail "change list line 2: expected \"# start TOP SHA256\""
-    }
-    set changes {}
-    set number 2
-    foreach line [lrange $lines 2 end] {
-        incr number
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} {
-            continue
-        }
-        set fields [regexp -all -inline {\S+} $line]
-        set kind [lindex $fields 0]
-        switch -- $kind {
-            swap - size {
-                if {[llength $fields] != 4} {
-                    recoup::fail "change list line $number: $kind takes an instance, the old and the new master"
-                }
-            }
-            remove {
-                if {[llength $fields] != 3} {
-                    recoup::fail "change list line $number: remove takes an instance and its master"
-                }
-            }
-            default {
-                recoup::fail "change list line $number: unknown change $kind"
-            }
-        }
-        lappend changes [list $number {*}$fields]
-    }
-    return [dict create top [lindex $start 2] sha [lindex $start 3] changes $changes]
-}
-
 proc recoup::read_start_copy {inputs} {
     set copy [odb::dbDatabase_create]
     if {[dict get $inputs odb] ne ""} {
@@ -281,15 +236,15 @@ proc recoup::sync_block {block desired masters start_names} {
 
 proc recoup::replay {out} {
     set inputs [recoup::read_inputs $::env(RECOUP_INPUTS)]
-    set changes [recoup::read_changes $::env(RECOUP_CHANGES)]
+    set changes [recoup::load_change_list $::env(RECOUP_CHANGES) "change list"]
     set start_file [dict get $inputs odb]
     if {$start_file eq ""} {
         set start_file [dict get $inputs def]
     }
-    if {[dict get $changes top] ne [dict get $inputs design]} {
-        recoup::fail "change list line 2: top [dict get $changes top] is not [dict get $inputs design]"
+    if {[dict get $changes design] ne [dict get $inputs design]} {
+        recoup::fail "change list line 2: top [dict get $changes design] is not [dict get $inputs design]"
     }
-    if {[dict get $changes sha] ne [recoup::sha256 $start_file]} {
+    if {[dict get $changes checksum] ne [recoup::sha256 $start_file]} {
         recoup::fail "change list line 2: checksum does not match $start_file"
     }
     set threads 4

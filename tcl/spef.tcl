@@ -17,12 +17,13 @@ proc recoup::spef_index {path} {
     if {[string match *.gz $path]} {
         set grep zgrep
     }
-    set pattern {^\*([0-9]+ |D_NET |NAME_MAP|PORTS|C_UNIT |DESIGN )}
+    set pattern {^\*([0-9]+ |D_NET |NAME_MAP|PORTS|C_UNIT |R_UNIT |DESIGN )}
     if {[catch {exec $grep -a -n -b -E $pattern $path} lines]} {
         recoup::fail "cannot read SPEF $path: [lindex [split $lines \n] 0]"
     }
 
-    set index [dict create path $path names {} ports {} nets {} cap_scale 1000.0 design ""]
+    set index [dict create path $path names {} ports {} nets {} cap_scale 1000.0 res_scale 0.001 \
+                   design ""]
     set names [dict create]
     set nets [dict create]
     set ports {}
@@ -39,6 +40,14 @@ proc recoup::spef_index {path} {
                 lassign $text -> value unit
                 set scale [dict get {PF 1000.0 FF 1.0 NF 1e6 UF 1e9 F 1e15} [string toupper $unit]]
                 dict set index cap_scale [expr {$value * $scale}]
+            }
+            {\*R_UNIT *} {
+                lassign $text -> value unit
+                set scales {OHM 0.001 KOHM 1.0 MOHM 1000.0}
+                if {![dict exists $scales [string toupper $unit]]} {
+                    recoup::fail "SPEF $path: unsupported R_UNIT $unit"
+                }
+                dict set index res_scale [expr {$value * [dict get $scales [string toupper $unit]]}]
             }
             {\*D_NET *} {
                 set section nets
@@ -88,10 +97,14 @@ proc recoup::spef_net_tokens {index} {
     return $tokens
 }
 
-# Reads one D_NET into a dict: token, total, conn, cap and res lines
-proc recoup::spef_read_net {index token} {
+# Reads one D_NET into a dict: token, total, conn, cap and res lines. A caller
+# reading many nets passes its own open handle.
+proc recoup::spef_read_net {index token {handle ""}} {
     lassign [dict get $index nets $token] offset total
-    set handle [open [dict get $index path]]
+    set own [expr {$handle eq ""}]
+    if {$own} {
+        set handle [open [dict get $index path]]
+    }
     seek $handle $offset
     gets $handle
     set net [dict create token $token total $total conn {} cap {} res {}]
@@ -112,8 +125,98 @@ proc recoup::spef_read_net {index token} {
             }
         }
     }
-    close $handle
+    if {$own} {
+        close $handle
+    }
     return $net
+}
+
+# Resistance of the wire from the driver to each load pin of one net, in kohm,
+# keyed by plain pin name. A loop in the network takes its shorter side.
+proc recoup::spef_path_resistances {index net} {
+    set scale [dict get $index res_scale]
+    set driver ""
+    set loads {}
+    foreach line [dict get $net conn] {
+        lassign $line type node direction
+        if {($type eq "*I" && $direction eq "O") || ($type eq "*P" && $direction eq "I")} {
+            set driver $node
+        } elseif {$type in {*I *P}} {
+            lappend loads $node
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+
+    set neighbours [dict create]
+    foreach line [dict get $net res] {
+        lassign $line -> from to value
+        dict lappend neighbours $from [list $to $value]
+        dict lappend neighbours $to [list $from $value]
+    }
+    set distance [dict create $driver 0.0]
+    set queue [list $driver]
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        set node [lindex $queue $next]
+        if {![dict exists $neighbours $node]} {
+            continue
+        }
+        set here [dict get $distance $node]
+        foreach edge [dict get $neighbours $node] {
+            lassign $edge other value
+            set there [expr {$here + $value}]
+            if {![dict exists $distance $other] || $there < [dict get $distance $other] - 1e-9} {
+                dict set distance $other $there
+                lappend queue $other
+            }
+        }
+    }
+
+    set result [dict create]
+    foreach node $loads {
+        if {![dict exists $distance $node]} {
+            continue
+        }
+        set colon [string last : $node]
+        if {$colon < 0} {
+            set pin [recoup::spef_name $index $node]
+        } else {
+            set owner [recoup::spef_name $index [string range $node 0 [expr {$colon - 1}]]]
+            set pin $owner/[string range $node [expr {$colon + 1}] end]
+        }
+        dict set result $pin [expr {[dict get $distance $node] * $scale}]
+    }
+    return $result
+}
+
+# Path resistances of the loads of the named nets, from the first file that
+# holds each net (a scene's merged nets come before its extraction)
+proc recoup::wire_resistances {spef_files nets} {
+    set sources {}
+    foreach path $spef_files {
+        if {[file exists $path]} {
+            set index [recoup::spef_index $path]
+            lappend sources [list $index [recoup::spef_net_tokens $index] [open $path]]
+        }
+    }
+    set result [dict create]
+    foreach net $nets {
+        foreach source $sources {
+            lassign $source index tokens handle
+            if {[dict exists $tokens $net]} {
+                set parsed [recoup::spef_read_net $index [dict get $tokens $net] $handle]
+                dict for {pin value} [recoup::spef_path_resistances $index $parsed] {
+                    dict set result $pin $value
+                }
+                break
+            }
+        }
+    }
+    foreach source $sources {
+        close [lindex $source 2]
+    }
+    return $result
 }
 
 proc recoup::spef_internal_max {net} {

@@ -326,9 +326,7 @@ void Engine::refreshDriver(Scene& scene, SceneChange& change, int driver) {
         return;
     }
     for (int load : design.nets[pin.net].loads) {
-        refreshLoad(scene, change, load,
-                    {scene.slew[driver][0] + scene.degrade[load][0],
-                     scene.slew[driver][1] + scene.degrade[load][1]});
+        refreshLoad(scene, change, load, scene.loadSlew(driver, load));
     }
 }
 
@@ -482,42 +480,72 @@ bool Engine::removable(int instanceIndex, std::string& reason) const {
     return true;
 }
 
+// The two extracted trees are joined at the buffer's input node, as the check pass joins
+// them. Every load of the buffer's net then hangs behind the first wire, whose resistance
+// drives that net's whole capacitance, and the buffer's own delay drops out.
 void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) {
-    const Instance& instance = design.instances[instanceIndex];
-    int input = -1;
-    int output = -1;
-    for (int pin : instance.pins) {
-        (design.pins[pin].output ? output : input) = pin;
-    }
+    auto [input, output] = bufferPins(instanceIndex);
     int inNet = design.pins[input].net;
     int outNet = design.pins[output].net;
     int driver = design.nets[inNet].driver;
-    const LibCell* bufferCell = cell(scene, instance.master);
+    const LibCell* bufferCell = cell(scene, design.instances[instanceIndex].master);
 
     // the driver sees both nets
     double capIn = scene.loads[inNet].totalCap;
-    double capOut = scene.loads[outNet].totalCap;
-    double capAfter = capIn - libCap(bufferCell, design.pins[input].libPin) + capOut;
-    changeCap(scene, change, inNet, capAfter);
+    double added = scene.loads[outNet].totalCap - libCap(bufferCell, design.pins[input].libPin);
+    changeCap(scene, change, inNet, capIn + added);
     schedule(scene, change, driver);
     change.fanoutBefore[inNet] = design.nets[inNet].fanout;
 
-    // wire delays and slew degradation in series, the buffer's own delay drops out
     ArcDelays firstWire;
+    double firstResistance = std::nan("");
     for (int index : scene.fanin[input]) {
         const Arc& arc = scene.arcs[index];
         if (arc.active && arc.from == driver) {
             firstWire = scene.delays(index);
+            firstResistance = arc.resistance;
             scene.setActive(index, false);
         }
     }
+    if (std::isnan(firstResistance)) {
+        firstResistance = readBackResistance(design.nets[inNet].wire[scene.wireIndex()], capIn,
+                                             firstWire);
+    }
+    double step = std::max(0.0, firstResistance * added);
     for (int index : scene.fanout[input]) {
         if (scene.arcs[index].active) {
             scene.setActive(index, false);
         }
     }
+
+    // Late delays take the step as an upper bound and early delays none, a lower bound, since
+    // the driver's table delay at the full load already runs ahead of the timer's effective
+    // load on such nets. The loads already on the net share only part of the path to the
+    // buffer's input, so their step goes through the shorter of the two paths.
+    for (int load : design.nets[inNet].loads) {
+        if (load == input) {
+            continue;
+        }
+        for (int index : scene.fanin[load]) {
+            const Arc& arc = scene.arcs[index];
+            if (!arc.active || arc.cell || arc.from != driver) {
+                continue;
+            }
+            double shared = std::isnan(arc.resistance) ? firstResistance
+                                                      : std::min(arc.resistance, firstResistance);
+            ArcDelays delays = scene.delays(index);
+            for (int t = 0; t < 2; t++) {
+                delays.late[t] += std::max(0.0, shared * added);
+            }
+            scene.setDelay(index, delays);
+            setWireTerm(scene, load, delays);
+        }
+    }
+
+    // moved loads: both wires in series, and the step between them on the late side
     for (int load : design.nets[outNet].loads) {
         ArcDelays merged = firstWire;
+        double resistance = firstResistance;
         for (int index : scene.fanin[load]) {
             const Arc& arc = scene.arcs[index];
             if (arc.active && arc.from == output) {
@@ -525,22 +553,50 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
                     merged.late[t] += arc.delay[t];
                     merged.early[t] += arc.early[t];
                 }
+                resistance += arc.resistance;
                 scene.setActive(index, false);
             }
         }
-        scene.addArc(driver, load, merged);
-        scene.setDegrade(load, scene.degrade[load][0] + scene.degrade[input][0],
-                         scene.degrade[load][1] + scene.degrade[input][1]);
+        for (int t = 0; t < 2; t++) {
+            merged.late[t] += step;
+        }
+        scene.addArc(driver, load, merged, false, resistance);
+        setWireTerm(scene, load, merged);
     }
+}
+
+// Without an extracted resistance the first wire is read as a uniform line ending in its
+// pins, whose delay is R times half the wire plus the pins.
+double Engine::readBackResistance(double wireCap, double totalCap, const ArcDelays& wire) {
+    double lumped = 0.5 * wireCap + std::max(0.0, totalCap - wireCap);
+    double delay = std::max(wire.late[0], wire.late[1]);
+    if (!std::isfinite(delay) || lumped <= kEpsilon) {
+        return 0.0;
+    }
+    return std::max(0.0, delay / lumped);
+}
+
+void Engine::setWireTerm(Scene& scene, int load, const ArcDelays& wire) {
+    std::array<double, 2> term;
+    for (int t = 0; t < 2; t++) {
+        double delay = std::isfinite(wire.late[t]) ? std::max(0.0, wire.late[t]) : 0.0;
+        term[t] = scene.slewFactorOf(load, t) * delay;
+    }
+    scene.setWireSlew(load, term[0], term[1]);
+}
+
+std::pair<int, int> Engine::bufferPins(int instanceIndex) const {
+    int input = -1;
+    int output = -1;
+    for (int pin : design.instances[instanceIndex].pins) {
+        (design.pins[pin].output ? output : input) = pin;
+    }
+    return {input, output};
 }
 
 void Engine::removeConnectivity(int instanceIndex) {
     Instance& instance = design.instances[instanceIndex];
-    int input = -1;
-    int output = -1;
-    for (int pin : instance.pins) {
-        (design.pins[pin].output ? output : input) = pin;
-    }
+    auto [input, output] = bufferPins(instanceIndex);
     int inNet = design.pins[input].net;
     int outNet = design.pins[output].net;
     Net savedIn = design.nets[inNet];
@@ -558,6 +614,7 @@ void Engine::removeConnectivity(int instanceIndex) {
     in.wire[1] += out.wire[1];
     in.fanout += out.fanout - 1;
     in.dontTouch = in.dontTouch || out.dontTouch;
+    in.rerouted = true;
     out.loads.clear();
     out.fanout = 0;
     instance.removed = true;
@@ -637,24 +694,30 @@ bool Engine::checkScene(Scene& scene, SceneChange& change, std::vector<int>& rea
     };
     for (int net : nets) {
         const NetLoad& load = scene.loads[net];
+        bool rerouted = design.nets[net].rerouted;
         int driver = design.nets[net].driver;
         const LibPin* oldPin = nullptr;
         const LibPin* newPin = nullptr;
         driverPins(change, driver, oldPin, newPin);
         auto capBefore = change.capBefore.find(net);
         double before = capBefore != change.capBefore.end() ? capBefore->second : load.totalCap;
-        double limitBefore = load.maxCap;
-        double limitAfter = newLimit(load.maxCap, oldPin ? oldPin->maxCapacitance : -1.0,
+        double capLimit = limitOf(scene, net, Limit::Cap);
+        double limitAfter = newLimit(capLimit, oldPin ? oldPin->maxCapacitance : -1.0,
                                      newPin ? newPin->maxCapacitance : -1.0);
-        if (worse(before, limitBefore, load.totalCap, limitAfter)) {
+        double start = scene.startCap[net];
+        if (worse(before, allowance(capLimit, start, rerouted), load.totalCap,
+                  allowance(limitAfter, start, rerouted))) {
             return refuse("cap", design.nets[net].name);
         }
         auto fanoutBefore = change.fanoutBefore.find(net);
         int fanout = design.nets[net].fanout;
         int fanoutOld = fanoutBefore != change.fanoutBefore.end() ? fanoutBefore->second : fanout;
-        double fanoutLimitAfter = newLimit(load.maxFanout, oldPin ? oldPin->maxFanout : -1.0,
+        double fanoutLimit = limitOf(scene, net, Limit::Fanout);
+        double fanoutLimitAfter = newLimit(fanoutLimit, oldPin ? oldPin->maxFanout : -1.0,
                                            newPin ? newPin->maxFanout : -1.0);
-        if (worse(fanoutOld, load.maxFanout, fanout, fanoutLimitAfter)) {
+        double startFanout = design.nets[net].startFanout;
+        if (worse(fanoutOld, allowance(fanoutLimit, startFanout, false), fanout,
+                  allowance(fanoutLimitAfter, startFanout, false))) {
             return refuse("fanout", design.nets[net].name);
         }
     }
@@ -668,17 +731,64 @@ bool Engine::checkScene(Scene& scene, SceneChange& change, std::vector<int>& rea
         if (design.pins[pin].output) {
             driverPins(change, pin, oldPin, newPin);
         }
-        double limitBefore = scene.loads[net].maxSlew;
+        bool rerouted = design.nets[net].rerouted;
+        double limitBefore = limitOf(scene, net, Limit::Slew);
         double limitAfter = newLimit(limitBefore, oldPin ? oldPin->maxTransition : -1.0,
                                      newPin ? newPin->maxTransition : -1.0);
         auto slewBefore = change.slewBefore.find(pin);
         double value = std::max(scene.slew[pin][0], scene.slew[pin][1]);
         double before = slewBefore != change.slewBefore.end() ? slewBefore->second : value;
-        if (worse(before, limitBefore, value, limitAfter)) {
+        double start = scene.startSlew[pin];
+        if (worse(before, allowance(limitBefore, start, rerouted), value,
+                  allowance(limitAfter, start, rerouted))) {
             return refuse("slew", design.pins[pin].name);
         }
     }
     return true;
+}
+
+// The check pass's own figures against the allowances. A pin that broke the limit at the
+// start is held to its start value, and a slew within the model tolerance of its allowance
+// is taken as met, since the engine agreed with it that far.
+std::string Engine::electricalExcess(const Scene& scene, int net, double slewTolerance,
+                                     std::string& where) const {
+    const Net& target = design.nets[net];
+    const NetLoad& load = scene.loads[net];
+    auto beyond = [&](double value, double limit, double start, bool rerouted, int pin,
+                      const char* kind) {
+        double allowed = allowance(limit, start, rerouted);
+        if (allowed <= 0) {
+            return false;
+        }
+        if (pin >= 0 && (scene.startViolation[pin] & Scene::violationBit(kind)) &&
+            std::isfinite(start)) {
+            allowed = std::max(allowed, start);
+        }
+        return value > allowed + kEpsilon;
+    };
+    if (beyond(load.totalCap, limitOf(scene, net, Limit::Cap), scene.startCap[net],
+               target.rerouted, target.driver, "cap")) {
+        where = target.name;
+        return "cap";
+    }
+    if (beyond(target.fanout, limitOf(scene, net, Limit::Fanout), target.startFanout, false,
+               target.driver, "fanout")) {
+        where = target.name;
+        return "fanout";
+    }
+    std::vector<int> pins = target.loads;
+    if (target.driver >= 0) {
+        pins.push_back(target.driver);
+    }
+    double slewLimit = limitOf(scene, net, Limit::Slew);
+    for (int pin : pins) {
+        double value = std::max(scene.slew[pin][0], scene.slew[pin][1]) - slewTolerance;
+        if (beyond(value, slewLimit, scene.startSlew[pin], target.rerouted, pin, "slew")) {
+            where = design.pins[pin].name;
+            return "slew";
+        }
+    }
+    return "";
 }
 
 void Engine::driverPins(const SceneChange& change, int driver, const LibPin*& oldPin,
@@ -708,12 +818,55 @@ double Engine::newLimit(double timerLimit, double oldLibrary, double newLibrary)
     return std::min(timerLimit, newLibrary);
 }
 
-bool Engine::worse(double valueBefore, double limitBefore, double valueAfter, double limitAfter) {
-    if (limitAfter <= 0 || valueAfter <= limitAfter + kEpsilon) {
+// The timer's limit of a net, or where it has none, the one Liberty gives the driver as the
+// timer saw it: the pin's own, else its library's default
+double Engine::limitOf(const Scene& scene, int net, Limit kind) const {
+    const NetLoad& load = scene.loads[net];
+    double timer = kind == Limit::Cap ? load.maxCap : kind == Limit::Slew ? load.maxSlew
+                                                                          : load.maxFanout;
+    int driver = design.nets[net].driver;
+    if (timer > 0 || driver < 0 || design.pins[driver].instance < 0) {
+        return timer;
+    }
+    const LibCell* libCell = referenceCell(scene, design.pins[driver].instance);
+    const LibPin* pin = libCell ? libCell->pin(design.pins[driver].libPin) : nullptr;
+    if (!pin) {
+        return timer;
+    }
+    double own = kind == Limit::Cap ? pin->maxCapacitance : kind == Limit::Slew ? pin->maxTransition
+                                                                                : pin->maxFanout;
+    if (own > 0) {
+        return own;
+    }
+    for (const Library* library : libraries_.corner(scene.corner).libraries()) {
+        if (library->name == libCell->library) {
+            return kind == Limit::Cap    ? library->defaultMaxCapacitance
+                   : kind == Limit::Slew ? library->defaultMaxTransition
+                                         : library->defaultMaxFanout;
+        }
+    }
+    return timer;
+}
+
+// What a value may reach: the limit, less the guard where replay routes the net again, since
+// the new route can move it. A value that was already above the guarded limit at the start
+// may stay there up to the limit.
+double Engine::allowance(double limit, double start, bool rerouted) const {
+    if (limit <= 0) {
+        return -1.0;
+    }
+    double allowed = rerouted ? limit * (1.0 - electricalGuard_) : limit;
+    return std::isfinite(start) ? std::max(allowed, std::min(start, limit)) : allowed;
+}
+
+// A move may not take a value beyond its allowance, or further beyond it than it was
+bool Engine::worse(double valueBefore, double allowedBefore, double valueAfter,
+                   double allowedAfter) {
+    if (allowedAfter <= 0 || valueAfter <= allowedAfter + kEpsilon) {
         return false;
     }
-    double overBefore = limitBefore > 0 ? valueBefore - limitBefore : 0.0;
-    return valueAfter - limitAfter > std::max(0.0, overBefore) + kEpsilon;
+    double overBefore = allowedBefore > 0 ? valueBefore - allowedBefore : 0.0;
+    return valueAfter - allowedAfter > std::max(0.0, overBefore) + kEpsilon;
 }
 
 Verdict Engine::tryMove(int instanceIndex, MoveKind kind, const std::string& newMaster) {
@@ -744,6 +897,9 @@ Verdict Engine::tryMove(int instanceIndex, MoveKind kind, const std::string& new
         design.journal.push_back([owner, instanceIndex, oldMaster]() {
             owner->instances[instanceIndex].master = oldMaster;
         });
+        if (kind == MoveKind::Size) {
+            markRerouted(instanceIndex);
+        }
     }
     bool good = true;
     for (size_t s = 0; s < scenes.size() && good; s++) {
@@ -772,6 +928,19 @@ Verdict Engine::tryMove(int instanceIndex, MoveKind kind, const std::string& new
     return verdict;
 }
 
+// A cell of another footprint moves its pins, so replay routes every net on it again
+void Engine::markRerouted(int instanceIndex) {
+    for (int pin : design.instances[instanceIndex].pins) {
+        int net = design.pins[pin].net;
+        if (net < 0 || design.nets[net].rerouted) {
+            continue;
+        }
+        design.nets[net].rerouted = true;
+        Design* owner = &design;
+        design.journal.push_back([owner, net]() { owner->nets[net].rerouted = false; });
+    }
+}
+
 void Engine::forceMaster(int instanceIndex, const std::string& newMaster) {
     forceMove(instanceIndex, MoveKind::Swap, newMaster);
 }
@@ -791,6 +960,9 @@ void Engine::forceMove(int instanceIndex, MoveKind kind, const std::string& newM
         removeConnectivity(instanceIndex);
     } else {
         design.instances[instanceIndex].master = newMaster;
+        if (kind == MoveKind::Size) {
+            markRerouted(instanceIndex);
+        }
     }
     for (size_t s = 0; s < scenes.size(); s++) {
         Scene& scene = scenes[s];
@@ -881,6 +1053,11 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
         outLoad.totalCap = buffer.outputWire[scene.wireIndex()] + loadCaps;
         outLoad.known = true;
         scene.loads[outputNet] = outLoad;
+        if (known) {
+            scene.startCap[outputNet] = figures.outputLoad.totalCap;
+            scene.startSlew[inputPin] = std::max(figures.inputSlew[0], figures.inputSlew[1]);
+            scene.startSlew[outputPin] = std::max(figures.outputSlew[0], figures.outputSlew[1]);
+        }
 
         SceneChange change;
         double before = scene.loads[mergedNet].totalCap;
@@ -939,6 +1116,7 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
                 }
             }
             scene.setDegrade(load, degrade[0], degrade[1]);
+            scene.setWireSlew(load, std::nan(""), std::nan(""));
         }
         schedule(scene, change, outputPin);
 

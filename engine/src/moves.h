@@ -10,6 +10,7 @@
 #include <memory>
 #include <set>
 #include <string>
+#include <utility>
 #include <vector>
 
 namespace recoup {
@@ -76,6 +77,15 @@ public:
 
     void setLimits(const Guards& guards);
 
+    // Share of a slew or capacitance limit kept free on nets that replay routes again
+    void setElectricalGuard(double fraction) { electricalGuard_ = fraction; }
+    double electricalGuard() const { return electricalGuard_; }
+
+    // Slew, capacitance or fanout of a net or its pins beyond what the limits allow, or an
+    // empty reason
+    std::string electricalExcess(const Scene& scene, int net, double slewTolerance,
+                                 std::string& where) const;
+
     // Applies a move on every scene, keeps it if every limit holds, else undoes it.
     Verdict tryMove(int instance, MoveKind kind, const std::string& newMaster);
 
@@ -102,6 +112,7 @@ public:
 private:
     const LibrarySet& libraries_;
     Guards guards_;
+    double electricalGuard_ = 0.0;
 
     struct SceneChange {
         std::vector<int> nets;  // cap changed
@@ -136,13 +147,20 @@ private:
     void applyMaster(Scene& scene, SceneChange& change, int instance, const LibCell* oldCell,
                      const LibCell* newCell);
     void applyRemoval(Scene& scene, SceneChange& change, int instance);
+    static double readBackResistance(double wireCap, double totalCap, const ArcDelays& wire);
+    static void setWireTerm(Scene& scene, int load, const ArcDelays& wire);
+    std::pair<int, int> bufferPins(int instance) const;  // input, output
+    void markRerouted(int instance);
     void finish(Scene& scene, SceneChange& change, std::vector<int>& reached);
     void removeConnectivity(int instance);
     void driverPins(const SceneChange& change, int driver, const LibPin*& oldPin,
                     const LibPin*& newPin) const;
     static double newLimit(double timerLimit, double oldLibrary, double newLibrary);
-    static bool worse(double valueBefore, double limitBefore, double valueAfter,
-                      double limitAfter);
+    enum class Limit { Cap, Slew, Fanout };
+    double limitOf(const Scene& scene, int net, Limit kind) const;
+    double allowance(double limit, double start, bool rerouted) const;
+    static bool worse(double valueBefore, double allowedBefore, double valueAfter,
+                      double allowedAfter);
     bool checkScene(Scene& scene, SceneChange& change, std::vector<int>& reached,
                     Verdict& verdict);
 };

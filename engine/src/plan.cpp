@@ -66,6 +66,8 @@ private:
     void readPrevious();
     void workOutGuards();
     void undoMispredicted();
+    void undoElectrical();
+    std::vector<std::string> movesOnNet(int net) const;
     std::set<std::string> instancesBehindShortEndpoints();
     void undoForGuards();
     void undo(const std::string& instance, const std::string& reason);
@@ -116,7 +118,9 @@ void Planner::readPrevious() {
     }
     if (fileExists(pathBase + "candidates.tsv")) {
         for (const CandidateRecord& row : readCandidates(pathBase + "candidates.tsv")) {
-            if (row.reason == "held_cone" || row.reason == "mispredicted") {
+            bool electrical = row.reason == "slew" || row.reason == "cap" || row.reason == "fanout";
+            if (row.reason == "held_cone" || row.reason == "mispredicted" ||
+                (row.action == "undone" && electrical)) {
                 held_.insert(row.instance);
             }
             if (row.action == "undone") {
@@ -275,6 +279,66 @@ void Planner::undoMispredicted() {
             undo(name, "mispredicted");
         }
     }
+}
+
+// The check pass times the two wires of every removal joined, as the engine models them. A
+// move behind a slew, capacitance or fanout beyond its allowance there is undone and held,
+// because the engine's model let it through and would take it again.
+void Planner::undoElectrical() {
+    if (pass_ == 0) {
+        return;
+    }
+    const Design& design = *state_->design;
+    std::map<std::string, std::string> culprits;
+    for (const Scene& scene : state_->scenes) {
+        for (size_t net = 0; net < design.nets.size(); net++) {
+            std::string where;
+            std::string reason = state_->engine->electricalExcess(
+                scene, static_cast<int>(net), state_->settings["model_tolerance_ps"], where);
+            if (reason.empty()) {
+                continue;
+            }
+            for (const std::string& name : movesOnNet(static_cast<int>(net))) {
+                culprits.emplace(name, reason);
+            }
+        }
+    }
+    for (const auto& [name, reason] : culprits) {
+        undo(name, reason);
+        held_.insert(name);
+    }
+    if (!culprits.empty()) {
+        std::cerr << "recoup-engine: pass " << pass_ << ": " << culprits.size()
+                  << " moves undone for slew, capacitance or fanout\n";
+    }
+}
+
+// Removals that moved loads onto a net, the move of its driver, and sizes of its loads
+std::vector<std::string> Planner::movesOnNet(int net) const {
+    const Design& design = *state_->design;
+    const Net& target = design.nets[net];
+    std::vector<int> pins = target.loads;
+    if (target.driver >= 0) {
+        pins.push_back(target.driver);
+    }
+    std::vector<std::string> names;
+    for (const std::string& name : state_->removalsFeeding(pins)) {
+        if (moves_.count(name)) {
+            names.push_back(name);
+        }
+    }
+    for (int pin : pins) {
+        int instance = design.pins[pin].instance;
+        if (instance < 0) {
+            continue;
+        }
+        const std::string& name = design.instances[instance].name;
+        auto move = moves_.find(name);
+        if (move != moves_.end() && (pin == target.driver || move->second.kind == MoveKind::Size)) {
+            names.push_back(name);
+        }
+    }
+    return names;
 }
 
 std::set<std::string> Planner::instancesBehindShortEndpoints() {
@@ -711,6 +775,8 @@ int Planner::run() {
     double holdNoise = std::isnan(holdGuard_.noise) ? 0.0 : holdGuard_.noise;
     state_->engine->setLimits({std::max(setupGuard_.first, setupNoise),
                                std::max(holdGuard_.first, holdNoise)});
+    state_->engine->setElectricalGuard(state_->settings["electrical_guard_pct"] / 100.0);
+    undoElectrical();
     undoMispredicted();
     undoForGuards();
 

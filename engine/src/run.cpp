@@ -52,6 +52,9 @@ RunState::RunState(const std::string& runFolder, const std::string& snapshotFold
     }
     startDesign_ = std::make_unique<Design>(start);
     rememberBuffers(removed);
+    if (current.folder != start.folder) {
+        takeStartElectrical();
+    }
 
     // the scenes hold their own copy of arcs and timing now
     for (Snapshot* snapshot : {&start, &current}) {
@@ -62,6 +65,74 @@ RunState::RunState(const std::string& runFolder, const std::string& snapshotFold
         }
     }
     engine = std::make_unique<Engine>(*design, scenes, *libraries);
+}
+
+// Electrical limits answer to the start's own values, and a net whose pins differ from the
+// start's is routed again by replay.
+void RunState::takeStartElectrical() {
+    for (Scene& scene : scenes) {
+        const SceneRecord* record = nullptr;
+        for (const SceneRecord& candidate : start.scenes) {
+            if (candidate.name == scene.name) {
+                record = &candidate;
+            }
+        }
+        std::fill(scene.startSlew.begin(), scene.startSlew.end(), std::nan(""));
+        std::fill(scene.startCap.begin(), scene.startCap.end(), std::nan(""));
+        std::fill(scene.startViolation.begin(), scene.startViolation.end(), 0);
+        if (!record) {
+            continue;
+        }
+        for (const ViolationRecord& violation : record->violations) {
+            int pin = design->findPin(violation.pin);
+            if (pin >= 0) {
+                scene.startViolation[pin] |= Scene::violationBit(violation.kind);
+            }
+        }
+        for (const auto& [pinName, figures] : record->timing) {
+            int pin = design->findPin(pinName);
+            if (pin >= 0 && !std::isnan(figures.slew[0]) && !std::isnan(figures.slew[1])) {
+                scene.startSlew[pin] = std::max(figures.slew[0], figures.slew[1]);
+            }
+        }
+        for (const auto& [netName, load] : record->loads) {
+            int net = design->findNet(netName);
+            if (net >= 0) {
+                scene.startCap[net] = load.totalCap;
+            }
+        }
+    }
+
+    for (Net& net : design->nets) {
+        int startNet = startDesign_->findNet(net.name);
+        if (startNet < 0) {
+            net.rerouted = true;
+            continue;
+        }
+        const Net& before = startDesign_->nets[startNet];
+        net.startFanout = before.fanout;
+        std::set<std::string> loadsNow;
+        for (int load : net.loads) {
+            loadsNow.insert(design->pins[load].name);
+        }
+        std::set<std::string> loadsThen;
+        for (int load : before.loads) {
+            loadsThen.insert(startDesign_->pins[load].name);
+        }
+        net.rerouted = loadsNow != loadsThen;
+    }
+    for (const Instance& instance : design->instances) {
+        auto found = startMaster.find(instance.name);
+        if (found == startMaster.end() || found->second == instance.master ||
+            sameFootprint(found->second, instance.master)) {
+            continue;
+        }
+        for (int pin : instance.pins) {
+            if (design->pins[pin].net >= 0) {
+                design->nets[design->pins[pin].net].rerouted = true;
+            }
+        }
+    }
 }
 
 // Physical cells are placed again after a reroute, so some have no start master.

@@ -85,6 +85,7 @@ private:
     mutable std::vector<int> stamp_;
     mutable int generation_ = 0;
     void rememberBuffers(const std::set<std::string>& names);
+    void takeStartElectrical();
     std::unique_ptr<Design> startDesign_;
 };
 

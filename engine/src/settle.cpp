@@ -53,9 +53,12 @@ private:
     std::vector<Failure> failures() const;
     std::vector<std::pair<std::string, ViolationRecord>> newViolations() const;
     bool restoreOnNet(const ViolationRecord& violation);
-    void repairSetup(const Failure& failure);
-    void repairHold(const Failure& failure);
+    using Cone = std::vector<std::pair<int, int>>;  // distance, instance
+    void repairSetup(Scene& scene, const Endpoint& endpoint, const Cone& cone);
+    void repairHold(Scene& scene, const Endpoint& endpoint, const Cone& cone);
     bool restore(const Failure& failure);
+    bool restoreAround(const std::vector<int>& pins, const std::string& reason,
+                       const std::string& where);
     void dropChange(const std::string& instance);
     void setChange(const std::string& instance, const std::string& master);
     std::vector<std::pair<int, int>> coneByDepth(const Scene& scene, int pin) const;
@@ -235,13 +238,10 @@ void Settler::setChange(const std::string& instance, const std::string& master) 
 }
 
 // Undo same-footprint swaps in the cone, smallest saving first, then try faster variants.
-void Settler::repairSetup(const Failure& failure) {
-    Scene& scene = state_->scenes[failure.scene];
-    const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+void Settler::repairSetup(Scene& scene, const Endpoint& endpoint, const Cone& cone) {
     Design& design = *state_->design;
     Engine& engine = *state_->engine;
     std::string endpointName = design.pins[endpoint.pin].name;
-    auto cone = coneByDepth(scene, endpoint.pin);
 
     std::vector<std::pair<double, int>> swaps;
     for (const auto& [distance, instance] : cone) {
@@ -321,13 +321,10 @@ std::vector<std::string> Settler::variants(int instance) const {
 }
 
 // Slower variants of equal footprint near the endpoint, each checked on every scene.
-void Settler::repairHold(const Failure& failure) {
-    Scene& scene = state_->scenes[failure.scene];
-    const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+void Settler::repairHold(Scene& scene, const Endpoint& endpoint, const Cone& cone) {
     Design& design = *state_->design;
     Engine& engine = *state_->engine;
     std::string endpointName = design.pins[endpoint.pin].name;
-    auto cone = coneByDepth(scene, endpoint.pin);
 
     size_t tried = 0;
     for (const auto& [distance, instance] : cone) {
@@ -368,32 +365,9 @@ void Settler::repairHold(const Failure& failure) {
 bool Settler::restore(const Failure& failure) {
     const Scene& scene = state_->scenes[failure.scene];
     const Endpoint& endpoint = scene.endpoints[failure.endpoint];
-    std::string endpointName = state_->design->pins[endpoint.pin].name;
-    std::vector<int> pins = state_->faninCone(scene, {endpoint.pin});
-    std::vector<std::string> restores;
-    for (int pin : pins) {
-        int instance = state_->design->pins[pin].instance;
-        if (instance < 0) {
-            continue;
-        }
-        const std::string& name = state_->design->instances[instance].name;
-        auto change = changes_.find(name);
-        if (change != changes_.end() && change->second.kind == MoveKind::Size) {
-            restores.push_back(name);
-        }
-    }
-    for (const std::string& name : state_->removalsFeeding(pins)) {
-        if (changes_.count(name)) {
-            restores.push_back(name);
-        }
-    }
-    std::sort(restores.begin(), restores.end());
-    restores.erase(std::unique(restores.begin(), restores.end()), restores.end());
-    for (const std::string& name : restores) {
-        dropChange(name);
-        actions_.push_back({name, "restored", endpoint.setupLike ? "setup" : "hold", endpointName});
-    }
-    return !restores.empty();
+    return restoreAround(state_->faninCone(scene, {endpoint.pin}),
+                         endpoint.setupLike ? "setup" : "hold",
+                         state_->design->pins[endpoint.pin].name);
 }
 
 bool Settler::restoreOnNet(const ViolationRecord& violation) {
@@ -407,6 +381,12 @@ bool Settler::restoreOnNet(const ViolationRecord& violation) {
     if (target.driver >= 0) {
         pins.push_back(target.driver);
     }
+    return restoreAround(pins, violation.kind, violation.pin);
+}
+
+// Sizes on the pins and removals that fed them are dropped from the list
+bool Settler::restoreAround(const std::vector<int>& pins, const std::string& reason,
+                            const std::string& where) {
     std::vector<std::string> restores;
     for (int member : pins) {
         int instance = state_->design->pins[member].instance;
@@ -428,7 +408,7 @@ bool Settler::restoreOnNet(const ViolationRecord& violation) {
     restores.erase(std::unique(restores.begin(), restores.end()), restores.end());
     for (const std::string& name : restores) {
         dropChange(name);
-        actions_.push_back({name, "restored", violation.kind, violation.pin});
+        actions_.push_back({name, "restored", reason, where});
     }
     return !restores.empty();
 }
@@ -466,14 +446,16 @@ int Settler::run() {
 
     // in place first
     for (const Failure& failure : failures()) {
-        const Scene& scene = state_->scenes[failure.scene];
-        if (!failsBar(scene, scene.endpoints[failure.endpoint])) {
+        Scene& scene = state_->scenes[failure.scene];
+        const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+        if (!failsBar(scene, endpoint)) {
             continue;
         }
-        if (scene.endpoints[failure.endpoint].setupLike) {
-            repairSetup(failure);
+        Cone cone = coneByDepth(scene, endpoint.pin);
+        if (endpoint.setupLike) {
+            repairSetup(scene, endpoint, cone);
         } else {
-            repairHold(failure);
+            repairHold(scene, endpoint, cone);
         }
     }
 

@@ -148,9 +148,26 @@ const std::vector<std::string> kChecks = {
     "setup",  "hold",      "recovery",  "removal",      "clock_gating_setup",
     "clock_gating_hold", "max_delay", "min_delay", "output_setup", "output_hold"};
 
+const std::vector<std::string> kViolations = {"slew", "cap", "fanout"};
+
 const std::vector<std::string> kClasses = {
     "comb", "buffer", "inverter", "flop", "latch", "clock_gate",
     "clock", "port_buffer", "macro", "physical"};
+
+// One record a row, appended in file order
+template <typename Record, typename Parse>
+void readRecords(const std::string& path, const std::vector<std::string>& columns,
+                 std::vector<Record>& records, Parse parse) {
+    readTable(path, columns, [&](const Row& row) { records.push_back(parse(row)); });
+}
+
+std::string oneOf(const Row& row, size_t field, const std::vector<std::string>& allowed,
+                  const std::string& what) {
+    if (std::find(allowed.begin(), allowed.end(), row[field]) == allowed.end()) {
+        row.error("unknown " + what + " '" + row.text(field) + "'");
+    }
+    return row.text(field);
+}
 
 void readScene(SceneRecord& scene) {
     const std::string base = scene.folder + "/";
@@ -169,12 +186,16 @@ void readScene(SceneRecord& scene) {
     }
     scene.name = scene.mode + "_" + scene.corner;
 
-    // files without the early columns time early paths on the late delays
+    // Files without the early columns time early paths on the late delays, and files without
+    // the resistance column leave it unknown.
     const std::vector<std::string> lateColumns = {"from", "to", "kind", "sense", "delay_rise",
                                                   "delay_fall"};
     std::vector<std::string> bothColumns = lateColumns;
     bothColumns.insert(bothColumns.end(), {"early_rise", "early_fall"});
-    readTable(base + "arcs.tsv", std::vector<std::vector<std::string>>{bothColumns, lateColumns},
+    std::vector<std::string> wireColumns = bothColumns;
+    wireColumns.push_back("resistance");
+    readTable(base + "arcs.tsv",
+              std::vector<std::vector<std::string>>{bothColumns, lateColumns, wireColumns},
               [&](const Row& row, size_t layout) {
                   ArcRecord arc;
                   arc.from = row.text(0);
@@ -190,8 +211,14 @@ void readScene(SceneRecord& scene) {
                   // A transition the arc does not have is NaN, which the max and min of propagation skip
                   arc.delay[0] = row.numberOrMissing(4);
                   arc.delay[1] = row.numberOrMissing(5);
-                  arc.early[0] = layout == 0 ? row.numberOrMissing(6) : arc.delay[0];
-                  arc.early[1] = layout == 0 ? row.numberOrMissing(7) : arc.delay[1];
+                  arc.early[0] = layout != 1 ? row.numberOrMissing(6) : arc.delay[0];
+                  arc.early[1] = layout != 1 ? row.numberOrMissing(7) : arc.delay[1];
+                  if (layout == 2) {
+                      arc.resistance = row.numberOrMissing(8);
+                      if (arc.resistance < 0.0 || (arc.cell && !std::isnan(arc.resistance))) {
+                          row.error("resistance must be '-' on a cell arc and not negative");
+                      }
+                  }
                   scene.arcs.push_back(std::move(arc));
               });
 
@@ -228,43 +255,21 @@ void readScene(SceneRecord& scene) {
                   }
               });
 
-    readTable(base + "endpoints.tsv", {"pin", "check", "clock", "slack", "required", "arrival"},
-              [&](const Row& row) {
-                  EndpointRecord record;
-                  record.pin = row.text(0);
-                  record.check = row.text(1);
-                  if (std::find(kChecks.begin(), kChecks.end(), record.check) == kChecks.end()) {
-                      row.error("unknown check '" + record.check + "'");
-                  }
-                  record.clock = row.text(2);
-                  record.slack = row.number(3);
-                  record.required = row.number(4);
-                  record.arrival = row.number(5);
-                  scene.endpoints.push_back(std::move(record));
-              });
-
-    readTable(base + "latches.tsv", {"instance", "d", "q", "borrow", "max_borrow"},
-              [&](const Row& row) {
-                  LatchRecord record;
-                  record.instance = row.text(0);
-                  record.d = row.text(1);
-                  record.q = row.text(2);
-                  record.borrow = row.number(3);
-                  record.maxBorrow = row.number(4);
-                  scene.latches.push_back(std::move(record));
-              });
-
-    readTable(base + "violations.tsv", {"pin", "kind", "value", "limit"}, [&](const Row& row) {
-        ViolationRecord record;
-        record.pin = row.text(0);
-        record.kind = row.text(1);
-        if (record.kind != "slew" && record.kind != "cap" && record.kind != "fanout") {
-            row.error("violation kind must be slew, cap or fanout, not '" + record.kind + "'");
-        }
-        record.value = row.number(2);
-        record.limit = row.number(3);
-        scene.violations.push_back(std::move(record));
-    });
+    readRecords(base + "endpoints.tsv", {"pin", "check", "clock", "slack", "required", "arrival"},
+                scene.endpoints, [](const Row& row) {
+                    return EndpointRecord{row.text(0), oneOf(row, 1, kChecks, "check"), row.text(2),
+                                          row.number(3), row.number(4), row.number(5)};
+                });
+    readRecords(base + "latches.tsv", {"instance", "d", "q", "borrow", "max_borrow"},
+                scene.latches, [](const Row& row) {
+                    return LatchRecord{row.text(0), row.text(1), row.text(2), row.number(3),
+                                       row.number(4)};
+                });
+    readRecords(base + "violations.tsv", {"pin", "kind", "value", "limit"}, scene.violations,
+                [](const Row& row) {
+                    return ViolationRecord{row.text(0), oneOf(row, 1, kViolations, "violation kind"),
+                                           row.number(2), row.number(3)};
+                });
 }
 
 }  // namespace
@@ -276,63 +281,35 @@ Snapshot readSnapshot(const std::string& folder, bool withTiming) {
         fail("missing snapshot folder " + folder);
     }
 
-    readTable(folder + "/cells.tsv", {"instance", "master", "status", "dont_touch", "class"},
-              [&](const Row& row) {
-                  CellRecord cell;
-                  cell.name = row.text(0);
-                  cell.master = row.text(1);
-                  cell.status = row.text(2);
-                  cell.dontTouch = row.flag(3);
-                  cell.kind = row.text(4);
-                  if (std::find(kClasses.begin(), kClasses.end(), cell.kind) == kClasses.end()) {
-                      row.error("unknown class '" + cell.kind + "'");
-                  }
-                  std::string status = cell.status;
-                  size_t comma = status.find(',');
-                  std::string base = status.substr(0, comma);
-                  if (base != "PLACED" && base != "FIRM" && base != "LOCKED" && base != "FIXED") {
-                      row.error("unknown placement status '" + cell.status + "'");
-                  }
-                  if (comma != std::string::npos && status.substr(comma + 1) != "KEEP") {
-                      row.error("unknown placement status '" + cell.status + "'");
-                  }
-                  snapshot.cells.push_back(std::move(cell));
-              });
-
-    readTable(folder + "/pins.tsv", {"pin", "instance", "lib_pin", "direction", "net"},
-              [&](const Row& row) {
-                  PinRecord pin;
-                  pin.name = row.text(0);
-                  pin.instance = row.text(1);
-                  pin.libPin = row.text(2);
-                  if (row[3] == "in") {
-                      pin.output = false;
-                  } else if (row[3] == "out") {
-                      pin.output = true;
-                  } else {
-                      row.error("direction must be in or out, not '" + row.text(3) + "'");
-                  }
-                  pin.net = row.text(4);
-                  snapshot.pins.push_back(std::move(pin));
-              });
-
-    readTable(folder + "/nets.tsv",
-              {"net", "driver", "dont_touch", "clock", "wire_cap_slow", "wire_cap_fast", "fanout"},
-              [&](const Row& row) {
-                  NetRecord net;
-                  net.name = row.text(0);
-                  net.driver = row.text(1);
-                  net.dontTouch = row.flag(2);
-                  net.clock = row.flag(3);
-                  net.wireSlow = row.number(4);
-                  net.wireFast = row.number(5);
-                  double fanout = row.number(6);
-                  if (fanout < 0 || fanout != std::floor(fanout)) {
-                      row.error("fanout must be a whole number");
-                  }
-                  net.fanout = static_cast<int>(fanout);
-                  snapshot.nets.push_back(std::move(net));
-              });
+    readRecords(folder + "/cells.tsv", {"instance", "master", "status", "dont_touch", "class"},
+                snapshot.cells, [](const Row& row) {
+                    std::string status = row.text(2);
+                    size_t comma = status.find(',');
+                    std::string base = status.substr(0, comma);
+                    bool known = base == "PLACED" || base == "FIRM" || base == "LOCKED" ||
+                                 base == "FIXED";
+                    if (!known || (comma != std::string::npos && status.substr(comma + 1) != "KEEP")) {
+                        row.error("unknown placement status '" + status + "'");
+                    }
+                    return CellRecord{row.text(0), row.text(1), status, row.flag(3),
+                                      oneOf(row, 4, kClasses, "class")};
+                });
+    readRecords(folder + "/pins.tsv", {"pin", "instance", "lib_pin", "direction", "net"},
+                snapshot.pins, [](const Row& row) {
+                    bool output = oneOf(row, 3, {"in", "out"}, "direction") == "out";
+                    return PinRecord{row.text(0), row.text(1), row.text(2), output, row.text(4)};
+                });
+    readRecords(folder + "/nets.tsv",
+                {"net", "driver", "dont_touch", "clock", "wire_cap_slow", "wire_cap_fast", "fanout"},
+                snapshot.nets, [](const Row& row) {
+                    double fanout = row.number(6);
+                    if (fanout < 0 || fanout != std::floor(fanout)) {
+                        row.error("fanout must be a whole number");
+                    }
+                    return NetRecord{row.text(0),   row.text(1),   row.flag(2),
+                                     row.flag(3),   row.number(4), row.number(5),
+                                     static_cast<int>(fanout)};
+                });
 
     if (!withTiming) {
         return snapshot;
@@ -401,11 +378,11 @@ Settings readSettings(const std::string& runFolder) {
     settings.values = {{"setup_guard_ps", 10},    {"hold_guard_ps", 10},
                        {"model_tolerance_ps", 3}, {"start_tolerance_ps", 1},
                        {"spef_tolerance_pct", 25}, {"spef_mismatch_pct", 1},
-                       {"probe_nets", 2000},      {"probe_percentile", 99},
+                       {"probe_nets", 200},       {"probe_percentile", 99},
                        {"max_passes", 3},         {"max_reroutes", 2},
                        {"scene_jobs", 4},         {"threads", 4},
                        {"remove_buffers", 1},     {"resize", 1},
-                       {"vt_swap", 1}};
+                       {"vt_swap", 1},            {"electrical_guard_pct", 25}};
     std::string path = runFolder + "/settings";
     if (!fileExists(path)) {
         return settings;

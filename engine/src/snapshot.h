@@ -2,6 +2,7 @@
 #pragma once
 
 #include <functional>
+#include <limits>
 #include <map>
 #include <string>
 #include <string_view>
@@ -73,6 +74,7 @@ struct ArcRecord {
     int sense = 0;  // 0 positive, 1 negative, 2 non-unate
     double delay[2] = {0.0, 0.0};  // late
     double early[2] = {0.0, 0.0};
+    double resistance = std::numeric_limits<double>::quiet_NaN();  // kohm, driver to load
 };
 
 struct TimingRecord {

@@ -31,6 +31,7 @@ Design::Design(const Snapshot& snapshot) {
         net.wire[0] = record.wireSlow;
         net.wire[1] = record.wireFast;
         net.fanout = record.fanout;
+        net.startFanout = record.fanout;
         if (!netIndex_.emplace(record.name, static_cast<int>(nets.size())).second) {
             fail(snapshot.folder + "/nets.tsv: net " + record.name + " given twice");
         }
@@ -144,6 +145,13 @@ namespace {
 // Arrival mismatch at a fanin below which the timer and the graph are taken to agree (ps)
 constexpr double kAlignTolerance = 1.0;
 
+// Wire delay below which a load's own slew factor is not fitted (ps)
+constexpr double kFitFloor = 0.5;
+
+// Slew factor of a single-pole wire between 10% and 90% thresholds, used when a scene has
+// no wire long enough to fit one
+const double kSinglePoleFactor = std::log(9.0);
+
 bool isSetupLike(const std::string& check) {
     return check == "setup" || check == "recovery" || check == "clock_gating_setup" ||
            check == "max_delay" || check == "output_setup";
@@ -180,6 +188,7 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
             arc.reference[t] = arc.delay[t];
             arc.earlyReference[t] = arc.early[t];
         }
+        arc.resistance = arcRecord.resistance;
         int index = static_cast<int>(arcs.size());
         fanin[arc.to].push_back(index);
         fanout[arc.from].push_back(index);
@@ -259,6 +268,13 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
         latches.push_back(latch);
     }
     violations = record.violations;
+    startViolation.assign(pinCount, 0);
+    for (const ViolationRecord& violation : violations) {
+        int pin = design.findPin(violation.pin);
+        if (pin >= 0) {
+            startViolation[pin] |= violationBit(violation.kind);
+        }
+    }
 
     // reference point of every difference the engine takes
     referenceSlew = slew;
@@ -275,6 +291,20 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
             for (int t = 0; t < 2; t++) {
                 degrade[load][t] = slew[load][t] - slew[net.driver][t];
             }
+        }
+    }
+    wireSlew.assign(pinCount, {nan, nan});
+    fitSlewFactors();
+    startSlew.assign(pinCount, nan);
+    for (size_t p = 0; p < pinCount; p++) {
+        if (timed[p]) {
+            startSlew[p] = std::max(slew[p][0], slew[p][1]);
+        }
+    }
+    startCap.assign(loads.size(), nan);
+    for (size_t n = 0; n < loads.size(); n++) {
+        if (loads[n].known) {
+            startCap[n] = loads[n].totalCap;
         }
     }
 
@@ -304,6 +334,42 @@ Scene::Scene(const Design& design, const SceneRecord& record) {
         endpoint.current = endpoint.slack;
     }
     recording_ = true;
+}
+
+// A wire degrades its driver's slew roughly as a single pole does: the load's slew is the root
+// sum of squares of the driver's slew and a term in proportion to the wire delay. Each load
+// gets its factor from the timer's own figures, which carry the slew thresholds and the
+// derates, and loads on wires too short to tell take the scene's median.
+void Scene::fitSlewFactors() {
+    const double nan = std::nan("");
+    slewFactor.assign(fanin.size(), {nan, nan});
+    std::array<std::vector<double>, 2> fitted;
+    for (const Arc& arc : arcs) {
+        if (arc.cell || !arc.active) {
+            continue;
+        }
+        for (int t = 0; t < 2; t++) {
+            double delay = arc.delay[t];
+            double driver = slew[arc.from][t];
+            double load = slew[arc.to][t];
+            if (!std::isfinite(delay) || delay < kFitFloor || load < driver) {
+                continue;
+            }
+            double factor = std::sqrt(load * load - driver * driver) / delay;
+            slewFactor[arc.to][t] = factor;
+            fitted[t].push_back(factor);
+        }
+    }
+    for (int t = 0; t < 2; t++) {
+        std::vector<double>& values = fitted[t];
+        if (values.empty()) {
+            typicalSlewFactor[t] = kSinglePoleFactor;
+            continue;
+        }
+        auto middle = values.begin() + static_cast<long>(values.size() / 2);
+        std::nth_element(values.begin(), middle, values.end());
+        typicalSlewFactor[t] = *middle;
+    }
 }
 
 // The graph alone does not give the timer's arrivals: exceptions, clock and mode choices
@@ -567,12 +633,13 @@ void Scene::setActive(int arc, bool active) {
     touch(target.to);
 }
 
-int Scene::addArc(int from, int to, const ArcDelays& delays, bool cell) {
+int Scene::addArc(int from, int to, const ArcDelays& delays, bool cell, double resistance) {
     Arc arc;
     arc.from = from;
     arc.to = to;
     arc.cell = cell;
     arc.sense = 0;
+    arc.resistance = resistance;
     for (int t = 0; t < 2; t++) {
         arc.delay[t] = delays.late[t];
         arc.early[t] = delays.early[t];
@@ -628,9 +695,13 @@ void Scene::addPin() {
     slew.push_back({0.0, 0.0});
     referenceSlew.push_back({0.0, 0.0});
     degrade.push_back({0.0, 0.0});
+    const double nan = std::nan("");
+    wireSlew.push_back({nan, nan});
+    slewFactor.push_back({nan, nan});
+    startSlew.push_back(nan);
+    startViolation.push_back(0);
     model.push_back({-kInfinity, -kInfinity, kInfinity, kInfinity});
     base.push_back({-kInfinity, -kInfinity, kInfinity, kInfinity});
-    const double nan = std::nan("");
     timer.push_back({nan, nan, nan, nan, nan, nan, nan, nan});
     timed.push_back(false);
     endpointsAt.emplace_back();
@@ -640,6 +711,7 @@ void Scene::addPin() {
 void Scene::addNet(const NetLoad& load) {
     loads.push_back(load);
     referenceCap.push_back(load.totalCap);
+    startCap.push_back(std::nan(""));
 }
 
 void Scene::setSlew(int pin, double rise, double fall) {
@@ -652,6 +724,37 @@ void Scene::setDegrade(int pin, double rise, double fall) {
     journal_.push_back({EntryKind::Degrade, pin, {degrade[pin][0], degrade[pin][1], 0, 0}});
     degrade[pin][0] = rise;
     degrade[pin][1] = fall;
+}
+
+uint8_t Scene::violationBit(const std::string& kind) {
+    return kind == "slew" ? 1 : kind == "cap" ? 2 : kind == "fanout" ? 4 : 0;
+}
+
+void Scene::setWireSlew(int pin, double rise, double fall) {
+    journal_.push_back({EntryKind::Wire, pin, {wireSlew[pin][0], wireSlew[pin][1], 0, 0}});
+    wireSlew[pin][0] = rise;
+    wireSlew[pin][1] = fall;
+}
+
+// A fitted factor far from the scene's comes from a wire the single pole describes poorly,
+// such as a load with other slew thresholds, so it is held within a factor of two.
+double Scene::slewFactorOf(int pin, int transition) const {
+    double typical = typicalSlewFactor[transition];
+    double own = slewFactor[pin][transition];
+    if (std::isnan(own)) {
+        return typical;
+    }
+    return std::min(std::max(own, 0.5 * typical), 2.0 * typical);
+}
+
+std::array<double, 2> Scene::loadSlew(int driver, int load) const {
+    std::array<double, 2> value;
+    for (int t = 0; t < 2; t++) {
+        double wire = wireSlew[load][t];
+        value[t] = std::isnan(wire) ? slew[driver][t] + degrade[load][t]
+                                    : std::hypot(slew[driver][t], wire);
+    }
+    return value;
 }
 
 void Scene::setCap(int net, double cap) {
@@ -697,6 +800,10 @@ void Scene::rollback(size_t mark) {
         case EntryKind::Degrade:
             degrade[entry.index][0] = entry.values[0];
             degrade[entry.index][1] = entry.values[1];
+            break;
+        case EntryKind::Wire:
+            wireSlew[entry.index][0] = entry.values[0];
+            wireSlew[entry.index][1] = entry.values[1];
             break;
         case EntryKind::Cap:
             loads[entry.index].totalCap = entry.values[0];

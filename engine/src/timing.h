@@ -6,6 +6,7 @@
 #include <array>
 #include <cstdint>
 #include <functional>
+#include <limits>
 #include <string>
 #include <unordered_map>
 #include <vector>
@@ -38,6 +39,8 @@ struct Net {
     bool clock = false;
     double wire[2] = {0.0, 0.0};  // slow, fast
     int fanout = 0;
+    int startFanout = 0;
+    bool rerouted = false;  // its pins change, so replay routes it again
 };
 
 class Design {
@@ -79,6 +82,7 @@ struct Arc {
     double reference[2] = {0.0, 0.0};  // the timer's delay, or the delay it was added with
     double earlyReference[2] = {0.0, 0.0};
     double offset[4] = {0.0, 0.0, 0.0, 0.0};  // max rise, max fall, min rise, min fall
+    double resistance = std::numeric_limits<double>::quiet_NaN();  // net arcs, kohm
 };
 
 // Late and early delay of an arc, rise then fall
@@ -135,6 +139,15 @@ public:
     std::vector<std::array<double, 2>> slew;
     std::vector<std::array<double, 2>> referenceSlew;  // the timer's
     std::vector<std::array<double, 2>> degrade;        // load slew over its driver's
+    // Wire term of a load whose wire the engine changed: its slew is the root sum of squares
+    // of the driver's slew and this term. NaN keeps the load on its degradation.
+    std::vector<std::array<double, 2>> wireSlew;
+    std::vector<std::array<double, 2>> slewFactor;  // wire term over wire delay, NaN unknown
+    std::array<double, 2> typicalSlewFactor = {0.0, 0.0};
+    std::vector<double> startSlew;  // per pin, the worse transition at the start
+    std::vector<double> startCap;   // per net
+    std::vector<uint8_t> startViolation;  // per pin, the kinds the start broke there
+    static uint8_t violationBit(const std::string& kind);
     std::vector<double> referenceCap;                  // per net, the timer's
     std::vector<std::array<double, 4>> model;  // max rise, max fall, min rise, min fall
     std::vector<std::array<double, 4>> base;
@@ -154,12 +167,16 @@ public:
     void commit() { journal_.clear(); }
     void setDelay(int arc, const ArcDelays& delays);
     void setActive(int arc, bool active);
-    int addArc(int from, int to, const ArcDelays& delays, bool cell = false);
+    int addArc(int from, int to, const ArcDelays& delays, bool cell = false,
+               double resistance = std::numeric_limits<double>::quiet_NaN());
     ArcDelays delays(int arc) const;
     void addPin();
     void addNet(const NetLoad& load);
     void setSlew(int pin, double rise, double fall);
     void setDegrade(int pin, double rise, double fall);
+    void setWireSlew(int pin, double rise, double fall);
+    std::array<double, 2> loadSlew(int driver, int load) const;
+    double slewFactorOf(int pin, int transition) const;
     void setCap(int net, double cap);
     void setShift(int endpoint, double rise, double fall);
 
@@ -173,7 +190,7 @@ public:
     double arrivalChange(int pin, bool late) const;
 
 private:
-    enum class EntryKind : uint8_t { Model, Delay, Active, Added, Slew, Cap, Shift, Degrade };
+    enum class EntryKind : uint8_t { Model, Delay, Active, Added, Slew, Cap, Shift, Degrade, Wire };
     struct Entry {
         EntryKind kind;
         int index;
@@ -188,6 +205,7 @@ private:
     void touch(int pin);
     bool recompute(int pin);
     void alignToTimer();
+    void fitSlewFactors();
 };
 
 }  // namespace recoup

@@ -46,6 +46,14 @@ set(ENGINE_CASES
   arcs_seven_columns
   latch_borrow_ends
   align_less_credit
+  chain_merge_refused
+  chain_merge_allowed
+  chain_merge_check_pass
+  merged_fanout
+  merged_slew
+  merged_cap
+  merged_liberty
+  merged_ok
 )
 
 foreach(case IN LISTS ENGINE_CASES)

@@ -71,7 +71,7 @@ These cases time their cells with late and early delays that differ from the tab
 
 | case | what it shows |
 |---|---|
-| `latch_borrow_ends` | a buffer removal brings D of a latch that borrows 16.3 ps in 28.3 ps earlier. D reads the 12 ps by which it now arrives before the latch opens, and the flop behind Q gains only the 16.3 ps borrow |
+| `latch_borrow_ends` | a buffer removal brings D of a latch that borrows 16.3 ps in 18.97 ps earlier, counting the first wire's resistance into the merged load. D reads the 2.67 ps by which it now arrives before the latch opens, and the flop behind Q gains only the 16.3 ps borrow |
 | `align_less_credit` | a NAND input on a path with more reconvergence credit is slowed by 12 ps. With 35 ps more slack than the NAND output the endpoint does not move, and with 6 ps more it loses the 6 ps excess |
 
 ## Misprediction cases
@@ -88,3 +88,20 @@ Each of these cases has two hand-timed paths (u0 and u1 in front of f1/D, u3 or 
 ## Generated cases
 
 `no_batch_limit_300/run/` is written by `no_batch_limit_300/make_case.py` from one hand-timed path, repeated 300 times. `guards_percentile/run/` and `guards_timed_moves/run/` are written by the `make_case.py` beside them. The misprediction cases keep their hand-timed files in `base/`, and their `make_case.py` copies those into `run/` and adds the 120 paths. The script that adds them sits in `misprediction_held_cone/`, and `misprediction_covered` starts from that case's `base/` with other predictions at f1/D and 6 ps of probe noise. Run a script again after changing it, or after changing a `base/` it reads.
+
+`chain_merge_refused/make_case.py` writes the `run/` folders of the three `chain_merge_*` cases from one buffer chain below a driver, with the shared tables of `tables.py`. The `run/` folders of the five `merged_*` cases are written by `merged_ok/make_case.py`, which times its own snapshots with Elmore wire delays and writes a small library of a strong inverter and buffer (`tiny7_big`) beside them.
+
+## Merged-net cases
+
+A removal moves every load of the buffer's output net onto its input net. These cases check that the merged net is held to its slew, capacitance and fanout limits, with the first wire's resistance driving the second net's capacitance.
+
+| case | what it shows |
+|---|---|
+| `chain_merge_refused` | removals in a chain whose merged net would break the limits are refused with reason `slew`, `cap` or `fanout` |
+| `chain_merge_allowed` | the same chain with limits that allow the merge: every removal is applied |
+| `chain_merge_check_pass` | a check pass that finds a merged net over its allowance undoes and holds the removals and the driver move on it |
+| `merged_fanout` | a driver with 29 loads and a chain below it whose removal would take the net over `max_fanout` 32: each removal is refused with `fanout`, and of two that fit alone but not together only one is applied |
+| `merged_slew` | a weak driver on a resistive first wire: the lumped model reads 58 ps against a 90 ps limit, the far loads see about 178 ps, so the removal is refused with `slew`; with 0.5 kohm it is applied |
+| `merged_cap` | 12 fF on the merged net against a 10 fF limit from the SDC, or from the SDC and Liberty: refused with `cap`; a 5 fF control is applied |
+| `merged_liberty` | no limit in `loads.tsv`: the driver's Liberty limits refuse a 556 ps slew and a 12 fF load |
+| `merged_ok` | the same shapes with loose limits: all seven removals are applied |
