@@ -53,11 +53,43 @@ proc recoup::format_value {value {digits 1}} {
     return [format %.${digits}f $value]
 }
 
-proc recoup::write_report {run good reroutes rounds stage_times status} {
+# Rows of a settle round's file, empty when the engine wrote none
+proc recoup::settle_rows {run round file} {
+    set path $run/settle/$round/$file
+    if {![file exists $path]} {
+        return {}
+    }
+    return [recoup::tsv_rows $path]
+}
+
+# Counts by kind, as "setup 2, hold 1"
+proc recoup::count_words {words} {
+    set counts [dict create]
+    foreach word $words {
+        dict incr counts $word
+    }
+    return [join [lmap {word count} $counts {string cat $word " " $count}] {, }]
+}
+
+proc recoup::version_name {version} {
+    set name "settle round [dict get $version round] on reroute [dict get $version reroute]"
+    if {[dict get $version in_place] ne ""} {
+        set swaps [llength [dict get [recoup::load_change_list [dict get $version in_place]] changes]]
+        append name " with $swaps [expr {$swaps == 1 ? "swap" : "swaps"}] in place"
+    }
+    return $name
+}
+
+proc recoup::write_report {run good versions reroutes stage_times status} {
     set out $run/result
     set lines {}
     lassign [split [lindex [recoup::read_lines $run/start.txt] 0] \t] design checksum
     lappend lines "recoup report for $design" ""
+    if {[dict get $good round] eq "-"} {
+        lappend lines "Written: the start, unchanged, because no settled version met every bar" ""
+    } else {
+        lappend lines "Written: [recoup::version_name $good]" ""
+    }
 
     # Leakage and Vt mix
     set before [recoup::leakage_figures $run/work/leakage_start.tsv]
@@ -134,31 +166,80 @@ proc recoup::write_report {run good reroutes rounds stage_times status} {
     dict for {instance change} $final_list {
         dict incr kinds [lindex $change 0]
     }
-    lappend lines "  final list: [llength [dict keys $final_list]] changes\
-                   ([join [lmap {kind count} $kinds {string cat $kind " " $count}] {, }])" ""
+    set summary "  final list: [dict size $final_list] changes"
+    if {[dict size $kinds] > 0} {
+        append summary " ([join [lmap {kind count} $kinds {string cat $kind " " $count}] {, }])"
+    }
+    lappend lines $summary ""
 
     # Settling and time
-    lappend lines "Settling: [expr {$rounds + 1}] rounds, $reroutes reroutes" ""
+    lappend lines "Settling: [llength $versions] rounds, $reroutes reroutes"
+    foreach version $versions {
+        set round [dict get $version round]
+        set actions [llength [recoup::settle_rows $run $round actions.tsv]]
+        set failing [llength [recoup::settle_rows $run $round failing.tsv]]
+        switch -- [dict get $version status] {
+            0 {
+                set outcome [expr {[dict get $version unchanged] ? "every bar holds"
+                                   : "repaired in place, nothing predicted to fail after it"}]
+            }
+            3 { set outcome "restores need a reroute" }
+            default { set outcome "failures left that the engine cannot repair" }
+        }
+        lappend lines "  [recoup::version_name $version]: $actions actions, $failing still failing, $outcome"
+    }
+    set timing_restores 0
+    set electrical_restores 0
+    foreach version $versions {
+        foreach row [recoup::settle_rows $run [dict get $version round] actions.tsv] {
+            lassign $row instance action reason
+            if {$action ne "restored"} {
+                continue
+            }
+            if {$reason in {slew cap fanout}} {
+                incr electrical_restores
+            } else {
+                incr timing_restores
+            }
+        }
+    }
+    lappend lines "Settling restores: $timing_restores for timing (setup, hold),\
+                   $electrical_restores electrical (slew, cap, fanout)"
+    lappend lines ""
     lappend lines "Time per stage (s)"
     dict for {stage spent} $stage_times {
         lappend lines [format "  %-12s %8.0f" $stage $spent]
     }
     lappend lines ""
 
-    # Bars still failing
-    set failing_file ""
-    if {[dict get $good round] ne "-"} {
-        set failing_file $run/settle/[dict get $good round]/failing.tsv
-    } else {
-        set failing_file [lindex [lsort -dictionary [glob -nocomplain $run/settle/*/failing.tsv]] end]
-    }
+    # Outcome, and what failed where the start was written
     if {$status == 0} {
         lappend lines "Every bar holds in the tool's own timing."
     } else {
-        lappend lines "Bars still failing (the start was written):"
-        if {$failing_file ne "" && [file exists $failing_file]} {
-            foreach row [recoup::tsv_rows $failing_file] {
-                lappend lines "  [join $row { }]"
+        lappend lines "No settled version met every bar, so the start was written in their place:" \
+            "result/changes.txt lists no change, and the database, DEF and netlist are the start's." \
+            "Failing versions, with what still failed after each round's own repairs" \
+            "(settle/R/failing.tsv) or, where nothing did, what the round repaired in place:"
+        foreach version $versions {
+            set round [dict get $version round]
+            set failing [recoup::settle_rows $run $round failing.tsv]
+            set actions [recoup::settle_rows $run $round actions.tsv]
+            if {[llength $failing] > 0} {
+                lappend lines "  [recoup::version_name $version]:\
+                               [recoup::count_words [lmap row $failing {lindex $row 2}]] still failing"
+                foreach row [lrange $failing 0 4] {
+                    lassign $row scene pin check slack limit
+                    lappend lines "    $scene $pin $check slack $slack limit $limit"
+                }
+            } elseif {[llength $actions] == 0} {
+                lappend lines "  [recoup::version_name $version]: the engine named no failure"
+            } else {
+                lappend lines "  [recoup::version_name $version]:\
+                               [recoup::count_words [lmap row $actions {lindex $row 2}]] repaired in place"
+                foreach row [lrange $actions 0 4] {
+                    lassign $row instance action reason endpoint
+                    lappend lines "    $instance $action for $reason at $endpoint"
+                }
             }
         }
     }

@@ -1,6 +1,7 @@
 # The recoup command: checks, passes, reroute, settling and the result
 
 namespace eval recoup {
+    variable version 1.0
     variable root [file dirname [file dirname [file normalize [info script]]]]
     variable stage_times {}
 }
@@ -476,6 +477,13 @@ proc recoup::change_map {path} {
     return $map
 }
 
+# Equal change lists, whatever their order
+proc recoup::same_changes {first second} {
+    set first [recoup::change_map $first]
+    set second [recoup::change_map $second]
+    return [expr {[lsort -stride 2 -index 0 $first] eq [lsort -stride 2 -index 0 $second]}]
+}
+
 # Returns the swaps that take the database written with the base list to the
 # wanted list, or "reroute" when a change moves a pin.
 proc recoup::in_place_delta {base_list wanted_list run} {
@@ -599,8 +607,9 @@ proc recoup::main {arguments} {
             run { recoup::run_command [lrange $arguments 1 end] }
             check { recoup::check_command [lrange $arguments 1 end] }
             replay { recoup::replay_command [lrange $arguments 1 end] }
+            --version { recoup::version_command [lrange $arguments 1 end] }
             default {
-                recoup::usage_error "usage: recoup run|check|replay ... (got \"$command\")"
+                recoup::usage_error "usage: recoup run|check|replay ..., or recoup --version (got \"$command\")"
             }
         }
     } result options]
@@ -616,6 +625,15 @@ proc recoup::main {arguments} {
         catch {recoup::write_file $::recoup::error_file "recoup: error: $result\n"}
     }
     return [expr {$input_error ? 2 : 3}]
+}
+
+proc recoup::version_command {arguments} {
+    variable version
+    if {[llength $arguments] > 0} {
+        recoup::usage_error "--version takes no arguments"
+    }
+    puts "recoup $version"
+    return 0
 }
 
 proc recoup::stage_folder {} {
@@ -807,7 +825,7 @@ proc recoup::run_command {arguments} {
         if {![file exists $list]} {
             recoup::abort "engine plan $pass wrote no change list"
         }
-        set converged [expr {$last_list ne "" && [recoup::change_map $list] eq [recoup::change_map $last_list]}]
+        set converged [expr {$last_list ne "" && [recoup::same_changes $list $last_list]}]
         set last_list $list
         if {$pass == $passes - 1 || ($converged && $probe_seen)} {
             break
@@ -820,7 +838,10 @@ proc recoup::run_command {arguments} {
         recoup::abort "noise probe: [recoup::job_message $probe]"
     }
 
-    # Reroute and settling
+    # Reroute and settling. A round passes only when the engine leaves its
+    # list as timed: repairs it makes in place, even with nothing predicted
+    # to fail after them, are timed in one more round before they can be
+    # written.
     set max_reroutes [expr {max(1, int([dict get $settings max_reroutes]))}]
     set reroutes 0
     set reroute_dir [recoup::reroute $run $last_list $reroutes "" $settings]
@@ -829,20 +850,28 @@ proc recoup::run_command {arguments} {
     set wanted $last_list
     set round 0
     set good ""
+    set versions {}
     set final_status 1
     while {1} {
         set in_place [recoup::settle_snapshot $run $round $reroute_dir $base_list $wanted $settings]
         recoup::timed settle {
             set status [recoup::engine $run settle $round]
         }
-        set version [dict create database $reroute_dir/result.odb in_place $in_place list $wanted round $round]
-        if {$status == 0} {
+        set next $run/settle/$round/changes.txt
+        if {![file exists $next]} {
+            recoup::abort "engine settle $round wrote no change list"
+        }
+        set unchanged [recoup::same_changes $next $wanted]
+        set version [dict create database $reroute_dir/result.odb in_place $in_place list $wanted \
+                         round $round reroute [file tail $reroute_dir] status $status unchanged $unchanged]
+        lappend versions $version
+        if {$status == 0 && $unchanged} {
             set good $version
             set final_status 0
             break
         }
-        set next $run/settle/$round/changes.txt
-        if {![file exists $next] || $round >= $max_reroutes + 2} {
+        if {$round >= $max_reroutes + 2} {
+            recoup::log "settle round $round was the last one allowed"
             break
         }
         set delta [recoup::in_place_delta $base_list $next $run]
@@ -854,19 +883,20 @@ proc recoup::run_command {arguments} {
             set reroute_dir [recoup::reroute $run $next $reroutes $reroute_dir/result.odb $settings]
             incr reroutes
             set base_list $next
-        } elseif {[recoup::change_map $next] eq [recoup::change_map $wanted]} {
+        } elseif {$unchanged} {
             break
         }
         set wanted $next
         incr round
     }
 
-    # The best version that met every bar, or the start
+    # The loop stops at the first version that passes, so when none did the
+    # best version that met every bar is the start.
     if {$good eq ""} {
         recoup::log "no settled version met every bar, writing the start"
         set empty $run/work/empty_changes.txt
         recoup::write_changes $empty $design $checksum {}
-        set good [dict create database $run/work/start.odb in_place "" list $empty round -]
+        set good [dict create database $run/work/start.odb in_place "" list $empty round - reroute -]
     }
     recoup::timed write {
         recoup::write_result $run [dict get $good database] [dict get $good in_place] [dict get $good list]
@@ -875,7 +905,7 @@ proc recoup::run_command {arguments} {
             [expr {int([dict get $settings scene_jobs])}]
     }
     dict set stage_times total [expr {([clock milliseconds] - $started) / 1000.0}]
-    recoup::write_report $run $good $reroutes $round $stage_times $final_status
+    recoup::write_report $run $good $versions $reroutes $stage_times $final_status
     recoup::log "result in $run/result, exit status $final_status"
     return $final_status
 }

@@ -132,23 +132,88 @@ else
     fail merged_parasitics "$(grep -E '^(FAIL|Error)' "$work/merge.log" | head -1)"
 fi
 
-# The pass loop end to end with the stand-in engine and a fixed change list
+# The pass loop end to end with the stand-in engine and a fixed change list. Its
+# first settle round undoes a swap in place and reports nothing left failing, so
+# the list is timed once more and that version is written.
+standin=$root/tests/cases/standin
 expand "$cases/good.tcl" "$work/standin.tcl"
 printf 'scene_jobs 3\nthreads 1\nmax_passes 2\n' > "$work/standin.settings"
-RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$root/tests/cases/standin/gcd_changes.txt \
+RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$standin/gcd_changes.txt \
+    RECOUP_STANDIN_SETTLE=$standin/settle_repair.txt \
     "$recoup" run --inputs "$work/standin.tcl" --settings "$work/standin.settings" --out "$work/standin" \
     > "$work/standin.log" 2>&1
 status=$?
 missing=""
 for file in snap/0/cells.tsv snap/0/nets.tsv snap/1/scene_func_WC/timing.tsv pass/0/changes.txt \
-            result/changes.txt result/netlist.v result/result.def result/result.odb result/report.txt \
-            result/candidates.tsv; do
+            settle/1/snap/scene_func_WC/endpoints.tsv result/changes.txt result/netlist.v \
+            result/result.def result/result.odb result/report.txt result/candidates.tsv; do
     [ -s "$work/standin/$file" ] || missing="$missing $file"
 done
-if [ $status -le 1 ] && [ -z "$missing" ]; then
-    pass standin_run
-else
+changes() { grep -v '^#' "$1" | sort; }
+if [ $status -ne 0 ] || [ -n "$missing" ]; then
     fail standin_run "exit status $status, missing:$missing ($(grep 'recoup: error' "$work/standin.log"))"
+elif [ "$(changes "$work/standin/result/changes.txt")" != "$(changes "$standin/settle_undo.txt")" ]; then
+    fail standin_run "result/changes.txt is not the list timed in settle round 1"
+elif ! grep -qx "Written: settle round 1 on reroute 0 with 1 swap in place" "$work/standin/result/report.txt"; then
+    fail standin_run "report does not name settle round 1 as written"
+else
+    pass standin_run
+fi
+
+# No settled version meets every bar: the start is written with an empty list.
+# Round 0 repairs in place, round 1 restores the removal (second reroute) and
+# round 2, the last, still fails.
+run=$work/fallback
+printf 'scene_jobs 3\nthreads 1\nmax_passes 1\nmax_reroutes 2\n' > "$work/fallback.settings"
+RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$standin/gcd_changes.txt \
+    RECOUP_STANDIN_SETTLE=$standin/settle_fail.txt \
+    "$recoup" run --inputs "$work/standin.tcl" --settings "$work/fallback.settings" --out "$run" \
+    > "$work/fallback.log" 2>&1
+status=$?
+RECOUP_TEST_DB=$block/6_final.odb RECOUP_TEST_OUT=$work/fallback_start \
+    openroad -no_init -no_splash -exit "$root/tests/tcl/block_dump.tcl" > "$work/fallback_start.log" 2>&1
+RECOUP_TEST_DB=$run/result/result.odb RECOUP_TEST_OUT=$work/fallback_result \
+    openroad -no_init -no_splash -exit "$root/tests/tcl/block_dump.tcl" > "$work/fallback_result.log" 2>&1
+report=$run/result/report.txt
+first=$(sed -n 3p "$run/settle/2/failing.tsv" 2>/dev/null | cut -f1-3 | tr '\t' ' ')
+problem=""
+for file in settle/2/failing.tsv reroute/1/result.odb result/changes.txt result/result.def result/netlist.v \
+            result/report.txt; do
+    [ -s "$run/$file" ] || problem="$problem missing $file;"
+done
+for file in fallback_start fallback_result; do
+    grep -q '^ok: ' "$work/$file.log" || problem="$problem $file dump failed;"
+done
+[ $status -eq 1 ] || problem="$problem exit status $status, expected 1 ($(grep 'recoup: error' "$work/fallback.log"));"
+[ -z "$(grep -v '^#' "$run/result/changes.txt" 2>/dev/null)" ] || problem="$problem result/changes.txt is not empty;"
+[ "$(sed -n 2p "$run/result/changes.txt" 2>/dev/null)" = "# start $(tr '\t' ' ' < "$run/start.txt" 2>/dev/null)" ] \
+    || problem="$problem result/changes.txt does not name the start;"
+cmp -s "$work/fallback_start.cells" "$work/fallback_result.cells" \
+    || problem="$problem masters or placement differ from the start;"
+cmp -s "$work/fallback_start.def" "$run/result/result.def" || problem="$problem result.def differs from the start's;"
+cmp -s "$work/fallback_start.v" "$run/result/netlist.v" || problem="$problem netlist.v differs from the start's;"
+for line in "Written: the start, unchanged, because no settled version met every bar" \
+            "No settled version met every bar, so the start was written in their place:" \
+            "  settle round 0 on reroute 0: setup 1 repaired in place" \
+            "  settle round 1 on reroute 0 with 1 swap in place: setup 2 still failing" \
+            "  settle round 2 on reroute 1: setup 2 still failing"; do
+    grep -qxF -- "$line" "$report" 2>/dev/null || problem="$problem report lacks '$line';"
+done
+if [ -z "$first" ] || ! grep -qF -- "    $first slack" "$report" 2>/dev/null; then
+    problem="$problem report does not name the first failing endpoint '$first';"
+fi
+if [ -z "$problem" ]; then
+    pass fallback_to_start
+else
+    fail fallback_to_start "$problem"
+fi
+
+# Version
+if [ "$("$recoup" --version 2>&1)" = "recoup 1.0" ] \
+   && "$recoup" 2>&1 | grep -q 'usage: .*recoup --version'; then
+    pass version
+else
+    fail version "got '$("$recoup" --version 2>&1)'"
 fi
 
 echo "$passed passed, $failed failed"

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Stand-in for recoup-engine: plans a fixed change list and settles with a second one when given
+# Stand-in for recoup-engine: plans a fixed change list and settles by a script of rounds
 
 set here [file dirname [file normalize [info script]]]
 source $here/../../tcl/common.tcl
@@ -61,19 +61,86 @@ switch -- $command {
     settle {
         set out $run/settle/$index
         file mkdir $out
-        set status 0
-        if {$index == 0 && [info exists env(RECOUP_STANDIN_SETTLE)]} {
-            set handle [open $env(RECOUP_STANDIN_SETTLE)]
-            set changes [lsearch -all -inline -not [split [read $handle] \n] {}]
-            close $handle
-            set status 3
+
+        # The last list, as the engine finds it
+        set last ""
+        for {set round [expr {$index - 1}]} {$round >= 0} {incr round -1} {
+            if {[file exists $run/settle/$round/changes.txt]} {
+                set last $run/settle/$round/changes.txt
+                break
+            }
         }
+        if {$last eq ""} {
+            set last [lindex [lsort -dictionary [glob $run/pass/*/changes.txt]] end]
+        }
+        set handle [open $last]
+        set changes [lsearch -all -inline -regexp -not [split [read $handle] \n] {^(#|$)}]
+        close $handle
+        set before $changes
+
+        # Rounds of the script: ROUND STATUS LIST, where LIST "-" keeps the last list
+        set status 0
+        if {[info exists env(RECOUP_STANDIN_SETTLE)]} {
+            set script $env(RECOUP_STANDIN_SETTLE)
+            set handle [open $script]
+            foreach line [split [read $handle] \n] {
+                if {[string index $line 0] ne "#" && [llength $line] == 3 && [lindex $line 0] == $index} {
+                    set status [lindex $line 1]
+                    if {[lindex $line 2] ne "-"} {
+                        set list_file [open [file join [file dirname $script] [lindex $line 2]]]
+                        set changes [lsearch -all -inline -not [split [read $list_file] \n] {}]
+                        close $list_file
+                    }
+                }
+            }
+            close $handle
+        }
+
         set list [open $out/changes.txt w]
         puts $list "# recoup change list 1\n# start $design $checksum"
-        puts $list [join $changes \n]
+        if {[llength $changes] > 0} {
+            puts $list [join $changes \n]
+        }
         close $list
-        close [header $out/actions.tsv {instance action reason endpoint}]
-        close [header $out/failing.tsv {scene pin check slack limit}]
+        set before [lmap change $before {join $change " "}]
+        set changes [lmap change $changes {join $change " "}]
+
+        # A failing round names the worst setup endpoints of its snapshot
+        set worst {}
+        foreach dir [glob -types d -directory $run/settle/$index/snap scene_*] {
+            set rows [open $dir/endpoints.tsv]
+            gets $rows
+            gets $rows
+            while {[gets $rows line] >= 0} {
+                lassign [split $line \t] pin check clock slack
+                if {$check eq "setup" && $slack ne "-"} {
+                    lappend worst [list [string range [file tail $dir] 6 end] $pin $check $slack]
+                }
+            }
+            close $rows
+        }
+        set failing [header $out/failing.tsv {scene pin check slack limit}]
+        if {$status != 0} {
+            foreach row [lrange [lsort -real -index 3 $worst] 0 1] {
+                lassign $row scene pin check slack
+                puts $failing [join [list $scene $pin $check $slack [expr {$slack + 10.0}]] \t]
+            }
+        }
+        close $failing
+
+        set actions [header $out/actions.tsv {instance action reason endpoint}]
+        set endpoint [lindex [lsort -real -index 3 $worst] 0 1]
+        foreach change $before {
+            if {$change ni $changes} {
+                puts $actions "[lindex $change 1]\tundone\tsetup\t$endpoint"
+            }
+        }
+        foreach change $changes {
+            if {$change ni $before} {
+                puts $actions "[lindex $change 1]\trestored\tsetup\t$endpoint"
+            }
+        }
+        close $actions
         exit $status
     }
     default {
