@@ -2,7 +2,8 @@
 # Bars of a recoup result against its start and null run
 
 proc usage {} {
-    puts stderr "usage: compare.tcl JUDGE_DIR --leakage-pct N \[--baseline FIGURES_DIR\] \[--agreement-ps N\]"
+    puts stderr "usage: compare.tcl JUDGE_DIR --leakage-pct N \[--baseline FIGURES_DIR\] \[--agreement-ps N\]\
+        \[--left-out CHECK=REASON ...\]"
     exit 2
 }
 
@@ -13,11 +14,18 @@ set judge [lindex $argv 0]
 set leakage_pct ""
 set baseline ""
 set agreement_ps 1.0
+set left_out [dict create]
 foreach {option value} [lrange $argv 1 end] {
     switch -- $option {
         --leakage-pct { set leakage_pct $value }
         --baseline { set baseline $value }
         --agreement-ps { set agreement_ps $value }
+        --left-out {
+            if {![regexp {^(drc|lvs|grid|macros|antenna)=(.+)$} $value -> check reason]} {
+                usage
+            }
+            dict set left_out $check $reason
+        }
         default { usage }
     }
 }
@@ -33,6 +41,11 @@ proc bar {name where start result limit ok {note ""}} {
         incr ::failed
     }
     lappend ::rows [list $name $where $start $result $limit [expr {$ok ? "PASS" : "FAIL"}] $note]
+}
+
+# Rows that decide nothing: NOTE for the record, N/A for a check with nothing to judge
+proc record {verdict name where start result limit note} {
+    lappend ::rows [list $name $where $start $result $limit $verdict $note]
 }
 
 # A problem reading the inputs is a failed row of its own, never a pass.
@@ -358,7 +371,9 @@ if {[dict exists $reports start] && [dict exists $reports result]} {
         }
         set items [dict get $after $check]
         set bad [failing $items]
-        set states [lsort -unique [lmap {item entry} $items {lindex $entry 0}]]
+        set states [lsort -unique [lmap {item entry} $items {
+            expr {[lindex $entry 0] eq "note" ? [continue] : [lindex $entry 0]}
+        }]]
         if {$check in {equiv frozen}} {
             # Both compare the result with the start, so the start's own row means nothing here.
             set ok [expr {[llength $bad] == 0 && "pass" in $states}]
@@ -391,6 +406,246 @@ if {[dict exists $reports start] && [dict exists $reports result]} {
         bar routing markers $count_before $count_after "at most $count_before" \
             [expr {$count_after <= $count_before}]
     }
+}
+
+# DRC, LVS, supply grid, macros and antennas against the start
+
+proc read_drc {path} {
+    if {![file readable $path]} {
+        error "missing $path"
+    }
+    set handle [open $path]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne "# recoup drc 1"} {
+        error "$path: not a DRC table"
+    }
+    if {[lindex $lines end] ne "# end"} {
+        error "$path: cut short (no end line)"
+    }
+    set table [dict create die {} windows {} markers {}]
+    foreach line [lrange $lines 1 end-1] {
+        set fields [split $line \t]
+        lassign $fields kind name value detail
+        set box [expr {$kind eq "window" ? $detail : $value}]
+        if {[llength $fields] != 4 || $kind ni {die window marker} || ($kind ne "die" && [llength $box] != 4)} {
+            error "$path: unparsed line: $line"
+        }
+        switch -- $kind {
+            die { dict set table die [list $name $value] }
+            window { dict set table windows $name $detail }
+            marker { dict lappend table markers [list $name $value] }
+        }
+    }
+    if {[dict get $table die] eq "" || [dict size [dict get $table windows]] == 0} {
+        error "$path: no die or no window"
+    }
+    return $table
+}
+
+proc touches {box other} {
+    lassign $box left bottom right top
+    lassign $other other_left other_bottom other_right other_top
+    expr {$right >= $other_left && $left <= $other_right && $top >= $other_bottom && $bottom <= $other_top}
+}
+
+# signoff's item text "N things: first, second and M more", split at the commas outside brackets
+proc offenders {text} {
+    if {![regexp {^([0-9]+) } $text -> count]} {
+        return [list "" {} 0]
+    }
+    set listed {}
+    set complete 1
+    set colon [string first ": " $text]
+    if {$colon >= 0} {
+        set rest [string range $text [expr {$colon + 2}] end]
+        if {[regexp {^(.*) and [0-9]+ more$} $rest -> rest]} {
+            set complete 0
+        }
+        set depth 0
+        set current ""
+        foreach char [split $rest ""] {
+            if {$char in {( [ \{}} {
+                incr depth
+            } elseif {$char in {) ] \}}} {
+                incr depth -1
+            }
+            if {$char eq "," && $depth == 0} {
+                lappend listed [string trim $current]
+                set current ""
+            } else {
+                append current $char
+            }
+        }
+        lappend listed [string trim $current]
+    }
+    return [list $count $listed $complete]
+}
+
+# Why a check could not run, or nothing
+proc unrun {items} {
+    set why ""
+    foreach {item entry} $items {
+        if {[lindex $entry 0] ne "error"} {
+            continue
+        }
+        if {$item ne "*"} {
+            return "$item: [lindex $entry 1]"
+        }
+        set why "the check ended in an error"
+    }
+    return $why
+}
+
+# What the judged database fails that the start does not. A DRC rule is compared marker by marker,
+# and a marker outside every window of the start's sample counts as new, since the start was not
+# checked there. Other items are compared by name, then by count and by the places or names listed.
+proc findings {check before after drc_before drc_after} {
+    set found {}
+    foreach item [failing $after] {
+        set text [lindex [dict get $after $item] 1]
+        if {$check eq "drc" && [string match rule/* $item]} {
+            set rule [string range $item 5 end]
+            set known [lmap marker [dict get $drc_before markers] {
+                expr {[lindex $marker 0] eq $rule ? [lindex $marker 1] : [continue]}
+            }]
+            set markers 0
+            foreach marker [dict get $drc_after markers] {
+                lassign $marker name box
+                if {$name ne $rule} {
+                    continue
+                }
+                incr markers
+                if {$box in $known} {
+                    continue
+                }
+                set sampled 0
+                foreach window [dict values [dict get $drc_before windows]] {
+                    if {[touches $box $window]} {
+                        set sampled 1
+                        break
+                    }
+                }
+                lappend found "$item at $box[expr {$sampled ? "" : " (outside the start's windows)"}]"
+            }
+            if {$markers == 0} {
+                lappend found "$item with no marker listed: $text"
+            }
+            continue
+        }
+        if {![dict exists $before $item] || [lindex [dict get $before $item] 0] ni {fail error}} {
+            lappend found "$item: $text"
+            continue
+        }
+        lassign [offenders $text] count listed
+        lassign [offenders [lindex [dict get $before $item] 1]] count_before listed_before complete_before
+        if {$count eq "" || $count_before eq "" || $count > $count_before} {
+            lappend found "$item: $text (start: [lindex [dict get $before $item] 1])"
+            continue
+        }
+        if {$complete_before} {
+            foreach name $listed {
+                if {$name ni $listed_before} {
+                    lappend found "$item: $name"
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set drc_tables [dict create]
+set drc_unread [dict create]
+foreach run $runs {
+    if {[catch {dict set drc_tables $run [read_drc [file join $judge $run drc.tsv]]} message]} {
+        dict set drc_unread $run $message
+    }
+}
+
+proc stock_markers {run} {
+    if {![dict exists $::reports $run figure drc_stock_markers]} {
+        return ?
+    }
+    lindex [dict get $::reports $run figure drc_stock_markers] 1
+}
+
+foreach target {result null} {
+    if {![dict exists $reports start] || ![dict exists $reports $target]} {
+        continue
+    }
+    foreach check {drc lvs grid macros antenna} {
+        if {[dict exists $left_out $check]} {
+            record SKIPPED $check $target - - - "left out of this judge: [dict get $left_out $check]"
+            continue
+        }
+        set limit [expr {$check eq "drc" ? "no item or marker the start lacks" : "no item the start lacks"}]
+        set before [expr {[dict exists $reports start $check] ? [dict get $reports start $check] : ""}]
+        set after [expr {[dict exists $reports $target $check] ? [dict get $reports $target $check] : ""}]
+        if {$before eq "" || $after eq ""} {
+            problem $check $target "signoff's report of the [expr {$before eq "" ? "start" : $target}] has no $check check"
+            continue
+        }
+        if {[set why [unrun $after]] ne "" || [set why_start [unrun $before]] ne ""} {
+            set text [expr {$why ne "" ? "could not run on the $target: $why" : "could not run on the start: $why_start"}]
+            bar $check $target - - $limit 0 $text
+            continue
+        }
+        if {[dict exists $after *] && [lindex [dict get $after *] 0] eq "n/a"} {
+            set reason [lmap {item entry} $after {expr {[lindex $entry 0] eq "note" ? [lindex $entry 1] : [continue]}}]
+            record N/A $check $target - - - "signoff: [join $reason {, }]"
+            continue
+        }
+        set drc_before ""
+        set drc_after ""
+        if {$check eq "drc"} {
+            set unread [lmap run [list start $target] {
+                expr {[dict exists $drc_unread $run] ? [dict get $drc_unread $run] : [continue]}
+            }]
+            if {[llength $unread] > 0} {
+                bar $check $target - - $limit 0 [join $unread "; "]
+                continue
+            }
+            set drc_before [dict get $drc_tables start]
+            set drc_after [dict get $drc_tables $target]
+        }
+        set new [findings $check $before $after $drc_before $drc_after]
+        set note [expr {[llength $new] ? "[llength $new] new, first [lindex $new 0]" : ""}]
+        if {$check eq "drc"} {
+            set judged [lmap item [failing $after] {expr {[string match rule/* $item] ? [string range $item 5 end] : [continue]}}]
+            set known [lmap marker [dict get $drc_before markers] {expr {[lindex $marker 0] in $judged ? [continue] : $marker}}]
+            set moved 0
+            foreach marker [dict get $drc_after markers] {
+                if {[lindex $marker 0] ni $judged && $marker ni $known} {
+                    incr moved
+                }
+            }
+            append note [expr {$note eq "" ? "" : "; "}] "stock-rule markers, not judged by signoff:\
+                start [stock_markers start], $target [stock_markers $target], $moved at places the start lacks"
+        }
+        set count_before [llength [failing $before]]
+        set count_after [llength [failing $after]]
+        if {$target eq "result"} {
+            bar $check $target $count_before $count_after $limit [expr {[llength $new] == 0}] $note
+        } else {
+            record NOTE $check $target $count_before $count_after "for the record" $note
+        }
+    }
+}
+
+# The DRC windows of each run, since a sample is not the whole die
+foreach run $runs {
+    if {![dict exists $drc_tables $run]} {
+        continue
+    }
+    set total [lindex [dict get $drc_tables $run die] 1]
+    set names [lsort -dictionary [dict keys [dict get $drc_tables $run windows]]]
+    set note "windows checked: [join $names { }]"
+    if {$run ne "start" && [dict exists $drc_tables start]} {
+        set windows [dict get $drc_tables start windows]
+        set missing [lmap name $names {expr {[dict exists $windows $name] ? [continue] : $name}}]
+        set note "[llength $missing] not checked on the start[expr {[llength $missing] ? " ([join $missing { }])" : ""}]; $note"
+    }
+    record NOTE drc_sample $run - "[llength $names] of $total" "a sample of 10 um windows, not the whole die" $note
 }
 
 # Clock and dont-touch wires
@@ -484,5 +739,7 @@ foreach row $rows {
 close $handle
 
 puts ""
-puts "[expr {[llength $rows] - $failed}] bars passed, $failed failed"
+set passed [llength [lsearch -all -exact -index 5 $rows PASS]]
+set others [expr {[llength $rows] - $passed - $failed}]
+puts "$passed bars passed, $failed failed[expr {$others ? ", $others rows for the record or not applicable" : ""}]"
 exit [expr {$failed > 0}]

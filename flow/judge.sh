@@ -4,11 +4,11 @@
 # usage: flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v
 #            --result RESULT.odb --null NULL.odb --leakage-pct N --out FOLDER
 #            [--baseline FIGURES_DIR] [--dont-touch "PATTERN ..."] [-j CORES]
-#            [--define NAME=VALUE ...]
+#            [--define NAME=VALUE ...] [--leave-out CHECK=REASON ...]
 #
-# The signoff configuration takes the database judged as [vars] odb, the start database as
-# start_odb and the start netlist as start_netlist. signoff writes each database's netlist itself,
-# and equivalence is proved against the start netlist.
+# The signoff configuration takes the database judged as [vars] odb, its GDS as gds, the start
+# database as start_odb and the start netlist as start_netlist. The judge streams each GDS itself.
+# signoff writes each database's netlist itself, and equivalence is proved against the start netlist.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -17,6 +17,7 @@ root=$(cd "$here/.." && pwd)
 config="" start="" start_netlist="" result="" null=""
 leakage_pct="" baseline="" dont_touch="" out="" cores=3
 defines=()
+left_out=()
 while [ $# -gt 0 ]; do
     case $1 in
         --config) config=$2 ;;
@@ -30,6 +31,7 @@ while [ $# -gt 0 ]; do
         --out) out=$2 ;;
         -j) cores=$2 ;;
         --define) defines+=(-D "$2") ;;
+        --leave-out) left_out+=("$2") ;;
         *) echo "judge: unknown option $1" >&2; exit 2 ;;
     esac
     shift 2
@@ -58,14 +60,22 @@ out=$(cd "$out" && pwd)
 rm -rf "$out"/start "$out"/result "$out"/null "$out"/wires.tsv "$out"/bars.tsv
 failed=0
 
-# signoff and our own figures, for each database, the three side by side
+# GDS, signoff and our own figures, for each database, the three side by side
 judge_one() {
     local run=$1 database=$2
     local folder=$out/$run
+    local unread=0
     mkdir -p "$folder"
-    (cd "$root" && signoff run "$config" --only timing,placement,routing,logic --out "$folder/signoff" \
-        -j "$cores" -D odb="$database" -D start_odb="$start" -D start_netlist="$start_netlist" "${defines[@]}") \
-        >"$folder/signoff.log" 2>&1
+
+    # With no GDS, signoff's drc and lvs cannot run and fail in the table too
+    "$here/stream_gds.sh" "$database" "$folder/gds/$run.gds" >"$folder/stream.log" 2>&1 || {
+        echo "judge: no GDS of the $run, see $folder/stream.log" >&2
+        unread=1
+    }
+
+    (cd "$root" && signoff run "$config" --only "$checks" --out "$folder/signoff" -j "$cores" \
+        -D odb="$database" -D gds="$folder/gds/$run.gds" -D start_odb="$start" -D start_netlist="$start_netlist" \
+        "${defines[@]}") >"$folder/signoff.log" 2>&1
     local status=$?
     if [ $status -gt 1 ] || [ ! -s "$folder/signoff/report.json" ]; then
         echo "judge: signoff could not run on the $run (exit $status), see $folder/signoff.log" >&2
@@ -75,15 +85,52 @@ judge_one() {
     jq -r '"# recoup signoff 1",
         (.checks | to_entries[] | .key as $check |
             ([$check, "*", .value.status, ""] | @tsv),
-            ((.value.items // [])[] | [$check, .name, .status, (.text // "" | gsub("[\t\n]"; " "))] | @tsv)),
+            ((.value.items // [])[] | [$check, .name, .status, (.text // "" | gsub("[\t\n]"; " "))] | @tsv),
+            ((.value.notes // []) | to_entries[] | [$check, "note/\(.key + 1)", "note", (.value | gsub("[\t\n]"; " "))] | @tsv)),
         (.figures | to_entries[] | ["figure", .key, "value", (.value | tostring)] | @tsv),
         "# end"' "$folder/signoff/report.json" >"$folder/signoff.tsv" || return 1
+
+    # signoff names how many DRC windows it checked, not which; they are found from its window files
+    if [ -d "$folder/signoff/drc" ]; then
+        python3 "$here/stream_gds.py" drc "$folder/gds/$run.gds" "$folder/signoff/drc" \
+            --out "$folder/drc.tsv" >"$folder/drc.log" 2>&1 || {
+            echo "judge: DRC windows and markers of the $run unread, see $folder/drc.log" >&2
+            unread=1
+        }
+    fi
 
     "$here/measure.sh" "$folder/signoff" "$folder/figures" "$cores" >"$folder/figures.log" 2>&1 || {
         echo "judge: measuring the $run failed, see $folder/figures.log" >&2
         return 1
     }
+    return $unread
 }
+
+for entry in "${left_out[@]}"; do
+    case ${entry%%=*} in
+        drc | lvs | grid | macros | antenna) ;;
+        *) echo "judge: --leave-out takes drc, lvs, grid, macros or antenna, not ${entry%%=*}" >&2; exit 2 ;;
+    esac
+    if [ "${entry#*=}" = "$entry" ] || [ -z "${entry#*=}" ]; then
+        echo "judge: --leave-out $entry gives no reason" >&2
+        exit 2
+    fi
+done
+
+# A deck check left out is written in the bars table with its reason, never passed
+checks=timing,placement,routing,logic
+compare_options=()
+for check in drc lvs grid macros antenna; do
+    reason=""
+    for entry in "${left_out[@]}"; do
+        [ "${entry%%=*}" = "$check" ] && reason=${entry#*=}
+    done
+    if [ -n "$reason" ]; then
+        compare_options+=(--left-out "$check=$reason")
+    else
+        checks+=,$check
+    fi
+done
 
 jobs_started=()
 for run in start result null; do
@@ -114,7 +161,8 @@ baseline_option=()
 if [ -n "$baseline" ]; then
     baseline_option=(--baseline "$baseline")
 fi
-tclsh "$here/compare.tcl" "$out" --leakage-pct "$leakage_pct" "${baseline_option[@]}" || failed=1
+tclsh "$here/compare.tcl" "$out" --leakage-pct "$leakage_pct" "${baseline_option[@]}" "${compare_options[@]}" \
+    || failed=1
 if [ $failed -ne 0 ]; then
     echo "JUDGE FAIL (table in $out/bars.tsv)"
     exit 1

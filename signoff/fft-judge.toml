@@ -10,10 +10,12 @@ design = "tests/cases/fft/flow/reduced.json"
 odb = ""
 start_odb = ""
 start_netlist = ""
+gds = ""
 
 [files]
 synth = "$start_netlist"
 odb = "$odb"
+gds = "$gds"
 
 [frozen]
 start = "$start_odb"

@@ -36,11 +36,17 @@ sed -n '1,40p' "$out/run/result/report.txt"
 
 flow/null_run.sh --inputs "$out/inputs.tcl" --run "$out/run" --out "$out/null"
 
+# DRC takes 36 KLayout windows a database, over three minutes of CI on the reduced block, so CI
+# leaves it to the full-size run
+left_out=()
+if [ "$size" = reduced ]; then
+    left_out=(--leave-out "drc=run at full size only, to keep CI near twenty minutes")
+fi
 judge_status=0
 flow/judge.sh --config signoff/fft-judge.toml --define size="$size" --define design="$design" \
     --start "$start/6_final.odb" --start-netlist "$start/1_2_yosys.v" \
     --result "$out/run/result/result.odb" --null "$out/null/result.odb" \
-    --leakage-pct 25 --out "$out/judge" -j "$cores" || judge_status=$?
+    --leakage-pct 25 --out "$out/judge" -j "$cores" "${left_out[@]}" || judge_status=$?
 if [ ! -s "$out/judge/bars.tsv" ]; then
     echo "e2e: the judge wrote no bars (exit $judge_status)"
     exit 1
@@ -57,7 +63,7 @@ fi
 [ $slack_status -eq 0 ] || exit 1
 
 # The leakage bar belongs to the full-size block; on the reduced one every other bar must hold
-failing=$(awk -F'\t' 'NR > 1 && $1 != "leakage" && $6 != "PASS"' "$out/judge/bars.tsv")
+failing=$(awk -F'\t' 'NR > 1 && $1 != "leakage" && $6 == "FAIL"' "$out/judge/bars.tsv")
 if [ -n "$failing" ]; then
     echo "e2e: bars failing besides leakage:"
     echo "$failing"

@@ -6,7 +6,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 tables=$root/tests/cases/judge/tables/good
-scratch=$root/build/judge/tests
+scratch=${JUDGE_SCRATCH:-$root/build/judge/tests}
 devblock=${1:-$root/build/devblock/results/asap7/gcd/base}
 passed=0
 failed=0
@@ -42,11 +42,32 @@ expect_bars() {
     fi
 }
 
+# The good tables predate the deck checks, so each copy gets passing ones: one 10 um window,
+# no macro and no antenna rules, as signoff reports the development block
+add_decks() {
+    local folder=$1 run
+    for run in start result null; do
+        sed -i '/^# end$/d' "$folder/$run/signoff.tsv"
+        printf '%s\t%s\t%s\t%s\n' \
+            drc '*' pass '' drc gds/wires pass '0 wires, vias or pins of the database are missing from the GDS' \
+            drc gds/cells pass '0 cells differ between the GDS and the database' drc deck pass 'ran 258 rules' \
+            lvs '*' pass '' lvs shorts pass '0 shorts' lvs opens pass '0 of 9 nets open' \
+            grid '*' pass '' grid pins pass '0 supply pins are on no net of their kind' \
+            macros '*' n/a '' macros note/1 note 'the layout holds no macro' \
+            antenna '*' n/a '' antenna note/1 note 'the kit has no antenna rules' \
+            figure drc_violations value 0 figure drc_stock_markers value 0 >>"$folder/$run/signoff.tsv"
+        echo "# end" >>"$folder/$run/signoff.tsv"
+        printf '# recoup drc 1\ndie\t1x1\t1\t0 0 9.34 9.34\nwindow\tc0r0\twindow0\t0.000 0.000 9.340 9.340\n# end\n' \
+            >"$folder/$run/drc.tsv"
+    done
+}
+
 # A copy of the good tables with one edit
 table_case() {
     local name=$1 expected=$2 edit=$3
     local folder=$scratch/$name
     cp -r "$tables" "$folder"
+    add_decks "$folder"
     (cd "$folder" && eval "$edit")
     expect_bars "$name" "$folder" "$expected"
 }
@@ -113,6 +134,7 @@ EOF
         local name=$1 expected=$2 net=$3 edit_start=$4
         local folder=$scratch/$name
         cp -r "$tables" "$folder"
+        add_decks "$folder"
         local base=$start
         if [ "$edit_start" = 1 ]; then
             base=$folder/start.odb
@@ -130,6 +152,141 @@ EOF
     wire_case wires_other_net "" "$signal" 0
     wire_case wires_clock "wires" clknet_2_1__leaf_clk 0
     wire_case wires_dont_touch "wires" "$signal" 1
+fi
+
+# DRC, LVS, grid and macros of the development block and of edited scratch copies
+decks=$scratch/decks
+mkdir -p "$decks"
+cat >"$decks/gcd.json" <<EOF
+{"top": "gcd", "files": ["$FLOW_HOME/designs/src/gcd/gcd.v"], "inc": [],
+ "clocks": [{"port": "clk", "period_ns": 0.4, "target_ns": 0.4}],
+ "reset": {"port": "reset", "active": "high", "sync": true},
+ "bench": null, "spec": null, "model": null, "macros": [], "platform": "asap7",
+ "flow": null, "goal": null, "lineage": {"kind": "own", "documents": []}}
+EOF
+
+# signoff's deck checks on one database and GDS, written as judge.sh writes them
+deck_run() {
+    local name=$1 database=$2 gds=$3
+    local folder=$decks/$name
+    mkdir -p "$folder"
+    cat >"$folder/gcd.toml" <<EOF
+kind = "block"
+kit = "asap7"
+cells = 500
+name = "gcd-$name"
+design = "$decks/gcd.json"
+
+[files]
+synth = "$devblock/1_2_yosys.v"
+odb = "$database"
+gds = "$gds"
+EOF
+    (cd "$root" && signoff run "$folder/gcd.toml" --only drc,lvs,grid,macros,antenna --out "$folder/signoff" -j 1) \
+        >"$folder/signoff.log" 2>&1
+    jq -r '(.checks | to_entries[] | .key as $check |
+            ([$check, "*", .value.status, ""] | @tsv),
+            ((.value.items // [])[] | [$check, .name, .status, (.text // "" | gsub("[\t\n]"; " "))] | @tsv),
+            ((.value.notes // []) | to_entries[] | [$check, "note/\(.key + 1)", "note", (.value | gsub("[\t\n]"; " "))] | @tsv)),
+        (.figures | to_entries[] | ["figure", .key, "value", (.value | tostring)] | @tsv)' \
+        "$folder/signoff/report.json" >"$folder/signoff.lines" 2>/dev/null
+    if [ -d "$folder/signoff/drc" ]; then
+        python3 "$root/flow/stream_gds.py" drc "$gds" "$folder/signoff/drc" --out "$folder/drc.tsv" >"$folder/drc.log" 2>&1
+    fi
+}
+
+# The good tables with the deck checks of the start (start and null run) and of one result
+deck_case() {
+    local name=$1 expected=$2 result=$3 edit=${4:-:}
+    local folder=$scratch/$name
+    cp -r "$tables" "$folder"
+    local run from
+    for run in start result null; do
+        from=$decks/start
+        [ "$run" = result ] && from=$decks/$result
+        sed -i '/^# end$/d' "$folder/$run/signoff.tsv"
+        cat "$from/signoff.lines" >>"$folder/$run/signoff.tsv" 2>/dev/null
+        echo "# end" >>"$folder/$run/signoff.tsv"
+        cp "$from/drc.tsv" "$folder/$run/drc.tsv" 2>/dev/null
+    done
+    (cd "$folder" && eval "$edit")
+    expect_bars "$name" "$folder" "$expected"
+}
+
+if [ ! -s "$start" ]; then
+    verdict decks 0 "no routed development block at $start"
+else
+    "$root/flow/stream_gds.sh" "$start" "$decks/start.gds" >"$decks/start.stream.log" 2>&1 \
+        || verdict stream_start 0 "$(tail -n 1 "$decks/start.stream.log")"
+    for action in onto unpowered; do
+        EDIT_IN=$start EDIT_OUT=$decks/$action.odb EDIT_ACTION=$action \
+            openroad -no_splash -no_init -exit "$root/tests/judge/edit_wire.tcl" >"$decks/$action.edit.log" 2>&1
+        "$root/flow/stream_gds.sh" "$decks/$action.odb" "$decks/$action.gds" >"$decks/$action.stream.log" 2>&1
+    done
+
+    # A database that cannot be streamed leaves no GDS behind
+    head -c 100000 "$start" >"$decks/cut.odb"
+    if "$root/flow/stream_gds.sh" "$decks/cut.odb" "$decks/cut.gds" >"$decks/cut.stream.log" 2>&1 \
+        || [ -e "$decks/cut.gds" ]; then
+        verdict stream_cut_database 0 "stream_gds.sh passed or left a GDS on a cut-short database"
+    else
+        verdict stream_cut_database 1 ""
+    fi
+
+    # The technology file's LEF paths count from the DEF's folder: a DEF streamed from elsewhere loses its vias
+    mkdir -p "$decks/moved/deeper"
+    cp "$decks/start.stream/gcd.def" "$decks/moved/deeper/gcd.def"
+    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gcd -rd in_def="$decks/moved/deeper/gcd.def" \
+        -rd in_files="$(ls "$FLOW_HOME"/platforms/asap7/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds | xargs)" \
+        -rd seal_file="" -rd out_file="$decks/moved/gcd.gds" -rd tech_file="$decks/start.stream/klayout.lyt" \
+        -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" >"$decks/moved/stream.log" 2>&1
+    if [ -s "$decks/moved/gcd.gds" ] && ! python3 "$root/flow/stream_gds.py" check "$decks/moved/gcd.gds" \
+        --design gcd --technology "$decks/start.stream/klayout.lyt" --cuts "$decks/start.stream/cuts.tsv" \
+        >"$decks/moved/check.log" 2>&1 && grep -q "via cuts differ" "$decks/moved/check.log"; then
+        verdict stream_lost_vias 1 ""
+    else
+        verdict stream_lost_vias 0 "a GDS streamed from another folder passed the via check"
+    fi
+
+    head -c 20000 "$decks/start.gds" >"$decks/cut.gds"
+    deck_run start "$start" "$decks/start.gds" &
+    deck_run onto "$decks/onto.odb" "$decks/onto.gds" &
+    deck_run unpowered "$decks/unpowered.odb" "$decks/unpowered.gds" &
+    deck_run no_gds "$start" "$decks/none.gds" &
+    deck_run unreadable_gds "$start" "$decks/cut.gds" &
+    wait
+
+    deck_case decks_good "" start
+    if grep -q "^antenna	result	-	-	-	N/A	signoff: the kit has no antenna rules" "$scratch/decks_good/bars.tsv" \
+        && grep -q "^drc_sample	result	-	1 of 1	a sample of 10 um windows, not the whole die	NOTE	0 not checked on the start; windows checked: c0r0" \
+            "$scratch/decks_good/bars.tsv"; then
+        verdict decks_rows 1 ""
+    else
+        verdict decks_rows 0 "no antenna row with N/A and its reason, or no DRC sample row"
+    fi
+    deck_case decks_short "lvs" onto
+    if grep -q "^lvs	result	.*	FAIL	1 new, first shorts: " "$scratch/decks_short/bars.tsv"; then
+        verdict decks_short_named 1 ""
+    else
+        verdict decks_short_named 0 "the LVS row does not name the short"
+    fi
+    deck_case decks_unpowered "grid" unpowered
+    deck_case decks_no_gds "drc lvs" no_gds
+    deck_case decks_unreadable_gds "drc lvs" unreadable_gds
+    deck_case decks_missing_section "drc" start "sed -i '/^drc\t/d' result/signoff.tsv"
+    deck_case decks_missing_windows "drc" start "rm result/drc.tsv"
+    deck_case decks_new_marker "drc" start \
+        "sed -i 's/^drc\tdeck\tpass\t/drc\trule\/M2.S.1\tfail\t1 marker\ndrc\tdeck\tpass\t/' result/signoff.tsv
+         sed -i 's/^# end/marker\tM2.S.1\t1.0 1.0 1.1 1.1\t-\n# end/' result/drc.tsv"
+    deck_case decks_outside_sample "drc" start \
+        "sed -i 's/^drc\tdeck\tpass\t/drc\trule\/M2.S.1\tfail\t1 marker\ndrc\tdeck\tpass\t/' result/signoff.tsv start/signoff.tsv
+         sed -i 's/^# end/marker\tM2.S.1\t1.0 1.0 1.1 1.1\t-\n# end/' result/drc.tsv
+         sed -i 's/^window\tc0r0\twindow0\t.*/window\tc0r0\twindow0\t5.0 5.0 9.0 9.0/' start/drc.tsv"
+    if grep -q "(outside the start's windows)" "$scratch/decks_outside_sample/bars.tsv"; then
+        verdict decks_outside_named 1 ""
+    else
+        verdict decks_outside_named 0 "the DRC row does not say the marker lies outside the start's windows"
+    fi
 fi
 
 # Scripts refuse what they cannot measure

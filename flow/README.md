@@ -1,12 +1,12 @@
 # Judge
 
-The judge decides whether a recoup result meets the bars of the specification (section "Bars"). It shares nothing with the tool. signoff is run on the start, the result and the null run, and then we time every mode and corner again in fresh openroad sessions on signoff's own parasitics, Liberty views and SDC. signoff's checks decide placement, routing and logic. Our sessions give the figures that signoff does not compare, such as leakage, every setup endpoint and every electrical violation pin by pin.
+The judge decides whether a recoup result meets the bars of the specification (section "Bars"). It shares nothing with the tool. Each of the start, the result and the null run is streamed to GDS and run through signoff, and then we time every mode and corner again in fresh openroad sessions on signoff's own parasitics, Liberty views and SDC. signoff's checks decide placement, routing, logic, DRC, LVS, the supply grid and the macros. Our sessions give the figures that signoff does not compare, such as leakage, every setup endpoint and every electrical violation pin by pin.
 
 The null run replays an empty change list on the start and reroutes exactly the nets that the tool's last reroute touched. The slack it loses at endpoints that met setup is the noise of a reroute, and the violations it adds are allowed to the result too.
 
 ## Running
 
-The signoff configuration of a block takes the judged database as `[vars] odb`, the start database as `start_odb` and the start netlist as `start_netlist`. `files.synth` should be the start netlist, and `[frozen]` should name `$start_odb` with `keep = ["logic"]`.
+The signoff configuration of a block takes the judged database as `[vars] odb`, its GDS as `gds`, the start database as `start_odb` and the start netlist as `start_netlist`. `files.synth` should be the start netlist, `files.gds` should be `$gds`, and `[frozen]` should name `$start_odb` with `keep = ["logic"]`. The judge streams each GDS itself into `OUT/RUN/gds/`.
 
     flow/null_run.sh --inputs BLOCK.tcl --run RUN_DIR --out build/NAME/null
     flow/judge.sh --config signoff/NAME.toml \
@@ -15,6 +15,8 @@ The signoff configuration of a block takes the judged database as `[vars] odb`, 
         --leakage-pct 25 --out build/NAME/judge -j 3
 
 `judge.sh` prints the bars and writes them to `OUT/bars.tsv`. It exits 1 when any bar fails or anything could not be measured. `--baseline FIGURES_DIR` adds the greedy baseline's leakage as a second leakage bar (IHP block), and `--dont-touch "PATTERN ..."` adds nets named in the inputs file to those held by database flags.
+
+`stream_gds.sh DATABASE.odb OUT.gds` streams a database the way the stock flow streams `6_final.gds` on ASAP7. It writes the DEF without routing obstructions, builds the KLayout technology file from the platform's with the LEF of every library in the database, and merges the platform's cell GDS with `def2stream.py`. The standard cells stay instances of their library cells, and the fakeram7 macros, which have no GDS in the platform, stay empty cells (`GDS_ALLOW_EMPTY = fakeram.*`). Its run-time copies go to `OUT.stream/`. The technology file's LEF paths count from the DEF's folder, and a DEF read from elsewhere loses its vias with only a warning, so the script counts the via cuts on every cut layer in the GDS and stops when they differ from the database's. We stream the start the same way as the result and the null run, rather than take the flow's own `6_final.gds`, so that the three GDS files differ only where the databases do. On the reduced start both give the same shapes on every layer.
 
 For a start record, run signoff once and measure its sessions:
 
@@ -54,6 +56,20 @@ Leakage with macros left out is the only leakage figure we quote, because the AS
 
 The start's own `frozen` check always fails (the start is compared with itself), so `equiv` and `frozen` are judged on the result alone. Other signoff checks fail the bar only with an item that the start does not fail. A routing rule that fails at the start too can still gain markers, so the router's marker count may not rise either.
 
+The rows `drc`, `lvs`, `grid`, `macros` and `antenna` compare signoff's items in the result with those in the start. An item that fails in the result fails the bar when the start passes it, when its count is higher than at the start, or when it names a place or net that the start's complete list lacks. Where the start's list was cut short by signoff ("and 12 more"), only the count is compared. A DRC rule is compared marker by marker from signoff's `drc/violations.txt`, and a marker at a place where the start has none of that rule fails. The rules that stock blocks break too are not judged by signoff. Their marker counts, and how many of their markers lie where the start has none, are only noted.
+
+| row | fails when |
+|---|---|
+| `drc` | the result has a rule item, a marker of a judged rule, or a `gds/wires` or `gds/cells` item that the start lacks |
+| `lvs` | the result has an open, short, unlabelled port, untied well or drawn device that the start lacks |
+| `grid` | a supply pin is on no supply net, or a supply net is cut or cannot be fed, and the start does not have that fault |
+| `macros` | a macro lies outside the die, off grid or over another, a supply pin misses the grid, or its views disagree, and not at the start |
+| `antenna` | new antenna violations. On ASAP7 the row reads N/A with signoff's reason, since the kit has no antenna rules |
+
+The verdict column holds PASS, FAIL, NOTE or N/A, and only FAIL rows fail the judge. The null run gets the same rows with the verdict NOTE. They are there for the record and decide nothing, but a check that could not run on the null run still fails. A deck check that cannot run fails its row, whether it is a GDS that could not be streamed or read, a crash of signoff or a report without the check.
+
+On ASAP7 signoff runs the flow's KLayout deck on a sample of the 10 um windows of the die, 36 of them or a fifth, whichever is more, so a `drc` PASS covers only those windows. signoff states how many windows it checked but not which, so the judge finds them from signoff's window files (`stream_gds.py drc`) and lists them in a `drc_sample` row for each run, as column and row of the 10 um grid from the die's lower left corner (c0r0). The draw depends on each database's wiring, so the result's sample can differ from the start's by a few windows. A result marker outside every window of the start's sample fails, since the start was never checked there.
+
 ## Tests
 
-`tests/judge/run.sh` makes each bar fail once. The table cases edit copies of the small tables in `tests/cases/judge/tables/good`. The wire cases edit scratch copies of the routed development block (ORFS gcd on ASAP7, `build/devblock`), adding a stub to a clock net, to a net flagged dont-touch and to an ordinary net. It prints `N passed, N failed` and exits 1 on any failure.
+`tests/judge/run.sh` makes each bar fail once. The table cases edit copies of the small tables in `tests/cases/judge/tables/good`. The wire cases edit scratch copies of the routed development block (ORFS gcd on ASAP7, `build/devblock`), adding a stub to a clock net, to a net flagged dont-touch and to an ordinary net. The deck cases stream the development block and edited copies of it, run signoff's deck checks on each, and add what signoff reports to copies of the good tables. A wire drawn onto a neighbouring net's track must fail `lvs` (a short), a cell whose VDD pin is on no net must fail `grid`, and a missing or cut-short GDS must fail `drc` and `lvs`. A cut-short database must leave no GDS, and a DEF streamed from another folder must fail the via count. The suite prints `N passed, N failed` and exits 1 on any failure.
