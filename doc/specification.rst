@@ -34,7 +34,10 @@ every bar in the tool's own timing and was written; 1 means that none did,
 so the start was written unchanged with an empty change list and the report
 names each failing version; 2 means bad or unsupported input, in which case
 one line beginning ``recoup: error:`` is printed and nothing is written
-except ``RUN_DIR/error.txt`` with the same line.
+except ``RUN_DIR/error.txt`` with the same line. 3 means that the run itself
+failed after its inputs were accepted (a session crashed or a stage wrote no
+output); the message names the stage and its log, and the start is left as
+it was.
 
 Other subcommands:
 
@@ -707,6 +710,7 @@ SPEF does not belong to the database      count of mismatching nets, first net
 target master with no LEF or Liberty      master
 no corner of role slow, typical or fast   role
 change list checksum or line bad          line number and reason
+change list missing or unreadable         file
 ========================================  =========================================
 
 

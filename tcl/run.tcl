@@ -695,13 +695,17 @@ proc recoup::replay_command {arguments} {
     set out [file normalize [dict get $options --out]]
     set inputs_file [file normalize [dict get $options --inputs]]
     recoup::read_inputs $inputs_file
+    set changes [file normalize [dict get $options --changes]]
+    if {![file readable $changes]} {
+        recoup::usage_error "change list $changes cannot be read"
+    }
 
     # The session log goes to a staging folder, and a replay refused for bad
     # input has its own log removed, so that nothing is left in the output.
     set existed [file exists $out]
     set stage [recoup::stage_folder]
     set environment [dict create RECOUP_INPUTS $inputs_file \
-                         RECOUP_CHANGES [file normalize [dict get $options --changes]] RECOUP_OUT $out]
+                         RECOUP_CHANGES $changes RECOUP_OUT $out]
     set job [recoup::start_job replay [recoup::openroad_command $root/tcl/replay.tcl] $environment \
                  $stage/replay.log]
     set status [recoup::wait_job $job]

@@ -122,6 +122,16 @@ else
     pass bad_checksum
 fi
 
+# A change list that cannot be read is bad input: exit 2, nothing written
+"$recoup" replay --inputs "$work/good.tcl" --changes "$work/no_such_list.txt" --out "$work/replay_missing" \
+    > /dev/null 2> "$work/replay_missing.stderr"
+status=$?
+if [ $status -eq 2 ] && grep -q "cannot be read" "$work/replay_missing.stderr" && [ ! -e "$work/replay_missing" ]; then
+    pass missing_change_list
+else
+    fail missing_change_list "exit status $status, output folder $([ -e "$work/replay_missing" ] && echo left || echo absent)"
+fi
+
 # Buffer removal is timed on the joined RC networks
 if RECOUP_TEST_DB=$block/6_final.odb RECOUP_TEST_SPEF=$block/6_final.spef \
    RECOUP_TEST_SDC=$block/6_final.sdc RECOUP_TEST_LIBS="$slow_libs" RECOUP_TEST_OUT=$work/merge \
