@@ -89,6 +89,10 @@ if ! wait $start_job; then
     tail -n 25 build/test-logs/fft-start-reduced.log | sed 's/^/    /'
 fi
 
+# Each streaming and control port of the synthesized block reaches one flop
+suite fft-ports python3 tests/cases/fft/tb/port_fanout.py \
+    "$(tests/cases/fft/flow/flow.sh reduced --where)/results/asap7/fft_reduced/base/1_2_yosys.v"
+
 # The planted faults work on copies of the tree, so they run beside the end-to-end run
 # The router and the noise probe set the end-to-end pace, so its sessions get eight threads
 run_suite e2e-reduced env E2E_THREADS=8 bash tests/e2e/run.sh &

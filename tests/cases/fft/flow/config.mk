@@ -69,8 +69,9 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
-# Global route and power recovery
-export RECOVER_POWER = 100
+# Global route and power recovery. Recovery runs in post_grt.tcl, which repairs setup after it where
+# it made endpoints fail, and the electrical limits after that.
+export RECOVER_POWER = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FFT_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FFT_FLOW)/post_grt.tcl
 

@@ -3,6 +3,29 @@
 global macro_clocks held_for_tree array_clocks
 set block [ord::get_db_block]
 
+# The divided clock starts behind the divider flop and its buffer, so on a leaf of the register tree
+# it reached the control registers about 110 ps after the core's leaves at the fast corner, and a
+# core event into the control domain missed hold by 18 ps. The flow cannot see it: with both corners
+# loaded the divided clock carries the slow corner's latency, so its repair reads -150 ps and gives
+# up. The divider flop is moved two tree levels up, which takes two buffer delays off that skew.
+set divider_clock [[$block findInst u_clkdiv.u_flop] findITerm CLK]
+set divider_net [$divider_clock getNet]
+for {set level 0} {$level < 2} {incr level} {
+    set driver [$divider_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+    }
+    set divider_net [$input getNet]
+}
+if {$divider_net ne [$divider_clock getNet]} {
+    $divider_clock connect $divider_net
+}
+puts "post_cts: divider flop clocked from [$divider_net getName], $level levels above its leaf"
+
 foreach name $held_for_tree {
     [$block findInst $name] setDoNotTouch 1
 }

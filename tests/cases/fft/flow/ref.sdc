@@ -37,6 +37,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # Boundary
 set_load 4 [all_outputs]
+# Fanout limit. 32 pins are 15 to 20 fF of input capacitance, which with its wire a BUFx4 drives in
+# about 100 ps at the slow corner, a third of the slew limit. It also keeps a net within a small
+# patch of rows, so that its wire after a reroute stays close to the one extracted.
+set_max_fanout 32 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Variation

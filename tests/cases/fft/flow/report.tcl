@@ -26,6 +26,10 @@ foreach {kind side} {setup max hold min} {
 }
 figure max_slew_violations [sta::max_slew_violation_count]
 figure max_cap_violations [sta::max_capacitance_violation_count]
+# sta::max_fanout_violation_count crashes on this block, so the report is counted
+sta::redirect_string_begin
+report_check_types -max_fanout -violators -max_count 100000000 -no_line_splits
+figure max_fanout_violations [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(FFT_REPORT).setup
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(FFT_REPORT).hold
@@ -96,6 +100,30 @@ foreach tag {L R SL} {
     figure vt_${tag}_pct [format %.1f [expr {100.0 * $flavour($tag) / $cells}]]
 }
 figure array_cells $array_cells
+
+# Buffers by the step that inserted them, from the names the stock flow gives: hold repair (hold),
+# port buffering (input, output), the clock tree (clkbuf, clkload) and the other repairs
+array set buffers {hold 0 port 0 clock 0 repair 0 synthesis 0}
+foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {^hold[0-9]} $name]} {
+        incr buffers(hold)
+    } elseif {[regexp {^(input|output)[0-9]} $name]} {
+        incr buffers(port)
+    } elseif {[regexp {^(clkbuf|clkload)} $name]} {
+        incr buffers(clock)
+    } elseif {[regexp {^(place|rebuffer|load_slew|wire|max_cap|max_length|fanout|split|clone|gain|buffer)[0-9]} $name]} {
+        incr buffers(repair)
+    } else {
+        incr buffers(synthesis)
+    }
+}
+foreach kind {hold port clock repair synthesis} {
+    figure buffers_$kind $buffers($kind)
+}
 figure array_cells_firm $array_firm
 
 # Dont-touch must survive every stage

@@ -10,11 +10,13 @@ module fft_stage #(
   parameter int DELAY      = 512,
   parameter bit ROTATE     = 0,
   parameter bit REGISTERED = 1,
-  parameter bit USE_SRAM   = 0
+  parameter bit USE_SRAM   = 0,
+  parameter int LANES      = 1
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic             advance,
+  input  logic [LANES-1:0] line_advance,
   input  logic             live,
   input  logic [LOG2N-1:0] pos,
   input  logic             scale,
@@ -74,9 +76,8 @@ module fft_stage #(
   assign line_in = compute ? {diff_re_s[WIDTH-1:0], diff_im_s[WIDTH-1:0]} : {x_re, x_im};
   assign {next_re, next_im} = compute ? {sum_re_s[WIDTH-1:0], sum_im_s[WIDTH-1:0]} : delayed;
 
-
-  fft_delay #(.WIDTH(2 * WIDTH), .DELAY(DELAY), .USE_SRAM(USE_SRAM)) u_delay (
-    .clk(clk), .reset(reset), .advance(advance), .din(line_in), .dout(delayed)
+  fft_delay #(.WIDTH(2 * WIDTH), .DELAY(DELAY), .USE_SRAM(USE_SRAM), .LANES(LANES)) u_delay (
+    .clk(clk), .reset(reset), .advance(line_advance), .din(line_in), .dout(delayed)
   );
 
   // Saturation counts only for data of frames accepted since reset
@@ -96,8 +97,9 @@ module fft_stage #(
 
   end else begin : g_out_late
     // The last stage registers its sum before rounding and saturation, which
-    // then lie on the write path into the reorder buffer. That path is meant
-    // to reach the negative latch row after the falling edge.
+    // then lie on the write path into the reorder buffer, one cycle later.
+    // That path is meant to reach the negative latch row after the falling
+    // edge.
     logic signed [WIDTH:0] raw_re, raw_im;
     logic halve, check;
     logic [WIDTH:0] late_re, late_im;

@@ -55,6 +55,15 @@ module fft_top #(
   assign in_ready = core_run;
   assign cfg_ready = ctrl_run;
 
+  // Control port, registered at the boundary
+  logic cfg_valid_q;
+  logic [LOG2N-1:0] cfg_scale_q;
+
+  always_ff @(posedge clk_ctrl) begin
+    cfg_valid_q <= cfg_valid && ctrl_run;
+    cfg_scale_q <= cfg_scale;
+  end
+
   // Control domain
   logic [LOG2N-1:0] scale_q;
   logic frame_event, overflow_event;
@@ -65,30 +74,39 @@ module fft_top #(
       stat_frames <= '0;
       stat_overflow <= 1'b0;
     end else begin
-      if (cfg_valid)
-        scale_q <= cfg_scale;
+      if (cfg_valid_q)
+        scale_q <= cfg_scale_q;
       if (frame_event)
         stat_frames <= stat_frames + 1'b1;
       if (overflow_event)
         stat_overflow <= 1'b1;
     end
 
-  // Core domain
+  // Streaming port, registered at the boundary. The data flops capture
+  // every cycle, so each port bit reaches only its own flop.
   logic core_reset;
-  logic advance;
+  logic in_valid_q;
+  logic [WIDTH-1:0] in_re_q, in_im_q;
+
+  assign core_reset = !core_run;
+
+  always_ff @(posedge clk_core) begin
+    in_valid_q <= in_valid && core_run;
+    in_re_q <= in_re;
+    in_im_q <= in_im;
+  end
+
+  // Core domain
   logic wr_valid;
   logic [LOG2N-1:0] wr_pos;
   logic [WIDTH-1:0] wr_re, wr_im;
   logic overflow, frame_done;
 
-  assign core_reset = !core_run;
-  assign advance = in_valid && core_run;
-
   fft_core #(
     .LOG2N(LOG2N), .WIDTH(WIDTH), .TWIDDLE_WIDTH(TWIDDLE_WIDTH), .SRAM_DELAY_MIN(SRAM_DELAY_MIN)
   ) u_core (
-    .clk(clk_core), .reset(core_reset), .advance(advance),
-    .in_re(in_re), .in_im(in_im), .scale(scale_q),
+    .clk(clk_core), .reset(core_reset), .valid(in_valid_q),
+    .in_re(in_re_q), .in_im(in_im_q), .scale(scale_q),
     .wr_valid(wr_valid), .wr_pos(wr_pos), .wr_re(wr_re), .wr_im(wr_im),
     .overflow(overflow)
   );

@@ -2,7 +2,10 @@
 // n in quarter q of a block of M = N/4^GROUP is multiplied by exp(-2*pi*i*e/M)
 // with e = bitreverse2(q) * n, taken from a table of one eighth of a wave. The
 // product uses three multipliers, c*(a+b), a*(d-c) and b*(c+d), and four
-// pipeline registers: operands, products, sums and the rounded result.
+// pipeline registers: operands, products, sums and the rounded result. The
+// table address is taken with the sample on advance, and each register moves
+// one cycle after the one before it, so done is high in the cycle after the
+// result register took a sample.
 module fft_twiddle #(
   parameter int LOG2N         = 10,
   parameter int GROUP         = 0,
@@ -10,6 +13,7 @@ module fft_twiddle #(
   parameter int TWIDDLE_WIDTH = 16
 ) (
   input  logic             clk,
+  input  logic             reset,
   input  logic             advance,
   input  logic             live,
   input  logic [LOG2N-1:0] next_pos,
@@ -17,6 +21,7 @@ module fft_twiddle #(
   input  logic [WIDTH-1:0] x_im,
   output logic [WIDTH-1:0] y_re,
   output logic [WIDTH-1:0] y_im,
+  output logic             done,
   output logic             overflow
 );
 
@@ -87,8 +92,11 @@ module fft_twiddle #(
   assign exponent = LOG2M'(offset) * {quarter[0], quarter[1]};
   assign index = exponent[LOG2M-3:0];
 
+  logic [3:0] live_q;
+
   always_ff @(posedge clk)
     if (advance) begin
+      live_q[0] <= live;
       region_q <= exponent[LOG2M-1:LOG2M-2];
       swap_q <= int'(index) > EIGHTH;
       diagonal_q <= int'(index) == EIGHTH;
@@ -125,33 +133,50 @@ module fft_twiddle #(
   logic signed [PW:0] p_common, p_re, p_im;
   logic signed [PW+1:0] acc_re, acc_im;
   logic signed [PW-TW+2:0] q_re, q_im;
-  logic [2:0] live_q;
+  logic [3:0] step;
 
   assign q_re = (PW-TW+3)'(acc_re >>> (TW - 1));
   assign q_im = (PW-TW+3)'(acc_im >>> (TW - 1));
 
   always_ff @(posedge clk)
-    if (advance) begin
+    if (reset)
+      step <= '0;
+    else
+      step <= {step[2:0], advance};
+
+  assign done = step[3];
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
       a_re <= x_re;
       a_im <= x_im;
       a_sum <= $signed(x_re) + $signed(x_im);
       c_re <= w_re;
       c_sum <= w_sum;
       c_diff <= w_diff;
+      live_q[1] <= live_q[0];
+    end
+    if (step[1]) begin
       p_common <= c_re * a_sum;
       p_re <= a_im * c_sum;
       p_im <= a_re * c_diff;
+      live_q[2] <= live_q[1];
+    end
+    if (step[2]) begin
       acc_re <= p_common - p_re + HALF;
       acc_im <= p_common + p_im + HALF;
-      live_q <= {live_q[1:0], live};
+      live_q[3] <= live_q[2];
+    end
+    if (step[3]) begin
       y_re <= (q_re > MAX_VALUE) ? MAX_VALUE[WIDTH-1:0] :
               (q_re < MIN_VALUE) ? MIN_VALUE[WIDTH-1:0] : q_re[WIDTH-1:0];
       y_im <= (q_im > MAX_VALUE) ? MAX_VALUE[WIDTH-1:0] :
               (q_im < MIN_VALUE) ? MIN_VALUE[WIDTH-1:0] : q_im[WIDTH-1:0];
     end
+  end
 
   always_ff @(posedge clk)
-    overflow <= advance && live_q[2] &&
+    overflow <= step[3] && live_q[3] &&
                 (q_re > MAX_VALUE || q_re < MIN_VALUE || q_im > MAX_VALUE || q_im < MIN_VALUE);
 
 endmodule

@@ -14,6 +14,10 @@ module fft_tb;
 `endif
 
   localparam int N = 2 ** LOG2N;
+  // Bin 0 of a frame is registered at the outputs this many core edges after
+  // the edge that accepts sample N - 2 of the next frame
+  localparam int LATENCY = 3 * LOG2N - 1;
+  localparam int HISTORY = 4 * N;
   localparam int MAX_VALUE = 2 ** (WIDTH - 1) - 1;
   localparam int MIN_VALUE = -MAX_VALUE - 1;
   localparam int TW_MAX = 2 ** (TWIDDLE_WIDTH - 1) - 1;
@@ -41,6 +45,7 @@ module fft_tb;
   string test = "stream";
   int seed = 1;
   int passed = 0, failed = 0;
+  int cycle = 0;
 
   function automatic void fail(input string text);
     failed++;
@@ -192,10 +197,15 @@ module fft_tb;
   bit ctrl_write_done = 0;
   bit ctrl_running_seen = 0;
   bit ctrl_write_driven = 0;
+  bit write_taken = 0;
+  logic [LOG2N-1:0] taken_value;
+  int write_cycle = 0;
+  int ctrl_release_edges = -1;
   int frames_since_release = 0;
 
-  // Requests are carried out at a falling edge of the divided clock and take
-  // effect at its next rising edge, where the model follows the register.
+  // Requests are carried out at a falling edge of the divided clock. A write
+  // is accepted at the next rising edge and reaches the schedule register at
+  // the one after, where the model follows the register.
   always @(negedge clk_ctrl) begin
     ctrl_write_driven = 0;
     cfg_valid <= 0;
@@ -205,10 +215,18 @@ module fft_tb;
     end else if (ctrl_release_request) begin
       rst_ctrl_n = 1;
       ctrl_release_request = 0;
+      ctrl_release_edges = 0;
     end
     #1ps;
     if (!rst_ctrl_n && cfg_ready)
       fail("cfg_ready high in control reset");
+
+    // cfg_ready rises on the second clk_ctrl edge after the release
+    if (ctrl_release_edges >= 0) begin
+      if (cfg_ready != (ctrl_release_edges >= 2))
+        fail($sformatf("cfg_ready %0d after %0d clk_ctrl edges from release", cfg_ready, ctrl_release_edges));
+      ctrl_release_edges = cfg_ready ? -1 : ctrl_release_edges + 1;
+    end
     ctrl_running_seen = cfg_ready;
     if (!cfg_ready)
       frames_since_release = 0;
@@ -224,12 +242,20 @@ module fft_tb;
   end
 
   always @(posedge clk_ctrl) begin
-    if (!ctrl_running_seen)
+    if (!ctrl_running_seen) begin
       sched_model = '1;
-    else if (ctrl_write_driven) begin
-      sched_model = ctrl_write_value;
-      ctrl_write_request = 0;
-      ctrl_write_done = 1;
+      write_taken = 0;
+    end else begin
+      if (write_taken)
+        sched_model = taken_value;
+      write_taken = 0;
+      if (ctrl_write_driven) begin
+        taken_value = ctrl_write_value;
+        write_taken = 1;
+        write_cycle = cycle;
+        ctrl_write_request = 0;
+        ctrl_write_done = 1;
+      end
     end
   end
 
@@ -251,6 +277,36 @@ module fft_tb;
   always @(posedge clk_core)
     edges_in_reset <= rst_core_n ? 0 : edges_in_reset + 1;
 
+  // The edge that accepted each sample since the last core reset. Inputs are
+  // driven at falling edges, and in_ready is a register, so both still hold
+  // their values from before the edge here.
+  int accepted = 0;
+  int accept_cycle[HISTORY];
+  int frames_out = 0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (!rst_core_n) begin
+      accepted = 0;
+      if (in_ready)
+        fail("in_ready high at a core edge in reset");
+    end else if (in_valid && in_ready) begin
+      accept_cycle[accepted % HISTORY] = cycle;
+      accepted++;
+    end
+  end
+
+  task automatic check_latency();
+    int sample = frames_out * N + 2 * N - 2;
+    if (sample >= accepted)
+      fail($sformatf("bin 0 of frame %0d before sample %0d was accepted", frames_out, sample));
+    else if (cycle != accept_cycle[sample % HISTORY] + LATENCY)
+      fail($sformatf("bin 0 of frame %0d at edge %0d, %0d edges after sample %0d, expected %0d",
+                     frames_out, cycle, cycle - accept_cycle[sample % HISTORY], sample, LATENCY));
+    else
+      passed++;
+  endtask
+
   bit core_reset_seen = 0, core_reset_seen_last = 0;
 
   always @(negedge clk_core) begin
@@ -263,6 +319,7 @@ module fft_tb;
       if (edges_in_reset > 0 && out_valid)
         fail("out_valid high in core reset");
       out_count = 0;
+      frames_out = 0;
       for (int i = head; i < tail; i++)
         if (!expect_flush[i % SLOTS])
           frames_dropped++;
@@ -270,6 +327,10 @@ module fft_tb;
     end else if (out_valid) begin
       if (out_first != (out_count == 0))
         fail($sformatf("out_first %0d at bin %0d", out_first, out_count));
+      if (out_count == 0) begin
+        check_latency();
+        frames_out++;
+      end
       got_re[out_count] = $signed(out_re);
       got_im[out_count] = $signed(out_im);
       out_count++;
@@ -309,6 +370,8 @@ module fft_tb;
   int gap_percent = 25;
   int frame_re[N], frame_im[N];
   int sample_index = 0;
+  int frame_start_cycle = 0;
+  logic [LOG2N-1:0] frame_sched;
 
   function automatic void make_frame(input int amplitude);
     for (int n = 0; n < N; n++) begin
@@ -328,30 +391,46 @@ module fft_tb;
     in_im = WIDTH'($urandom);
   endtask
 
-  // Sends frame_re/frame_im with random gaps. With reset_at set, a core
-  // reset is asserted before that sample, the frame is started again after
-  // the release, and its first sample goes in the first cycle with in_ready
-  // high.
-  task automatic send_frame(input bit flush, input int reset_at = -1);
+  // in_ready rises on the second core edge after the release of rst_core_n,
+  // which happens at a falling edge. Junk is offered until then.
+  task automatic release_core();
+    rst_core_n = 1;
+    for (int c = 0; c < 2; c++) begin
+      if (in_ready)
+        fail($sformatf("in_ready high %0d core edges after reset release", c));
+      offer_junk();
+      @(negedge clk_core);
+    end
+    if (!in_ready)
+      fail("in_ready low two core edges after reset release");
+  endtask
+
+  // Sends frame_re/frame_im with random gaps, the first sample at once if
+  // start_now is set. With reset_at set, a core reset is asserted before that
+  // sample, the frame is started again after the release, and its first
+  // sample goes in the first cycle with in_ready high. The core takes the
+  // schedule register at the edge after the one that accepts sample 0, so
+  // the frame's schedule is read from the model once that edge has passed.
+  task automatic send_frame(input bit flush, input int reset_at = -1, input bit start_now = 0);
     logic [LOG2N-1:0] sched;
-    bit send_now = 0;
+    bit send_now = start_now;
+    bit first_sent = 0;
     sample_index = 0;
     while (sample_index < N) begin
       @(negedge clk_core);
+      if (first_sent)
+        sched = sched_model;
+      first_sent = 0;
       if (sample_index == reset_at) begin
         rst_core_n = 0;
         #1ps;
+        if (in_ready)
+          fail("in_ready still high after rst_core_n fell");
         for (int c = 0; c < 5; c++) begin
           offer_junk();
           @(negedge clk_core);
         end
-        rst_core_n = 1;
-        for (int c = 0; c < 4 && !in_ready; c++) begin
-          offer_junk();
-          @(negedge clk_core);
-        end
-        if (!in_ready)
-          fail("in_ready still low after core reset release");
+        release_core();
         sample_index = 0;
         reset_at = -1;
         send_now = 1;
@@ -359,8 +438,10 @@ module fft_tb;
       if (!in_ready)
         offer_junk();
       else if (send_now || $urandom % 100 >= gap_percent) begin
-        if (sample_index == 0)
-          sched = sched_model;
+        if (sample_index == 0) begin
+          first_sent = 1;
+          frame_start_cycle = cycle + 1;
+        end
         in_valid = 1;
         in_re = WIDTH'(frame_re[sample_index]);
         in_im = WIDTH'(frame_im[sample_index]);
@@ -374,6 +455,7 @@ module fft_tb;
     end
     @(negedge clk_core);
     in_valid = 0;
+    frame_sched = sched;
     begin
       int slot = tail % SLOTS;
       int y_re[N], y_im[N];
@@ -392,9 +474,9 @@ module fft_tb;
     end
   endtask
 
-  task automatic send_data(input int amplitude, input int reset_at = -1);
+  task automatic send_data(input int amplitude, input int reset_at = -1, input bit start_now = 0);
     make_frame(amplitude);
-    send_frame(0, reset_at);
+    send_frame(0, reset_at, start_now);
   endtask
 
   // Zero frames push the last data frame through the pipeline
@@ -453,7 +535,44 @@ module fft_tb;
     send_data(safe_amplitude(LOG2N));
     write_schedule(ALL_SCALED);
     send_data(MAX_VALUE + 1);
+
+    // Frames that start on either side of the edge from which a write applies
+    sched = ALL_SCALED;
+    sched[0] = 0;
+    for (int offset = -1; offset <= 3; offset++)
+      cross_frame(offset % 2 == 0 ? ALL_SCALED : sched, offset, safe_amplitude(1));
     flush_pipeline();
+  endtask
+
+  // Sends a frame whose sample 0 is accepted offset core edges after the
+  // clk_ctrl edge that accepts a write of value. The frame must keep the old
+  // schedule up to offset 1 and take the new one from offset 2 on.
+  task automatic cross_frame(input logic [LOG2N-1:0] value, input int offset, input int amplitude);
+    logic [LOG2N-1:0] old_value = sched_model;
+    logic [LOG2N-1:0] wanted = offset >= 2 ? value : old_value;
+
+    // With clk_ctrl low at this falling edge it rises at the next core edge,
+    // the driver offers the write at the one after, and the write is
+    // accepted at the third. send_frame sends sample 0 at its first falling
+    // edge.
+    do
+      @(negedge clk_core);
+    while (clk_ctrl);
+    ctrl_write_value = value;
+    ctrl_write_done = 0;
+    ctrl_write_request = 1;
+    repeat (offset + 1)
+      @(negedge clk_core);
+    send_data(amplitude, -1, 1);
+    wait (ctrl_write_done);
+    if (frame_start_cycle - write_cycle != offset)
+      fail($sformatf("sample 0 accepted %0d core edges after the write, meant %0d",
+                     frame_start_cycle - write_cycle, offset));
+    else if (frame_sched != wanted)
+      fail($sformatf("frame %0d core edges after a write of %b has schedule %b, expected %b",
+                     offset, value, frame_sched, wanted));
+    else
+      passed++;
   endtask
 
   task automatic test_core_reset();
@@ -552,10 +671,14 @@ module fft_tb;
   initial begin
     dft_bound = 1.4143 * (0.5 * LOG2N + (LOG2N / 2 - 1) * (1.4143 * 2.0 ** (WIDTH - TWIDDLE_WIDTH) + 0.5));
 
-    repeat (4) @(negedge clk_core);
+    repeat (4) begin
+      offer_junk();
+      @(negedge clk_core);
+    end
     ctrl_release_request = 1;
-    rst_core_n = 1;
-    wait (cfg_ready && in_ready);
+    release_core();
+    in_valid = 0;
+    wait (cfg_ready);
     @(negedge clk_core);
 
     case (test)
