@@ -7,7 +7,9 @@ below was shown with a failing case and the plan was fixed. The last column
 names the test or run that covers the fix, or says that none exists yet.
 Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
 second review of the plan and the requirements, and S5 to S9 from runs on
-the reduced FFT.
+the reduced FFT. Rows T1 to T5 come from a review of the first full-size
+start and of the judge, and T6 to T10 from the first full-size runs of
+recoup.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -252,3 +254,123 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - ``engine_misprediction_pessimistic``,
        ``engine_misprediction_covered``, ``engine_misprediction_held_cone``;
        run 9 of ``runs/recoup-reduced`` (26.53% less, every bar holds)
+   * - T1
+     - The start's worst setup paths all began at ``in_valid``, which was
+       ANDed with the reset synchronizer output into one enable of every
+       pipeline register, both delay-line SRAMs and the reorder write
+       decode (4,708 flops in the full-size synthesis). The period was set
+       by that port's buffer tree, the core's own logic kept slack, and the
+       leakage bar could be met on the easy part of the block.
+     - serious
+     - The streaming and control inputs are registered at the boundary, and
+       each pipeline point moves on its own registered copy of the accept,
+       which travels with the sample. Long shift registers move in lanes of
+       8 samples, each on its own kept copy. The period was then shortened
+       until the core's logic set the slack.
+     - ``tests/cases/fft/tb/port_fanout.py`` on the synthesized netlist (one
+       flop a port bit; the previous netlist fails with 4,708); exact
+       latency and crossing checks in ``fft_tb``; ``runs/fft-start/record.md``
+   * - T2
+     - The flow's power recovery keeps a resize whenever the worst slack is
+       unchanged, whatever it does to other endpoints. On a start whose
+       worst slack is negative it took setup TNS at global routing from
+       -0.48 to -81.9 ns for 0.9% less leakage, so the start had 2,280
+       failing endpoints and the TNS and endpoint bars compared against a
+       weakened start.
+     - serious
+     - Recovery runs in the global-route hook with the same command, and
+       setup is repaired with the stage's own settings wherever it made an
+       endpoint fail. The figures before and after each step are logged
+       and reported.
+     - ``runs/fft-start/record.md`` (recovery table)
+   * - T3
+     - Neither the ASAP7 Liberty files nor the block's SDC set a fanout
+       limit, so the fanout bar read 0 on start, result and null run by
+       construction, while the first full-size pass grew a net from 29 to
+       143 loads.
+     - serious
+     - The SDC sets a maximum fanout of 32, which the flow repairs to and
+       the judge counts pin by pin. ``sta::max_fanout_violation_count``
+       still crashes with the limit set, so the flow and the judge count
+       the rows of ``report_check_types -max_fanout``.
+     - ``runs/fft-start/record.md`` (electrical table); the judge's fanout
+       bar on the full-size run
+   * - T4
+     - The start's record did not say how many hold, repair and port
+       buffers the stock flow inserted, so hold-cell removal at full size
+       could not be judged.
+     - moderate
+     - The flow's report counts buffers by the step that inserted them,
+       from the names the stock flow gives, and the run record gives what
+       recoup did with each class.
+     - ``runs/fft-start/record.md``, ``runs/recoup-full/record.md``
+   * - T5
+     - The judge never ran DRC, LVS, the supply grid or the macro checks on
+       the start, the result or the null run, so a short or an unpowered
+       cell left by the reroute would pass every bar. A DEF streamed from
+       another folder also loses its vias with only a warning, and DRC
+       then judges a different layout.
+     - serious
+     - The judge streams each database to GDS as the stock flow does, stops
+       when the via cuts differ from the database's, and compares
+       sign-off's drc, lvs, grid and macros items with the start's. ASAP7
+       DRC is a sample of windows, listed in the table, and a marker
+       outside the start's windows counts as new. Antenna reads N/A.
+     - ``tests/judge/run.sh`` (a wire moved onto a neighbour's track fails
+       lvs, a cell with no supply fails grid, a missing or cut-short GDS
+       fails drc and lvs, lost vias fail the stream); the full-size run
+   * - T6
+     - On the first full-size run the first pass removed buffers below
+       ``place13388`` (29 to 143 loads). The engine summed the two wire
+       delays and missed the first wire's resistance driving the second
+       net's capacitance, and later passes judged the limits against the
+       current snapshot, not the start. The first reroute left 658 new
+       slow-corner slew violations, and restoring them cost a second
+       whole-block reroute (590 s).
+     - serious
+     - Snapshots carry the wire resistance to each load. The engine joins
+       the two trees as the check pass does, limits are held against the
+       start with an electrical guard on rerouted nets, and the check pass
+       undoes and holds the moves on a net over its allowance.
+     - ``engine_chain_merge_refused``, ``engine_chain_merge_allowed``,
+       ``engine_chain_merge_check_pass``, and ``engine_merged_fanout``,
+       ``engine_merged_slew``, ``engine_merged_cap``,
+       ``engine_merged_liberty``, ``engine_merged_ok`` written from the
+       specification; ``runs/recoup-full/record.md``
+   * - T7
+     - No settled version passing was ever tested: the branch that writes
+       the start was never run, and its report named no failing version.
+     - moderate
+     - The report names every settle round with its reroute, failing
+       checks and first endpoints, and says that the start was written.
+     - ``tests/tcl`` case ``fallback_to_start``, seen failing on the
+       previous code
+   * - T8
+     - A settle round that repaired in place and exited 0 had its list
+       written as it stood before those repairs, and the run reported every
+       bar held. On the first full-size run, round 1 undid one swap for an
+       endpoint at -2.5 ps (limit -1.7 ps) and the result kept it.
+     - serious
+     - A round passes only when the engine leaves its list as it was
+       timed, so in-place repairs are timed in one more round first.
+     - ``tests/tcl`` cases ``standin_run`` and ``fallback_to_start``, both
+       failing on the previous code
+   * - T9
+     - The settle reroute sweeps the whole block however few nets it
+       touches (587 s for 51 nets at full size). OpenROAD's detailed router
+       has no region or net-list option, and a scratch route with every
+       other net made special left corner-spacing markers that the router
+       does not see (1 with 10 nets, 5 with 40, on the development block).
+     - moderate
+     - None adopted; the production reroute is unchanged and the time is a
+       listed known issue.
+     - measurement on the development block, not committed
+   * - T10
+     - The judge's stock-rule DRC markers (rules that stock blocks also
+       break, which sign-off does not judge) rose after the reroute: 117 at
+       new places on the first full-size result, 37 in its null run.
+     - moderate
+     - None yet; the counts and new places are noted in the drc row of the
+       bars table.
+     - ``runs/recoup-full/record.md``
+

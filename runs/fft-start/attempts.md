@@ -21,7 +21,14 @@ The start is `fft_top` at full size through the stock ORFS flow (`make fft-start
 | 10b | 780 ps | arrays split | see below | stopped by hand in detailed routing, predicted below the band | 55 min to the stop |
 | 11 | 845 ps | arrays split | 51,222 | no tree below the word gates; routed clean, setup -19.3 ps, outside the band | 55 min from the tree |
 | 12 | 805 ps | ICGx2 word gates | see below | setup -137.9 ps, 1,036 slew violations left by power recovery | 49 min |
-| 13 | 805 ps | ICGx2 word gates | 47,591 without buffers | repair after power recovery; setup -75.7 ps (-9.4%), hold clean: accepted | 45 min |
+| 13 | 805 ps | ICGx2 word gates | 47,591 without buffers | repair after power recovery; setup -75.7 ps (-9.4%), hold clean: accepted, later replaced | 45 min |
+| 14 | 790 ps | second block | 49,791 without buffers | stopped at global routing, setup -1.1 ps there, above the band | 30 min to the stop |
+| 15 | 775 ps | second block | 49,791 | stopped at global routing, setup -1.6 ps there, above the band | 30 min to the stop |
+| 16 | 730 ps | second block | 49,791 | stopped at global routing, setup -31.9 ps there, above the band | 32 min to the stop |
+| 17 | 700 ps | second block | 49,791 | routed: setup -39.2 ps (-5.6%), hold clean at full size, but the reduced block missed hold by 18 ps | 62 min on 5 threads |
+| 18 | 680 ps | second block | 49,791 | stopped at global routing, setup -102.4 ps there, below the band | 30 min to the stop |
+| 19 | 700 ps | second block, divider two tree levels up | 49,791 | see below | see below |
+| 20 | 690 ps | second block, divider two tree levels up | 49,791 | run beside 19 as a hedge, see below | see below |
 
 ### 1: array cells resized in place
 
@@ -271,6 +278,31 @@ The hook's report at full size: 1,139 slew and 1 capacitance violations after re
 The whole flow took 44 min 39 s on 11 threads, the detailed route clean after eight iterations in 17 min 9 s. Sign-off: setup -75.739 ps at func slow (-9.41%, inside the band), hold clean in both modes at every corner (worst 6.897 ps at the fast corner), placement, routing and logic pass; `electrical` fails on 32 pins at the slow corner (37 fast), all loads of one net, worst 332.1 ps against 320 ps. Accepted: the figures are in `runs/fft-start/record.md`.
 
 A second run at 830 ps with the same settings was started beside it, in case 805 ps fell outside the band, and stopped during global routing once attempt 13 was judged.
+
+## The second block: attempts 14 to 20
+
+A review of attempt 13 found that its period was set by `in_valid`, whose enable reached every pipeline register with no register between (the first start's record, `first-start.md`, keeps its figures). The block was changed: the streaming and control inputs are registered at the boundary, and each pipeline point moves on its own registered copy of the accept, which travels with the sample (`tests/cases/fft/README.rst`, Pipeline). Synthesis now gives 49,791 cells without buffers (47,591 before), and every port bit reaches one flop. Three flow settings changed with it. The SDC sets a maximum fanout of 32, power recovery runs in `post_grt.tcl` with a setup repair after it (below), and the flow's report counts fanout violations and buffers by the step that inserted them.
+
+With the port path gone, the flow's own repair closed the block at much shorter periods than before. Attempts 14 and 15 (790 and 775 ps) ended global routing at -1.1 and -1.6 ps, and attempt 16 (730 ps) at -31.9 ps. On the first block the detailed route gained 20 to 26 ps on register-to-register paths against global routing, so these would have ended above -5% and were stopped there. Attempt 18 (680 ps) ended global routing at -102.4 ps, which would end near -80 ps (-11.8%), and was stopped too.
+
+Attempt 17 (700 ps) ran to the end. Global routing ended at -59.5 ps and the detailed route gained 20 ps, as on the first block. The flow's report at the end:
+
+| mode, corner | setup WNS | setup TNS | failing | hold WNS |
+|---|---|---|---|---|
+| func, slow | -39.18 ps (-5.6%) | -492.6 ps | 30 | 27.7 ps |
+| func, fast | | | | 8.2 ps |
+
+It had no slew, capacitance or fanout violation, 60,573 cells at 66.7% utilization, and 1,326 hold, 75 port and 7,621 repair buffers. Its reduced block, though, built by the same flow, missed hold at the fast corner by 18.3 ps at `stat_frames[4]`, on the path from the core's `frame_event` register into the control domain:
+
+    0.0900 ^ frame_event$_DFF_P_/CLK
+    0.1822 ^ stat_frames[4]$_SDFFE_PN0P_/D     data arrival
+    0.1080 ^ u_clkdiv.u_flop/CLK                divider on a leaf of the register tree
+    0.1998 ^ stat_frames[4]$_SDFFE_PN0P_/CLK
+           -0.0183   slack (VIOLATED)
+
+The divided clock starts behind the divider flop and its buffer, so it reached the control registers about 110 ps after the core's leaves. The flow could not repair it. With both corners loaded its divided clock carries the slow corner's latency at the fast corner, so its hold repair read -153 ps on these endpoints, ran out of setup room and stopped with RSZ-0064. `post_cts.tcl` now moves the divider flop's clock pin two tree levels up, which takes two buffer delays off that skew. The flow's own view of the path rose to -77 ps, and the reduced block then met hold at every corner (7.7 ps at func fast, `build/fft/reduced/f55369f04e93`). The divided clock's tree is still built by the tree builder from the divider's buffer.
+
+Attempt 19 is attempt 17 with that change, from the tree onwards (stages 1 to 3 taken from attempt 17, whose inputs to them are the same). Attempt 20 ran beside it at 690 ps from synthesis, in case attempt 19 ended above -5%.
 
 ## Reduced configuration
 

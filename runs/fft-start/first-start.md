@@ -1,8 +1,10 @@
-# FFT start at full size: record before recoup
+# FFT start at full size, first version: record before recoup
+
+This start is kept as history. The block was changed after it because its worst setup paths all began at `in_valid`, whose enable reached every pipeline register, so a port's buffer tree and not the core's logic set the period; power recovery had also left it 2,280 failing endpoints, and no fanout limit was set. The start that replaced it is in `record.md`.
 
 This is the accepted full-size start of the FFT test block, attempt 13 of
 `runs/fft-start/attempts.md`. It was built by `make fft-start` from the
-sources and settings that `tests/cases/fft/frozen.sha256` lists (work
+sources and settings that `tests/cases/fft/frozen.sha256` listed at commit 6cb2525 (work
 folder `build/fft/full/6b03b427fcf9`), judged by `make fft-signoff`
 (checks timing, placement, routing and logic) and measured by
 `flow/measure.sh` on sign-off's own parasitics, one OpenROAD session a
@@ -75,9 +77,9 @@ and the judge counts electrical violations pin by pin against the start.
 | routed wire | 209,728 um, 481,323 vias, no router violation |
 | clock slew, skew (sign-off) | 42.7 ps, 58.6 ps |
 
-![placement](placement.png)
+![placement](first-start.png)
 
-`placement.png` is the placement density of `6_final.odb`, drawn by
+`first-start.png` is the placement density of `6_final.odb`, drawn by
 `make fft-picture`.
 
 ## Leakage and threshold voltage mix
