@@ -13,7 +13,7 @@ uncertainty_ns = [0.010, 0.025]
 
 [[timing.clock]]
 name = "clk_pll"
-period_ns = 0.690
+period_ns = 0.700
 
 [[timing.clock]]
 name = "clk_ref"
@@ -22,7 +22,7 @@ period_ns = 2.0
 [[timing.clock]]
 name = "clk_div"
 modes = ["func"]
-period_ns = 1.38
+period_ns = 1.40
 
 [[timing.clock]]
 name = "clk_div"
@@ -32,7 +32,7 @@ period_ns = 4.0
 [[timing.clock]]
 name = "clk_ctrl"
 modes = ["func"]
-period_ns = 1.38
+period_ns = 1.40
 
 [[timing.clock]]
 name = "clk_ctrl"

@@ -1,7 +1,7 @@
 # fft_top, mode func (clk_pll selected). Times in ps, loads in fF.
 
 # The reduced build has 8-bit arithmetic and is timed at a period of its own.
-set clk_period_full 690
+set clk_period_full 700
 set clk_period_reduced 620
 set clk_period [expr {[info exists ::env(FFT_SIZE)] && $::env(FFT_SIZE) eq "reduced" ? $clk_period_reduced : $clk_period_full}]
 

@@ -28,7 +28,7 @@ The start is `fft_top` at full size through the stock ORFS flow (`make fft-start
 | 17 | 700 ps | second block | 49,791 | routed: setup -39.2 ps (-5.6%), hold clean at full size, but the reduced block missed hold by 18 ps | 62 min on 5 threads |
 | 18 | 680 ps | second block | 49,791 | stopped at global routing, setup -102.4 ps there, below the band | 30 min to the stop |
 | 19 | 700 ps | second block, divider two tree levels up | 49,791 | see below | see below |
-| 20 | 690 ps | second block, divider two tree levels up | 49,791 | run beside 19 as a hedge, see below | see below |
+| 20 | 690 ps | second block, divider two tree levels up | 49,791 | stopped at global routing, setup -100.4 ps there, below the band | 49 min to the stop on 4 threads |
 
 ### 1: array cells resized in place
 
@@ -302,7 +302,21 @@ It had no slew, capacitance or fanout violation, 60,573 cells at 66.7% utilizati
 
 The divided clock starts behind the divider flop and its buffer, so it reached the control registers about 110 ps after the core's leaves. The flow could not repair it. With both corners loaded its divided clock carries the slow corner's latency at the fast corner, so its hold repair read -153 ps on these endpoints, ran out of setup room and stopped with RSZ-0064. `post_cts.tcl` now moves the divider flop's clock pin two tree levels up, which takes two buffer delays off that skew. The flow's own view of the path rose to -77 ps, and the reduced block then met hold at every corner (7.7 ps at func fast, `build/fft/reduced/f55369f04e93`). The divided clock's tree is still built by the tree builder from the divider's buffer.
 
-Attempt 19 is attempt 17 with that change, from the tree onwards (stages 1 to 3 taken from attempt 17, whose inputs to them are the same). Attempt 20 ran beside it at 690 ps from synthesis, in case attempt 19 ended above -5%.
+Attempt 19 is attempt 17 with that change, from the tree onwards (stages 1 to 3 taken from attempt 17, whose inputs to them are the same). Attempt 20 ran beside it at 690 ps from synthesis, in case attempt 19 ended above -5%. Attempt 19's global routing ended at -65.5 ps before recovery, against attempt 17's -63.4 ps. Attempt 20's ended at -100.4 ps (449 failing endpoints), so the flow's repair does not move smoothly with the period here, and 690 ps would have ended near -80 ps (-11.6%). Attempt 19 had been stopped in its recovery step to give attempt 20 the machine; it was taken up again from its kept tree database (`build/fft/full/0663caf91b32`), and attempt 20 was stopped.
+
+The recovery step of each run, as `post_grt.tcl` logs it (standard-cell leakage at the slow corner on global-route parasitics):
+
+| attempt | step | setup WNS | setup TNS | failing endpoints | leakage |
+|---|---|---|---|---|---|
+| 17 (700 ps) | before recovery | -63.38 ps | -1,726.6 ps | 106 | 1.3562 mW |
+| | after recovery at 100% | -63.38 ps | -74,540.7 ps | 2,123 | 1.3040 mW |
+| | after the setup repair | -59.72 ps | -1,274.2 ps | 54 | 1.3606 mW |
+| | after the electrical repair | -59.46 ps | -1,285.2 ps | 63 | 1.3613 mW |
+| 20 (690 ps) | before recovery | -100.40 ps | -7,990.0 ps | 449 | 1.3159 mW |
+| | after recovery at 100% | -100.40 ps | -133,140.8 ps | 2,626 | 1.2632 mW |
+
+Recovery at 100% saved 3.8 to 4.0% of slow-corner leakage and left about 2,000 new failing endpoints at an unchanged worst slack, as it did on the first block. OpenROAD's recovery (`RecoverPower::recoverPower`) keeps a resize when the worst slack is unchanged, or, with a positive worst slack, when it keeps at least half of it; the endpoint's own slack after the resize is computed but not used, and the delay check of each downsize looks only at the path being walked. With the worst slack negative, as a start in the band must have, nothing stops a resize from taking another endpoint below zero. The corner and parasitics were not the cause: the run had both corners and global-route parasitics throughout. The setup repair after it, with the stage's own settings, took back the endpoints and, here, all of the saving (attempt 17 ended the step 0.4% above its leakage before recovery). Recovery stays on, since the flow's recovery is part of the start the bars compare against, but at this block's slack it buys nothing that the repair lets stand.
+
 
 ## Reduced configuration
 
