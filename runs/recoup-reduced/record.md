@@ -318,3 +318,45 @@ with the full-size flow and was given three threads (`E2E_THREADS=3`).
 The final list has 3,787 changes (3,193 swaps, 559 removals, 35 sizes),
 with one settle round and one reroute, in 614 s, of which 216 s waiting
 for the noise probe and 263 s in the reroute, both on three threads.
+
+## Run 13: the second block, before the divider fix (failed on hold)
+
+Commit 9feb91f, with the engine's merged-net model, the settle rule that
+a round passes only on the list it timed, and the judge's deck checks
+(DRC left out in CI). The reduced start of the second block, with its
+registered interface and the fanout limit (`build/fft/reduced/d36dd84ac424`,
+7,783 cells, 14,540 nW), was itself not clean: hold missed by 18.3 ps at the
+fast corner, at `stat_frames[4]` on the path from the core's `frame_event`
+into the control domain. recoup ran on four threads in 531 s and saved
+43.5% as its own report reads it, and the judge passed 50 bars and failed
+the two fast-corner hold bars:
+
+    hold  func/FF  -  -6.363  no negative slack  FAIL  first stat_frames[4]$_SDFFE_PN0P_/D
+    hold  ref/FF   -  -6.363  no negative slack  FAIL  first stat_frames[4]$_SDFFE_PN0P_/D
+
+recoup took the miss from -18.3 to -6.4 ps by slower cells around it but
+cannot insert a hold buffer. The cause was in the start: the divided clock
+reached the control registers about 110 ps after the core's leaves, and the
+flow's hold repair, which sees the slow corner's latency on the divided
+clock at the fast corner too, read -153 ps there and gave up. The flow now
+clocks the divider two tree levels up (`runs/fft-start/attempts.md`,
+attempts 17 and 19), and the reduced start met hold by 7.7 ps at the fast
+corner after it. The fanout bar held with the new limit of 32 (no
+violation on start, result or null run), and LVS, grid and macros found
+nothing in any of the three databases.
+
+## Run 14: the second block, in a clean-clone CI run
+
+Commit 756f432, inside a clean-clone `bash .ci/run` with an empty HOME
+(eight threads, beside a full-size flow on the same machine). The reduced
+start now has the divider two tree levels up and met hold at every corner
+(7.7 ps at the fast corner). The judge left DRC out, as CI does, and wrote
+that in its table.
+
+    52 bars passed, 0 failed, 7 rows for the record or not applicable
+    leakage  func/TT  14873.1022  8985.9929  at least 25% less  PASS  39.58% less
+
+The final list has 4,293 changes (3,669 swaps, 582 removals, 42 sizes),
+with one settle round, one reroute and no settling restore, in 406 s, of
+which 93 s waiting for the noise probe and 152 s in the reroute. The
+whole CI run took 1,544 s, of which the end-to-end suite 828 s.
