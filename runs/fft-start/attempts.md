@@ -312,10 +312,14 @@ The recovery step of each run, as `post_grt.tcl` logs it (standard-cell leakage 
 | | after recovery at 100% | -63.38 ps | -74,540.7 ps | 2,123 | 1.3040 mW |
 | | after the setup repair | -59.72 ps | -1,274.2 ps | 54 | 1.3606 mW |
 | | after the electrical repair | -59.46 ps | -1,285.2 ps | 63 | 1.3613 mW |
+| 19 (700 ps, accepted) | before recovery | -65.51 ps | -1,969.0 ps | 129 | 1.3662 mW |
+| | after recovery at 100% | -65.51 ps | -76,355.8 ps | 2,112 | 1.3139 mW |
+| | after the setup repair | -61.50 ps | -1,178.6 ps | 58 | 1.3757 mW |
+| | after the electrical repair | -61.25 ps | -1,183.6 ps | 62 | 1.3764 mW |
 | 20 (690 ps) | before recovery | -100.40 ps | -7,990.0 ps | 449 | 1.3159 mW |
 | | after recovery at 100% | -100.40 ps | -133,140.8 ps | 2,626 | 1.2632 mW |
 
-Recovery at 100% saved 3.8 to 4.0% of slow-corner leakage and left about 2,000 new failing endpoints at an unchanged worst slack, as it did on the first block. OpenROAD's recovery (`RecoverPower::recoverPower`) keeps a resize when the worst slack is unchanged, or, with a positive worst slack, when it keeps at least half of it; the endpoint's own slack after the resize is computed but not used, and the delay check of each downsize looks only at the path being walked. With the worst slack negative, as a start in the band must have, nothing stops a resize from taking another endpoint below zero. The corner and parasitics were not the cause: the run had both corners and global-route parasitics throughout. The setup repair after it, with the stage's own settings, took back the endpoints and, here, all of the saving (attempt 17 ended the step 0.4% above its leakage before recovery). Recovery stays on, since the flow's recovery is part of the start the bars compare against, but at this block's slack it buys nothing that the repair lets stand.
+Recovery at 100% saved 3.8 to 4.0% of slow-corner leakage and left about 2,000 new failing endpoints at an unchanged worst slack, as it did on the first block. OpenROAD's recovery (`RecoverPower::recoverPower`) keeps a resize when the worst slack is unchanged, or, with a positive worst slack, when it keeps at least half of it; the endpoint's own slack after the resize is computed but not used, and the delay check of each downsize looks only at the path being walked. With the worst slack negative, as a start in the band must have, nothing stops a resize from taking another endpoint below zero. The corner and parasitics were not the cause: the run had both corners and global-route parasitics throughout. The setup repair after it, with the stage's own settings, took back the endpoints and, here, all of the saving (attempts 17 and 19 ended the step 0.4% and 0.7% above their leakage before recovery). Recovery stays on, since the flow's recovery is part of the start the bars compare against, but at this block's slack it buys nothing that the repair lets stand.
 
 
 ## Reduced configuration
