@@ -25,6 +25,8 @@ For a start record, run signoff once and measure its sessions:
 
 `measure.sh` runs one session a scene, at most three at a time, and prints one table with a column a scene (`figures/table.tsv`). The Vt flavour of a cell comes from its master name by glob, first match wins. The default `MEASURE_VT` is `SLVT *_SL LVT *_L RVT *_R` for ASAP7, and `MEASURE_VT="ALL *"` suits a kit with one Vt.
 
+For a run record, `buffer_classes.py --run RUN_DIR` counts what a recoup run did with the buffers of the start, by the names the stock flow gives them (`hold*`, `input*` and `output*`, `clkbuf*` and `clkload*`, and the repair steps' names): how many the start holds, how many the final list removes, how many removals settling restored, and why the rest stayed. When the run wrote the start, `--changes RUN_DIR/settle/R/changes.txt` counts against the last list that settling timed instead.
+
 ## Figures
 
 Each scene's `figures.tsv` has the columns `kind name value detail`, times in ps, capacitance in fF and leakage in nW. It ends with the line `# end`, and a file without it is taken as cut short.
