@@ -845,12 +845,16 @@ behind them.
   the two latch arrays were kept and 1,907 were undone after a check pass.
 * **The tool's leakage is not the judge's.** The engine ranks moves by
   Liberty leakage averaged over states, while the judge's timer weighs the
-  states by pin probability. On the full FFT start the timer reads 22 to 37%
+  states by pin probability. On the first full FFT start the timer reads 22 to 37%
   less than Liberty, depending on the flavour, so the order of moves can
   differ from the order of the judge's savings.
 * **Exit status 1 gives back no edits.** When settling cannot make every bar
-  hold, the start is written rather than the best version seen. No run so far
-  has ended this way.
+  hold, the start is written rather than the best version seen. Run 3 of
+  ``runs/recoup-full``, the first full-size run on the FFT's second version,
+  ended this way: after two reroutes one endpoint that had met setup by
+  0.345 ps read -2.673 ps, so the failing count was one above the start's.
+  Its report names each failing version and ``settle/R/changes.txt`` keeps
+  every list that was timed.
 * **One-Vt kits are untried.** Settling cannot yet insert a hold buffer (the
   ``insert`` line of the change list is not built), which a kit without a
   slower flavour would need. The IHP block has not been built.
@@ -862,6 +866,6 @@ behind them.
   FIXED wiring alone except at the pins of swapped cells, and replay depends
   on that to hold clock and dont-touch wires. The wire comparison would catch
   a change.
-* **A missing change list is exit status 3.** ``recoup replay`` given a change
-  list file that cannot be read reports a run failure instead of bad input,
-  and leaves ``replay.log`` in the output folder.
+* **Replay takes no thread count.** ``recoup replay`` routes on four
+  threads unless ``RECOUP_THREADS`` is set in its environment, and the null
+  run uses it the same way.
