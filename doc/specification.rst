@@ -678,7 +678,12 @@ place first:
 2. hold failures: slower Vt variants of equal footprint on the data path
    near the endpoint, each checked against setup in every scene;
 3. only if that is not enough: restore removed buffers and sizes, or insert
-   a hold buffer at the endpoint, which takes one more reroute.
+   a hold buffer at the endpoint, which takes one more reroute. A removal
+   counts as in the failing cone when a load it moved is in the cone, and
+   also when the net that now carries its loads is driven from inside the
+   cone, since those loads slow that net even where they lead elsewhere.
+   The same rule decides which removals a held cone holds and which moves
+   behind a short endpoint are undone in the passes.
 
 At most ``max_reroutes`` reroutes and ``max_reroutes`` + 3 rounds are made in
 all, and the last round is in place, so the written result is the one that

@@ -300,6 +300,12 @@ void RunState::indexRemovals(const ChangeList& list) {
                     int now = design->findPin(loadPin.name);
                     if (now >= 0) {
                         feeding_[now].push_back(name);
+                        // The loads now hang on the net that fed the buffer, so a cone through
+                        // that net's driver feels the removal even where the loads lie outside it.
+                        int net = design->pins[now].net;
+                        if (net >= 0 && design->nets[net].driver >= 0) {
+                            feeding_[design->nets[net].driver].push_back(name);
+                        }
                     } else if (loadPin.instance >= 0 &&
                                removed.count(startDesign_->instances[loadPin.instance].name)) {
                         work.push_back(loadPin.instance);

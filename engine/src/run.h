@@ -72,7 +72,8 @@ public:
     // Pins of the fan-in cone of some pins
     std::vector<int> faninCone(const Scene& scene, const std::vector<int>& pins) const;
 
-    // Removals of a change list, by the pins that their buffers used to drive
+    // Removals of a change list, by the pins that their buffers used to drive and by the driver
+    // of the net that carries those pins now
     void indexRemovals(const ChangeList& list);
     std::vector<std::string> removalsFeeding(const std::vector<int>& pins) const;
 

@@ -39,6 +39,7 @@ set(ENGINE_CASES
   settle_hold_in_place
   settle_setup_undo_swap
   settle_restore_needed
+  settle_restore_side_removal
   early_late_scaling
   ratio_clamped
   clock_net_load_frozen
