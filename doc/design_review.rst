@@ -8,8 +8,8 @@ names the test or run that covers the fix, or says that none exists yet.
 Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
 second review of the plan and the requirements, and S5 to S9 from runs on
 the reduced FFT. Rows T1 to T5 come from a review of the first full-size
-start and of the judge, and T6 to T10 from the first full-size runs of
-recoup.
+start and of the judge, T6 to T10 from the first full-size runs of
+recoup, and T11 from the first full-size run on the second block.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -336,7 +336,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        ``engine_chain_merge_check_pass``, and ``engine_merged_fanout``,
        ``engine_merged_slew``, ``engine_merged_cap``,
        ``engine_merged_liberty``, ``engine_merged_ok`` written from the
-       specification; ``runs/recoup-full/record.md``
+       specification; run 3 of ``runs/recoup-full``, whose first reroute
+       (6,105 nets) left no slew, capacitance or fanout violation in any
+       scene and whose settling restored nothing for an electrical reason
    * - T7
      - No settled version passing was ever tested: the branch that writes
        the start was never run, and its report named no failing version.
@@ -344,7 +346,8 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - The report names every settle round with its reroute, failing
        checks and first endpoints, and says that the start was written.
      - ``tests/tcl`` case ``fallback_to_start``, seen failing on the
-       previous code
+       previous code; at full size in run 3 of ``runs/recoup-full``, which
+       wrote the start and named its three failing versions
    * - T8
      - A settle round that repaired in place and exited 0 had its list
        written as it stood before those repairs, and the run reported every
@@ -372,5 +375,23 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - moderate
      - None yet; the counts and new places are noted in the drc row of the
        bars table.
-     - ``runs/recoup-full/record.md``
-
+     - ``runs/recoup-full/record.md``; on the second block, run 3's null
+       run had 75 at new places and its result, the start itself, none
+   * - T11
+     - On the second block's full-size run, an endpoint that met setup at
+       the start by 0.345 ps read -2.227 ps after the first reroute.
+       Settling took three cells of its cone to a faster Vt, predicted it
+       back within its limit, and restored nothing while a reroute was
+       left. After the second reroute it read -2.673 ps, the failing count
+       was one above the start's, and the start was written. The cone also
+       carried the loads of 20 removed repair buffers that had hung off its
+       nets, which the restore step did not count as in the cone.
+     - serious
+     - A removal whose loads now hang on a net driven from inside a cone
+       counts as in that cone, for restores in settling and for held and
+       short cones in the passes. A margin on in-place repairs while a
+       reroute is left (the setup guard's prediction part) is not built.
+     - ``engine_settle_restore_side_removal``, written from the
+       specification and seen failing on the previous engine; run 3 of
+       ``runs/recoup-full`` shows the failure, and no full-size run has
+       been made with the fix

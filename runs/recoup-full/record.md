@@ -1,10 +1,13 @@
 # recoup on the full-size FFT
 
-Both runs below are `make fft-recoup FFT_FULL_CORES=12` on the frozen
-full-size start (`runs/fft-start/record.md`, work folder
+Runs 1 and 2 are `make fft-recoup FFT_FULL_CORES=12` on the first
+full-size start (`runs/fft-start/first-start.md`, work folder
 `build/fft/full/6b03b427fcf9`): recoup with `threads 12`, then the null
 run, then the judge. The machine has 15 cores; during run 2's null run
 and judge, a clean-clone CI run shared it, but not during recoup itself.
+Runs 3 and 4 are on the second block's start (`runs/fft-start/record.md`),
+which replaced the first because a port's buffer tree, not the core's
+logic, set the first start's period.
 
 ## Run 1: stopped by the held-wire check in its settle reroute
 
@@ -114,3 +117,200 @@ What the run shows as weak: the check pass's largest prediction error
 (42.5 ps) set the setup guard, which refuses many moves near the failing
 in_valid paths; and the first reroute's 658 new slew violations, behind
 buffer removals that merged nets, were caught only by settling.
+
+## Run 3: the second block, no settled version passed (the start was written)
+
+Commit 59fb9f5 (the tool as at 6951f56, with `make fft-recoup` building
+the engine first), `make fft-recoup FFT_FULL_CORES=10` in a fresh checkout
+with an empty `build/`, on a newly installed machine. The target rebuilt
+the start from RTL (2 h 24 min, beside run 4), then ran recoup with
+`threads 10`. The target's null run replays on four threads, because
+replay takes no thread count from the settings, so after 17 minutes it was
+stopped and run again by hand with `RECOUP_THREADS=12`, followed by the
+judge with the target's own arguments and twelve jobs. The rebuilt start is the
+recorded one: the flow's recovery figures at global routing equal the
+record's to the last digit (-65.51 ps, -1,969.00 ps, 129 failing before
+recovery, -61.25 ps, -1,183.60 ps, 62 after the electrical repair), and
+its `6_final.odb` is byte for byte the one that run 4 built from a clean
+clone (SHA-256 ab729e8b...).
+
+recoup ran 5,423 s and exited 1. No settled version met every bar in its
+own timing, so it wrote the start unchanged with an empty change list, as
+the specification requires:
+
+    Written: the start, unchanged, because no settled version met every bar
+    Settling: 3 rounds, 2 reroutes
+      settle round 0 on reroute 0: 2196 actions, 19 still failing, restores need a reroute
+      settle round 1 on reroute 1: 85 actions, 7 still failing, failures left that the engine cannot repair
+      settle round 2 on reroute 1 with 85 swaps in place: 0 actions, 7 still failing, failures left that the engine cannot repair
+    Settling restores: 355 for timing (setup, hold), 0 electrical (slew, cap, fanout)
+
+The passes went as planned. Moves by pass (the list after each pass):
+
+| pass | accepted / tried | list | swaps | removals | sizes |
+|---|---|---|---|---|---|
+| 0 | 41,544 / 121,632 | 41,544 | 37,578 | 3,326 | 640 |
+| 1 | 3,405 / 51,868 (19 undone for slew, capacitance or fanout) | 37,162 | 33,820 | 2,938 | 404 |
+| 2 | 4,185 / 51,114 | 37,061 | 33,577 | 3,123 | 361 |
+| settle round 0 (1,807 swaps undone, 34 swapped faster, 355 restored) | | 34,933 | 31,804 | 2,824 | 305 |
+| settle rounds 1 and 2 (85 swaps undone) | | 34,848 | 31,719 | 2,824 | 305 |
+
+The guards stayed at their first-pass values, 10 ps for setup and hold:
+the prediction parts came out at 9.45 ps (setup) and 7.63 ps (hold), and
+the noise probe (200 nets, 30,056 setup endpoints) measured 0.41 ps of
+setup and 1.13 ps of hold noise. In run 2, on the first block, the
+prediction part had been 42.53 ps and had set the setup guard at
+44.27 ps.
+
+The merged-net fix held. The first reroute (37,061 changes, 6,105 nets)
+left no slew, capacitance or fanout violation in any of the tool's four
+scenes, against 658 new slow-corner slew violations in the first reroute
+of run 2, and settling restored nothing for an electrical reason.
+
+### Why no version passed
+
+After the first reroute, 11 setup endpoints at the slow corner in mode
+func and 4 hold endpoints at the fast corner (SRAM write-data pins in
+stages 1 and 2, down to -25.8 ps) were beyond their limits. Round 0 undid
+1,807 swaps, took 34 cells to a faster Vt and restored 355 removals and
+sizes (18 of them hold buffers, for the SRAM pins), which needed the
+second reroute. After it, hold was clean everywhere, and in round 2, once
+round 1's 85 undone swaps had been timed, TNS at func slow read
+-421.4 ps against the start's -425.6 ps. The failing count read 26
+against the start's 25, though. The extra one is
+`u_core.g_stage[5].g_twiddle.u_twiddle.p_im[20]$_DFFE_PP_/D`, which met
+setup at the start by 0.345 ps and read -2.673 ps. With the count worse,
+six endpoints that already failed at the start and had lost 0.2 to 3.9 ps
+count as failures too, which is the settling rule for TNS and count:
+
+    func_WC u_core.g_stage[5].g_twiddle.u_twiddle.p_im[20]$_DFFE_PP_/D setup slack -2.673 limit -0.408
+    func_WC u_core.g_stage[3].g_twiddle.u_twiddle.p_im[18]$_DFFE_PP_/D setup slack -28.712 limit -26.489
+    func_WC u_core.g_stage[3].g_twiddle.u_twiddle.p_im[19]$_DFFE_PP_/D setup slack -35.215 limit -31.328
+
+No reroute was left, and the engine found nothing more to do in place.
+The judge's failing-count bar has no noise allowance either, so the judge
+would have failed that version as well.
+
+The endpoint read -2.227 ps after the first reroute. Round 0 repaired it
+in place, taking the flop, `place15141` and a step flop to a faster Vt,
+and predicted it back above -0.408 ps, so it restored nothing in its cone.
+After the second reroute it read -2.673 ps: the in-place prediction was
+optimistic by more than 2 ps, and only a restore, which takes a reroute,
+could have helped then. Its cone also carries the loads of 20 removed
+repair buffers (`place10521`, `place11352` and others, on nets such as
+`_28799_`) that hung off the cone's nets at the start. Their loads now
+load the cone, but none of them lies in the cone, so settling's restore
+step, which looked only for removals whose moved loads are in the cone,
+could not see them.
+
+Fixes, in the order of their weight:
+
+1. Settling's in-place repairs are predictions like the passes' moves, but
+   they were accepted with no margin while a reroute was still left. They
+   should clear the limit by the setup guard's prediction part, so that
+   round 0 goes on to restores where the in-place figure is close. This is
+   not built yet.
+2. A removal whose loads now hang on a net driven from inside a failing or
+   held cone counts as in that cone, for restores in settling and for held
+   and short cones in the passes. This is in the engine and the
+   specification, with the engine case `settle_restore_side_removal`, and
+   has not yet been run at full size.
+
+### Hold, port and repair buffers
+
+Counted by `flow/buffer_classes.py --changes settle/2/changes.txt`, against
+the last list settling timed, since the written result is the start:
+
+| class | in the start | removed | restored in settling | left in place, leading reasons |
+|---|---|---|---|---|
+| hold (`hold*`) | 1,295 | 740 | 18 (hold) | 555: hold 443, port buffer 50, mispredicted 24, restored 18 |
+| port (`input*`, `output*`) | 75 | 38 | 0 | 37: no removal candidate 15, hold 12, port buffer 10 |
+| clock tree (`clkbuf*`, `clkload*`) | 615 | 0 | 0 | 615: clock network, never offered |
+| repair (`place*`, `rebuffer*` and the rest) | 7,728 | 2,046 | 301 (setup) | 5,682: no removal candidate 2,792, held cone 901, mispredicted 679, setup 563 |
+
+"No removal candidate" covers buffers that the engine never offered for
+removal (inverting pairs, clock and dont-touch nets, buffers driving
+ports). Hold-cell removal is exercised at full size: 740 of the 1,295
+hold buffers went in that list, and settling restored the 18 in front of
+the SRAM write-data pins.
+
+### Time per stage
+
+| stage | seconds |
+|---|---|
+| load | 52 |
+| extract | 80 |
+| time (one session a scene, three rounds) | 713 |
+| plan (three passes) | 400 |
+| check | 469 |
+| waiting for the noise probe | 728 |
+| reroute (1,496 s for 6,105 nets, 1,308 s for 650) | 2,812 |
+| settle | 68 |
+| write | 64 |
+| total | 5,423 |
+
+The one-hour bar was missed by 23 minutes. Up to 01:52 run 4 shared the
+machine on six threads at a lower priority, during the probe (728 s of
+waiting, against 280 s in run 2) and the whole first reroute.
+The second reroute ran on the machine alone and still took 1,308 s for
+650 nets, because the detailed router sweeps the whole block (T9 of the
+design review): the start's own detailed route took 16 minutes on twelve
+threads. Two such reroutes alone leave under ten minutes of the hour for
+everything else.
+
+### The judge
+
+The null run rerouted the same 5,832 nets with no edits (3,627 of them
+came out different from the start). The judge then ran signoff, with DRC,
+LVS, the supply grid and the macro checks, on the start, the result and the
+null run, and timed every scene:
+
+    49 bars passed, 4 failed, 9 rows for the record or not applicable
+    JUDGE FAIL (table in build/e2e/full/judge/bars.tsv)
+    leakage  func/TT  189484.1554  189484.1554  at least 25% less  FAIL  0.00% less
+
+| bar | where | start | result | limit |
+|---|---|---|---|---|
+| leakage, typical corner, macros excluded | func, ref | 189,484.2 nW | 189,484.2 nW | at least 25% less: FAIL, 0.00% |
+| setup TNS, failing endpoints | func slow | -425.6 ps, 25 | -425.6 ps, 25 | not worse |
+| setup TNS, failing endpoints | ref slow | 0, 0 | 0, 0 | not worse |
+| endpoints met at the start, newly failing beyond the null run's noise | func and ref, slow and fast | | 0 | none below -10.34 ps (slow), -8.23 ps (fast) |
+| hold | both modes, slow, typical and fast | | no negative slack | none |
+| electrical violations, pin by pin, fanout included | both modes, every corner | 0 | 0 | no new one |
+| placement, routing items, equiv, structure, crossings | | pass | pass | no new failure |
+| frozen | | | cannot run: FAIL | passes |
+| router markers | | | cannot run: FAIL | at most the start's |
+| DRC, LVS, grid, macros | result | 0 items | 0 items | none the start lacks |
+| stock-rule DRC markers (not judged by signoff) | 40 of 196 windows | 15,843 | 15,843, 0 at new places | for the record |
+| the same, null run | | 15,843 | 15,834, 75 at new places | for the record |
+| clock wires, dont-touch wires | 1,643 and 4 nets | | 0 differ | identical |
+| worst setup slack, sign-off against our sessions; the tool's start slack | every scene | | equal | within 1 ps |
+
+Leakage fails because the result is the start. `frozen` and the router
+markers fail because they cannot run: the result database is the start
+itself, and signoff refuses to compare a layout with itself in `frozen`,
+which also gives no router marker count. A check that cannot run counts as
+failed, so they stay failed here. Antenna reads N/A, since the ASAP7 kit
+has no antenna rules, and ASAP7 DRC is checked on 40 of 196 windows of
+10 um, which are listed in the table and are not the whole die.
+
+The null run is the first full-size measure of what a reroute of this size
+does alone. It cost endpoints that met setup up to 10.34 ps at the slow
+corner, where the tool's noise probe (200 nets) had read 0.41 ps, and it
+left func slow at TNS -417.0 ps with 25 failing endpoints, a little better
+than the start. So the endpoint that failed the tool's own count at
+-2.673 ps was well inside the judge's noise allowance, but the judge's
+count bar has no such allowance and would have failed that version too.
+
+## Run 4: the release run from a clean clone (stopped)
+
+Commit 59fb9f5, `git clone` of main into an empty folder, then
+`make fft-recoup FFT_FULL_CORES=6` at a lower priority, started beside
+run 3 at the same time. It rebuilt the start from RTL in 3 h 5 min: the
+flow's figures at global routing and the final `6_final.odb`, `6_final.def`
+and `6_final.v` are identical to run 3's. recoup's change lists after
+passes 0 and 1 were identical to run 3's too (41,544 and 37,162 changes,
+the same checksums). It was stopped at 01:52, after pass 2's check,
+because it could not have ended before the work had to be handed in, and
+run 3 showed soon after that no version passed. Its null run and judge did
+not run, so the release run from a clean clone is still to be made.
