@@ -38,7 +38,7 @@ then runs recoup, the null run and the judge with every bar.
 | `engine/` | C++ engine, CMake |
 | `tcl/`, `bin/` | OpenROAD layer and the `recoup` command |
 | `etc/recoup.settings` | default settings, the same for every block |
-| `flow/` | judge: measure sessions, GDS streaming, bars table, null run, wire comparison, record helpers |
+| `flow/` | judge: measure sessions, GDS streaming, bars table, null run, wire comparison, record scripts |
 | `tests/cases/fft/` | FFT test block: RTL, smoke test, SDC of each mode, ORFS settings, array placement, frozen checksums |
 | `tests/cases/` | hand-written snapshots and bad inputs for unit and error tests |
 | `signoff/` | signoff configurations |
@@ -96,8 +96,8 @@ Second block, reduced size (not bar figures):
 | figure | value | from |
 |---|---|---|
 | judged on the reduced FFT in a clean-clone CI run, DRC left out | 14,873.1 to 8,986.0 nW, 39.58% less; 52 of 52 bars; 4,293 changes, one settle round and one reroute, 406 s on eight threads | commit 756f432, run 14 of `runs/recoup-reduced` |
-| the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, the CI run of known issue 18 |
-| the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, the CI run of known issue 18 |
+| the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, the CI run under "CI time" below |
+| the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, the CI run under "CI time" below |
 | clean-clone `bash .ci/run` with an empty HOME | 10 suites passed, 0 failed, in 2,961 s, with two full-size flows (16 threads) on the same 15 cores; 1,544 s at commit 756f432 beside one flow | commit 59fb9f5 and commit 756f432 |
 
 First block (history; its start was replaced, `runs/fft-start/first-start.md`):
