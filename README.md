@@ -96,8 +96,8 @@ Second block, reduced size (not bar figures):
 | figure | value | from |
 |---|---|---|
 | judged on the reduced FFT in a clean-clone CI run, DRC left out | 14,873.1 to 8,986.0 nW, 39.58% less; 52 of 52 bars; 4,293 changes, one settle round and one reroute, 406 s on eight threads | commit 756f432, run 14 of `runs/recoup-reduced` |
-| the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, the CI run under "CI time" below |
-| the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, the CI run under "CI time" below |
+| the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, run 15 of `runs/recoup-reduced` |
+| the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, run 16 of `runs/recoup-reduced` |
 | clean-clone `bash .ci/run` with an empty HOME | 10 suites passed, 0 failed, in 2,961 s, with two full-size flows (16 threads) on the same 15 cores; 1,544 s at commit 756f432 beside one flow | commit 59fb9f5 and commit 756f432 |
 
 First block (history; its start was replaced, `runs/fft-start/first-start.md`):

@@ -360,3 +360,21 @@ The final list has 4,293 changes (3,669 swaps, 582 removals, 42 sizes),
 with one settle round, one reroute and no settling restore, in 406 s, of
 which 93 s waiting for the noise probe and 152 s in the reroute. The
 whole CI run took 1,544 s, of which the end-to-end suite 828 s.
+
+## Runs 15 and 16: clean-clone CI runs beside the full-size runs
+
+Run 15 is the end-to-end suite of a clean-clone `bash .ci/run` at commit
+59fb9f5, with the full-size runs 3 and 4 on the same machine. It gave
+exactly run 14's list (4,293 changes: 3,669 swaps, 582 removals, 42 sizes)
+and the judge's figures of run 14, 52 bars passed and 0 failed, in 696 s
+of recoup on eight threads (172 s waiting for the probe, 263 s in the one
+reroute).
+
+Run 16 is the same suite with the engine change of commit c597559 (a
+removal whose loads hang on a net driven from inside a cone counts as in
+that cone), made before that commit's test case was added, beside run 3's
+null run and judge. The rule held 26 more removals in held cones (556
+against 582), and the judge read 39.40% less leakage (14,873.1 to
+9,012.9 nW) with 52 bars passed and 0 failed, in 939 s of recoup.
+
+    leakage  func/TT  14873.1022  9012.9222  at least 25% less  PASS  39.40% less
