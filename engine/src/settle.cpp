@@ -45,8 +45,14 @@ private:
     std::vector<std::string> order_;  // undone ones until the list is written
     std::vector<Action> actions_;
     double setupNoise_ = 0.0;
+    // While a reroute is left, in-place repairs must clear the bar by these, since they are
+    // predictions; zero in the last round, whose repairs are timed before they are written.
+    double setupMargin_ = 0.0;
+    double holdMargin_ = 0.0;
 
     std::string lastChangeList() const;
+    void readMargins();
+    bool shortOfTarget(const Scene& scene, const Endpoint& endpoint) const;
     int reroutesMade() const;
     void setBars();
     bool failsBar(const Scene& scene, const Endpoint& endpoint) const;
@@ -115,6 +121,41 @@ void Settler::setBars() {
 bool Settler::failsBar(const Scene& scene, const Endpoint& endpoint) const {
     double slack = state_->engine->currentSlack(scene, endpoint);
     return slack < endpoint.limit - 1e-6;
+}
+
+// What an in-place repair aims at: the bar plus the margin of its check.
+bool Settler::shortOfTarget(const Scene& scene, const Endpoint& endpoint) const {
+    double margin = endpoint.setupLike ? setupMargin_ : holdMargin_;
+    double slack = state_->engine->currentSlack(scene, endpoint);
+    return slack < endpoint.limit + margin - 1e-6;
+}
+
+// The guards' prediction parts, the largest over the passes' guard tables; where no check
+// pass measured one, the first-pass guard stands in.
+void Settler::readMargins() {
+    double setup = std::nan("");
+    double hold = std::nan("");
+    bool seen = false;
+    for (int p = 0; p <= 64; p++) {
+        std::string path = folder_ + "/pass/" + std::to_string(p) + "/guards.tsv";
+        if (!fileExists(path)) {
+            continue;
+        }
+        seen = true;
+        readTable(path, {"check", "first_pass_ps", "noise_ps", "prediction_ps", "guard_ps"},
+                  [&](const Row& row) {
+                      double value = row.numberOrMissing(3);
+                      double& part = row[0] == "setup" ? setup : hold;
+                      if (!std::isnan(value) && (std::isnan(part) || value > part)) {
+                          part = value;
+                      }
+                  });
+    }
+    if (!seen) {
+        fail("no guards.tsv under " + folder_ + "/pass, so in-place repairs have no margin");
+    }
+    setupMargin_ = std::isnan(setup) ? state_->settings["setup_guard_ps"] : setup;
+    holdMargin_ = std::isnan(hold) ? state_->settings["hold_guard_ps"] : hold;
 }
 
 // An endpoint already failing setup at the start fails a bar only when its slow scene's
@@ -254,7 +295,7 @@ void Settler::repairSetup(Scene& scene, const Endpoint& endpoint, const Cone& co
     }
     std::sort(swaps.begin(), swaps.end());
     for (const auto& [saving, instance] : swaps) {
-        if (!failsBar(scene, endpoint)) {
+        if (!shortOfTarget(scene, endpoint)) {
             return;
         }
         const std::string& name = design.instances[instance].name;
@@ -268,7 +309,7 @@ void Settler::repairSetup(Scene& scene, const Endpoint& endpoint, const Cone& co
     // faster variants of equal footprint, nearest the endpoint first
     size_t tried = 0;
     for (const auto& [distance, instance] : cone) {
-        if (!failsBar(scene, endpoint) || tried++ >= kNearCells) {
+        if (!shortOfTarget(scene, endpoint) || tried++ >= kNearCells) {
             return;
         }
         Instance& target = design.instances[instance];
@@ -328,7 +369,7 @@ void Settler::repairHold(Scene& scene, const Endpoint& endpoint, const Cone& con
 
     size_t tried = 0;
     for (const auto& [distance, instance] : cone) {
-        if (!failsBar(scene, endpoint) || tried++ >= kNearCells) {
+        if (!shortOfTarget(scene, endpoint) || tried++ >= kNearCells) {
             return;
         }
         Instance& target = design.instances[instance];
@@ -443,9 +484,14 @@ int Settler::run() {
     state_->setStartSlacks();
     state_->engine->setLimits({0.0, 0.0});
     setBars();
+    bool rerouteLeft = reroutesMade() < maxReroutes;
+    if (rerouteLeft) {
+        readMargins();
+    }
 
     // in place first
-    for (const Failure& failure : failures()) {
+    std::vector<Failure> repaired = failures();
+    for (const Failure& failure : repaired) {
         Scene& scene = state_->scenes[failure.scene];
         const Endpoint& endpoint = scene.endpoints[failure.endpoint];
         if (!failsBar(scene, endpoint)) {
@@ -478,13 +524,20 @@ int Settler::run() {
         }
     }
 
-    // what still fails, and whether a reroute may fix it
+    // what still fails, and whether a reroute may fix it; while one is left, an endpoint that
+    // in-place repair predicts within its margin of the bar is restored as well
     std::vector<Failure> remaining = failures();
-    bool rerouteLeft = reroutesMade() < maxReroutes;
     bool restored = false;
     if (rerouteLeft) {
         for (const Failure& failure : remaining) {
             restored = restore(failure) || restored;
+        }
+        for (const Failure& failure : repaired) {
+            const Scene& scene = state_->scenes[failure.scene];
+            const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+            if (!failsBar(scene, endpoint) && shortOfTarget(scene, endpoint)) {
+                restored = restore(failure) || restored;
+            }
         }
         for (const auto& [sceneName, violation] : electrical) {
             restored = restoreOnNet(violation) || restored;

@@ -34,7 +34,9 @@ if [ $status -gt 1 ]; then
 fi
 sed -n '1,40p' "$out/run/result/report.txt"
 
-flow/null_run.sh --inputs "$out/inputs.tcl" --run "$out/run" --out "$out/null"
+# The null run routes on as many threads as recoup's reroutes did
+RECOUP_THREADS=${E2E_THREADS:-${RECOUP_THREADS:-4}} \
+    flow/null_run.sh --inputs "$out/inputs.tcl" --run "$out/run" --out "$out/null"
 
 # DRC takes 36 KLayout windows a database, over three minutes of CI on the reduced block, so CI
 # leaves it to the full-size run
