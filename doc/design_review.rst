@@ -389,9 +389,11 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - A removal whose loads now hang on a net driven from inside a cone
        counts as in that cone, for restores in settling and for held and
-       short cones in the passes. A margin on in-place repairs while a
-       reroute is left (the setup guard's prediction part) is not built.
-     - ``engine_settle_restore_side_removal``, written from the
-       specification and seen failing on the previous engine; run 3 of
-       ``runs/recoup-full`` shows the failure, and no full-size run has
-       been made with the fix
+       short cones in the passes. While a reroute is left, in-place
+       repairs aim at the bar plus the guard's prediction part, and an
+       endpoint left within that margin has its cone restored as well.
+     - ``engine_settle_restore_side_removal`` and
+       ``engine_settle_margin_restore``, written from the specification
+       and each seen failing on the engine before its fix, with
+       ``engine_settle_margin_last_round`` (no margin after the last
+       reroute); run 3 of ``runs/recoup-full`` shows the failure

@@ -288,9 +288,10 @@ after the last in-place round), the last change list (the highest
 fail a bar). In ``actions.tsv`` ``action`` is ``undone``, ``swap`` or ``restored`` and
 ``reason`` is ``setup`` or ``hold`` for a timing repair and ``slew``, ``cap``
 or ``fanout`` for an electrical one, with the failing pin as ``endpoint``.
-Its exit status is 0 when nothing would fail, 3 when a reroute
-is needed for the remaining repairs, 1 when failures remain that it cannot
-repair, and 2 on bad input, with one ``recoup-engine: error:`` line.
+Its exit status is 3 when it restored removals or sizes, which needs a
+reroute (also when nothing is predicted to fail after the restores), 0 when
+nothing would fail, 1 when failures remain that it cannot repair, and 2 on
+bad input, with one ``recoup-engine: error:`` line.
 
 
 Change list
@@ -684,6 +685,19 @@ place first:
    cone, since those loads slow that net even where they lead elsewhere.
    The same rule decides which removals a held cone holds and which moves
    behind a short endpoint are undone in the passes.
+
+While a reroute is left, an in-place repair is a prediction like the
+passes' moves, so steps 1 and 2 aim at the bar plus a margin: the guard's
+prediction part of the check (setup or hold), the largest in the passes'
+``guards.tsv`` tables, or ``setup_guard_ps`` and ``hold_guard_ps`` where no
+check pass measured one. An endpoint that in-place repair leaves above its
+bar but within that margin is treated as in step 3 as well: the removals
+and sizes in its cone are restored for the next reroute, and the in-place
+swaps stay. In the round after the last reroute the margin is zero, since
+what that round repairs is timed before it can be written. (In run 3 of
+the full-size record an endpoint that in-place repair predicted back above
+its bar of -0.408 ps read -2.673 ps after the next reroute, with no
+reroute left.)
 
 At most ``max_reroutes`` reroutes and ``max_reroutes`` + 3 rounds are made in
 all, and the last round is in place, so the written result is the one that

@@ -575,10 +575,10 @@ int Settler::run() {
     std::cerr << "recoup-engine: settle " << round_ << ": " << actions_.size() << " actions, "
               << remaining.size() << " endpoints and " << electrical.size()
               << " electrical violations still failing\n";
-    if (remaining.empty() && electrical.empty()) {
-        return 0;
+    if (restored) {
+        return 3;
     }
-    return restored ? 3 : 1;
+    return remaining.empty() && electrical.empty() ? 0 : 1;
 }
 
 }  // namespace

@@ -40,6 +40,8 @@ set(ENGINE_CASES
   settle_setup_undo_swap
   settle_restore_needed
   settle_restore_side_removal
+  settle_margin_restore
+  settle_margin_last_round
   early_late_scaling
   ratio_clamped
   clock_net_load_frozen
