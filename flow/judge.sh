@@ -4,7 +4,7 @@
 # usage: flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v
 #            --result RESULT.odb --null NULL.odb --leakage-pct N --out FOLDER
 #            [--baseline FIGURES_DIR] [--dont-touch "PATTERN ..."] [-j CORES]
-#            [--define NAME=VALUE ...] [--leave-out CHECK=REASON ...]
+#            [--define NAME=VALUE ...] [--leave-out CHECK=REASON ...] [--parallel N]
 #
 # The signoff configuration takes the database judged as [vars] odb, its GDS as gds, the start
 # database as start_odb and the start netlist as start_netlist. The judge streams each GDS itself.
@@ -15,7 +15,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 
 config="" start="" start_netlist="" result="" null=""
-leakage_pct="" baseline="" dont_touch="" out="" cores=3
+leakage_pct="" baseline="" dont_touch="" out="" cores=3 parallel=3
 defines=()
 left_out=()
 while [ $# -gt 0 ]; do
@@ -32,6 +32,7 @@ while [ $# -gt 0 ]; do
         -j) cores=$2 ;;
         --define) defines+=(-D "$2") ;;
         --leave-out) left_out+=("$2") ;;
+        --parallel) parallel=$2 ;;
         *) echo "judge: unknown option $1" >&2; exit 2 ;;
     esac
     shift 2
@@ -48,6 +49,11 @@ for file in "$config" "$start" "$start_netlist" "$result" "$null"; do
         exit 2
     fi
 done
+
+case $parallel in
+    1 | 2 | 3) ;;
+    *) echo "judge: --parallel takes 1, 2 or 3, not $parallel" >&2; exit 2 ;;
+esac
 
 # signoff takes paths from the project's root
 absolute() { (cd "$(dirname "$1")" && echo "$(pwd)/$(basename "$1")"); }
@@ -132,8 +138,13 @@ for check in drc lvs grid macros antenna; do
     fi
 done
 
+# At full size each database takes several GB in signoff, so a busy machine judges fewer at a time
 jobs_started=()
 for run in start result null; do
+    if [ ${#jobs_started[@]} -ge "$parallel" ]; then
+        wait "${jobs_started[0]}" || failed=1
+        jobs_started=("${jobs_started[@]:1}")
+    fi
     echo "judge: signoff and figures of the $run (${!run})"
     judge_one "$run" "${!run}" &
     jobs_started+=($!)

@@ -48,7 +48,8 @@ judge_status=0
 flow/judge.sh --config signoff/fft-judge.toml --define size="$size" --define design="$design" \
     --start "$start/6_final.odb" --start-netlist "$start/1_2_yosys.v" \
     --result "$out/run/result/result.odb" --null "$out/null/result.odb" \
-    --leakage-pct 25 --out "$out/judge" -j "$cores" "${left_out[@]}" || judge_status=$?
+    --leakage-pct 25 --out "$out/judge" -j "$cores" --parallel "${E2E_JUDGE_PARALLEL:-3}" "${left_out[@]}" \
+    || judge_status=$?
 if [ ! -s "$out/judge/bars.tsv" ]; then
     echo "e2e: the judge wrote no bars (exit $judge_status)"
     exit 1
