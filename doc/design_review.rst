@@ -9,7 +9,7 @@ Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
 second review of the plan and the requirements, and S5 to S9 from runs on
 the reduced FFT. Rows T1 to T5 come from a review of the first full-size
 start and of the judge, T6 to T10 from the first full-size runs of
-recoup, and T11 from the first full-size run on the second block.
+recoup, and T11 and T12 from the full-size runs on the second block.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -396,4 +396,18 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        ``engine_settle_margin_restore``, written from the specification
        and each seen failing on the engine before its fix, with
        ``engine_settle_margin_last_round`` (no margin after the last
-       reroute); run 3 of ``runs/recoup-full`` shows the failure
+       reroute); run 3 of ``runs/recoup-full`` shows the failure, and run
+       5, with both fixes, met every bar of the judge (29.62% less
+       leakage, 22 failing endpoints against 25)
+   * - T12
+     - The in-place margin restores the cones of endpoints that in-place
+       repair already predicts inside their bars. In run 5 it restored
+       1,070 removals and sizes that way, which took the list from 36,953
+       to 34,012 changes and made the second reroute 1,468 s long.
+     - moderate
+     - None yet. The margin is the passes' prediction part for every kind
+       of move, while an in-place repair is a swap of equal footprint;
+       its own error could be measured after each reroute and used
+       instead.
+     - run 5 of ``runs/recoup-full``; listed in the README's known
+       issues

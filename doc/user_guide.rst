@@ -854,7 +854,13 @@ behind them.
   ended this way: after two reroutes one endpoint that had met setup by
   0.345 ps read -2.673 ps, so the failing count was one above the start's.
   Its report names each failing version and ``settle/R/changes.txt`` keeps
-  every list that was timed.
+  every list that was timed. Run 5, with the two fixes that followed, met
+  every bar on the same start.
+* **Settling restores generously while a reroute is left.** An endpoint
+  that in-place repair brings back inside its bar by less than the setup
+  guard's prediction part also has its cone restored. In run 5 of
+  ``runs/recoup-full`` that restored 1,070 removals and sizes, about 3% of
+  the list, and made the second reroute as long as the first.
 * **One-Vt kits are untried.** Settling cannot yet insert a hold buffer (the
   ``insert`` line of the change list is not built), which a kit without a
   slower flavour would need. The IHP block has not been built.
@@ -868,4 +874,5 @@ behind them.
   a change.
 * **Replay takes no thread count.** ``recoup replay`` routes on four
   threads unless ``RECOUP_THREADS`` is set in its environment, and the null
-  run uses it the same way.
+  run uses it the same way. The full-size make target sets it to recoup's
+  own thread count.

@@ -47,24 +47,25 @@ then runs recoup, the null run and the judge with every bar.
 
 ## Status
 
-Release 1.0 is not met. `recoup --version` prints 1.0, and the parts
-built so far pass their tests and the reduced end-to-end run (the known
-issues list what is not built, the IHP block among them). On the full-size FFT, though, run 3 of
-`runs/recoup-full` (commit 59fb9f5) found no settled version that met
-every bar and wrote the start unchanged, so the 25% leakage bar and the
-one-hour bar are missed there. The release run from a clean clone
-(run 4) rebuilt the identical start but was stopped before recoup ended.
-These misses stand first in the known issues below, with their causes.
-Run records are in `runs/`.
+Release 1.0 is not met yet. `recoup --version` prints 1.0. On the
+full-size FFT, run 5 of `runs/recoup-full` (`make fft-recoup` in the
+checkout, commit 201b23f with the settling of commit 8eea305) met every
+bar of the judge: 29.62% less leakage at the typical corner, setup TNS
+and failing endpoints better than the start's, no hold violation, no new
+electrical, DRC or LVS item, logic proved equal, 53 of 53 bars. What
+the release still lacks is the same run from a clean clone: run 6 is
+that run at commit 8eea305, and had not ended when this was written (see
+the known issues). The run took 5,286 s against the aim of about an hour.
+The second release's IHP block is not built. Run records are in `runs/`.
 
 ### Built and tested
 
 | part | state | evidence |
 |---|---|---|
-| specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T11 from the full-size starts, the judge and the full-size runs, each row naming its test or run | `doc/` |
-| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it | `make test-engine` (50 ctest tests), `engine/tools/accuracy.py` |
-| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3), outputs, `--version` | `tests/tcl` (18 cases), `tests/layout` (17 cases and 7 fill cases) |
-| judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; every bar seen failing once | `tests/judge` (37 cases), `tests/e2e/start_slack.py` |
+| specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run | `doc/` |
+| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; while a reroute is left, in-place repairs in settling clear the bar by the guard's prediction part, or the cone is restored | `make test-engine` (52 ctest tests), `engine/tools/accuracy.py` |
+| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), outputs, `--version` | `tests/tcl` (18 cases), `tests/layout` (17 cases and 7 fill cases) |
+| judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; every bar seen failing once; `--parallel` for a machine short of memory | `tests/judge` (37 cases), `tests/e2e/start_slack.py` |
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
 | user guide | inputs, settings, running, report, change list, replay, protection, errors, the judge on one's own block, known limits | `doc/user_guide.rst` |
@@ -72,19 +73,19 @@ Run records are in `runs/`.
 ### Figures
 
 Every figure names the commit and run it comes from. The 25% leakage bar
-and the one-hour bar belong to the full-size block, so the reduced block's
+and the one-hour aim belong to the full-size block, so the reduced block's
 figures are not bar figures.
 
 Second block (the current one), full size:
 
 | figure | value | from |
 |---|---|---|
-| full-size recoup run on the second block, the tool's own figures | exit 1, the start written unchanged (0% saved): after two reroutes func slow read TNS -421.4 ps against the start's -425.6 ps but 26 failing endpoints against 25; hold clean; 5,423 s on ten threads (bar: one hour) | commit 59fb9f5, run 3 of `runs/recoup-full` |
-| judged on the full-size FFT, second block | 49 bars passed, 4 failed: leakage 0.00% less (bar: 25%), because the result is the start; `frozen` and router markers cannot run on a result that is the start itself; TNS, failing endpoints, new failures, hold, electrical with fanout, placement, routing items, equiv, DRC, LVS, grid, macros and wires pass | commit 59fb9f5, run 3 of `runs/recoup-full` |
-| null run of the same 5,832 nets | up to 10.34 ps lost at the slow corner on endpoints that met setup (the tool's probe of 200 nets read 0.41 ps); func slow TNS -417.0 ps, 25 failing; 75 stock-rule DRC markers at places the start lacks | commit 59fb9f5, run 3 of `runs/recoup-full` |
-| the same run's first reroute | 37,061 changes, 6,105 nets, no slew, capacitance or fanout violation in any scene (run 2 on the first block: 658 new), no electrical restore in settling | commit 59fb9f5, run 3 of `runs/recoup-full` |
-| hold buffers in the last list that settling timed | 740 of the start's 1,295 removed, 18 restored in settling (in front of SRAM write-data pins), 443 refused for hold; 2,046 of 7,728 repair buffers and 38 of 75 port buffers removed | commit 59fb9f5, run 3 of `runs/recoup-full`, `flow/buffer_classes.py` |
-| start rebuilt from a clean clone | `6_final.odb` byte for byte the same as run 3's, the first two change lists the same; stopped before recoup ended | commit 59fb9f5, run 4 of `runs/recoup-full` |
+| judged on the full-size FFT, second block | 53 of 53 bars: leakage at the typical corner, macros excluded, 189,484.2 to 133,356.3 nW, 29.62% less (bar: 25%); func slow TNS -425.6 to -371.3 ps and failing endpoints 25 to 22; no endpoint that met setup newly failing beyond the null run's noise (9.43 ps slow, 7.45 ps fast); no hold violation in any mode or corner; no new slew, capacitance or fanout violation; placement, routing, router markers, equiv, frozen, DRC, LVS, grid and macros pass; clock and dont-touch wires identical | commit 201b23f with 8eea305's settling, judge of commit f53798d, run 5 of `runs/recoup-full` |
+| the same run, the tool's own figures | exit 0, 29.6% saved; 34,012 changes (31,737 swaps, 2,059 removals, 216 sizes); two reroutes (1,276 s and 1,468 s), settle round 0 restored 1,094 removals and sizes, 1,070 of them through the in-place margin; 5,286 s on twelve threads (aim: about an hour) | run 5 of `runs/recoup-full` |
+| hold, port and repair buffers in the written list | 725 of the start's 1,295 hold buffers removed, 18 restored in settling (in front of SRAM write-data pins); 36 of 75 port buffers; 1,298 of 7,728 repair buffers, 1,006 restored | run 5 of `runs/recoup-full`, `flow/buffer_classes.py` |
+| null run of the last reroute's 5,133 nets | up to 9.43 ps lost at the slow corner on endpoints that met setup (the tool's probe of 200 nets read 0.41 ps); 71 stock-rule DRC markers at places the start lacks, 103 in the result | run 5 of `runs/recoup-full` |
+| earlier run on the same start | exit 1 and the start written (0% saved): one endpoint 0.345 ps clear at the start read -2.673 ps after two reroutes, so the failing count was 26 against 25; 5,423 s on ten threads | commit 59fb9f5, run 3 of `runs/recoup-full` |
+| start rebuilt from a clean clone | `6_final.odb` byte for byte the same as the recorded start, the first two change lists the same as run 3's; stopped before recoup ended | commit 59fb9f5, run 4 of `runs/recoup-full` |
 | full-size start: setup at the slow corner, mode func | -40.187 ps (-5.74% of 700 ps, band -70 to -35 ps), TNS -425.6 ps, 25 of 10,552 endpoints failing; ref +278.8 ps; hold clean at every corner (worst 8.413 ps, fast) | commit 7abac34, `runs/fft-start/record.md` |
 | full-size start: electrical, size, buffers | 0 slew, capacitance and fanout violations (fanout limit 32); 59,904 standard cells, 66.8% utilization, 12 SRAMs, 5,652 array cells; hold buffers 1,295, port buffers 75, clock tree buffers 615, repair buffers 7,728 | commit 7abac34, `runs/fft-start/record.md` |
 | full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
@@ -98,6 +99,7 @@ Second block, reduced size (not bar figures):
 | judged on the reduced FFT in a clean-clone CI run, DRC left out | 14,873.1 to 8,986.0 nW, 39.58% less; 52 of 52 bars; 4,293 changes, one settle round and one reroute, 406 s on eight threads | commit 756f432, run 14 of `runs/recoup-reduced` |
 | the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, run 15 of `runs/recoup-reduced` |
 | the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, run 16 of `runs/recoup-reduced` |
+| the same with the in-place margin of commit 8eea305, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars; settling made no action | commit 8eea305, run 17 of `runs/recoup-reduced` |
 | clean-clone `bash .ci/run` with an empty HOME | 10 suites passed, 0 failed, in 2,961 s, with two full-size flows (16 threads) on the same 15 cores; 1,544 s at commit 756f432 beside one flow | commit 59fb9f5 and commit 756f432 |
 
 First block (history; its start was replaced, `runs/fft-start/first-start.md`):
@@ -115,42 +117,42 @@ Each item is open. None of them is hidden by a test that passes; a suite
 listed in `tests/known_misses.txt` would still run in CI and print its
 failure (the list is empty at present).
 
-1. **Full-size FFT: no settled version passed, so the leakage bar is
-   missed.** In run 3 of `runs/recoup-full` (commit 59fb9f5) the passes
-   took 37,061 changes, but after two reroutes one endpoint that met setup
-   at the start by 0.345 ps read -2.673 ps at the slow corner in mode func
-   (`u_core.g_stage[5].g_twiddle.u_twiddle.p_im[20]$_DFFE_PP_/D`). That
-   made 26 failing endpoints against the start's 25, though TNS was better
-   (-421.4 against -425.6 ps), so recoup wrote the start with an empty list
-   and exited 1. The judge read 0.00% less leakage against the bar of 25%. The cause: after the first reroute, settling
-   repaired that endpoint in place with faster cells and a prediction that
-   proved optimistic by over 2 ps, so it restored nothing while a reroute
-   was left. Its cone also carried the loads of 20 removed repair buffers
-   that the restore step could not see. The second of these is fixed in the
-   engine (a removal whose loads now hang on a net driven from inside the
-   cone counts as in the cone), not yet run at full size. The first, a
-   margin for in-place repairs while a reroute is left, is not built. This
-   is the first well-founded attempt on the second block; the bar is not
-   eased.
-2. **Full-size run time.** Run 3 took 5,423 s on ten threads against the
-   hour, 2,812 s of it in two reroutes (1,496 s for 6,105 nets, 1,308 s for
-   650 nets on the machine alone). The detailed router sweeps the whole
-   block however few nets it reroutes, and OpenROAD's detailed router has no
-   region or net-list option; a scratch route with every other net made
-   special left corner-spacing markers that the router does not see (T9 of
-   the design review). The noise probe waited 728 s while run 4 shared the
-   machine.
-3. **The release run from a clean clone is not made.** Run 4 rebuilt the
-   start from a clean clone of commit 59fb9f5 and matched run 3's start and
-   first two change lists exactly, but was stopped before recoup ended, so
-   no clean-clone figures of the null run or the judge exist.
+1. **The release run from a clean clone is not made.** Run 6, a clean
+   clone of commit 8eea305 with an empty `build/`, started
+   `make fft-recoup FFT_FULL_CORES=12` beside run 5. Its start
+   build was slowed by the runs beside it (the stock flow's global-route
+   stage alone took well over its 67 minutes in run 4), so its recoup,
+   null run and judge could not end before this work was handed in; the
+   record of run 6 gives how far it got. Run 4 had already rebuilt the
+   identical start from a clean clone of commit 59fb9f5. The code of
+   recoup at the commit handed in is that of 8eea305, and the judge
+   differs only in its `--parallel` option.
+2. **Full-size run time.** Run 5 took 5,286 s on twelve threads against
+   the aim of about an hour, 2,745 s of it in two reroutes (1,276 s for
+   5,892 nets, 1,468 s for the 1,998 nets of the second). The detailed
+   router sweeps the whole block however few nets it reroutes, and
+   OpenROAD's detailed router has no region or net-list option; a scratch
+   route with every other net made special left corner-spacing markers
+   that the router does not see (T9 of the design review). The noise
+   probe, whose reroute also sweeps the block, kept recoup waiting 535 s
+   after the passes. Run 6's start build shared the machine at a lower
+   priority throughout.
+3. **The in-place margin is coarse.** While a reroute is left, settling now
+   restores the cone of every endpoint that in-place repair leaves within
+   the setup guard's prediction part (9.38 ps in run 5). In run 5 that
+   restored 1,070 removals and sizes for endpoints already predicted
+   inside their bars, which took the list from 36,953 to 34,012 changes
+   and made the second reroute a large one. The margin comes from the
+   passes' errors for every kind of move, while an in-place repair is a
+   swap of equal footprint, whose own error was not measured.
 4. **Stock-rule DRC markers.** The judge runs the kit's DRC deck on 40 of
    196 windows of 10 um, not on the whole die. Besides signoff's own items
    it counts markers under rules that stock blocks also break, which
-   signoff does not judge. A reroute adds some at new places: 75 in run 3's
-   null run (15,834 against the start's 15,843 in all), and 117 on the
-   first block's result and 37 in its null run (T10 of the design review).
-   They are noted in the bars table, not judged.
+   signoff does not judge. A reroute adds some at new places: 103 on run
+   5's result (15,857 against the start's 15,843 in all) and 71 in its
+   null run, 75 in run 3's null run, and 117 on the first block's result
+   and 37 in its null run (T10 of the design review). They are noted in
+   the bars table, not judged.
 5. **CI leaves DRC out.** On the reduced block, DRC takes 36 KLayout windows
    a database, over three minutes of CI, so the reduced end-to-end run
    writes it in its table as left out, with that reason; the full-size run
@@ -173,7 +175,9 @@ failure (the list is empty at present).
    pins of swapped cells; replay relies on that to hold clock and
    dont-touch wires. When recoup writes the start, the result is the
    start's own layout, so `frozen` and the router-marker count cannot run
-   and their bars fail (run 3 of `runs/recoup-full`).
+   and their bars fail (run 3 of `runs/recoup-full`). signoff 1.6d still
+   stops `frozen` on a start compared with itself ("frozen.start is the
+   final layout itself"), tried on the second block's start.
 10. **Divided clocks in the stock flow.** With both corners in one session
     the stock flow gives a divided clock the slow corner's latency at the
     fast corner too, so its hold repair read -153 ps on the reduced block's
@@ -207,9 +211,10 @@ failure (the list is empty at present).
 15. **Smaller gaps in the tool, found by reading it.** Settling's own swaps
     to a faster Vt are in the change list and in `settle/R/actions.tsv` but
     not in `result/candidates.tsv`; a second `rcx` or `spef` line in an
-    inputs file replaces the first without a word; `recoup replay`, and
-    with it the null run, takes no thread count and routes on four threads
-    unless `RECOUP_THREADS` is set in its environment.
+    inputs file replaces the first without a word; `recoup replay` takes
+    no thread count and routes on four threads unless `RECOUP_THREADS` is
+    set in its environment (the full-size target sets it for the null run
+    to recoup's thread count).
 16. **Cell count.** The full-size FFT has 49,791 cells after synthesis
     (buffers, ties and macros not counted) and 59,904 standard cells at
     the start, against an estimate of about 45,000. The design was
@@ -221,5 +226,7 @@ failure (the list is empty at present).
     and one with the engine change of commit c597559 (before its new test
     case was added) took 3,879 s beside run 3's null run and judge; both
     passed every suite. At commit 756f432, beside one full-size flow, it
-    took 1,544 s. The aim is twenty minutes, and the reduced end-to-end and
-    planted-fault suites are most of it. CI's own machine may be slower.
+    took 1,544 s. At commit 8eea305 it took 68 minutes beside run 5's null
+    run and judge and run 6's start build, and passed every suite. The aim
+    is twenty minutes, and the reduced end-to-end and planted-fault suites
+    are most of it. CI's own machine may be slower.

@@ -14,7 +14,7 @@ The signoff configuration of a block takes the judged database as `[vars] odb`, 
         --result RUN_DIR/result/result.odb --null build/NAME/null/result.odb \
         --leakage-pct 25 --out build/NAME/judge -j 3
 
-`judge.sh` prints the bars and writes them to `OUT/bars.tsv`. It exits 1 when any bar fails or anything could not be measured. `--baseline FIGURES_DIR` adds the greedy baseline's leakage as a second leakage bar (IHP block), and `--dont-touch "PATTERN ..."` adds nets named in the inputs file to those held by database flags.
+`judge.sh` prints the bars and writes them to `OUT/bars.tsv`. The start, the result and the null run are judged side by side; `--parallel 1` or `2` judges fewer at a time, since at full size each takes several GB in signoff's tools (one was killed for memory in run 5 of `runs/recoup-full`, while other runs shared the machine). It exits 1 when any bar fails or anything could not be measured. `--baseline FIGURES_DIR` adds the greedy baseline's leakage as a second leakage bar (IHP block), and `--dont-touch "PATTERN ..."` adds nets named in the inputs file to those held by database flags.
 
 `stream_gds.sh DATABASE.odb OUT.gds` streams a database the way the stock flow streams `6_final.gds` on ASAP7. It writes the DEF without routing obstructions, builds the KLayout technology file from the platform's with the LEF of every library in the database, and merges the platform's cell GDS with `def2stream.py`. The standard cells stay instances of their library cells, and the fakeram7 macros, which have no GDS in the platform, stay empty cells (`GDS_ALLOW_EMPTY = fakeram.*`). Its run-time copies go to `OUT.stream/`. The technology file's LEF paths count from the DEF's folder, and a DEF read from elsewhere loses its vias with only a warning, so the script counts the via cuts on every cut layer in the GDS and stops when they differ from the database's. We stream the start the same way as the result and the null run, rather than take the flow's own `6_final.gds`, so that the three GDS files differ only where the databases do. On the reduced start both give the same shapes on every layer.
 

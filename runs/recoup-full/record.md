@@ -5,7 +5,7 @@ full-size start (`runs/fft-start/first-start.md`, work folder
 `build/fft/full/6b03b427fcf9`): recoup with `threads 12`, then the null
 run, then the judge. The machine has 15 cores; during run 2's null run
 and judge, a clean-clone CI run shared it, but not during recoup itself.
-Runs 3 and 4 are on the second block's start (`runs/fft-start/record.md`),
+Runs 3 to 6 are on the second block's start (`runs/fft-start/record.md`),
 which replaced the first because a port's buffer tree, not the core's
 logic, set the first start's period.
 
@@ -314,3 +314,143 @@ the same checksums). It was stopped at 01:52, after pass 2's check,
 because it could not have ended before the work had to be handed in, and
 run 3 showed soon after that no version passed. Its null run and judge did
 not run, so the release run from a clean clone is still to be made.
+
+## Run 5: the second block, both settling fixes, every bar in the tool's own timing
+
+Commit 201b23f, `make fft-recoup FFT_FULL_CORES=12` in the checkout, on
+the start of runs 3 and 4 (work folder `build/fft/full/0663caf91b32`,
+`6_final.odb` SHA-256 ab729e8b..., kept from run 4, so the target went
+straight to recoup). The engine was rebuilt at commit 8eea305 while recoup
+waited for the noise probe after pass 1's check, so passes 0 and 1 ran on
+201b23f's engine and pass 2 and settling on 8eea305's. The two differ only in settling's exit status
+after a restore, which the layer does not use to decide on a reroute. From
+05:26 the release run of a clean clone (run 6) built its start beside it
+at a lower priority.
+
+recoup ran 5,286 s and exited 0, writing settle round 1 on the second
+reroute:
+
+    Written: settle round 1 on reroute 1
+    Standard-cell leakage at the typical corner (nW, macros excluded)
+      start 189852.6, result 133685.3, saved 29.6%
+      func WC          -40.2   -35.8   -425.6  -371.3      25     22   28.2     9.5       0      0
+    Settling: 2 rounds, 2 reroutes
+      settle round 0 on reroute 0: 3027 actions, 21 still failing, restores need a reroute
+      settle round 1 on reroute 1: 0 actions, 0 still failing, every bar holds
+    Settling restores: 1093 for timing (setup, hold), 1 electrical (slew, cap, fanout)
+
+| pass | accepted / tried | list | swaps | removals | sizes |
+|---|---|---|---|---|---|
+| 0 | 41,544 / 121,632 | 41,544 | 37,578 | 3,326 | 640 |
+| 1 | 3,397 / 51,908 (19 undone for slew, capacitance or fanout) | 37,053 | 33,809 | 2,841 | 403 |
+| 2 | 4,215 / 51,126 | 36,953 | 33,584 | 3,012 | 357 |
+| settle round 0 (1,890 swaps undone, 43 swapped faster, 1,094 restored) | | 34,012 | 31,737 | 2,059 | 216 |
+| settle round 1 (nothing to do) | | 34,012 | 31,737 | 2,059 | 216 |
+
+Pass 0 is the same as run 3's. From pass 1 on, a removal whose loads hang
+on a net driven from a held or short cone counts as in that cone, which
+took 109 more changes out of pass 1's list than in run 3. The guards
+stayed at 10 ps; the prediction parts came out at 9.38 ps (setup) and
+7.63 ps (hold), and the probe's noise at 0.41 and 1.13 ps, as in run 3.
+
+The first reroute (36,953 changes, 357 cells legalized, 5,892 nets) took
+1,276 s. After it, 1 setup endpoint at the slow corner in mode func
+(-0.594 ps against its bar of -0.408 ps), the same four SRAM write-data
+pins as in run 3 at the fast corner (down to -25.8 ps of hold) and 6 pins
+0.1 to 4.6 ps over the slew limit at the slow corner were beyond their
+bars. Round 0 repaired 16 endpoints in place and, with the new margin of
+9.38 ps, restored the removals and sizes in the cones of those still
+within it: 1,070 of its 1,094 restores came from the margin, 24 from
+endpoints that still failed, 18 of them hold buffers for the SRAM pins,
+and one restore for slew. The second reroute (1,094 cells legalized, 1,998
+nets destroyed, 5,133 nets touched by the router) took 1,468 s, and
+round 1, timed on it, found nothing beyond any bar.
+
+The margin costs leakage and time: its restores took the list from
+36,953 to 34,012 changes, and made the second reroute a large one.
+
+### Hold, port and repair buffers
+
+Counted by `flow/buffer_classes.py --run build/e2e/full/run` on the
+written list:
+
+| class | in the start | removed | restored in settling | left in place, leading reasons |
+|---|---|---|---|---|
+| hold (`hold*`) | 1,295 | 725 | 18 (hold) | 570: hold 443, port buffer 50, mispredicted 39, restored 18 |
+| port (`input*`, `output*`) | 75 | 36 | 0 | 39: no removal candidate 15, hold 12, port buffer 10 |
+| clock tree (`clkbuf*`, `clkload*`) | 615 | 0 | 0 | 615: clock network, never offered |
+| repair (`place*`, `rebuffer*` and the rest) | 7,728 | 1,298 | 1,006 (1,005 setup, 1 slew) | 6,430: no removal candidate 2,738, restored 1,006, held cone 900, mispredicted 776 |
+
+The 18 restored hold buffers are again the ones in front of the SRAM
+write-data pins of stages 1 and 2. Most of the repair buffers that
+settling restored came back through the new margin.
+
+### Time per stage
+
+| stage | seconds |
+|---|---|
+| load | 54 |
+| extract | 114 |
+| time (one session a scene, four rounds) | 672 |
+| plan (three passes) | 442 |
+| check | 545 |
+| waiting for the noise probe | 535 |
+| reroute (1,276 s for 5,892 nets, 1,468 s for 1,998) | 2,745 |
+| settle | 59 |
+| write | 93 |
+| total | 5,286 |
+
+The aim of about an hour is missed by 28 minutes, on twelve threads with
+run 6's start build beside it at a lower priority. The two whole-block
+reroutes alone took 46 minutes, and the probe, whose own reroute also
+sweeps the whole block, ended nine minutes after the passes.
+
+### The judge
+
+The null run rerouted the 5,133 nets that the last reroute touched, on
+twelve threads (3,424 came out different from the start), in 28 minutes.
+These are 5,133 of the 5,881 nets that the two reroutes touched between
+them, so the noise it measures comes from a slightly smaller reroute than
+the result's. The first judge was lost: with run 6's start build and a CI
+run on the machine, the kernel killed the null run's signoff for memory,
+and the judge script was then edited while it ran, which ended it. The
+judge was run again with the target's arguments from a worktree of commit
+f53798d, with `--parallel 2`, in 50 minutes:
+
+    53 bars passed, 0 failed, 9 rows for the record or not applicable
+    JUDGE PASS (table in /work/main/build/e2e/full/judge/bars.tsv)
+    leakage  func/TT  189484.1554  133356.3243  at least 25% less  PASS  29.62% less
+
+| bar | where | start | result | limit |
+|---|---|---|---|---|
+| leakage, typical corner, macros excluded | func, ref | 189,484.2 nW | 133,356.3 nW | at least 25% less: 29.62% less |
+| setup TNS, failing endpoints | func slow | -425.6 ps, 25 | -371.3 ps, 22 | not worse |
+| setup TNS, failing endpoints | ref slow | 0, 0 | 0, 0 | not worse |
+| endpoints met at the start, newly failing beyond the null run's noise | func and ref, slow and fast | | 0 | none below -9.43 ps (slow), -7.45 ps (fast) |
+| hold | both modes, slow, typical and fast | | no negative slack | none |
+| electrical violations, pin by pin, fanout included | both modes, every corner | 0 | 0 | no new one |
+| placement, routing items, router markers | | 0 | 0 | no new failure |
+| equiv, frozen, structure, crossings | | | pass | passes |
+| DRC, LVS, grid, macros | result | 0 items | 0 items | none the start lacks |
+| stock-rule DRC markers (not judged by signoff) | 40 of 196 windows | 15,843 | 15,857, 103 at new places | for the record |
+| the same, null run | | 15,843 | 15,840, 71 at new places | for the record |
+| clock wires, dont-touch wires | 1,643 and 4 nets | | 0 differ | identical |
+| worst setup slack, sign-off against our sessions; the tool's start slack | every scene | | equal | within 1 ps |
+
+Worst setup slack at func slow went from -40.187 to -35.770 ps. At the
+typical corner, which carries no setup bar, the result's worst setup
+slack in mode func reads 0.000 ps against the start's 16.523 ps: 175
+storage latches of the latch arrays now borrow time there, and a latch
+that borrows reads zero, its paths onward being timed from it. signoff's own
+verdict on each database is FAIL on `slack`, since the start misses setup
+at func slow by design of the test block, and on `frozen` for the start
+compared with itself; the bars compare each figure with the start's.
+ASAP7 DRC was checked on 40 of 196 windows of 10 um, as in run 3, and
+antenna reads N/A because the kit has no antenna rules.
+
+What is weak in this run: the margin restored 1,070 removals and sizes
+for endpoints that in-place repair had already predicted inside their
+bars, which cost about 2,900 changes and most of the second reroute's
+time; the null run measures the noise of the last reroute's nets, not of
+both reroutes'; and the stock-rule DRC markers at new places rose from 0
+(run 3, whose result was the start) to 103.

@@ -378,3 +378,13 @@ against 582), and the judge read 39.40% less leakage (14,873.1 to
 9,012.9 nW) with 52 bars passed and 0 failed, in 939 s of recoup.
 
     leakage  func/TT  14873.1022  9012.9222  at least 25% less  PASS  39.40% less
+
+## Run 17: clean-clone CI run with the in-place margin
+
+The end-to-end suite of a clean-clone `bash .ci/run` at commit 8eea305,
+with an empty HOME, beside the full-size run 5's null run and judge and
+run 6's start build. Settling made no action on the reduced block, so
+the margin changed nothing there: the judge read 39.40% less leakage
+again (14,873.1 to 9,012.9 nW), 52 bars passed and 0 failed, in 1,224 s
+of recoup on eight threads. All ten suites passed, in 68 minutes on the
+shared machine.
