@@ -47,7 +47,8 @@ command                                             purpose
 ``recoup check --inputs F``                         load and check the inputs only
 ``recoup replay --inputs F --changes C --out D``    replay a change list onto the start
                                                     database, reroute and write (the null
-                                                    run uses it too)
+                                                    run uses it too); ``--threads N`` sets
+                                                    the router's threads (default 4)
 ``recoup --version``                                print ``recoup 1.0`` and exit 0
 ``recoup-engine plan RUN_DIR PASS``                 one planning pass of the engine
 ``recoup-engine settle RUN_DIR ROUND``              one settling round of the engine
@@ -356,7 +357,8 @@ reason              meaning
 ``held_cone``       in the cone of an endpoint the engine predicted above the timer
 ``mispredicted``    applied, then undone after a check pass found it predicted too high
 ``guard_raised``    applied, then undone when the measured guards rose
-``settle``          undone in settling to repair a bar
+``settle``          undone in settling to repair a bar, or, with ``applied``, the
+                    faster variant that settling chose to repair one
 ==================  ============================================================
 
 ``result/report.txt`` gives, before and after: standard-cell leakage at the

@@ -92,8 +92,9 @@ Paths are relative to the file's own folder.
 
 ``lef``, ``target_lef``, ``dont_use``, ``dont_touch`` and ``keep_placement``
 can be given on several lines and add up. A mode or corner name given twice,
-a second ``design``, ``odb``, ``def`` or ``netlist``, an unknown command or a
-missing file is an input error.
+a second ``design``, ``odb``, ``def`` or ``netlist``, a second ``rcx`` or
+``spef`` line for one corner, an unknown command or a missing file is an
+input error.
 
 Here are the inputs of run 2, with the kit's and the flow's folders shortened
 to ``lib/``, ``results/`` and ``constraints/``. The FFT's SDC reads two
@@ -317,9 +318,9 @@ release, ``recoup 1.0``.
      - the whole run, result in ``D/result``
    * - ``recoup check --inputs F [--settings S]``
      - the input checks only
-   * - ``recoup replay --inputs F --changes C --out D``
-     - replays a change list onto the start database and reroutes (see
-       `Replaying a change list`_)
+   * - ``recoup replay --inputs F --changes C --out D [--threads N]``
+     - replays a change list onto the start database and reroutes on N
+       threads, four by default (see `Replaying a change list`_)
    * - ``recoup --version``
      - prints ``recoup 1.0``
 
@@ -511,8 +512,9 @@ action reason saved_nw``. It is tab-separated. A few rows of run 2::
 
 ``action`` is ``applied``, ``rejected`` or ``undone``. ``saved_nw`` is the
 typical-corner Liberty leakage the move would save. Moves that settling took
-back, restored removals included, show as ``undone`` with reason ``settle``.
-The reasons, with their counts among the 116,459 rows of run 2:
+back, restored removals included, show as ``undone`` with reason ``settle``,
+and a cell that settling took to a faster variant shows as ``applied`` with
+reason ``settle``, its target being that variant. The reasons, with their counts among the 116,459 rows of run 2:
 
 .. list-table::
    :header-rows: 1
@@ -572,10 +574,10 @@ The reasons, with their counts among the 116,459 rows of run 2:
      - 61,309
 
 Run 2 has no ``placement_kept`` rows, because its array cells are already
-at their smallest allowed size and hold no buffers. Note that settling's own
-swaps to a faster Vt appear in the change list and in
-``settle/R/actions.tsv`` but not here. In run 2 eight cells went from LVT to
-SLVT that way, and their rows still show the outcome of planning.
+at their smallest allowed size and hold no buffers. In run 2 eight cells
+went from LVT to SLVT in settling. That run was made before settling's own
+swaps were written to this file, so their rows there still show the outcome
+of planning.
 
 The change list
 ~~~~~~~~~~~~~~~
@@ -627,8 +629,8 @@ with the start, refills and writes ``result.odb``, ``result.def``,
 ``nets.txt`` (every net that differs from the start), ``wires.tsv`` and
 ``replay.log`` into the output folder. A list of swaps alone moves no pin and
 is applied without any routing. Replay extracts nothing and writes no
-netlist. Its router runs on four threads, or on ``RECOUP_THREADS`` if that is
-set in the environment.
+netlist. Its router runs on ``--threads`` threads, or on ``RECOUP_THREADS``
+if that is set in the environment, and on four otherwise.
 
 Note that replaying ``result/changes.txt`` gives the same cells and
 connections as ``result/``, but not necessarily the same wires, because the
@@ -872,7 +874,3 @@ behind them.
   FIXED wiring alone except at the pins of swapped cells, and replay depends
   on that to hold clock and dont-touch wires. The wire comparison would catch
   a change.
-* **Replay takes no thread count.** ``recoup replay`` routes on four
-  threads unless ``RECOUP_THREADS`` is set in its environment, and the null
-  run uses it the same way. The full-size make target sets it to recoup's
-  own thread count.

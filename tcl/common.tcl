@@ -150,6 +150,9 @@ proc recoup::input_command {command base args} {
                 error "$command takes a corner and a file"
             }
             lassign $args corner file
+            if {[dict exists $inputs $command $corner]} {
+                error "$command for corner $corner given twice"
+            }
             dict set inputs $command $corner [recoup::resolve $base $file]
         }
         layer_rc {

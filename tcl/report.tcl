@@ -253,7 +253,14 @@ proc recoup::write_report {run good versions reroutes stage_times status} {
     if {$source ne ""} {
         foreach row [recoup::tsv_rows $source] {
             lassign $row instance master kind target action reason saved
-            if {$action eq "applied" && ![dict exists $final_list $instance]} {
+            if {[dict exists $final_list $instance]} {
+                # settling's own swaps to a faster variant
+                lassign [dict get $final_list $instance] final_kind name old new
+                set final_target [expr {$final_kind eq "remove" ? "-" : $new}]
+                if {$action ne "applied" || $final_kind ne $kind || $final_target ne $target} {
+                    lassign [list $final_kind $final_target applied settle -] kind target action reason saved
+                }
+            } elseif {$action eq "applied"} {
                 set action undone
                 set reason settle
             }

@@ -686,11 +686,15 @@ proc recoup::start_database {inputs stage} {
 
 proc recoup::replay_command {arguments} {
     variable root
-    set options [recoup::parse_options $arguments {--inputs --changes --out}]
+    set options [recoup::parse_options $arguments {--inputs --changes --out --threads}]
     foreach key {--inputs --changes --out} {
         if {![dict exists $options $key]} {
             recoup::usage_error "replay needs $key"
         }
+    }
+    set threads [recoup::dict_get_or $options --threads ""]
+    if {$threads ne "" && (![string is integer -strict $threads] || $threads < 1)} {
+        recoup::usage_error "--threads takes a whole number of at least 1, not $threads"
     }
     set out [file normalize [dict get $options --out]]
     set inputs_file [file normalize [dict get $options --inputs]]
@@ -706,6 +710,9 @@ proc recoup::replay_command {arguments} {
     set stage [recoup::stage_folder]
     set environment [dict create RECOUP_INPUTS $inputs_file \
                          RECOUP_CHANGES $changes RECOUP_OUT $out]
+    if {$threads ne ""} {
+        dict set environment RECOUP_THREADS $threads
+    }
     set job [recoup::start_job replay [recoup::openroad_command $root/tcl/replay.tcl] $environment \
                  $stage/replay.log]
     set status [recoup::wait_job $job]

@@ -122,6 +122,19 @@ else
     pass bad_checksum
 fi
 
+# A thread count below one is bad input, refused before anything is written
+"$recoup" replay --inputs "$work/good.tcl" --changes "$cases/bad_checksum.txt" --out "$work/replay_threads" \
+    --threads 0 > /dev/null 2> "$work/replay_threads.stderr"
+status=$?
+line=$(grep '^recoup: error: ' "$work/replay_threads.stderr")
+if [ $status -ne 2 ] || ! echo "$line" | grep -q -- "--threads takes a whole number"; then
+    fail replay_threads "exit status $status, message '$line'"
+elif [ -e "$work/replay_threads" ]; then
+    fail replay_threads "output folder $work/replay_threads was made"
+else
+    pass replay_threads
+fi
+
 # A change list that cannot be read is bad input: exit 2, nothing written
 "$recoup" replay --inputs "$work/good.tcl" --changes "$work/no_such_list.txt" --out "$work/replay_missing" \
     > /dev/null 2> "$work/replay_missing.stderr"
@@ -143,8 +156,9 @@ else
 fi
 
 # The pass loop end to end with the stand-in engine and a fixed change list. Its
-# first settle round undoes a swap in place and reports nothing left failing, so
-# the list is timed once more and that version is written.
+# first settle round undoes a swap and takes another cell to a faster variant in
+# place, and reports nothing left failing, so the list is timed once more and that
+# version is written. candidates.tsv must show the faster variant as settling's.
 standin=$root/tests/cases/standin
 expand "$cases/good.tcl" "$work/standin.tcl"
 printf 'scene_jobs 3\nthreads 1\nmax_passes 2\n' > "$work/standin.settings"
@@ -162,10 +176,14 @@ done
 changes() { grep -v '^#' "$1" | sort; }
 if [ $status -ne 0 ] || [ -n "$missing" ]; then
     fail standin_run "exit status $status, missing:$missing ($(grep 'recoup: error' "$work/standin.log"))"
-elif [ "$(changes "$work/standin/result/changes.txt")" != "$(changes "$standin/settle_undo.txt")" ]; then
+elif [ "$(changes "$work/standin/result/changes.txt")" != "$(changes "$standin/settle_faster.txt")" ]; then
     fail standin_run "result/changes.txt is not the list timed in settle round 1"
-elif ! grep -qx "Written: settle round 1 on reroute 0 with 1 swap in place" "$work/standin/result/report.txt"; then
+elif ! grep -qx "Written: settle round 1 on reroute 0 with 2 swaps in place" "$work/standin/result/report.txt"; then
     fail standin_run "report does not name settle round 1 as written"
+elif ! grep -qP '^_279_\tINVx1_ASAP7_75t_R\tswap\tINVx1_ASAP7_75t_SL\tapplied\tsettle\t' \
+        "$work/standin/result/candidates.tsv" \
+     || ! grep -qP '^_280_\t[^\t]*\tswap\t[^\t]*\tundone\tsettle\t' "$work/standin/result/candidates.tsv"; then
+    fail standin_run "candidates.tsv does not show settling's faster swap of _279_ and its undoing of _280_"
 else
     pass standin_run
 fi

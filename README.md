@@ -208,20 +208,13 @@ failure (the list is empty at present).
     in `CheckFanouts::check`) on the FFT block with its fanout limit of 32
     set, so the flow and the judge count the rows of
     `report_check_types -max_fanout` instead.
-15. **Smaller gaps in the tool, found by reading it.** Settling's own swaps
-    to a faster Vt are in the change list and in `settle/R/actions.tsv` but
-    not in `result/candidates.tsv`; a second `rcx` or `spef` line in an
-    inputs file replaces the first without a word; `recoup replay` takes
-    no thread count and routes on four threads unless `RECOUP_THREADS` is
-    set in its environment (the full-size target sets it for the null run
-    to recoup's thread count).
-16. **Cell count.** The full-size FFT has 49,791 cells after synthesis
+15. **Cell count.** The full-size FFT has 49,791 cells after synthesis
     (buffers, ties and macros not counted) and 59,904 standard cells at
     the start, against an estimate of about 45,000. The design was
     neither padded nor cut to meet it.
-17. **Utilization of the reduced block** is 38%, well under the full
+16. **Utilization of the reduced block** is 38%, well under the full
     block's 66.8%, because its core is mostly its two macros.
-18. **CI time.** The clean-clone run of `bash .ci/run` with an empty HOME at
+17. **CI time.** The clean-clone run of `bash .ci/run` with an empty HOME at
     commit 59fb9f5 took 2,961 s with runs 3 and 4 on the same 15 cores,
     and one with the engine change of commit c597559 (before its new test
     case was added) took 3,879 s beside run 3's null run and judge; both
