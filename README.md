@@ -53,9 +53,10 @@ checkout, commit 201b23f with the settling of commit 8eea305) met every
 bar of the judge: 29.62% less leakage at the typical corner, setup TNS
 and failing endpoints better than the start's, no hold violation, no new
 electrical, DRC or LVS item, logic proved equal, 53 of 53 bars. What
-the release still lacks is the same run from a clean clone: run 6 is
-that run at commit 8eea305, and had not ended when this was written (see
-the known issues). The run took 5,286 s against the aim of about an hour.
+the release still lacks is the same run from a clean clone: run 6, at
+commit 8eea305, rebuilt the identical start and repeated run 5 exactly
+as far as its first settle round, and was stopped there (see the known
+issues). The run took 5,286 s against the aim of about an hour.
 The second release's IHP block is not built. Run records are in `runs/`.
 
 ### Built and tested
@@ -64,7 +65,7 @@ The second release's IHP block is not built. Run records are in `runs/`.
 |---|---|---|
 | specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run | `doc/` |
 | engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; while a reroute is left, in-place repairs in settling clear the bar by the guard's prediction part, or the cone is restored | `make test-engine` (52 ctest tests), `engine/tools/accuracy.py` |
-| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), outputs, `--version` | `tests/tcl` (18 cases), `tests/layout` (17 cases and 7 fill cases) |
+| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), outputs, `--version` | `tests/tcl` (21 cases), `tests/layout` (17 cases and 7 fill cases) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; every bar seen failing once; `--parallel` for a machine short of memory | `tests/judge` (37 cases), `tests/e2e/start_slack.py` |
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
@@ -86,6 +87,7 @@ Second block (the current one), full size:
 | null run of the last reroute's 5,133 nets | up to 9.43 ps lost at the slow corner on endpoints that met setup (the tool's probe of 200 nets read 0.41 ps); 71 stock-rule DRC markers at places the start lacks, 103 in the result | run 5 of `runs/recoup-full` |
 | earlier run on the same start | exit 1 and the start written (0% saved): one endpoint 0.345 ps clear at the start read -2.673 ps after two reroutes, so the failing count was 26 against 25; 5,423 s on ten threads | commit 59fb9f5, run 3 of `runs/recoup-full` |
 | start rebuilt from a clean clone | `6_final.odb` byte for byte the same as the recorded start, the first two change lists the same as run 3's; stopped before recoup ended | commit 59fb9f5, run 4 of `runs/recoup-full` |
+| run 5 repeated from a clean clone | start byte for byte the recorded one (3 h 28 min beside other runs); the three pass lists, the first reroute's database and settle round 0 the same as run 5's; stopped in the second reroute | commit 8eea305, run 6 of `runs/recoup-full` |
 | full-size start: setup at the slow corner, mode func | -40.187 ps (-5.74% of 700 ps, band -70 to -35 ps), TNS -425.6 ps, 25 of 10,552 endpoints failing; ref +278.8 ps; hold clean at every corner (worst 8.413 ps, fast) | commit 7abac34, `runs/fft-start/record.md` |
 | full-size start: electrical, size, buffers | 0 slew, capacitance and fanout violations (fanout limit 32); 59,904 standard cells, 66.8% utilization, 12 SRAMs, 5,652 array cells; hold buffers 1,295, port buffers 75, clock tree buffers 615, repair buffers 7,728 | commit 7abac34, `runs/fft-start/record.md` |
 | full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
@@ -100,6 +102,7 @@ Second block, reduced size (not bar figures):
 | the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, run 15 of `runs/recoup-reduced` |
 | the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, run 16 of `runs/recoup-reduced` |
 | the same with the in-place margin of commit 8eea305, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars; settling made no action | commit 8eea305, run 17 of `runs/recoup-reduced` |
+| clean-clone `bash .ci/run` with an empty HOME at the tool's last change | 10 suites passed, 0 failed, in 2,837 s beside run 6's recoup; the reduced FFT again 39.40% less leakage, 52 of 52 bars | commit 9e02301 |
 | clean-clone `bash .ci/run` with an empty HOME | 10 suites passed, 0 failed, in 2,961 s, with two full-size flows (16 threads) on the same 15 cores; 1,544 s at commit 756f432 beside one flow | commit 59fb9f5 and commit 756f432 |
 
 First block (history; its start was replaced, `runs/fft-start/first-start.md`):
@@ -118,15 +121,16 @@ listed in `tests/known_misses.txt` would still run in CI and print its
 failure (the list is empty at present).
 
 1. **The release run from a clean clone is not made.** Run 6, a clean
-   clone of commit 8eea305 with an empty `build/`, started
-   `make fft-recoup FFT_FULL_CORES=12` beside run 5. Its start
-   build was slowed by the runs beside it (the stock flow's global-route
-   stage alone took well over its 67 minutes in run 4), so its recoup,
-   null run and judge could not end before this work was handed in; the
-   record of run 6 gives how far it got. Run 4 had already rebuilt the
-   identical start from a clean clone of commit 59fb9f5. The code of
-   recoup at the commit handed in is that of 8eea305, and the judge
-   differs only in its `--parallel` option.
+   clone of commit 8eea305 with an empty `build/`, ran
+   `make fft-recoup FFT_FULL_CORES=12` beside run 5 and two CI runs. Its
+   start build took 3 h 28 min and gave the recorded start byte for byte;
+   its three pass lists, its first reroute's database and its first
+   settle round equal run 5's exactly. It was stopped in its second
+   reroute, so no clean-clone figures of the result, the null run or the
+   judge exist. Since commit 8eea305 the tool has changed only in input
+   checks, replay's `--threads` and `candidates.tsv` (commit 9e02301),
+   and the judge in its `--parallel` option; the release run is still to
+   be made at the release commit, about five hours on the machine alone.
 2. **Full-size run time.** Run 5 took 5,286 s on twelve threads against
    the aim of about an hour, 2,745 s of it in two reroutes (1,276 s for
    5,892 nets, 1,468 s for the 1,998 nets of the second). The detailed
@@ -220,6 +224,7 @@ failure (the list is empty at present).
     case was added) took 3,879 s beside run 3's null run and judge; both
     passed every suite. At commit 756f432, beside one full-size flow, it
     took 1,544 s. At commit 8eea305 it took 68 minutes beside run 5's null
-    run and judge and run 6's start build, and passed every suite. The aim
+    run and judge and run 6's start build, and at commit 9e02301 47 minutes
+    beside run 6's recoup; both passed every suite. The aim
     is twenty minutes, and the reduced end-to-end and planted-fault suites
     are most of it. CI's own machine may be slower.

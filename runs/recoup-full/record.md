@@ -454,3 +454,28 @@ bars, which cost about 2,900 changes and most of the second reroute's
 time; the null run measures the noise of the last reroute's nets, not of
 both reroutes'; and the stock-rule DRC markers at new places rose from 0
 (run 3, whose result was the start) to 103.
+
+## Run 6: the release run from a clean clone (stopped)
+
+Commit 8eea305, `git clone` of main into an empty folder outside the
+checkout, then `make fft-recoup FFT_FULL_CORES=12` with an empty HOME,
+started at 05:26 beside run 5, at a lower priority for its first two
+hours. It rebuilt the start from RTL in 3 h 28 min, sharing the
+machine with run 5, run 5's judge and two CI runs throughout; its
+`6_final.odb` is byte for byte the recorded start again (SHA-256
+ab729e8b...). recoup then started at 08:54. Its change lists after passes
+0, 1 and 2 are identical to run 5's (same SHA-256 each), so the passes,
+the guards and the list sent to the first reroute are reproduced from a
+clean clone.
+
+The first reroute (1,296 s, against 1,276 s in run 5) wrote a
+`reroute/0/result.odb` byte for byte the same as run 5's, with the same
+5,892 nets, and settle round 0 wrote the same actions, failing list and
+change list as run 5's round 0 (3,027 actions, 9 endpoints and 12
+electrical violations left for the second reroute). The run was stopped
+during its second reroute.
+
+Its null run and judge did not run, because the work had to be handed in
+before they could end: the release run from a clean clone, with the judge
+on its result, is still to be made. It needs about five hours on the
+machine alone (start 2.5 h, recoup 1.5 h, null run and judge 1 h).
