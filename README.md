@@ -29,7 +29,11 @@ installs what it needs first.
 The full-size FFT run, which CI does not make, is one target from a clean
 checkout: `make fft-recoup FFT_FULL_CORES=12` builds the engine, builds the
 block's start from RTL with the stock flow when its work folder is missing,
-then runs recoup, the null run and the judge with every bar.
+then runs recoup, the null run and the judge with every bar. It takes about
+five hours on the machine alone, half of it for the start. Where other
+runs share the machine, `E2E_JUDGE_PARALLEL=1` (or 2) makes the judge
+take the start, the result and the null run fewer at a time, since each
+takes several GB.
 
 ## Layout
 
@@ -54,9 +58,9 @@ bar of the judge: 29.62% less leakage at the typical corner, setup TNS
 and failing endpoints better than the start's, no hold violation, no new
 electrical, DRC or LVS item, logic proved equal, 53 of 53 bars. What
 the release still lacks is the same run from a clean clone: run 6, at
-commit 8eea305, rebuilt the identical start and repeated run 5 exactly
-as far as its first settle round, and was stopped there (see the known
-issues). The run took 5,286 s against the aim of about an hour.
+commit 8eea305, rebuilt the identical start and wrote a result byte for
+byte run 5's, but was stopped in its null run before the judge (see the known
+issues). Run 5 took 5,286 s against the aim of about an hour.
 The second release's IHP block is not built. Run records are in `runs/`.
 
 ### Built and tested
@@ -87,7 +91,7 @@ Second block (the current one), full size:
 | null run of the last reroute's 5,133 nets | up to 9.43 ps lost at the slow corner on endpoints that met setup (the tool's probe of 200 nets read 0.41 ps); 71 stock-rule DRC markers at places the start lacks, 103 in the result | run 5 of `runs/recoup-full` |
 | earlier run on the same start | exit 1 and the start written (0% saved): one endpoint 0.345 ps clear at the start read -2.673 ps after two reroutes, so the failing count was 26 against 25; 5,423 s on ten threads | commit 59fb9f5, run 3 of `runs/recoup-full` |
 | start rebuilt from a clean clone | `6_final.odb` byte for byte the same as the recorded start, the first two change lists the same as run 3's; stopped before recoup ended | commit 59fb9f5, run 4 of `runs/recoup-full` |
-| run 5 repeated from a clean clone | start byte for byte the recorded one (3 h 28 min beside other runs); the three pass lists, the first reroute's database and settle round 0 the same as run 5's; stopped in the second reroute | commit 8eea305, run 6 of `runs/recoup-full` |
+| run 5 repeated from a clean clone | start byte for byte the recorded one (3 h 28 min beside other runs); the three pass lists, the first reroute's database and settle round 0 the same as run 5's; result database byte for byte run 5's, exit 0 in 4,926 s; stopped in the null run | commit 8eea305, run 6 of `runs/recoup-full` |
 | full-size start: setup at the slow corner, mode func | -40.187 ps (-5.74% of 700 ps, band -70 to -35 ps), TNS -425.6 ps, 25 of 10,552 endpoints failing; ref +278.8 ps; hold clean at every corner (worst 8.413 ps, fast) | commit 7abac34, `runs/fft-start/record.md` |
 | full-size start: electrical, size, buffers | 0 slew, capacitance and fanout violations (fanout limit 32); 59,904 standard cells, 66.8% utilization, 12 SRAMs, 5,652 array cells; hold buffers 1,295, port buffers 75, clock tree buffers 615, repair buffers 7,728 | commit 7abac34, `runs/fft-start/record.md` |
 | full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
@@ -125,9 +129,10 @@ failure (the list is empty at present).
    `make fft-recoup FFT_FULL_CORES=12` beside run 5 and two CI runs. Its
    start build took 3 h 28 min and gave the recorded start byte for byte;
    its three pass lists, its first reroute's database and its first
-   settle round equal run 5's exactly. It was stopped in its second
-   reroute, so no clean-clone figures of the result, the null run or the
-   judge exist. Since commit 8eea305 the tool has changed only in input
+   settle round equal run 5's exactly, and recoup wrote a result
+   database byte for byte run 5's (exit 0, 4,926 s). It was stopped in its
+   null run, so no clean-clone figures of the null run or the judge
+   exist. Since commit 8eea305 the tool has changed only in input
    checks, replay's `--threads` and `candidates.tsv` (commit 9e02301),
    and the judge in its `--parallel` option; the release run is still to
    be made at the release commit, about five hours on the machine alone.

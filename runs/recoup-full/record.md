@@ -472,10 +472,12 @@ The first reroute (1,296 s, against 1,276 s in run 5) wrote a
 `reroute/0/result.odb` byte for byte the same as run 5's, with the same
 5,892 nets, and settle round 0 wrote the same actions, failing list and
 change list as run 5's round 0 (3,027 actions, 9 endpoints and 12
-electrical violations left for the second reroute). The run was stopped
-during its second reroute.
+electrical violations left for the second reroute). recoup then ended
+with exit status 0 in 4,926 s, and its `result/changes.txt` and
+`result/result.odb` are byte for byte run 5's. The run was stopped in
+its null run.
 
-Its null run and judge did not run, because the work had to be handed in
-before they could end: the release run from a clean clone, with the judge
-on its result, is still to be made. It needs about five hours on the
+Its null run and judge did not end, because the work had to be handed in:
+the release run from a clean clone, with the judge on its result, is
+still to be made, though the result it judges would be run 5's own file. It needs about five hours on the
 machine alone (start 2.5 h, recoup 1.5 h, null run and judge 1 h).
