@@ -330,8 +330,9 @@ Report
 ``result/candidates.tsv`` has a row for every candidate the engine
 considered: ``instance master kind target action reason saved_nw``. ``kind``
 is ``swap``, ``size`` or ``remove``; ``target`` is the chosen or best
-master (``-`` for a removal); ``action`` is ``applied``, ``rejected``,
-``undone`` or ``restored``. A cell that offers no candidate at all is listed
+master (``-`` for a removal); ``action`` is ``applied``, ``rejected`` or
+``undone``. A removal or size that settling restored is ``undone`` with
+reason ``settle``, like an undone swap. A cell that offers no candidate at all is listed
 once with kind ``-`` and its reason. Reason codes:
 
 ==================  ============================================================
@@ -722,6 +723,8 @@ Every check below runs before anything is written. Each gives one line
 input                                     message names
 ========================================  =========================================
 inputs file syntax, unknown command       file, line
+command, mode or corner given twice       file, line, command (a second ``rcx``
+                                          or ``spef`` for one corner included)
 missing or unreadable file                file
 database not detail routed                count of unrouted signal nets
 netlist does not match the database       first differing instance or connection

@@ -150,10 +150,10 @@ failure (the list is empty at present).
    restores the cone of every endpoint that in-place repair leaves within
    the setup guard's prediction part (9.38 ps in run 5). In run 5 that
    restored 1,070 removals and sizes for endpoints already predicted
-   inside their bars, which took the list from 36,953 to 34,012 changes
-   and made the second reroute a large one. The margin comes from the
-   passes' errors for every kind of move, while an in-place repair is a
-   swap of equal footprint, whose own error was not measured.
+   inside their bars and made the second reroute a large one (1,468 s).
+   The margin comes from the passes' errors for every kind of move, while
+   an in-place repair is a swap of equal footprint, whose own error was
+   not measured.
 4. **Stock-rule DRC markers.** The judge runs the kit's DRC deck on 40 of
    196 windows of 10 um, not on the whole die. Besides signoff's own items
    it counts markers under rules that stock blocks also break, which

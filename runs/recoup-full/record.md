@@ -240,7 +240,7 @@ the SRAM write-data pins.
 |---|---|
 | load | 52 |
 | extract | 80 |
-| time (one session a scene, three rounds) | 713 |
+| time (one session a scene, four rounds) | 713 |
 | plan (three passes) | 400 |
 | check | 469 |
 | waiting for the noise probe | 728 |
@@ -391,7 +391,7 @@ settling restored came back through the new margin.
 |---|---|
 | load | 54 |
 | extract | 114 |
-| time (one session a scene, four rounds) | 672 |
+| time (one session a scene, three rounds) | 672 |
 | plan (three passes) | 442 |
 | check | 545 |
 | waiting for the noise probe | 535 |
