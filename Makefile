@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 JOBS ?= 4
 
-.PHONY: all engine test test-engine test-fft-rtl test-tcl test-layout test-judge test-e2e
+.PHONY: all engine test test-engine test-fft-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge test-e2e
 
 all: engine
 
@@ -20,6 +20,13 @@ test-engine: engine
 
 test-fft-rtl:
 	bash tests/cases/fft/tb/run.sh reduced
+
+test-fec-rtl:
+	bash tests/cases/fec/tb/run.sh reduced
+
+test-fec-ports:
+	bash tests/cases/fec/tb/synth.sh reduced $(BUILD)/fec-synth/reduced
+	python3 tests/cases/fec/tb/port_fanout.py $(BUILD)/fec-synth/reduced/netlist.v
 
 test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh

@@ -71,6 +71,8 @@ start_job=$!
 suite engine make test-engine
 suite fft-rtl make test-fft-rtl
 suite fft-frozen bash tests/cases/fft/check_frozen.sh
+suite fec-rtl make test-fec-rtl
+suite fec-ports make test-fec-ports
 suite devblock make devblock
 
 # Both use the development block, each in a build folder of its own

@@ -2,88 +2,38 @@
 """Port and enable fanout of a synthesized fft_top netlist: port_fanout.py NETLIST [LIMIT]"""
 
 import glob
-import json
 import os
 import re
-import subprocess
 import sys
-import tempfile
-from collections import defaultdict
 
-# Ports left out: clocks, the static select and the resets, which enter their own cells
-EXEMPT = {"clk_pll", "clk_ref", "clk_sel", "rst_core_n", "rst_ctrl_n"}
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../lib"))
+from port_graph import Graph, arguments, fail  # noqa: E402
+
 SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|ICG|SDF|ASYNC|fakeram)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 ENABLE = re.compile(r"(advance|step|in_valid_q|cfg_valid_q|wr_valid)")
 
 
-def fail(text):
-    print(f"port_fanout: {text}")
-    print("0 passed, 1 failed")
-    sys.exit(1)
-
-
-def load(netlist):
+def liberty_files():
     flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     libs = sorted(glob.glob(f"{flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*"))
     libs = [lib for lib in libs if "FAKE" not in lib]
     libs += sorted(glob.glob(f"{flow}/platforms/asap7/lib/NLDM/fakeram7_*.lib"))
     if not libs:
         fail(f"no ASAP7 Liberty under {flow}")
-    with tempfile.TemporaryDirectory() as scratch:
-        out = f"{scratch}/netlist.json"
-        script = "".join(f"read_liberty -lib {lib}; " for lib in libs)
-        script += f"read_verilog {netlist}; hierarchy -top fft_top; write_json {out}"
-        try:
-            run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=900)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            fail(f"yosys did not run: {error}")
-        if run.returncode != 0 or not os.path.exists(out):
-            fail("yosys could not read the netlist:\n" + (run.stderr or run.stdout)[-2000:])
-        with open(out) as file:
-            return json.load(file)["modules"]["fft_top"]
+    return libs
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        print(__doc__)
-        sys.exit(2)
-    netlist = sys.argv[1]
-    limit = int(sys.argv[2]) if len(sys.argv) == 3 else 4
-    if not os.path.isfile(netlist):
-        fail(f"no netlist {netlist}")
-    top = load(netlist)
+    netlist, limit = arguments(__doc__)
+    graph = Graph(netlist, liberty_files(), "fft_top")
+    cells, sinks, outputs = graph.cells, graph.sinks, graph.outputs
 
-    # Net bit to the input pins it reaches, and cell to its output bits
-    sinks = defaultdict(list)
-    outputs = {}
-    cells = top["cells"]
-    for name, cell in cells.items():
-        directions = cell.get("port_directions")
-        if not directions:
-            fail(f"cell {name} of type {cell['type']} has no Liberty")
-        outputs[name] = []
-        for pin, bits in cell["connections"].items():
-            for bit in bits:
-                if not isinstance(bit, int):
-                    continue
-                if directions[pin] == "input":
-                    sinks[bit].append(name)
-                else:
-                    outputs[name].append(bit)
+    def sequential(kind):
+        return SEQUENTIAL.match(kind) is not None
 
     def cone(bits):
-        """Sequential cells in the combinational fanout of these bits"""
-        seen, found, todo = set(), set(), list(bits)
-        while todo:
-            bit = todo.pop()
-            for name in sinks[bit]:
-                if SEQUENTIAL.match(cells[name]["type"]):
-                    found.add(name)
-                elif name not in seen:
-                    seen.add(name)
-                    todo.extend(outputs[name])
-        return found
+        return graph.cone(bits, sequential)
 
     def fanout(bits):
         """Gate inputs on these bits once buffers and inverters are taken out"""
@@ -97,20 +47,7 @@ def main():
                     count += 1
         return count
 
-    # Input ports, the worst bit of each
-    failed = 0
-    checked = 0
-    print(f"{'input port':24} {'sequential cells':>16}")
-    for port, info in sorted(top["ports"].items()):
-        if info["direction"] != "input" or port in EXEMPT:
-            continue
-        reached = max(len(cone([bit])) for bit in info["bits"] if isinstance(bit, int))
-        note = "" if reached <= limit else f"  more than {limit}"
-        print(f"{port:24} {reached:16}{note}")
-        checked += 1
-        failed += reached > limit
-    if checked == 0:
-        fail("no input port to check")
+    checked, failed = graph.check_ports(limit, sequential)
 
     # Enable registers, by stage
     worst = {}

@@ -15,37 +15,9 @@ out=${FFT_SIM_DIR:-$root/build/fft-rtl/sim}/$config
 rtl=$here/../rtl
 mkdir -p "$out"
 
-if ! command -v verilator > /dev/null; then
-  echo "verilator not found"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-
-verilate() {
-  local top=$1 dir=$2
-  shift 2
-  verilator --binary --timing -j "${FFT_SIM_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 \
-    -CFLAGS -O1 --top-module "$top" -Mdir "$dir" "$@" > "$dir.log" 2>&1
-}
-
-passed=0
-failed=0
-
-# A run passes only if it exits cleanly and its last line, Verilator's own
-# closing report aside, is BENCH PASS
-record() {
-  local name=$1 log=$2 status=$3
-  local last
-  last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
-    passed=$((passed + 1))
-    echo "pass  $name: $(grep -h 'passed,' "$log" | tail -n 1)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name (log $log)"
-    grep -h 'ERROR\|passed,' "$log" | head -n 8 | sed 's/^/      /'
-  fi
-}
+sim_jobs=${FFT_SIM_JOBS:-4}
+# shellcheck source=../../../lib/bench.sh
+source "$root/tests/lib/bench.sh"
 
 # SRAM models
 if verilate sram_model_tb "$out/sram_obj" "$here/sram_model_tb.sv" "$rtl"/macros/*.v; then

@@ -20,7 +20,8 @@ in runs, and what covers each.
     make test
 
 This builds the engine and runs every suite (engine unit tests, the FFT
-block's smoke test and frozen-file check, the development block, the Tcl
+block's smoke test and frozen-file check, the FEC block's smoke test and
+port check, the development block, the Tcl
 layer, the layout side, the judge, the reduced FFT end to end and the
 planted faults), and closes with a line `N passed, N failed`. Suites that
 share nothing run side by side. CI runs it through `.ci/run`, which
@@ -44,6 +45,7 @@ takes several GB.
 | `etc/recoup.settings` | default settings, the same for every block |
 | `flow/` | judge: measure sessions, GDS streaming, bars table, null run, wire comparison, record scripts |
 | `tests/cases/fft/` | FFT test block: RTL, smoke test, SDC of each mode, ORFS settings, array placement, frozen checksums |
+| `tests/cases/fec/` | FEC test block: specification, RTL, smoke test, SDC of each mode (no flow settings yet) |
 | `tests/cases/` | hand-written snapshots and bad inputs for unit and error tests |
 | `signoff/` | signoff configurations |
 | `runs/` | figures and a short record of each run that decided something |
@@ -61,7 +63,8 @@ the release still lacks is the same run from a clean clone: run 6, at
 commit 8eea305, rebuilt the identical start and wrote a result byte for
 byte run 5's, but was stopped in its null run before the judge (see the known
 issues). Run 5 took 5,286 s against the aim of about an hour.
-The second release's IHP block is not built. Run records are in `runs/`.
+The second release's IHP block has its RTL and smoke test but no start yet.
+Run records are in `runs/`.
 
 ### Built and tested
 
@@ -72,6 +75,7 @@ The second release's IHP block is not built. Run records are in `runs/`.
 | OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), outputs, `--version` | `tests/tcl` (21 cases), `tests/layout` (17 cases and 7 fill cases) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; every bar seen failing once; `--parallel` for a machine short of memory | `tests/judge` (37 cases), `tests/e2e/start_slack.py` |
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
+| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes with a placeholder period, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; no stock flow, start or greedy baseline yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports` |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
 | user guide | inputs, settings, running, report, change list, replay, protection, errors, the judge on one's own block, known limits | `doc/user_guide.rst` |
 
@@ -97,6 +101,7 @@ Second block (the current one), full size:
 | full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
 | the stock flow's power recovery at global routing, slow corner | TNS -1,969 to -76,356 ps and failing endpoints 129 to 2,112 at an unchanged WNS of -65.51 ps, for 3.8% less leakage; the flow's setup repair then took all of it back (-61.25 ps, 62 failing, 0.7% more than before recovery) | commit 7abac34, `runs/fft-start/record.md`; the same figures in the rebuild of commit 59fb9f5 |
 | FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,791 / 6,187 | `tests/cases/fft/README.rst` |
+| FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,183 / 4,040 (estimate about 25,000 full); 8 / 2 SRAMs | `tests/cases/fec/README.rst` |
 
 Second block, reduced size (not bar figures):
 
@@ -174,7 +179,9 @@ failure (the list is empty at present).
    run as the timing guards are.
 7. **Noise probe time.** The router's pass covers the whole block whatever
    the sample, so the probe does not end within the first pass (S3).
-8. **Not built:** the IHP SG13G2 FEC decoder and its greedy baseline, the
+8. **Not built:** the IHP SG13G2 FEC decoder's stock flow, start and
+   greedy baseline (its RTL, constraints and smoke test exist, and CI runs
+   the smoke test and the port check on a Yosys netlist), the
    netlist-drop run, hold-buffer insertion in settling (the `insert` line of
    the change list, S1), and scene sessions kept alive between passes.
 9. **signoff** compares a start with itself in `frozen` and fails it, so
