@@ -797,6 +797,11 @@ module fec_tb;
     foreach (limits[i]) begin
       int serials [$];
       int failures = 0;
+
+      // We empty the queue by hand, because the Verilator 5.032 of the
+      // distribution keeps a queue declared in a loop body from one pass to
+      // the next.
+      serials.delete();
       write_config(limits[i], 1, 1);
       repeat (3) begin
         make_random();
