@@ -38,6 +38,11 @@ sed -n '1,40p' "$out/run/result/report.txt"
 RECOUP_THREADS=${E2E_THREADS:-${RECOUP_THREADS:-4}} \
     flow/null_run.sh --inputs "$out/inputs.tcl" --run "$out/run" --out "$out/null"
 
+# Three full-size databases in signoff at once ran the machine's 47 GB out of memory: each routing
+# rule session takes about 6.7 GB. Two at once fit.
+judge_parallel=${E2E_JUDGE_PARALLEL:-3}
+[ "$size" = full ] && judge_parallel=${E2E_JUDGE_PARALLEL:-2}
+
 # DRC takes 36 KLayout windows a database, over three minutes of CI on the reduced block, so CI
 # leaves it to the full-size run
 left_out=()
@@ -48,7 +53,7 @@ judge_status=0
 flow/judge.sh --config signoff/fft-judge.toml --define size="$size" --define design="$design" \
     --start "$start/6_final.odb" --start-netlist "$start/1_2_yosys.v" \
     --result "$out/run/result/result.odb" --null "$out/null/result.odb" \
-    --leakage-pct 25 --out "$out/judge" -j "$cores" --parallel "${E2E_JUDGE_PARALLEL:-3}" "${left_out[@]}" \
+    --leakage-pct 25 --out "$out/judge" -j "$cores" --parallel "$judge_parallel" "${left_out[@]}" \
     || judge_status=$?
 if [ ! -s "$out/judge/bars.tsv" ]; then
     echo "e2e: the judge wrote no bars (exit $judge_status)"
