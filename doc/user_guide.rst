@@ -27,7 +27,8 @@ example throughout is run 5 of ``runs/recoup-full``, which is
 ``tests/cases/fft`` (59,904 standard cells, 12 SRAMs), with recoup at commit
 201b23f and the settling of commit 8eea305. Run 6, from a clean clone of
 8eea305, wrote a ``changes.txt`` and ``result.odb`` byte for byte the same as
-run 5's. The tool has since changed only in its input checks, in replay's
+run 5's, and run 7, the release run from a clean clone of 9a6059f, wrote
+the same change list, DEF and netlist and was judged with the same bars. The tool has since changed only in its input checks, in replay's
 ``--threads`` option and in the ``candidates.tsv`` rows of settling's own
 swaps, which `The candidate list`_ explains.
 
@@ -936,8 +937,10 @@ adds the ``dont_touch`` patterns of your inputs file to the nets the wire
 comparison holds, ``--define NAME=VALUE`` sets a variable of the
 configuration, and ``--baseline FIGURES_DIR`` adds a second leakage bar
 against another result's figures. The three databases are judged side by
-side, each taking several GB at full size, and ``--parallel 1`` or ``2``
-judges fewer at a time on a machine short of memory. The judge prints its
+side by default, and ``--parallel 1`` or ``2`` judges fewer at a time.
+Count about 15 GB a database at the FFT's full size: three at once ran a
+47 GB machine out of memory in run 7, and the start's routing rule check
+was killed, which fails the judge. The judge prints its
 bars, writes them to ``bars.tsv`` in the output folder, and exits 0 on
 ``JUDGE PASS``, 1 when a bar fails or anything could not be measured, and 2
 on a bad option or missing file.

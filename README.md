@@ -31,10 +31,10 @@ The full-size FFT run, which CI does not make, is one target from a clean
 checkout: `make fft-recoup FFT_FULL_CORES=12` builds the engine, builds the
 block's start from RTL with the stock flow when its work folder is missing,
 then runs recoup, the null run and the judge with every bar. It takes about
-five hours on the machine alone, half of it for the start. Where other
-runs share the machine, `E2E_JUDGE_PARALLEL=1` (or 2) makes the judge
-take the start, the result and the null run fewer at a time, since each
-takes several GB.
+four and a half hours on the machine alone, half of it for the start. The
+judge takes two of the start, the result and the null run at a time,
+since each needs about 15 GB in signoff; where other runs share the
+machine, `E2E_JUDGE_PARALLEL=1` makes it take one.
 
 ## Layout
 
@@ -53,16 +53,21 @@ takes several GB.
 
 ## Status
 
-Release 1.0 is not met yet. `recoup --version` prints 1.0. On the
-full-size FFT, run 5 of `runs/recoup-full` (`make fft-recoup` in the
-checkout, commit 201b23f with the settling of commit 8eea305) met every
-bar of the judge: 29.62% less leakage at the typical corner, setup TNS
-and failing endpoints better than the start's, no hold violation, no new
-electrical, DRC or LVS item, logic proved equal, 53 of 53 bars. What
-the release still lacks is the same run from a clean clone: run 6, at
-commit 8eea305, rebuilt the identical start and wrote a result byte for
-byte run 5's, but was stopped in its null run before the judge (see the known
-issues). Run 5 took 5,286 s against the aim of about an hour.
+Release 1.0 is met on the full-size FFT, with its run time over the aim
+(known issue 2). `recoup --version` prints 1.0. Run 7 of
+`runs/recoup-full` is the release run: a clean clone of commit 9a6059f,
+with an empty `build/`, rebuilt the start from RTL and ran recoup and the
+null run with `make fft-recoup FFT_FULL_CORES=12`. Its judge ran out of
+memory with three databases at once, so commit 477ac50 made the target
+judge two at a time, and the judge was run again on run 7's own
+databases: 53 of 53 bars, 29.62% less leakage at the typical corner,
+setup TNS and failing endpoints better than the start's, no hold
+violation, no new electrical, DRC or LVS item, logic proved equal. The
+start, the change list and the result's DEF and netlist are the same as
+run 5's (`make fft-recoup` in the checkout) line for line. recoup took
+4,979 s against the aim of about an hour. The tool's code is the same
+at every commit from 9e02301 on; later commits change documents, the
+test blocks and the full-size target's judge setting.
 The second release's IHP block has its RTL and smoke test but no start yet.
 Run records are in `runs/`.
 
@@ -90,6 +95,7 @@ Second block (the current one), full size:
 | figure | value | from |
 |---|---|---|
 | judged on the full-size FFT, second block | 53 of 53 bars: leakage at the typical corner, macros excluded, 189,484.2 to 133,356.3 nW, 29.62% less (bar: 25%); func slow TNS -425.6 to -371.3 ps and failing endpoints 25 to 22; no endpoint that met setup newly failing beyond the null run's noise (9.43 ps slow, 7.45 ps fast); no hold violation in any mode or corner; no new slew, capacitance or fanout violation; placement, routing, router markers, equiv, frozen, DRC, LVS, grid and macros pass; clock and dont-touch wires identical | commit 201b23f with 8eea305's settling, judge of commit f53798d, run 5 of `runs/recoup-full` |
+| release run from a clean clone, judged again after the memory fix | start rebuilt from RTL in 2 h 13 min, same DEF and netlist as the recorded start; recoup exit 0 in 4,979 s with a change list, result DEF and netlist line for line run 5's; judge 53 of 53 bars with `bars.tsv` the same as run 5's; the target's own judge had failed `routing markers` after an out-of-memory kill | clean clone of commit 9a6059f, judge of commit 477ac50, run 7 of `runs/recoup-full` |
 | the same run, the tool's own figures | exit 0, 29.6% saved; 34,012 changes (31,737 swaps, 2,059 removals, 216 sizes); two reroutes (1,276 s and 1,468 s), settle round 0 restored 1,094 removals and sizes, 1,070 of them through the in-place margin; 5,286 s on twelve threads (aim: about an hour) | run 5 of `runs/recoup-full` |
 | hold, port and repair buffers in the written list | 725 of the start's 1,295 hold buffers removed, 18 restored in settling (in front of SRAM write-data pins); 36 of 75 port buffers; 1,298 of 7,728 repair buffers, 1,006 restored | run 5 of `runs/recoup-full`, `flow/buffer_classes.py` |
 | null run of the last reroute's 5,133 nets | up to 9.43 ps lost at the slow corner on endpoints that met setup (the tool's probe of 200 nets read 0.41 ps); 71 stock-rule DRC markers at places the start lacks, 103 in the result | run 5 of `runs/recoup-full` |
@@ -129,21 +135,18 @@ Each item is open. None of them is hidden by a test that passes; a suite
 listed in `tests/known_misses.txt` would still run in CI and print its
 failure (the list is empty at present).
 
-1. **The release run from a clean clone is not made.** Run 6, a clean
-   clone of commit 8eea305 with an empty `build/`, ran
-   `make fft-recoup FFT_FULL_CORES=12` beside run 5 and two CI runs. Its
-   start build took 3 h 28 min and gave the recorded start byte for byte;
-   its three pass lists, its first reroute's database and its first
-   settle round equal run 5's exactly, and recoup wrote a result
-   database byte for byte run 5's (exit 0, 4,926 s). It was stopped in its
-   null run, so no clean-clone figures of the null run or the judge
-   exist. Since commit 8eea305 the tool has changed only in input
-   checks, replay's `--threads` and `candidates.tsv` (commit 9e02301),
-   and the judge in its `--parallel` option; the release run is still to
-   be made at the release commit, about five hours on the machine alone.
-2. **Full-size run time.** Run 5 took 5,286 s on twelve threads against
-   the aim of about an hour, 2,745 s of it in two reroutes (1,276 s for
-   5,892 nets, 1,468 s for the 1,998 nets of the second). The detailed
+1. **The release judge was run twice.** Run 7's own judge, inside
+   `make fft-recoup`, failed one bar: signoff's routing rule check on the
+   start was killed for memory with three databases judged at once, so
+   no router-marker figure existed for the start. The judge was run again
+   after the fix (two at a time) on the same databases, outside the make
+   target. A clean clone at 477ac50 making the whole target once more,
+   about four and a half hours, has not been done. The rebuilt start's
+   database differs from the recorded one in 431 bytes (the order of a
+   few object lists), with the same DEF, netlist and routing guides.
+2. **Full-size run time.** Run 7 took 4,979 s on twelve threads against
+   the aim of about an hour, 2,707 s of it in two reroutes (run 5: 5,286 s,
+   1,276 s for 5,892 nets and 1,468 s for the 1,998 nets of the second). The detailed
    router sweeps the whole block however few nets it reroutes, and
    OpenROAD's detailed router has no region or net-list option; a scratch
    route with every other net made special left corner-spacing markers

@@ -5,7 +5,7 @@ full-size start (`runs/fft-start/first-start.md`, work folder
 `build/fft/full/6b03b427fcf9`): recoup with `threads 12`, then the null
 run, then the judge. The machine has 15 cores; during run 2's null run
 and judge, a clean-clone CI run shared it, but not during recoup itself.
-Runs 3 to 6 are on the second block's start (`runs/fft-start/record.md`),
+Runs 3 to 7 are on the second block's start (`runs/fft-start/record.md`),
 which replaced the first because a port's buffer tree, not the core's
 logic, set the first start's period.
 
@@ -450,8 +450,9 @@ antenna reads N/A because the kit has no antenna rules.
 
 What is weak in this run: the margin restored 1,070 removals and sizes
 for endpoints that in-place repair had already predicted inside their
-bars, which cost about 2,900 changes and most of the second reroute's
-time; the null run measures the noise of the last reroute's nets, not of
+bars, which cost those 1,070 changes and most of the second reroute's
+time (the list's fall from 36,953 to 34,012 changes is mostly the 1,890
+swaps that settling undid); the null run measures the noise of the last reroute's nets, not of
 both reroutes'; and the stock-rule DRC markers at new places rose from 0
 (run 3, whose result was the start) to 103.
 
@@ -481,3 +482,85 @@ Its null run and judge did not end, because the work had to be handed in:
 the release run from a clean clone, with the judge on its result, is
 still to be made, though the result it judges would be run 5's own file. It needs about five hours on the
 machine alone (start 2.5 h, recoup 1.5 h, null run and judge 1 h).
+
+## Run 7: the release run from a clean clone
+
+Commit 9a6059f, `git clone` of main into an empty folder outside the
+checkout, then `make fft-recoup FFT_FULL_CORES=12` with an empty HOME,
+with the machine to itself apart from one-core simulations and Yosys runs
+of the FEC block. A CI run was started at 16:40, after the kill described
+below. The target rebuilt the start from RTL in 2 h 13 min
+(global route 54 min, detailed route 30 min, clock tree 23 min), ran
+recoup in 4,979 s, then the null run and the judge. The null run took
+18 minutes and the judge 31. The whole target ran from 12:38 to 17:04
+(4 h 26 min) and ended with exit status 2, because one bar of the judge
+failed.
+
+The start is the recorded one in everything that a design holds:
+`6_final.def`, `6_final.v`, `route.guide` and every stage database up to
+the clock tree are byte for byte the same as run 6 made. The databases
+from global route on are not. The first to differ is the one written
+before the stock power recovery in global route, and `6_final.odb`
+differs in 431 of its 93,271,385 bytes, which look like the order of a
+few lists of object ids. `6_final.spef` differs only in its `*DATE` line.
+We take this as thread order in the global route stage, since runs 4 and
+6 shared the machine and run 7 did not, and count it as noise of the
+rebuild. recoup records the start database's
+SHA-256 in the second line of every change list, so that line differs
+(60cc5aa5... here, ab729e8b... in run 5). Every other line of the three
+pass lists and of `result/changes.txt` is the same as run 5's, and the
+result's DEF and netlist are byte for byte run 5's, as are the first
+reroute's DEF and net list.
+
+`result/candidates.tsv` differs from run 5's in the 35 rows that the tool
+of commit 9e02301 writes as `applied settle` (settling's faster swaps),
+and `report.txt` only in its times:
+
+| stage | run 5 (s) | run 7 (s) |
+|---|---|---|
+| load | 54 | 53 |
+| extract | 114 | 94 |
+| time | 672 | 596 |
+| plan | 442 | 385 |
+| check | 545 | 439 |
+| probe_wait | 535 | 559 |
+| reroute | 2,745 (1,276 + 1,468) | 2,707 (1,391 + 1,317) |
+| settle | 59 | 57 |
+| write | 93 | 61 |
+| total | 5,286 | 4,979 |
+
+### The judge
+
+The judge failed one bar of 53: `routing markers`, because signoff gave
+no `router_violations` figure for the start. Its routing `rules` check on
+the start ended with `openroad exited with -9`, and the kernel log shows
+an out-of-memory kill of an `openroad.bin` of 6.7 GB at that time. With
+`--parallel 3`, the default then, the start, the result and the null run
+were in signoff at once, each with its own routing rule sessions, and
+they needed more than the machine's 47 GB. The judge treated the check
+that could not run as a failure, as it should. Every other bar passed,
+with the figures of run 5 to the digit: leakage 189,484.2 to 133,356.3 nW
+(29.62% less), func slow TNS -425.636 to -371.326 ps and failing
+endpoints 25 to 22, noise allowance 9.428 ps slow and 7.452 ps fast, no
+hold, electrical, DRC, LVS, grid or macro item the start lacks, equiv
+and frozen pass, clock and dont-touch wires identical, and 103
+stock-rule DRC markers at places the start lacks (71 in the null run).
+
+The fix (commit 477ac50) makes the full-size target judge two databases
+at a time, which run 5's second judge had done without trouble. The
+judge was then run again on run 7's own start, result and null run, in
+the clean clone brought up to commit 477ac50, with the target's
+arguments and `--parallel 2`:
+
+    53 bars passed, 0 failed, 9 rows for the record or not applicable
+    JUDGE PASS (table in /var/cache/recoup/release/main/build/e2e/full/judge/bars.tsv)
+    leakage  func/TT  189484.1554  133356.3243  at least 25% less  PASS  29.62% less
+
+It took 40 minutes, beside a CI run at the lowest priority. Its
+`bars.tsv` is the same as run 5's in every bar, place, figure and
+verdict, so the table of run 5 above stands for run 7 too, with
+`routing markers` at 0 for both databases. `start_slack.py` found every
+scene of the tool's start within 1 ps of the judge. The release bars are
+therefore met from a clean clone, with the judge run a second time
+outside the make target after the fix. A clean clone of 477ac50 has not
+made the whole target in one go.
