@@ -117,6 +117,7 @@ Second block, reduced size (not bar figures):
 | the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, run 15 of `runs/recoup-reduced` |
 | the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, run 16 of `runs/recoup-reduced` |
 | the same with the in-place margin of commit 8eea305, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars; settling made no action | commit 8eea305, run 17 of `runs/recoup-reduced` |
+| clean-clone `bash .ci/run` with an empty HOME, FEC suites included | 12 suites passed, 0 failed, in 2,935 s at the lowest priority beside run 7's second judge | commit 477ac50 |
 | clean-clone `bash .ci/run` with an empty HOME at the tool's last change | 10 suites passed, 0 failed, in 2,837 s beside run 6's recoup; the reduced FFT again 39.40% less leakage, 52 of 52 bars | commit 9e02301 |
 | clean-clone `bash .ci/run` with an empty HOME | 10 suites passed, 0 failed, in 2,961 s, with two full-size flows (16 threads) on the same 15 cores; 1,544 s at commit 756f432 beside one flow | commit 59fb9f5 and commit 756f432 |
 
