@@ -9,7 +9,11 @@ Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a
 second review of the plan and the requirements, and S5 to S9 from runs on
 the reduced FFT. Rows T1 to T5 come from a review of the first full-size
 start and of the judge, T6 to T10 from the first full-size runs of
-recoup, and T11 and T12 from the full-size runs on the second block.
+recoup, and T11 and T12 from the full-size runs on the second block. Rows
+U1 to U6 come from a review of the plan for the second release (the IHP
+block and its greedy baseline, the FFT netlist drop, run time and CI).
+None of their fixes is built yet, so their last column names the test or
+run that must cover each, marked open.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -411,3 +415,86 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        instead.
      - run 5 of ``runs/recoup-full``; listed in the README's known
        issues
+   * - U1
+     - The only fix planned for the hour was the in-place margin. In runs
+       3, 5 and 7 the same 18 hold buffers in front of four SRAM
+       write-data pins read down to -25.8 ps after the first reroute,
+       although the passes had predicted those endpoints inside the 10 ps
+       hold guard. Restoring them forces a second whole-block reroute
+       whatever the margin is, and run 7 without its 559 s of probe wait
+       still takes 4,420 s.
+     - serious
+     - Find why the passes mispredict hold at those SRAM pins and stop
+       making those removals. The run is budgeted from run 7's stage
+       times, with two reroutes and the probe shown openly where they
+       stay. Not built yet.
+     - open: a full-size FFT run record in which the first reroute leaves
+       no hold failure at an SRAM pin, with settling's restores by reason
+       and the time of each stage beside run 7's
+   * - U2
+     - A margin taken from the error of in-place swaps on unchanged
+       parasitics carries none of the next reroute's noise. Run 3's
+       endpoint that met setup by 0.345 ps was repaired in place just
+       above its bar and read -2.673 ps after the second reroute, so the
+       failing count went from 25 to 26 and the start was written (0%
+       saved).
+     - serious
+     - The small margin is used only in a round after which no reroute
+       follows. A round that restores anything keeps a margin that covers
+       the measured reroute noise. Not built yet.
+     - open: an engine case in which an in-place repair before a forced
+       reroute is held to the noise margin, and a full-size FFT run record
+   * - U3
+     - No two IHP logic masters share a footprint (``sg13g2_buf_1`` is
+       1.92 um wide and ``sg13g2_buf_2`` 2.40 um, ``sg13g2_dfrbpq_1``
+       12.96 um and ``sg13g2_dfrbpq_2`` 13.44 um). Settling's in-place
+       repairs have nothing to choose from on the FEC block, its last
+       round in place can change nothing, and any endpoint that the last
+       reroute pushes past its bar makes the tool write the start.
+     - serious
+     - On a library without variants of equal footprint, settling restores
+       every cone within the last reroute's noise of its bar before that
+       reroute. The IHP run is budgeted with a reroute for every repair.
+       Not built yet.
+     - open: an engine case on a library with one footprint a function,
+       and the full-size FEC run record
+   * - U4
+     - The greedy baseline keeps a move that leaves an endpoint at 0 ps,
+       with no guard and no repair after its reroute. Removals in front of
+       SRAM data pins then fail hold by tens of ps while their leakage
+       still counts, so the figure recoup must beat is one that no block
+       owner could sign off.
+     - serious
+     - After its reroute the baseline gets the stock flow's own
+       electrical, setup and hold repair and one more ECO route and
+       extraction. That result is judged with every bar and its leakage
+       is the figure to beat, with the leakage before repair recorded
+       beside it. Not built yet.
+     - open: the greedy baseline's run record with every bar, committed
+       before recoup runs on the full-size FEC block
+   * - U5
+     - IHP has antenna rules (cumulative metal area ratio 200, via area
+       ratio 20) and ASAP7 has none. Replay runs only the incremental
+       global route and the detailed route, with no antenna check or
+       repair, while a removal joins two routed nets, so a load gate can
+       collect more metal than its limit. The judge's antenna comparison
+       has read N/A on every ASAP7 run and has never been exercised.
+     - serious
+     - Replay checks and repairs antennas after each ECO route as the
+       stock flow does, settling counts antenna violations among its bars,
+       and the judge compares them with the start, its comparison seen
+       failing once. Not built yet.
+     - open: a layout case with a removal that breaks the antenna ratio,
+       and the antenna row of the full-size FEC judge table
+   * - U6
+     - Synthesis numbers combinational cells with one running count, so a
+       small RTL change renames most of them. A diff of the netlist drop
+       by instance name reads tens of thousands of changes, and a count
+       by master can read close to zero.
+     - moderate
+     - The drop is counted by matching the structure of the two netlists
+       (registers by name, the logic between them by function and
+       connection). Not built yet.
+     - open: the drop's run record with the structural count, and the
+       counting script seen giving a known count on a small hand-made
+       pair of netlists

@@ -75,7 +75,7 @@ Run records are in `runs/`.
 
 | part | state | evidence |
 |---|---|---|
-| specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run | `doc/` |
+| specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run; U1 to U6 from the review of the second release's plan, none built yet, each naming the test or run that must cover it | `doc/` |
 | engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; while a reroute is left, in-place repairs in settling clear the bar by the guard's prediction part, or the cone is restored | `make test-engine` (52 ctest tests), `engine/tools/accuracy.py` |
 | OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), outputs, `--version` | `tests/tcl` (21 cases), `tests/layout` (17 cases and 7 fill cases) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; every bar seen failing once; `--parallel` for a machine short of memory | `tests/judge` (37 cases), `tests/e2e/start_slack.py` |
