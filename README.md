@@ -30,8 +30,9 @@ installs what it needs first.
 The full-size FFT run, which CI does not make, is one target from a clean
 checkout: `make fft-recoup FFT_FULL_CORES=12` builds the engine, builds the
 block's start from RTL with the stock flow when its work folder is missing,
-then runs recoup, the null run and the judge with every bar. It takes about
-four and a half hours on the machine alone, half of it for the start. The
+then runs recoup, the null run and the judge with every bar. From a clean
+clone it took 2 h 38 min on an otherwise idle machine (run 8, 1 h 17 min
+of it for the start) and 4 h 26 min beside other work (run 7). The
 judge takes two of the start, the result and the null run at a time,
 since each needs about 15 GB in signoff; where other runs share the
 machine, `E2E_JUDGE_PARALLEL=1` makes it take one.
@@ -53,21 +54,25 @@ machine, `E2E_JUDGE_PARALLEL=1` makes it take one.
 
 ## Status
 
-Release 1.0 is met on the full-size FFT, with its run time over the aim
-(known issue 2). `recoup --version` prints 1.0. Run 7 of
-`runs/recoup-full` is the release run: a clean clone of commit 9a6059f,
-with an empty `build/`, rebuilt the start from RTL and ran recoup and the
-null run with `make fft-recoup FFT_FULL_CORES=12`. Its judge ran out of
-memory with three databases at once, so commit 477ac50 made the target
-judge two at a time, and the judge was run again on run 7's own
-databases: 53 of 53 bars, 29.62% less leakage at the typical corner,
-setup TNS and failing endpoints better than the start's, no hold
-violation, no new electrical, DRC or LVS item, logic proved equal. The
-start, the change list and the result's DEF and netlist are the same as
-run 5's (`make fft-recoup` in the checkout) line for line. recoup took
-4,979 s against the aim of about an hour. The tool's code is the same
-at every commit from 9e02301 on; later commits change documents, the
-test blocks and the full-size target's judge setting.
+Release 1.0 is met on the full-size FFT. `recoup --version` prints 1.0.
+Run 8 of `runs/recoup-full` is the first clean clone to make the whole
+release target in one go: a clone of commit cf286c9 with an empty
+`build/` and an empty HOME ran `make fft-recoup FFT_FULL_CORES=12` once
+on an otherwise idle machine. It rebuilt the start from RTL, ran recoup,
+the null run and the judge in 2 h 38 min, and passed 53 of 53 bars:
+29.62% less leakage at the typical corner, setup TNS and failing
+endpoints better than the start's, no hold violation, no new electrical,
+DRC or LVS item, logic proved equal. recoup took 3,185 s there and
+4,979 s in run 7, a clean clone of 9a6059f beside other work, so whether
+it meets the aim of about an hour depends on the machine's load (known
+issue 2). Run 7's own judge had run out of memory with three databases
+at once; commit 477ac50 made the target judge two at a time, and run 7's
+databases then passed 53 of 53 bars as well. Run 7's change list and its
+result's DEF and netlist are line for line those of run 5, which ran
+`make fft-recoup` in the checkout, and run 8's list has the same 34,012
+changes and its judge the same figures. The tool's code is the same at
+every commit from 9e02301 on; later commits change documents, the test
+blocks and the full-size target's judge setting.
 The second release's IHP block has its RTL and smoke test but no start yet.
 Run records are in `runs/`.
 
@@ -95,7 +100,8 @@ Second block (the current one), full size:
 | figure | value | from |
 |---|---|---|
 | judged on the full-size FFT, second block | 53 of 53 bars: leakage at the typical corner, macros excluded, 189,484.2 to 133,356.3 nW, 29.62% less (bar: 25%); func slow TNS -425.6 to -371.3 ps and failing endpoints 25 to 22; no endpoint that met setup newly failing beyond the null run's noise (9.43 ps slow, 7.45 ps fast); no hold violation in any mode or corner; no new slew, capacitance or fanout violation; placement, routing, router markers, equiv, frozen, DRC, LVS, grid and macros pass; clock and dont-touch wires identical | commit 201b23f with 8eea305's settling, judge of commit f53798d, run 5 of `runs/recoup-full` |
-| release run from a clean clone, judged again after the memory fix | start rebuilt from RTL in 2 h 13 min, same DEF and netlist as the recorded start; recoup exit 0 in 4,979 s with a change list, result DEF and netlist line for line run 5's; judge 53 of 53 bars with `bars.tsv` the same as run 5's; the target's own judge had failed `routing markers` after an out-of-memory kill | clean clone of commit 9a6059f, judge of commit 477ac50, run 7 of `runs/recoup-full` |
+| the whole target from a clean clone in one go, on an otherwise idle machine | start rebuilt from RTL in 1 h 17 min (`6_final.odb` the same as run 7's, SHA-256 60cc5aa5...); recoup exit 0 in 3,185 s with 34,012 changes (reroutes 787 s and 702 s, probe wait 423 s); judge 53 of 53 bars with run 5's figures (29.62% less leakage, func slow TNS -425.6 to -371.3 ps, failing endpoints 25 to 22, noise allowance 9.428 ps slow and 7.452 ps fast); 2 h 38 min in all | clean clone of commit cf286c9, run 8 of `runs/recoup-full` |
+| release run from a clean clone, judged again after the memory fix | start rebuilt from RTL in 2 h 13 min, same DEF and netlist as the recorded start; recoup exit 0 in 4,979 s beside other work (reroutes 1,391 s and 1,317 s, probe wait 559 s) with a change list, result DEF and netlist line for line run 5's; judge 53 of 53 bars with `bars.tsv` the same as run 5's; the target's own judge had failed `routing markers` after an out-of-memory kill | clean clone of commit 9a6059f, judge of commit 477ac50, run 7 of `runs/recoup-full` |
 | the same run, the tool's own figures | exit 0, 29.6% saved; 34,012 changes (31,737 swaps, 2,059 removals, 216 sizes); two reroutes (1,276 s and 1,468 s), settle round 0 restored 1,094 removals and sizes, 1,070 of them through the in-place margin; 5,286 s on twelve threads (aim: about an hour) | run 5 of `runs/recoup-full` |
 | hold, port and repair buffers in the written list | 725 of the start's 1,295 hold buffers removed, 18 restored in settling (in front of SRAM write-data pins); 36 of 75 port buffers; 1,298 of 7,728 repair buffers, 1,006 restored | run 5 of `runs/recoup-full`, `flow/buffer_classes.py` |
 | null run of the last reroute's 5,133 nets | up to 9.43 ps lost at the slow corner on endpoints that met setup (the tool's probe of 200 nets read 0.41 ps); 71 stock-rule DRC markers at places the start lacks, 103 in the result | run 5 of `runs/recoup-full` |
@@ -136,25 +142,34 @@ Each item is open. None of them is hidden by a test that passes; a suite
 listed in `tests/known_misses.txt` would still run in CI and print its
 failure (the list is empty at present).
 
-1. **The release judge was run twice.** Run 7's own judge, inside
-   `make fft-recoup`, failed one bar: signoff's routing rule check on the
-   start was killed for memory with three databases judged at once, so
-   no router-marker figure existed for the start. The judge was run again
-   after the fix (two at a time) on the same databases, outside the make
-   target. A clean clone at 477ac50 making the whole target once more,
-   about four and a half hours, has not been done. The rebuilt start's
-   database differs from the recorded one in 431 bytes (the order of a
-   few object lists), with the same DEF, netlist and routing guides.
-2. **Full-size run time.** Run 7 took 4,979 s on twelve threads against
-   the aim of about an hour, 2,707 s of it in two reroutes (run 5: 5,286 s,
-   1,276 s for 5,892 nets and 1,468 s for the 1,998 nets of the second). The detailed
-   router sweeps the whole block however few nets it reroutes, and
-   OpenROAD's detailed router has no region or net-list option; a scratch
-   route with every other net made special left corner-spacing markers
-   that the router does not see (T9 of the design review). The noise
-   probe, whose reroute also sweeps the block, kept recoup waiting 535 s
-   after the passes. Run 6's start build shared the machine at a lower
-   priority throughout.
+1. **The rebuilt start's database is not the recorded one.** Runs 7 and 8
+   rebuilt the start from RTL in clean clones, and both wrote a
+   `6_final.odb` (SHA-256 60cc5aa5...) that differs from the recorded one
+   (ab729e8b..., runs 3 to 6) in 431 bytes, which look like the order of
+   a few object lists, with the same DEF, netlist and routing guides. We
+   take it as thread order in global route, which has not been shown.
+   Run 8, a clean clone of cf286c9, made the whole target in one go with
+   53 of 53 bars. Run 7's own judge had failed `routing markers`, because
+   signoff's routing rule check on the start was killed for memory with
+   three databases at once, and its bars were met only when the judge was
+   run again after the fix, outside the make target.
+2. **Full-size run time moves with the machine's load.** On an otherwise
+   idle machine run 8's recoup took 3,185 s on twelve threads, within the
+   aim of about an hour, with 787 s and 702 s in its two reroutes and
+   423 s waiting for the noise probe. Run 7, with the same code and start
+   database beside one-core simulations and Yosys runs, took 4,979 s,
+   with 1,391 s and 1,317 s in the reroutes and 559 s of probe wait. The
+   time thus moves by over a third with load (run 8 is 36% below run 7),
+   and the aim holds only on a machine that recoup has to itself. Almost
+   half of it is two whole-block reroutes. The detailed router sweeps the
+   whole block however few nets it reroutes, and OpenROAD's detailed
+   router has no region or net-list option; a scratch route with every
+   other net made special left corner-spacing markers that the router
+   does not see (T9 of the design review). The noise probe's reroute
+   also sweeps the block. The second reroute comes from the in-place
+   margin's restores (item 3) and from the 18 hold buffers in front of
+   SRAM write-data pins that the first reroute took below hold in runs 3,
+   5 and 7 alike (U1 of the design review).
 3. **The in-place margin is coarse.** While a reroute is left, settling now
    restores the cone of every endpoint that in-place repair leaves within
    the setup guard's prediction part (9.38 ps in run 5). In run 5 that

@@ -5,9 +5,10 @@ full-size start (`runs/fft-start/first-start.md`, work folder
 `build/fft/full/6b03b427fcf9`): recoup with `threads 12`, then the null
 run, then the judge. The machine has 15 cores; during run 2's null run
 and judge, a clean-clone CI run shared it, but not during recoup itself.
-Runs 3 to 7 are on the second block's start (`runs/fft-start/record.md`),
+Runs 3 to 8 are on the second block's start (`runs/fft-start/record.md`),
 which replaced the first because a port's buffer tree, not the core's
-logic, set the first start's period.
+logic, set the first start's period. Paths in the report lines below are
+relative to the checkout that made the run.
 
 ## Run 1: stopped by the held-wire check in its settle reroute
 
@@ -418,7 +419,7 @@ judge was run again with the target's arguments from a worktree of commit
 f53798d, with `--parallel 2`, in 50 minutes:
 
     53 bars passed, 0 failed, 9 rows for the record or not applicable
-    JUDGE PASS (table in /work/main/build/e2e/full/judge/bars.tsv)
+    JUDGE PASS (table in build/e2e/full/judge/bars.tsv)
     leakage  func/TT  189484.1554  133356.3243  at least 25% less  PASS  29.62% less
 
 | bar | where | start | result | limit |
@@ -553,7 +554,7 @@ the clean clone brought up to commit 477ac50, with the target's
 arguments and `--parallel 2`:
 
     53 bars passed, 0 failed, 9 rows for the record or not applicable
-    JUDGE PASS (table in /var/cache/recoup/release/main/build/e2e/full/judge/bars.tsv)
+    JUDGE PASS (table in build/e2e/full/judge/bars.tsv)
     leakage  func/TT  189484.1554  133356.3243  at least 25% less  PASS  29.62% less
 
 It took 40 minutes, beside a CI run at the lowest priority. Its
@@ -562,5 +563,50 @@ verdict, so the table of run 5 above stands for run 7 too, with
 `routing markers` at 0 for both databases. `start_slack.py` found every
 scene of the tool's start within 1 ps of the judge. The release bars are
 therefore met from a clean clone, with the judge run a second time
-outside the make target after the fix. A clean clone of 477ac50 has not
-made the whole target in one go.
+outside the make target after the fix. No clean clone had then made the
+whole target in one go; run 8 is the first.
+
+## Run 8: the whole target from a clean clone in one go
+
+Commit cf286c9, `git clone` of main into an empty folder outside the
+checkout, then `make fft-recoup FFT_FULL_CORES=12` once, with an empty
+`build/` and an empty HOME, on a machine that was otherwise idle. The
+tool's code is that of 9e02301, as in run 7, and the target judges two
+databases at a time since commit 477ac50. This is the first clean clone
+to make the whole target in one go, from RTL to the judge's verdict,
+with no step run again by hand. It took 2 h 38 min.
+
+The target rebuilt the start in 1 h 17 min, and its `6_final.odb` has
+run 7's SHA-256 (60cc5aa5...). recoup exited 0 in 3,185 s with a list of
+34,012 changes, as in runs 5 and 7. The null run rerouted the last
+reroute's nets, as in runs 5 to 7, and the judge passed 53 of 53 bars
+with run 5's figures: leakage 189,484.2 to 133,356.3 nW (29.62% less),
+func slow TNS -425.6 to -371.3 ps and failing endpoints 25 to 22, and a
+noise allowance of 9.428 ps at the slow corner and 7.452 ps at the fast
+corner.
+
+| | run 7 | run 8 |
+|---|---|---|
+| clean clone of | 9a6059f | cf286c9 |
+| machine | beside one-core simulations and Yosys runs of the FEC block | otherwise idle |
+| start rebuilt from RTL | 2 h 13 min | 1 h 17 min |
+| recoup, exit 0 | 4,979 s | 3,185 s |
+| reroutes | 1,391 s and 1,317 s | 787 s and 702 s |
+| waiting for the noise probe | 559 s | 423 s |
+| changes in the written list | 34,012 | 34,012 |
+| judge in the target | 52 of 53 (start's routing rule check killed for memory) | 53 of 53 |
+| whole target | 4 h 26 min | 2 h 38 min |
+
+recoup's time moves with the machine's load by over a third. On the same
+code and the same start database, run 8 took 36% less time than run 7,
+its two reroutes together 45% less and its wait for the probe 24% less.
+The start's rebuild moved as much (42% less). Run 8 is inside the aim of
+about an hour by seven minutes, and run 7 was 23 minutes over it, so a
+run time stands only with the load beside it. The two whole-block
+reroutes still take almost half of run 8's time.
+
+This record gives run 8's counts and the judge's figures, not a line by
+line comparison of its lists and result with run 5's, and it does not
+split the remaining 28 minutes between the engine build, the null run and
+the judge. Its null run, like those of runs 5 to 7, reroutes only the last
+reroute's nets.
