@@ -666,7 +666,8 @@ every net whose pins changed or moved, incremental global route, detailed
 route, fill and global connect. The database and DEF are written straight
 after detailed route, since extraction drops the router's patches, and a
 separate session loads that file to extract every corner with the judge's
-rules. Every net the router touched is listed in ``reroute/R/nets.txt``.
+rules. Every net whose wires differ from the start's is listed in
+``reroute/R/nets.txt``.
 
 The wires of dont-touch nets and clock nets are compared with the start
 after each reroute. Any difference stops the run with an error naming the
@@ -744,7 +745,13 @@ Bars
 The tool's own timing never decides a bar. The judge runs in fresh
 processes on the start, on the tool's result and on a null run, which
 replays an empty change list but destroys and reroutes exactly the nets that
-the tool's final reroute touched. It runs ``signoff`` on each, and a fresh
+the tool's final reroute touched. Every reroute replays the whole change list
+on the start database, so the written result's wires differ from the start's
+only on the nets of its final reroute, and a net that only an earlier reroute
+touched has its start wires in the result. The null run therefore reroutes
+that list and no other. Adding the earlier reroutes' nets (748 more in run 5
+of the full-size record) would add noise that the result does not carry and
+loosen the bar. It runs ``signoff`` on each, and a fresh
 OpenSTA session for each mode and corner on signoff's parasitics for the
 figures that signoff does not compare.
 

@@ -950,7 +950,7 @@ twelve threads, in 28 minutes. Its judge ran with ``--parallel 2``, beside
 other jobs, in 50 minutes, and ended::
 
     53 bars passed, 0 failed, 9 rows for the record or not applicable
-    JUDGE PASS (table in /work/main/build/e2e/full/judge/bars.tsv)
+    JUDGE PASS (table in build/e2e/full/judge/bars.tsv)
     leakage  func/TT  189484.1554  133356.3243  at least 25% less  PASS  29.62% less
 
 ``bars.tsv`` has the columns ``bar where start result limit verdict note``.
