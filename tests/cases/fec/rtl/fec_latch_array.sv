@@ -23,13 +23,22 @@ module fec_latch_array #(
     sg13g2_dllrq_1 u_hold (.D(wdata[b]), .GATE_N(clk), .RESET_B(1'b1), .Q(held[b]));
   end
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_word
-    logic gclk;
+  // Each half of a word has its own clock gate, since the kit's fanout
+  // limit of 8 holds on clock nets too and a word has up to 11 bits.
+  localparam int HALF = (WIDTH + 1) / 2;
 
-    sg13g2_slgcp_1 u_gate (.CLK(clk), .GATE(we && waddr == AW'(w)), .SCE(1'b0), .GCLK(gclk));
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic       select;
+    logic [1:0] gclk;
+
+    assign select = we && waddr == AW'(w);
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      sg13g2_slgcp_1 u_gate (.CLK(clk), .GATE(select), .SCE(1'b0), .GCLK(gclk[h]));
+    end
 
     for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-      sg13g2_dlhq_1 u_store (.D(held[b]), .GATE(gclk), .Q(word_q[w][b]));
+      sg13g2_dlhq_1 u_store (.D(held[b]), .GATE(gclk[b / HALF]), .Q(word_q[w][b]));
     end
   end
 
