@@ -1,7 +1,7 @@
 # fec_top, mode func (clk_pll selected). Times in ns, loads in pF.
 
 # Placeholder periods. The flow sets each one by shortening it until the stock run's slow-corner WNS enters its band.
-set clk_period_full 8.0
+set clk_period_full 8.3
 set clk_period_reduced 8.0
 set clk_period [expr {[info exists ::env(FEC_SIZE)] && $::env(FEC_SIZE) eq "reduced" ? $clk_period_reduced : $clk_period_full}]
 
@@ -41,6 +41,10 @@ set_load 0.010 [all_outputs]
 # Liberty's own fanout limit, which the clock tree must keep too
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# SRAM outputs. The kit's views give A_DOUT a load limit of 6.4e-14 in a library counted in pF, which no
+# load meets. The limit is taken as 64 fF and held here.
+set_max_capacitance 0.064 [get_pins -quiet -hierarchical */A_DOUT*]
 
 # Variation
 set_timing_derate -early 0.95

@@ -41,6 +41,10 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
+# SRAM outputs. The kit's views give A_DOUT a load limit of 6.4e-14 in a library counted in pF, which no
+# load meets. The limit is taken as 64 fF and held here.
+set_max_capacitance 0.064 [get_pins -quiet -hierarchical */A_DOUT*]
+
 # Variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

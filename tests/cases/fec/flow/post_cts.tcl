@@ -1,0 +1,112 @@
+# Array and SRAM clocks onto the built tree, then timing repair against it
+
+global macro_clocks held_for_tree array_clocks
+set block [ord::get_db_block]
+
+# The divided clock starts behind the divider flop and its buffer, so on a leaf of the register tree
+# it reaches the control registers a flop and a buffer later than the core's leaves, which costs hold
+# on core-to-control paths at the fast corner. The flow cannot see it, since with both corners loaded
+# the divided clock carries the slow corner's latency. The divider flop is moved up to two tree levels,
+# onto a net with room under the fanout limit of 8.
+set divider_clock [[$block findInst u_clkdiv.u_flop] findITerm CLK]
+set divider_net [$divider_clock getNet]
+for {set level 0} {$level < 2} {incr level} {
+    set driver [$divider_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getITerms]] > 8} {
+        break
+    }
+    set divider_net [$input getNet]
+}
+if {$divider_net ne [$divider_clock getNet]} {
+    $divider_clock connect $divider_net
+}
+puts "post_cts: divider flop clocked from [$divider_net getName], $level levels above its leaf"
+
+foreach name $held_for_tree {
+    [$block findInst $name] setDoNotTouch 1
+}
+
+# Array latches back on their word clock gates
+foreach entry $array_clocks {
+    lassign $entry name pin net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "post_cts: word clock net $net_name is gone"
+    }
+    [[$block findInst $name] findITerm $pin] connect $net
+}
+puts "post_cts: [llength $array_clocks] array latch gate pins joined again"
+
+# Nets below root that clock flops directly. The walk follows tree buffers and inverters only, so the
+# gated branches behind the word clock gates are left out.
+proc ::register_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach entry $macro_clocks {
+    lassign $entry name root_name
+    set inst [$block findInst $name]
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+        error "post_cts: clock net $root_name of $name is gone"
+    }
+    lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set best ""
+    # A leaf already at the fanout limit of 8 is passed over
+    foreach net [::register_leaves $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "post_cts: no register leaf below $root_name for $name"
+    }
+    [$inst findITerm A_CLK] connect [lindex $best 1]
+    puts [format "post_cts: %s clock on %s, %.1f um from its driver" $name [[lindex $best 1] getName] \
+        [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Port budgets count from the mean clock arrival, which exists only now
+set ::clock_tree_built 1
+source $::env(FEC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
