@@ -19,57 +19,17 @@ ones.
 """
 import argparse
 import collections
-import gzip
 import re
 import sys
 
+import liberty
+
 
 def read_liberty(path, cells):
-    opener = gzip.open if path.endswith(".gz") else open
-    unit = 1.0
-    units = {"1pW": 1e-3, "1nW": 1.0, "1uW": 1e3, "1mW": 1e6, "1W": 1e9}
-    cell = None
-    group = None  # collected values of the leakage_power group being read
-    plain, when = {}, collections.defaultdict(list)
-    depth = 0
-    with opener(path, "rt") as f:
-        for line in f:
-            text = line.strip()
-            m = re.match(r'leakage_power_unit\s*:\s*"?([0-9a-zA-Z]+)"?', text)
-            if m:
-                if m.group(1) not in units:
-                    sys.exit(f"vt_budget: unknown leakage unit {m.group(1)} in {path}")
-                unit = units[m.group(1)]
-                continue
-            m = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
-            if m:
-                cell = m.group(1)
-                continue
-            if cell and text.startswith("leakage_power"):
-                group = {"value": None, "when": None, "pin": None}
-                depth = 0
-            if group is not None:
-                depth += text.count("{") - text.count("}")
-                m = re.match(r"value\s*:\s*\"?([-0-9.eE+]+)", text)
-                if m:
-                    group["value"] = float(m.group(1))
-                m = re.match(r"when\s*:", text)
-                if m:
-                    group["when"] = True
-                m = re.match(r"related_pg_pin\s*:\s*\"?(\w+)", text)
-                if m:
-                    group["pin"] = m.group(1)
-                if depth <= 0 and "}" in text:
-                    if group["value"] is None:
-                        sys.exit(f"vt_budget: leakage_power without a value in {cell} ({path})")
-                    if group["pin"] not in ("VSS", "GND", "VGND"):
-                        if group["when"]:
-                            when[cell].append(group["value"] * unit)
-                        else:
-                            plain[cell] = plain.get(cell, 0.0) + group["value"] * unit
-                    group = None
-    for name in set(plain) | set(when):
-        cells[name] = plain[name] if name in plain else sum(when[name]) / len(when[name])
+    try:
+        liberty.read_leakage(path, cells)
+    except liberty.LibertyError as error:
+        sys.exit(f"vt_budget: {error}")
 
 
 def read_netlist(path, known):
