@@ -3,28 +3,19 @@
 global macro_clocks held_for_tree array_clocks
 set block [ord::get_db_block]
 
-# The divided clock starts behind the divider flop and its buffer, so on a leaf of the register tree
-# it reaches the control registers a flop and a buffer later than the core's leaves, which costs hold
-# on core-to-control paths at the fast corner. The flow cannot see it, since with both corners loaded
-# the divided clock carries the slow corner's latency. The divider flop is moved up to two tree levels,
-# onto a net with room under the fanout limit of 8.
+# With both corners in one session, the divided clock takes the slow corner's latency up to the divider
+# at the fast corner too. On a leaf of this tree that error was 2.1 ns, and the flow's hold repair then
+# strung delay cells on core-to-control paths that broke their setup by 4 ns at the slow corner. The
+# divider flop is therefore clocked from the mux output, ahead of the tree, where the error is only the
+# mux's. Its control leaves then run ahead of the core's leaves by the core tree's insertion delay,
+# which is real skew that both repairs see right at each corner.
 set divider_clock [[$block findInst u_clkdiv.u_flop] findITerm CLK]
-set divider_net [$divider_clock getNet]
-for {set level 0} {$level < 2} {incr level} {
-    set driver [$divider_net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} {
-        break
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getITerms]] > 8} {
-        break
-    }
-    set divider_net [$input getNet]
+set root_net [[[$block findInst u_clkmux.u_mux] findITerm X] getNet]
+if {$root_net eq "NULL"} {
+    error "post_cts: the clock mux drives nothing"
 }
-if {$divider_net ne [$divider_clock getNet]} {
-    $divider_clock connect $divider_net
-}
-puts "post_cts: divider flop clocked from [$divider_net getName], $level levels above its leaf"
+$divider_clock connect $root_net
+puts "post_cts: divider flop clocked from [$root_net getName], the clock mux output"
 
 foreach name $held_for_tree {
     [$block findInst $name] setDoNotTouch 1

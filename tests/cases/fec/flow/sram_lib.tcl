@@ -14,6 +14,13 @@ foreach view [lrange $argv 1 end] {
         puts stderr "sram_lib: expected one A_DOUT load limit in $view, found $count"
         exit 1
     }
+    # A copy is written only when its content changes, since make reads its date
+    if {[file exists $copy]} {
+        set file [open $copy]
+        set old [read $file]
+        close $file
+        if {$old eq $text} continue
+    }
     set file [open $copy.tmp w]
     puts -nonewline $file $text
     close $file
