@@ -136,7 +136,8 @@ path                               contents
 ``pass/P/predict.tsv``             the engine's predicted slack at each endpoint
 ``pass/P/moves.tsv``               moves of pass P with their kind and saving
 ``probe/``                         noise probe: nets, slack changes, guards
-``reroute/R/``                     database, DEF and list of touched nets of reroute R
+``reroute/R/``                     database, DEF, list of touched nets and antenna table
+                                   (``antenna.tsv``) of reroute R
 ``settle/R/``                      snapshot after reroute R and the settle decisions
 ``result/``                        ``changes.txt``, ``netlist.v``, ``result.def``,
                                    ``result.odb``, ``report.txt``, ``candidates.tsv``
@@ -227,6 +228,19 @@ Each scene has a subfolder ``scene_MODE_CORNER/`` with:
     ``pin kind value limit``, the electrical violations of the scene:
     ``kind`` is ``slew``, ``cap`` or ``fanout``.
 
+The start snapshot ``snap/0`` and every settle snapshot also hold the
+block's antenna table, which belongs to the layout rather than to a scene:
+
+``antenna.tsv``
+    ``net pin violations``, one row for each net that breaks an antenna rule
+    of the technology LEF, as ``check_antennas`` reports it. ``violations``
+    is the number of the net's violations (a gate pin on one layer is one)
+    and ``pin`` is the first gate pin named. A block with no violation has
+    no row. When no layer of the technology LEF carries an antenna rule, as
+    on ASAP7, the table instead has the single column ``rules`` and the
+    single row ``none``, so that a table that was never checked cannot be
+    read as a clean one.
+
 
 Engine files
 ------------
@@ -251,6 +265,11 @@ tab-separated with the same header rule as the snapshot files
 
 ``settings``
     the settings file as read, in its own format.
+
+``snap/0/antenna.tsv``, ``settle/R/snap/antenna.tsv``
+    the antenna tables of the start and of the reroute that the round
+    settles (see Antennas). Both must exist and agree on whether the
+    technology has antenna rules.
 
 ``probe/guards.tsv``
     ``check noise_ps endpoints``, rows ``setup`` and ``hold``. Absent until
@@ -288,7 +307,10 @@ after the last in-place round), the last change list (the highest
 ``settle/R/failing.tsv`` (``scene pin check slack limit``, what would still
 fail a bar). In ``actions.tsv`` ``action`` is ``undone``, ``swap`` or ``restored`` and
 ``reason`` is ``setup`` or ``hold`` for a timing repair and ``slew``, ``cap``
-or ``fanout`` for an electrical one, with the failing pin as ``endpoint``.
+or ``fanout`` for an electrical one and ``antenna`` for an antenna one, with
+the failing pin as ``endpoint``. An antenna row of ``failing.tsv`` has
+``-`` as its scene, a pin of the net, the start's violations less the
+net's as its slack and the start's violations as its limit.
 Its exit status is 3 when it restored removals or sizes, which needs a
 reroute (also when nothing is predicted to fail after the restores), 0 when
 nothing would fail, 1 when failures remain that it cannot repair, and 2 on
@@ -674,8 +696,9 @@ net.
 
 Settling acts only on what would fail a bar: a setup endpoint below minus
 the setup noise that met at start, a TNS or failing count worse than at
-start, any negative hold slack, or a new electrical violation. It repairs in
-place first:
+start, any negative hold slack, a new electrical violation, or a net with
+more antenna violations than at start (see Antennas). It repairs in place
+first:
 
 1. setup failures: undo swaps in the failing cone, smallest saving first,
    then faster Vt variants of equal footprint;
@@ -711,6 +734,68 @@ Settling stops at the first version that passes, so when none passes the
 best version that meets every bar is the start. The tool then writes the
 start with an empty change list, names the failing versions in the report,
 and exits 1.
+
+Antennas
+~~~~~~~~
+
+A removal joins two routed nets. Where the removed buffer drove loads near
+the end of a long wire, the joined net can leave a small load gate on a long
+stretch of lower metal that reaches the driver only through a higher layer,
+and the gate then collects more metal than the technology allows while that
+lower layer is etched. IHP SG13G2's technology LEF allows a cumulative
+metal area of 200 times the gate area on every metal layer (``ANTENNACUMAREARATIO``,
+raised to 3,200 once 0.16 um2 of diffusion is on the same piece) and a via
+area of 20 times the gate area on every cut layer (``ANTENNAAREARATIO``).
+ASAP7's LEF has no antenna rule. As an example, ``sg13g2_buf_16`` has a gate
+area of 1.4508 um2 at its input and ``sg13g2_dfrbpq_1`` has 0.1092 um2 at
+``D``. A buffer of the first kind at the end of a wire may collect 290 um2,
+about 1,450 um of 0.2 um Metal2, but once it is removed the flop behind it
+may collect only 21.8 um2, about 110 um.
+
+Replay therefore checks and repairs antennas after the ECO route, as the
+stock flow's detailed route stage does (``check_antennas``, then
+``repair_antennas`` and another detailed route, at most
+``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds, 5 by default):
+
+1. Before any edit, replay counts the violations of every net of the
+   database it loaded (the start, or the last reroute's result) with
+   ``check_antennas``.
+2. After the detailed route, it counts them again. A net with more
+   violations than before the edit starts a round: ``repair_antennas``
+   places the technology's antenna diode (the LEF's ``CORE ANTENNACELL``,
+   ``sg13g2_antennanp`` on IHP) beside each gate that needs one, and the
+   detailed route runs again with the clock and dont-touch nets held as in
+   the first route. Rounds stop when no net has more violations than before
+   the edit, or after 5.
+3. ``repair_antennas`` works on every net that breaks a rule, not only on
+   the rerouted ones. When a clock or dont-touch net breaks a rule, replay
+   makes no round, since the repair would change that net's wires, and
+   says so in its log. The violations are then left to settling.
+4. The violations left, net by net, go to ``reroute/R/antenna.tsv`` (the
+   replay's output folder for ``recoup replay``), and the log gives their
+   count and the rounds made.
+
+The diodes are named ``ANTENNA_`` and a number by the router and are
+physical cells. A later reroute keeps a diode that an earlier one placed
+while every net it sits on keeps its pins, and removes it otherwise, so
+that the new route is repaired afresh. On a technology without antenna
+rules, replay makes no check and no round, writes the table with the row
+``none`` and logs that the technology LEF has no antenna rules.
+
+The load stage counts the start's own violations the same way once, and
+they are the baseline in ``snap/0/antenna.tsv``. Each settle snapshot holds
+a copy of its reroute's table. A net with more violations than in the
+start's table fails a bar. Settling has no in-place repair for it. While a
+reroute is left it restores every removal whose loads now hang on that net
+and every size on the net's pins, and the round's exit status is 3. The
+removals are what merged the long wire into the net, and a downsized load
+has less gate area against the same metal (``sg13g2_buf_4`` has 0.3146 um2
+at ``A`` and ``sg13g2_buf_1`` has 0.1807 um2). A resized driver is
+restored with them because it was legalized again, which moved the net's
+pins. With no reroute left the net fails the round like an electrical
+violation. A net with no more violations than at the start, whatever its
+count, fails nothing, so a start that breaks a rule somewhere is judged
+against itself.
 
 
 Bad input
@@ -763,6 +848,10 @@ electrical                  each slew, capacitance and fanout violation of the r
                             one of the start's or the null run's
 dont-touch and clock nets   wires identical to the start's
 placement, routing          signoff placement and routing checks, no marker the start lacks
+antennas                    signoff's ``check_antennas`` report, net by net. No net of the
+                            result breaks more antenna rules than at the start. The null
+                            run is compared the same way, for the record. N/A on ASAP7,
+                            which has no antenna rules
 logic                       signoff equivalence and frozen logic against the start netlist
 ==========================  ==============================================================
 
