@@ -20,6 +20,7 @@ add_executable(recoup-engine
   src/run.cpp
   src/plan.cpp
   src/settle.cpp
+  src/antenna.cpp
   src/predict.cpp
   src/main.cpp)
 target_compile_options(recoup-engine PRIVATE -Wall -Wextra)

@@ -1,3 +1,4 @@
+#include "antenna.h"
 #include "common.h"
 #include "run.h"
 
@@ -522,6 +523,12 @@ int Settler::run() {
         } else {
             electrical.push_back({sceneName, violation});
         }
+    }
+
+    // nets with more antenna violations than at the start, restored like electrical ones
+    for (const ViolationRecord& violation :
+         antennaFailures(*state_->design, folder_ + "/snap/0", out + "/snap")) {
+        electrical.push_back({"-", violation});
     }
 
     // what still fails, and whether a reroute may fix it; while one is left, an endpoint that

@@ -42,6 +42,11 @@ set(ENGINE_CASES
   settle_restore_side_removal
   settle_margin_restore
   settle_margin_last_round
+  settle_antenna_restore
+  settle_antenna_last_round
+  settle_antenna_equal
+  settle_antenna_missing
+  settle_antenna_rules_differ
   early_late_scaling
   ratio_clamped
   clock_net_load_frozen
