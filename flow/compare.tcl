@@ -562,6 +562,57 @@ foreach run $runs {
     }
 }
 
+# Antenna violations of one run, net by net, as the judge reads them from signoff's report
+proc read_antenna {path} {
+    if {![file readable $path]} {
+        error "missing $path"
+    }
+    set handle [open $path]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne "# recoup antenna 1"} {
+        error "$path: not an antenna table"
+    }
+    if {[lindex $lines end] ne "# end"} {
+        error "$path: cut short (no end line)"
+    }
+    set nets [dict create]
+    foreach line [lrange $lines 1 end-1] {
+        set fields [split $line \t]
+        lassign $fields net count pin
+        if {[llength $fields] != 3 || ![string is integer -strict $count] || $count < 1 || [dict exists $nets $net]} {
+            error "$path: unparsed line: $line"
+        }
+        dict set nets $net [list $count $pin]
+    }
+    return $nets
+}
+
+# Nets of a run that break more antenna rules than at the start. The table must name as many
+# nets as signoff counted.
+proc antenna_findings {target} {
+    set tables {}
+    foreach run [list start $target] {
+        set nets [read_antenna [file join $::judge $run antenna.tsv]]
+        set text [lindex [dict get $::reports $run antenna nets] 1]
+        if {![regexp {^([0-9]+) nets break} $text -> count] || $count != [dict size $nets]} {
+            error "[file join $::judge $run antenna.tsv] names [dict size $nets] nets, signoff: $text"
+        }
+        lappend tables $nets
+    }
+    lassign $tables before after
+    set found {}
+    dict for {net entry} $after {
+        lassign $entry count pin
+        set limit [expr {[dict exists $before $net] ? [lindex [dict get $before $net] 0] : 0}]
+        if {$count > $limit} {
+            lappend found "$net at $pin: $count violations, start $limit"
+        }
+    }
+    set totals [lmap nets $tables {tcl::mathop::+ 0 {*}[lmap entry [dict values $nets] {lindex $entry 0}]}]
+    return [list $found {*}$totals]
+}
+
 proc stock_markers {run} {
     if {![dict exists $::reports $run figure drc_stock_markers]} {
         return ?
@@ -593,6 +644,26 @@ foreach target {result null} {
         if {[dict exists $after *] && [lindex [dict get $after *] 0] eq "n/a"} {
             set reason [lmap {item entry} $after {expr {[lindex $entry 0] eq "note" ? [lindex $entry 1] : [continue]}}]
             record N/A $check $target - - - "signoff: [join $reason {, }]"
+            continue
+        }
+        if {$check eq "antenna"} {
+            set limit "no net with more violations than at the start"
+            if {![dict exists $after nets] || ![dict exists $before nets]} {
+                problem antenna $target "signoff's antenna check of the [expr {[dict exists $before nets] ? $target : "start"}]\
+                    has no item nets"
+                continue
+            }
+            if {[catch {antenna_findings $target} answer]} {
+                bar antenna $target - - $limit 0 $answer
+                continue
+            }
+            lassign $answer new total_before total_after
+            set note [expr {[llength $new] ? "[llength $new] nets more than at the start, first [lindex $new 0]" : ""}]
+            if {$target eq "result"} {
+                bar antenna $target $total_before $total_after $limit [expr {[llength $new] == 0}] $note
+            } else {
+                record NOTE antenna $target $total_before $total_after "for the record" $note
+            }
             continue
         }
         set drc_before ""

@@ -105,6 +105,15 @@ judge_one() {
         }
     fi
 
+    # signoff names only the first few nets that break an antenna rule, so its report is read net by net
+    if [ -f "$folder/signoff/antenna/antenna.log" ]; then
+        python3 "$here/antenna_table.py" "$folder/signoff/antenna" --out "$folder/antenna.tsv" \
+            >"$folder/antenna.log" 2>&1 || {
+            echo "judge: antenna report of the $run unread, see $folder/antenna.log" >&2
+            unread=1
+        }
+    fi
+
     "$here/measure.sh" "$folder/signoff" "$folder/figures" "$cores" >"$folder/figures.log" 2>&1 || {
         echo "judge: measuring the $run failed, see $folder/figures.log" >&2
         return 1

@@ -62,6 +62,24 @@ add_decks() {
     done
 }
 
+# Antenna figures of one run on a kit with antenna rules, as judge.sh writes them from signoff's
+# report: its signoff lines and its table, one NET=COUNT a violating net
+antenna_run() {
+    local run=$1 status=pass entry
+    shift
+    [ $# -gt 0 ] && status=fail
+    sed -i -e '/^antenna\t/d' -e '/^# end$/d' "$run/signoff.tsv"
+    printf 'antenna\t*\t%s\t\nantenna\tnets\t%s\t%s nets break an antenna rule\n# end\n' \
+        "$status" "$status" "${ANTENNA_SIGNOFF_COUNT:-$#}" >>"$run/signoff.tsv"
+    {
+        echo "# recoup antenna 1"
+        for entry in "$@"; do
+            printf '%s\t%s\t%s\n' "${entry%%=*}" "${entry#*=}" "${entry%%=*}_load/A"
+        done
+        echo "# end"
+    } >"$run/antenna.tsv"
+}
+
 # A copy of the good tables with one edit
 table_case() {
     local name=$1 expected=$2 edit=$3
@@ -113,6 +131,33 @@ table_case unparsed_line "inputs" \
 table_case cut_short "inputs leakage" "sed -i '/^# end/d' start/figures/func/TT/figures.tsv"
 table_case not_a_number "inputs" "sed -i 's/setup_tns_ps\t-11.500/setup_tns_ps\tnan/' $result/SS/figures.tsv"
 table_case missing_wires "wires" "rm wires.tsv"
+
+# Antennas, net by net against the start: a net the start lacks, a net with more violations,
+# the same violations, new ones in the null run only, a missing table, and a table that names
+# fewer nets than signoff counted
+table_case antenna_new_net "antenna" \
+    "antenna_run start n1=1; antenna_run result n1=1 n2=1; antenna_run null n1=1"
+table_case antenna_more_on_net "antenna" \
+    "antenna_run start n1=1; antenna_run result n1=2; antenna_run null n1=1"
+table_case antenna_equal "" \
+    "antenna_run start n1=2; antenna_run result n1=2; antenna_run null n1=2"
+if grep -q "^antenna	result	2	2	no net with more violations than at the start	PASS" \
+    "$scratch/antenna_equal/bars.tsv"; then
+    verdict antenna_equal_row 1 ""
+else
+    verdict antenna_equal_row 0 "no passing antenna row for the result"
+fi
+table_case antenna_null_only "" "antenna_run start; antenna_run result; antenna_run null n3=1"
+if grep -q "^antenna	null	0	1	for the record	NOTE	1 nets more than at the start, first n3 at n3_load/A" \
+    "$scratch/antenna_null_only/bars.tsv"; then
+    verdict antenna_null_noted 1 ""
+else
+    verdict antenna_null_noted 0 "no antenna row for the null run naming n3"
+fi
+table_case antenna_missing_table "antenna" \
+    "antenna_run start; antenna_run result; antenna_run null; rm result/antenna.tsv"
+table_case antenna_short_table "antenna" \
+    "antenna_run start; ANTENNA_SIGNOFF_COUNT=2 antenna_run result n1=1; antenna_run null"
 
 # Wires of a routed database, edited in scratch copies
 start=$devblock/6_final.odb

@@ -58,7 +58,7 @@ Leakage with macros left out is the only leakage figure we quote, because the AS
 
 The start's own `frozen` check always fails (the start is compared with itself), so `equiv` and `frozen` are judged on the result alone. Other signoff checks fail the bar only with an item that the start does not fail. A routing rule that fails at the start too can still gain markers, so the router's marker count may not rise either.
 
-The rows `drc`, `lvs`, `grid`, `macros` and `antenna` compare signoff's items in the result with those in the start. An item that fails in the result fails the bar when the start passes it, when its count is higher than at the start, or when it names a place or net that the start's complete list lacks. Where the start's list was cut short by signoff ("and 12 more"), only the count is compared. A DRC rule is compared marker by marker from signoff's `drc/violations.txt`, and a marker at a place where the start has none of that rule fails. The rules that stock blocks break too are not judged by signoff. Their marker counts, and how many of their markers lie where the start has none, are only noted.
+The rows `drc`, `lvs`, `grid` and `macros` compare signoff's items in the result with those in the start. An item that fails in the result fails the bar when the start passes it, when its count is higher than at the start, or when it names a place or net that the start's complete list lacks. Where the start's list was cut short by signoff ("and 12 more"), only the count is compared. A DRC rule is compared marker by marker from signoff's `drc/violations.txt`, and a marker at a place where the start has none of that rule fails. The rules that stock blocks break too are not judged by signoff. Their marker counts, and how many of their markers lie where the start has none, are only noted.
 
 | row | fails when |
 |---|---|
@@ -66,7 +66,9 @@ The rows `drc`, `lvs`, `grid`, `macros` and `antenna` compare signoff's items in
 | `lvs` | the result has an open, short, unlabelled port, untied well or drawn device that the start lacks |
 | `grid` | a supply pin is on no supply net, or a supply net is cut or cannot be fed, and the start does not have that fault |
 | `macros` | a macro lies outside the die, off grid or over another, a supply pin misses the grid, or its views disagree, and not at the start |
-| `antenna` | new antenna violations. On ASAP7 the row reads N/A with signoff's reason, since the kit has no antenna rules |
+| `antenna` | a net breaks more antenna rules than at the start. On ASAP7 the row reads N/A with signoff's reason, since the kit has no antenna rules |
+
+The `antenna` row is compared net by net. signoff's item names only the first three nets, so `antenna_table.py` reads signoff's own `check_antennas` report and log (`signoff/antenna/`) into `antenna.tsv` beside each run's tables: one row for each net that breaks a rule, with the number of gate pins and layers that break one and the first such pin. A net of the result fails when it has more of them than at the start, a net the start lacks included. A table that is missing, cut short or names another number of nets than signoff counted fails the row, of the null run as well.
 
 The verdict column holds PASS, FAIL, NOTE or N/A, and only FAIL rows fail the judge. The null run gets the same rows with the verdict NOTE. They are there for the record and decide nothing, but a check that could not run on the null run still fails. A deck check that cannot run fails its row, whether it is a GDS that could not be streamed or read, a crash of signoff or a report without the check.
 
@@ -74,4 +76,4 @@ On ASAP7 signoff runs the flow's KLayout deck on a sample of the 10 um windows o
 
 ## Tests
 
-`tests/judge/run.sh` makes each bar fail once. The table cases edit copies of the small tables in `tests/cases/judge/tables/good`. The wire cases edit scratch copies of the routed development block (ORFS gcd on ASAP7, `build/devblock`), adding a stub to a clock net, to a net flagged dont-touch and to an ordinary net. The deck cases stream the development block and edited copies of it, run signoff's deck checks on each, and add what signoff reports to copies of the good tables. A wire drawn onto a neighbouring net's track must fail `lvs` (a short), a cell whose VDD pin is on no net must fail `grid`, and a missing or cut-short GDS must fail `drc` and `lvs`. A cut-short database must leave no GDS, and a DEF streamed from another folder must fail the via count. The suite prints `N passed, N failed` and exits 1 on any failure.
+`tests/judge/run.sh` makes each bar fail once. The table cases edit copies of the small tables in `tests/cases/judge/tables/good`. The wire cases edit scratch copies of the routed development block (ORFS gcd on ASAP7, `build/devblock`), adding a stub to a clock net, to a net flagged dont-touch and to an ordinary net. The deck cases stream the development block and edited copies of it, run signoff's deck checks on each, and add what signoff reports to copies of the good tables. The antenna cases write signoff's antenna lines and the judge's table by hand for each run, since ASAP7 has no antenna rules: a net the start lacks and a net with more violations fail, equal violations pass, new violations in the null run alone are noted, and a missing table or one that names fewer nets than signoff counted fails. A wire drawn onto a neighbouring net's track must fail `lvs` (a short), a cell whose VDD pin is on no net must fail `grid`, and a missing or cut-short GDS must fail `drc` and `lvs`. A cut-short database must leave no GDS, and a DEF streamed from another folder must fail the via count. The suite prints `N passed, N failed` and exits 1 on any failure.
