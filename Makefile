@@ -31,7 +31,7 @@ test-fec-ports:
 test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh
 
-test-layout: devblock
+test-layout: devblock ihpblock
 	bash tests/layout/run.sh; replay=$$?; bash tests/layout/fill.sh; fill=$$?; [ $$replay -eq 0 ] && [ $$fill -eq 0 ]
 
 test-judge: devblock

@@ -775,12 +775,14 @@ stock flow's detailed route stage does (``check_antennas``, then
    replay's output folder for ``recoup replay``), and the log gives their
    count and the rounds made.
 
-The diodes are named ``ANTENNA_`` and a number by the router and are
-physical cells. A later reroute keeps a diode that an earlier one placed
-while every net it sits on keeps its pins, and removes it otherwise, so
-that the new route is repaired afresh. On a technology without antenna
+``repair_antennas`` names its diodes ``ANTENNA_`` and a number, passing
+over names in use, and they are physical cells. A later reroute keeps a diode that an earlier one placed
+while the net it sits on keeps its pins, and removes it otherwise, so that
+the new route is repaired afresh. On a technology without antenna
 rules, replay makes no check and no round, writes the table with the row
-``none`` and logs that the technology LEF has no antenna rules.
+``none`` and logs that the technology LEF has no antenna rules. The null
+run and the noise probe reroute through replay too, so they get the same
+check and rounds.
 
 The load stage counts the start's own violations the same way once, and
 they are the baseline in ``snap/0/antenna.tsv``. Each settle snapshot holds

@@ -1,7 +1,7 @@
 # Load stage: read the block and check it against the netlist, Liberty and SDC
 
 set here [file dirname [file normalize [info script]]]
-foreach file {common.tcl spef.tcl} {
+foreach file {common.tcl spef.tcl antenna.tcl} {
     source $here/$file
 }
 
@@ -122,6 +122,15 @@ proc recoup::load_main {} {
     }
     if {$unrouted > 0} {
         recoup::fail "database not detail routed: $unrouted unrouted signal nets (first $first)"
+    }
+
+    # Antenna violations of the start, the baseline of every reroute
+    set antenna [recoup::antenna_violations $out/work/antenna.rpt]
+    recoup::write_antenna $out/antenna.tsv $antenna
+    if {$antenna eq "none"} {
+        puts "recoup: antenna: the technology LEF has no antenna rules, nothing counted"
+    } else {
+        puts "recoup: antenna: [dict size $antenna] nets of the start break a rule"
     }
 
     # Liberty against the database and targets

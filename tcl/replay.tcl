@@ -4,6 +4,7 @@ set recoup_dir [file dirname [file normalize [info script]]]
 source $recoup_dir/common.tcl
 source $recoup_dir/wires.tcl
 source $recoup_dir/reroute.tcl
+source $recoup_dir/antenna.tcl
 
 proc recoup::read_start_copy {inputs} {
     set copy [odb::dbDatabase_create]
@@ -203,7 +204,8 @@ proc recoup::sync_block {block desired masters start_names} {
         }
     }
 
-    # Cells removed since the base
+    # Cells removed since the base. A diode that an earlier antenna repair placed stays while
+    # its net keeps its pins, and goes with the net's wires otherwise, to be placed afresh.
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
             continue
@@ -213,7 +215,18 @@ proc recoup::sync_block {block desired masters start_names} {
             continue
         }
         if {![dict exists $start_names $name]} {
-            recoup::fail "base database has instance $name that the start lacks"
+            if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                recoup::fail "base database has instance $name that the start lacks"
+            }
+            set moved_net 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $touched} {
+                    set moved_net 1
+                }
+            }
+            if {!$moved_net} {
+                continue
+            }
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -381,6 +394,12 @@ proc recoup::replay {out} {
             set routing 1
         }
     }
+    set antenna_before [recoup::antenna_violations $out/antenna.rpt]
+    if {$antenna_before eq "none"} {
+        utl::report "recoup: antenna: the technology LEF has no antenna rules, nothing counted"
+    } else {
+        utl::report "recoup: antenna: [dict size $antenna_before] nets break a rule before the edit"
+    }
     if {$routing} {
         recoup::eco_begin $block
     }
@@ -431,6 +450,7 @@ proc recoup::replay {out} {
         recoup::detailed_route_eco $block $out/replay.log $held
         recoup::release_nets $block [dict keys $held]
         utl::report "recoup: router violations [drt::detailed_route_num_drvs]"
+        set antenna [recoup::antenna_repair $block $out $held $antenna_before]
         foreach {inst master} $late_swaps {
             $inst swapMaster $master
         }
@@ -439,6 +459,7 @@ proc recoup::replay {out} {
             $inst swapMaster $master
         }
         utl::report "recoup: swaps only, no reroute"
+        set antenna $antenna_before
     }
 
     # Held nets
@@ -463,6 +484,7 @@ proc recoup::replay {out} {
     foreach file {result.odb result.def nets.txt} {
         file rename -force $out/$file.tmp $out/$file
     }
+    recoup::write_antenna $out/antenna.tsv $antenna
     utl::report "recoup: [llength $changed_nets] nets differ from the start"
 }
 
@@ -479,12 +501,12 @@ foreach name {RECOUP_INPUTS RECOUP_CHANGES RECOUP_OUT} {
 }
 set out [file normalize $::env(RECOUP_OUT)]
 file mkdir $out
-foreach file {result.odb result.def nets.txt wires.tsv} {
+foreach file {result.odb result.def nets.txt wires.tsv antenna.tsv antenna.rpt} {
     file delete -force $out/$file $out/$file.tmp
 }
 set started [clock seconds]
 if {[catch {tee -file $out/replay.log [list recoup::replay $out]} message]} {
-    foreach file {result.odb result.def nets.txt} {
+    foreach file {result.odb result.def nets.txt antenna.tsv} {
         file delete -force $out/$file $out/$file.tmp
     }
     recoup::error_line $message

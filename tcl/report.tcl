@@ -190,6 +190,7 @@ proc recoup::write_report {run good versions reroutes stage_times status} {
     }
     set timing_restores 0
     set electrical_restores 0
+    set antenna_restores 0
     foreach version $versions {
         foreach row [recoup::settle_rows $run [dict get $version round] actions.tsv] {
             lassign $row instance action reason
@@ -198,13 +199,16 @@ proc recoup::write_report {run good versions reroutes stage_times status} {
             }
             if {$reason in {slew cap fanout}} {
                 incr electrical_restores
+            } elseif {$reason eq "antenna"} {
+                incr antenna_restores
             } else {
                 incr timing_restores
             }
         }
     }
     lappend lines "Settling restores: $timing_restores for timing (setup, hold),\
-                   $electrical_restores electrical (slew, cap, fanout)"
+                   $electrical_restores electrical (slew, cap, fanout)[expr {$antenna_restores ?
+                   ", $antenna_restores antenna" : ""}]"
     lappend lines ""
     lappend lines "Time per stage (s)"
     dict for {stage spent} $stage_times {

@@ -531,7 +531,7 @@ proc recoup::reroute {run changes index base settings} {
                                     $environment $run/log/reroute_$index.log]] 1
     }
     file copy -force $changes $out/changes.txt
-    foreach file {result.odb result.def nets.txt} {
+    foreach file {result.odb result.def nets.txt antenna.tsv} {
         if {![file exists $out/$file]} {
             recoup::abort "reroute $index wrote no $file"
         }
@@ -556,6 +556,7 @@ proc recoup::settle_snapshot {run round reroute_dir base_list wanted_list settin
     recoup::timed time {
         recoup::snapshot $run $dir/snap $changes $reroute_dir/result.odb $reroute_dir/spef $settings
     }
+    file copy -force $reroute_dir/antenna.tsv $dir/snap/antenna.tsv
     return $changes
 }
 
@@ -778,6 +779,8 @@ proc recoup::run_command {arguments} {
     foreach file {start.txt libs.tsv masters.tsv} {
         file copy $stage/$file $run/$file
     }
+    file mkdir $run/snap/0
+    file copy $stage/antenna.tsv $run/snap/0/antenna.tsv
     foreach file [glob -nocomplain -directory $stage/log *.log] {
         file copy $file $run/log/
     }

@@ -6,6 +6,7 @@ here=$root/tests/layout
 cases=$root/tests/cases/replay
 build=$root/build/tcl-layout/tests
 devblock=${DEVBLOCK:-$root/build/devblock}
+ihpblock=${IHPBLOCK:-$root/build/ihpblock}
 start=$devblock/results/asap7/gcd/base/6_final.odb
 passed=0
 failed=0
@@ -17,7 +18,7 @@ openroad_run() {
     timeout 1800 openroad -no_init -no_splash -exit "$@"
 }
 
-# replay NAME INPUTS CHANGES: runs in $build/NAME, returns the exit status
+# replay NAME INPUTS CHANGES [SCRIPT]: runs in $build/NAME, returns the exit status
 replay() {
     local out=$build/$1
     rm -rf "$out"
@@ -27,7 +28,7 @@ replay() {
     # route, so the log is opened for appending to keep that line ahead of the shell's
     : > "$out.stderr"
     RECOUP_INPUTS=$2 RECOUP_CHANGES=$3 RECOUP_OUT=$out \
-        openroad_run "$root/tcl/replay.tcl" > "$out.stdout" 2>> "$out.stderr"
+        openroad_run "${4:-$root/tcl/replay.tcl}" > "$out.stdout" 2>> "$out.stderr"
     local status=$?
     echo "    replay $1: exit $status, $(( $(date +%s) - began )) s"
     return $status
@@ -40,6 +41,25 @@ changes() {
 
 violations() {
     sed -n 's/^recoup: router violations \([0-9]*\)$/\1/p' "$1" | tail -1
+}
+
+# The explicit table of a technology without antenna rules
+no_antenna_rules() {
+    [ "$(cat "$1/antenna.tsv" 2>/dev/null)" = "$(printf '# recoup snapshot 1 antenna.tsv\nrules\nnone')" ] \
+        && grep -q "^recoup: antenna: the technology LEF has no antenna rules, nothing counted$" "$2"
+}
+
+# Nets of an antenna table with more violations than in the start's, or "unread"
+antenna_worse() {
+    local start=$1 table=$2 header
+    header=$(printf '# recoup snapshot 1 antenna.tsv\nnet\tpin\tviolations')
+    if [ "$(head -n 2 "$start" 2>/dev/null)" != "$header" ] || [ "$(head -n 2 "$table" 2>/dev/null)" != "$header" ]; then
+        echo unread
+        return
+    fi
+    awk -F'\t' 'FNR <= 2 { next } NF != 3 { print "unread"; next }
+        FILENAME == ARGV[1] { before[$1] = $3; next }
+        $3 > before[$1] + 0 { print $1 }' "$start" "$table"
 }
 
 if [ ! -f "$start" ]; then
@@ -68,6 +88,8 @@ if replay swap "$inputs" "$(changes swap.txt "$sha")"; then
         fail swap "NETS section of the DEF differs from the start"
     elif ! grep -q "COMPONENTS" "$out/result.def" || ! grep -q "place153 BUFx2_ASAP7_75t_R" "$out/result.def"; then
         fail swap "swap not in the written DEF"
+    elif ! no_antenna_rules "$out" "$out.stdout"; then
+        fail swap "no explicit record that ASAP7 has no antenna rules"
     else
         pass swap
     fi
@@ -91,6 +113,8 @@ if replay resize_remove "$inputs" "$(changes resize_remove.txt "$sha")"; then
         fail resize_remove "held nets changed"
     elif ! grep -q "net140	dont_touch	1" "$out/wires.tsv"; then
         fail resize_remove "dont-touch net140 not compared"
+    elif ! no_antenna_rules "$out" "$out.stdout"; then
+        fail resize_remove "no explicit record that ASAP7 has no antenna rules"
     else
         pass resize_remove
     fi
@@ -241,6 +265,97 @@ elif [ "$(sort "$run/probe/route/nets.txt" | comm -13 - <(sort "$run/probe/nets.
     fail probe "a probed net was not rerouted"
 else
     pass probe
+fi
+
+# Antennas on the IHP block. The fixture adds four chains from a small driver across the die
+# to a large buffer and a small load beside it. Removing the buffers leaves the loads on long
+# wires, and replay must repair what that breaks.
+ihp_start=$ihpblock/results/ihp-sg13g2/gcd/base/6_final.odb
+antenna=$build/antenna
+mkdir -p "$antenna"
+if [ ! -f "$ihp_start" ]; then
+    fail antenna "no IHP development block at $ihp_start (make ihpblock)"
+else
+    mkdir -p "$antenna/start"
+    "$here/ihp_inputs.sh" "$antenna/block"
+    began=$(date +%s)
+    RECOUP_INPUTS=$antenna/block/inputs.tcl RECOUP_THREADS=3 ANTENNA_ODB=$antenna/start.odb \
+        ANTENNA_TABLE=$antenna/start/antenna.tsv openroad_run "$here/make_antenna.tcl" > "$antenna/make.stdout" 2>&1
+    echo "    antenna fixture: $(( $(date +%s) - began )) s"
+    if ! grep -q "^router_violations 0$" "$antenna/start.odb.names" 2>/dev/null || [ ! -s "$antenna/start/antenna.tsv" ]; then
+        fail antenna_fixture "cannot build the fixture ($(grep -E '^(Error|\[ERROR)' "$antenna/make.stdout" | head -n 1))"
+    else
+        START_ODB=$antenna/start.odb START_NETLIST=$antenna/start.odb.v "$here/ihp_inputs.sh" "$antenna"
+        list=$antenna/remove.txt
+        printf '# recoup change list 1\n# start gcd %s\n' "$(sha256sum "$antenna/start.odb" | cut -d' ' -f1)" > "$list"
+        for index in 0 1 2 3; do
+            echo "remove antenna_buffer_$index sg13g2_buf_16" >> "$list"
+        done
+
+        # With no repair round the check must find what the removals broke
+        mkdir -p "$antenna/no_repair_tcl"
+        cp "$root"/tcl/*.tcl "$antenna/no_repair_tcl/"
+        sed -i 's/^    variable antenna_rounds 5$/    variable antenna_rounds 0/' "$antenna/no_repair_tcl/antenna.tcl"
+        replay antenna_no_repair "$antenna/inputs.tcl" "$list" "$antenna/no_repair_tcl/replay.tcl"
+        status=$?
+        worse=$(antenna_worse "$antenna/start/antenna.tsv" "$build/antenna_no_repair/antenna.tsv")
+        broken=$worse
+        if ! grep -q "antenna_rounds 0$" "$antenna/no_repair_tcl/antenna.tcl"; then
+            fail antenna_no_repair "the copy of replay still repairs"
+        elif [ $status -ne 0 ] || [ -z "$worse" ] || [ "$worse" = unread ]; then
+            fail antenna_no_repair "exit $status, nets worse than the start: '${worse//$'\n'/ }'"
+        else
+            pass antenna_no_repair
+            echo "    without repair: ${worse//$'\n'/ }"
+        fi
+
+        # Replay repairs them
+        out=$build/antenna_repair
+        if replay antenna_repair "$antenna/inputs.tcl" "$list"; then
+            worse=$(antenna_worse "$antenna/start/antenna.tsv" "$out/antenna.tsv")
+            if [ -n "$worse" ]; then
+                fail antenna_repair "nets worse than the start: ${worse//$'\n'/ }"
+            elif ! grep -q "^recoup: antenna: repair round 1 done, router violations 0$" "$out.stdout"; then
+                fail antenna_repair "no repair round, or router violations after it"
+            elif ! grep -qE "^ *- ANTENNA_[0-9]+ sg13g2_antennanp " "$out/result.def"; then
+                fail antenna_repair "no diode in the written DEF"
+            elif [ "$(violations "$out.stdout")" != "0" ]; then
+                fail antenna_repair "router violations '$(violations "$out.stdout")'"
+            else
+                pass antenna_repair
+            fi
+        else
+            fail antenna_repair "$(cat "$out.stderr")"
+        fi
+
+        # A later reroute that puts buffers 0 and 1 back drops the diodes on their nets and keeps
+        # those of chains 2 and 3, whose nets keep their pins
+        if [ -f "$out/result.odb" ]; then
+            { head -n 2 "$list"; grep -E "antenna_buffer_[23] " "$list"; } > "$antenna/restore.txt"
+            diodes=$(grep -cE "^ *- ANTENNA_[0-9]+ " "$out/result.def")
+            export RECOUP_BASE_ODB=$out/result.odb
+            replay antenna_restore "$antenna/inputs.tcl" "$antenna/restore.txt"
+            status=$?
+            unset RECOUP_BASE_ODB
+            restored=$build/antenna_restore
+            left=$(grep -cE "^ *- ANTENNA_[0-9]+ " "$restored/result.def" 2>/dev/null)
+            worse=$(antenna_worse "$antenna/start/antenna.tsv" "$restored/antenna.tsv")
+            kept=$(grep -c "antenna_long_[23]" <<< "$broken")
+            gone=$(grep -c "antenna_long_[01]" <<< "$broken")
+            if [ $status -ne 0 ]; then
+                fail antenna_restore "$(cat "$restored.stderr")"
+            elif [ -n "$worse" ]; then
+                fail antenna_restore "nets worse than the start: ${worse//$'\n'/ }"
+            elif ! grep -qE "^ *- antenna_buffer_0 " "$restored/result.def" \
+                 || ! grep -qE "^ *- antenna_buffer_1 " "$restored/result.def"; then
+                fail antenna_restore "buffers 0 and 1 not back"
+            elif [ $(( left > 0 )) -ne $(( kept > 0 )) ] || [ $(( left < diodes )) -ne $(( gone > 0 )) ]; then
+                fail antenna_restore "$left of $diodes diodes left, with $kept broken nets kept and $gone restored"
+            else
+                pass antenna_restore
+            fi
+        fi
+    fi
 fi
 
 # Footprints
