@@ -166,8 +166,23 @@ port is its bare name.
     ``KEEP`` added after a comma where ``keep_placement`` names it
     (``FIRM,KEEP``). ``dont_touch`` is 0 or 1. ``class`` is one of
     ``comb``, ``buffer``, ``inverter``, ``flop``, ``latch``, ``clock_gate``,
-    ``clock`` (any other cell on a clock network), ``port_buffer``,
-    ``macro``, ``physical`` (tap, fill, decap, tie, antenna).
+    ``clock`` (any other cell of the clock network, see below),
+    ``port_buffer``, ``macro``, ``physical`` (tap, fill, decap, tie,
+    antenna).
+
+    A cell of class ``comb``, ``buffer``, ``inverter``, ``port_buffer``,
+    ``flop`` or ``latch`` becomes ``clock`` when one of its outputs drives a
+    clock net (``clock`` 1 in ``nets.tsv``). A cell of class ``comb``,
+    ``buffer``, ``inverter`` or ``port_buffer`` also becomes ``clock`` when it
+    is a dummy load of the clock tree: each of its input pins is on a clock
+    net, and each of its outputs is unconnected, drives a net with no load,
+    or drives only input pins of other such cells. The rule reads the
+    connections, never the name, although the tree builder names its loads
+    ``clkload`` and a number. A dummy load balances the tree, and its input
+    capacitance sets the latency of every sink on its net. The engine holds
+    clock arrivals fixed, so it would not see what a swap or size of a load
+    does to the tree. We keep the loads out of the moves instead of modelling
+    the latency change.
 
 ``pins.tsv``
     ``pin instance lib_pin direction net``. ``direction`` is ``in`` or
@@ -283,7 +298,8 @@ limits), ``snap/P`` (the timing it plans on) and, for P above 0,
 ``recoup-engine settle RUN_DIR R`` makes settle round R, counted from 0. It
 reads ``snap/0``, ``settle/R/snap`` (the timing after the last reroute, or
 after the last in-place round), the last change list (the highest
-``settle/r`` below R, else the last pass) and the probe's noise, and writes ``settle/R/changes.txt``,
+``settle/r`` below R, else the last pass), the passes' ``guards.tsv`` and
+``probe/guards.tsv``, and writes ``settle/R/changes.txt``,
 ``settle/R/actions.tsv`` (``instance action reason endpoint``) and
 ``settle/R/failing.tsv`` (``scene pin check slack limit``, what would still
 fail a bar). In ``actions.tsv`` ``action`` is ``undone``, ``swap`` or ``restored`` and
@@ -292,7 +308,8 @@ or ``fanout`` for an electrical one, with the failing pin as ``endpoint``.
 Its exit status is 3 when it restored removals or sizes, which needs a
 reroute (also when nothing is predicted to fail after the restores), 0 when
 nothing would fail, 1 when failures remain that it cannot repair, and 2 on
-bad input, with one ``recoup-engine: error:`` line.
+bad input (``probe/guards.tsv`` missing included), with one
+``recoup-engine: error:`` line.
 
 
 Change list
@@ -341,7 +358,7 @@ reason              meaning
 ``ok``              applied and kept
 ``dont_touch``      instance is dont-touch
 ``dont_touch_net``  on a dont-touch net; only same-footprint swaps allowed
-``clock_network``   tree buffer, clock gate, clock mux or divider cell
+``clock_network``   tree buffer, dummy load, clock gate, clock mux or divider cell
 ``clock_pin``       connected to a clock net; only same-footprint swaps allowed
 ``placement_kept``  placement-locked; only same-footprint swaps allowed
 ``port_buffer``     drives or is driven by a port; Vt swap only
@@ -409,7 +426,8 @@ cells                                                  allowed moves
 dont-touch instance (database flag or list)            none
 on a dont-touch net                                    same-footprint swap
 status FIRM, LOCKED or FIXED, or ``keep_placement``    same-footprint swap
-clock network (class ``clock``, ``clock_gate``)        none
+clock network (class ``clock``, ``clock_gate``,        none
+tree buffers and dummy loads included)
 any other cell with a pin on a clock net (flops,       same-footprint swap
 latches)
 port buffer                                            same-footprint swap
@@ -677,8 +695,8 @@ the setup noise that met at start, a TNS or failing count worse than at
 start, any negative hold slack, or a new electrical violation. It repairs in
 place first:
 
-1. setup failures: undo swaps in the failing cone, smallest saving first,
-   then faster Vt variants of equal footprint;
+1. setup failures: undo the passes' swaps in the failing cone, smallest
+   saving first, then faster Vt variants of equal footprint;
 2. hold failures: slower Vt variants of equal footprint on the data path
    near the endpoint, each checked against setup in every scene;
 3. only if that is not enough: restore removed buffers and sizes, or insert
@@ -689,19 +707,6 @@ place first:
    The same rule decides which removals a held cone holds and which moves
    behind a short endpoint are undone in the passes.
 
-While a reroute is left, an in-place repair is a prediction like the
-passes' moves, so steps 1 and 2 aim at the bar plus a margin: the guard's
-prediction part of the check (setup or hold), the largest in the passes'
-``guards.tsv`` tables, or ``setup_guard_ps`` and ``hold_guard_ps`` where no
-check pass measured one. An endpoint that in-place repair leaves above its
-bar but within that margin is treated as in step 3 as well: the removals
-and sizes in its cone are restored for the next reroute, and the in-place
-swaps stay. In the round after the last reroute the margin is zero, since
-what that round repairs is timed before it can be written. (In run 3 of
-the full-size record an endpoint that in-place repair predicted back above
-its bar of -0.408 ps read -2.673 ps after the next reroute, with no
-reroute left.)
-
 At most ``max_reroutes`` reroutes and ``max_reroutes`` + 3 rounds are made in
 all, and the last round is in place, so the written result is the one that
 was timed. A round passes only when the engine leaves the change list as it
@@ -711,6 +716,112 @@ Settling stops at the first version that passes, so when none passes the
 best version that meets every bar is the start. The tool then writes the
 start with an empty change list, names the failing versions in the report,
 and exits 1.
+
+In-place margin
+~~~~~~~~~~~~~~~
+
+An in-place repair is a prediction like the passes' moves, so steps 1 and 2
+aim above the bar. The margin is built from two parts, each taken for the
+endpoint's check (setup-like or hold-like, as in Limits):
+
+- the prediction part, the largest ``prediction_ps`` in the passes'
+  ``pass/P/guards.tsv`` tables, or ``setup_guard_ps`` and ``hold_guard_ps``
+  where no check pass measured one;
+- the noise part, the noise probe's ``noise_ps`` in ``probe/guards.tsv``
+  (for setup the ``probe_percentile`` percentile of slack loss, for hold the
+  largest loss).
+
+The noise part comes from the probe because the engine has no other measure
+of a reroute alone. After a reroute the timer's change at an endpoint mixes
+the reroute's own effect with the error of the moves in its cone. Without
+``probe/guards.tsv`` the settle step stops with exit status 2.
+
+A round decides for itself whether a reroute follows it. One follows exactly
+when the round restores at least one removal or size, which is also when it
+exits with status 3. A round can restore only while a reroute is left, that
+is with fewer than ``max_reroutes`` folders under ``reroute/`` and a round
+number below ``max_reroutes`` + 2, the last round the layer makes. The
+round works in four stages:
+
+1. Every endpoint that fails its bar is repaired in place by steps 1 and 2,
+   in the order of the scenes and of the rows of their ``endpoints.tsv``,
+   until it clears its bar by the prediction part or nothing more can be
+   done in place. New electrical violations are repaired in place too.
+2. While a reroute is left, the cones of the endpoints that still fail their
+   bar and the nets of the electrical violations still open are restored
+   (step 3 above).
+3. If stage 2 restored anything, a reroute follows and its noise will land on
+   every repair of this round. Every endpoint that failed its bar when the
+   round began and meets it after stage 1 is repaired further in place, in the same order, now aiming at its bar plus the prediction part
+   plus the noise part. The cone of each one that still falls short of that
+   is restored as well, and the in-place swaps stay.
+4. If stage 2 restored nothing, no reroute follows and the round ends
+   there. An endpoint left above its bar by less than the prediction part
+   keeps its cone as it is, because the next round times the repair before
+   it can be written. Every round after the last reroute ends this way.
+
+In run 3 of the full-size record an endpoint that in-place repair predicted
+back just above its bar of -0.408 ps read -2.673 ps after the next reroute,
+with no reroute left. Stage 3 covers that case. As an example with the
+figures of run 5, a setup endpoint that met at the start has a bar of
+-0.41 ps (the probe's setup noise), and the prediction part is 9.38 ps.
+Repaired in place from -2.2 ps, it stops at 8.97 ps or more. If the round
+restores nothing, that is the end of it. If the round restores a removal
+anywhere, for example a hold buffer in front of an SRAM pin, the endpoint is
+repaired on towards 9.38 ps, and where it cannot get there its cone is
+restored too.
+
+Room before the last reroute
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing can be restored after the last reroute, so an endpoint that it
+pushes past its bar can be repaired only in place. On a library where no two
+logic masters share a footprint (IHP SG13G2) there is no in-place repair at
+all. A round that restores anything before the last reroute therefore also
+restores, after its stage 3, the cone of every endpoint, in every scene,
+whose slack as predicted after the round's in-place repairs lies below its
+bar plus the noise part and which in-place repair could not reach after the
+reroute. For a setup endpoint that met at the start, whose bar is minus the
+setup noise, that means every such endpoint with negative slack, and for a
+hold endpoint that met at the start every one within the hold noise of
+zero. An endpoint
+already below its bar but not counted as a failure (setup failing at the
+start, with TNS and count no worse) is included.
+
+The reroute that a round asks for is the last one when it would make
+``max_reroutes`` reroutes in all (the folders under ``reroute/`` plus one),
+or when the round after it would be round ``max_reroutes`` + 2. In-place
+repair could not reach an endpoint after the reroute when the round after it
+would be round ``max_reroutes`` + 2, whose repairs could never be timed, or
+when the endpoint has no in-place candidate. It has one when
+
+- for a setup-like check, its fan-in cone holds a swap of the change list
+  that saved leakage, which step 1 can undo, or one of the 64 cells of the
+  cone nearest the endpoint has a variant of higher typical leakage than its
+  present master (a faster flavour);
+- for a hold-like check, one of the 64 cells nearest the endpoint, other
+  than a flop or latch, has a variant of lower typical leakage than its
+  present master.
+
+A variant is a master with the same function and pin names and the
+footprint of the cell's start master, not matched by ``dont_use`` and with
+Liberty in every scene, on a cell that is not dont-touch and not of class
+``clock``, ``clock_gate``, ``macro`` or ``physical``. Cells are counted
+nearest first by the number of cell arcs between their output and the
+endpoint, so the endpoint's own cell and the cell that drives it both count
+0, with ties in the order of ``cells.tsv``. These are the cells that steps 1
+and 2 try.
+
+The rule covers only endpoints without an in-place candidate, not every
+endpoint before the last reroute. Where a candidate exists, the round after
+the last reroute can still repair the endpoint in place and have the repair
+timed, while restoring its cone beforehand gives back savings that may never
+have been at risk. On the FFT block nearly every cone has a Vt variant, so
+the rule seldom acts there. On IHP SG13G2 no cone has one, so there it
+covers every endpoint within the noise. A candidate counts whatever it could
+recover, so an endpoint with a weak one gets no room. Slew, capacitance and
+fanout get no such room either, since the passes' electrical guard already
+keeps a share of each limit free on the nets that a reroute routes again.
 
 
 Bad input

@@ -45,14 +45,20 @@ private:
     std::vector<std::string> order_;  // undone ones until the list is written
     std::vector<Action> actions_;
     double setupNoise_ = 0.0;
-    // While a reroute is left, in-place repairs must clear the bar by these, since they are
-    // predictions; zero in the last round, whose repairs are timed before they are written.
+    double holdNoise_ = 0.0;
+    double setupPrediction_ = 0.0;
+    double holdPrediction_ = 0.0;
+    // What in-place repairs must clear the bar by: the prediction part, plus the noise part
+    // once the round knows that a reroute follows it
     double setupMargin_ = 0.0;
     double holdMargin_ = 0.0;
 
     std::string lastChangeList() const;
-    void readMargins();
+    void readPredictionParts();
+    void aim(bool rerouteFollows);
     bool shortOfTarget(const Scene& scene, const Endpoint& endpoint) const;
+    bool withinNoise(const Scene& scene, const Endpoint& endpoint) const;
+    bool hasInPlaceCandidate(const Scene& scene, const Endpoint& endpoint) const;
     int reroutesMade() const;
     void setBars();
     bool failsBar(const Scene& scene, const Endpoint& endpoint) const;
@@ -132,7 +138,7 @@ bool Settler::shortOfTarget(const Scene& scene, const Endpoint& endpoint) const 
 
 // The guards' prediction parts, the largest over the passes' guard tables; where no check
 // pass measured one, the first-pass guard stands in.
-void Settler::readMargins() {
+void Settler::readPredictionParts() {
     double setup = std::nan("");
     double hold = std::nan("");
     bool seen = false;
@@ -154,8 +160,58 @@ void Settler::readMargins() {
     if (!seen) {
         fail("no guards.tsv under " + folder_ + "/pass, so in-place repairs have no margin");
     }
-    setupMargin_ = std::isnan(setup) ? state_->settings["setup_guard_ps"] : setup;
-    holdMargin_ = std::isnan(hold) ? state_->settings["hold_guard_ps"] : hold;
+    setupPrediction_ = std::isnan(setup) ? state_->settings["setup_guard_ps"] : setup;
+    holdPrediction_ = std::isnan(hold) ? state_->settings["hold_guard_ps"] : hold;
+}
+
+void Settler::aim(bool rerouteFollows) {
+    setupMargin_ = setupPrediction_ + (rerouteFollows ? setupNoise_ : 0.0);
+    holdMargin_ = holdPrediction_ + (rerouteFollows ? holdNoise_ : 0.0);
+}
+
+// Close enough to its bar that the next reroute's noise can take it below
+bool Settler::withinNoise(const Scene& scene, const Endpoint& endpoint) const {
+    double noise = endpoint.setupLike ? setupNoise_ : holdNoise_;
+    double slack = state_->engine->currentSlack(scene, endpoint);
+    return slack < endpoint.limit + noise - 1e-6;
+}
+
+// Whether in-place repair would have anything to try on this endpoint: a swap of the passes
+// to undo in its cone, or, among the cells it looks at, a faster variant for setup or a
+// slower one for hold. Leakage orders the variants, as it does in hold repair.
+bool Settler::hasInPlaceCandidate(const Scene& scene, const Endpoint& endpoint) const {
+    const Design& design = *state_->design;
+    Cone cone = coneByDepth(scene, endpoint.pin);
+    if (endpoint.setupLike) {
+        for (const auto& [distance, instance] : cone) {
+            auto change = changes_.find(design.instances[instance].name);
+            if (change != changes_.end() && change->second.kind == MoveKind::Swap &&
+                state_->leakage(change->second.oldMaster) >
+                    state_->leakage(change->second.newMaster)) {
+                return true;
+            }
+        }
+    }
+    size_t tried = 0;
+    for (const auto& [distance, instance] : cone) {
+        if (tried++ >= kNearCells) {
+            break;
+        }
+        const Instance& target = design.instances[instance];
+        if (!endpoint.setupLike && (target.kind == "flop" || target.kind == "latch")) {
+            continue;
+        }
+        double leakageNow = state_->leakage(target.master);
+        for (const std::string& master : variants(instance)) {
+            double leakage = state_->leakage(master);
+            bool helps = endpoint.setupLike ? leakage > leakageNow
+                                            : leakage >= 0 && leakage < leakageNow;
+            if (helps) {
+                return true;
+            }
+        }
+    }
+    return false;
 }
 
 // An endpoint already failing setup at the start fails a bar only when its slow scene's
@@ -278,7 +334,7 @@ void Settler::setChange(const std::string& instance, const std::string& master) 
     changes_[instance] = change;
 }
 
-// Undo same-footprint swaps in the cone, smallest saving first, then try faster variants.
+// Undo the passes' swaps in the cone, smallest saving first, then try faster variants.
 void Settler::repairSetup(Scene& scene, const Endpoint& endpoint, const Cone& cone) {
     Design& design = *state_->design;
     Engine& engine = *state_->engine;
@@ -290,7 +346,10 @@ void Settler::repairSetup(Scene& scene, const Endpoint& endpoint, const Cone& co
         if (change != changes_.end() && change->second.kind == MoveKind::Swap) {
             double saving = state_->leakage(change->second.oldMaster) -
                             state_->leakage(change->second.newMaster);
-            swaps.push_back({saving, instance});
+            // a faster variant settling chose itself is not undone
+            if (saving > 0) {
+                swaps.push_back({saving, instance});
+            }
         }
     }
     std::sort(swaps.begin(), swaps.end());
@@ -473,9 +532,11 @@ int Settler::run() {
         changes_[change.instance] = change;
         order_.push_back(change.instance);
     }
-    if (state_->noise.present) {
-        setupNoise_ = state_->noise.setup;
+    if (!state_->noise.present) {
+        fail("no probe/guards.tsv in " + folder_ + ", so settling has no reroute noise");
     }
+    setupNoise_ = state_->noise.setup;
+    holdNoise_ = state_->noise.hold;
     for (const auto& [master, record] : state_->masters) {
         if (const LibCell* cell = state_->libraries->typical().cell(master)) {
             bySignature_[cell->signature].push_back(master);
@@ -484,12 +545,18 @@ int Settler::run() {
     state_->setStartSlacks();
     state_->engine->setLimits({0.0, 0.0});
     setBars();
-    bool rerouteLeft = reroutesMade() < maxReroutes;
-    if (rerouteLeft) {
-        readMargins();
-    }
+    readPredictionParts();
 
-    // in place first
+    // The layer stops after round max_reroutes + 2, so a reroute asked for there never comes,
+    // and a reroute asked for in the round before it leaves no round to time an in-place repair.
+    int made = reroutesMade();
+    int lastRound = maxReroutes + 2;
+    bool rerouteLeft = made < maxReroutes && round_ < lastRound;
+    bool lastRerouteAhead = made + 1 >= maxReroutes || round_ + 1 >= lastRound;
+    bool timedAfterReroute = round_ + 1 < lastRound;
+
+    // in place first, aiming at the bar plus the prediction part
+    aim(false);
     std::vector<Failure> repaired = failures();
     for (const Failure& failure : repaired) {
         Scene& scene = state_->scenes[failure.scene];
@@ -524,23 +591,68 @@ int Settler::run() {
         }
     }
 
-    // what still fails, and whether a reroute may fix it; while one is left, an endpoint that
-    // in-place repair predicts within its margin of the bar is restored as well
+    // what still fails, and whether a reroute may fix it
+    auto restoresSoFar = [&]() {
+        return std::count_if(actions_.begin(), actions_.end(),
+                             [](const Action& action) { return action.action == "restored"; });
+    };
     std::vector<Failure> remaining = failures();
     bool restored = false;
     if (rerouteLeft) {
         for (const Failure& failure : remaining) {
             restored = restore(failure) || restored;
         }
-        for (const Failure& failure : repaired) {
-            const Scene& scene = state_->scenes[failure.scene];
-            const Endpoint& endpoint = scene.endpoints[failure.endpoint];
-            if (!failsBar(scene, endpoint) && shortOfTarget(scene, endpoint)) {
-                restored = restore(failure) || restored;
-            }
-        }
         for (const auto& [sceneName, violation] : electrical) {
             restored = restoreOnNet(violation) || restored;
+        }
+    }
+    long forFailures = restoresSoFar();
+
+    // A reroute follows, and its noise lands on every repair of this round, so they must clear
+    // the noise part too: repair further in place, and restore the cones of those still short.
+    long forMargin = 0;
+    long forRoom = 0;
+    if (restored) {
+        aim(true);
+        std::vector<Failure> repairedInPlace;
+        for (const Failure& failure : repaired) {
+            const Scene& scene = state_->scenes[failure.scene];
+            if (!failsBar(scene, scene.endpoints[failure.endpoint])) {
+                repairedInPlace.push_back(failure);
+            }
+        }
+        for (const Failure& failure : repairedInPlace) {
+            Scene& scene = state_->scenes[failure.scene];
+            const Endpoint& endpoint = scene.endpoints[failure.endpoint];
+            Cone cone = coneByDepth(scene, endpoint.pin);
+            if (endpoint.setupLike) {
+                repairSetup(scene, endpoint, cone);
+            } else {
+                repairHold(scene, endpoint, cone);
+            }
+        }
+        for (const Failure& failure : repairedInPlace) {
+            const Scene& scene = state_->scenes[failure.scene];
+            if (shortOfTarget(scene, scene.endpoints[failure.endpoint])) {
+                restore(failure);
+            }
+        }
+        forMargin = restoresSoFar() - forFailures;
+
+        // Nothing can restore after the last reroute. An endpoint that in-place repair cannot
+        // reach then must have the noise in hand before it.
+        if (lastRerouteAhead) {
+            for (size_t s = 0; s < state_->scenes.size(); s++) {
+                const Scene& scene = state_->scenes[s];
+                for (size_t e = 0; e < scene.endpoints.size(); e++) {
+                    const Endpoint& endpoint = scene.endpoints[e];
+                    if (withinNoise(scene, endpoint) &&
+                        !(timedAfterReroute && hasInPlaceCandidate(scene, endpoint))) {
+                        restore({static_cast<int>(s), static_cast<int>(e)});
+                    }
+                }
+            }
+            forRoom = restoresSoFar() - forFailures - forMargin;
         }
     }
 
@@ -576,6 +688,9 @@ int Settler::run() {
               << remaining.size() << " endpoints and " << electrical.size()
               << " electrical violations still failing\n";
     if (restored) {
+        std::cerr << "recoup-engine: settle " << round_ << ": restored " << forFailures
+                  << " for what still fails, " << forMargin << " for the in-place margin, "
+                  << forRoom << " for room before the last reroute\n";
         return 3;
     }
     return remaining.empty() && electrical.empty() ? 0 : 1;

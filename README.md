@@ -163,6 +163,7 @@ failure (the list is empty at present).
    The margin comes from the passes' errors for every kind of move, while
    an in-place repair is a swap of equal footprint, whose own error was
    not measured.
+   Changed since, not yet run at full size: only a round that restores anything now restores for the margin, which then adds the probe's reroute noise (specification, "In-place margin").
 4. **Stock-rule DRC markers.** The judge runs the kit's DRC deck on 40 of
    196 windows of 10 um, not on the whole die. Besides signoff's own items
    it counts markers under rules that stock blocks also break, which
