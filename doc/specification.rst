@@ -175,8 +175,11 @@ port is its bare name.
     clock net (``clock`` 1 in ``nets.tsv``). A cell of class ``comb``,
     ``buffer``, ``inverter`` or ``port_buffer`` also becomes ``clock`` when it
     is a dummy load of the clock tree: each of its input pins is on a clock
-    net, and each of its outputs is unconnected, drives a net with no load,
-    or drives only input pins of other such cells. The rule reads the
+    net or on a net driven by another dummy load, and each of its outputs is
+    unconnected, drives a net with no load, or drives only input pins of
+    other dummy loads. A chain of such cells hanging off a clock net is
+    therefore clock network from end to end, although the timer lists no
+    net behind its first cell as a clock net. The rule reads the
     connections, never the name, although the tree builder names its loads
     ``clkload`` and a number. A dummy load balances the tree, and its input
     capacitance sets the latency of every sink on its net. The engine holds

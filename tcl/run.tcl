@@ -336,6 +336,17 @@ proc recoup::snapshot {run snap changes database spef_dir settings} {
     recoup::merge_snapshot $snap $inputs
 }
 
+# Every input net is a clock net or driven by one of the given cells
+proc recoup::fed_by_clock {nets clock_nets drivers cells} {
+    foreach net $nets {
+        if {![dict exists $clock_nets $net]
+            && ![dict exists $cells [recoup::dict_get_or $drivers [list $net] -]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Adds the clock class and flags from every mode and both corners' wire
 # capacitance to the files of the shared session.
 proc recoup::merge_snapshot {snap inputs} {
@@ -352,18 +363,84 @@ proc recoup::merge_snapshot {snap inputs} {
         }
     }
     set clock_drivers [dict create]
+    set input_nets [dict create]
+    set output_nets [dict create]
+    set loads [dict create]
+    set drivers [dict create]
     foreach row [recoup::tsv_rows $snap/pins.tsv] {
         lassign $row pin instance lib_pin direction net
-        if {$direction eq "out" && $instance ne "-" && [dict exists $clock_nets $net]} {
+        if {$instance eq "-"} {
+            if {$direction eq "out" && $net ne "-"} {
+                dict lappend loads $net -
+            }
+            continue
+        }
+        if {$direction eq "in"} {
+            dict lappend input_nets $instance $net
+            if {$net ne "-"} {
+                dict lappend loads $net $instance
+            }
+            continue
+        }
+        dict lappend output_nets $instance $net
+        if {$net ne "-"} {
+            dict set drivers $net $instance
+        }
+        if {[dict exists $clock_nets $net]} {
             dict set clock_drivers $instance 1
+        }
+    }
+
+    # Dummy loads of the clock tree count as clock network, found by their
+    # connections rather than their names. Their input capacitance sets the
+    # latency of the sinks beside them, which the engine does not model.
+    # The timer lists no net behind a dummy load as a clock net, so a chain of
+    # them is grown from the clock nets first and then cut back wherever a
+    # cell feeds anything else.
+    set classes [dict create]
+    foreach row [recoup::tsv_rows $snap/parts/cells.tsv] {
+        dict set classes [lindex $row 0] [lindex $row 4]
+    }
+    set dummy [dict create]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {instance nets} $input_nets {
+            if {[dict exists $dummy $instance] || [recoup::dict_get_or $classes [list $instance] -]
+                ni {comb buffer inverter port_buffer}} {
+                continue
+            }
+            if {[recoup::fed_by_clock $nets $clock_nets $drivers $dummy]} {
+                dict set dummy $instance 1
+                set changed 1
+            }
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach instance [dict keys $dummy] {
+            set keep [recoup::fed_by_clock [dict get $input_nets $instance] $clock_nets $drivers $dummy]
+            foreach net [recoup::dict_get_or $output_nets [list $instance] {}] {
+                foreach load [recoup::dict_get_or $loads [list $net] {}] {
+                    if {![dict exists $dummy $load]} {
+                        set keep 0
+                    }
+                }
+            }
+            if {!$keep} {
+                dict unset dummy $instance
+                set changed 1
+            }
         }
     }
 
     set cells [recoup::tsv_open $snap/cells.tsv {instance master status dont_touch class}]
     foreach row [recoup::tsv_rows $snap/parts/cells.tsv] {
         lassign $row instance master status dont_touch class
-        if {[dict exists $clock_drivers $instance]
-            && $class in {comb buffer inverter port_buffer flop latch}} {
+        if {([dict exists $clock_drivers $instance]
+             && $class in {comb buffer inverter port_buffer flop latch})
+            || [dict exists $dummy $instance]} {
             set class clock
         }
         puts $cells [join [list $instance $master $status $dont_touch $class] \t]

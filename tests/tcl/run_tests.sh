@@ -155,6 +155,16 @@ else
     fail merged_parasitics "$(grep -E '^(FAIL|Error)' "$work/merge.log" | head -1)"
 fi
 
+# Cells that only load a clock net are exported as clock network
+if RECOUP_TEST_DB=$block/6_final.odb RECOUP_TEST_SDC=$block/6_final.sdc RECOUP_TEST_LIBS="$slow_libs" \
+   RECOUP_TEST_OUT=$work/clock_load \
+   openroad -no_init -no_splash -exit "$root/tests/tcl/clock_load_test.tcl" > "$work/clock_load.log" 2>&1 \
+   && [ "$(grep -c '^ok: ' "$work/clock_load.log")" -eq 6 ]; then
+    pass clock_dummy_load
+else
+    fail clock_dummy_load "$(grep -E '^(FAIL|Error)' "$work/clock_load.log" | head -1)"
+fi
+
 # The pass loop end to end with the stand-in engine and a fixed change list. Its
 # first settle round undoes a swap and takes another cell to a faster variant in
 # place, and reports nothing left failing, so the list is timed once more and that
