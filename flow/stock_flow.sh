@@ -153,6 +153,9 @@ if [[ ! -f $work/stages ]]; then
                 copied+=("$dst_dir/$name")
             done
         done
+        # Run-time copies that the settings write (the FEC's SRAM views) keep their dates, or make
+        # would take every stage as older than them
+        [[ -d $from/lib ]] && cp -rp "$from/lib" "$work/"
         mkdir -p "$work/objects/$STOCK_PLATFORM/$nickname"
         cp -rp "$from/objects/$STOCK_PLATFORM/$nickname/base" "$work/objects/$STOCK_PLATFORM/$nickname/"
         # make compares dates: date the copies after the inputs, in their original order
