@@ -12,8 +12,9 @@ start and of the judge, T6 to T10 from the first full-size runs of
 recoup, and T11 and T12 from the full-size runs on the second block. Rows
 U1 to U6 come from a review of the plan for the second release (the IHP
 block and its greedy baseline, the FFT netlist drop, run time and CI).
-None of their fixes is built yet, so their last column names the test or
-run that must cover each, marked open.
+Where a fix is not built or not yet run at full size, the last column says
+so and names the test or run that must cover it, marked open. Rows V1 and
+V2 come from a review of the first release's runs.
 
 Severity is *serious* where the case leads to a wrong or illegal result or a
 missed bar, *moderate* where it costs time or leaves a check without force.
@@ -441,9 +442,14 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - The small margin is used only in a round after which no reroute
        follows. A round that restores anything keeps a margin that covers
-       the measured reroute noise. Not built yet.
-     - open: an engine case in which an in-place repair before a forced
-       reroute is held to the noise margin, and a full-size FFT run record
+       the measured reroute noise (the probe's noise part) as well as the
+       prediction part. Built (specification, "In-place margin"). Its noise
+       part comes from the probe, which read 0.41 ps in run 5 against the
+       null run's 9.43 ps, so at full size the prediction part does most
+       of the work.
+     - engine cases ``settle_margin_restore`` and
+       ``settle_margin_last_round``; open: the cases written from the
+       specification by a second engineer, and a full-size FFT run record
    * - U3
      - No two IHP logic masters share a footprint (``sg13g2_buf_1`` is
        1.92 um wide and ``sg13g2_buf_2`` 2.40 um, ``sg13g2_dfrbpq_1``
@@ -454,8 +460,9 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - On a library without variants of equal footprint, settling restores
        every cone within the last reroute's noise of its bar before that
-       reroute. The IHP run is budgeted with a reroute for every repair.
-       Not built yet.
+       reroute, for every endpoint that has no in-place candidate. The IHP
+       run is budgeted with a reroute for every repair. Built
+       (specification, "Room before the last reroute").
      - open: an engine case on a library with one footprint a function,
        and the full-size FEC run record
    * - U4
@@ -482,10 +489,12 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - serious
      - Replay checks and repairs antennas after each ECO route as the
        stock flow does, settling counts antenna violations among its bars,
-       and the judge compares them with the start, its comparison seen
-       failing once. Not built yet.
-     - open: a layout case with a removal that breaks the antenna ratio,
-       and the antenna row of the full-size FEC judge table
+       and the judge compares them with the start net by net, its
+       comparison seen failing once. Built.
+     - layout case on an IHP block built at test time (two loads at
+       Metal2 ratios 237.59 and 240.12 without repair, none after one
+       round), five engine settle cases, six judge table cases; open: the
+       antenna row of the full-size FEC judge table
    * - U6
      - Synthesis numbers combinational cells with one running count, so a
        small RTL change renames most of them. A diff of the netlist drop
@@ -498,3 +507,31 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - open: the drop's run record with the structural count, and the
        counting script seen giving a known count on a small hand-made
        pair of netlists
+
+   * - V1
+     - The change list of run 5 resized and swapped 273 of the clock
+       tree's dummy loads (``clkload28`` from ``CKINVDCx14`` to
+       ``CKINVDCx9p33``). A dummy load's input capacitance sets the latency
+       of every sink on its net, while the engine holds clock arrivals
+       fixed, so such a move changes skew that no one times.
+     - serious
+     - A cell whose inputs are all on clock nets and whose outputs drive
+       nothing, or only other such cells, is exported as class ``clock``
+       and never moved. Modelling the latency change is not built.
+     - Tcl case ``clock_dummy_load`` (an open inverter on a clock net and
+       an inverter-to-open-buffer chain are class clock, an inverter on a
+       data net is not); the reduced FFT end to end, in which the 59
+       ``clkload*`` cells became class clock
+   * - V2
+     - The null run rerouted only the nets of the tool's last reroute
+       (5,133 of the 5,881 that run 5's two reroutes touched), which looked
+       like a smaller noise figure than the result had seen.
+     - moderate
+     - No change. Every reroute replays the whole change list on the
+       start database, so the written result's wires differ from the
+       start's only on the last reroute's nets, and those are the nets
+       whose noise the result carries. Rerouting the others as well would
+       add noise the result does not have and loosen the bar. The
+       specification says so under Bars.
+     - ``tcl/replay.tcl`` (replay reads the start and lists the nets whose
+       wires differ from it)
