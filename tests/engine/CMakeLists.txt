@@ -42,6 +42,9 @@ set(ENGINE_CASES
   settle_restore_side_removal
   settle_margin_restore
   settle_margin_last_round
+  settle_margin_noise_reroute
+  settle_margin_noise_in_place
+  settle_probe_missing
   settle_antenna_restore
   settle_antenna_last_round
   settle_antenna_equal
