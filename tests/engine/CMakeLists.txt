@@ -45,6 +45,10 @@ set(ENGINE_CASES
   settle_margin_noise_reroute
   settle_margin_noise_in_place
   settle_probe_missing
+  settle_room_one_footprint
+  settle_room_after_last_reroute
+  settle_room_not_last
+  settle_room_resized_cell
   settle_antenna_restore
   settle_antenna_last_round
   settle_antenna_equal

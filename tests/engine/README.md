@@ -91,6 +91,8 @@ Each of these cases has two hand-timed paths (u0 and u1 in front of f1/D, u3 or 
 
 `chain_merge_refused/make_case.py` writes the `run/` folders of the three `chain_merge_*` cases from one buffer chain below a driver, with the shared tables of `tables.py`. The `run/` folders of the five `merged_*` cases are written by `merged_ok/make_case.py`, which times its own snapshots with Elmore wire delays and writes a small library of a strong inverter and buffer (`tiny7_big`) beside them.
 
+The settle cases on the in-place margin and on room before the last reroute are written by two scripts that time inverter and buffer chains with `chains.py`: `settle_margin_noise_reroute/make_case.py` writes that case, `settle_margin_noise_in_place` and `settle_probe_missing`, and `settle_room_one_footprint/make_case.py` writes the four `settle_room_*` cases. The expect files give the arithmetic by hand, and each script asserts the snapshot figures it relies on.
+
 ## Merged-net cases
 
 A removal moves every load of the buffer's output net onto its input net. These cases check that the merged net is held to its slew, capacitance and fanout limits, with the first wire's resistance driving the second net's capacitance.
