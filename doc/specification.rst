@@ -895,7 +895,8 @@ when the endpoint has no in-place candidate. It has one when
   present master.
 
 A variant is a master with the same function and pin names and the
-footprint of the cell's start master, not matched by ``dont_use`` and with
+footprint of the cell's present master (a downsized cell's start master has
+another footprint, so giving it back is a restore, never an in-place repair), not matched by ``dont_use`` and with
 Liberty in every scene, on a cell that is not dont-touch and not of class
 ``clock``, ``clock_gate``, ``macro`` or ``physical``. Cells are counted
 nearest first by the number of cell arcs between their output and the

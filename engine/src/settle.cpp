@@ -407,13 +407,14 @@ std::vector<std::string> Settler::variants(int instance) const {
     if (!current) {
         return found;
     }
-    const std::string startMaster = state_->startMasterOf(target.name);
+    // The present master's footprint, not the start's: a downsized cell's start master would need
+    // legalizing and a reroute, so it is a restore and never an in-place variant.
     auto group = bySignature_.find(current->signature);
     if (group == bySignature_.end()) {
         return found;
     }
     for (const std::string& master : group->second) {
-        if (master != target.master && state_->sameFootprint(startMaster, master) &&
+        if (master != target.master && state_->sameFootprint(target.master, master) &&
             !state_->barred(master) && state_->inEveryScene(master)) {
             found.push_back(master);
         }
