@@ -4,7 +4,8 @@ SHELL := /bin/bash
 BUILD ?= build
 JOBS ?= 4
 
-.PHONY: all engine test test-engine test-fft-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge test-e2e
+.PHONY: all engine test test-engine test-fft-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge \
+	test-e2e test-netlist-change
 
 all: engine
 
@@ -27,6 +28,9 @@ test-fec-rtl:
 test-fec-ports:
 	bash tests/cases/fec/tb/synth.sh reduced $(BUILD)/fec-synth/reduced
 	python3 tests/cases/fec/tb/port_fanout.py $(BUILD)/fec-synth/reduced/netlist.v
+
+test-netlist-change:
+	bash tests/netlist_change/run.sh
 
 test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh

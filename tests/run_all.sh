@@ -73,6 +73,7 @@ suite fft-rtl make test-fft-rtl
 suite fft-frozen bash tests/cases/fft/check_frozen.sh
 suite fec-rtl make test-fec-rtl
 suite fec-ports make test-fec-ports
+suite netlist-change make test-netlist-change
 suite devblock make devblock
 
 # Both use the development block, each in a build folder of its own
