@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 JOBS ?= 4
 
-.PHONY: all engine test test-engine test-fft-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge \
+.PHONY: all engine test test-engine test-fft-rtl test-fft-drop-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge \
 	test-e2e test-netlist-change
 
 all: engine
@@ -21,6 +21,9 @@ test-engine: engine
 
 test-fft-rtl:
 	bash tests/cases/fft/tb/run.sh reduced
+
+test-fft-drop-rtl:
+	bash tests/cases/fft/tb/run.sh reduced drop
 
 test-fec-rtl:
 	bash tests/cases/fec/tb/run.sh reduced

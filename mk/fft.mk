@@ -41,3 +41,14 @@ fft-picture:
 # recoup, the null run and the judge on the full-size start, built from RTL when missing
 fft-recoup: engine
 	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh full
+
+.PHONY: fft-drop-start
+# Start of the netlist drop: the frozen RTL with tests/cases/fft/drop/rtl.patch through the same flow.
+# apply.sh rewrites a file only when its content changes, so the work folder keeps its hash.
+FFT_DROP_RTL := build/fft-drop/rtl
+
+fft-drop-start:
+	@mkdir -p build/fft
+	bash tests/cases/fft/drop/apply.sh $(FFT_DROP_RTL)
+	FFT_RTL_DIR=$(FFT_DROP_RTL) NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full
+	FFT_RTL_DIR=$(FFT_DROP_RTL) NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full report

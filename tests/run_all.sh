@@ -70,6 +70,7 @@ start_job=$!
 
 suite engine make test-engine
 suite fft-rtl make test-fft-rtl
+suite fft-drop-rtl make test-fft-drop-rtl
 suite fft-frozen bash tests/cases/fft/check_frozen.sh
 suite fec-rtl make test-fec-rtl
 suite fec-ports make test-fec-ports

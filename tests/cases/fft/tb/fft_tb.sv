@@ -55,9 +55,23 @@ module fft_tb;
 
   // Reference model ---------------------------------------------------------
 
-  function automatic int shape(input int value, input bit halve, inout bit overflow);
-    if (halve)
+  // The netlist drop rounds half to even in this stage. +drop switches the
+  // model to it.
+  localparam int DROP_STAGE = 2;
+  bit drop = 0;
+
+  // Halving of stage s: 0 none, 1 rounding half up, 2 rounding half to even
+  function automatic int halving(input int s, input logic [LOG2N-1:0] sched, input bit drop_model);
+    if (!sched[s])
+      return 0;
+    return drop_model && s == DROP_STAGE ? 2 : 1;
+  endfunction
+
+  function automatic int shape(input int value, input int halve, inout bit overflow);
+    if (halve == 1)
       value = (value + 1) >>> 1;
+    else if (halve == 2)
+      value = (value + int'(value[1])) >>> 1;
     if (value > MAX_VALUE) begin
       overflow = 1;
       return MAX_VALUE;
@@ -85,11 +99,13 @@ module fft_tb;
   endfunction
 
   // In-place radix-2^2 decimation in frequency with the block's rounding:
-  // each radix-2 stage halves with rounding half up when its schedule bit is
-  // set and saturates otherwise, and each twiddle product is rounded half up
-  // at TWIDDLE_WIDTH-1 fraction bits and saturated.
+  // each radix-2 stage halves with rounding half up (half to even in the
+  // drop's stage under +drop) when its schedule bit is set and saturates
+  // otherwise, and each twiddle product is rounded half up at
+  // TWIDDLE_WIDTH-1 fraction bits and saturated.
   task automatic reference(input int x_re[N], input int x_im[N], input logic [LOG2N-1:0] sched,
-                           output int y_re[N], output int y_im[N], output bit overflow);
+                           input bit drop_model, output int y_re[N], output int y_im[N],
+                           output bit overflow);
     /* verilator no_inline_task */
     int a_re[N], a_im[N];
     a_re = x_re;
@@ -102,7 +118,7 @@ module fft_tb;
         for (int n = 0; n < q; n++) begin
           int i0 = base + n, i1 = i0 + q, i2 = i0 + 2 * q, i3 = i0 + 3 * q;
           int s_re, s_im, d_re, d_im;
-          bit h0 = sched[2 * g], h1 = sched[2 * g + 1];
+          int h0 = halving(2 * g, sched, drop_model), h1 = halving(2 * g + 1, sched, drop_model);
 
           // First stage of the pair
           for (int k = 0; k < 2; k++) begin
@@ -460,7 +476,7 @@ module fft_tb;
       int slot = tail % SLOTS;
       int y_re[N], y_im[N];
       bit overflow;
-      reference(frame_re, frame_im, sched, y_re, y_im, overflow);
+      reference(frame_re, frame_im, sched, drop, y_re, y_im, overflow);
       expect_re[slot] = y_re;
       expect_im[slot] = y_im;
       expect_flush[slot] = flush;
@@ -647,6 +663,7 @@ module fft_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("clk_sel=%d", clk_sel));
     void'($value$plusargs("gap=%d", gap_percent));
+    drop = $test$plusargs("drop");
     void'($urandom(seed));
     half = period_ns / 2.0;
     ref_half = ref_period_ns / 2.0;
@@ -695,6 +712,8 @@ module fft_tb;
                      frames_checked, frames_dropped, data_frames_sent));
     else
       passed++;
+    if (drop)
+      $display("drop model, stage %0d rounding half to even", DROP_STAGE);
     $display("test %s, seed %0d, period %0.3f ns, clk_sel %0d: %0d passed, %0d failed",
              test, seed, period_ns, clk_sel, passed, failed);
     $display("%s", failed == 0 ? "BENCH PASS" : "BENCH FAIL");

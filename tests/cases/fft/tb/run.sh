@@ -1,18 +1,39 @@
 #!/usr/bin/env bash
-# Smoke test of the FFT block in Verilator: run.sh [full|reduced]
+# Smoke test of the FFT block in Verilator: run.sh [full|reduced] [frozen|drop] [RTL_DIR]
 set -u
 
+usage="usage: $0 [full|reduced] [frozen|drop] [RTL_DIR]"
 config=${1:-reduced}
 case "$config" in
   full)    defines=() ;;
   reduced) defines=(-DFFT_REDUCED) ;;
-  *) echo "usage: $0 [full|reduced]" >&2; exit 2 ;;
+  *) echo "$usage" >&2; exit 2 ;;
 esac
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../../.." && pwd)
-out=${FFT_SIM_DIR:-$root/build/fft-rtl/sim}/$config
-rtl=$here/../rtl
+sim=${FFT_SIM_DIR:-$root/build/fft-rtl/sim}
+
+# The model follows the frozen RTL or the netlist drop. The drop's RTL is
+# applied into the build folder unless an RTL folder is given.
+model=${2:-frozen}
+case "$model" in
+  frozen) out=$sim/$config rtl=$here/../rtl plusargs=() ;;
+  drop)   out=$sim/$config-drop rtl=$out/rtl plusargs=(+drop) ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+if [ -n "${3:-}" ]; then
+  rtl=$(cd "$3" && pwd) || exit 2
+  out=$out-given
+elif [ "$model" = drop ]; then
+  mkdir -p "$out"
+  if ! bash "$here/../drop/apply.sh" "$rtl" > "$out/apply.log" 2>&1; then
+    cat "$out/apply.log"
+    echo "FAIL  drop: the patch does not apply"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+fi
 mkdir -p "$out"
 
 sim_jobs=${FFT_SIM_JOBS:-4}
@@ -38,13 +59,14 @@ runs=(
   "+test=stream +seed=6 +gap=0"
 )
 
+# The kit cell models are not part of the drop and always come from the frozen folder
 if verilate fft_tb "$out/fft_obj" "${defines[@]}" "$here/fft_tb.sv" "$rtl"/*.sv \
-     "$rtl/cells_sim.v" "$rtl"/macros/*.v; then
+     "$here/../rtl/cells_sim.v" "$rtl"/macros/*.v; then
   for args in "${runs[@]}"; do
     name=${args//+/}
     log=$out/${name// /_}.log
     # shellcheck disable=SC2086
-    timeout 600 "$out/fft_obj/Vfft_tb" $args +period_ns=1.0 > "$log" 2>&1
+    timeout 600 "$out/fft_obj/Vfft_tb" $args "${plusargs[@]}" +period_ns=1.0 > "$log" 2>&1
     record "$name" "$log" $?
   done
 else
