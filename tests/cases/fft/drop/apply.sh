@@ -16,9 +16,10 @@ mkdir -p "$staging/rtl/macros"
 cp "$frozen"/*.sv "$staging/rtl/"
 cp "$frozen"/macros/*.v "$staging/rtl/macros/"
 
-# A hunk that needs fuzz or an offset means the patch was made against other RTL
-if ! patch -d "$staging" -p1 -F0 --no-backup-if-mismatch < "$here/rtl.patch" > "$staging/patch.log" 2>&1 ||
-    grep -qiE 'offset|fuzz|reversed|rej' "$staging/patch.log"; then
+# A hunk that applies only at an offset means the patch was made against other RTL. git apply stands in
+# for patch, which the CI image need not have, and outside a repository it works the same way.
+if ! (cd "$staging" && git apply -v -p1 "$here/rtl.patch") > "$staging/patch.log" 2>&1 ||
+    grep -qiE 'offset|fuzz|reject|error' "$staging/patch.log"; then
     cat "$staging/patch.log" >&2
     echo "apply.sh: rtl.patch does not apply cleanly to $frozen" >&2
     exit 1
