@@ -49,8 +49,7 @@ class InputError(Exception):
 # Liberty
 
 LIBERTY_TOKEN = re.compile(
-    r'/\*.*?\*/'
-    r'|"(?:[^"\\]|\\.)*"'
+    r'"(?:[^"\\]|\\.)*"'
     r'|(?P<group>[A-Za-z_][\w.]*)\s*\((?P<args>(?:[^(){};"]|"[^"]*")*)\)\s*\{'
     r'|\b(?P<attr>direction|function|clock_gating_integrated_cell)\s*:\s*(?P<value>"(?:[^"\\]|\\.)*"|[^;\s]+)\s*;'
     r'|(?P<open>\{)|(?P<close>\})',
