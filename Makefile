@@ -5,7 +5,7 @@ BUILD ?= build
 JOBS ?= 4
 
 .PHONY: all engine test test-engine test-fft-rtl test-fft-drop-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge \
-	test-e2e test-netlist-change
+	test-e2e test-netlist-change test-netlist-eco
 
 all: engine
 
@@ -34,6 +34,9 @@ test-fec-ports:
 
 test-netlist-change:
 	bash tests/netlist_change/run.sh
+
+test-netlist-eco:
+	bash tests/netlist_eco/run.sh
 
 test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh

@@ -75,6 +75,7 @@ suite fft-frozen bash tests/cases/fft/check_frozen.sh
 suite fec-rtl make test-fec-rtl
 suite fec-ports make test-fec-ports
 suite netlist-change make test-netlist-change
+suite netlist-eco make test-netlist-eco
 suite devblock make devblock
 
 # Both use the development block, each in a build folder of its own
