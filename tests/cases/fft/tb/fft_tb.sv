@@ -55,16 +55,17 @@ module fft_tb;
 
   // Reference model ---------------------------------------------------------
 
-  // The netlist drop rounds half to even in this stage. +drop switches the
-  // model to it.
-  localparam int DROP_STAGE = 2;
+  // The netlist drop rounds half to even in the four stages before the last
+  // (those that exist at reduced size). +drop switches the model to it.
+  localparam int DROP_FIRST = LOG2N - 5 > 0 ? LOG2N - 5 : 0;
+  localparam int DROP_LAST = LOG2N - 2;
   bit drop = 0;
 
   // Halving of stage s: 0 none, 1 rounding half up, 2 rounding half to even
   function automatic int halving(input int s, input logic [LOG2N-1:0] sched, input bit drop_model);
     if (!sched[s])
       return 0;
-    return drop_model && s == DROP_STAGE ? 2 : 1;
+    return drop_model && s >= DROP_FIRST && s <= DROP_LAST ? 2 : 1;
   endfunction
 
   function automatic int shape(input int value, input int halve, inout bit overflow);
@@ -100,7 +101,7 @@ module fft_tb;
 
   // In-place radix-2^2 decimation in frequency with the block's rounding:
   // each radix-2 stage halves with rounding half up (half to even in the
-  // drop's stage under +drop) when its schedule bit is set and saturates
+  // drop's stages under +drop) when its schedule bit is set and saturates
   // otherwise, and each twiddle product is rounded half up at
   // TWIDDLE_WIDTH-1 fraction bits and saturated.
   task automatic reference(input int x_re[N], input int x_im[N], input logic [LOG2N-1:0] sched,
@@ -713,7 +714,7 @@ module fft_tb;
     else
       passed++;
     if (drop)
-      $display("drop model, stage %0d rounding half to even", DROP_STAGE);
+      $display("drop model, stages %0d to %0d rounding half to even", DROP_FIRST, DROP_LAST);
     $display("test %s, seed %0d, period %0.3f ns, clk_sel %0d: %0d passed, %0d failed",
              test, seed, period_ns, clk_sel, passed, failed);
     $display("%s", failed == 0 ? "BENCH PASS" : "BENCH FAIL");
