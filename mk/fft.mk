@@ -42,13 +42,24 @@ fft-picture:
 fft-recoup: engine
 	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh full
 
-.PHONY: fft-drop-start
-# Start of the netlist drop: the frozen RTL with tests/cases/fft/drop/rtl.patch through the same flow.
-# apply.sh rewrites a file only when its content changes, so the work folder keeps its hash.
+.PHONY: fft-drop-eco fft-drop-start
+# Start of the netlist drop. The changed RTL (tests/cases/fft/drop/rtl.patch) arrives as an ECO netlist:
+# the frozen start's netlist with the changed cones taken from a synthesis of the changed RTL, proven
+# equal to that synthesis. ORFS takes it through SYNTH_NETLIST_FILES in place of synthesis, and the rest
+# of the flow is the frozen one. FFT_DROP_TARGET=floorplan stops the flow there, with no report.
 FFT_DROP_RTL := build/fft-drop/rtl
+FFT_DROP_ECO := build/fft-drop/eco
+FFT_DROP_TARGET ?=
+FFT_DROP_FLOW = SYNTH_NETLIST_FILES=$(abspath $(FFT_DROP_ECO)/eco.v) FFT_RTL_DIR=$(FFT_DROP_RTL) \
+    NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full
 
-fft-drop-start:
+fft-drop-eco:
 	@mkdir -p build/fft
-	bash tests/cases/fft/drop/apply.sh $(FFT_DROP_RTL)
-	FFT_RTL_DIR=$(FFT_DROP_RTL) NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full
-	FFT_RTL_DIR=$(FFT_DROP_RTL) NUM_CORES=$(FFT_FULL_CORES) $(FFT_FLOW) full report
+	NUM_CORES=$(FFT_FULL_CORES) bash tests/cases/fft/drop/eco.sh full $(FFT_DROP_RTL) $(FFT_DROP_ECO)
+
+fft-drop-start: fft-drop-eco
+	$(FFT_DROP_FLOW) synth
+	cmp $(FFT_DROP_ECO)/eco.v $$($(FFT_DROP_FLOW) --where)/results/asap7/fft_full/base/1_2_yosys.v
+	$(FFT_DROP_FLOW) $(FFT_DROP_TARGET)
+	if [ -n "$(FFT_DROP_TARGET)" ]; then echo "fft-drop-start: no report, since the flow stopped after $(FFT_DROP_TARGET)"; \
+	else $(FFT_DROP_FLOW) report; fi

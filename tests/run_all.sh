@@ -98,6 +98,9 @@ fi
 suite fft-ports python3 tests/cases/fft/tb/port_fanout.py \
     "$(tests/cases/fft/flow/flow.sh reduced --where)/results/asap7/fft_reduced/base/1_2_yosys.v"
 
+# The drop's ECO netlist on the reduced start, built from its synthesis and proven
+suite fft-drop-eco env NUM_CORES=4 bash tests/cases/fft/drop/eco.sh reduced build/fft-drop/rtl build/fft-drop/eco-reduced
+
 # The planted faults work on copies of the tree, so they run beside the end-to-end run
 # The router and the noise probe set the end-to-end pace, so its sessions get eight threads
 run_suite e2e-reduced env E2E_THREADS=8 bash tests/e2e/run.sh &

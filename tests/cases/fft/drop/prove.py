@@ -29,6 +29,8 @@ Yosys stops, 2 on bad input.
 """
 
 SIMPLE_NAME = re.compile(r'[A-Za-z_][A-Za-z0-9_$]*')
+POINT = re.compile(r'point_\d+')
+MAX_ROUNDS = 8
 DECLARATIONS = ('input', 'output', 'inout', 'wire', 'reg', 'assign')
 
 
@@ -125,13 +127,46 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         gold = os.path.join(args.work, 'gold.v')
         gate = os.path.join(args.work, 'gate.v')
-        rename(args.gold, gold, cells, gold_nets)
-        rename(args.gate, gate, {}, gate_nets)
-        top = nc.parse_verilog(gate).module
+        top = nc.parse_verilog(args.gate).module
     except (nc.InputError, OSError) as error:
         print(f'prove.py: {error}', file=sys.stderr)
         return 2
 
+    # A point found equal on the patterns may still differ on a rare input, and a wrong point makes
+    # the logic behind it fail too. Points left unproven are dropped and the proof runs again,
+    # until every point left is proven.
+    dropped = set()
+    for attempt in range(1, MAX_ROUNDS + 1):
+        kept = [number for number in range(1, len(points) + 1) if number not in dropped]
+        try:
+            rename(args.gold, gold, cells, {points[number - 1][0]: f'point_{number}' for number in kept})
+            rename(args.gate, gate, {}, {points[number - 1][1]: f'point_{number}' for number in kept})
+        except (nc.InputError, OSError) as error:
+            print(f'prove.py: {error}', file=sys.stderr)
+            return 2
+        result = run_yosys(args, top, gold, gate, attempt)
+        if result is None:
+            return 1
+        compared, total, proven, unproven, names = result
+        print(f'round {attempt}: {compared} compared points, {len(kept)} of them cut points, '
+              f'{total} left after merging equal gates, {proven} proven, {unproven} unproven')
+        wrong = {int(name[len('point_'):]) for name in names if POINT.fullmatch(name)}
+        if not wrong:
+            break
+        dropped |= wrong
+    if compared == 0 or unproven or proven != total:
+        for name in sorted(names)[:20]:
+            print(f'  unproven: {name}', file=sys.stderr)
+        print('prove.py: the netlists are not proven equal', file=sys.stderr)
+        return 1
+    print(f'equivalence: proven, {len(points) - len(dropped)} cut points kept, {len(dropped)} dropped')
+    return 0
+
+
+def run_yosys(args, top, gold, gate, attempt):
+    """One proof. Returns the compared points, the $equiv cells left after
+    merging, the proven and unproven counts and the unproven names, or None
+    when Yosys stops."""
     script = []
     for name, netlist in (('gold', gold), ('gate', gate)):
         script += [
@@ -146,9 +181,11 @@ def main():
             f'rename {top} {name}',
             f'design -stash {name}',
         ]
+
     # Gates of one type on the same signals are merged first, which leaves SAT only the logic that
-    # synthesis mapped differently. Short cones take the points below as free inputs, and the few
-    # points they cannot prove get the full cones after.
+    # synthesis mapped differently. Short cones take the points below as free inputs, and what they
+    # cannot prove gets the full cones after. With the registers cut the problem is combinational,
+    # so induction would add nothing.
     script += [
         'design -copy-from gold -as gold gold',
         'design -copy-from gate -as gate gate',
@@ -158,36 +195,32 @@ def main():
         'equiv_struct -fwd',
         'equiv_simple -short',
         'equiv_simple',
-        'equiv_induct',
         'equiv_status',
     ]
-    script_path = os.path.join(args.work, 'prove.ys')
-    log_path = os.path.join(args.work, 'prove.log')
+    script_path = os.path.join(args.work, f'prove{attempt}.ys')
+    log_path = os.path.join(args.work, f'prove{attempt}.log')
     with open(script_path, 'w') as handle:
         handle.write('\n'.join(script) + '\n')
     result = subprocess.run(['yosys', '-q', '-l', log_path, script_path], capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-2000:] + result.stderr[-2000:], file=sys.stderr)
         print(f'prove.py: yosys stopped, see {log_path}', file=sys.stderr)
-        return 1
+        return None
 
     with open(log_path) as handle:
         log = handle.read()
     found = re.findall(r'Found (\d+) \$equiv cells in equiv:', log)
     status = re.findall(r'Of those cells (\d+) are proven and (\d+) are unproven', log)
-    if len(found) < 2 or not status:
+    if len(found) < 2 or len(status) < 2:
         print(f'prove.py: no equiv_status figures in {log_path}', file=sys.stderr)
-        return 1
-    total = int(found[-1])
+        return None
     proven, unproven = (int(figure) for figure in status[-1])
-    print(f'equivalence: {found[0]} compared points, {len(points)} of them cut points, '
-          f'{total} left after merging equal gates, {proven} proven, {unproven} unproven')
-    if total == 0 or unproven or proven != total:
-        for line in re.findall(r'Unproven \$equiv .*', log)[:20]:
-            print(f'  {line}', file=sys.stderr)
-        print('prove.py: the netlists are not proven equal', file=sys.stderr)
-        return 1
-    return 0
+    tail = log[log.rindex('Found ' + found[-1]):]
+    names = set(re.findall(r'Unproven \$equiv \S+: \\(\S+)_gold ', tail))
+    if len(names) != unproven:
+        print(f'prove.py: {unproven} unproven, but {len(names)} names read from {log_path}', file=sys.stderr)
+        return None
+    return int(found[0]), int(found[-1]), proven, unproven, names
 
 
 if __name__ == '__main__':
