@@ -57,9 +57,20 @@ fft-drop-eco:
 	@mkdir -p build/fft
 	NUM_CORES=$(FFT_FULL_CORES) bash tests/cases/fft/drop/eco.sh full $(FFT_DROP_RTL) $(FFT_DROP_ECO)
 
+# ORFS takes the netlist again on every call, since the copy leaves it no synthesis checkpoint, and
+# rebuilds every stage from 1_synth.odb on. A start whose last result exists and whose netlist is
+# eco.v is therefore left alone.
+FFT_DROP_RESULT = $(word 2,$(subst :, ,$(filter $(or $(FFT_DROP_TARGET),finish):%,\
+    synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts route:5_route finish:6_final)))
+
 fft-drop-start: fft-drop-eco
-	$(FFT_DROP_FLOW) synth
-	cmp $(FFT_DROP_ECO)/eco.v $$($(FFT_DROP_FLOW) --where)/results/asap7/fft_full/base/1_2_yosys.v
-	$(FFT_DROP_FLOW) $(FFT_DROP_TARGET)
+	@[ -n "$(FFT_DROP_RESULT)" ] || { echo "fft-drop-start: unknown ORFS target $(FFT_DROP_TARGET)"; exit 1; }
+	result=$$($(FFT_DROP_FLOW) --where)/results/asap7/fft_full/base; \
+	if [ -f $$result/$(FFT_DROP_RESULT).odb ] && cmp -s $(FFT_DROP_ECO)/eco.v $$result/1_2_yosys.v; then \
+	    echo "fft-drop-start: $$result/$(FFT_DROP_RESULT).odb is built from eco.v already"; \
+	else \
+	    $(FFT_DROP_FLOW) synth && cmp $(FFT_DROP_ECO)/eco.v $$result/1_2_yosys.v && \
+	    $(FFT_DROP_FLOW) $(FFT_DROP_TARGET); \
+	fi
 	if [ -n "$(FFT_DROP_TARGET)" ]; then echo "fft-drop-start: no report, since the flow stopped after $(FFT_DROP_TARGET)"; \
 	else $(FFT_DROP_FLOW) report; fi
