@@ -98,13 +98,17 @@ else
         verdict proof-fails-on-wrong-eco 0 "exit status $status, see $scratch/proof-wrong.log"
 fi
 
-# A wrong cut point fails the proof and never helps it pass: the NAND2 output paired with the
-# XOR2 output
+# A wrong cut point, the NAND2 output paired with the XOR2 output, is left unproven and dropped,
+# and the proof passes without it
 printf '_50_\t_02_\n' > "$scratch/wrong.points"
 prove proof-wrong-point "$cases/new.v" "$scratch/hand-made.v" "$scratch/hand-made.pairs" "$scratch/wrong.points"
 status=$?
-[ $status = 1 ] && verdict proof-fails-on-wrong-point 1 "" ||
-    verdict proof-fails-on-wrong-point 0 "exit status $status, see $scratch/proof-wrong-point.log"
+if [ $status = 0 ] && grep -q '^round 1: .* 1 unproven' "$scratch/proof-wrong-point.log" &&
+    grep -q '1 dropped' "$scratch/proof-wrong-point.log"; then
+    verdict proof-drops-wrong-point 1 ""
+else
+    verdict proof-drops-wrong-point 0 "exit status $status, see $scratch/proof-wrong-point.log"
+fi
 
 # A pairing file that names a register the gold netlist lacks
 printf '_99_\t_19_\n' > "$scratch/bad.pairs"
