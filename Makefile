@@ -4,7 +4,8 @@ SHELL := /bin/bash
 BUILD ?= build
 JOBS ?= 4
 
-.PHONY: all engine test test-engine test-fft-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge test-e2e
+.PHONY: all engine test test-engine test-fft-rtl test-fft-drop-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge \
+	test-e2e test-netlist-change test-netlist-eco
 
 all: engine
 
@@ -21,12 +22,21 @@ test-engine: engine
 test-fft-rtl:
 	bash tests/cases/fft/tb/run.sh reduced
 
+test-fft-drop-rtl:
+	bash tests/cases/fft/tb/run.sh reduced drop
+
 test-fec-rtl:
 	bash tests/cases/fec/tb/run.sh reduced
 
 test-fec-ports:
 	bash tests/cases/fec/tb/synth.sh reduced $(BUILD)/fec-synth/reduced
 	python3 tests/cases/fec/tb/port_fanout.py $(BUILD)/fec-synth/reduced/netlist.v
+
+test-netlist-change:
+	bash tests/netlist_change/run.sh
+
+test-netlist-eco:
+	bash tests/netlist_eco/run.sh
 
 test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh

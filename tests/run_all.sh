@@ -70,10 +70,13 @@ start_job=$!
 
 suite engine make test-engine
 suite fft-rtl make test-fft-rtl
+suite fft-drop-rtl make test-fft-drop-rtl
 suite fft-frozen bash tests/cases/fft/check_frozen.sh
 suite fec-rtl make test-fec-rtl
 suite fec-ports make test-fec-ports
 suite size-budget bash tests/size_budget/run.sh
+suite netlist-change make test-netlist-change
+suite netlist-eco make test-netlist-eco
 suite devblock make devblock
 
 # Both use the development block, each in a build folder of its own
@@ -95,6 +98,9 @@ fi
 # Each streaming and control port of the synthesized block reaches one flop
 suite fft-ports python3 tests/cases/fft/tb/port_fanout.py \
     "$(tests/cases/fft/flow/flow.sh reduced --where)/results/asap7/fft_reduced/base/1_2_yosys.v"
+
+# The drop's ECO netlist on the reduced start, built from its synthesis and proven
+suite fft-drop-eco env NUM_CORES=4 bash tests/cases/fft/drop/eco.sh reduced build/fft-drop/rtl build/fft-drop/eco-reduced
 
 # The planted faults work on copies of the tree, so they run beside the end-to-end run
 # The router and the noise probe set the end-to-end pace, so its sessions get eight threads
