@@ -1,16 +1,26 @@
 #!/usr/bin/env bash
-# Stream a routed ASAP7 database to GDS the way the stock flow streams 6_final.gds
+# Stream a routed ASAP7 or IHP SG13G2 database to GDS the way the stock flow streams 6_final.gds
 #
-# usage: flow/stream_gds.sh DATABASE.odb OUT.gds
+# usage: flow/stream_gds.sh [--platform asap7|ihp-sg13g2] DATABASE.odb OUT.gds
 #
 # Run-time copies (DEF, KLayout technology file, logs) go to OUT.gds's folder, in OUT.stream/.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
+usage="usage: stream_gds.sh [--platform asap7|ihp-sg13g2] DATABASE.odb OUT.gds"
+platform_name=""
+if [ "${1:-}" = --platform ]; then
+    platform_name=${2:-}
+    shift 2 || { echo "$usage" >&2; exit 2; }
+fi
 if [ $# -ne 2 ]; then
-    echo "usage: stream_gds.sh DATABASE.odb OUT.gds" >&2
+    echo "$usage" >&2
     exit 2
 fi
+case $platform_name in
+    "" | asap7 | ihp-sg13g2) ;;
+    *) echo "stream_gds: no platform $platform_name; $usage" >&2; exit 2 ;;
+esac
 database=$1
 out=$2
 fail() {
@@ -20,7 +30,6 @@ fail() {
 }
 [ -s "$database" ] || fail "missing or empty database $database"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-platform=$FLOW_HOME/platforms/asap7
 mkdir -p "$(dirname "$out")"
 out=$(cd "$(dirname "$out")" && pwd)/$(basename "$out")
 work=${out%.gds}.stream
@@ -33,8 +42,32 @@ STREAM_ODB=$database STREAM_DIR=$work timeout 1800 openroad -no_splash -no_init 
 design=$(awk '$1 == "design" { print $2 }' "$work/libraries.txt")
 [ -s "$work/$design.def" ] || fail "no DEF written, see $work/def.log"
 
+# Platform of the database: the one whose LEF folder holds its technology
+technology=$(awk '$1 == "technology" { print $2 }' "$work/libraries.txt")
+if [ -z "$platform_name" ]; then
+    for name in asap7 ihp-sg13g2; do
+        [ -s "$FLOW_HOME/platforms/$name/lef/$technology.lef" ] && platform_name=$name
+    done
+    [ -n "$platform_name" ] || fail "no platform has the technology LEF $technology.lef; give --platform"
+fi
+platform=$FLOW_HOME/platforms/$platform_name
+
+# Settings of the platform's config.mk that the GDS merge reads
+case $platform_name in
+    asap7)
+        template=$platform/KLayout/asap7.lyt
+        maps=()
+        allow_empty='fakeram.*'
+        ;;
+    ihp-sg13g2)
+        template=$platform/sg13g2.lyt
+        maps=("$platform/sg13g2.map")
+        allow_empty=$(sed -n 's/^export GDS_ALLOW_EMPTY *?*= *//p' "$platform/config.mk")
+        [ -n "$allow_empty" ] || fail "no GDS_ALLOW_EMPTY in $platform/config.mk"
+        ;;
+esac
+
 # LEF of each library and GDS of each cell library; a macro without GDS must match GDS_ALLOW_EMPTY
-allow_empty='fakeram.*'
 lefs=()
 gds_files=()
 while read -r kind name; do
@@ -46,7 +79,8 @@ while read -r kind name; do
     [ -s "$lef" ] || fail "library $name has no LEF at $lef"
     lefs+=("$lef")
     [ "$kind" = library ] || continue
-    gds=$platform/gds/${name/_1x_/_}.gds
+    gds=$platform/gds/$name.gds
+    [ "$platform_name" = asap7 ] && gds=$platform/gds/${name/_1x_/_}.gds
     if [ -s "$gds" ]; then
         gds_files+=("$gds")
     elif ! [[ $name =~ ^($allow_empty)$ ]]; then
@@ -56,8 +90,8 @@ done <"$work/libraries.txt"
 
 # The technology file's LEF paths count from the DEF's folder. Streamed with paths from elsewhere,
 # the GDS loses its vias with only a warning, so the cuts are counted below.
-python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
-    --output "$work/klayout.lyt" --lef-files "${lefs[@]}" --reference-dir "$work" \
+python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$template" \
+    --output "$work/klayout.lyt" --lef-files "${lefs[@]}" --reference-dir "$work" --map-files "${maps[@]}" \
     >"$work/technology.log" 2>&1 || fail "writing the KLayout technology file failed, see $work/technology.log"
 
 GDS_ALLOW_EMPTY=$allow_empty timeout 1800 klayout -zz -rd design_name="$design" -rd in_def="$work/$design.def" \
