@@ -155,9 +155,10 @@ foreach scene $scenes {
         problem leakage $scene "start leakage is $before nW"
         continue
     }
+    # With --leakage-pct 0 the bar is below the start, as on IHP; equal to the start fails.
     set saved [expr {100.0 * ($before - $after) / $before}]
-    bar leakage $scene $before $after "at least $leakage_pct% less" \
-        [expr {$saved >= $leakage_pct}] [format "%.2f%% less" $saved]
+    bar leakage $scene $before $after [expr {$leakage_pct > 0 ? "at least $leakage_pct% less" : "below the start"}] \
+        [expr {$saved >= $leakage_pct && $after < $before}] [format "%.2f%% less" $saved]
     if {$baseline ne ""} {
         set path [file join $baseline $scene figures.tsv]
         if {[catch {figure [read_figures $path] leakage_nw} greedy]} {
@@ -610,7 +611,8 @@ foreach target {result null} {
         }
         set new [findings $check $before $after $drc_before $drc_after]
         set note [expr {[llength $new] ? "[llength $new] new, first [lindex $new 0]" : ""}]
-        if {$check eq "drc"} {
+        # Only ASAP7 has stock rules that signoff does not judge
+        if {$check eq "drc" && [dict exists $reports start figure drc_stock_markers]} {
             set judged [lmap item [failing $after] {expr {[string match rule/* $item] ? [string range $item 5 end] : [continue]}}]
             set known [lmap marker [dict get $drc_before markers] {expr {[lindex $marker 0] in $judged ? [continue] : $marker}}]
             set moved 0
@@ -645,7 +647,8 @@ foreach run $runs {
         set missing [lmap name $names {expr {[dict exists $windows $name] ? [continue] : $name}}]
         set note "[llength $missing] not checked on the start[expr {[llength $missing] ? " ([join $missing { }])" : ""}]; $note"
     }
-    record NOTE drc_sample $run - "[llength $names] of $total" "a sample of 10 um windows, not the whole die" $note
+    set limit [expr {[llength $names] == $total ? "the whole die" : "a sample of 10 um windows, not the whole die"}]
+    record NOTE drc_sample $run - "[llength $names] of $total" $limit $note
 }
 
 # Clock and dont-touch wires

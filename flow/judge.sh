@@ -50,6 +50,11 @@ for file in "$config" "$start" "$start_netlist" "$result" "$null"; do
     fi
 done
 
+if [ -n "$baseline" ] && [ ! -d "$baseline" ]; then
+    echo "judge: --baseline $baseline is not a folder of figures" >&2
+    exit 2
+fi
+
 case $parallel in
     1 | 2 | 3) ;;
     *) echo "judge: --parallel takes 1, 2 or 3, not $parallel" >&2; exit 2 ;;
