@@ -48,7 +48,6 @@ foreach {name key} {mode SIGNOFF_MODE corner SIGNOFF_CORNER role SIGNOFF_ROLE} {
 }
 set out [file normalize [setting MEASURE_OUT]]
 set root [file normalize [setting MEASURE_ROOT root [pwd]]]
-set vt_rules [setting MEASURE_VT "" {SLVT *_SL LVT *_L RVT *_R}]
 set here [pwd]
 
 # Libraries and layout
@@ -57,6 +56,18 @@ foreach lib [setting MEASURE_LIBS libs] {
     read_liberty $lib
 }
 read_db [setting MEASURE_ODB odb]
+
+# Vt flavours by master name: ASAP7's three, or one for a kit with a single Vt (IHP SG13G2)
+set vt_default {ALL *}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match *_ASAP7_75t_* [$master getName]]} {
+            set vt_default {SLVT *_SL LVT *_L RVT *_R}
+            break
+        }
+    }
+}
+set vt_rules [setting MEASURE_VT "" $vt_default]
 
 # Parasitics as signoff wrote them
 set spef [setting MEASURE_SPEF spef]
@@ -230,11 +241,20 @@ proc flavour {master} {
 set block [ord::get_db_block]
 set physical {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST
               CORE_TIEHIGH CORE_TIELOW}
+# IHP's tie cells are plain CORE cells, so a tie is also known as a master with one output and no input
+proc is_tie {master} {
+    set directions [lmap term [$master getMTerms] {
+        expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getIoType]}
+    }]
+    expr {$directions eq "OUTPUT"}
+}
+
 set cells 0
 set macros 0
 set array_cells 0
 set cell_area 0
 set counts [dict create]
+set ties [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -245,7 +265,10 @@ foreach inst [$block getInsts] {
         incr macros
         continue
     }
-    if {[$master getType] in $physical} {
+    if {![dict exists $ties [$master getName]]} {
+        dict set ties [$master getName] [is_tie $master]
+    }
+    if {[$master getType] in $physical || [dict get $ties [$master getName]]} {
         continue
     }
     incr cells
