@@ -155,10 +155,15 @@ foreach scene $scenes {
         problem leakage $scene "start leakage is $before nW"
         continue
     }
-    # With --leakage-pct 0 the bar is below the start, as on IHP; equal to the start fails.
+    # With --leakage-pct 0 the bar is below the start, as on IHP; equal to the start fails. One
+    # resize there saves a few hundredths of a nW, so the note gives the saving in nW too.
     set saved [expr {100.0 * ($before - $after) / $before}]
+    set note [format "%.2f%% less" $saved]
+    if {$leakage_pct == 0} {
+        set note [format "%.4f nW (%.4f%%) less" [expr {$before - $after}] $saved]
+    }
     bar leakage $scene $before $after [expr {$leakage_pct > 0 ? "at least $leakage_pct% less" : "below the start"}] \
-        [expr {$saved >= $leakage_pct && $after < $before}] [format "%.2f%% less" $saved]
+        [expr {$saved >= $leakage_pct && $after < $before}] $note
     if {$baseline ne ""} {
         set path [file join $baseline $scene figures.tsv]
         if {[catch {figure [read_figures $path] leakage_nw} greedy]} {
