@@ -37,4 +37,7 @@ test-layout: devblock
 test-judge: devblock
 	bash tests/judge/run.sh
 
+test-e2e: engine
+	bash tests/e2e/run.sh fft reduced
+
 -include mk/*.mk

@@ -5,7 +5,7 @@ FEC_CHECKS ?= timing,placement,routing,logic
 FEC_FULL_CORES ?= 8
 FEC_REDUCED_CORES ?= 4
 
-.PHONY: fec-start fec-start-reduced fec-signoff fec-signoff-reduced fec-record fec-picture
+.PHONY: fec-start fec-start-reduced fec-signoff fec-signoff-reduced fec-record fec-picture fec-recoup
 
 # A start is rebuilt only when its inputs change, since the work folder is named by their hash.
 fec-start:
@@ -33,3 +33,8 @@ fec-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DENSITY=1 PICTURE_PNG=runs/fec-start/placement.png \
 	    PICTURE_ODB=$$($(FEC_FLOW) full --where)/results/ihp-sg13g2/fec_full/base/6_final.odb \
 	    openroad -gui -no_init flow/picture.tcl
+
+# recoup, the null run and the judge on the full-size start, built from RTL when missing. The leakage
+# bar is below the start, and below the greedy baseline's figures when E2E_BASELINE names them.
+fec-recoup: engine
+	E2E_CORES=$(FEC_FULL_CORES) E2E_THREADS=$(FEC_FULL_CORES) bash tests/e2e/run.sh fec full

@@ -40,4 +40,4 @@ fft-picture:
 .PHONY: fft-recoup
 # recoup, the null run and the judge on the full-size start, built from RTL when missing
 fft-recoup: engine
-	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh full
+	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh fft full

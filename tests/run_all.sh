@@ -97,7 +97,7 @@ suite fft-ports python3 tests/cases/fft/tb/port_fanout.py \
 
 # The planted faults work on copies of the tree, so they run beside the end-to-end run
 # The router and the noise probe set the end-to-end pace, so its sessions get eight threads
-run_suite e2e-reduced env E2E_THREADS=8 bash tests/e2e/run.sh &
+run_suite e2e-reduced env E2E_THREADS=8 bash tests/e2e/run.sh fft reduced &
 e2e_job=$!
 run_suite faults bash tests/faults/run.sh &
 faults_job=$!

@@ -4,8 +4,6 @@ import argparse
 import os
 import sys
 
-ROLE_TO_JUDGE = {"slow": "SS", "typical": "TT", "fast": "FF"}
-
 
 def fail(message):
     print(f"start slack: {message}")
@@ -67,6 +65,28 @@ def worst_by_check(path):
     return worst
 
 
+def judge_columns(folder):
+    """The judge's column (mode/corner) for each mode and corner role, from each scene's figures file."""
+    columns = {}
+    for mode in sorted(os.listdir(folder)):
+        if not os.path.isdir(os.path.join(folder, mode)):
+            continue
+        for corner in sorted(os.listdir(os.path.join(folder, mode))):
+            path = os.path.join(folder, mode, corner, "figures.tsv")
+            if not os.path.isfile(path):
+                continue
+            with open(path) as handle:
+                roles = [line.split("\t")[2].strip() for line in handle if line.startswith("scene\trole\t")]
+            if len(roles) != 1:
+                fail(f"{path} names no corner role")
+            if (mode, roles[0]) in columns:
+                fail(f"mode {mode} has two {roles[0]} corners in the judge's figures")
+            columns[mode, roles[0]] = f"{mode}/{corner}"
+    if not columns:
+        fail(f"{folder} holds no scene's figures")
+    return columns
+
+
 def read_table(path):
     with open(path) as handle:
         rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
@@ -91,6 +111,7 @@ def main():
     tolerance = float(settings.get("start_tolerance_ps", "1"))
     roles = read_roles(os.path.join(args.run, "inputs.tcl"))
     table = read_table(args.table)
+    columns = judge_columns(os.path.dirname(os.path.abspath(args.table)))
     snapshot = os.path.join(args.run, "snap", "0")
     scenes = sorted(name for name in os.listdir(snapshot) if name.startswith("scene_"))
     if not scenes:
@@ -98,10 +119,14 @@ def main():
 
     failures = 0
     for scene in scenes:
-        mode, corner = scene[len("scene_"):].rsplit("_", 1)
-        if corner not in roles:
-            fail(f"{scene}: corner {corner} is not in the inputs")
-        column = f"{mode}/{ROLE_TO_JUDGE[roles[corner]]}"
+        # Mode and corner names may hold underscores, so the corner is matched against the inputs' own
+        corner = max((name for name in roles if scene.endswith(f"_{name}")), key=len, default=None)
+        if corner is None:
+            fail(f"{scene}: no corner of the inputs")
+        mode = scene[len("scene_"):-len(corner) - 1]
+        if (mode, roles[corner]) not in columns:
+            fail(f"the judge has no {roles[corner]} corner in mode {mode}")
+        column = columns[mode, roles[corner]]
         worst = worst_by_check(os.path.join(snapshot, scene, "endpoints.tsv"))
         for kind in ("setup", "hold"):
             figure = f"{kind}_worst_ps"
@@ -113,7 +138,7 @@ def main():
             difference = worst[kind] - judge
             verdict = "ok" if abs(difference) <= tolerance else "DIFFERS"
             failures += verdict != "ok"
-            print(f"{column:10} {kind:5} tool {worst[kind]:9.3f} judge {judge:9.3f} ps  {verdict}")
+            print(f"{column:24} {kind:5} tool {worst[kind]:9.3f} judge {judge:9.3f} ps  {verdict}")
     if failures:
         fail(f"{failures} figures differ by more than {tolerance:g} ps")
     print(f"start slack: every scene within {tolerance:g} ps of the judge")
