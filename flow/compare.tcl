@@ -652,7 +652,7 @@ foreach run $runs {
         set missing [lmap name $names {expr {[dict exists $windows $name] ? [continue] : $name}}]
         set note "[llength $missing] not checked on the start[expr {[llength $missing] ? " ([join $missing { }])" : ""}]; $note"
     }
-    set limit [expr {[llength $names] == $total ? "the whole die" : "a sample of 10 um windows, not the whole die"}]
+    set limit [expr {$names eq "die" ? "the whole die" : "a sample of 10 um windows, not the whole die"}]
     record NOTE drc_sample $run - "[llength $names] of $total" $limit $note
 }
 
