@@ -47,4 +47,7 @@ test-layout: devblock ihpblock
 test-judge: devblock
 	bash tests/judge/run.sh
 
+test-e2e: engine
+	bash tests/e2e/run.sh fft reduced
+
 -include mk/*.mk

@@ -40,7 +40,7 @@ fft-picture:
 .PHONY: fft-recoup
 # recoup, the null run and the judge on the full-size start, built from RTL when missing
 fft-recoup: engine
-	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh full
+	E2E_CORES=$(FFT_FULL_CORES) E2E_THREADS=$(FFT_FULL_CORES) bash tests/e2e/run.sh fft full
 
 .PHONY: fft-drop-eco fft-drop-start
 # Start of the netlist drop. The changed RTL (tests/cases/fft/drop/rtl.patch) arrives as an ECO netlist:
