@@ -14,16 +14,16 @@ The signoff configuration of a block takes the judged database as `[vars] odb`, 
         --result RUN_DIR/result/result.odb --null build/NAME/null/result.odb \
         --leakage-pct 25 --out build/NAME/judge -j 3
 
-`judge.sh` prints the bars and writes them to `OUT/bars.tsv`. The start, the result and the null run are judged side by side; `--parallel 1` or `2` judges fewer at a time, since at full size each takes several GB in signoff's tools (one was killed for memory in run 5 of `runs/recoup-full`, while other runs shared the machine). It exits 1 when any bar fails or anything could not be measured. `--baseline FIGURES_DIR` adds the greedy baseline's leakage as a second leakage bar (IHP block), and `--dont-touch "PATTERN ..."` adds nets named in the inputs file to those held by database flags.
+`judge.sh` prints the bars and writes them to `OUT/bars.tsv`. The start, the result and the null run are judged side by side; `--parallel 1` or `2` judges fewer at a time, since at full size each takes several GB in signoff's tools (one was killed for memory in run 5 of `runs/recoup-full`, while other runs shared the machine). It exits 1 when any bar fails or anything could not be measured. `--leakage-pct N` asks for at least N% less leakage than the start, and `--leakage-pct 0` for leakage below the start, so that a result equal to the start fails. `--baseline FIGURES_DIR` adds the greedy baseline's leakage as a second leakage bar, which the result must be strictly below. The folder is the `figures` folder of the baseline's own judge (`OUT/result/figures`), with the same scene names. `--dont-touch "PATTERN ..."` adds nets named in the inputs file to those held by database flags.
 
-`stream_gds.sh DATABASE.odb OUT.gds` streams a database the way the stock flow streams `6_final.gds` on ASAP7. It writes the DEF without routing obstructions, builds the KLayout technology file from the platform's with the LEF of every library in the database, and merges the platform's cell GDS with `def2stream.py`. The standard cells stay instances of their library cells, and the fakeram7 macros, which have no GDS in the platform, stay empty cells (`GDS_ALLOW_EMPTY = fakeram.*`). Its run-time copies go to `OUT.stream/`. The technology file's LEF paths count from the DEF's folder, and a DEF read from elsewhere loses its vias with only a warning, so the script counts the via cuts on every cut layer in the GDS and stops when they differ from the database's. We stream the start the same way as the result and the null run, rather than take the flow's own `6_final.gds`, so that the three GDS files differ only where the databases do. On the reduced start both give the same shapes on every layer.
+`stream_gds.sh DATABASE.odb OUT.gds` streams a database the way the stock flow streams `6_final.gds`, on ASAP7 or IHP SG13G2. The platform is the one whose `lef/` folder holds the database's technology LEF, or the one given by `--platform asap7|ihp-sg13g2`. The script writes the DEF without routing obstructions, builds the KLayout technology file from the platform's (`KLayout/asap7.lyt`, or `sg13g2.lyt` with the layer map `sg13g2.map`) with the LEF of every library in the database, and merges the platform's cell GDS with `def2stream.py`. The standard cells stay instances of their library cells. The fakeram7 macros, which have no GDS in the platform, stay empty cells (`GDS_ALLOW_EMPTY = fakeram.*`). On IHP the SRAM's GDS is the platform's, and the empty bit-cell placeholders inside it are allowed by the platform's own `GDS_ALLOW_EMPTY`, which the script reads from its `config.mk`. Its run-time copies go to `OUT.stream/`. The technology file's LEF paths count from the DEF's folder, and a DEF read from elsewhere loses its vias with only a warning, so the script counts the via cuts on every cut layer in the GDS and stops when they differ from the database's. We stream the start the same way as the result and the null run, rather than take the flow's own `6_final.gds`, so that the three GDS files differ only where the databases do. `stream_gds.py same A.gds B.gds --design TOP` compares two streams cell by cell: the same cells, the same instances, and on every layer the same merged shapes and labels. On the reduced FFT start (186 cells, 78,644 shapes) and the reduced FEC start (199 cells, 60,285 shapes) the stream and the flow's `6_final.gds` are the same by that test, and their bytes differ only in the GDS time stamps.
 
 For a start record, run signoff once and measure its sessions:
 
     signoff run signoff/NAME.toml --only timing,placement,routing,logic --out build/NAME/start
     flow/measure.sh build/NAME/start build/NAME/start/figures 3
 
-`measure.sh` runs one session a scene, at most three at a time, and prints one table with a column a scene (`figures/table.tsv`). The Vt flavour of a cell comes from its master name by glob, first match wins. The default `MEASURE_VT` is `SLVT *_SL LVT *_L RVT *_R` for ASAP7, and `MEASURE_VT="ALL *"` suits a kit with one Vt.
+`measure.sh` runs one session a scene, at most three at a time, and prints one table with a column a scene (`figures/table.tsv`). The Vt flavour of a cell comes from its master name by glob, first match wins. The default `MEASURE_VT` is `SLVT *_SL LVT *_L RVT *_R` when the libraries hold ASAP7 cells, and `ALL *` otherwise, since IHP SG13G2 has one Vt.
 
 For a run record, `buffer_classes.py --run RUN_DIR` counts what a recoup run did with the buffers of the start, by the names the stock flow gives them (`hold*`, `input*` and `output*`, `clkbuf*` and `clkload*`, and the repair steps' names): how many the start holds, how many the final list removes, how many removals settling restored, and why the rest stayed. When the run wrote the start, `--changes RUN_DIR/settle/R/changes.txt` counts against the last list that settling timed instead.
 
@@ -45,12 +45,12 @@ Each scene's `figures.tsv` has the columns `kind name value detail`, times in ps
 | `setup_worst_ps`, `setup_wns_ps`, `setup_tns_ps`, `setup_failing`, `setup_endpoints` | setup, recovery and clock-gating setup checks, worst path at each pin |
 | `hold_worst_ps`, `hold_wns_ps`, `hold_tns_ps`, `hold_failing`, `hold_endpoints` | the same for hold, removal and clock-gating hold |
 | `slew_violations`, `cap_violations`, `fanout_violations` | pins over Liberty's or the SDC's limits |
-| `cells`, `vt_count_FLAVOUR` | standard cells, taps, fill, ties and antenna cells left out |
+| `cells`, `vt_count_FLAVOUR` | standard cells, taps, fill, ties and antenna cells left out (a tie is a cell of a tie class, or one with an output and no input, since IHP's ties are plain core cells) |
 | `macros`, `array_cells` | block instances, and cells with FIRM placement status |
 | `utilization_pct` | cells, taps and macros over the core |
 | `leakage_nw`, `vt_leakage_nw_FLAVOUR`, `array_leakage_nw` | typical corner only, macros left out, default activity |
 
-Leakage with macros left out is the only leakage figure we quote, because the ASAP7 SRAM views carry made-up leakage.
+Leakage with macros left out is the only leakage figure we quote, because the ASAP7 SRAM views carry made-up leakage and the bars of both blocks are on standard-cell leakage. Times are converted from the timer's own units, so the figures are in ps whether the Liberty is in ps (ASAP7) or ns (IHP). Scenes are named after signoff's modes and corners, `func/SS` on ASAP7 and `func/slow_1p08V_125C` on IHP, and every bar finds its corners by their role (slow, typical, fast), never by name.
 
 ## Bars table
 
@@ -70,7 +70,42 @@ The rows `drc`, `lvs`, `grid`, `macros` and `antenna` compare signoff's items in
 
 The verdict column holds PASS, FAIL, NOTE or N/A, and only FAIL rows fail the judge. The null run gets the same rows with the verdict NOTE. They are there for the record and decide nothing, but a check that could not run on the null run still fails. A deck check that cannot run fails its row, whether it is a GDS that could not be streamed or read, a crash of signoff or a report without the check.
 
+On IHP SG13G2 signoff runs the kit's main and extra KLayout rules on the whole die, with the SRAMs as black boxes, and `stream_gds.py drc` reads every marker from the decks' reports (`drc/*.lyrdb`). The table then has one window, the die, and the `drc_sample` row reads `1 of 1` and `the whole die`. A marker inside a library cell is given in that cell's coordinates, the same in every database. There are no stock rules, so the note on stock-rule markers is left out.
+
 On ASAP7 signoff runs the flow's KLayout deck on a sample of the 10 um windows of the die, 36 of them or a fifth, whichever is more, so a `drc` PASS covers only those windows. signoff states how many windows it checked but not which, so the judge finds them from signoff's window files (`stream_gds.py drc`) and lists them in a `drc_sample` row for each run, as column and row of the 10 um grid from the die's lower left corner (c0r0). The draw depends on each database's wiring, so the result's sample can differ from the start's by a few windows. A result marker outside every window of the start's sample fails, since the start was never checked there.
+
+## IHP SG13G2
+
+The FEC block is judged with `signoff/fec-judge.toml` and `--leakage-pct 0`, with the greedy baseline's figures as `--baseline` once they exist. signoff's corners there are `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`, and the SRAM's -55 C view stands in at the fast corner (`signoff/fec.common.toml`). signoff's drc and lvs run in full on each database: the kit's main and extra rules, and Magic's extraction compared pin by pin. Its antenna check runs too, since the kit has antenna rules.
+
+`tests/e2e/run.sh fec reduced|full` runs the whole path on the FEC block: the stock start (`make fec-start-reduced` or `fec-start`), `recoup_inputs.sh`, recoup, the null run and the judge, with `E2E_BASELINE=FIGURES_DIR` for the baseline bar. `make fec-recoup` runs it at full size. As on the FFT, the reduced block must pass every bar but the leakage ones. `tests/e2e/start_slack.py` matches the tool's corners to the judge's by role, so `slow` in the inputs meets `slow_1p08V_125C` in the judge.
+
+We judged the judge on the reduced FEC start of commit d53009b, against itself and against two hand edits of it made by `tests/judge/fec_edit.tcl`. Both edits downsize `place2542` from `sg13g2_buf_2` to `sg13g2_buf_1` at its left edge, with a `sg13g2_fill_1` in the gap. In the first (`EDIT_MODE=resize+move`) its wires are left as they were, and `_3395_` (`sg13g2_nand2_1`) is moved 0.48 um onto its neighbour. In the second (`EDIT_MODE=eco`) the buffer's two nets are rerouted by an incremental global route and a detailed route of the whole block, as a block owner's quick ECO would do. Every judge ran with `-j 1 --parallel 3` beside other runs, on a machine with a load of about 25, and the bars were read by the `compare.tcl` of commit 319a4fa.
+
+| bar | against itself | resize and move | rerouted resize |
+|---|---|---|---|
+| leakage, both modes | FAIL, 1,626.7755 nW both | PASS, 1,626.7216 nW (0.0539 nW less) | PASS, the same |
+| setup TNS, slow, mode func | PASS, -323.6 ps | PASS, -323.6 ps | FAIL, -325.6 ps |
+| setup failing endpoints, slow | PASS, 1 (func) and 0 (ref) | PASS | PASS |
+| new setup failures, hold, electrical | PASS | PASS | PASS |
+| placement | PASS | FAIL, `_3399_` overlaps `_3395_` | PASS |
+| routing | PASS | FAIL, 5 nets open | PASS |
+| router markers | PASS, 0 | FAIL, 13 | PASS, 0 |
+| equiv, structure, crossings | PASS | PASS | PASS |
+| frozen | FAIL, see below | PASS | PASS |
+| drc | PASS, no marker | FAIL, 3 rules, 8 new markers (first `Act.b`) | PASS |
+| lvs | PASS | FAIL, 5 opens and 3 shorts | PASS |
+| grid, macros, antenna | PASS | PASS | PASS |
+| clock wires (447 nets) | PASS | PASS | FAIL, 10 nets moved by the router |
+| dont-touch wires (3 nets) | PASS | PASS | PASS |
+| agreement with signoff, 18 rows | PASS, the same to 0.001 ps | PASS | PASS |
+| all | 51 passed, 3 failed | 49 passed, 5 failed | 52 passed, 2 failed |
+| wall time | 38 min 36 s | 28 min 22 s | 22 min 27 s |
+| memory, largest process and all at once | 1.2 GB, 5.2 GB | 1.2 GB, 5.3 GB | 1.2 GB, 5.5 GB |
+
+The leakage rows must fail against the start itself, since nothing was saved. The result's `frozen` row fails there because signoff will not compare a database with an identical file ("frozen.start is the final layout itself"). Only a self-judge meets this, and neither the judge nor the block is at fault. signoff's drc took 2,045 s of the first run, on one core a database. The rerouted edit is the kind of ECO that recoup must avoid: the detailed router moved wires of ten clock nets it was not asked to touch, and the one failing endpoint lost 2.0 ps. signoff's own `parasitics` check also failed on the resize-and-move edit (five nets with partial parasitics), but the judge has no row for it, as on the FFT, and the routing row names the same nets.
+
+Note that signoff scales the IHP extraction's capacitance by 1.12 at the slow corner and by 0.88 at the fast one (`*C_UNIT 1.12 PF` in its SPEF), since the kit's rules are nominal only. recoup extracts with the same rules unscaled, and the inputs file has no way to ask for the spread. We timed the reduced FEC start with the judge's sessions on a SPEF extracted that way (an `extract_parasitics` session of our own, not recoup). The worst setup slack of mode func at the slow corner read +158.4 ps against the judge's -323.6 ps, and hold 138.3 ps against 166.8 ps. At the fast corner setup read 2,722.8 ps against 2,738.6 ps and hold 52.3 ps against 39.0 ps, and the typical corner was the same. `start_slack.py` will therefore fail on the FEC block until recoup's extraction takes the same spread, and the tool would meanwhile see the slow corner far more optimistic than the judge does.
 
 ## Tests
 
