@@ -46,7 +46,7 @@ machine, `E2E_JUDGE_PARALLEL=1` makes it take one.
 | `etc/recoup.settings` | default settings, the same for every block |
 | `flow/` | judge: measure sessions, GDS streaming, bars table, null run, wire comparison, record scripts |
 | `tests/cases/fft/` | FFT test block: RTL, smoke test, SDC of each mode, ORFS settings, array placement, frozen checksums |
-| `tests/cases/fec/` | FEC test block: specification, RTL, smoke test, SDC of each mode (no flow settings yet) |
+| `tests/cases/fec/` | FEC test block: specification, RTL, smoke test, SDC of each mode, ORFS settings and hooks (under trial) |
 | `tests/cases/` | hand-written snapshots and bad inputs for unit and error tests |
 | `signoff/` | signoff configurations |
 | `runs/` | figures and a short record of each run that decided something |
@@ -73,19 +73,34 @@ result's DEF and netlist are line for line those of run 5, which ran
 changes and its judge the same figures. The tool's code is the same at
 every commit from 9e02301 on; later commits change documents, the test
 blocks and the full-size target's judge setting.
-The second release's IHP block has its RTL and smoke test but no start yet.
+The second release is under way and not met. Its IHP block, the FEC
+decoder, has a stock flow under trial but no accepted start: the period
+search has not yet put slow-corner setup WNS in its band, and two trial
+periods stopped in OpenROAD's global router (`runs/fec-start/attempts.md`,
+known issue 18). The greedy baseline, the FFT netlist drop's start and the
+hour's attempt are not done. Built since release 1.0 and covered by tests:
+antenna checks in replay, settling and the judge, the in-place margin set by
+what follows a round, room before the last reroute on a library with no
+variants of equal footprint, clock tree dummy loads held as clock network,
+the judge and the end-to-end driver on IHP, the netlist drop as a proven
+ECO netlist with its structural count, and a leakage budget for a one-Vt
+start. None of these changes has been run at full size. The full-size FFT
+start was rebuilt from RTL once more on a new machine with commit cf286c9's
+flow files, and its `6_final.odb` has run 7's SHA-256 (60cc5aa5...).
 Run records are in `runs/`.
 
 ### Built and tested
 
 | part | state | evidence |
 |---|---|---|
-| specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run; U1 to U6 from the review of the second release's plan, none built yet, each naming the test or run that must cover it | `doc/` |
-| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; while a reroute is left, in-place repairs in settling clear the bar by the guard's prediction part, or the cone is restored | `make test-engine` (52 ctest tests), `engine/tools/accuracy.py` |
-| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), outputs, `--version` | `tests/tcl` (21 cases), `tests/layout` (17 cases and 7 fill cases) |
-| judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; every bar seen failing once; `--parallel` for a machine short of memory | `tests/judge` (37 cases), `tests/e2e/start_slack.py` |
+| specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run; U1 to U6 from the review of the second release's plan (U2, U3 and U5 built, U6 built on the drop, U1 and U4 open) and V1, V2 from the review of the first release's runs | `doc/` |
+| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; in-place repairs in settling aim at the bar plus the prediction part, and in a round that restores anything also the probe's noise; before the last reroute, the cones of endpoints within the noise of their bar and with no in-place variant (every cone on IHP) are restored; a net with more antenna violations than at the start fails settling like an electrical violation | `make test-engine` (64 ctest tests, seven of them written from the specification by a second engineer), `engine/tools/accuracy.py` |
+| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), antenna check and repair after each ECO route with the start's own count as the baseline ('rules none' on ASAP7), clock tree dummy loads exported as clock network, outputs, `--version` | `tests/tcl` (22 cases), `tests/layout` (the ASAP7 cases, 7 fill cases and an antenna case on an IHP block built at test time) |
+| judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; antennas compared net by net; every bar seen failing once; `--parallel` for a machine short of memory; IHP streaming, corners and bars (leakage below the start and below a greedy baseline), tried by judging the reduced FEC start against itself and hand edits of it | `tests/judge`, `tests/e2e/start_slack.py`, `tests/e2e/run.sh fft|fec reduced|full` |
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
-| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes with a placeholder period, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; no stock flow, start or greedy baseline yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports` |
+| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 under trial (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, mended SRAM load limit); no accepted start, frozen list or greedy baseline yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/attempts.md` |
+| netlist drop of the FFT | stages 5 to 8 round half to even; delivered as an ECO netlist (the frozen netlist with the changed cones from a synthesis of the changed RTL), proven equal to that synthesis with Yosys, counted by structure, taken by the frozen flow through `SYNTH_NETLIST_FILES` (`make fft-drop-start`); the smoke test follows the change | `tests/cases/fft/drop`, `flow/netlist_change.py`, suites fft-drop-rtl, netlist-change, netlist-eco, fft-drop-eco |
+| leakage budget of a one-Vt start | leakage by class of cell and upper bounds of hold and repair buffer removal and downsizing | `flow/size_budget.py`, suite size-budget |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
 | user guide | inputs, settings, running, report, change list, replay, protection, errors, the judge on one's own block, known limits | `doc/user_guide.rst` |
 
@@ -113,7 +128,11 @@ Second block (the current one), full size:
 | full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
 | the stock flow's power recovery at global routing, slow corner | TNS -1,969 to -76,356 ps and failing endpoints 129 to 2,112 at an unchanged WNS of -65.51 ps, for 3.8% less leakage; the flow's setup repair then took all of it back (-61.25 ps, 62 failing, 0.7% more than before recovery) | commit 7abac34, `runs/fft-start/record.md`; the same figures in the rebuild of commit 59fb9f5 |
 | FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,791 / 6,187 | `tests/cases/fft/README.rst` |
-| FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,183 / 4,040 (estimate about 25,000 full); 8 / 2 SRAMs | `tests/cases/fec/README.rst` |
+| FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,728 / 4,107 with two clock gates a word (estimate about 25,000 full); 8 / 2 SRAMs | commit d5f2b15, `tests/cases/fec/README.rst` |
+| FEC stock flow trials, full size | setup WNS after global route, before recovery: -1.487 ns at 8.0 ns, -1.023 ns at 8.3 ns, -0.468 ns at 8.6 ns (band -5% to -10% of the period); about 3,000 hold buffers after the tree; 8.0 and 8.3 ns stopped in the global router after 100% recovery | commits 0c14d2e and ed327b0, `runs/fec-start/attempts.md` |
+| reduced FEC trial start at 8.0 ns, leakage budget at the typical corner | 1,652.9 nW in 7,401 cells; ties 5.2%, flops 24.8%, latches 17.0%, clock tree 16.3%, hold buffers 7.6%, repair buffers 2.3%; removing every hold and repair buffer and downsizing the rest reaches at most 10.55% | `flow/size_budget.py` on a trial start of commit 0c14d2e's flow, not a frozen start |
+| FFT netlist drop, full size | 292 cells changed by structure (122 removed, 170 added, 17 endpoints) against 29,402 for a new synthesis of the same RTL; ECO netlist proven equal to that synthesis in 4 rounds (47 min on one core); ORFS's floorplan built from it | `tests/cases/fft/drop/README.rst` |
+| reduced FFT end to end with the new settling rules and dummy loads held | 52 of 52 bars, 14,873.1 to 8,896.0 nW (40.19% less); settling made no action, so the new rules did not act | branch commit 97826e1, merged in 4529e7a |
 
 Second block, reduced size (not bar figures):
 
@@ -170,15 +189,13 @@ failure (the list is empty at present).
    margin's restores (item 3) and from the 18 hold buffers in front of
    SRAM write-data pins that the first reroute took below hold in runs 3,
    5 and 7 alike (U1 of the design review).
-3. **The in-place margin is coarse.** While a reroute is left, settling now
-   restores the cone of every endpoint that in-place repair leaves within
-   the setup guard's prediction part (9.38 ps in run 5). In run 5 that
-   restored 1,070 removals and sizes for endpoints already predicted
-   inside their bars and made the second reroute a large one (1,468 s).
-   The margin comes from the passes' errors for every kind of move, while
-   an in-place repair is a swap of equal footprint, whose own error was
-   not measured.
-   Changed since, not yet run at full size: only a round that restores anything now restores for the margin, which then adds the probe's reroute noise (specification, "In-place margin").
+3. **The in-place margin has not run at full size in its new form.** In
+   run 5 settling restored 1,070 removals and sizes for endpoints already
+   predicted inside their bars. Only a round that restores anything now
+   restores for the margin, and its margin adds the probe's noise
+   (specification, "In-place margin"). Run 5's round 0 also had 24 forced
+   restores, so the new rule alone would not have spared those 1,070; that
+   depends on U1 (item 2).
 4. **Stock-rule DRC markers.** The judge runs the kit's DRC deck on 40 of
    196 windows of 10 um, not on the whole die. Besides signoff's own items
    it counts markers under rules that stock blocks also break, which
@@ -197,13 +214,21 @@ failure (the list is empty at present).
    block, whose first reroute left 658 new slew violations. It is a default
    of the settings, the same for every block, not a figure measured in each
    run as the timing guards are.
-7. **Noise probe time.** The router's pass covers the whole block whatever
-   the sample, so the probe does not end within the first pass (S3).
-8. **Not built:** the IHP SG13G2 FEC decoder's stock flow, start and
-   greedy baseline (its RTL, constraints and smoke test exist, and CI runs
-   the smoke test and the port check on a Yosys netlist), the
-   netlist-drop run, hold-buffer insertion in settling (the `insert` line of
-   the change list, S1), and scene sessions kept alive between passes.
+7. **The noise probe neither ends within the first pass nor bounds the
+   null run.** The router's pass covers the whole block whatever the
+   sample (S3). In run 5 the probe read 0.41 ps of setup noise against the
+   null run's 9.43 ps, so the noise part of the guards and of settling's
+   margins is far smaller than the noise the judge allows for, and the
+   prediction part does most of their work.
+8. **Not built or not run:** the FEC decoder's accepted start, frozen
+   list and start record (item 18); the greedy baseline, whose first
+   version is not landed (its walk took 4,204 s over the 7,756 cells of
+   the reduced FFT, and its repair step stopped with UTL-0102); recoup,
+   the null run and the judge on the FEC at either size; the FFT drop's
+   start past the floorplan; the hour's attempt and the SRAM hold
+   misprediction (U1); hold-buffer insertion in settling (the `insert`
+   line of the change list, S1); scene sessions kept alive between
+   passes.
 9. **signoff** compares a start with itself in `frozen` and fails it, so
    the judge takes `equiv` and `frozen` from the result alone. Against the
    closing notes, which say that FIXED wires change nothing, the detailed
@@ -221,6 +246,10 @@ failure (the list is empty at present).
     at sign-off (run 13 of `runs/recoup-reduced`). The flow now clocks the
     divider two tree levels up (attempts 17 and 19 of
     `runs/fft-start/attempts.md`); the stock repair itself is unchanged.
+    On IHP the error was 2.1 ns and the flow's hold repair broke the
+    control paths' setup by 4.1 ns, so the FEC flow clocks its divider
+    from the mux output; the roughly 2 ns of real skew that leaves costs
+    hold buffers on control-to-core paths (`runs/fec-start/attempts.md`).
 11. **Latch timing in the engine.** The storage latches of the latch arrays
     sit behind the borrowing hold-row latches, and the timer's worst arrival
     at their D pins moves in ways the engine's graph does not reproduce.
@@ -260,3 +289,35 @@ failure (the list is empty at present).
     beside run 6's recoup; both passed every suite. The aim
     is twenty minutes, and the reduced end-to-end and planted-fault suites
     are most of it. CI's own machine may be slower.
+
+18. **No FEC start.** Three trial periods (8.0, 8.3 and 8.6 ns) gave
+    setup WNS of -1.487, -1.023 and -0.468 ns at global route before
+    recovery, not in proportion to the period. At 8.0 and 8.3 ns the
+    stock recovery at 100% made over a thousand endpoints fail and the
+    setup repair after it stopped in OpenROAD's global router (GRT-0229,
+    a usage of 65,535 on one edge); an earlier trial at 8.3 ns stopped in
+    the same stage with GRT-0183 (heap underflow on a word gate's clock
+    net). The next trial sets recovery as a block owner would, below 100%,
+    with the figures at 100% beside it.
+19. **recoup's IHP extraction differs from signoff's.** signoff scales
+    IHP capacitance by 1.12 at the slow corner and 0.88 at the fast one,
+    and recoup's `rcx` extraction does not, so on the reduced FEC trial
+    start the judge's func slow setup read -323.6 ps where timing on a
+    recoup-style extraction read +158.4 ps (typical matched). The start
+    slack check (`tests/e2e/start_slack.py`) will fail on the FEC until
+    recoup's extraction follows signoff's, and the stock flow's own slack
+    used in the period search may have the same gap; the band must be
+    judged on signoff's figures.
+20. **Leakage no move can reach on the FEC.** On the reduced trial start,
+    1,486 tie cells hold 5.2% of standard-cell leakage and flops, latches
+    and clock gates about 45%; removing every hold and repair buffer and
+    downsizing the rest would save at most 10.55% (`flow/size_budget.py`).
+21. **The drop's proof is slow.** The ECO netlist of the full-size drop
+    was proven equal in 4 rounds and 47 minutes on one core, with cut
+    points chosen by random simulation; convergence has been seen, not
+    shown in general. Changed endpoints are found by simulation, so a
+    change seen only in rare states would be found only by the proof
+    failing.
+22. **CI grew.** The layout suite now builds an IHP block at test time
+    (about 4 minutes uncached), and the drop, netlist and size-budget
+    suites were added; CI was not measured alone this session.
