@@ -774,11 +774,11 @@ What recoup leaves alone
      - same-footprint swap
      - arrays keep their rows
    * - clock network (tree buffers and inverters, clock gates, muxes,
-       dividers, and the cells in front of a generated clock's source)
+       dividers, the cells in front of a generated clock's source, and the
+       tree's dummy loads)
      - none
      - one swap would move the latency of many registers at once
-   * - other cells with a pin on a clock net (flops, latches, the tree's
-       dummy loads)
+   * - other cells with a pin on a clock net (flops, latches)
      - same-footprint swap
      - the clock net keeps its wires
    * - buffers driving or driven by a port
@@ -797,10 +797,12 @@ from LVT to RVT. The latches of latch arrays borrow time, and the engine
 times a borrowing latch as a through path whose borrow must stay within the
 limit the timer reports.
 
-Cells that only load a clock net are still worth swapping. Run 5 swapped 273
-of the clock tree's dummy loads (``clkload17`` from SLVT to RVT saved
-55.6 nW by the engine's figure), and every flop and latch takes the same kind
-of swap. The clock tree's own drivers never change.
+The clock tree's dummy loads (cells whose inputs are on clock nets and whose
+outputs drive nothing) are clock network too. Their input capacitance sets
+the latency of every sink on their net, and the engine holds clock arrivals
+fixed, so they are never moved. Run 5 still swapped 273 of them
+(``clkload17`` from SLVT to RVT), before this rule. Flops and latches take
+swaps of equal footprint. The clock tree's own drivers never change.
 
 The wires of every dont-touch net and clock net are compared with the start
 after each reroute. A difference stops the run with exit status 3 and names
@@ -991,12 +993,12 @@ Known limits
 These are open. The README's known-issues list has the details and the runs
 behind them.
 
-* **Settling restores generously while a reroute is left.** An endpoint
-  that in-place repair brings back inside its bar by less than the guard's
-  prediction part (9.377 ps for setup in run 5) also has its cone restored.
-  In run 5, 1,070 of round 0's 1,094 restores came from this margin, so
-  their savings were given back and the second reroute had 1,998 nets to
-  route.
+* **Settling restores generously before a reroute.** In a round that
+  restores anything, an endpoint that in-place repair brings back inside
+  its bar by less than the prediction part plus the probe's noise also has
+  its cone restored. In run 5, before this rule was narrowed to such
+  rounds, 1,070 of round 0's 1,094 restores came from the margin, and the
+  second reroute had 1,998 nets to route.
 * **Every reroute sweeps the whole block.** In run 5 the first reroute of
   5,892 nets took 1,276 s and the second, of 1,998 nets, 1,468 s on twelve
   threads, and the run missed the aim of about an hour by 28 minutes.
