@@ -51,3 +51,5 @@ At 8.0 and 8.3 ns the stock recovery at 100% made over a thousand endpoints fail
 - Recovery at 100% leaves the stock setup repair more than it can route at 8.0 and 8.3 ns. The next trial sets recovery as a block owner would (a percentage that leaves no failing endpoint of its own making) and records the figures at 100% beside it, as the FFT's start did.
 - The real control-to-core skew of about 2 ns costs hold buffers on those paths. Balancing the divided clock against the core tree (a delay at the divider's clock, or building its tree from the core tree's leaves) has not been tried.
 - GRT-0183 and GRT-0229 are router faults met inside the stock flow's own steps. They are listed in the README's known issues.
+
+`trial-placement.png` is the placement density of trial 4 at 8.6 ns after global routing (made by `flow/picture.tcl`): the SRAM rows along the bottom and top edges, the sixteen array blocks across the middle of the band, and the logic between them.
