@@ -320,4 +320,9 @@ failure (the list is empty at present).
     failing.
 22. **CI grew.** The layout suite now builds an IHP block at test time
     (about 4 minutes uncached), and the drop, netlist and size-budget
-    suites were added; CI was not measured alone this session.
+    suites were added. The clean-clone run of `bash .ci/run` with an empty
+    HOME at commit 73f61f9 (later commits change documents only) passed
+    17 of 17 suites in 65.5 minutes, beside a recoup run on the full-size
+    FFT start at the lowest priority and another engineer's greedy
+    baseline trials; the end-to-end run took 1,429 s of it and the planted
+    faults 2,255 s. CI was not measured alone.
