@@ -1,11 +1,11 @@
 # Power recovery, repair after it, and slack on global-route parasitics to judge a period
 
 # Recovery runs here and not in the stage (RECOVER_POWER = 0 in config.mk). The stock recovery keeps a
-# resize whenever the worst slack is unchanged, whatever it does to other endpoints, so we run the same
-# command, then repair setup with the stage's own settings wherever it made an endpoint fail. Recovery
-# also downsizes after the stage's last repair_design, and nothing in the stock flow checks the slews
-# and loads it leaves, so the electrical limits are repaired last.
-set fec_recover_percent 100
+# resize whenever the worst slack is unchanged, whatever it does to other endpoints. At 100% it made
+# about 500 endpoints fail at 8.3 ns and the setup repair after it then stopped in the router. We take
+# the largest of these percentages that leaves no endpoint failing that passed before, and record the
+# figures at 100% beside it.
+set fec_recover_percents {100 50 25 10 5}
 
 # report_check_types serves for fanout, since sta::max_fanout_violation_count has crashed on our blocks
 proc fec_grt_fanout_count {} {
@@ -36,16 +36,79 @@ proc fec_grt_step {step} {
 }
 
 # The incremental routes below allow congestion. After setup repair at 8.6 ns one tile above the SRAM
-# pins held 21 wires for 20 tracks, and the stock call stopped the run (GRT-0116); the detailed router
+# pins held 21 wires for 20 tracks, and the stock call stopped the run (GRT-0116). The detailed router
 # clears such an overflow.
+
+# Endpoints failing setup, by pin name
+proc fec_failing_endpoints {} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$path_end slack] < 0} {
+            lappend names [get_full_name [$path_end pin]]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# An incremental route that stops in the router (GRT-0229, a usage counter that wrapped at 65,535 after
+# a large repair) is replaced by a whole global route.
+proc fec_route_changes {report} {
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $report} message]} {
+        puts "fec_grt incremental route failed ($message), routing the whole block again"
+        global_route -allow_congestion -congestion_report_file $report
+    }
+    estimate_parasitics -global_routing
+}
 
 # Recovery
 set fec_before [fec_grt_step before_recovery]
+set fec_failing_before [fec_failing_endpoints]
 write_db $::env(RESULTS_DIR)/5_1_grt_before_recovery.odb
+set block [ord::get_db_block]
+set fec_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set fec_masters [$inst getName] [$inst getMaster]
+}
+set fec_instance_count [llength [$block getInsts]]
+
+# Each percentage is tried on the same routes. A rejected one is undone by putting every resized cell
+# back on its master, which leaves the placement and the routes as they were.
+set fec_recover_percent 0
 global_route -start_incremental
-repair_timing -verbose -recover_power $fec_recover_percent
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-estimate_parasitics -global_routing
+foreach percent $fec_recover_percents {
+    repair_timing -verbose -recover_power $percent
+    set figures [fec_grt_step recovery_$percent]
+    set made [list]
+    foreach name [fec_failing_endpoints] {
+        if {$name ni $fec_failing_before} {
+            lappend made $name
+        }
+    }
+    puts "fec_grt recovery_$percent made [llength $made] endpoints fail: [lrange $made 0 9]"
+    lappend ::fec_grt_rows [list recovery_${percent}_new [list failing [llength $made]]]
+    if {[llength $made] == 0 && [dict get $figures wns] >= [dict get $fec_before wns]} {
+        set fec_recover_percent $percent
+        break
+    }
+    if {[llength [$block getInsts]] != $fec_instance_count} {
+        error "post_grt: recovery at $percent% added or removed cells, so it cannot be undone"
+    }
+    set undone 0
+    foreach inst [$block getInsts] {
+        set master [dict get $fec_masters [$inst getName]]
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr undone
+        }
+    }
+    puts "fec_grt recovery_$percent undone on $undone cells"
+}
+if {$fec_recover_percent == 0} {
+    fec_grt_step recovery_off
+}
+detailed_placement
+fec_route_changes $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 set fec_recovered [fec_grt_step after_recovery]
 
 # Setup repair where recovery made endpoints fail
@@ -54,8 +117,7 @@ if {[dict get $fec_recovered failing] > [dict get $fec_before failing]} {
     global_route -start_incremental
     repair_timing_helper -setup
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recovery_setup.rpt
-    estimate_parasitics -global_routing
+    fec_route_changes $::env(REPORTS_DIR)/congestion_post_recovery_setup.rpt
     set fec_setup_repaired 1
     fec_grt_step after_setup_repair
 }
@@ -68,8 +130,7 @@ if {[dict get $fec_electrical_before slew] > 0 || [dict get $fec_electrical_befo
     global_route -start_incremental
     repair_design_helper
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recovery_repair.rpt
-    estimate_parasitics -global_routing
+    fec_route_changes $::env(REPORTS_DIR)/congestion_post_recovery_repair.rpt
     set fec_electrical_repaired 1
     fec_grt_step after_electrical_repair
 }
