@@ -274,6 +274,10 @@ void Engine::refreshDriver(Scene& scene, SceneChange& change, int driver) {
         const LibCell* then = referenceCell(scene, pin.instance);
         double load = pin.net >= 0 ? scene.loads[pin.net].totalCap : 0.0;
         double referenceLoad = pin.net >= 0 ? scene.referenceCap[pin.net] : 0.0;
+        double earlyLoad = load;
+        if (pin.net >= 0 && design.nets[pin.net].bareEarly) {
+            earlyLoad = std::max(0.0, load - design.nets[pin.net].wire[scene.wireIndex()]);
+        }
         std::array<double, 2> slewNow = {-kInfinity, -kInfinity};
         std::array<double, 2> slewThen = {-kInfinity, -kInfinity};
         for (int index : scene.fanin[driver]) {
@@ -289,14 +293,22 @@ void Engine::refreshDriver(Scene& scene, SceneChange& change, int driver) {
                            slewAfter)) {
                 continue;
             }
+            std::array<double, 2> earlyAfter = delayAfter;
+            if (earlyLoad != load) {
+                std::array<double, 2> unused;
+                arcValues(now, from, pin.libPin, scene.slew[arc.from], earlyLoad, earlyAfter,
+                          unused);
+            }
             ArcDelays delays;
             bool moved = false;
             for (int t = 0; t < 2; t++) {
                 double difference = delayAfter[t] - delayBefore[t];
+                double earlyDifference = earlyAfter[t] - delayBefore[t];
                 delays.late[t] = arc.reference[t] +
                                  difference * timerRatio(arc.reference[t], delayBefore[t]);
                 delays.early[t] = arc.earlyReference[t] +
-                                  difference * timerRatio(arc.earlyReference[t], delayBefore[t]);
+                                  earlyDifference *
+                                      timerRatio(arc.earlyReference[t], delayBefore[t]);
                 moved = moved || std::fabs(delays.late[t] - arc.delay[t]) > 1e-9 ||
                         std::fabs(delays.early[t] - arc.early[t]) > 1e-9;
             }
@@ -518,10 +530,11 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
         }
     }
 
-    // Late delays take the step as an upper bound and early delays none, a lower bound, since
-    // the driver's table delay at the full load already runs ahead of the timer's effective
-    // load on such nets. The loads already on the net share only part of the path to the
-    // buffer's input, so their step goes through the shorter of the two paths.
+    // Late delays take the step as an upper bound. The loads already on the net share only
+    // part of the path to the buffer's input, so their step goes through the shorter of the
+    // two paths. Early delays take no wire at all: the reroute builds the merged net afresh,
+    // and the joined trees still run out to the buffer's old place, which for a chain of hold
+    // buffers is most of their length.
     for (int load : design.nets[inNet].loads) {
         if (load == input) {
             continue;
@@ -536,13 +549,14 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
             ArcDelays delays = scene.delays(index);
             for (int t = 0; t < 2; t++) {
                 delays.late[t] += std::max(0.0, shared * added);
+                delays.early[t] = 0.0;
             }
             scene.setDelay(index, delays);
             setWireTerm(scene, load, delays);
         }
     }
 
-    // moved loads: both wires in series, and the step between them on the late side
+    // moved loads: both wires in series and the step between them, late side only
     for (int load : design.nets[outNet].loads) {
         ArcDelays merged = firstWire;
         double resistance = firstResistance;
@@ -559,6 +573,7 @@ void Engine::applyRemoval(Scene& scene, SceneChange& change, int instanceIndex) 
         }
         for (int t = 0; t < 2; t++) {
             merged.late[t] += step;
+            merged.early[t] = 0.0;
         }
         scene.addArc(driver, load, merged, false, resistance);
         setWireTerm(scene, load, merged);
@@ -583,6 +598,42 @@ void Engine::setWireTerm(Scene& scene, int load, const ArcDelays& wire) {
         term[t] = scene.slewFactorOf(load, t) * delay;
     }
     scene.setWireSlew(load, term[0], term[1]);
+}
+
+// Nets that the timer saw merged, on the joined trees of a check pass, get the early side
+// that applyRemoval gives its own merges.
+void Engine::bareEarlySide(const std::vector<int>& nets) {
+    for (int net : nets) {
+        design.nets[net].bareEarly = true;
+    }
+    for (Scene& scene : scenes) {
+        SceneChange change;
+        for (int net : nets) {
+            int driver = design.nets[net].driver;
+            if (driver < 0) {
+                continue;
+            }
+            for (int load : design.nets[net].loads) {
+                for (int index : scene.fanin[load]) {
+                    const Arc& arc = scene.arcs[index];
+                    if (!arc.active || arc.cell || arc.from != driver) {
+                        continue;
+                    }
+                    ArcDelays delays = scene.delays(index);
+                    delays.early = {0.0, 0.0};
+                    scene.setDelay(index, delays);
+                }
+            }
+            schedule(scene, change, driver);
+        }
+        std::vector<int> reached;
+        finish(scene, change, reached);
+        for (int index : reached) {
+            Endpoint& endpoint = scene.endpoints[index];
+            endpoint.current = currentSlack(scene, endpoint);
+        }
+        scene.commit();
+    }
 }
 
 std::pair<int, int> Engine::bufferPins(int instanceIndex) const {
@@ -615,6 +666,7 @@ void Engine::removeConnectivity(int instanceIndex) {
     in.fanout += out.fanout - 1;
     in.dontTouch = in.dontTouch || out.dontTouch;
     in.rerouted = true;
+    in.bareEarly = true;
     out.loads.clear();
     out.fanout = 0;
     instance.removed = true;
@@ -1091,7 +1143,11 @@ int Engine::restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& l
             }
         }
         scene.setDegrade(inputPin, inputDegrade[0], inputDegrade[1]);
-        scene.addArc(driver, inputPin, figures.inputWire);
+        ArcDelays inputWire = figures.inputWire;
+        if (design.nets[mergedNet].bareEarly) {
+            inputWire.early = {0.0, 0.0};
+        }
+        scene.addArc(driver, inputPin, inputWire);
         scene.addArc(inputPin, outputPin, cellDelay, true);
         for (int load : loads) {
             ArcDelays wire;

@@ -93,6 +93,9 @@ public:
     void forceMaster(int instance, const std::string& newMaster);
     void forceMove(int instance, MoveKind kind, const std::string& newMaster);
 
+    // Times the early side of nets merged by earlier removals without wire, as a removal does
+    void bareEarlySide(const std::vector<int>& nets);
+
     // Puts a removed buffer back between the driver and the given load pins, without limits
     int restoreBuffer(const RemovedBuffer& buffer, const std::vector<int>& loads);
 

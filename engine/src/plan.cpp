@@ -192,8 +192,12 @@ void Planner::workOutGuards() {
                 continue;
             }
             // Only an optimistic prediction threatens a bar. A pessimistic one costs moves the
-            // engine refuses, and the next pass starts from the timer's slack anyway.
-            double error = std::max(0.0, found->second - endpoint.slack);
+            // engine refuses, and the next pass starts from the timer's slack anyway. Hold is
+            // compared once merged nets have lost their early wire, as the prediction had.
+            double timed = endpoint.setupLike
+                               ? endpoint.slack
+                               : state_->engine->currentSlack(scene, endpoint);
+            double error = std::max(0.0, found->second - timed);
             if (error > tolerance) {
                 misses.push_back({static_cast<int>(s), static_cast<int>(e), error});
             }
@@ -763,6 +767,7 @@ int Planner::run() {
     }
     state_->checkChanges(previous_);
     state_->indexRemovals(previous_);
+    state_->engine->bareEarlySide(state_->mergedNets());
     for (auto& [name, move] : moves_) {
         double after = move.kind == MoveKind::Remove ? 0.0 : state_->leakage(move.newMaster);
         move.saved = state_->leakage(move.oldMaster) - after;

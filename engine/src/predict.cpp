@@ -121,6 +121,7 @@ int runPredict(const std::string& runFolder, int pass, const std::string& change
     RunState state(runFolder, runFolder + "/snap/" + std::to_string(pass), removed);
     state.checkChanges(previous);
     state.indexRemovals(previous);
+    state.engine->bareEarlySide(state.mergedNets());
     state.setStartSlacks();
     Engine& engine = *state.engine;
     Design& design = *state.design;

@@ -424,6 +424,22 @@ void RunState::rememberBuffers(const std::set<std::string>& names) {
     }
 }
 
+std::vector<int> RunState::mergedNets() const {
+    std::set<int> nets;
+    for (const auto& [name, buffer] : removed_) {
+        if (design->findInstance(name) >= 0) {
+            continue;
+        }
+        for (const std::string& load : buffer.loads) {
+            int pin = design->findPin(load);
+            if (pin >= 0 && design->pins[pin].net >= 0) {
+                nets.insert(design->pins[pin].net);
+            }
+        }
+    }
+    return std::vector<int>(nets.begin(), nets.end());
+}
+
 void RunState::restoreBuffer(const std::string& name) {
     auto found = removed_.find(name);
     if (found == removed_.end() || design->findInstance(name) >= 0) {

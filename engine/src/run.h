@@ -77,6 +77,9 @@ public:
     void indexRemovals(const ChangeList& list);
     std::vector<std::string> removalsFeeding(const std::vector<int>& pins) const;
 
+    // Nets that now carry loads of the removed buffers
+    std::vector<int> mergedNets() const;
+
     // Puts a removed buffer back, with its start delays, on every scene
     void restoreBuffer(const std::string& name);
 

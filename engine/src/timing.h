@@ -41,6 +41,7 @@ struct Net {
     int fanout = 0;
     int startFanout = 0;
     bool rerouted = false;  // its pins change, so replay routes it again
+    bool bareEarly = false;  // merged by a removal: early delays take no wire
 };
 
 class Design {

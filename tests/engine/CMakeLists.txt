@@ -69,6 +69,8 @@ set(ENGINE_CASES
   merged_cap
   merged_liberty
   merged_ok
+  merged_hold_bare
+  merged_hold_check_pass
 )
 
 foreach(case IN LISTS ENGINE_CASES)

@@ -91,11 +91,13 @@ Each of these cases has two hand-timed paths (u0 and u1 in front of f1/D, u3 or 
 
 `chain_merge_refused/make_case.py` writes the `run/` folders of the three `chain_merge_*` cases from one buffer chain below a driver, with the shared tables of `tables.py`. The `run/` folders of the five `merged_*` cases are written by `merged_ok/make_case.py`, which times its own snapshots with Elmore wire delays and writes a small library of a strong inverter and buffer (`tiny7_big`) beside them.
 
+`merged_hold_bare/make_case.py` writes the `run/` folders of both `merged_hold_*` cases from inverters and hold buffers on 2 fF wires, with a helper that times the early side of a merged net without wire.
+
 The settle cases on the in-place margin and on room before the last reroute are written by two scripts that time inverter and buffer chains with `chains.py`: `settle_margin_noise_reroute/make_case.py` writes that case, `settle_margin_noise_in_place` and `settle_probe_missing`, and `settle_room_one_footprint/make_case.py` writes the four `settle_room_*` cases. The expect files give the arithmetic by hand, and each script asserts the snapshot figures it relies on.
 
 ## Merged-net cases
 
-A removal moves every load of the buffer's output net onto its input net. These cases check that the merged net is held to its slew, capacitance and fanout limits, with the first wire's resistance driving the second net's capacitance.
+A removal moves every load of the buffer's output net onto its input net. These cases check that the merged net is held to its slew, capacitance and fanout limits, with the first wire's resistance driving the second net's capacitance, and the two `merged_hold_*` cases that its early side carries no wire.
 
 | case | what it shows |
 |---|---|
@@ -107,3 +109,5 @@ A removal moves every load of the buffer's output net onto its input net. These 
 | `merged_cap` | 12 fF on the merged net against a 10 fF limit from the SDC, or from the SDC and Liberty: refused with `cap`; a 5 fF control is applied |
 | `merged_liberty` | no limit in `loads.tsv`: the driver's Liberty limits refuse a 556 ps slew and a 12 fF load |
 | `merged_ok` | the same shapes with loose limits: all seven removals are applied |
+| `merged_hold_bare` | a hold buffer whose removal keeps 16 ps of hold on the joined wires keeps only 4 ps with no wire on the early side, and is refused with `hold`; one with 15 ps more slack is applied |
+| `merged_hold_check_pass` | a pass after the check pass takes the wire off the early side of a merged net that the timer saw joined (42 to 30 ps at f3/D), and then refuses a second removal on the same path |
