@@ -425,13 +425,30 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        whatever the margin is, and run 7 without its 559 s of probe wait
        still takes 4,420 s.
      - serious
-     - Find why the passes mispredict hold at those SRAM pins and stop
-       making those removals. The run is budgeted from run 7's stage
-       times, with two reroutes and the probe shown openly where they
-       stay. Not built yet.
-     - open: a full-size FFT run record in which the first reroute leaves
-       no hold failure at an SRAM pin, with settling's restores by reason
-       and the time of each stage beside run 7's
+     - Cause: the passes and the check pass time a removal on the two
+       extracted trees joined at the buffer's pins, and the reroute
+       routes the merged net afresh. The stock flow had put chains of
+       four or five hold buffers 4 to 6 um away from the flop, its
+       inverter and the SRAM pin, so the joined trees were mostly
+       detour. In diagnosis run 9 (tool of commit 27ef4ff), at
+       ``wd_in[33]`` the flop's net went from 5.75 to 0.83 fF and the
+       inverter's from 9.52 to 5.96 fF, and hold from 13.98 to
+       -25.79 ps, all of it from those two nets. The SRAM's hold table
+       is a flat 50 ps at every slew and corner, and the clock arrival
+       did not move. Fix: the engine times the early side of every
+       merged net with no wire, for its own removals and, before each
+       later pass, for those the check pass timed joined. The late side
+       keeps the joined trees. Built. The run budget from run 7's stage
+       times is not done.
+     - engine cases ``merged_hold_bare`` and ``merged_hold_check_pass``,
+       each seen failing on the engine before the fix;
+       ``runs/sram-hold/record.md``: the failure reproduced in one
+       OpenROAD session on the start, and run 9's last list replayed on
+       its start, which puts the four pins within 0.5 to 3.3 ps of the
+       rerouted figure; open: a full-size FFT run record in which the
+       first reroute leaves no hold failure at an SRAM pin, with
+       settling's restores by reason and the time of each stage beside
+       run 7's
    * - U2
      - A margin taken from the error of in-place swaps on unchanged
        parasitics carries none of the next reroute's noise. Run 3's

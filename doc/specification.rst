@@ -512,10 +512,11 @@ The buffer's cell delay drops out, and:
 - every load already on the kept net shares part of the path to the
   buffer's input. Its late delay grows by ``min(R, R1) * dC``, with ``R``
   its own resistance, which bounds the shared part from above;
-- early delays take no such step, which bounds them from below. The driver's
-  table delay at the full merged load already runs ahead of the timer, which
-  drives such a resistive net with a smaller effective load, so the step
-  would make hold optimistic;
+- the early side of the merged net has no wire at all. Every load of the
+  net, moved or not, gets an early wire delay of zero, and the driver's
+  early delay moves by the table difference at the load of the net's pins
+  alone (its total capacitance less its extracted wire). The late side keeps
+  the joined trees;
 - the fanout of the kept net is the sum of both nets' loads, less the
   buffer.
 
@@ -543,6 +544,36 @@ As an example take a driver whose wire reaches the buffer's input through
 0.37 kohm, and a buffer whose output net carries 74 fF. Merged, that net's
 loads see 0.37 * 74 = 27.4 ps more wire delay than the two wires in series
 (27.0 ps in the timer on the joined trees).
+
+The joined trees are one legal route of the merged net, but not the one
+that replay builds. Replay destroys the merged net and routes its pins
+afresh, and wherever the removed buffer sat away from the line between the
+driver and its loads, that part of the joined wire disappears. Hold buffers
+are placed wherever the legalizer found room, so a chain of them is mostly
+such a detour. On the late side the joined trees can only overstate setup,
+but on the early side they would credit hold with wire that the router
+drops. Without the placement the engine cannot tell how much wire a merged
+net will keep, and no wire at all is the figure it can be sure of. It costs
+little, because hold buffers sit on short paths between nearby registers and
+long nets with many loads seldom carry short hold. On the start of run 9
+below, the first pass made 3,261 removals instead of 3,326 and saved as much
+leakage by its own figure. The early delays are still looked up at the late
+slew, the slower one of the joined trees, so the engine can stay a few ps
+optimistic, which the hold guard covers.
+
+As an example, the stock flow put chains of four or five BUFx2 hold buffers
+in front of the write-data pins of the full-size FFT's SRAMs, whose hold
+constraint is a flat 50 ps. In front of ``wd_in[33]`` of the second stage's
+SRAM, the flop, its inverter and the pin lie within a few microns, and the
+five buffers 4 to 6 um from the flop and the inverter. With all five
+removed, the check pass timed the flop's net at 5.75 fF and the inverter's
+at 9.52 fF, and read 13.98 ps of hold at the fast corner. The first reroute
+made them 0.83 fF and 5.96 fF, and hold read -25.79 ps. Of the 39.8 ps,
+15.0 ps came from the flop, 17.6 ps from the inverter and 7.2 ps from the
+wire. With no wire on the two nets the timer reads -29.24 ps, and the
+engine, replaying the same list on the start, -22.48 ps. These figures come
+from diagnosis run 9 with the tool of commit 27ef4ff and from the engine of
+commit 8790d54 (``runs/sram-hold/record.md``).
 
 On the first pass's change list of the full-size FFT (run 2 of
 ``runs/recoup-full``), replayed with the ``predict`` subcommand on that run's
@@ -627,9 +658,10 @@ first-pass value:
 - noise part, from the noise probe: for setup the ``probe_percentile``
   percentile of slack loss over its endpoints, for hold the largest loss;
 - prediction part: the ``probe_percentile`` percentile (nearest rank) of
-  the amount by which the engine's predicted slack exceeded the timer's,
-  setup and hold apart, the largest such figure over all check passes so
-  far. A prediction below the timer's slack counts as zero. The guard
+  the amount by which the engine's predicted slack exceeded the timer's
+  (for hold, the timer's with the early wire of merged nets taken off, see
+  Passes), setup and hold apart, the largest such figure over all check
+  passes so far. A prediction below the timer's slack counts as zero. The guard
   covers every error up to its prediction part. The endpoints predicted
   above the timer by more than that part, and by more than
   ``model_tolerance_ps``, have their cones undone and held, so a single
@@ -688,11 +720,15 @@ the limit as the reason (``slew``, ``cap`` or ``fanout``) and held for the
 rest of the run, because the engine's model let them through and would take
 them again.
 
-The next pass starts from the timer's figures. An endpoint that the engine
-predicted above the timer by more than the guard's prediction part (and by
-more than ``model_tolerance_ps``) has its fan-in cone held
+The next pass starts from the timer's figures, except on the early side of
+the nets that the list's removals merged. It takes their wire off again, as
+it does for its own removals, before it compares anything, so the check
+pass's joined trees never add hold that a later move could spend. The hold
+slack it compares with its prediction is that figure. An endpoint that the
+engine predicted above the timer by more than the guard's prediction part
+(and by more than ``model_tolerance_ps``) has its fan-in cone held
 for the rest of the run, so no new move enters it. The moves already in the
-cone stay where the timer shows the endpoint within its limit, and are
+cone stay where that figure shows the endpoint within its limit, and are
 undone (reason ``mispredicted``) where it does not. Moves the timer has
 already timed carry no model error, so the limits they must meet use the
 first-pass guard or the noise part, whichever is larger. The prediction
