@@ -365,5 +365,45 @@ else
     fail footprint "$(grep '^footprint:' "$build/footprint.log" | head -n 3 | tr '\n' ' ')"
 fi
 
+# Every corner's parasitics equal the judge's, on both kits
+parasitics_case() {
+    local name=$1
+    shift
+    if "$here/parasitics.sh" "$@" > "$build/$name.log" 2>&1; then
+        pass "$name"
+    else
+        fail "$name" "$(grep '^FAIL' "$build/$name.log" | head -n 2 | tr '\n' ' ')"
+    fi
+    sed 's/^/    /' "$build/$name.log"
+}
+parasitics_case parasitics_asap7 asap7 "$inputs" "$devblock/results/asap7/gcd/base/1_2_yosys.v" \
+    "$build/parasitics/asap7_signoff" "$build/parasitics/asap7"
+if [ -f "$ihp_start" ]; then
+    "$here/ihp_inputs.sh" "$build/parasitics/ihp_inputs"
+    ihp_synth=$ihpblock/results/ihp-sg13g2/gcd/base/1_2_yosys.v
+    parasitics_case parasitics_ihp ihp-sg13g2 "$build/parasitics/ihp_inputs/inputs.tcl" "$ihp_synth" \
+        "$build/parasitics/ihp_signoff" "$build/parasitics/ihp"
+
+    # A layer that leaves IHP's slow corner at nominal capacitance must be caught
+    control=$build/parasitics/nominal_layer
+    mkdir -p "$control/tcl" "$control/etc"
+    cp "$root"/tcl/*.tcl "$control/tcl/"
+    sed 's/^\(capacitance  *ihp-sg13g2  *slow  *\)1\.12$/\11/' "$root/etc/recoup.kits" > "$control/etc/recoup.kits"
+    if ! grep -qE '^capacitance +ihp-sg13g2 +slow +1$' "$control/etc/recoup.kits"; then
+        fail parasitics_control "the copy of the kit table still scales IHP's slow corner"
+    elif "$here/parasitics.sh" ihp-sg13g2 "$build/parasitics/ihp_inputs/inputs.tcl" "$ihp_synth" \
+           "$build/parasitics/ihp_signoff" "$build/parasitics/ihp_nominal" "$control/tcl" \
+           > "$build/parasitics_control.log" 2>&1; then
+        fail parasitics_control "nominal capacitance at the slow corner read as the judge's"
+    elif grep -q '^FAIL parasitics_ihp-sg13g2_slow: differs' "$build/parasitics_control.log" \
+         && grep -q '^PASS parasitics_ihp-sg13g2_fast' "$build/parasitics_control.log"; then
+        pass parasitics_control
+    else
+        fail parasitics_control "$(grep -E '^(PASS|FAIL)' "$build/parasitics_control.log" | tr '\n' ' ')"
+    fi
+else
+    fail parasitics_ihp "no IHP development block at $ihp_start (make ihpblock)"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

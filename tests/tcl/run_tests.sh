@@ -53,6 +53,8 @@ sed -E '0,/\.A\(([^)]*)\)/s//.A(reset)/' "$block/6_final.v" > "$work/mismatch.v"
 awk '/^\*D_NET/ { $3 = $3 * 2 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 }
      cap && $1 ~ /^[0-9]+$/ { $NF = $NF * 2 } { print }' "$block/6_final.spef" > "$work/scaled.spef"
 cp "$cases/bad.sdc" "$work/bad.sdc"
+# A technology LEF under a name that no kit has
+cp "$nldm/../../lef/asap7_tech_1x_201209.lef" "$work/other_tech.lef"
 
 # Good inputs pass the checks
 expand "$cases/good.tcl" "$work/good.tcl"
