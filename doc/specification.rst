@@ -73,9 +73,10 @@ command                           meaning
 ``mode NAME SDC ...``             one mode, its SDC files in order; the first mode is the main
 ``corner NAME ROLE LIB ...``      one corner; ROLE is ``slow``, ``typical`` or ``fast``;
                                   Liberty files, ``.gz`` allowed
-``rcx CORNER FILE``               extraction rules for the corner (OpenRCX ``extRules``)
-``layer_rc CORNER LAYER R C``     a ``set_layer_rc`` the judge applies too (for layers the
-                                  rules leave without resistance)
+``rcx CORNER FILE``               the kit's nominal OpenRCX rules, for the corner (see
+                                  Extraction)
+``layer_rc CORNER LAYER R C``     resistance R (ohm) of a layer at the corner, set after the
+                                  kit's own cut resistances; C is not used
 ``spef CORNER FILE``              the owner's parasitics (optional); checked, never timed
 ``target_lef FILE ...``           LEF of every flavour or size the tool may choose
 ``target_lib CORNER FILE ...``    Liberty of those cells, each corner
@@ -88,6 +89,63 @@ command                           meaning
 Exactly one corner must have each of the roles slow and fast, and one must be
 typical. A scene is one mode at one corner of role slow or fast; a block with
 two modes has four scenes.
+
+
+Extraction
+----------
+
+Every timing figure of a run comes from recoup's own extraction, and the
+judge extracts the same layout afresh with signoff. recoup therefore makes
+each corner's parasitics exactly as signoff does, so that the two SPEF files
+of a corner are the same line for line except for the date. The extraction
+runs in its own OpenROAD session on the database that was written:
+
+1. The kit is found from the name of the technology in the database, which
+   is the name of its technology LEF. A technology of no known kit is bad
+   input (exit status 2), because recoup cannot tell how the judge would
+   extract it.
+2. Every cut layer of the kit gets the kit's resistance, and then every
+   ``layer_rc`` line of the corner is applied. The rules hold no via
+   resistance.
+3. ``extract_parasitics`` runs with the corner's rules and ``write_spef``
+   writes a nominal SPEF. Corners with the same rules and resistances share
+   one extraction.
+4. Each corner's SPEF is the nominal one with its unit line
+   ``*C_UNIT 1 PF`` replaced by the kit's capacitance scale for the corner's
+   role (``*C_UNIT 1.12 PF`` at the slow corner on IHP). Every capacitance of
+   the file, coupling included, is scaled, and resistance is not. A nominal
+   SPEF with any other unit line stops the extraction.
+
+The kit's figures are kept in ``etc/recoup.kits``, keyed by kit and corner
+role and never by block, and are signoff's:
+
+===========================  ==============================  ==============================
+                             ASAP7                           IHP SG13G2
+===========================  ==============================  ==============================
+technology name              ``asap7_tech*``                 ``sg13g2_tech*``
+rules the judge uses         ``rcx_patterns.rules`` of the   ``IHP_rcx_patterns.rules`` of
+                             ORFS platform                   the kit (the ORFS platform's
+                                                             ``rcx_patterns.rules`` is the
+                                                             same file)
+capacitance scale, slow      1                               1.12
+capacitance scale, typical   1                               1
+capacitance scale, fast      1                               0.88
+cut resistance (ohm)         V1 to V3 17.2, V4 and V5 11.8,  Cont 22, Via1 to Via4 20,
+                             V6 and V7 8.2, V8 and V9 6.3    TopVia1 4.0, TopVia2 2.2
+===========================  ==============================  ==============================
+
+The kit's reference rules for IHP are nominal, and signoff scales them at the
+slow and fast corners by the spread that it takes from the kit's other rule
+sets (its ``*.magic.rules`` files). The scale therefore belongs to the
+reference rules, and an ``rcx`` file with
+rules of a corner of its own would be scaled once more. Note that the stock
+IHP flow's ``set_layer_rc`` leaves a tenth of the LEF's via resistance in the
+database (2 ohm on Via1), while signoff sets the LEF's own values. The LEF's
+via definitions carry their own resistance too, and on the reduced FEC start
+the cut layers' values were seen to leave the SPEF unchanged. They are set
+anyway, as the judge sets them. On ASAP7 they matter, and the platform's
+``setRC.tcl`` already writes the table's values into the database for V1 to
+V8, so on an ASAP7 database from the stock flow the table changes nothing.
 
 
 Settings file
@@ -708,8 +766,8 @@ unchanged cells locked while changed ones are legalized, wires destroyed on
 every net whose pins changed or moved, incremental global route, detailed
 route, fill and global connect. The database and DEF are written straight
 after detailed route, since extraction drops the router's patches, and a
-separate session loads that file to extract every corner with the judge's
-rules. Every net whose wires differ from the start's is listed in
+separate session loads that file to extract every corner as the judge does
+(see Extraction). Every net whose wires differ from the start's is listed in
 ``reroute/R/nets.txt``.
 
 The wires of dont-touch nets and clock nets are compared with the start
@@ -980,5 +1038,5 @@ logic                       signoff equivalence and frozen logic against the sta
 ==========================  ==============================================================
 
 The tool's start slacks must equal the judge's start slacks within
-``start_tolerance_ps`` at every endpoint, since both extract with the same
-rules.
+``start_tolerance_ps`` at every endpoint, since both time the same
+parasitics (see Extraction).
