@@ -75,8 +75,9 @@ command                           meaning
                                   Liberty files, ``.gz`` allowed
 ``rcx CORNER FILE``               the kit's nominal OpenRCX rules, for the corner (see
                                   Extraction)
-``layer_rc CORNER LAYER R C``     resistance R (ohm) of a layer at the corner, set after the
-                                  kit's own cut resistances; C is not used
+``layer_rc CORNER LAYER R C``     resistance R of a layer at the corner, in ohm a square or a
+                                  cut as the database holds it, set after the kit's own cut
+                                  resistances; C is not used
 ``spef CORNER FILE``              the owner's parasitics (optional); checked, never timed
 ``target_lef FILE ...``           LEF of every flavour or size the tool may choose
 ``target_lib CORNER FILE ...``    Liberty of those cells, each corner
