@@ -24,7 +24,6 @@ proc recoup::scene_main {} {
         catch {read_lef -library $lef}
     }
     recoup::read_corner_libs $inputs $corner
-    set_cmd_units -time ps -capacitance fF
 
     # Parasitics, constraints, then parasitics again, in the judge's order. An SDC can set its port
     # budgets from the layout's clock arrival, which needs the wires, and an SDC load reaches a net only
@@ -36,6 +35,9 @@ proc recoup::scene_main {} {
     }
     set_propagated_clock [all_clocks]
     read_spef $spef
+
+    # The SDC is read in the libraries' units (ns on IHP), and everything after it in ps and fF
+    set_cmd_units -time ps -capacitance fF
 
     # Changes
     if {[info exists env(RECOUP_CHANGES)] && $env(RECOUP_CHANGES) ne ""} {
