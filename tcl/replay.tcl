@@ -35,6 +35,20 @@ proc recoup::cell_signature {name} {
         lappend ports [list [get_name $port] [get_property $port direction] [sta::LibertyPort_function $port]]
     }
     $iterator finish
+
+    # The port functions of a flop or latch do not give its clock edge, so the edges of its clock
+    # arcs and checks are compared as well
+    foreach arc_set [[lindex $cells 0] timing_arc_sets] {
+        set role [$arc_set role]
+        if {$role ni {{Reg Clk to Q} {Latch En to Q} setup hold recovery removal}} {
+            continue
+        }
+        set edges {}
+        foreach arc [$arc_set timing_arcs] {
+            lappend edges [$arc from_edge_name]
+        }
+        lappend ports [list edge [lrange [$arc_set full_name] 1 end] $role [lsort -unique $edges]]
+    }
     return [lsort $ports]
 }
 
