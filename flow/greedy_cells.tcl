@@ -68,7 +68,9 @@ proc greedy::cells_main {} {
     set dont_use [dict get $inputs dont_use]
 
     # Masters in use, and one size down for each: same library, so the same Vt, the same pins and
-    # functions, the smallest drive resistance above the master's own, the smaller area on a tie
+    # functions, a smaller area, and of those the smallest drive resistance above the master's own,
+    # the smaller area on a tie. A smaller area keeps delay cells, which share a buffer's function,
+    # from counting as its smaller size.
     set used [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -96,7 +98,7 @@ proc greedy::cells_main {} {
         if {![dict exists $cells $master_name]} {
             continue
         }
-        lassign [dict get $cells $master_name] library drive signature
+        lassign [dict get $cells $master_name] library drive signature master_area
         if {$drive eq ""} {
             continue
         }
@@ -104,7 +106,7 @@ proc greedy::cells_main {} {
         dict for {name entry} $cells {
             lassign $entry other_library candidate_drive other_signature area usable
             if {!$usable || $other_library ne $library || $other_signature ne $signature
-                || $candidate_drive eq "" || $candidate_drive <= $drive * 1.000001} {
+                || $candidate_drive eq "" || $candidate_drive <= $drive * 1.000001 || $area >= $master_area} {
                 continue
             }
             if {$best eq "" || $candidate_drive < [lindex $best 1] * 0.999999
