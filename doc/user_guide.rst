@@ -985,6 +985,74 @@ start lacks on run 5's result and 71 in its null run). Run full-die DRC and
 your antenna checks in your own sign-off.
 
 
+Judging recoup against a greedy baseline
+----------------------------------------
+
+On a kit with one Vt, such as IHP SG13G2, recoup can only downsize and remove
+cells, and a saving is worth something only if it beats what you would get
+yourself with a simple script and the stock flow's repair. ``flow/greedy.sh``
+is that script. It reads the same inputs file as recoup and knows no block by
+name::
+
+    flow/greedy.sh --inputs block.tcl --out work/block_greedy --threads 4 \
+        --hold-margin 15 --slew-margin 20 --cap-margin 20 \
+        --rc $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
+
+It extracts and times the start as recoup does, one OpenROAD session a scene.
+It then walks the cells once, most leakage first, and tries for each a removal
+if it is a buffer or hold cell, and one size down (the next weaker drive of
+the same function in the same Liberty library, for example ``sg13g2_buf_4`` to
+``sg13g2_buf_2``, by the library's drive resistances and areas). A move stays when no endpoint in any scene goes below the
+smaller of zero and its start slack and no pin breaks a slew, capacitance or
+fanout limit it kept at the start. There is no guard and nothing knows about
+the reroute. The walk leaves alone the cells recoup leaves alone (see `What
+recoup leaves alone`_).
+
+The kept moves become a change list, ``changes.txt``, which recoup's replay
+reroutes and extracts. The result, in ``replayed/``, then gets the repair a
+block owner would give it with the stock flow: ``repair_design`` and
+``repair_timing -setup`` with both corners loaded, ``repair_timing -hold`` at
+the fast corner alone, legalization, one more ECO route with the stock
+antenna loop, fill and extraction. The margins are your flow's own
+(``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``, ``SLEW_MARGIN``,
+``CAP_MARGIN``), and each defaults to the stock flow's 0. ``--rc`` gives the
+platform's wire RC, which the resizer needs for the nets it changes. The
+repaired result is in ``repaired/``, with the same files as a recoup result
+(database, DEF, netlist and SPEF of each corner), and ``report.txt`` gives
+moves tried and kept, leakage at each step and time per step.
+``flow/README.md`` describes every file and the timing model in detail.
+
+Judge the repaired result as you would a recoup result, with a null run of
+every net it changed::
+
+    flow/null_run.sh --inputs block.tcl --nets work/block_greedy/repaired/nets.txt \
+        --out work/block_greedy_null
+    flow/judge.sh --config signoff/block-judge.toml \
+        --start results/6_final.odb --start-netlist results/1_2_yosys.v \
+        --result work/block_greedy/repaired/result.odb --null work/block_greedy_null/result.odb \
+        --leakage-pct 0 --out work/block_greedy_judge -j 3
+
+When the baseline meets its bars, its judged leakage is the figure recoup has
+to beat. Pass it to recoup's own judge with ``--baseline
+work/block_greedy_judge/result/figures``, which adds a leakage row per mode
+that fails unless recoup's result leaks less. ``make greedy INPUTS=block.tcl
+OUT=work/block_greedy GREEDY_ARGS='--hold-margin 15 ...'`` runs the script,
+and on the reduced FFT ``make greedy-reduced-fft`` and ``make
+greedy-reduced-fft-judge`` run it and its judge with the FFT's own margins.
+
+Run 3 of ``runs/greedy-reduced`` is the script on the reduced FFT at commit
+b1bfbe3. It tried 1,359 removals and kept 986, tried 146 sizes and kept 125,
+and the repair then added 106 cells, most of them hold buffers up to the
+FFT's 15 ps margin. The judge passed 52 bars with DRC left out and read the
+leakage at the typical corner going from 14,873.1 nW to 12,987.7 nW (12.68%
+less). The walk took 3,476 s of the run's 4,794 s, because every removal
+tried re-times each scene in full, so expect the walk's time to grow with the
+block's size times its number of buffers. In run 2, on a longer list, the
+replay left eleven shorts between signal and clock wires that its router did
+not report, and the judge failed the routing and LVS bars. The repair cannot
+mend what the replay routed, so judge every baseline before you quote it.
+
+
 Known limits
 ------------
 

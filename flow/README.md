@@ -72,6 +72,61 @@ The verdict column holds PASS, FAIL, NOTE or N/A, and only FAIL rows fail the ju
 
 On ASAP7 signoff runs the flow's KLayout deck on a sample of the 10 um windows of the die, 36 of them or a fifth, whichever is more, so a `drc` PASS covers only those windows. signoff states how many windows it checked but not which, so the judge finds them from signoff's window files (`stream_gds.py drc`) and lists them in a `drc_sample` row for each run, as column and row of the 10 um grid from the die's lower left corner (c0r0). The draw depends on each database's wiring, so the result's sample can differ from the start's by a few windows. A result marker outside every window of the start's sample fails, since the start was never checked there.
 
+## Greedy baseline
+
+On the IHP block recoup must end below what a block owner's own greedy script reaches. `greedy.sh` is that script. It takes recoup's inputs file, knows no block by name, and runs in five steps:
+
+1. It checks and loads the block and extracts the start exactly as `recoup run` does (the same Tcl procs), then opens one OpenROAD session a scene (every mode at the slow and fast corners) on that extraction. A session at the typical corner gives each cell's leakage and one size down for each master.
+2. It walks the cells once, most leakage first. A buffer (recoup's class `buffer`, which holds the hold cells) is tried for removal, and if that fails, like every other cell, for one size down. A move stays when every scene keeps it.
+3. The kept moves are written as a recoup change list, `changes.txt`, and replayed, rerouted and extracted by recoup's own replay (`recoup::reroute`).
+4. The stock flow's repair runs on the replay's extraction, followed by one more ECO route, the stock antenna loop, fill and extraction.
+5. It writes the replayed and the repaired results and `report.txt`.
+
+    flow/greedy.sh --inputs BLOCK.tcl --out DIR [--threads N] [--setup-margin PS] [--hold-margin PS] \
+        [--slew-margin PCT] [--cap-margin PCT] [--rc SETRC.tcl]
+
+The margins go to `repair_design` and `repair_timing` and default to the stock flow's defaults (all 0). A block passes its own flow settings, as `make greedy-reduced-fft` passes the FFT's `HOLD_SLACK_MARGIN`, `SLEW_MARGIN`, `CAP_MARGIN` and `SETUP_SLACK_MARGIN`. `--rc` names the platform's `setRC.tcl` (read from `$FLOW_HOME` at run time), which the resizer needs for the nets it changes. Without it those nets get the technology LEF's layer values. `--threads` sets the router's and the repair sessions' threads (default 4). The scene sessions take one thread each, so the walk uses as many cores as the block has scenes. `DIR` must be empty or absent. Bad input gives one `greedy: error:` line, exit status 2 and nothing in `DIR` but `error.txt`, and a failed session gives exit status 3.
+
+### What a move must keep
+
+A move stays when, in every scene, no endpoint goes below the smaller of zero and its start slack (within 1 fs), and no pin breaks a slew, capacitance or fanout limit that it kept at the start. The timing is OpenSTA's own after the edit. An endpoint that failed at the start is read pin by pin, and the timer's incremental worst slack and TNS show whether any other endpoint now fails. The limits are read on the moved cell's nets and on the nets that its outputs drive one and two cells on.
+
+A size is a `swapMaster` on the current parasitics, so the timer updates incrementally. A removal moves the buffer's loads onto its input net, as replay does, and the two nets' extracted RC trees are joined at the buffer's pins with `recoup::spef_merge`, the model recoup's own check pass uses. We do not leave the merge to the timer. Left alone, OpenSTA times the joined net on its pin capacitance only, with no wire at all (tried on `place1869` of the reduced FFT in run 1 of `runs/greedy-reduced`, whose two nets carried 2.6 fF of wire). The joined trees are read back with `read_spef`, which re-times the whole scene, so each removal tried costs a full timing update in every session, and a refused one costs a second to put the nets back. Removals are most of the walk's time.
+
+One size down is the master of the same Liberty library (so the same Vt), with the same pins, functions and register clock edges and a smaller area, whose output drive resistance is the smallest one above the master's own, the smaller area on a tie. The smaller area is recoup's own rule for a downsize, and it keeps a delay cell, which has a buffer's function, from counting as the buffer's smaller size. Masters in the inputs' `dont_use` or with Liberty's `dont_use` are never a target. A size is tried only when the target leaks less, as `instance_power` reads both masters on unconnected scratch cells at the typical corner (the cells' own leakage, used for the order, is read on the block). Trying the removal first gives the same result as sizing first, because nothing of a removed buffer stays.
+
+The walk leaves alone what recoup leaves alone, from recoup's own snapshot classes: dont-touch cells, cells on a dont-touch or clock net, the clock network, port buffers, FIRM, LOCKED and FIXED cells and `keep_placement` matches, macros and physical cells.
+
+### The repair
+
+The stock flow repairs with both corners in one session, and `setup` runs that way: `repair_design` and `repair_timing -setup` on the main mode. Hold is repaired in a second session with the fast corner alone, because with two corners loaded the timer gives a generated clock the slow corner's source latency at the fast corner too, the known issue on divided clocks. In run 1 of `runs/greedy-reduced` the two-corner session read -79.8 ps of hold slack at `stat_frames[2]` where the fast corner alone reads -1.0 ps, and `repair_timing -hold` gave up. The hold session protects setup at the fast corner only. The resizer estimates the nets it changes from placement, and every other net keeps the replay's extraction (the hold session drops from it the nets that the setup session rewired).
+
+The repair may not change what the judge compares with the start. Clock and dont-touch nets are flagged dont-touch for the resizer. Cells are not, because the resizer stops (RSZ-3006) when a net it repairs has a dont-touch load, such as an SRAM pin. Registers are kept from sizing with `dont_use` on their masters, and any other cell recoup leaves alone that a repair resized is put back afterwards (the report counts them). The changed cells are legalized with every other cell locked (`recoup::legalize`), the touched nets are rerouted with the held nets FIXED, and the stock post-route antenna loop (up to five rounds of `repair_antennas` and detailed route) follows, then fill and `global_connect`. Nets that the setup session made have never had wires and the incremental global route does not know them, so the hold session makes each of them again before the route.
+
+### Output
+
+| path | contents |
+|---|---|
+| `changes.txt` | the greedy change list, relative to the start |
+| `walk/moves.tsv` | every cell walked: `instance master kind target action reason detail saved_nw`, with recoup's reason codes, `no_saving` for a smaller size that leaks more, and the failing scene and pin in `detail` |
+| `walk/leakage.tsv`, `walk/targets.tsv` | each cell's typical leakage, and each master's size down with both drive resistances and the leakage ratio |
+| `replayed/` | the replay before repair: `result.odb`, `result.def`, `netlist.v`, `spef/CORNER.spef`, `nets.txt`, `changes.txt` |
+| `repaired/` | the repaired result: the same files, `nets.txt` listing every net of the start whose wires differ, `setup.tsv` and `hold.tsv` (the repair's figures), `wires.tsv` and the session logs |
+| `report.txt` | moves tried and kept by kind, leakage at each step, the repair's figures and time per step |
+| `inputs.tcl`, `settings`, `start.txt`, `libs.tsv`, `masters.tsv`, `snap/0/`, `spef/`, `reroute/0/`, `log/` | the files of a recoup run folder that the walk and the replay use (the snapshot holds only the netlist and class files), the start's extraction, the replay's own folder and every session's log |
+
+Leakage is recoup's figure, `instance_power` at the typical corner with macros left out, for the start, the walk's list applied to the start (predicted), the replayed and the repaired database.
+
+### Judging it
+
+`repaired/result.odb` is judged like any result. The null run reroutes every net of `repaired/nets.txt`, the nets of both reroutes that differ from the start:
+
+    flow/null_run.sh --inputs BLOCK.tcl --nets DIR/repaired/nets.txt --out NULL
+    flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v \
+        --result DIR/repaired/result.odb --null NULL/result.odb --leakage-pct 0 --out GREEDY_JUDGE
+
+The leakage recoup must beat is then the judge's own figure, and recoup's judge takes it with `--baseline GREEDY_JUDGE/result/figures`. `make greedy-reduced-fft` and `make greedy-reduced-fft-judge` do all of this on the reduced FFT, with DRC left out as in CI.
+
 ## Tests
 
 `tests/judge/run.sh` makes each bar fail once. The table cases edit copies of the small tables in `tests/cases/judge/tables/good`. The wire cases edit scratch copies of the routed development block (ORFS gcd on ASAP7, `build/devblock`), adding a stub to a clock net, to a net flagged dont-touch and to an ordinary net. The deck cases stream the development block and edited copies of it, run signoff's deck checks on each, and add what signoff reports to copies of the good tables. A wire drawn onto a neighbouring net's track must fail `lvs` (a short), a cell whose VDD pin is on no net must fail `grid`, and a missing or cut-short GDS must fail `drc` and `lvs`. A cut-short database must leave no GDS, and a DEF streamed from another folder must fail the via count. The suite prints `N passed, N failed` and exits 1 on any failure.
