@@ -107,7 +107,62 @@ We judged the judge on the reduced FEC start of commit d53009b, against itself a
 
 The leakage rows must fail against the start itself, since nothing was saved. The result's `frozen` row fails there because signoff will not compare a database with an identical file ("frozen.start is the final layout itself"). Only a self-judge meets this, and neither the judge nor the block is at fault. signoff's drc took 2,045 s of the first run, on one core a database. The rerouted edit is the kind of ECO that recoup must avoid: the detailed router moved wires of ten clock nets it was not asked to touch, and the one failing endpoint lost 2.0 ps. signoff's own `parasitics` check also failed on the resize-and-move edit (five nets with partial parasitics), but the judge has no row for it, as on the FFT, and the routing row names the same nets.
 
-Note that signoff scales the IHP extraction's capacitance by 1.12 at the slow corner and by 0.88 at the fast one (`*C_UNIT 1.12 PF` in its SPEF), since the kit's rules are nominal only. recoup extracts with the same rules unscaled, and the inputs file has no way to ask for the spread. We timed the reduced FEC start with the judge's sessions on a SPEF extracted that way (an `extract_parasitics` session of our own, not recoup). The worst setup slack of mode func at the slow corner read +158.4 ps against the judge's -323.6 ps, and hold 138.3 ps against 166.8 ps. At the fast corner setup read 2,722.8 ps against 2,738.6 ps and hold 52.3 ps against 39.0 ps, and the typical corner was the same. `start_slack.py` will therefore fail on the FEC block until recoup's extraction takes the same spread, and the tool would meanwhile see the slow corner far more optimistic than the judge does.
+Note that signoff scales the IHP extraction's capacitance by 1.12 at the slow corner and by 0.88 at the fast one (`*C_UNIT 1.12 PF` in its SPEF), since the kit's rules are nominal only. recoup now extracts each corner the same way from its kit table (`etc/recoup.kits`), and on the reduced FEC trial start both corners' SPEF files equal signoff's but for the date line (`runs/extraction/record.md`).
+
+## Greedy baseline
+
+On the IHP block recoup must end below what a block owner's own greedy script reaches. `greedy.sh` is that script. It takes recoup's inputs file, knows no block by name, and runs in five steps:
+
+1. It checks and loads the block and extracts the start exactly as `recoup run` does (the same Tcl procs), then opens one OpenROAD session a scene (every mode at the slow and fast corners) on that extraction. A session at the typical corner gives each cell's leakage and one size down for each master.
+2. It walks the cells once, most leakage first. A buffer (recoup's class `buffer`, which holds the hold cells) is tried for removal, and if that fails, like every other cell, for one size down. A move stays when every scene keeps it.
+3. The kept moves are written as a recoup change list, `changes.txt`, and replayed, rerouted and extracted by recoup's own replay (`recoup::reroute`).
+4. The stock flow's repair runs on the replay's extraction, followed by one more ECO route, the stock antenna loop, fill and extraction.
+5. It writes the replayed and the repaired results and `report.txt`.
+
+    flow/greedy.sh --inputs BLOCK.tcl --out DIR [--threads N] [--setup-margin PS] [--hold-margin PS] \
+        [--slew-margin PCT] [--cap-margin PCT] [--rc SETRC.tcl]
+
+The margins go to `repair_design` and `repair_timing` and default to the stock flow's defaults (all 0). A block passes its own flow settings, as `make greedy-reduced-fft` passes the FFT's `HOLD_SLACK_MARGIN`, `SLEW_MARGIN`, `CAP_MARGIN` and `SETUP_SLACK_MARGIN`. `--rc` names the platform's `setRC.tcl` (read from `$FLOW_HOME` at run time), which the resizer needs for the nets it changes. Without it those nets get the technology LEF's layer values. `--threads` sets the router's and the repair sessions' threads (default 4). The scene sessions take one thread each, so the walk uses as many cores as the block has scenes. `DIR` must be empty or absent. Bad input gives one `greedy: error:` line, exit status 2 and nothing in `DIR` but `error.txt`, and a failed session gives exit status 3.
+
+### What a move must keep
+
+A move stays when, in every scene, no endpoint goes below the smaller of zero and its start slack (within 1 fs), and no pin breaks a slew, capacitance or fanout limit that it kept at the start. The timing is OpenSTA's own after the edit. An endpoint that failed at the start is read pin by pin, and the timer's incremental worst slack and TNS show whether any other endpoint now fails. The limits are read on the moved cell's nets and on the nets that its outputs drive one and two cells on.
+
+A size is a `swapMaster` on the current parasitics, so the timer updates incrementally. A removal moves the buffer's loads onto its input net, as replay does, and the two nets' extracted RC trees are joined at the buffer's pins with `recoup::spef_merge`, the model recoup's own check pass uses. We do not leave the merge to the timer. Left alone, OpenSTA times the joined net on its pin capacitance only, with no wire at all (tried on `place1869` of the reduced FFT in run 1 of `runs/greedy-reduced`, whose two nets carried 2.6 fF of wire). The joined trees are read back with `read_spef`, which re-times the whole scene, so each removal tried costs a full timing update in every session, and a refused one costs a second to put the nets back. Removals are most of the walk's time.
+
+One size down is the master of the same Liberty library (so the same Vt), with the same pins, functions and register clock edges and a smaller area, whose output drive resistance is the smallest one above the master's own, the smaller area on a tie. The smaller area is recoup's own rule for a downsize, and it keeps a delay cell, which has a buffer's function, from counting as the buffer's smaller size. Masters in the inputs' `dont_use` or with Liberty's `dont_use` are never a target. A size is tried only when the target leaks less, as `instance_power` reads both masters on unconnected scratch cells at the typical corner (the cells' own leakage, used for the order, is read on the block). Trying the removal first gives the same result as sizing first, because nothing of a removed buffer stays.
+
+The walk leaves alone what recoup leaves alone, from recoup's own snapshot classes: dont-touch cells, cells on a dont-touch or clock net, the clock network, port buffers, FIRM, LOCKED and FIXED cells and `keep_placement` matches, macros and physical cells.
+
+### The repair
+
+The stock flow repairs with both corners in one session, and `setup` runs that way: `repair_design` and `repair_timing -setup` on the main mode. Hold is repaired in a second session with the fast corner alone, because with two corners loaded the timer gives a generated clock the slow corner's source latency at the fast corner too, the known issue on divided clocks. In run 1 of `runs/greedy-reduced` the two-corner session read -79.8 ps of hold slack at `stat_frames[2]` where the fast corner alone reads -1.0 ps, and `repair_timing -hold` gave up. The hold session protects setup at the fast corner only. The resizer estimates the nets it changes from placement, and every other net keeps the replay's extraction (the hold session drops from it the nets that the setup session rewired).
+
+The repair may not change what the judge compares with the start. Clock and dont-touch nets are flagged dont-touch for the resizer. Cells are not, because the resizer stops (RSZ-3006) when a net it repairs has a dont-touch load, such as an SRAM pin. Registers are kept from sizing with `dont_use` on their masters, and any other cell recoup leaves alone that a repair resized is put back afterwards (the report counts them). The changed cells are legalized with every other cell locked (`recoup::legalize`), the touched nets are rerouted with the held nets FIXED, and the stock post-route antenna loop (up to five rounds of `repair_antennas` and detailed route) follows, then fill and `global_connect`. Nets that the setup session made have never had wires and the incremental global route does not know them, so the hold session makes each of them again before the route.
+
+### Output
+
+| path | contents |
+|---|---|
+| `changes.txt` | the greedy change list, relative to the start |
+| `walk/moves.tsv` | every cell walked: `instance master kind target action reason detail saved_nw`, with recoup's reason codes, `no_saving` for a smaller size that leaks more, and the failing scene and pin in `detail` |
+| `walk/leakage.tsv`, `walk/targets.tsv` | each cell's typical leakage, and each master's size down with both drive resistances and the leakage ratio |
+| `replayed/` | the replay before repair: `result.odb`, `result.def`, `netlist.v`, `spef/CORNER.spef`, `nets.txt`, `changes.txt` |
+| `repaired/` | the repaired result: the same files, `nets.txt` listing every net of the start whose wires differ, `setup.tsv` and `hold.tsv` (the repair's figures), `wires.tsv` and the session logs |
+| `report.txt` | moves tried and kept by kind, leakage at each step, the repair's figures and time per step |
+| `inputs.tcl`, `settings`, `start.txt`, `libs.tsv`, `masters.tsv`, `snap/0/`, `spef/`, `reroute/0/`, `log/` | the files of a recoup run folder that the walk and the replay use (the snapshot holds only the netlist and class files), the start's extraction, the replay's own folder and every session's log |
+
+Leakage is recoup's figure, `instance_power` at the typical corner with macros left out, for the start, the walk's list applied to the start (predicted), the replayed and the repaired database.
+
+### Judging it
+
+`repaired/result.odb` is judged like any result. The null run reroutes every net of `repaired/nets.txt`, the nets of both reroutes that differ from the start:
+
+    flow/null_run.sh --inputs BLOCK.tcl --nets DIR/repaired/nets.txt --out NULL
+    flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v \
+        --result DIR/repaired/result.odb --null NULL/result.odb --leakage-pct 0 --out GREEDY_JUDGE
+
+The leakage recoup must beat is then the judge's own figure, and recoup's judge takes it with `--baseline GREEDY_JUDGE/result/figures`. `make greedy-reduced-fft` and `make greedy-reduced-fft-judge` do all of this on the reduced FFT, with DRC left out as in CI.
 
 ## Tests
 
