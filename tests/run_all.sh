@@ -75,6 +75,11 @@ suite fec-rtl make test-fec-rtl
 suite fec-ports make test-fec-ports
 suite devblock make devblock
 
+# The greedy baseline's cases keep their own copies of the development block and take a few
+# minutes on two threads, so they run beside every suite after this one
+run_suite greedy make test-greedy &
+greedy_job=$!
+
 # Both use the development block, each in a build folder of its own
 run_suite tcl make test-tcl &
 tcl_job=$!
@@ -104,6 +109,8 @@ faults_job=$!
 wait $e2e_job $faults_job
 report_suite e2e-reduced
 report_suite faults
+wait $greedy_job
+report_suite greedy
 
 echo
 if ((${#misses[@]})); then
