@@ -1,0 +1,62 @@
+# Greedy baseline cases
+
+These cases test `flow/greedy.sh` against its own rules on a small block where we know the right answer in advance. `make test-greedy` runs them (about seven minutes on two threads) and prints one PASS, FAIL or MISS line a case, then `N passed, N failed`.
+
+## The fixture
+
+The block is the development block (ORFS gcd on ASAP7, `make devblock`), timed with `tests/cases/greedy/base.sdc`, a 1,000 ps clock on which every path has room. `measure.tcl` extracts it with recoup's own rules and reads, at the slow (WC) and fast (BC) corner, the structure of every buffer and sizable cell, the worst path through each and the load slews of each driver one size down. `plan.py` then picks one cell for each case and writes the constraint that makes its answer certain, from those figures alone. `apply.tcl` writes the planted database: the Vt swaps of the chain, the dont-touch flags and the FIRM cells. The cells around a planted path are kept in place through the run's `keep_placement` list, so that no other move shifts its margin. The choice is made by rule, not by name, so a rebuilt development block gets its own cells.
+
+A failing endpoint at the start changes how the script times every move, so the cases are spread over four starts of the same database, one inputs file each:
+
+| start | modes | what is planted |
+|---|---|---|
+| clean | func, test | passing min-delay bounds, a capacitance limit in func, fanout and slew limits in test |
+| setup | func | two endpoints failing setup by 5 ps (clock uncertainty at their flops) |
+| hold | func | one endpoint failing hold by 2 ps (clock uncertainty at its flop) |
+| delay | func | one endpoint failing a min-delay bound by 2 ps |
+
+The script is stopped once its walk is written on the clean and setup starts, and once every scene has timed the start on the delay start. The hold start runs through replay, repair and extraction.
+
+## Cases
+
+| case | situation | right answer |
+|---|---|---|
+| fixture | the planted start, timed in fresh sessions | every planted slack within 0.5 ps of its plan, no electrical violation in func |
+| fast_only | a buffer whose removal breaks a min-delay bound at BC only, with 72 ps of slack at WC | removal refused for hold in func BC |
+| second_mode | the same in mode test only | removal refused for hold in mode test |
+| order | a chain of five buffers under a bound that takes exactly one removal; the middle one is SLVT, the rest RVT | the SLVT one removed, the others refused for hold |
+| slew | a driver whose next smaller size takes its loads above the slew limit (101 against 90.8 ps) | size refused for slew |
+| cap | a removal that joins 27.2 fF onto a net, limit 23.7 fF | removal refused for cap |
+| fanout | a removal that joins 9 loads, limit 7 | removal refused for fanout |
+| fanout_by_one | a removal that joins 8 loads, limit 7 | removal refused for fanout |
+| protected_walk | dont-touch flag and pattern, a dont-touch net with its driver and load, FIRM buffer and cell, `keep_placement`, port buffers, clock tree with its dummy loads, flops | never in the change list, left for its own reason |
+| failing_setup_size | an endpoint at -5 ps whose worst path runs through a sizable cell | size refused for setup at that endpoint |
+| failing_setup_removal | an endpoint at -5 ps whose worst path runs through a buffer | removal kept, since it improves the endpoint |
+| failing_hold | an endpoint at -2 ps whose worst hold path runs through a buffer | removal refused for hold at that endpoint |
+| failing_path_delay | the start of the delay row | every scene times the start |
+| replay | the change list of the hold start | the replayed DEF is the start with exactly that list applied |
+| start_extraction | the script's start extraction | the same nets and parasitics as `tcl/extract.tcl` on the start |
+| protected_replayed, protected_repaired | the protected cells | the same master, status and place after replay and after repair |
+| repair_hold | the endpoint failing hold at the start, untouched by the walk | no hold violation in func BC after the repair, timed in a fresh session |
+| eco_route | the repaired database | every signal net routed and extracted at both corners, the repair's own net included |
+| replay_flop_edge | a change list swapping a rising-edge flop to a cell with the same footprint and pins but the falling edge (`edge.sh`, the cell written at run time from the kit's own files) | replay refuses line 3 and leaves the start as it was |
+
+The figures in the table come from the plan of the run below.
+
+Every case of `check.py` is also run once on a copy of its inputs with a planted fault (a refused move marked applied, a protected cell sized, a replayed master put back, a negative hold slack, an unrouted net), and its `_control` line passes only when the case fails there. `failing_path_delay` and `replay_flop_edge` have no planted copy, since they fail on the real script today.
+
+## Last run
+
+`make test-greedy` at commit 1f26198, on two threads beside other work on the machine, took 422 s, of which 239 s went to the script's full run on the hold start (replay, repair and extraction). It printed 33 passed, 0 failed and 5 listed misses: 14 cases and all 17 controls passed, and `failing_path_delay`, `failing_setup_size`, `failing_setup_removal`, `fanout_by_one` and `replay_flop_edge` failed as listed. Some lines of its output:
+
+    MISS failing_setup_size: _405_ is in changes.txt: size _405_ AND2x4_ASAP7_75t_SL AND2x2_ASAP7_75t_SL
+    MISS failing_setup_removal: place111: not in changes.txt as a remove (rejected setup func WC - 2 new)
+    MISS fanout_by_one: place107 is in changes.txt: remove place107 BUFx3_ASAP7_75t_SL
+    MISS failing_path_delay: greedy: error: scene func BC: the timer counts 1 failing min endpoints but lists 0
+    MISS replay_flop_edge: replay accepted DFFHQx4_ASAP7_75t_L to DFFNEGx4_TEST (recoup: swaps only, no reroute)
+
+A fresh OpenSTA session confirms the first: the size of `_405_` takes `dpath.b_reg.out[2]$_DFFE_PP_/D` from -5.027 to -5.464 ps at func WC. For `replay_flop_edge`, a scratch copy of `tcl/replay.tcl` whose cell signature also holds the clock edges of the setup and hold arcs refused line 3 and the case passed. No fixed copy of the greedy script was tried, so the other four have not been seen passing.
+
+## Listed misses
+
+A case named `greedy/CASE` in `tests/known_misses.txt` still runs and prints MISS with the reason, without failing the suite. A listed case that passes asks to be taken off the list.
