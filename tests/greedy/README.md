@@ -47,7 +47,7 @@ Every case of `check.py` is also run once on a copy of its inputs with a planted
 
 ## Last run
 
-`make test-greedy` at commit 1f26198, on two threads beside other work on the machine, took 422 s, of which 239 s went to the script's full run on the hold start (replay, repair and extraction). It printed 33 passed, 0 failed and 5 listed misses: 14 cases and all 17 controls passed, and `failing_path_delay`, `failing_setup_size`, `failing_setup_removal`, `fanout_by_one` and `replay_flop_edge` failed as listed. Some lines of its output:
+`make test-greedy` at commit 1f26198, on two threads beside other work on the machine, took 422 s, of which 239 s went to the script's full run on the hold start (replay, repair and extraction). It printed 33 passed, 0 failed and 5 listed misses: 15 cases and all 18 controls passed, and `failing_path_delay`, `failing_setup_size`, `failing_setup_removal`, `fanout_by_one` and `replay_flop_edge` failed as listed. Some lines of its output:
 
     MISS failing_setup_size: _405_ is in changes.txt: size _405_ AND2x4_ASAP7_75t_SL AND2x2_ASAP7_75t_SL
     MISS failing_setup_removal: place111: not in changes.txt as a remove (rejected setup func WC - 2 new)
