@@ -401,8 +401,21 @@ if [ -f "$ihp_start" ]; then
     else
         fail parasitics_control "$(grep -E '^(PASS|FAIL)' "$build/parasitics_control.log" | tr '\n' ' ')"
     fi
+
+    # Start slack of every scene against the judge's
+    scene_slack=$build/scene_slack
+    began=$(date +%s)
+    if "$here/scene_slack.py" ihp-sg13g2 "$build/parasitics/ihp_inputs/inputs.tcl" "$ihp_synth" \
+         "$scene_slack/signoff" "$scene_slack/recoup" > "$build/scene_slack_ihp.log" 2>&1; then
+        pass scene_slack_ihp
+    else
+        fail scene_slack_ihp "$(grep '^FAIL' "$build/scene_slack_ihp.log" | head -n 2 | tr '\n' ' ')"
+    fi
+    sed 's/^/    /' "$build/scene_slack_ihp.log"
+    echo "    scene slack: $(( $(date +%s) - began )) s"
 else
     fail parasitics_ihp "no IHP development block at $ihp_start (make ihpblock)"
+    fail scene_slack_ihp "no IHP development block at $ihp_start (make ihpblock)"
 fi
 
 echo "$passed passed, $failed failed"
