@@ -413,6 +413,34 @@ if [ -f "$ihp_start" ]; then
     fi
     sed 's/^/    /' "$build/scene_slack_ihp.log"
     echo "    scene slack: $(( $(date +%s) - began )) s"
+
+    # A scene session that sets ps before it reads the SDC takes IHP's ns for ps, and must be caught.
+    # The copy reuses the judge's report of the case above.
+    control=$scene_slack/ps_before_sdc
+    mkdir -p "$control/tcl" "$control/etc"
+    cp "$root"/tcl/*.tcl "$control/tcl/"
+    cp "$root/etc/recoup.kits" "$control/etc/"
+    awk '/^ *set_cmd_units / { next } { print }
+         /^ *recoup::read_corner_libs / { print "    set_cmd_units -time ps -capacitance fF" }' \
+        "$root/tcl/scene.tcl" > "$control/tcl/scene.tcl"
+    units=$(grep -n '^ *set_cmd_units -time ps' "$control/tcl/scene.tcl" | cut -d: -f1)
+    sdc=$(grep -n 'read_sdc' "$control/tcl/scene.tcl" | head -n 1 | cut -d: -f1)
+    began=$(date +%s)
+    if [ "$(grep -c 'set_cmd_units' "$control/tcl/scene.tcl")" != 1 ] || [ -z "$units" ] || [ -z "$sdc" ] \
+       || [ "$units" -ge "$sdc" ]; then
+        fail scene_slack_control "the copy of the scene session does not set ps before it reads the SDC"
+    elif "$here/scene_slack.py" ihp-sg13g2 "$build/parasitics/ihp_inputs/inputs.tcl" "$ihp_synth" \
+           "$scene_slack/signoff" "$scene_slack/control" --tcl "$control/tcl" \
+           > "$build/scene_slack_control.log" 2>&1; then
+        fail scene_slack_control "an SDC read in ps gave the judge's slack"
+    elif grep -q '^FAIL scene_slack_.*: differs by' "$build/scene_slack_control.log" \
+         && ! grep '^FAIL' "$build/scene_slack_control.log" | grep -qv ': differs by'; then
+        pass scene_slack_control
+    else
+        fail scene_slack_control "$(grep '^FAIL' "$build/scene_slack_control.log" | head -n 2 | tr '\n' ' ')"
+    fi
+    sed 's/^/    /' "$build/scene_slack_control.log"
+    echo "    scene slack control: $(( $(date +%s) - began )) s"
 else
     fail parasitics_ihp "no IHP development block at $ihp_start (make ihpblock)"
     fail scene_slack_ihp "no IHP development block at $ihp_start (make ihpblock)"
