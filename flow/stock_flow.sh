@@ -40,7 +40,7 @@ fi
 # 5 global route and after. A file not listed counts from synthesis.
 stage_of() {
     case $1 in
-        dont_touch.tcl | macros.tcl | arrays.tcl | post_pdn.tcl | pdn.tcl | tracks.tcl | fastroute.tcl | tapcell.tcl) echo 2 ;;
+        dont_touch.tcl | macros.tcl | arrays.tcl | post_pdn.tcl | pdn.tcl | tracks.tcl | fastroute.tcl | tapcell.tcl | layer_rc.tcl) echo 2 ;;
         pre_gpl.tcl | post_gpl.tcl) echo 3 ;;
         pre_cts.tcl | post_cts.tcl) echo 4 ;;
         pre_grt.tcl | post_grt.tcl | pre_drt.tcl | post_drt.tcl) echo 5 ;;

@@ -55,6 +55,8 @@ export MACRO_PLACEMENT_TCL = $(FEC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PRE_FLOORPLAN_TCL = $(FEC_FLOW)/dont_touch.tcl
 export MAKE_TRACKS = $(FEC_FLOW)/tracks.tcl
+# Wire parasitics fitted to this block's extraction, with sign-off's corner spread (see layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FEC_FLOW)/layer_rc.tcl
 export FASTROUTE_TCL = $(FEC_FLOW)/fastroute.tcl
 export TAPCELL_TCL = $(FEC_FLOW)/tapcell.tcl
 export PDN_TCL = $(FEC_FLOW)/pdn.tcl

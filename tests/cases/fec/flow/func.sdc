@@ -1,7 +1,7 @@
 # fec_top, mode func (clk_pll selected). Times in ns, loads in pF.
 
 # Placeholder periods. The flow sets each one by shortening it until the stock run's slow-corner WNS enters its band.
-set clk_period_full 8.4
+set clk_period_full 8.6
 set clk_period_reduced 8.0
 set clk_period [expr {[info exists ::env(FEC_SIZE)] && $::env(FEC_SIZE) eq "reduced" ? $clk_period_reduced : $clk_period_full}]
 
@@ -45,6 +45,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # SRAM outputs. The kit's views give A_DOUT a load limit of 6.4e-14 in a library counted in pF, which no
 # load meets. The limit is taken as 64 fF and held here.
 set_max_capacitance 0.064 [get_pins -quiet -hierarchical */A_DOUT*]
+
+# SRAM inputs. The typical view allows 0.476 ns of input slew against 0.595 ns in the slow one, and the
+# flow times no typical corner, so the typical limit is held at every corner.
+set_max_transition 0.476 [get_pins -quiet -hierarchical {*/A_ADDR* */A_DIN* */A_BM* */A_MEN */A_WEN */A_REN}]
 
 # Variation
 set_timing_derate -early 0.95

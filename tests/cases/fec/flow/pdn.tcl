@@ -22,6 +22,8 @@ add_pdn_connect -grid {grid} -layers {TopMetal1 TopMetal2}
 # TopMetal1 over the macro, so horizontal Metal5 straps cross the pins and join TopMetal1 above.
 define_pdn_grid -macro -name {sram} -cells {RM_IHPSG13_1P_64x64_c2_bm_bist} -voltage_domains {CORE} \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.0} -spacing {2.0} -pitch {10.0} -offset {4.0}
+# An offset of 8 keeps the last strap 5 um inside the pin edge. At 4 it overhung that edge, and the
+# router left two Metal5 shorts to VSS there.
+add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.0} -spacing {2.0} -pitch {10.0} -offset {8.0}
 add_pdn_connect -grid {sram} -layers {Metal4 Metal5}
 add_pdn_connect -grid {sram} -layers {Metal5 TopMetal1}

@@ -6,16 +6,29 @@ set block [ord::get_db_block]
 # With both corners in one session, the divided clock takes the slow corner's latency up to the divider
 # at the fast corner too. On a leaf of this tree that error was 2.1 ns, and the flow's hold repair then
 # strung delay cells on core-to-control paths that broke their setup by 4 ns at the slow corner. The
-# divider flop is therefore clocked from the mux output, ahead of the tree, where the error is only the
-# mux's. Its control leaves then run ahead of the core's leaves by the core tree's insertion delay,
-# which is real skew that both repairs see right at each corner.
+# divider flop is therefore clocked from the tree's first buffer, where the error is only that of the mux
+# and one buffer. On the mux output itself its clock pin read 505 ps of slew at sign-off's typical corner.
 set divider_clock [[$block findInst u_clkdiv.u_flop] findITerm CLK]
 set root_net [[[$block findInst u_clkmux.u_mux] findITerm X] getNet]
 if {$root_net eq "NULL"} {
     error "post_cts: the clock mux drives nothing"
 }
-$divider_clock connect $root_net
-puts "post_cts: divider flop clocked from [$root_net getName], the clock mux output"
+set first_net ""
+foreach iterm [$root_net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set first_net [$output getNet]
+            }
+        }
+    }
+}
+if {$first_net eq ""} {
+    error "post_cts: no tree buffer on the clock mux output [$root_net getName]"
+}
+$divider_clock connect $first_net
+puts "post_cts: divider flop clocked from [$first_net getName], below the clock mux"
 
 foreach name $held_for_tree {
     [$block findInst $name] setDoNotTouch 1
