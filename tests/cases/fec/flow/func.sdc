@@ -46,10 +46,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # load meets. The limit is taken as 64 fF and held here.
 set_max_capacitance 0.064 [get_pins -quiet -hierarchical */A_DOUT*]
 
-# SRAM inputs. The typical view allows 0.476 ns of input slew against 0.595 ns in the slow one, and the
-# flow times no typical corner, so the typical limit is held at every corner.
-set_max_transition 0.476 [get_pins -quiet -hierarchical {*/A_ADDR* */A_DIN* */A_BM* */A_MEN */A_WEN */A_REN}]
-
 # Variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

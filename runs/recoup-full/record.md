@@ -610,3 +610,32 @@ line comparison of its lists and result with run 5's, and it does not
 split the remaining 28 minutes between the engine build, the null run and
 the judge. Its null run, like those of runs 5 to 7, reroutes only the last
 reroute's nets.
+
+## Run 9: merged nets without early wire (the SRAM write-data hold mispredictions)
+
+`make fft-recoup FFT_FULL_CORES=6` on the frozen full-size start at commit 96751eb (main with the engine change of 8790d54, the kit-table extraction and the scene sessions' SDC units; the two last change nothing on ASAP7), beside two FEC flow runs and other engineers' work on a machine with a load of 7 to 30. The engine now times the early side of every net that a buffer removal merges with no wire, since the reroute builds that net afresh and the joined trees of a chain of hold buffers are mostly detour (`runs/sram-hold/record.md`).
+
+| figure | run 8 (cf286c9) | run 9 |
+|---|---|---|
+| changes | 34,012 | 34,169 |
+| hold failures after the first reroute | 18 at SRAM write-data pins in runs 3, 5 and 7, down to -25.8 ps | none |
+| what settling round 0 restored for | the SRAM pins' hold among others | 6 cells for 1 setup endpoint and 12 slew pins, 1,089 for the in-place margin |
+| reroutes | 2 | 2 |
+| judge | 53 of 53 bars | 53 of 53 bars, `JUDGE PASS` |
+| leakage, func and ref at TT | 29.62% less | 29.70% less (189,484.2 to 133,204.9 nW) |
+| setup TNS, func SS | -371.3 ps | -386.9 ps (start -425.6 ps) |
+| failing setup endpoints, func SS | 22 | 24 (start 25) |
+| start slack, every scene | within 1 ps of the judge | within 1 ps of the judge |
+
+The first reroute left no hold miss at any SRAM pin, so the cause named by the design review's finding U1 is gone. A second reroute still followed: after the first one, one setup endpoint (`u_core.g_stage[5].u_stage.u_delay.g_flops.line[9]`, -0.994 ps against its bar of -0.408 ps) and 12 input pins over the 320 ps slew limit at the slow corner remained, and settling restored cells for them. Settling round 1 then found nothing failing.
+
+| stage | run 9, s |
+|---|---|
+| load, extract, time | 52, 26, 345 |
+| passes (plan, check, plan, check, plan) | 454, 912, 424, 839, 108 |
+| waiting for the noise probe | 2,550 |
+| reroute 0, extract, settle timing | 2,496, 55, 262 |
+| reroute 1, extract, settle timing | 2,267, 39, 205 |
+| write | 60 |
+
+The run took far longer than run 8 (the reroutes 2,496 s and 2,267 s against 787 s and 702 s) because the machine was shared, with six threads. It says nothing about the hour. The null run rerouted 5,028 nets, and 3,392 of them differ from the start.
