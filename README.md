@@ -73,6 +73,16 @@ result's DEF and netlist are line for line those of run 5, which ran
 changes and its judge the same figures. The tool's code is the same at
 every commit from 9e02301 on; later commits change documents, the test
 blocks and the full-size target's judge setting.
+
+Since then the engine times the early side of a net that a buffer
+removal merges with no wire (U1 of the design review). Run 9 of
+`runs/recoup-full` ran it on the frozen full-size start at commit
+96751eb, beside other work: no hold miss at the SRAM pins after the first
+reroute, 53 of 53 bars, 29.70% less leakage, setup TNS -425.6 to
+-386.9 ps and 25 to 24 failing endpoints at func SS. recoup now extracts
+every corner as signoff does (`etc/recoup.kits`), and its scene sessions
+read an SDC in the libraries' units. The greedy baseline is on main,
+tested on the development block, and not yet run at full size.
 The second release is under way and not met. Its IHP block, the FEC
 decoder, has a stock flow under trial but no accepted start: the period
 search has not yet put slow-corner setup WNS in its band, and two trial
@@ -159,7 +169,7 @@ First block (history; its start was replaced, `runs/fft-start/first-start.md`):
 
 Each item is open. None of them is hidden by a test that passes; a suite
 listed in `tests/known_misses.txt` would still run in CI and print its
-failure (the list is empty at present).
+failure. It lists four misses of the greedy baseline at present.
 
 1. **The rebuilt start's database is not the recorded one.** Runs 7 and 8
    rebuilt the start from RTL in clean clones, and both wrote a
@@ -186,16 +196,20 @@ failure (the list is empty at present).
    other net made special left corner-spacing markers that the router
    does not see (T9 of the design review). The noise probe's reroute
    also sweeps the block. The second reroute comes from the in-place
-   margin's restores (item 3) and from the 18 hold buffers in front of
-   SRAM write-data pins that the first reroute took below hold in runs 3,
-   5 and 7 alike (U1 of the design review).
+   margin's restores (item 3). The 18 hold buffers in front of SRAM
+   write-data pins that the first reroute took below hold in runs 3, 5
+   and 7 (U1 of the design review) no longer fail in run 9, but its
+   second reroute still came, for one setup endpoint and 12 slew pins.
+   Run 9 was made on a shared machine with six threads and took far
+   longer than run 8, so the hour has not been measured since.
 3. **The in-place margin has not run at full size in its new form.** In
    run 5 settling restored 1,070 removals and sizes for endpoints already
    predicted inside their bars. Only a round that restores anything now
    restores for the margin, and its margin adds the probe's noise
    (specification, "In-place margin"). Run 5's round 0 also had 24 forced
-   restores, so the new rule alone would not have spared those 1,070; that
-   depends on U1 (item 2).
+   restores, so the new rule alone would not have spared those 1,070. In
+   run 9 round 0 restored 1,089 for the margin, since it restored 6 cells
+   for what still failed.
 4. **Stock-rule DRC markers.** The judge runs the kit's DRC deck on 40 of
    196 windows of 10 um, not on the whole die. Besides signoff's own items
    it counts markers under rules that stock blocks also break, which
@@ -221,14 +235,21 @@ failure (the list is empty at present).
    margins is far smaller than the noise the judge allows for, and the
    prediction part does most of their work.
 8. **Not built or not run:** the FEC decoder's accepted start, frozen
-   list and start record (item 18); the greedy baseline, whose first
-   version is not landed (its walk took 4,204 s over the 7,756 cells of
-   the reduced FFT, and its repair step stopped with UTL-0102); recoup,
-   the null run and the judge on the FEC at either size; the FFT drop's
-   start past the floorplan; the hour's attempt and the SRAM hold
-   misprediction (U1); hold-buffer insertion in settling (the `insert`
-   line of the change list, S1); scene sessions kept alive between
-   passes.
+   list and start record (item 18); the greedy baseline at full size (on
+   the reduced FFT it passed 52 of 52 bars with DRC left out and 12.68%
+   less leakage, with a walk of 3,476 s that re-times the whole block for
+   each removal; a faster walk is not landed); recoup, the null run and
+   the judge on the FEC at either size; the FFT drop's start past the
+   floorplan; hold-buffer insertion in settling (the `insert` line of the
+   change list, S1); scene sessions kept alive between passes.
+   The greedy baseline's cases (`tests/greedy`) list four misses, each
+   with its reason in `tests/known_misses.txt`: a start failing a
+   `set_min_delay` bound stops the walk, a downsize may worsen an endpoint
+   that failed at the start, every removal is refused on a start that
+   fails setup, and a net one load over the fanout limit passes. The FEC
+   start fails setup by design, so the walk must be mended before it runs
+   there. Its setup repair also crashed once (signal 11 in
+   `repair_timing -setup`) on the development block.
 9. **signoff** compares a start with itself in `frozen` and fails it, so
    the judge takes `equiv` and `frozen` from the result alone. Against the
    closing notes, which say that FIXED wires change nothing, the detailed
@@ -290,24 +311,30 @@ failure (the list is empty at present).
     is twenty minutes, and the reduced end-to-end and planted-fault suites
     are most of it. CI's own machine may be slower.
 
-18. **No FEC start.** Three trial periods (8.0, 8.3 and 8.6 ns) gave
-    setup WNS of -1.487, -1.023 and -0.468 ns at global route before
-    recovery, not in proportion to the period. At 8.0 and 8.3 ns the
-    stock recovery at 100% made over a thousand endpoints fail and the
-    setup repair after it stopped in OpenROAD's global router (GRT-0229,
-    a usage of 65,535 on one edge); an earlier trial at 8.3 ns stopped in
-    the same stage with GRT-0183 (heap underflow on a word gate's clock
-    net). The next trial sets recovery as a block owner would, below 100%,
-    with the figures at 100% beside it.
-19. **recoup's IHP extraction differs from signoff's.** signoff scales
-    IHP capacitance by 1.12 at the slow corner and 0.88 at the fast one,
-    and recoup's `rcx` extraction does not, so on the reduced FEC trial
-    start the judge's func slow setup read -323.6 ps where timing on a
-    recoup-style extraction read +158.4 ps (typical matched). The start
-    slack check (`tests/e2e/start_slack.py`) will fail on the FEC until
-    recoup's extraction follows signoff's, and the stock flow's own slack
-    used in the period search may have the same gap; the band must be
-    judged on signoff's figures.
+18. **No FEC start.** The trial periods so far were judged on the flow's
+    global-route estimates, and those were wrong. Trial 4 at 8.6 ns, taken
+    through detailed routing (over two hours, most of it on two Metal5
+    shorts at the SRAM grid), read -0.199 ns at global route and -3.213 ns
+    in signoff (1,207 failing endpoints), with capacitance, SRAM input
+    slew and divider clock slew over their limits. The platform's Metal5
+    capacitance is half the extracted one, and this block routes a third of
+    its wire there. `flow/rc_fit.py` fitted each layer to the trial's
+    extraction, and with those figures the global-route estimate reads
+    -3.12 ns. Recovery now keeps the largest percentage that makes no
+    passing endpoint fail (25% at 8.4 ns, 50% on the reduced block, with
+    the 100% figures reported beside). Trial 6 (8.6 and 9.2 ns, fitted
+    parasitics, the SRAM straps moved off the pin edge, the divider on the
+    tree's first buffer) stopped in synthesis because `set_max_transition`
+    takes no pins; that line is out again, so the SRAM inputs' slew at the
+    typical corner, which the flow does not time, is still open
+    (`runs/fec-start/attempts.md`).
+19. **The stock flow's own extraction of the FEC is nominal.** recoup now
+    extracts each corner as signoff does, and on the reduced FEC trial
+    start its scenes read every worst setup and hold slack of the judge
+    exactly (func slow setup -323.645 ps, `runs/extraction/record.md`).
+    The flow's `6_final.spef` stays at the kit's nominal capacitance, so
+    its slow-corner figures are optimistic against signoff's, and the
+    band is judged on signoff's figures.
 20. **Leakage no move can reach on the FEC.** On the reduced trial start,
     1,486 tie cells hold 5.2% of standard-cell leakage and flops, latches
     and clock gates about 45%; removing every hold and repair buffer and
