@@ -27,10 +27,32 @@ example throughout is run 5 of ``runs/recoup-full``, which is
 ``tests/cases/fft`` (59,904 standard cells, 12 SRAMs), with recoup at commit
 201b23f and the settling of commit 8eea305. Run 6, from a clean clone of
 8eea305, wrote a ``changes.txt`` and ``result.odb`` byte for byte the same as
-run 5's, and run 7, the release run from a clean clone of 9a6059f, wrote
-the same change list, DEF and netlist and was judged with the same bars. The tool has since changed only in its input checks, in replay's
-``--threads`` option and in the ``candidates.tsv`` rows of settling's own
-swaps, which `The candidate list`_ explains.
+run 5's, and runs 7 and 8, release runs from clean clones of 9a6059f and
+cf286c9, wrote the same change list and were judged with the same bars.
+
+The tool has changed since then in these ways:
+
+* a second ``rcx`` or ``spef`` line for one corner is refused, replay takes
+  ``--threads``, and ``candidates.tsv`` shows settling's own swaps (commit
+  9e02301);
+* settling keeps its in-place margin to rounds that restore something, and
+  before the last reroute it restores the cones that no in-place repair
+  could reach (commit 010f19d);
+* the clock tree's dummy loads count as clock network (commit 97826e1);
+* replay checks and repairs antennas after each ECO route, and settling
+  counts them (commits 54c11a4 and 1ff1896);
+* a net that a removal merges carries no wire on its early side (commit
+  8790d54);
+* every corner is extracted as signoff extracts it, from the kit table
+  (commit 6707187), and the scene sessions read an SDC in the libraries'
+  units (commit 96751eb);
+* replay compares the clock edges of a flop or latch before a swap (commit
+  30a3456).
+
+Run 9 of ``runs/recoup-full`` ran the tool of commit 96751eb, which has all of
+these but the last, on the same start. It met 53 of 53 bars with 29.70% less
+leakage. Where the files of run 5 differ from what the tool writes now, the
+text says so.
 
 
 Preparing the inputs
@@ -68,12 +90,14 @@ Paths are relative to the file's own folder.
        Liberty file it needs, macros included (``.gz`` is fine)
      - exactly one corner of each role
    * - ``rcx CORNER FILE``
-     - OpenRCX rules of a corner
+     - the kit's nominal OpenRCX rules, for one corner
      - needed for the slow and fast corners, since the typical one is used
-       for leakage only
+       for leakage only (see `Extraction`_)
    * - ``layer_rc CORNER LAYER R C``
-     - a resistance for a layer that the rules leave without one
-     - give the values the judge uses
+     - the resistance of one layer at one corner, in ohm a square or a cut
+       as the database holds it
+     - seldom needed, because the kit table sets every cut layer. C is read
+       but not used.
    * - ``spef CORNER FILE``
      - your own parasitics
      - optional, compared net by net with our extraction and never timed,
@@ -202,7 +226,97 @@ the database's dont-touch flag or match a ``dont_touch`` pattern. Standard-cell
 arrays must be FIRM, LOCKED or FIXED, or match ``keep_placement``, or recoup
 will treat them like any other cells and may resize them. An owner's SPEF is
 only checked, since every timing figure of the run comes from our own
-extraction with the rules the judge uses.
+extraction, described next.
+
+
+Extraction
+----------
+
+Every timing figure of a run comes from recoup's own parasitics, and the
+judge extracts the same layout again with signoff. We therefore extract each
+corner exactly as signoff does, so that the two SPEF files of a corner agree
+line for line except for the date. This happens in its own OpenROAD session,
+on the start and again after every reroute:
+
+1. The kit is chosen from the kit table ``etc/recoup.kits`` by the name of
+   the technology in the database, which is the name of its technology LEF
+   (``sg13g2_tech`` matches ``sg13g2_tech*``, so the kit is IHP SG13G2).
+2. Every cut layer gets the kit's resistance from the table, since the rules
+   carry no via resistance, and then the corner's ``layer_rc`` lines are
+   applied.
+3. ``extract_parasitics`` runs with the corner's ``rcx`` rules and writes a
+   nominal SPEF. Corners with the same rules and resistances share one
+   extraction.
+4. Each corner's SPEF is the nominal one with its ``*C_UNIT 1 PF`` line
+   replaced by the kit's capacitance scale for the corner's role. Every
+   capacitance in the file, coupling included, scales with it, and
+   resistance does not.
+
+The table is keyed by kit and corner role, never by block, and holds
+signoff's own figures. The specification's section "Extraction" lists them.
+On ASAP7 every scale is 1. IHP's reference rules are nominal, so signoff
+scales capacitance by 1.12 at the slow corner and by 0.88 at the fast one,
+and so do we. This is why the ``rcx`` lines must name the kit's reference
+rules, the platform's ``rcx_patterns.rules`` on both kits. A rules file made
+for one corner would be scaled a second time on IHP, and recoup does not
+check which rules it was given.
+
+The wire figures that a flow sets with ``set_layer_rc`` (the platform's
+``setRC.tcl``, or a block's own file such as the FEC's fitted
+``layer_rc.tcl``) serve that flow's placement and global route estimates.
+They play no part here, because wire resistance and capacitance come from
+the rules and cut resistance from the kit table. Note that the stock IHP
+flow leaves a tenth of the LEF's via resistance in the database, while the
+kit table sets the LEF's own values. The extraction session sets them on its
+own copy, so your database is never changed. A ``layer_rc`` line overrides
+the table for one layer at one corner. Use it only where your own sign-off
+extracts with another value, since otherwise it makes our timing differ from
+the judge's.
+
+The session's log names the kit and each corner's scale. It is
+``log/extract_start.log`` for the start and ``log/extract_R.log`` after
+reroute R. On the reduced FEC trial start of ``runs/extraction`` it read::
+
+    recoup: technology sg13g2_tech is kit ihp-sg13g2
+    recoup: slow (slow) capacitance scaled by 1.12
+    recoup: fast shares the extraction of slow
+    recoup: fast (fast) capacitance scaled by 0.88
+
+A technology that matches no kit stops the run as bad input, because we
+cannot tell how the judge would extract it. Adding a kit means adding its
+lines to the table, with the scale and cut resistances that its sign-off
+uses.
+
+Before the kit table, recoup wrote ``*C_UNIT 1 PF`` at every corner, and its
+slow-corner SPEF of an IHP block was in effect signoff's typical one. The
+record in ``runs/extraction`` shows what that did on the reduced FEC trial
+start (work folder a3d77d3eed7d, not a frozen start), timed by scene sessions
+that read the SDC in the libraries' units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - worst slack (ps)
+     - judge
+     - extraction of commit adca0db
+     - extraction of commit 6707187
+   * - func slow, setup
+     - -323.645
+     - 158.383
+     - -323.645
+   * - func fast, hold
+     - 39.036
+     - 52.319
+     - 39.036
+
+With the table every scene agreed exactly. On the reduced FFT start the SPEF
+files of both commits were the same but for the date, because the ASAP7
+platform's ``setRC.tcl`` already writes the table's cut resistances into the
+database. The judge checks this agreement on every run (the ``agreement``
+rows of `Judging a result`_), and ``tests/e2e/start_slack.py`` compares the
+worst setup and hold slack of every scene at the start within
+``start_tolerance_ps``.
 
 
 Settings
@@ -318,7 +432,11 @@ anything or writing anything::
 
     bin/recoup check --inputs block.tcl
 
-It ends with ``recoup: inputs of DESIGN are good``. Then run it::
+It ends with ``recoup: inputs of DESIGN are good``. Note that ``check``
+extracts only when the inputs give a SPEF, so only then does it find a
+technology that no kit matches. Otherwise ``run`` finds it at the start's
+extraction, still with exit status 2 and nothing written but ``error.txt``.
+Then run it::
 
     bin/recoup run --inputs block.tcl --settings etc/recoup.settings --out work/block_run
 
@@ -413,6 +531,11 @@ priority, and exited 0. Its report gives the time of each stage:
      - 5,286
      -
 
+The time moves with the machine's load. Run 8, on the same start on an
+otherwise idle machine, wrote the same list in 3,185 s, with 787 s and 702 s
+in its two reroutes. Run 9 shared the machine with other work on six
+threads, and its reroutes alone took 2,496 s and 2,267 s.
+
 The reduced FFT of CI (about 7,900 cells, two SRAMs) took 406 s on eight
 threads in run 14 of ``runs/recoup-reduced``, 93 s of it waiting for the
 probe and 152 s in its one reroute.
@@ -438,10 +561,16 @@ The run folder
        ``report.txt``, ``candidates.tsv``
    * - ``inputs.tcl``, ``settings``
      - the inputs file as read, with full paths, and the settings as read
+   * - ``start.txt``, ``libs.tsv``, ``masters.tsv``
+     - the top and the start database's SHA-256, every Liberty file with its
+       corner, and the footprint of every master
    * - ``log/``
      - every session's log
+   * - ``spef/``
+     - the start's extraction, one SPEF a corner
    * - ``snap/P/``
-     - the timing snapshot that pass P planned on (0 is the start)
+     - the timing snapshot that pass P planned on (0 is the start, whose
+       folder also holds the start's antenna table, ``antenna.tsv``)
    * - ``pass/P/``
      - the change list, moves, predictions, candidates and guards of pass P
    * - ``probe/``
@@ -449,12 +578,13 @@ The run folder
        (``loss.tsv``) and the noise it measured (``guards.tsv``)
    * - ``reroute/R/``
      - the list, database and DEF of reroute R, its ``replay.log``,
-       ``nets.txt`` (every net whose wires differ from the start) and
-       ``wires.tsv`` (the held-wire comparison)
+       ``nets.txt`` (every net whose wires differ from the start),
+       ``wires.tsv`` (the held-wire comparison), ``antenna.tsv`` (the
+       antenna violations left, net by net) and ``spef/`` (its extraction)
    * - ``settle/R/``
-     - ``actions.tsv`` (what settling did, and for which endpoint),
-       ``failing.tsv`` (what would still fail a bar) and ``changes.txt``
-       (the list after the round)
+     - ``snap/`` (the timing the round settled), ``actions.tsv`` (what
+       settling did, and for which endpoint), ``failing.tsv`` (what would
+       still fail a bar) and ``changes.txt`` (the list after the round)
    * - ``error.txt``
      - the error line, after bad input only
 
@@ -731,21 +861,31 @@ The list must name the top and the checksum of the ``odb`` (or ``def``) file
 that the inputs file gives, so a list only ever replays onto the start it was
 made from. Replay then checks every line on an in-memory copy of the start.
 The old master must be as stated, the new master must be in the database or
-the target libraries with the same function and pin names, a ``swap`` must
-keep the footprint, no protection rule may be broken, and a removed cell must
-be a buffer whose output is not a port. The first bad line stops the replay
-with exit status 2, naming its line number, and nothing is written.
+the target libraries with the same function and pin names, and a flop or
+latch must keep the clock edges of its arcs. A ``swap`` must keep the
+footprint, no protection rule may be broken, and a removed cell must be a
+buffer whose output is not a port. The first bad line stops the replay with
+exit status 2, naming its line number, and nothing is written.
 
-When every line is good, replay removes the fill, makes the changes,
-legalizes the changed cells with every other cell locked, destroys and
-reroutes the nets whose pins changed or moved, makes the swaps of equal
-footprint after the route, compares the wires of dont-touch and clock nets
-with the start, refills and writes ``result.odb``, ``result.def``,
-``nets.txt`` (every net that differs from the start), ``wires.tsv`` and
-``replay.log`` into the output folder. A list of swaps alone moves no pin and
-is applied without any routing. Replay extracts nothing and writes no
-netlist. Its router runs on ``--threads`` threads, or on ``RECOUP_THREADS``
-if that is set in the environment, and on four otherwise.
+When every line is good, replay counts the start's antenna violations, then
+removes the fill, makes the changes, legalizes the changed cells with every
+other cell locked, destroys and reroutes the nets whose pins changed or
+moved, and checks antennas again. A net with more violations than before
+the edit starts a repair round (``repair_antennas`` and another detailed
+route, at most five rounds, as the stock flow's detailed route stage makes
+them). No round is made while a clock or dont-touch net breaks a rule,
+because the repair would change its wires. Replay then makes the swaps of
+equal footprint, compares the wires of dont-touch and clock nets with the
+start, refills and writes ``result.odb``, ``result.def``, ``nets.txt``
+(every net that differs from the start), ``wires.tsv``, ``antenna.tsv`` (the
+violations left, net by net) and ``replay.log`` into the output folder. On a
+technology without antenna rules, as on ASAP7, ``antenna.tsv`` has the
+column ``rules`` with the single row ``none``, and the log says that nothing
+was counted. A list of
+swaps alone moves no pin and is applied without any routing. Replay extracts
+nothing and writes no netlist. Its router runs on ``--threads`` threads, or
+on ``RECOUP_THREADS`` if that is set in the environment, and on four
+otherwise.
 
 Note that replaying ``result/changes.txt`` gives the same cells and
 connections as ``result/``, but not necessarily the same wires, because the
@@ -850,6 +990,13 @@ in ``tests/cases/badinput``.
    * - slow or fast corner without rules
      - ``corner BC has no extraction rules (rcx)``
      - none
+   * - technology of no known kit
+     - ``technology other_tech belongs to no kit that recoup knows (asap7,
+       ihp-sg13g2)``
+     - ``unknown_kit``
+   * - a layer of the kit table or of ``layer_rc`` that the technology lacks
+     - ``layer LAYER of the kit table or layer_rc is not in technology TECH``
+     - none
    * - database not detail routed
      - ``database not detail routed: N unrouted signal nets (first NET)``
      - ``unrouted``
@@ -887,8 +1034,8 @@ in ``tests/cases/badinput``.
      - none
 
 Every line begins with ``recoup: error:``. Most checks end within the load
-stage (54 s in run 5), but a bad SPEF is found only after the start has been
-extracted.
+stage (54 s in run 5), but an unknown kit, a missing layer and a bad SPEF are
+found only when the start is extracted.
 
 
 Judging a result
@@ -904,11 +1051,14 @@ is the noise of a reroute with no edits.
 You need a signoff configuration for your block that takes the judged
 database as ``[vars] odb``, its GDS as ``gds``, the start database as
 ``start_odb`` and the start netlist as ``start_netlist``. ``judge.sh`` sets
-all four. The FFT's is ``signoff/fft-judge.toml``, which includes the block's
-modes, macros and limits from the files it shares with the start's sign-off
-and adds these parts::
+all four. The FFT's is ``signoff/fft-judge.toml`` and the FEC's
+``signoff/fec-judge.toml``. Each includes the block's modes, macros and
+limits from the files it shares with the start's sign-off and adds these
+parts (the FFT's shown)::
 
     [vars]
+    size = "reduced"
+    design = "tests/cases/fft/flow/reduced.json"
     odb = ""
     start_odb = ""
     start_netlist = ""
@@ -924,8 +1074,10 @@ and adds these parts::
     keep = ["logic"]
 
 The start netlist is the one logic equivalence is proved against (the FFT
-runs give the stock flow's synthesis netlist, ``1_2_yosys.v``). Then run the
-null run and the judge::
+runs give the stock flow's synthesis netlist, ``1_2_yosys.v``). Both test
+blocks' files default to the reduced block, so a full-size judge of either
+adds ``--define size=full --define design=tests/cases/BLOCK/design.json``, as
+``tests/e2e/run.sh`` does. Then run the null run and the judge::
 
     RECOUP_THREADS=12 flow/null_run.sh --inputs block.tcl --run work/block_run --out work/block_null
     flow/judge.sh --config signoff/block-judge.toml \
@@ -969,8 +1121,9 @@ the note gives the worst slack that any of them reads in the result.
 signoff's, within 1 ps. In run 5 the result's worst setup slack at the
 typical corner in mode func reads 0.000 ps against the start's 16.523 ps,
 because 175 storage latches of the latch arrays now borrow time there. The
-typical corner carries no setup bar. ``flow/README.md`` describes the bars
-table and the figures files.
+typical corner carries no setup bar. The judge's own document in ``flow/``
+(sections "Figures" and "Bars table") describes the table and the figures
+files.
 
 Note that the null run reroutes the last reroute's nets only. In run 5 these
 were 5,133 of the 5,881 nets that the two reroutes changed between them, so
@@ -979,12 +1132,16 @@ its noise comes from a slightly smaller reroute than the result's.
 Besides timing, placement, routing and logic, the judge runs signoff's DRC,
 LVS, supply-grid, macro and antenna checks on all three databases.
 ``--leave-out CHECK=REASON`` leaves one of those five out and writes the
-reason in the table, as CI does for DRC on the reduced block. On ASAP7, DRC
+reason in the table, as CI does for DRC on the reduced FFT. On ASAP7, DRC
 covers 40 of 196 windows of 10 um, not the whole die, and antenna reads N/A
 because the kit has no antenna rules. Markers under the kit's stock rules,
 which signoff does not judge, are noted in the table (103 at places the
-start lacks on run 5's result and 71 in its null run). Run full-die DRC and
-your antenna checks in your own sign-off.
+start lacks on run 5's result and 71 in its null run). Run full-die DRC in
+your own sign-off there. On IHP SG13G2, signoff runs the kit's main and extra
+KLayout rules on the whole die and compares Magic's extraction with the
+netlist for LVS. Its ``check_antennas`` report is read net by net, and a net
+of the result fails the ``antenna`` row when it breaks more rules than at
+the start.
 
 
 Judging recoup against a greedy baseline
