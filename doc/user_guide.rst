@@ -32,21 +32,21 @@ cf286c9, wrote the same change list and were judged with the same bars.
 
 The tool has changed since then in these ways:
 
-* a second ``rcx`` or ``spef`` line for one corner is refused, replay takes
+* A second ``rcx`` or ``spef`` line for one corner is refused, replay takes
   ``--threads``, and ``candidates.tsv`` shows settling's own swaps (commit
-  9e02301);
-* settling keeps its in-place margin to rounds that restore something, and
+  9e02301).
+* Settling keeps its in-place margin to rounds that restore something, and
   before the last reroute it restores the cones that no in-place repair
-  could reach (commit 010f19d);
-* the clock tree's dummy loads count as clock network (commit 97826e1);
-* replay checks and repairs antennas after each ECO route, and settling
-  counts them (commits 54c11a4 and 1ff1896);
-* a net that a removal merges carries no wire on its early side (commit
-  8790d54);
-* every corner is extracted as signoff extracts it, from the kit table
+  could reach (commit 010f19d).
+* The clock tree's dummy loads count as clock network (commit 97826e1).
+* Replay checks and repairs antennas after each ECO route, and settling
+  counts them (commits 54c11a4 and 1ff1896).
+* A net that a removal merges carries no wire on its early side (commit
+  8790d54).
+* Every corner is extracted as signoff extracts it, from the kit table
   (commit 6707187), and the scene sessions read an SDC in the libraries'
-  units (commit 96751eb);
-* replay compares the clock edges of a flop or latch before a swap (commit
+  units (commit 96751eb).
+* Replay compares the clock edges of a flop or latch before a swap (commit
   30a3456).
 
 Run 9 of ``runs/recoup-full`` ran the tool of commit 96751eb, which has all of
@@ -1144,44 +1144,231 @@ of the result fails the ``antenna`` row when it breaks more rules than at
 the start.
 
 
+Blocks on a library with one Vt
+-------------------------------
+
+IHP SG13G2 has one Vt, so recoup has no swap to make there. What is left is a
+smaller size of the same function and the removal of buffers and hold cells.
+Many functions come only in ``_1`` and ``_2``, and the flip-flops and
+latches, which hold most of the area, have one useful size, so a latch array
+offers no move at all. Most of what can be recovered sits in hold buffers,
+repair buffers and the ``_2``, ``_4`` and ``_8`` drives that repair chose on
+estimated wire. The bar on such a block is therefore no percentage. The
+judge asks for leakage below the start (``--leakage-pct 0``) and below a
+greedy baseline of the same block (see the next section).
+
+Before a run, ``flow/size_budget.py`` tells you how much a size and count
+move could reach at best. It reads the typical corner's Liberty and the
+routed netlist, sorts the standard cells into classes (buffers by the step
+that inserted them, from the names the stock flow gives), and works out
+three upper bounds: every hold buffer removed, every repair buffer removed,
+and every combinational cell and buffer taken to the smallest cell of its
+function and pins, never a dont-use one and never in the clock tree. Timing
+forbids most of each. ``--measured TOTAL_NW`` scales every figure to the
+judge's leakage of the same database. For the FEC's start, with the
+platform folder as ``$P``::
+
+    python3 flow/size_budget.py \
+        --liberty $P/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $P/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+        --lef $P/lef/sg13g2_stdcell.lef $P/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+        --netlist results/6_final.v
+
+On the reduced FEC trial start at 8.0 ns (work folder a3d77d3eed7d, not a
+frozen start) the script of commit e8fbe38 printed, among other rows::
+
+    class                          cells           nW    share
+    buffer, hold                     313        124.9    7.55%
+    buffer, clock tree               195        269.5   16.30%
+    buffer, repair                   340         37.6    2.27%
+    combinational _1                2816        335.6   20.30%
+    flip-flop                        804        410.5   24.84%
+    latch                            756        281.0   17.00%
+    tie                             1486         86.2    5.21%
+    total                           7401       1652.9  100.00%
+
+    (a) every hold buffer removed                            313        124.9    7.55%
+    (b) every repair buffer removed                          340         37.6    2.27%
+    (c) every combinational cell and buffer downsized        445        102.3    6.19%
+    (a) + (b) + (c), (c) on the cells (a) and (b) keep                  174.4   10.55%
+
+Flops, latches, the clock tree and ties hold almost two thirds of that
+block's standard-cell leakage, and no move reaches them. Even with every
+hold and repair buffer gone and everything else at its smallest size, the
+saving would be 10.55%. Expect a real run to save well below the bound, and
+compare it with the greedy baseline rather than with a percentage. The
+full-size FEC has no accepted start yet, so no such figure exists for it.
+
+No two logic masters of IHP SG13G2 share a footprint (``sg13g2_buf_1`` is
+1.92 um wide and ``sg13g2_buf_2`` 2.40 um), and this changes what you will
+read in a run:
+
+* ``candidates.tsv`` has no ``swap`` rows. A cell whose only allowed move
+  would be a swap of equal footprint (a flop, a latch, a cell on a clock or
+  dont-touch net, a port buffer, a FIRM or ``keep_placement`` cell) reads
+  its protection reason where a smaller size exists, and ``no_variant``
+  where none does.
+* Settling has no in-place repair, so every repair restores a removal or a
+  size and needs a reroute. Since nothing can be restored after the last
+  reroute, a round that restores anything before it also restores the cone
+  of every endpoint predicted within the probe's noise of its bar, in every
+  scene (specification, "Room before the last reroute"). With the default
+  ``max_reroutes 2``, expect the first settle round to restore more than
+  its failures alone need, and the round after the second reroute only to
+  check. If anything fails there, recoup exits 1 and writes the start. With
+  ``max_reroutes 1`` settling can change nothing at all.
+* Every row of ``settle/R/actions.tsv`` reads ``restored``, and the report's
+  ``Settling restores`` line counts them by reason.
+* Settling cannot insert a hold buffer yet (the ``insert`` line of the
+  change list is not built), and there is no slower flavour to take. A hold
+  failure after a reroute is repaired only by restoring the removals and
+  sizes in its cone.
+
+IHP's technology LEF also carries antenna rules, which ASAP7's lacks (the
+specification's section "Antennas" gives them). A removal joins two routed
+nets, so a small load gate can end up on a long stretch of lower metal. Replay checks and repairs
+this after every ECO route (see `Replaying a change list`_). The start's
+own violations are counted once at load, in ``snap/0/antenna.tsv``, and they
+are the baseline, so a start that breaks a rule somewhere is judged against
+itself. Look for these in a run:
+
+* The ``recoup: antenna:`` lines in ``log/reroute_R.log`` give the nets
+  that break a rule before and after the edit, and each repair round.
+* ``reroute/R/antenna.tsv`` holds the violations left after the rounds, net
+  by net.
+* A net with more violations than at the start fails settling, which
+  restores the removals merged into it and the sizes on its pins while a
+  reroute is left. These show as ``antenna`` rows in
+  ``settle/R/actions.tsv`` and ``failing.tsv``.
+
+The layout suite shows the repair on a small IHP block built at test time.
+Four planted chains run from a small driver across the die to a large
+buffer, and removing the buffers left two loads at a Metal2 ratio of 237.59
+and 240.12 against the limit of 200 without repair, and none after one
+round (commit 54c11a4).
+
+The judge takes the FEC with ``signoff/fec-judge.toml`` and ``--leakage-pct
+0``. One downsize saves hundredths of a nW there, so its leakage note gives
+the saving in nW as well as in percent. signoff's DRC and LVS run on the
+whole die and take far longer than on ASAP7 (DRC alone took 2,045 s of the
+first judge of the reduced FEC start against itself, on one core a
+database). The SRAM's fast view is at -55 C, and it stands in at the fast
+corner because no -40 C view exists.
+
+What has run on IHP so far is small. The engine's settle cases on a
+one-footprint library and the layout suite's antenna cases are part of CI,
+and the judge has been tried on the reduced FEC trial start against itself
+and against two hand edits of it. recoup itself has not yet run on the FEC
+at either size.
+
+
 Judging recoup against a greedy baseline
 ----------------------------------------
 
-On a kit with one Vt, such as IHP SG13G2, recoup can only downsize and remove
-cells, and a saving is worth something only if it beats what you would get
-yourself with a simple script and the stock flow's repair. ``flow/greedy.sh``
-is that script. It reads the same inputs file as recoup and knows no block by
-name::
+A saving on a one-Vt block is worth something only if it beats what you
+would get yourself with a simple script and the stock flow's repair.
+``flow/greedy.sh`` is that script, a block owner's single pass of downsizing
+and buffer removal. It reads the same inputs file as recoup and knows no
+block by name, so you can run it on your own block and judge both results
+the same way.
+
+It works in five steps:
+
+1. It checks and loads the block and extracts the start exactly as
+   ``recoup run`` does, then opens one OpenROAD session a scene (every mode
+   at the slow and fast corners) on that extraction. A session at the
+   typical corner reads each cell's leakage and finds one size down for
+   each master.
+2. It walks the cells once, most leakage first. A buffer, hold cells
+   included, is tried for removal and, if that is refused, for one size
+   down. Every other cell is tried for one size down.
+3. The kept moves become a recoup change list, ``changes.txt``, which
+   recoup's own replay reroutes, checks for antennas and extracts.
+4. The replayed block gets the stock flow's repair, one more ECO route with
+   the stock antenna loop, fill and extraction.
+5. It writes the replayed and the repaired results and ``report.txt``.
+
+One size down is the master of the same Liberty library (so the same Vt)
+with the same pins, functions and register clock edges and a smaller area,
+whose drive resistance is the smallest one above the master's own
+(``sg13g2_buf_4`` to ``sg13g2_buf_2``). It is tried only when it leaks less,
+and a dont-use master is never a target. A move stays when, in every scene,
+no endpoint goes below the smaller of zero and its start slack, and no pin
+on the moved cell's nets, or on the nets two cells on, breaks a slew,
+capacitance or fanout limit that it kept at the start. There is no guard,
+and nothing knows about the reroute. A removal joins the extracted trees of
+its two nets, as recoup's check pass does, and re-times the whole scene.
+
+The walk leaves alone what recoup leaves alone, read from recoup's own
+snapshot: dont-touch cells, cells with a pin on a dont-touch or clock net,
+the clock network with its dummy loads, port buffers, FIRM, LOCKED and FIXED
+cells and ``keep_placement`` matches, macros and physical cells. It makes no
+swaps, so a cell that recoup could only swap is not touched at all.
+
+Nothing guards the baseline against the reroute, so it is finished the way a
+block owner would finish it. ``repair_design`` and ``repair_timing -setup``
+run in the main mode with the slow and fast corners in one session, as the
+stock flow runs them. ``repair_timing -hold`` runs in a second session with
+the fast corner alone, because with both corners loaded the timer gives a
+divided clock the slow corner's latency at the fast corner too (in run 1 of
+``runs/greedy-reduced`` it read -79.8 ps of hold where the fast corner alone
+read -1.0 ps). The resizer may not touch what the judge compares with the
+start. Clock and dont-touch nets are flagged dont-touch for it, registers are
+kept from sizing through ``dont_use``, and any other protected cell that a
+repair resized is put back. The changed cells are legalized with every other
+cell locked, the touched nets are rerouted with the held nets FIXED, and up
+to five rounds of ``repair_antennas`` and detailed route follow, then fill
+and extraction of every corner.
+
+Run it with your flow's own repair margins (``SETUP_SLACK_MARGIN``,
+``HOLD_SLACK_MARGIN``, ``SLEW_MARGIN`` and ``CAP_MARGIN``, each 0 by
+default, as in the stock flow)::
 
     flow/greedy.sh --inputs block.tcl --out work/block_greedy --threads 4 \
-        --hold-margin 15 --slew-margin 20 --cap-margin 20 \
-        --rc $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
+        --setup-margin 0 --hold-margin 15 --slew-margin 20 --cap-margin 20 \
+        --rc $FLOW_HOME/platforms/asap7/setRC.tcl
 
-It extracts and times the start as recoup does, one OpenROAD session a scene.
-It then walks the cells once, most leakage first, and tries for each a removal
-if it is a buffer or hold cell, and one size down (the next weaker drive of
-the same function in the same Liberty library, for example ``sg13g2_buf_4`` to
-``sg13g2_buf_2``, by the library's drive resistances and areas). A move stays when no endpoint in any scene goes below the
-smaller of zero and its start slack and no pin breaks a slew, capacitance or
-fanout limit it kept at the start. There is no guard and nothing knows about
-the reroute. The walk leaves alone the cells recoup leaves alone (see `What
-recoup leaves alone`_).
+These are the FFT's margins. The FEC's flow sets none of them.
+``--rc`` names the file of ``set_layer_rc`` commands that the resizer needs
+for the nets it changes, and without it those nets get the technology LEF's
+layer figures. The file is sourced in both repair sessions, outside your
+flow, so it must not depend on the flow's variables. The platform's
+``setRC.tcl`` works on both kits, while a file like the FEC's fitted
+``layer_rc.tcl``, which reads ``PLATFORM_DIR`` and names corners, has not
+been tried there. ``--threads`` sets the threads of the router and the
+repair sessions. The scene sessions take one thread each, so the walk uses
+as many cores as the block has scenes. The output folder must be empty or
+absent. Bad input gives one ``greedy: error:`` line, exit status 2 and
+nothing but ``error.txt``, and a failed session gives exit status 3.
+``make greedy INPUTS=block.tcl OUT=work/block_greedy GREEDY_THREADS=4
+GREEDY_ARGS='--hold-margin 15 ...'`` runs the same command.
 
-The kept moves become a change list, ``changes.txt``, which recoup's replay
-reroutes and extracts. The result, in ``replayed/``, then gets the repair a
-block owner would give it with the stock flow: ``repair_design`` and
-``repair_timing -setup`` with both corners loaded, ``repair_timing -hold`` at
-the fast corner alone, legalization, one more ECO route with the stock
-antenna loop, fill and extraction. The margins are your flow's own
-(``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``, ``SLEW_MARGIN``,
-``CAP_MARGIN``), and each defaults to the stock flow's 0. ``--rc`` gives the
-platform's wire RC, which the resizer needs for the nets it changes. The
-repaired result is in ``repaired/``, with the same files as a recoup result
-(database, DEF, netlist and SPEF of each corner), and ``report.txt`` gives
-moves tried and kept, leakage at each step and time per step.
-``flow/README.md`` describes every file and the timing model in detail.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-Judge the repaired result as you would a recoup result, with a null run of
+   * - path
+     - holds
+   * - ``changes.txt``
+     - the baseline's change list, relative to the start
+   * - ``walk/moves.tsv``
+     - every cell walked, with recoup's reason codes (``no_saving`` for a
+       smaller size that leaks more) and the failing scene and pin
+   * - ``replayed/``
+     - the replay before repair (``result.odb``, ``result.def``,
+       ``netlist.v``, ``spef/``, ``nets.txt``)
+   * - ``repaired/``
+     - the repaired result, with the same files, ``nets.txt`` listing every
+       net that differs from the start, and the repair's own figures
+       (``setup.tsv``, ``hold.tsv``)
+   * - ``report.txt``
+     - moves tried and kept, leakage at each step, the repair's figures and
+       the time per step
+
+The judge's own document in ``flow/`` (section "Greedy baseline") gives
+every file and the timing model in full.
+
+Judge the repaired result as you would judge recoup's, with a null run of
 every net it changed::
 
     flow/null_run.sh --inputs block.tcl --nets work/block_greedy/repaired/nets.txt \
@@ -1191,25 +1378,63 @@ every net it changed::
         --result work/block_greedy/repaired/result.odb --null work/block_greedy_null/result.odb \
         --leakage-pct 0 --out work/block_greedy_judge -j 3
 
-When the baseline meets its bars, its judged leakage is the figure recoup has
-to beat. Pass it to recoup's own judge with ``--baseline
-work/block_greedy_judge/result/figures``, which adds a leakage row per mode
-that fails unless recoup's result leaks less. ``make greedy INPUTS=block.tcl
-OUT=work/block_greedy GREEDY_ARGS='--hold-margin 15 ...'`` runs the script,
-and on the reduced FFT ``make greedy-reduced-fft`` and ``make
-greedy-reduced-fft-judge`` run it and its judge with the FFT's own margins.
+A baseline that fails a bar is not a result a block owner could sign, so its
+leakage is no figure to beat. When it passes, its judged leakage is the
+figure recoup must beat, and ``report.txt`` gives its leakage before the
+repair, which belongs beside it in a record. Then judge recoup's result with
+``--baseline work/block_greedy_judge/result/figures``. This adds a
+``leakage_baseline`` row for every mode at the typical corner, with the
+baseline's leakage as ``start``, recoup's as ``result`` and the limit
+``below the baseline``. On the test blocks, ``E2E_BASELINE=FIGURES_DIR`` does
+the same for ``tests/e2e/run.sh`` and ``make fec-recoup``, and ``make
+greedy-reduced-fft`` followed by ``make greedy-reduced-fft-judge`` runs the
+script and its judge on the reduced FFT with the FFT's margins and DRC left
+out.
 
-Run 3 of ``runs/greedy-reduced`` is the script on the reduced FFT at commit
-b1bfbe3. It tried 1,359 removals and kept 986, tried 146 sizes and kept 125,
-and the repair then added 106 cells, most of them hold buffers up to the
-FFT's 15 ps margin. The judge passed 52 bars with DRC left out and read the
-leakage at the typical corner going from 14,873.1 nW to 12,987.7 nW (12.68%
-less). The walk took 3,476 s of the run's 4,794 s, because every removal
-tried re-times each scene in full, so expect the walk's time to grow with the
-block's size times its number of buffers. In run 2, on a longer list, the
-replay left eleven shorts between signal and clock wires that its router did
-not report, and the judge failed the routing and LVS bars. The repair cannot
-mend what the replay routed, so judge every baseline before you quote it.
+Run 3 of ``runs/greedy-reduced`` is that pair of targets at commit b1bfbe3,
+whose greedy scripts are the ones on main. Its report read::
+
+    Moves
+      kind        tried     kept   rejected by reason
+      size          146      125   setup 20, slew 1
+      remove       1359      986   fanout 8, hold 9, setup 342, slew 14
+
+    Standard-cell leakage at the typical corner, macros excluded (nW)
+      start                             14993.2    0.00% less
+      after the walk (predicted)        13011.6   13.22% less
+      after replay                      13011.6   13.22% less
+      after repair                      13093.1   12.67% less
+
+The replay left setup at -0.767 ps at the slow corner and hold at -4.313 ps
+at the fast one, and the repair added 106 cells, most of them hold buffers
+up to the 15 ps margin. The judge passed 52 bars with DRC left out and read
+14,873.1 to 12,987.7 nW (12.68% less). Its figures are below recoup's own,
+at the start as after, and we take the judge's SDC constants to be the
+cause, which has not been checked. The walk took 3,476 s of the run's
+4,794 s, because every removal tried re-times each scene in full, so expect
+the walk's time to grow with the block's size times its number of buffers.
+In run 2, on a longer list, the replay left eleven shorts between signal and
+clock wires that its router did not report, and the judge failed the routing
+and LVS bars. The repair cannot mend what the replay routed.
+
+The FFT has three Vt, so this run says nothing about the bar on a one-Vt
+block. The baseline has not yet run at full size or on IHP, and four of its
+cases are listed misses:
+
+* A start whose failing endpoint is timed under ``set_min_delay`` stops the
+  walk before it begins.
+* A downsize can take an endpoint that failed at the start below its start
+  slack, because the session reads the slack before the timer has updated.
+* On a start that fails setup, every removal is refused as a new failure,
+  because the failing endpoints' slacks read as unset after the merged
+  parasitics are read.
+* A removal that takes a net exactly one load over its fanout limit is
+  kept.
+
+The third matters most. The full-size FFT and FEC starts both fail setup at
+the slow corner by design, so on them the baseline as it stands removes no
+buffer at all, and its figure would be too weak to be worth beating. The
+walk must be mended before it runs there.
 
 
 Known limits
@@ -1254,9 +1479,15 @@ behind them.
   the failing count was one above the start's. Its report names each
   failing version, and ``settle/R/changes.txt`` keeps the list of every
   round. Run 5, with the two settling fixes that followed, met every bar.
-* **One-Vt kits are untried.** Settling cannot yet insert a hold buffer (the
-  ``insert`` line of the change list is not built), which a kit without a
-  slower flavour would need. The IHP block has not been built.
+* **recoup has not run on a one-Vt block.** Its rules for such a library
+  are covered only by small cases (see `Blocks on a library with one Vt`_),
+  because the FEC has no accepted start yet. Settling cannot insert a hold
+  buffer (the ``insert`` line of the change list is not built), which a kit
+  without a slower flavour would need.
+* **The greedy baseline needs mending before it runs at full size.** On a
+  start that fails setup it refuses every removal, and three more of its
+  cases are listed misses (see `Judging recoup against a greedy
+  baseline`_).
 * **Netlist drops are untried.** No run has yet been made on a block after a
   netlist change with the settings left alone.
 * **New flavours from target libraries are untested.** Every run so far had
