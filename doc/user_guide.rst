@@ -10,7 +10,7 @@ your database, the edited netlist, DEF and database, and a report with a line
 for every cell it looked at.
 
 Every run goes through the same steps. We extract the start at every corner
-with your rules and time each scene (one mode at one corner) in its own
+as signoff would and time each scene (one mode at one corner) in its own
 OpenROAD session. The engine plans moves against that timing, the sessions
 apply them and time the block again, and the engine undoes what it predicted
 wrong. After at most three such passes the change list is replayed on the
@@ -30,7 +30,7 @@ example throughout is run 5 of ``runs/recoup-full``, which is
 run 5's, and runs 7 and 8, release runs from clean clones of 9a6059f and
 cf286c9, wrote the same change list and were judged with the same bars.
 
-The tool has changed since then in these ways:
+The tool has changed since run 5 in these ways:
 
 * A second ``rcx`` or ``spef`` line for one corner is refused, replay takes
   ``--threads``, and ``candidates.tsv`` shows settling's own swaps (commit
@@ -1157,6 +1157,13 @@ estimated wire. The bar on such a block is therefore no percentage. The
 judge asks for leakage below the start (``--leakage-pct 0``) and below a
 greedy baseline of the same block (see the next section).
 
+On the reduced FEC trial start below, the stock flow's hold repair used
+delay gates, and 312 of its 313 hold cells are ``sg13g2_dlygate4sd3_1``. A delay
+gate has a buffer's function, so recoup may remove it, and ``sg13g2_buf_1``,
+which is smaller and leaks a little over a quarter as much at the typical
+corner, counts as its downsize. The engine times such a move like any other
+size.
+
 Before a run, ``flow/size_budget.py`` tells you how much a size and count
 move could reach at best. It reads the typical corner's Liberty and the
 routed netlist, sorts the standard cells into classes (buffers by the step
@@ -1226,8 +1233,9 @@ read in a run:
 
 IHP's technology LEF also carries antenna rules, which ASAP7's lacks (the
 specification's section "Antennas" gives them). A removal joins two routed
-nets, so a small load gate can end up on a long stretch of lower metal. Replay checks and repairs
-this after every ECO route (see `Replaying a change list`_). The start's
+nets, so a small load gate can end up on a long stretch of lower metal.
+Replay checks and repairs this after every ECO route (see `Replaying a
+change list`_). The start's
 own violations are counted once at load, in ``snap/0/antenna.tsv``, and they
 are the baseline, so a start that breaks a rule somewhere is judged against
 itself. Look for these in a run:
@@ -1255,11 +1263,12 @@ first judge of the reduced FEC start against itself, on one core a
 database). The SRAM's fast view is at -55 C, and it stands in at the fast
 corner because no -40 C view exists.
 
-What has run on IHP so far is small. The engine's settle cases on a
-one-footprint library and the layout suite's antenna cases are part of CI,
-and the judge has been tried on the reduced FEC trial start against itself
-and against two hand edits of it. recoup itself has not yet run on the FEC
-at either size.
+What has run on IHP so far is small. The engine's four settle cases on a
+one-footprint library passed with the rest of ``make test-engine`` (66 of 66
+at commit e8fbe38), the layout suite's antenna cases are part of CI, and the
+judge has been tried on the reduced FEC trial start against itself and
+against two hand edits of it. recoup itself has not yet run on the FEC at
+either size.
 
 
 Judging recoup against a greedy baseline
@@ -1437,6 +1446,103 @@ buffer at all, and its figure would be too weak to be worth beating. The
 walk must be mended before it runs there.
 
 
+After a netlist drop
+--------------------
+
+A late RTL change, a netlist drop, often reaches a block owner after the
+start has been built and frozen. We take it through the frozen flow as an
+ECO netlist and run recoup on the new start exactly as on the first, with
+the same settings and no tuning. The FFT's drop in ``tests/cases/fft/drop``
+shows every step. Its stages 5 to 8 round half to even instead of half up.
+
+Do not synthesize the whole block again. The frozen flow maps the flattened
+top in one ABC run and numbers combinational cells with one running count,
+so a fresh synthesis of the FFT's changed RTL differs from the frozen
+netlist in about 29,400 of 53,221 cells by structure, although only 16
+endpoints change their function. The change arrives instead as an ECO
+netlist, which is the frozen netlist with the fan-in cones of the changed
+registers taken from a synthesis of the changed RTL and everything else left
+as it was. It keeps the frozen module, ports, masters and instance names, so
+the floorplan scripts, the dont-touch flags and the array placement work on
+it unchanged. ``make fft-drop-start FFT_FULL_CORES=N`` takes the FFT's drop
+through these steps:
+
+1. The patch is applied to a copy of the RTL in ``build/fft-drop/rtl``.
+2. The changed RTL is synthesized with the frozen flow.
+3. ``eco.py`` builds the ECO netlist from the frozen netlist and that
+   synthesis.
+4. ``flow/netlist_change.py`` counts the change, and the target fails
+   outside 200 to 600 changed cells.
+5. ``prove.py`` proves the ECO netlist equal to the synthesis of the changed
+   RTL with Yosys.
+6. The frozen flow runs on the ECO netlist in place of synthesis
+   (``SYNTH_NETLIST_FILES``), and its report follows.
+
+``FFT_DROP_TARGET=floorplan`` stops the flow after the floorplan, with no
+report. ``eco.py`` and ``prove.py`` know no block by name. They read two
+flat netlists of one top with their Liberty files, and CI runs them on small
+hand-made netlists as well as on the reduced FFT. The FFT netlist drop notes
+in the drop's folder describe how they match cones, choose cut points and
+fail.
+
+Count a drop by structure, never by instance name. ``flow/netlist_change.py``
+matches registers, latches, clock gates and macros by name (leaving out the
+flip-flop type that Yosys appends) and every other cell by its Liberty
+function and the matched nets on its inputs, whatever its drive strength. A
+cell counts as matched only when its whole cone is unchanged. It then
+simulates every sequential input and output port bit in both netlists on
+the same random patterns and counts the endpoints whose values differ, which
+is a lower bound. For the FFT's drop, with the frozen start's netlist and
+the drop's ECO netlist copied to ``build/`` and the Liberty files that
+``eco.sh`` gives it (the slow corner's LVT views and the SRAMs), the script
+of commit e8fbe38 printed this in 25 s::
+
+    python3 flow/netlist_change.py build/frozen_1_2_yosys.v build/eco.v \
+        --liberty LIB ...
+
+    old         53221 cells, 10125 sequential (49 without a name)  build/frozen_1_2_yosys.v
+    new         53269 cells, 10125 sequential (49 without a name)  build/eco.v
+    matched     53099 (10076 by name, 43023 by function and connection, 0 of them at another drive strength)
+    old only      122
+    new only      170
+    changed       292 (old only + new only)
+    endpoints   21330 sequential input and output port bits, 16 with another function on 4096 random patterns
+
+These are the figures of the drop's own record. ``--list FILE`` writes
+every unmatched cell, a count by master and the endpoints of another
+function.
+
+Once the flow has finished, write the inputs file exactly as for the first
+start, with the new start's database and netlist. Every other line stays,
+and so does the settings file. For the FFT, ``recoup_inputs.sh`` finds the
+drop's work folder by its RTL folder::
+
+    FFT_RTL_DIR=build/fft-drop/rtl tests/cases/fft/flow/recoup_inputs.sh full work/drop
+    bin/recoup run --inputs work/drop/inputs.tcl --settings etc/recoup.settings --out work/drop/run
+
+At commit e8fbe38, ``flow.sh full --where`` names the work folder
+``edca64cf42fd`` with that RTL folder and ``0663caf91b32``, the frozen
+start's, without it. A change list of the first start never replays onto the
+new one, because its second line holds the first start's checksum, so recoup
+plans afresh. Judge the result as in `Judging a result`_, with the drop's
+``6_final.odb`` as the start and its ``1_2_yosys.v``, which is the ECO
+netlist, as the start netlist, ``--define size=full --define
+design=tests/cases/fft/design.json`` and ``--leakage-pct 25``. Record the
+new start like the first one, from the flow's report and signoff's figures.
+
+The point of the drop is to show that the tool needs no tuning, so it runs
+with the commit and settings that passed on the first start. A later change
+to the tool must be run again on both starts, or the two results no longer
+compare.
+
+So far the ECO netlist of the FFT's drop has been built, counted and proven
+(four rounds, 47 minutes on one core), and the flow has built its
+floorplan from it. Placement, routing and the report have not been run, so
+neither recoup, the null run nor the judge has run on the drop's start. CI
+runs the reduced drop (275 of 6,604 cells changed, proven in two rounds)
+and the smoke test with the new rounding.
+
+
 Known limits
 ------------
 
@@ -1448,10 +1554,14 @@ behind them.
   its bar by less than the prediction part plus the probe's noise also has
   its cone restored. In run 5, before this rule was narrowed to such
   rounds, 1,070 of round 0's 1,094 restores came from the margin, and the
-  second reroute had 1,998 nets to route.
+  second reroute had 1,998 nets to route. In run 9, under the narrowed
+  rule, round 0 restored 6 cells for what still failed and therefore 1,089
+  more for the margin.
 * **Every reroute sweeps the whole block.** In run 5 the first reroute of
   5,892 nets took 1,276 s and the second, of 1,998 nets, 1,468 s on twelve
-  threads, and the run missed the aim of about an hour by 28 minutes.
+  threads, and the run missed the aim of about an hour by 28 minutes. Run 8
+  met it on an otherwise idle machine (3,185 s), and the hour has not been
+  measured since.
 * **The run waits for the noise probe.** The probe's own reroute also
   sweeps the whole block, so it does not end within the first pass. In run 5
   it took 1,423 s, and recoup waited 535 s for it before the last pass.
@@ -1488,8 +1598,9 @@ behind them.
   start that fails setup it refuses every removal, and three more of its
   cases are listed misses (see `Judging recoup against a greedy
   baseline`_).
-* **Netlist drops are untried.** No run has yet been made on a block after a
-  netlist change with the settings left alone.
+* **recoup has not run after a netlist drop.** The FFT's drop has its
+  proven ECO netlist and a floorplan, but no routed start yet (see `After a
+  netlist drop`_).
 * **New flavours from target libraries are untested.** Every run so far had
   all its flavours in the database.
 * **Held wires rely on the router.** The detailed router leaves nets with
