@@ -10,7 +10,7 @@ your database, the edited netlist, DEF and database, and a report with a line
 for every cell it looked at.
 
 Every run goes through the same steps. We extract the start at every corner
-with your rules and time each scene (one mode at one corner) in its own
+as signoff would and time each scene (one mode at one corner) in its own
 OpenROAD session. The engine plans moves against that timing, the sessions
 apply them and time the block again, and the engine undoes what it predicted
 wrong. After at most three such passes the change list is replayed on the
@@ -27,10 +27,32 @@ example throughout is run 5 of ``runs/recoup-full``, which is
 ``tests/cases/fft`` (59,904 standard cells, 12 SRAMs), with recoup at commit
 201b23f and the settling of commit 8eea305. Run 6, from a clean clone of
 8eea305, wrote a ``changes.txt`` and ``result.odb`` byte for byte the same as
-run 5's, and run 7, the release run from a clean clone of 9a6059f, wrote
-the same change list, DEF and netlist and was judged with the same bars. The tool has since changed only in its input checks, in replay's
-``--threads`` option and in the ``candidates.tsv`` rows of settling's own
-swaps, which `The candidate list`_ explains.
+run 5's, and runs 7 and 8, release runs from clean clones of 9a6059f and
+cf286c9, wrote the same change list and were judged with the same bars.
+
+The tool has changed since run 5 in these ways:
+
+* A second ``rcx`` or ``spef`` line for one corner is refused, replay takes
+  ``--threads``, and ``candidates.tsv`` shows settling's own swaps (commit
+  9e02301).
+* Settling keeps its in-place margin to rounds that restore something, and
+  before the last reroute it restores the cones that no in-place repair
+  could reach (commit 010f19d).
+* The clock tree's dummy loads count as clock network (commit 97826e1).
+* Replay checks and repairs antennas after each ECO route, and settling
+  counts them (commits 54c11a4 and 1ff1896).
+* A net that a removal merges carries no wire on its early side (commit
+  8790d54).
+* Every corner is extracted as signoff extracts it, from the kit table
+  (commit 6707187), and the scene sessions read an SDC in the libraries'
+  units (commit 96751eb).
+* Replay compares the clock edges of a flop or latch before a swap (commit
+  30a3456).
+
+Run 9 of ``runs/recoup-full`` ran the tool of commit 96751eb, which has all of
+these but the last, on the same start. It met 53 of 53 bars with 29.70% less
+leakage. Where the files of run 5 differ from what the tool writes now, the
+text says so.
 
 
 Preparing the inputs
@@ -68,12 +90,14 @@ Paths are relative to the file's own folder.
        Liberty file it needs, macros included (``.gz`` is fine)
      - exactly one corner of each role
    * - ``rcx CORNER FILE``
-     - OpenRCX rules of a corner
+     - the kit's nominal OpenRCX rules, for one corner
      - needed for the slow and fast corners, since the typical one is used
-       for leakage only
+       for leakage only (see `Extraction`_)
    * - ``layer_rc CORNER LAYER R C``
-     - a resistance for a layer that the rules leave without one
-     - give the values the judge uses
+     - the resistance of one layer at one corner, in ohm a square or a cut
+       as the database holds it
+     - seldom needed, because the kit table sets every cut layer. C is read
+       but not used.
    * - ``spef CORNER FILE``
      - your own parasitics
      - optional, compared net by net with our extraction and never timed,
@@ -202,7 +226,97 @@ the database's dont-touch flag or match a ``dont_touch`` pattern. Standard-cell
 arrays must be FIRM, LOCKED or FIXED, or match ``keep_placement``, or recoup
 will treat them like any other cells and may resize them. An owner's SPEF is
 only checked, since every timing figure of the run comes from our own
-extraction with the rules the judge uses.
+extraction, described next.
+
+
+Extraction
+----------
+
+Every timing figure of a run comes from recoup's own parasitics, and the
+judge extracts the same layout again with signoff. We therefore extract each
+corner exactly as signoff does, so that the two SPEF files of a corner agree
+line for line except for the date. This happens in its own OpenROAD session,
+on the start and again after every reroute:
+
+1. The kit is chosen from the kit table ``etc/recoup.kits`` by the name of
+   the technology in the database, which is the name of its technology LEF
+   (``sg13g2_tech`` matches ``sg13g2_tech*``, so the kit is IHP SG13G2).
+2. Every cut layer gets the kit's resistance from the table, since the rules
+   carry no via resistance, and then the corner's ``layer_rc`` lines are
+   applied.
+3. ``extract_parasitics`` runs with the corner's ``rcx`` rules and writes a
+   nominal SPEF. Corners with the same rules and resistances share one
+   extraction.
+4. Each corner's SPEF is the nominal one with its ``*C_UNIT 1 PF`` line
+   replaced by the kit's capacitance scale for the corner's role. Every
+   capacitance in the file, coupling included, scales with it, and
+   resistance does not.
+
+The table is keyed by kit and corner role, never by block, and holds
+signoff's own figures. The specification's section "Extraction" lists them.
+On ASAP7 every scale is 1. IHP's reference rules are nominal, so signoff
+scales capacitance by 1.12 at the slow corner and by 0.88 at the fast one,
+and so do we. This is why the ``rcx`` lines must name the kit's reference
+rules, the platform's ``rcx_patterns.rules`` on both kits. A rules file made
+for one corner would be scaled a second time on IHP, and recoup does not
+check which rules it was given.
+
+The wire figures that a flow sets with ``set_layer_rc`` (the platform's
+``setRC.tcl``, or a block's own file such as the FEC's fitted
+``layer_rc.tcl``) serve that flow's placement and global route estimates.
+They play no part here, because wire resistance and capacitance come from
+the rules and cut resistance from the kit table. Note that the stock IHP
+flow leaves a tenth of the LEF's via resistance in the database, while the
+kit table sets the LEF's own values. The extraction session sets them on its
+own copy, so your database is never changed. A ``layer_rc`` line overrides
+the table for one layer at one corner. Use it only where your own sign-off
+extracts with another value, since otherwise it makes our timing differ from
+the judge's.
+
+The session's log names the kit and each corner's scale. It is
+``log/extract_start.log`` for the start and ``log/extract_R.log`` after
+reroute R. On the reduced FEC trial start of ``runs/extraction`` it read::
+
+    recoup: technology sg13g2_tech is kit ihp-sg13g2
+    recoup: slow (slow) capacitance scaled by 1.12
+    recoup: fast shares the extraction of slow
+    recoup: fast (fast) capacitance scaled by 0.88
+
+A technology that matches no kit stops the run as bad input, because we
+cannot tell how the judge would extract it. Adding a kit means adding its
+lines to the table, with the scale and cut resistances that its sign-off
+uses.
+
+Before the kit table, recoup wrote ``*C_UNIT 1 PF`` at every corner, and its
+slow-corner SPEF of an IHP block was in effect signoff's typical one. The
+record in ``runs/extraction`` shows what that did on the reduced FEC trial
+start (work folder a3d77d3eed7d, not a frozen start), timed by scene sessions
+that read the SDC in the libraries' units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - worst slack (ps)
+     - judge
+     - extraction of commit adca0db
+     - extraction of commit 6707187
+   * - func slow, setup
+     - -323.645
+     - 158.383
+     - -323.645
+   * - func fast, hold
+     - 39.036
+     - 52.319
+     - 39.036
+
+With the table every scene agreed exactly. On the reduced FFT start the SPEF
+files of both commits were the same but for the date, because the ASAP7
+platform's ``setRC.tcl`` already writes the table's cut resistances into the
+database. The judge checks this agreement on every run (the ``agreement``
+rows of `Judging a result`_), and ``tests/e2e/start_slack.py`` compares the
+worst setup and hold slack of every scene at the start within
+``start_tolerance_ps``.
 
 
 Settings
@@ -318,7 +432,11 @@ anything or writing anything::
 
     bin/recoup check --inputs block.tcl
 
-It ends with ``recoup: inputs of DESIGN are good``. Then run it::
+It ends with ``recoup: inputs of DESIGN are good``. Note that ``check``
+extracts only when the inputs give a SPEF, so only then does it find a
+technology that no kit matches. Otherwise ``run`` finds it at the start's
+extraction, still with exit status 2 and nothing written but ``error.txt``.
+Then run it::
 
     bin/recoup run --inputs block.tcl --settings etc/recoup.settings --out work/block_run
 
@@ -413,6 +531,11 @@ priority, and exited 0. Its report gives the time of each stage:
      - 5,286
      -
 
+The time moves with the machine's load. Run 8, on the same start on an
+otherwise idle machine, wrote the same list in 3,185 s, with 787 s and 702 s
+in its two reroutes. Run 9 shared the machine with other work on six
+threads, and its reroutes alone took 2,496 s and 2,267 s.
+
 The reduced FFT of CI (about 7,900 cells, two SRAMs) took 406 s on eight
 threads in run 14 of ``runs/recoup-reduced``, 93 s of it waiting for the
 probe and 152 s in its one reroute.
@@ -438,10 +561,16 @@ The run folder
        ``report.txt``, ``candidates.tsv``
    * - ``inputs.tcl``, ``settings``
      - the inputs file as read, with full paths, and the settings as read
+   * - ``start.txt``, ``libs.tsv``, ``masters.tsv``
+     - the top and the start database's SHA-256, every Liberty file with its
+       corner, and the footprint of every master
    * - ``log/``
      - every session's log
+   * - ``spef/``
+     - the start's extraction, one SPEF a corner
    * - ``snap/P/``
-     - the timing snapshot that pass P planned on (0 is the start)
+     - the timing snapshot that pass P planned on (0 is the start, whose
+       folder also holds the start's antenna table, ``antenna.tsv``)
    * - ``pass/P/``
      - the change list, moves, predictions, candidates and guards of pass P
    * - ``probe/``
@@ -449,12 +578,13 @@ The run folder
        (``loss.tsv``) and the noise it measured (``guards.tsv``)
    * - ``reroute/R/``
      - the list, database and DEF of reroute R, its ``replay.log``,
-       ``nets.txt`` (every net whose wires differ from the start) and
-       ``wires.tsv`` (the held-wire comparison)
+       ``nets.txt`` (every net whose wires differ from the start),
+       ``wires.tsv`` (the held-wire comparison), ``antenna.tsv`` (the
+       antenna violations left, net by net) and ``spef/`` (its extraction)
    * - ``settle/R/``
-     - ``actions.tsv`` (what settling did, and for which endpoint),
-       ``failing.tsv`` (what would still fail a bar) and ``changes.txt``
-       (the list after the round)
+     - ``snap/`` (the timing the round settled), ``actions.tsv`` (what
+       settling did, and for which endpoint), ``failing.tsv`` (what would
+       still fail a bar) and ``changes.txt`` (the list after the round)
    * - ``error.txt``
      - the error line, after bad input only
 
@@ -731,21 +861,31 @@ The list must name the top and the checksum of the ``odb`` (or ``def``) file
 that the inputs file gives, so a list only ever replays onto the start it was
 made from. Replay then checks every line on an in-memory copy of the start.
 The old master must be as stated, the new master must be in the database or
-the target libraries with the same function and pin names, a ``swap`` must
-keep the footprint, no protection rule may be broken, and a removed cell must
-be a buffer whose output is not a port. The first bad line stops the replay
-with exit status 2, naming its line number, and nothing is written.
+the target libraries with the same function and pin names, and a flop or
+latch must keep the clock edges of its arcs. A ``swap`` must keep the
+footprint, no protection rule may be broken, and a removed cell must be a
+buffer whose output is not a port. The first bad line stops the replay with
+exit status 2, naming its line number, and nothing is written.
 
-When every line is good, replay removes the fill, makes the changes,
-legalizes the changed cells with every other cell locked, destroys and
-reroutes the nets whose pins changed or moved, makes the swaps of equal
-footprint after the route, compares the wires of dont-touch and clock nets
-with the start, refills and writes ``result.odb``, ``result.def``,
-``nets.txt`` (every net that differs from the start), ``wires.tsv`` and
-``replay.log`` into the output folder. A list of swaps alone moves no pin and
-is applied without any routing. Replay extracts nothing and writes no
-netlist. Its router runs on ``--threads`` threads, or on ``RECOUP_THREADS``
-if that is set in the environment, and on four otherwise.
+When every line is good, replay counts the start's antenna violations, then
+removes the fill, makes the changes, legalizes the changed cells with every
+other cell locked, destroys and reroutes the nets whose pins changed or
+moved, and checks antennas again. A net with more violations than before
+the edit starts a repair round (``repair_antennas`` and another detailed
+route, at most five rounds, as the stock flow's detailed route stage makes
+them). No round is made while a clock or dont-touch net breaks a rule,
+because the repair would change its wires. Replay then makes the swaps of
+equal footprint, compares the wires of dont-touch and clock nets with the
+start, refills and writes ``result.odb``, ``result.def``, ``nets.txt``
+(every net that differs from the start), ``wires.tsv``, ``antenna.tsv`` (the
+violations left, net by net) and ``replay.log`` into the output folder. On a
+technology without antenna rules, as on ASAP7, ``antenna.tsv`` has the
+column ``rules`` with the single row ``none``, and the log says that nothing
+was counted. A list of
+swaps alone moves no pin and is applied without any routing. Replay extracts
+nothing and writes no netlist. Its router runs on ``--threads`` threads, or
+on ``RECOUP_THREADS`` if that is set in the environment, and on four
+otherwise.
 
 Note that replaying ``result/changes.txt`` gives the same cells and
 connections as ``result/``, but not necessarily the same wires, because the
@@ -850,6 +990,13 @@ in ``tests/cases/badinput``.
    * - slow or fast corner without rules
      - ``corner BC has no extraction rules (rcx)``
      - none
+   * - technology of no known kit
+     - ``technology other_tech belongs to no kit that recoup knows (asap7,
+       ihp-sg13g2)``
+     - ``unknown_kit``
+   * - a layer of the kit table or of ``layer_rc`` that the technology lacks
+     - ``layer LAYER of the kit table or layer_rc is not in technology TECH``
+     - none
    * - database not detail routed
      - ``database not detail routed: N unrouted signal nets (first NET)``
      - ``unrouted``
@@ -887,8 +1034,8 @@ in ``tests/cases/badinput``.
      - none
 
 Every line begins with ``recoup: error:``. Most checks end within the load
-stage (54 s in run 5), but a bad SPEF is found only after the start has been
-extracted.
+stage (54 s in run 5), but an unknown kit, a missing layer and a bad SPEF are
+found only when the start is extracted.
 
 
 Judging a result
@@ -904,11 +1051,14 @@ is the noise of a reroute with no edits.
 You need a signoff configuration for your block that takes the judged
 database as ``[vars] odb``, its GDS as ``gds``, the start database as
 ``start_odb`` and the start netlist as ``start_netlist``. ``judge.sh`` sets
-all four. The FFT's is ``signoff/fft-judge.toml``, which includes the block's
-modes, macros and limits from the files it shares with the start's sign-off
-and adds these parts::
+all four. The FFT's is ``signoff/fft-judge.toml`` and the FEC's
+``signoff/fec-judge.toml``. Each includes the block's modes, macros and
+limits from the files it shares with the start's sign-off and adds these
+parts (the FFT's shown)::
 
     [vars]
+    size = "reduced"
+    design = "tests/cases/fft/flow/reduced.json"
     odb = ""
     start_odb = ""
     start_netlist = ""
@@ -924,8 +1074,10 @@ and adds these parts::
     keep = ["logic"]
 
 The start netlist is the one logic equivalence is proved against (the FFT
-runs give the stock flow's synthesis netlist, ``1_2_yosys.v``). Then run the
-null run and the judge::
+runs give the stock flow's synthesis netlist, ``1_2_yosys.v``). Both test
+blocks' files default to the reduced block, so a full-size judge of either
+adds ``--define size=full --define design=tests/cases/BLOCK/design.json``, as
+``tests/e2e/run.sh`` does. Then run the null run and the judge::
 
     RECOUP_THREADS=12 flow/null_run.sh --inputs block.tcl --run work/block_run --out work/block_null
     flow/judge.sh --config signoff/block-judge.toml \
@@ -969,8 +1121,9 @@ the note gives the worst slack that any of them reads in the result.
 signoff's, within 1 ps. In run 5 the result's worst setup slack at the
 typical corner in mode func reads 0.000 ps against the start's 16.523 ps,
 because 175 storage latches of the latch arrays now borrow time there. The
-typical corner carries no setup bar. ``flow/README.md`` describes the bars
-table and the figures files.
+typical corner carries no setup bar. The judge's own document in ``flow/``
+(sections "Figures" and "Bars table") describes the table and the figures
+files.
 
 Note that the null run reroutes the last reroute's nets only. In run 5 these
 were 5,133 of the 5,881 nets that the two reroutes changed between them, so
@@ -979,52 +1132,252 @@ its noise comes from a slightly smaller reroute than the result's.
 Besides timing, placement, routing and logic, the judge runs signoff's DRC,
 LVS, supply-grid, macro and antenna checks on all three databases.
 ``--leave-out CHECK=REASON`` leaves one of those five out and writes the
-reason in the table, as CI does for DRC on the reduced block. On ASAP7, DRC
+reason in the table, as CI does for DRC on the reduced FFT. On ASAP7, DRC
 covers 40 of 196 windows of 10 um, not the whole die, and antenna reads N/A
 because the kit has no antenna rules. Markers under the kit's stock rules,
 which signoff does not judge, are noted in the table (103 at places the
-start lacks on run 5's result and 71 in its null run). Run full-die DRC and
-your antenna checks in your own sign-off.
+start lacks on run 5's result and 71 in its null run). Run full-die DRC in
+your own sign-off there. On IHP SG13G2, signoff runs the kit's main and extra
+KLayout rules on the whole die and compares Magic's extraction with the
+netlist for LVS. Its ``check_antennas`` report is read net by net, and a net
+of the result fails the ``antenna`` row when it breaks more rules than at
+the start.
+
+
+Blocks on a library with one Vt
+-------------------------------
+
+IHP SG13G2 has one Vt, so recoup has no swap to make there. What is left is a
+smaller size of the same function and the removal of buffers and hold cells.
+Many functions come only in ``_1`` and ``_2``, and the flip-flops and
+latches, which hold most of the area, have one useful size, so a latch array
+offers no move at all. Most of what can be recovered sits in hold buffers,
+repair buffers and the ``_2``, ``_4`` and ``_8`` drives that repair chose on
+estimated wire. The bar on such a block is therefore no percentage. The
+judge asks for leakage below the start (``--leakage-pct 0``) and below a
+greedy baseline of the same block (see the next section).
+
+On the reduced FEC trial start below, the stock flow's hold repair used
+delay gates, and 312 of its 313 hold cells are ``sg13g2_dlygate4sd3_1``. A delay
+gate has a buffer's function, so recoup may remove it, and ``sg13g2_buf_1``,
+which is smaller and leaks a little over a quarter as much at the typical
+corner, counts as its downsize. The engine times such a move like any other
+size.
+
+Before a run, ``flow/size_budget.py`` tells you how much a size and count
+move could reach at best. It reads the typical corner's Liberty and the
+routed netlist, sorts the standard cells into classes (buffers by the step
+that inserted them, from the names the stock flow gives), and works out
+three upper bounds: every hold buffer removed, every repair buffer removed,
+and every combinational cell and buffer taken to the smallest cell of its
+function and pins, never a dont-use one and never in the clock tree. Timing
+forbids most of each. ``--measured TOTAL_NW`` scales every figure to the
+judge's leakage of the same database. For the FEC's start, with the
+platform folder as ``$P``::
+
+    python3 flow/size_budget.py \
+        --liberty $P/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $P/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+        --lef $P/lef/sg13g2_stdcell.lef $P/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+        --netlist results/6_final.v
+
+On the reduced FEC trial start at 8.0 ns (work folder a3d77d3eed7d, not a
+frozen start) the script of commit e8fbe38 printed, among other rows::
+
+    class                          cells           nW    share
+    buffer, hold                     313        124.9    7.55%
+    buffer, clock tree               195        269.5   16.30%
+    buffer, repair                   340         37.6    2.27%
+    combinational _1                2816        335.6   20.30%
+    flip-flop                        804        410.5   24.84%
+    latch                            756        281.0   17.00%
+    tie                             1486         86.2    5.21%
+    total                           7401       1652.9  100.00%
+
+    (a) every hold buffer removed                            313        124.9    7.55%
+    (b) every repair buffer removed                          340         37.6    2.27%
+    (c) every combinational cell and buffer downsized        445        102.3    6.19%
+    (a) + (b) + (c), (c) on the cells (a) and (b) keep                  174.4   10.55%
+
+Flops, latches, the clock tree and ties hold almost two thirds of that
+block's standard-cell leakage, and no move reaches them. Even with every
+hold and repair buffer gone and everything else at its smallest size, the
+saving would be 10.55%. Expect a real run to save well below the bound, and
+compare it with the greedy baseline rather than with a percentage. The
+full-size FEC has no accepted start yet, so no such figure exists for it.
+
+No two logic masters of IHP SG13G2 share a footprint (``sg13g2_buf_1`` is
+1.92 um wide and ``sg13g2_buf_2`` 2.40 um), and this changes what you will
+read in a run:
+
+* ``candidates.tsv`` has no ``swap`` rows. A cell whose only allowed move
+  would be a swap of equal footprint (a flop, a latch, a cell on a clock or
+  dont-touch net, a port buffer, a FIRM or ``keep_placement`` cell) reads
+  its protection reason where a smaller size exists, and ``no_variant``
+  where none does.
+* Settling has no in-place repair, so every repair restores a removal or a
+  size and needs a reroute. Since nothing can be restored after the last
+  reroute, a round that restores anything before it also restores the cone
+  of every endpoint predicted within the probe's noise of its bar, in every
+  scene (specification, "Room before the last reroute"). With the default
+  ``max_reroutes 2``, expect the first settle round to restore more than
+  its failures alone need, and the round after the second reroute only to
+  check. If anything fails there, recoup exits 1 and writes the start. With
+  ``max_reroutes 1`` settling can change nothing at all.
+* Every row of ``settle/R/actions.tsv`` reads ``restored``, and the report's
+  ``Settling restores`` line counts them by reason.
+* Settling cannot insert a hold buffer yet (the ``insert`` line of the
+  change list is not built), and there is no slower flavour to take. A hold
+  failure after a reroute is repaired only by restoring the removals and
+  sizes in its cone.
+
+IHP's technology LEF also carries antenna rules, which ASAP7's lacks (the
+specification's section "Antennas" gives them). A removal joins two routed
+nets, so a small load gate can end up on a long stretch of lower metal.
+Replay checks and repairs this after every ECO route (see `Replaying a
+change list`_). The start's
+own violations are counted once at load, in ``snap/0/antenna.tsv``, and they
+are the baseline, so a start that breaks a rule somewhere is judged against
+itself. Look for these in a run:
+
+* The ``recoup: antenna:`` lines in ``log/reroute_R.log`` give the nets
+  that break a rule before and after the edit, and each repair round.
+* ``reroute/R/antenna.tsv`` holds the violations left after the rounds, net
+  by net.
+* A net with more violations than at the start fails settling, which
+  restores the removals merged into it and the sizes on its pins while a
+  reroute is left. These show as ``antenna`` rows in
+  ``settle/R/actions.tsv`` and ``failing.tsv``.
+
+The layout suite shows the repair on a small IHP block built at test time.
+Four planted chains run from a small driver across the die to a large
+buffer, and removing the buffers left two loads at a Metal2 ratio of 237.59
+and 240.12 against the limit of 200 without repair, and none after one
+round (commit 54c11a4).
+
+The judge takes the FEC with ``signoff/fec-judge.toml`` and ``--leakage-pct
+0``. One downsize saves hundredths of a nW there, so its leakage note gives
+the saving in nW as well as in percent. signoff's DRC and LVS run on the
+whole die and take far longer than on ASAP7 (DRC alone took 2,045 s of the
+first judge of the reduced FEC start against itself, on one core a
+database). The SRAM's fast view is at -55 C, and it stands in at the fast
+corner because no -40 C view exists.
+
+What has run on IHP so far is small. The engine's four settle cases on a
+one-footprint library passed with the rest of ``make test-engine`` (66 of 66
+at commit e8fbe38), the layout suite's antenna cases are part of CI, and the
+judge has been tried on the reduced FEC trial start against itself and
+against two hand edits of it. recoup itself has not yet run on the FEC at
+either size.
 
 
 Judging recoup against a greedy baseline
 ----------------------------------------
 
-On a kit with one Vt, such as IHP SG13G2, recoup can only downsize and remove
-cells, and a saving is worth something only if it beats what you would get
-yourself with a simple script and the stock flow's repair. ``flow/greedy.sh``
-is that script. It reads the same inputs file as recoup and knows no block by
-name::
+A saving on a one-Vt block is worth something only if it beats what you
+would get yourself with a simple script and the stock flow's repair.
+``flow/greedy.sh`` is that script, a block owner's single pass of downsizing
+and buffer removal. It reads the same inputs file as recoup and knows no
+block by name, so you can run it on your own block and judge both results
+the same way.
+
+It works in five steps:
+
+1. It checks and loads the block and extracts the start exactly as
+   ``recoup run`` does, then opens one OpenROAD session a scene (every mode
+   at the slow and fast corners) on that extraction. A session at the
+   typical corner reads each cell's leakage and finds one size down for
+   each master.
+2. It walks the cells once, most leakage first. A buffer, hold cells
+   included, is tried for removal and, if that is refused, for one size
+   down. Every other cell is tried for one size down.
+3. The kept moves become a recoup change list, ``changes.txt``, which
+   recoup's own replay reroutes, checks for antennas and extracts.
+4. The replayed block gets the stock flow's repair, one more ECO route with
+   the stock antenna loop, fill and extraction.
+5. It writes the replayed and the repaired results and ``report.txt``.
+
+One size down is the master of the same Liberty library (so the same Vt)
+with the same pins, functions and register clock edges and a smaller area,
+whose drive resistance is the smallest one above the master's own
+(``sg13g2_buf_4`` to ``sg13g2_buf_2``). It is tried only when it leaks less,
+and a dont-use master is never a target. A move stays when, in every scene,
+no endpoint goes below the smaller of zero and its start slack, and no pin
+on the moved cell's nets, or on the nets two cells on, breaks a slew,
+capacitance or fanout limit that it kept at the start. There is no guard,
+and nothing knows about the reroute. A removal joins the extracted trees of
+its two nets, as recoup's check pass does, and re-times the whole scene.
+
+The walk leaves alone what recoup leaves alone, read from recoup's own
+snapshot: dont-touch cells, cells with a pin on a dont-touch or clock net,
+the clock network with its dummy loads, port buffers, FIRM, LOCKED and FIXED
+cells and ``keep_placement`` matches, macros and physical cells. It makes no
+swaps, so a cell that recoup could only swap is not touched at all.
+
+Nothing guards the baseline against the reroute, so it is finished the way a
+block owner would finish it. ``repair_design`` and ``repair_timing -setup``
+run in the main mode with the slow and fast corners in one session, as the
+stock flow runs them. ``repair_timing -hold`` runs in a second session with
+the fast corner alone, because with both corners loaded the timer gives a
+divided clock the slow corner's latency at the fast corner too (in run 1 of
+``runs/greedy-reduced`` it read -79.8 ps of hold where the fast corner alone
+read -1.0 ps). The resizer may not touch what the judge compares with the
+start. Clock and dont-touch nets are flagged dont-touch for it, registers are
+kept from sizing through ``dont_use``, and any other protected cell that a
+repair resized is put back. The changed cells are legalized with every other
+cell locked, the touched nets are rerouted with the held nets FIXED, and up
+to five rounds of ``repair_antennas`` and detailed route follow, then fill
+and extraction of every corner.
+
+Run it with your flow's own repair margins (``SETUP_SLACK_MARGIN``,
+``HOLD_SLACK_MARGIN``, ``SLEW_MARGIN`` and ``CAP_MARGIN``, each 0 by
+default, as in the stock flow)::
 
     flow/greedy.sh --inputs block.tcl --out work/block_greedy --threads 4 \
-        --hold-margin 15 --slew-margin 20 --cap-margin 20 \
-        --rc $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
+        --setup-margin 0 --hold-margin 15 --slew-margin 20 --cap-margin 20 \
+        --rc $FLOW_HOME/platforms/asap7/setRC.tcl
 
-It extracts and times the start as recoup does, one OpenROAD session a scene.
-It then walks the cells once, most leakage first, and tries for each a removal
-if it is a buffer or hold cell, and one size down (the next weaker drive of
-the same function in the same Liberty library, for example ``sg13g2_buf_4`` to
-``sg13g2_buf_2``, by the library's drive resistances and areas). A move stays when no endpoint in any scene goes below the
-smaller of zero and its start slack and no pin breaks a slew, capacitance or
-fanout limit it kept at the start. There is no guard and nothing knows about
-the reroute. The walk leaves alone the cells recoup leaves alone (see `What
-recoup leaves alone`_).
+These are the FFT's margins. The FEC's flow sets none of them.
+``--rc`` names the file of ``set_layer_rc`` commands that the resizer needs
+for the nets it changes, and without it those nets get the technology LEF's
+layer figures. The file is sourced in both repair sessions, outside your
+flow, so it must not depend on the flow's variables. The platform's
+``setRC.tcl`` works on both kits, while a file like the FEC's fitted
+``layer_rc.tcl``, which reads ``PLATFORM_DIR`` and names corners, has not
+been tried there. ``--threads`` sets the threads of the router and the
+repair sessions. The scene sessions take one thread each, so the walk uses
+as many cores as the block has scenes. The output folder must be empty or
+absent. Bad input gives one ``greedy: error:`` line, exit status 2 and
+nothing but ``error.txt``, and a failed session gives exit status 3.
+``make greedy INPUTS=block.tcl OUT=work/block_greedy GREEDY_THREADS=4
+GREEDY_ARGS='--hold-margin 15 ...'`` runs the same command.
 
-The kept moves become a change list, ``changes.txt``, which recoup's replay
-reroutes and extracts. The result, in ``replayed/``, then gets the repair a
-block owner would give it with the stock flow: ``repair_design`` and
-``repair_timing -setup`` with both corners loaded, ``repair_timing -hold`` at
-the fast corner alone, legalization, one more ECO route with the stock
-antenna loop, fill and extraction. The margins are your flow's own
-(``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``, ``SLEW_MARGIN``,
-``CAP_MARGIN``), and each defaults to the stock flow's 0. ``--rc`` gives the
-platform's wire RC, which the resizer needs for the nets it changes. The
-repaired result is in ``repaired/``, with the same files as a recoup result
-(database, DEF, netlist and SPEF of each corner), and ``report.txt`` gives
-moves tried and kept, leakage at each step and time per step.
-``flow/README.md`` describes every file and the timing model in detail.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-Judge the repaired result as you would a recoup result, with a null run of
+   * - path
+     - holds
+   * - ``changes.txt``
+     - the baseline's change list, relative to the start
+   * - ``walk/moves.tsv``
+     - every cell walked, with recoup's reason codes (``no_saving`` for a
+       smaller size that leaks more) and the failing scene and pin
+   * - ``replayed/``
+     - the replay before repair (``result.odb``, ``result.def``,
+       ``netlist.v``, ``spef/``, ``nets.txt``)
+   * - ``repaired/``
+     - the repaired result, with the same files, ``nets.txt`` listing every
+       net that differs from the start, and the repair's own figures
+       (``setup.tsv``, ``hold.tsv``)
+   * - ``report.txt``
+     - moves tried and kept, leakage at each step, the repair's figures and
+       the time per step
+
+The judge's own document in ``flow/`` (section "Greedy baseline") gives
+every file and the timing model in full.
+
+Judge the repaired result as you would judge recoup's, with a null run of
 every net it changed::
 
     flow/null_run.sh --inputs block.tcl --nets work/block_greedy/repaired/nets.txt \
@@ -1034,25 +1387,160 @@ every net it changed::
         --result work/block_greedy/repaired/result.odb --null work/block_greedy_null/result.odb \
         --leakage-pct 0 --out work/block_greedy_judge -j 3
 
-When the baseline meets its bars, its judged leakage is the figure recoup has
-to beat. Pass it to recoup's own judge with ``--baseline
-work/block_greedy_judge/result/figures``, which adds a leakage row per mode
-that fails unless recoup's result leaks less. ``make greedy INPUTS=block.tcl
-OUT=work/block_greedy GREEDY_ARGS='--hold-margin 15 ...'`` runs the script,
-and on the reduced FFT ``make greedy-reduced-fft`` and ``make
-greedy-reduced-fft-judge`` run it and its judge with the FFT's own margins.
+A baseline that fails a bar is not a result a block owner could sign, so its
+leakage is no figure to beat. When it passes, its judged leakage is the
+figure recoup must beat, and ``report.txt`` gives its leakage before the
+repair, which belongs beside it in a record. Then judge recoup's result with
+``--baseline work/block_greedy_judge/result/figures``. This adds a
+``leakage_baseline`` row for every mode at the typical corner, with the
+baseline's leakage as ``start``, recoup's as ``result`` and the limit
+``below the baseline``. On the test blocks, ``E2E_BASELINE=FIGURES_DIR`` does
+the same for ``tests/e2e/run.sh`` and ``make fec-recoup``, and ``make
+greedy-reduced-fft`` followed by ``make greedy-reduced-fft-judge`` runs the
+script and its judge on the reduced FFT with the FFT's margins and DRC left
+out.
 
-Run 3 of ``runs/greedy-reduced`` is the script on the reduced FFT at commit
-b1bfbe3. It tried 1,359 removals and kept 986, tried 146 sizes and kept 125,
-and the repair then added 106 cells, most of them hold buffers up to the
-FFT's 15 ps margin. The judge passed 52 bars with DRC left out and read the
-leakage at the typical corner going from 14,873.1 nW to 12,987.7 nW (12.68%
-less). The walk took 3,476 s of the run's 4,794 s, because every removal
-tried re-times each scene in full, so expect the walk's time to grow with the
-block's size times its number of buffers. In run 2, on a longer list, the
-replay left eleven shorts between signal and clock wires that its router did
-not report, and the judge failed the routing and LVS bars. The repair cannot
-mend what the replay routed, so judge every baseline before you quote it.
+Run 3 of ``runs/greedy-reduced`` is that pair of targets at commit b1bfbe3,
+whose greedy scripts are the ones on main. Its report read::
+
+    Moves
+      kind        tried     kept   rejected by reason
+      size          146      125   setup 20, slew 1
+      remove       1359      986   fanout 8, hold 9, setup 342, slew 14
+
+    Standard-cell leakage at the typical corner, macros excluded (nW)
+      start                             14993.2    0.00% less
+      after the walk (predicted)        13011.6   13.22% less
+      after replay                      13011.6   13.22% less
+      after repair                      13093.1   12.67% less
+
+The replay left setup at -0.767 ps at the slow corner and hold at -4.313 ps
+at the fast one, and the repair added 106 cells, most of them hold buffers
+up to the 15 ps margin. The judge passed 52 bars with DRC left out and read
+14,873.1 to 12,987.7 nW (12.68% less). Its figures are below recoup's own,
+at the start as after, and we take the judge's SDC constants to be the
+cause, which has not been checked. The walk took 3,476 s of the run's
+4,794 s, because every removal tried re-times each scene in full, so expect
+the walk's time to grow with the block's size times its number of buffers.
+In run 2, on a longer list, the replay left eleven shorts between signal and
+clock wires that its router did not report, and the judge failed the routing
+and LVS bars. The repair cannot mend what the replay routed.
+
+The FFT has three Vt, so this run says nothing about the bar on a one-Vt
+block. The baseline has not yet run at full size or on IHP, and four of its
+cases are listed misses:
+
+* A start whose failing endpoint is timed under ``set_min_delay`` stops the
+  walk before it begins.
+* A downsize can take an endpoint that failed at the start below its start
+  slack, because the session reads the slack before the timer has updated.
+* On a start that fails setup, every removal is refused as a new failure,
+  because the failing endpoints' slacks read as unset after the merged
+  parasitics are read.
+* A removal that takes a net exactly one load over its fanout limit is
+  kept.
+
+The third matters most. The full-size FFT and FEC starts both fail setup at
+the slow corner by design, so on them the baseline as it stands removes no
+buffer at all, and its figure would be too weak to be worth beating. The
+walk must be mended before it runs there.
+
+
+After a netlist drop
+--------------------
+
+A late RTL change, a netlist drop, often reaches a block owner after the
+start has been built and frozen. We take it through the frozen flow as an
+ECO netlist and run recoup on the new start exactly as on the first, with
+the same settings and no tuning. The FFT's drop in ``tests/cases/fft/drop``
+shows every step. Its stages 5 to 8 round half to even instead of half up.
+
+Do not synthesize the whole block again. The frozen flow maps the flattened
+top in one ABC run and numbers combinational cells with one running count,
+so a fresh synthesis of the FFT's changed RTL differs from the frozen
+netlist in about 29,400 of 53,221 cells by structure, although only 16
+endpoints change their function. The change arrives instead as an ECO
+netlist, which is the frozen netlist with the fan-in cones of the changed
+registers taken from a synthesis of the changed RTL and everything else left
+as it was. It keeps the frozen module, ports, masters and instance names, so
+the floorplan scripts, the dont-touch flags and the array placement work on
+it unchanged. ``make fft-drop-start FFT_FULL_CORES=N`` takes the FFT's drop
+through these steps:
+
+1. The patch is applied to a copy of the RTL in ``build/fft-drop/rtl``.
+2. The changed RTL is synthesized with the frozen flow.
+3. ``eco.py`` builds the ECO netlist from the frozen netlist and that
+   synthesis.
+4. ``flow/netlist_change.py`` counts the change, and the target fails
+   outside 200 to 600 changed cells.
+5. ``prove.py`` proves the ECO netlist equal to the synthesis of the changed
+   RTL with Yosys.
+6. The frozen flow runs on the ECO netlist in place of synthesis
+   (``SYNTH_NETLIST_FILES``), and its report follows.
+
+``FFT_DROP_TARGET=floorplan`` stops the flow after the floorplan, with no
+report. ``eco.py`` and ``prove.py`` know no block by name. They read two
+flat netlists of one top with their Liberty files, and CI runs them on small
+hand-made netlists as well as on the reduced FFT. The FFT netlist drop notes
+in the drop's folder describe how they match cones, choose cut points and
+fail.
+
+Count a drop by structure, never by instance name. ``flow/netlist_change.py``
+matches registers, latches, clock gates and macros by name (leaving out the
+flip-flop type that Yosys appends) and every other cell by its Liberty
+function and the matched nets on its inputs, whatever its drive strength. A
+cell counts as matched only when its whole cone is unchanged. It then
+simulates every sequential input and output port bit in both netlists on
+the same random patterns and counts the endpoints whose values differ, which
+is a lower bound. For the FFT's drop, with the frozen start's netlist and
+the drop's ECO netlist copied to ``build/`` and the Liberty files that
+``eco.sh`` gives it (the slow corner's LVT views and the SRAMs), the script
+of commit e8fbe38 printed this in 25 s::
+
+    python3 flow/netlist_change.py build/frozen_1_2_yosys.v build/eco.v \
+        --liberty LIB ...
+
+    old         53221 cells, 10125 sequential (49 without a name)  build/frozen_1_2_yosys.v
+    new         53269 cells, 10125 sequential (49 without a name)  build/eco.v
+    matched     53099 (10076 by name, 43023 by function and connection, 0 of them at another drive strength)
+    old only      122
+    new only      170
+    changed       292 (old only + new only)
+    endpoints   21330 sequential input and output port bits, 16 with another function on 4096 random patterns
+
+These are the figures of the drop's own record. ``--list FILE`` writes
+every unmatched cell, a count by master and the endpoints of another
+function.
+
+Once the flow has finished, write the inputs file exactly as for the first
+start, with the new start's database and netlist. Every other line stays,
+and so does the settings file. For the FFT, ``recoup_inputs.sh`` finds the
+drop's work folder by its RTL folder::
+
+    FFT_RTL_DIR=build/fft-drop/rtl tests/cases/fft/flow/recoup_inputs.sh full work/drop
+    bin/recoup run --inputs work/drop/inputs.tcl --settings etc/recoup.settings --out work/drop/run
+
+At commit e8fbe38, ``flow.sh full --where`` names the work folder
+``edca64cf42fd`` with that RTL folder and ``0663caf91b32``, the frozen
+start's, without it. A change list of the first start never replays onto the
+new one, because its second line holds the first start's checksum, so recoup
+plans afresh. Judge the result as in `Judging a result`_, with the drop's
+``6_final.odb`` as the start and its ``1_2_yosys.v``, which is the ECO
+netlist, as the start netlist, ``--define size=full --define
+design=tests/cases/fft/design.json`` and ``--leakage-pct 25``. Record the
+new start like the first one, from the flow's report and signoff's figures.
+
+The point of the drop is to show that the tool needs no tuning, so it runs
+with the commit and settings that passed on the first start. A later change
+to the tool must be run again on both starts, or the two results no longer
+compare.
+
+So far the ECO netlist of the FFT's drop has been built, counted and proven
+(four rounds, 47 minutes on one core), and the flow has built its
+floorplan from it. Placement, routing and the report have not been run, so
+neither recoup, the null run nor the judge has run on the drop's start. CI
+runs the reduced drop (275 of 6,604 cells changed, proven in two rounds)
+and the smoke test with the new rounding.
 
 
 Known limits
@@ -1066,10 +1554,14 @@ behind them.
   its bar by less than the prediction part plus the probe's noise also has
   its cone restored. In run 5, before this rule was narrowed to such
   rounds, 1,070 of round 0's 1,094 restores came from the margin, and the
-  second reroute had 1,998 nets to route.
+  second reroute had 1,998 nets to route. In run 9, under the narrowed
+  rule, round 0 restored 6 cells for what still failed and therefore 1,089
+  more for the margin.
 * **Every reroute sweeps the whole block.** In run 5 the first reroute of
   5,892 nets took 1,276 s and the second, of 1,998 nets, 1,468 s on twelve
-  threads, and the run missed the aim of about an hour by 28 minutes.
+  threads, and the run missed the aim of about an hour by 28 minutes. Run 8
+  met it on an otherwise idle machine (3,185 s), and the hour has not been
+  measured since.
 * **The run waits for the noise probe.** The probe's own reroute also
   sweeps the whole block, so it does not end within the first pass. In run 5
   it took 1,423 s, and recoup waited 535 s for it before the last pass.
@@ -1097,11 +1589,18 @@ behind them.
   the failing count was one above the start's. Its report names each
   failing version, and ``settle/R/changes.txt`` keeps the list of every
   round. Run 5, with the two settling fixes that followed, met every bar.
-* **One-Vt kits are untried.** Settling cannot yet insert a hold buffer (the
-  ``insert`` line of the change list is not built), which a kit without a
-  slower flavour would need. The IHP block has not been built.
-* **Netlist drops are untried.** No run has yet been made on a block after a
-  netlist change with the settings left alone.
+* **recoup has not run on a one-Vt block.** Its rules for such a library
+  are covered only by small cases (see `Blocks on a library with one Vt`_),
+  because the FEC has no accepted start yet. Settling cannot insert a hold
+  buffer (the ``insert`` line of the change list is not built), which a kit
+  without a slower flavour would need.
+* **The greedy baseline needs mending before it runs at full size.** On a
+  start that fails setup it refuses every removal, and three more of its
+  cases are listed misses (see `Judging recoup against a greedy
+  baseline`_).
+* **recoup has not run after a netlist drop.** The FFT's drop has its
+  proven ECO netlist and a floorplan, but no routed start yet (see `After a
+  netlist drop`_).
 * **New flavours from target libraries are untested.** Every run so far had
   all its flavours in the database.
 * **Held wires rely on the router.** The detailed router leaves nets with
