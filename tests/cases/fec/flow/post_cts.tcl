@@ -78,6 +78,12 @@ proc ::register_leaves {root} {
     return $leaves
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net above the nearest register
+# leaf, so that it sits at the leaves' depth. Hung straight on a leaf, the SRAMs found room only on far
+# leaves and the root (up to 3 mm away), and read 2.7 ns of clock slew and 1.5 ns of extra latency.
+set sram_buffers 0
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 foreach entry $macro_clocks {
     lassign $entry name root_name
     set inst [$block findInst $name]
@@ -85,24 +91,52 @@ foreach entry $macro_clocks {
     if {$root eq "NULL"} {
         error "post_cts: clock net $root_name of $name is gone"
     }
-    lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
-    set best ""
-    # A leaf already at the fanout limit of 8 is passed over
+    set clock_pin [$inst findITerm A_CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set leaves {}
     foreach net [::register_leaves $root] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} continue
+        if {$driver eq "NULL"} continue
         lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
+        lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+
+    # The net above must stay within the fanout limit of 8 with the new buffer
+    set parent ""
+    foreach leaf [lsort -integer -index 0 $leaves] {
+        lassign $leaf distance leaf_net
+        set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+        set input [$leaf_buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        if {[llength [[$input getNet] getITerms]] <= 8} {
+            set parent [$input getNet]
+            break
         }
     }
-    if {$best eq ""} {
-        error "post_cts: no register leaf below $root_name for $name"
+    if {$parent eq ""} {
+        error "post_cts: no tree net with room near $name"
     }
-    [$inst findITerm A_CLK] connect [lindex $best 1]
-    puts [format "post_cts: %s clock on %s, %.1f um from its driver" $name [[lindex $best 1] getName] \
-        [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+
+    incr sram_buffers
+    set master [$leaf_buffer getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_buffers]
+    set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $clock_pin connect $net
+
+    # Placed on the logic side of the pin edge; detailed placement legalizes it
+    set box [$inst getBBox]
+    if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {$pin_y + $row_height}]
+    } else {
+        set y [expr {$pin_y - $row_height - [$master getHeight]}]
+    }
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s clock on clkbuf_sram_%d below %s, leaf %s %.1f um away" $name $sram_buffers \
+        [$parent getName] [$leaf_net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Port budgets count from the mean clock arrival, which exists only now

@@ -92,6 +92,27 @@ Started at commit 8bf1cef with:
 
 Both runs stopped in synthesis's first OpenSTA session (STA-0100, unsupported object type Pin): `set_max_transition` takes ports, clocks and the design, never pins. The line was taken out of both SDC files again, so the typical-corner slew at the SRAM inputs is still open, and the other three changes have not been run. The period must be judged on sign-off's figures of a finished run.
 
+Trial 6 was started again with the line out, at 8.6, 9.0 and 9.4 ns (4 threads each), and stopped in detailed routing once its global-route figures were in:
+
+| figure, global route, slow corner | 8.6 ns | 9.0 ns | 9.4 ns |
+|---|---|---|---|
+| setup WNS after the tree, before and after repair | not read | -1.156 / -0.648 ns | -2.705 / -1.906 ns |
+| hold buffers after the tree | | 2,703 | 3,007 |
+| before recovery: WNS, TNS, failing | -2.595 ns, -473.5 ns, 302 | -1.766 ns, -60.1 ns, 147 | -1.776 ns, -256.3 ns, 269 |
+| recovery kept | none | 10% | none |
+| after the electrical repair: WNS | -2.663 ns | -1.766 ns | -1.776 ns |
+
+All three lay at -19% to -31% of the period, and a longer period did not help: 9.4 ns read worse after the tree than 9.0 ns. The worst path at 9.4 ns runs from an SRAM's clock through `A_DOUT` and the rotator into `u_rotate.out_word`:
+
+    4.611 ^ u_app.g_bank[1].g_part[3].u_ram/A_CLK    slew 2.669
+    6.247   10.858 ^ .../A_DOUT[6]
+    ...
+    -1.832  slack (VIOLATED)    capture clock at 3.154
+
+The SRAM's clock pin had 2.7 ns of slew and arrived 1.46 ns after the registers' clock. `post_cts.tcl` hung each SRAM clock pin on the nearest register leaf that had room under the fanout limit of 8, but the tree builder fills nearly every leaf to 8 (726 of the tree's nets had 9 pins), so the SRAMs landed on the few leaves with room, up to 3 mm away, and three of them on the root net. The flow's repairs cannot mend a clock pin, and the SRAM's clock-to-output grows with its clock slew.
+
+Each SRAM now gets a buffer of its own, of the leaf buffers' master, placed beside its clock pin on the logic side and driven from the net above the nearest register leaf (a net with room for one more load), so it sits at the leaves' depth. On trial 6's 9.4 ns database with the same change made by hand, at placement estimates, the worst setup slack went from -1.83 to -1.35 ns, now on an SRAM address path that the flow had not repaired because the late SRAM clock had hidden it, and `u_rotate.out_word[94]` from -1.83 to -0.84 ns. Trial 7 (10.0, 10.4 and 10.8 ns, chosen from trial 6's figures) was stopped in placement for this. Trial 8 runs 9.0, 9.4 and 9.8 ns with the change, taking stages 1 to 3 of trial 6 at 9.0 and 9.4 ns.
+
 ## What is open
 
 - The period. Every figure before trial 6 came from global-route estimates that put half the extracted capacitance on Metal5, so the band between 8.3 and 8.6 ns read from trial 4 does not stand. Trial 6 brackets it at 8.6 and 9.2 ns on the fitted parasitics.
