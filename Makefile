@@ -41,8 +41,12 @@ test-netlist-eco:
 test-tcl: engine devblock
 	bash tests/tcl/run_tests.sh
 
+# The replay and fill cases run side by side, and the fill cases' output follows
 test-layout: devblock ihpblock
-	bash tests/layout/run.sh; replay=$$?; bash tests/layout/fill.sh; fill=$$?; [ $$replay -eq 0 ] && [ $$fill -eq 0 ]
+	@mkdir -p $(BUILD)/tcl-layout-fill
+	bash tests/layout/fill.sh >$(BUILD)/tcl-layout-fill/fill.log 2>&1 & fill_job=$$!; \
+	bash tests/layout/run.sh; replay=$$?; wait $$fill_job; fill=$$?; cat $(BUILD)/tcl-layout-fill/fill.log; \
+	[ $$replay -eq 0 ] && [ $$fill -eq 0 ]
 
 test-judge: devblock
 	bash tests/judge/run.sh

@@ -54,6 +54,23 @@ awk '/^\*D_NET/ { $3 = $3 * 2 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 }
      cap && $1 ~ /^[0-9]+$/ { $NF = $NF * 2 } { print }' "$block/6_final.spef" > "$work/scaled.spef"
 cp "$cases/bad.sdc" "$work/bad.sdc"
 
+# The two runs with the stand-in engine take most of the suite's time. They start here and run
+# beside the input checks, and their results are read further down.
+standin=$root/tests/cases/standin
+expand "$cases/good.tcl" "$work/standin.tcl"
+printf 'scene_jobs 3\nthreads 1\nmax_passes 2\n' > "$work/standin.settings"
+RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$standin/gcd_changes.txt \
+    RECOUP_STANDIN_SETTLE=$standin/settle_repair.txt \
+    "$recoup" run --inputs "$work/standin.tcl" --settings "$work/standin.settings" --out "$work/standin" \
+    > "$work/standin.log" 2>&1 &
+standin_job=$!
+printf 'scene_jobs 3\nthreads 1\nmax_passes 1\nmax_reroutes 2\n' > "$work/fallback.settings"
+RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$standin/gcd_changes.txt \
+    RECOUP_STANDIN_SETTLE=$standin/settle_fail.txt \
+    "$recoup" run --inputs "$work/standin.tcl" --settings "$work/fallback.settings" --out "$work/fallback" \
+    > "$work/fallback.log" 2>&1 &
+fallback_job=$!
+
 # Good inputs pass the checks
 expand "$cases/good.tcl" "$work/good.tcl"
 if "$recoup" check --inputs "$work/good.tcl" > "$work/good.log" 2>&1; then
@@ -169,13 +186,7 @@ fi
 # first settle round undoes a swap and takes another cell to a faster variant in
 # place, and reports nothing left failing, so the list is timed once more and that
 # version is written. candidates.tsv must show the faster variant as settling's.
-standin=$root/tests/cases/standin
-expand "$cases/good.tcl" "$work/standin.tcl"
-printf 'scene_jobs 3\nthreads 1\nmax_passes 2\n' > "$work/standin.settings"
-RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$standin/gcd_changes.txt \
-    RECOUP_STANDIN_SETTLE=$standin/settle_repair.txt \
-    "$recoup" run --inputs "$work/standin.tcl" --settings "$work/standin.settings" --out "$work/standin" \
-    > "$work/standin.log" 2>&1
+wait $standin_job
 status=$?
 missing=""
 for file in snap/0/cells.tsv snap/0/nets.tsv snap/1/scene_func_WC/timing.tsv pass/0/changes.txt \
@@ -202,11 +213,7 @@ fi
 # Round 0 repairs in place, round 1 restores the removal (second reroute) and
 # round 2, the last, still fails.
 run=$work/fallback
-printf 'scene_jobs 3\nthreads 1\nmax_passes 1\nmax_reroutes 2\n' > "$work/fallback.settings"
-RECOUP_ENGINE=$root/tests/tcl/stand_in_engine.tcl RECOUP_STANDIN_CHANGES=$standin/gcd_changes.txt \
-    RECOUP_STANDIN_SETTLE=$standin/settle_fail.txt \
-    "$recoup" run --inputs "$work/standin.tcl" --settings "$work/fallback.settings" --out "$run" \
-    > "$work/fallback.log" 2>&1
+wait $fallback_job
 status=$?
 RECOUP_TEST_DB=$block/6_final.odb RECOUP_TEST_OUT=$work/fallback_start \
     openroad -no_init -no_splash -exit "$root/tests/tcl/block_dump.tcl" > "$work/fallback_start.log" 2>&1
