@@ -1,13 +1,24 @@
 #!/bin/bash
-# Every suite in order; a suite that cannot run counts as failed
+# Every suite, side by side where they share nothing; a suite that cannot run counts as failed
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/test-logs
+logs=build/test-logs
+mkdir -p "$logs" build/fft
+rm -f "$logs"/*.status "$logs"/*.status.new "$logs"/*.pid
+began_all=$(date +%s)
+export began_all
 passed=0
 failed=0
 failures=()
 misses=()
+
+# Threads for the reduced start, recoup, the null run and the judge, sized for machines of 8 to
+# 16 cores. The reduced start's database is the same at 3, 4 and 8 threads, so the count changes
+# only the time.
+cores=${CI_CORES:-$(nproc)}
+((cores > 16)) && cores=16
+((cores < 1)) && cores=1
 
 # A suite named in known_misses.txt is a listed miss: it runs, and its failure is printed
 # without failing the run
@@ -15,28 +26,72 @@ known_miss() {
     grep -E "^$1[[:space:]]" tests/known_misses.txt 2>/dev/null | cut -f2-
 }
 
-# run_suite NAME COMMAND... runs a suite and keeps its exit status and time; report_suite NAME prints
-# and counts it. Suites that share nothing run side by side this way.
+# record NAME STATUS SECONDS BEGAN keeps a job's exit status, its time and when it began, counted
+# from the start of the whole run. The file is renamed into place, so a reader never sees half.
+record() {
+    echo "$2 $3 $4" >"$logs/$1.status.new"
+    mv "$logs/$1.status.new" "$logs/$1.status"
+}
+
+# run_suite NAME COMMAND... runs a suite or step and records it
 run_suite() {
     local name=$1
     shift
-    local began=$SECONDS
-    "$@" >"build/test-logs/$name.log" 2>&1
-    echo "$? $((SECONDS - began))" >"build/test-logs/$name.status"
+    local began status
+    began=$(date +%s)
+    "$@" >"$logs/$name.log" 2>&1
+    status=$?
+    record "$name" $status $(($(date +%s) - began)) $((began - began_all))
+    return $status
+}
+
+# await NAME waits until NAME has ended and succeeds if it passed. A job that died without
+# recording its status counts as failed rather than being waited for until CI's time-out.
+await() {
+    local file=$logs/$1.status pid
+    while [ ! -s "$file" ]; do
+        pid=$(cat "$logs/$1.pid" 2>/dev/null)
+        if [ -n "$pid" ] && ! kill -0 "$pid" 2>/dev/null && [ ! -s "$file" ]; then
+            return 1
+        fi
+        sleep 1
+    done
+    [ "$(cut -d' ' -f1 "$file")" = 0 ]
+}
+
+# job NAME "PREREQUISITES" COMMAND... runs COMMAND in the background once every prerequisite has
+# passed. When one failed the job does not run and fails, naming it. A prerequisite written
+# after:NAME need only have ended.
+job() {
+    local name=$1 needs=$2
+    shift 2
+    (
+        for need in $needs; do
+            if [[ $need == after:* ]]; then
+                await "${need#after:}"
+            elif ! await "$need"; then
+                echo "not run, because $need failed (see $logs/$need.log)" >"$logs/$name.log"
+                record "$name" 1 0 $(($(date +%s) - began_all))
+                exit 1
+            fi
+        done
+        run_suite "$name" "$@"
+    ) &
+    echo $! >"$logs/$name.pid"
 }
 
 report_suite() {
     local name=$1
-    local log=build/test-logs/$name.log
-    local reason status took
+    local log=$logs/$name.log
+    local reason status took began
     reason=$(known_miss "$name")
     echo "=== $name"
-    if [ ! -s "build/test-logs/$name.status" ]; then
+    if [ ! -s "$logs/$name.status" ]; then
         status=1
         took=0
         echo "suite did not record its status" >>"$log"
     else
-        read -r status took <"build/test-logs/$name.status"
+        read -r status took began <"$logs/$name.status"
     fi
     if [ "$status" = 0 ]; then
         passed=$((passed + 1))
@@ -58,59 +113,83 @@ report_suite() {
     grep -E '^[0-9]+ passed, [0-9]+ failed|tests passed|tests failed' "$log" | tail -n 1 | sed 's/^/    /'
 }
 
-suite() {
-    run_suite "$@"
-    report_suite "$1"
-}
+# The reduced FFT's start and end-to-end run are the longest chain, so they keep the normal
+# priority and every job off that chain runs at a lower one on the cores they leave
+low="nice -n 10"
 
-# The reduced stock start takes longest, so it starts first and the short suites run beside it
-rm -f build/test-logs/*.status
-make fft-start-reduced FFT_REDUCED_CORES=8 >build/test-logs/fft-start-reduced.log 2>&1 &
-start_job=$!
+# Builds that suites share
+job engine-build "" make engine
+job devblock "" $low make devblock
+job ihpblock "" $low make ihpblock
 
-suite engine make test-engine
-suite fft-rtl make test-fft-rtl
-suite fft-drop-rtl make test-fft-drop-rtl
-suite fft-frozen bash tests/cases/fft/check_frozen.sh
-suite fec-rtl make test-fec-rtl
-suite fec-ports make test-fec-ports
-suite size-budget bash tests/size_budget/run.sh
-suite netlist-change make test-netlist-change
-suite netlist-eco make test-netlist-eco
-suite devblock make devblock
+# The reduced start begins at once. Its synthesis is a step of its own because the drop's ECO
+# suite and the port check need only the netlist.
+job fft-synth-reduced "" env NUM_CORES="$cores" tests/cases/fft/flow/flow.sh reduced synth
+job fft-start-reduced "fft-synth-reduced" env NUM_CORES="$cores" tests/cases/fft/flow/flow.sh reduced
 
-# Both use the development block, each in a build folder of its own
-run_suite tcl make test-tcl &
-tcl_job=$!
-run_suite layout make test-layout &
-layout_job=$!
-wait $tcl_job $layout_job
-report_suite tcl
-report_suite layout
-suite judge make test-judge
+# Short suites, one after another on one core
+(
+    run_suite fft-rtl $low make test-fft-rtl
+    run_suite fft-drop-rtl $low make test-fft-drop-rtl
+    run_suite fft-frozen $low bash tests/cases/fft/check_frozen.sh
+    run_suite fec-rtl $low make test-fec-rtl
+    run_suite fec-ports $low make test-fec-ports
+    run_suite size-budget $low bash tests/size_budget/run.sh
+    run_suite netlist-change $low make test-netlist-change
+    run_suite netlist-eco $low make test-netlist-eco
+) &
 
-echo "=== waiting for the reduced start"
-if ! wait $start_job; then
-    echo "    the reduced start failed, last lines of build/test-logs/fft-start-reduced.log:"
-    tail -n 25 build/test-logs/fft-start-reduced.log | sed 's/^/    /'
-fi
+# The engine is built once by its step. The make targets of these suites would configure and build
+# it again, and two cmake runs in one build folder at once can break it.
+job engine "engine-build" $low ctest --test-dir build/engine --output-on-failure
+job tcl "engine-build devblock" $low bash tests/tcl/run_tests.sh
+job layout "devblock ihpblock" $low make test-layout
+job judge "devblock" $low make test-judge
 
 # Each streaming and control port of the synthesized block reaches one flop
-suite fft-ports python3 tests/cases/fft/tb/port_fanout.py \
+job fft-ports "fft-synth-reduced" $low python3 tests/cases/fft/tb/port_fanout.py \
     "$(tests/cases/fft/flow/flow.sh reduced --where)/results/asap7/fft_reduced/base/1_2_yosys.v"
 
-# The drop's ECO netlist on the reduced start, built from its synthesis and proven
-suite fft-drop-eco env NUM_CORES=4 bash tests/cases/fft/drop/eco.sh reduced build/fft-drop/rtl build/fft-drop/eco-reduced
+# The drop's ECO netlist, built from the reduced start's synthesis and proven. It points
+# build/fft/reduced/current at a synthesis of the changed RTL for a while, and the constraint
+# faults read the start through that link, so they wait for it.
+job fft-drop-eco "fft-synth-reduced" $low env NUM_CORES=4 bash tests/cases/fft/drop/eco.sh reduced \
+    build/fft-drop/rtl build/fft-drop/eco-reduced
 
-# The planted faults work on copies of the tree, so they run beside the end-to-end run
-# The router and the noise probe set the end-to-end pace, so its sessions get eight threads
-run_suite e2e-reduced env E2E_THREADS=8 bash tests/e2e/run.sh fft reduced &
-e2e_job=$!
-run_suite faults bash tests/faults/run.sh &
-faults_job=$!
-wait $e2e_job $faults_job
-report_suite e2e-reduced
-report_suite faults
+# The router and the noise probe set the end-to-end pace
+job e2e-reduced "engine-build fft-start-reduced" env E2E_CORES="$cores" E2E_THREADS="$cores" \
+    bash tests/e2e/run.sh fft reduced
+
+# The planted faults work on copies of the tree, beside the end-to-end run
+job faults "fft-start-reduced after:fft-drop-eco devblock ihpblock" $low env FAULTS_JOBS=$(((cores + 3) / 4)) \
+    bash tests/faults/run.sh
+
+wait
+
+for name in engine fft-rtl fft-drop-rtl fft-frozen fec-rtl fec-ports size-budget netlist-change netlist-eco \
+    devblock tcl layout judge fft-ports fft-drop-eco e2e-reduced faults; do
+    report_suite "$name"
+done
+
+# Steps shared by several suites: a failed one fails the suites that need it, named above
+echo
+echo "steps and suites, seconds from the start of the run:"
+printf '    %-18s %6s %6s %6s  %s\n' name began took ended status
+for file in "$logs"/*.status; do
+    name=$(basename "$file" .status)
+    read -r status took began <"$file"
+    printf '    %-18s %6s %6s %6s  %s\n' "$name" "$began" "$took" "$((began + took))" \
+        "$([ "$status" = 0 ] && echo passed || echo "failed ($status)")"
+done | sort -k2,2n -k1,1
+for name in engine-build ihpblock fft-synth-reduced fft-start-reduced; do
+    status=missing
+    [ -s "$logs/$name.status" ] && read -r status _ <"$logs/$name.status"
+    if [ "$status" != 0 ]; then
+        echo "step $name failed, last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+done
+echo "    whole run: $(($(date +%s) - began_all)) s on $cores cores"
 
 echo
 if ((${#misses[@]})); then
