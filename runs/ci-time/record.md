@@ -1,0 +1,128 @@
+# CI run time
+
+CI is `bash .ci/run` from a clean clone with an empty `build/` and an empty HOME. It builds every
+block it uses from RTL, so its time is the stock flow's as much as recoup's. The aim is twenty
+minutes with the machine to itself. None of the runs below had that: the machine was shared with
+full-size flows and greedy trials throughout, so we compare stage times and give the idle figure
+as an estimate.
+
+## Run 1: commit 73f61f9, suites in series
+
+The clean-clone run that the README lists passed 17 of 17 suites in 65.5 minutes, on eight
+threads, beside a full-size recoup run and greedy trials. Its logs (`build/test-logs`, status
+files and folder dates) give this timeline, in seconds from the start:
+
+| job | began | took | ended |
+|---|---|---|---|
+| reduced start, in the background | 0 | 1,289 | 1,289 |
+| short suites and `devblock`, in series | 0 | 604 | 604 |
+| `tcl` beside `layout` | 604 | 854 | 1,458 |
+| `judge`, `fft-ports`, `fft-drop-eco`, in series | 1,458 | 210 | 1,668 |
+| `e2e-reduced` | 1,668 | 1,429 | 3,097 |
+| `faults` | 1,668 | 2,255 | 3,923 |
+
+Two things cost most. The end-to-end run waited 379 s after the start was ready, behind suites
+that did not need it. The planted faults then ran for 14 minutes after the end-to-end run had
+ended: their queue put every clean check first and every planted check after, so the planted
+layout check (1,140 s) began only when the clean one (1,113 s) had ended, and both copies built
+their own IHP development block. Inside the suites, the Tcl suite ran its two stand-in recoup
+runs (247 s and 328 s) one after the other, and the layout suite ran its fill cases only after
+its replay cases.
+
+## Fix
+
+`tests/run_all.sh` is now a graph of jobs (see `tests/README.md`). Each suite starts when the
+builds it needs have passed, the reduced start and the end-to-end run keep the normal priority,
+and everything else runs at nice 10 on the cores they leave. The reduced start's synthesis is a
+step of its own, so the drop's ECO suite and the port check run during the start instead of
+before the end-to-end run, and the start's stock report runs once, in the end-to-end run. The
+planted faults run clean and planted checks in one queue, `FAULTS_JOBS` at a time, and share the
+IHP development block. The layout suite runs its replay and fill scripts side by side, and the
+Tcl suite runs its stand-in runs beside its input checks. Threads follow `CI_CORES` (the
+machine's count, at most 16). The reduced start's databases were the same at 3, 4 and 8 threads
+(SHA-1 `30454139...` of `6_final.odb` in four build folders and in this run), and recoup's
+result on it was the same at 4 and 8 threads (14,993.2 to 8,989.1 nW by its own report, 52 of 52
+bars, 40.19% less by the judge's).
+
+## Run 2: commit b81ebff on four cores
+
+A clean clone of b81ebff, with an empty HOME, ran `CI_CORES=4 taskset -c 0-3 bash .ci/run`. The
+load average of the machine was between 20 and 39 for most of the run and fell to 6 in its last
+15 minutes. It passed every suite:
+
+    e2e-reduced          2525   2541   5066  passed
+    faults               2526   3831   6357  passed
+    whole run: 6357 s on 4 cores
+    17 passed, 0 failed
+
+| job | began | took | ended |
+|---|---|---|---|
+| `fft-synth-reduced` | 0 | 109 | 109 |
+| `fft-start-reduced` | 110 | 2,415 | 2,525 |
+| `e2e-reduced` | 2,525 | 2,541 | 5,066 |
+| `devblock` (nice 10) | 0 | 2,335 | 2,335 |
+| `ihpblock` (nice 10) | 0 | 1,387 | 1,387 |
+| `fft-drop-eco` (nice 10) | 110 | 1,204 | 1,314 |
+| `tcl` (nice 10) | 2,335 | 2,865 | 5,200 |
+| `layout` (nice 10) | 2,336 | 3,082 | 5,418 |
+| `judge` (nice 10) | 2,335 | 908 | 3,243 |
+| `faults` (nice 10, one check at a time) | 2,526 | 3,831 | 6,357 |
+
+The chain of start and end-to-end run took 5,066 s on four threads, and the end-to-end run began
+the second the start was ready. The jobs at nice 10 ran far slower than their work needs (the
+development block took 2,335 s against 356 s in run 1), because other users' jobs at the normal
+priority took the four cores first. With four cores, `FAULTS_JOBS` is 1, so the six checks ran
+one after another. The whole-run figure of this run therefore says little, which is why the
+stage times below were measured as well.
+
+## Stage times alone
+
+Each job was then run alone in the worktree of run 2's branch on the same four cores
+(`taskset -c 0-3`, no nice), one after another, with the machine's load average between 6 and 8
+for the suites and between 17 and 39 for the start and the end-to-end run. The end-to-end run
+used `E2E_THREADS=4` and `E2E_CORES=4`, and the faults `FAULTS_JOBS=1`. The Tcl suite before its
+change was run from commit adca0db's script in the same way, and the layout suite before as its
+two scripts one after the other.
+
+| job | before | after | parts |
+|---|---|---|---|
+| reduced start (synthesis, then the rest) | | 70 + 1,876 s | global route 479 s, detailed route 734 s |
+| end to end | | 2,920 s | stock report 33 s, recoup 1,414 s (probe wait 364 s, reroute 660 s), null run 570 s, judge 902 s |
+| `tcl` | 716 s | 467 s | stand-in runs beside the input checks |
+| `layout` | 736 s (562 + 174) | 543 s | replay and fill scripts side by side |
+| `devblock` | | 430 s | |
+| `ihpblock` | | 235 s | |
+| `judge` | | 71 s | |
+| `faults`, one check at a time | | 1,392 s | layout 580 and 593 s, engine 42 and 47 s, constraints 91 and 86 s |
+
+The planted faults are therefore bound by one layout check, about ten minutes, once
+`FAULTS_JOBS` is 2 or more. Every suite passed in every one of these runs.
+
+## Estimate for an idle 15-core machine
+
+The chain of reduced start and end-to-end run sets the time, and nothing in CI can shorten
+it but threads, because the stock flow is frozen and the tool is what is tested. Of the start,
+17 ORFS stages each open a session that reads 34 Liberty files, so that stages that do little
+(tap cells, power grid) still take about 25 s.
+
+We start from run 1's chain, 2,718 s on eight threads beside other work (start 1,289 s, end to end
+1,429 s). Runs 7 and 8 of `runs/recoup-full` ran the same code on the same start on twelve
+threads, beside other work and on an otherwise idle machine, and took 0.58 of the time for the
+start, 0.64 for recoup and 0.53 to 0.57 for its reroutes. That gives 1,500 to 1,740 s for the
+chain on an idle machine at eight threads. On 15 threads the routing parts run faster: global and
+detailed route of the start (635 s in run 1) and the probe wait, reroute and null run (811 s). If
+they gain a third, which was not measured, the chain loses another 200 to 300 s on an idle
+machine. The estimate is therefore 1,250 to 1,540 s, about 21 to 26 minutes, with 23 minutes as
+the middle figure. The other jobs fit beside it: the development blocks, `tcl`, `layout` and
+`judge` end before the start does (on four shared cores `devblock` took 430 s and `layout` 543 s
+after it), and the faults, which start with the end-to-end run, need about ten minutes.
+
+The aim of twenty minutes is thus not met on this estimate. What is left is the stock start
+(11 to 12 minutes idle) and recoup's own stages on the reduced block, the two reroutes and the
+probe wait most of all.
+
+## Not run
+
+No run had the machine to itself, and none used more than four cores, so the effect of
+`CI_CORES` above 8 and of `FAULTS_JOBS` above 1 was not measured. On a machine shared with other
+jobs at the normal priority, the jobs at nice 10 wait for them, as run 2 shows.
