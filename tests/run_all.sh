@@ -146,6 +146,9 @@ job tcl "engine-build devblock" $low bash tests/tcl/run_tests.sh
 job layout "devblock ihpblock" $low make test-layout
 job judge "devblock" $low make test-judge
 
+# The greedy baseline's cases work on their own copies of the development block
+job greedy "devblock" $low make test-greedy
+
 # Each streaming and control port of the synthesized block reaches one flop
 job fft-ports "fft-synth-reduced" $low python3 tests/cases/fft/tb/port_fanout.py \
     "$(tests/cases/fft/flow/flow.sh reduced --where)/results/asap7/fft_reduced/base/1_2_yosys.v"
@@ -167,7 +170,7 @@ job faults "fft-start-reduced after:fft-drop-eco devblock ihpblock" $low env FAU
 wait
 
 for name in engine fft-rtl fft-drop-rtl fft-frozen fec-rtl fec-ports size-budget netlist-change netlist-eco \
-    devblock tcl layout judge fft-ports fft-drop-eco e2e-reduced faults; do
+    devblock tcl layout judge greedy fft-ports fft-drop-eco e2e-reduced faults; do
     report_suite "$name"
 done
 
