@@ -25,8 +25,9 @@ judge in `tests/e2e/run.sh fft reduced`. It starts at once, and everything else 
 | short suites | | `fft-rtl`, `fft-drop-rtl`, `fft-frozen`, `fec-rtl`, `fec-ports`, `size-budget`, `netlist-change`, `netlist-eco`, one after another |
 | `engine` | `engine-build` | engine unit tests (ctest) |
 | `tcl` | `engine-build`, `devblock` | the OpenROAD layer |
-| `layout` | `devblock`, `ihpblock` | replay, reroute and fill cases, the replay and fill scripts side by side |
+| `layout` | `devblock`, `ihpblock` | replay, reroute, fill, antenna, parasitics and scene slack cases, the replay and fill scripts side by side |
 | `judge` | `devblock` | the judge's verdict cases |
+| `greedy` | `devblock` | the greedy baseline's cases on a planted copy of the development block, and replay's flop edge case |
 | `fft-ports` | `fft-synth-reduced` | one flop behind each port of the synthesized FFT |
 | `fft-drop-eco` | `fft-synth-reduced` | the drop's ECO netlist on the reduced FFT, proven and counted |
 | `e2e-reduced` | `engine-build`, `fft-start-reduced` | recoup, null run and judge on the reduced FFT |
@@ -53,7 +54,9 @@ build their own engine.
 ## What CI leaves out
 
 The full-size runs (`make fft-recoup`, `make fec-recoup`), the full-size starts, the greedy
-baseline and the FFT drop's start are release targets outside CI. The reduced end-to-end run
+baseline on a test block and the FFT drop's start are release targets outside CI. The greedy
+baseline's own cases run in CI on the development block, and the cases listed as `greedy/NAME` in
+`tests/known_misses.txt` print their failure without failing the suite. The reduced end-to-end run
 leaves DRC out of the judge and says so in its bars table. The reduced FEC end to end
 (`tests/e2e/run.sh fec reduced`) is not in CI either, because it would add a second stock start
 and end-to-end chain to the run.
