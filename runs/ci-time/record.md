@@ -121,8 +121,71 @@ The aim of twenty minutes is thus not met on this estimate. What is left is the 
 (11 to 12 minutes idle) and recoup's own stages on the reduced block, the two reroutes and the
 probe wait most of all.
 
+## Run 3: commit 7d6acce, with main's greedy and layout cases
+
+Main had meanwhile gained the greedy baseline's cases (`make test-greedy`), the layout cases on
+extraction, parasitics and scene slack with their controls, and the Tcl case `unknown_kit`. They
+came in with the merge of main at e8fbe38. The greedy suite is a job of its own after the
+development block, and the other new cases run inside the layout and Tcl suites, so the graph
+still reports the 18 suites of main's run, each with its own verdict.
+
+A clean clone of 7d6acce, with an empty HOME, ran `CI_CORES=4 nice -n 10 bash .ci/run` on
+2026-12-24 from 17:16 to 18:35 (machine time), beside other engineers' full-size stock flows.
+The one-minute load average, read every minute, was 9.0 to 28.8 with a median of 17.4, this run's
+own jobs included. Every suite passed:
+
+    greedy                565   1116   1681  passed
+    e2e-reduced          2133   2323   4456  passed
+    faults               2133   2581   4714  passed
+    whole run: 4715 s on 4 cores
+    18 passed, 0 failed
+
+| job | began | took | ended | run 2 took |
+|---|---|---|---|---|
+| `fft-synth-reduced` | 0 | 108 | 108 | 109 |
+| `fft-start-reduced` | 109 | 2,024 | 2,133 | 2,415 |
+| `e2e-reduced` | 2,133 | 2,323 | 4,456 | 2,541 |
+| `faults` (one check at a time) | 2,133 | 2,581 | 4,714 | 3,831 |
+| `engine-build`, then `engine` | 0 | 47 + 46 | 94 | |
+| short suites, in series | 0 | 251 | 251 | |
+| `devblock` | 0 | 565 | 565 | 2,335 |
+| `ihpblock` | 0 | 362 | 362 | 1,387 |
+| `fft-ports` | 108 | 9 | 117 | |
+| `fft-drop-eco` | 108 | 275 | 383 | 1,204 |
+| `judge` | 565 | 247 | 812 | 908 |
+| `tcl` | 566 | 1,167 | 1,733 | 2,865 |
+| `layout` | 566 | 1,431 | 1,997 | 3,082 |
+| `greedy` (new) | 565 | 1,116 | 1,681 | |
+
+Every job except the engine build, the reduced start's two steps and the end-to-end run ran at
+nice 19 here (the run's own nice 10 plus the graph's), and those four at nice 10. Run 2 was made
+under a heavier load, so the two columns compare the load as much as the code.
+
+The end of the run is now set by the planted faults, not by the end-to-end run. The critical
+chain is synthesis (108 s), the reduced start (2,024 s) and the faults (2,581 s), 4,714 s in all,
+and the end-to-end run ended 258 s before it. With four cores `FAULTS_JOBS` is 1, so the six
+checks ran one after another, and the two copies of the layout suite took most of the time
+(times from the checks' status files):
+
+| check | clean copy | planted copy |
+|---|---|---|
+| `make test-engine` (F1) | 56 s | 57 s, caught |
+| `make test-layout` (F2) | 1,194 s | 1,095 s, caught |
+| `bash tests/faults/check_sdc.sh` (F3) | 82 s | 97 s, caught |
+
+Main's new layout cases are not what made that check long. In the layout suite of this run they
+took about 60 s from `parasitics_asap7` to `scene_slack_control`. The end-to-end run took 1,387 s
+in recoup by its report (probe wait 456 s, one reroute 579 s), about 485 s in the null run and
+about 415 s in the judge. The reduced FFT again met 52 of 52 bars with DRC left out, at
+14,873.1 to 8,919.4 nW (40.03% less). The greedy suite printed 34 passed, 0 failed and 4 listed
+misses, the same cases as listed in `tests/known_misses.txt`. It took 1,116 s at nice 19 on two
+threads, against 422 s recorded for it on main beside other work.
+
 ## Not run
 
 No run had the machine to itself, and none used more than four cores, so the effect of
-`CI_CORES` above 8 and of `FAULTS_JOBS` above 1 was not measured. On a machine shared with other
+`CI_CORES` above 8 and of `FAULTS_JOBS` above 1 was not measured. Run 3 was not repeated alone, so
+the idle estimate above has not been made again with the greedy suite and main's new layout
+cases. On four cores the faults would end before the end-to-end run only if the two layout
+copies ran side by side, which `FAULTS_JOBS` 2 would allow and which was not tried. On a machine shared with other
 jobs at the normal priority, the jobs at nice 10 wait for them, as run 2 shows.
