@@ -19,13 +19,16 @@ in runs, and what covers each.
 
     make test
 
-This builds the engine and runs every suite (engine unit tests, the FFT
-block's smoke test and frozen-file check, the FEC block's smoke test and
-port check, the development block, the Tcl
-layer, the layout side, the judge, the reduced FFT end to end and the
-planted faults), and closes with a line `N passed, N failed`. Suites that
-share nothing run side by side. CI runs it through `.ci/run`, which
-installs what it needs first.
+`make test` runs `tests/run_all.sh`, and CI runs it through `.ci/run`,
+which installs what it needs first, from a clean clone with an empty
+`build/`. The run is a graph of jobs (`tests/README.md`), and a suite
+starts once the builds it needs have passed. It runs 18 suites: the
+engine's unit tests, the FFT and FEC smoke tests, the frozen-file and port
+checks, the drop, netlist and size-budget suites, the development block,
+the Tcl layer, the layout side, the judge, the greedy baseline's cases, the
+reduced FFT end to end and the planted faults. `CI_CORES` sets the threads.
+The run ends with a table of when each job began and ended, and a line
+`N passed, N failed`.
 
 The full-size FFT run, which CI does not make, is one target from a clean
 checkout: `make fft-recoup FFT_FULL_CORES=12` builds the engine, builds the
@@ -44,6 +47,7 @@ machine, `E2E_JUDGE_PARALLEL=1` makes it take one.
 | `engine/` | C++ engine, CMake |
 | `tcl/`, `bin/` | OpenROAD layer and the `recoup` command |
 | `etc/recoup.settings` | default settings, the same for every block |
+| `etc/recoup.kits` | extraction table: each kit's rules, corner scaling and cut resistances, chosen by the technology LEF's name |
 | `flow/` | judge: measure sessions, GDS streaming, bars table, null run, wire comparison, record scripts |
 | `tests/cases/fft/` | FFT test block: RTL, smoke test, SDC of each mode, ORFS settings, array placement, frozen checksums |
 | `tests/cases/fec/` | FEC test block: specification, RTL, smoke test, SDC of each mode, ORFS settings and hooks (under trial) |
@@ -104,15 +108,15 @@ Run records are in `runs/`.
 | part | state | evidence |
 |---|---|---|
 | specification and review table | formats, limits, bars; rows R1 to R12 and S1 to S4 from reviews of the plan, S5 to S9 from runs on the reduced FFT, T1 to T12 from the full-size starts, the judge and the full-size runs, each row naming its test or run; U1 to U6 from the review of the second release's plan (U2, U3 and U5 built, U6 built on the drop, U1 and U4 open) and V1, V2 from the review of the first release's runs | `doc/` |
-| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; in-place repairs in settling aim at the bar plus the prediction part, and in a round that restores anything also the probe's noise; before the last reroute, the cones of endpoints within the noise of their bar and with no in-place variant (every cone on IHP) are restored; a net with more antenna violations than at the start fails settling like an electrical violation | `make test-engine` (64 ctest tests, seven of them written from the specification by a second engineer), `engine/tools/accuracy.py` |
-| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), antenna check and repair after each ECO route with the start's own count as the baseline ('rules none' on ASAP7), clock tree dummy loads exported as clock network, outputs, `--version` | `tests/tcl` (22 cases), `tests/layout` (the ASAP7 cases, 7 fill cases and an antenna case on an IHP block built at test time) |
+| engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; in-place repairs in settling aim at the bar plus the prediction part, and in a round that restores anything also the probe's noise; before the last reroute, the cones of endpoints within the noise of their bar and with no in-place variant (every cone on IHP) are restored; a net with more antenna violations than at the start fails settling like an electrical violation | `make test-engine` (66 ctest tests, seven of them written from the specification by a second engineer), `engine/tools/accuracy.py` |
+| OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), antenna check and repair after each ECO route with the start's own count as the baseline ('rules none' on ASAP7), clock tree dummy loads exported as clock network, outputs, `--version` | `tests/tcl` (23 cases), `tests/layout` (the ASAP7 cases, 7 fill cases and an antenna case on an IHP block built at test time) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; antennas compared net by net; every bar seen failing once; `--parallel` for a machine short of memory; IHP streaming, corners and bars (leakage below the start and below a greedy baseline), tried by judging the reduced FEC start against itself and hand edits of it | `tests/judge`, `tests/e2e/start_slack.py`, `tests/e2e/run.sh fft|fec reduced|full` |
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
 | FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 under trial (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, mended SRAM load limit); no accepted start, frozen list or greedy baseline yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/attempts.md` |
 | netlist drop of the FFT | stages 5 to 8 round half to even; delivered as an ECO netlist (the frozen netlist with the changed cones from a synthesis of the changed RTL), proven equal to that synthesis with Yosys, counted by structure, taken by the frozen flow through `SYNTH_NETLIST_FILES` (`make fft-drop-start`); the smoke test follows the change | `tests/cases/fft/drop`, `flow/netlist_change.py`, suites fft-drop-rtl, netlist-change, netlist-eco, fft-drop-eco |
 | leakage budget of a one-Vt start | leakage by class of cell and upper bounds of hold and repair buffer removal and downsizing | `flow/size_budget.py`, suite size-budget |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
-| user guide | inputs, settings, running, report, change list, replay, protection, errors, the judge on one's own block, known limits | `doc/user_guide.rst` |
+| user guide | inputs, extraction by kit table, settings, running, report, change list, replay with antenna repair, protection, errors, the judge, one-Vt blocks, the greedy baseline, netlist drops, known limits | `doc/user_guide.rst` |
 
 ### Figures
 
@@ -300,16 +304,19 @@ failure. It lists four misses of the greedy baseline at present.
     neither padded nor cut to meet it.
 16. **Utilization of the reduced block** is 38%, well under the full
     block's 66.8%, because its core is mostly its two macros.
-17. **CI time.** The clean-clone run of `bash .ci/run` with an empty HOME at
-    commit 59fb9f5 took 2,961 s with runs 3 and 4 on the same 15 cores,
-    and one with the engine change of commit c597559 (before its new test
-    case was added) took 3,879 s beside run 3's null run and judge; both
-    passed every suite. At commit 756f432, beside one full-size flow, it
-    took 1,544 s. At commit 8eea305 it took 68 minutes beside run 5's null
-    run and judge and run 6's start build, and at commit 9e02301 47 minutes
-    beside run 6's recoup; both passed every suite. The aim
-    is twenty minutes, and the reduced end-to-end and planted-fault suites
-    are most of it. CI's own machine may be slower.
+17. **CI time.** The aim is twenty minutes, and it has not been met or
+    measured on an idle machine. A clean clone of 7d6acce (the job graph)
+    with `CI_CORES=4` at nice 10, beside three full-size stock flows (load
+    9 to 29), passed 18 of 18 suites in 4,715 s (`runs/ci-time/record.md`).
+    The reduced FFT start took 2,024 s and the planted faults 2,581 s after
+    it. With four cores the faults run one check at a time, and the layout
+    check takes about 19 minutes of them, once on a clean copy and once
+    planted. Earlier serial runs took 47 to 68 minutes beside other runs.
+    CI leaves out the full-size starts and runs, the greedy baseline on a
+    test block, the FFT drop's start and the reduced FEC end to end, which
+    would add a second stock start. The reduced judge also leaves DRC out,
+    since its 36 windows add over three minutes, and the full-size run
+    makes it.
 
 18. **No FEC start.** The trial periods so far were judged on the flow's
     global-route estimates, and those were wrong. Trial 4 at 8.6 ns, taken
@@ -345,11 +352,3 @@ failure. It lists four misses of the greedy baseline at present.
     shown in general. Changed endpoints are found by simulation, so a
     change seen only in rare states would be found only by the proof
     failing.
-22. **CI grew.** The layout suite now builds an IHP block at test time
-    (about 4 minutes uncached), and the drop, netlist and size-budget
-    suites were added. The clean-clone run of `bash .ci/run` with an empty
-    HOME at commit 73f61f9 (later commits change documents only) passed
-    17 of 17 suites in 65.5 minutes, beside a recoup run on the full-size
-    FFT start at the lowest priority and another engineer's greedy
-    baseline trials; the end-to-end run took 1,429 s of it and the planted
-    faults 2,255 s. CI was not measured alone.
