@@ -136,6 +136,26 @@ if {[dict get $fec_electrical_before slew] > 0 || [dict get $fec_electrical_befo
 }
 set fec_electrical_after [fec_grt_electrical]
 
+# SRAM inputs: extra hold margin. Sign-off read the SRAM data inputs' hold at the fast corner 45 to 90 ps
+# below this session's estimate on routed trials (-53 ps at 9.0 ns where global route read at least
+# +36 ps), so their clock pins get 150 ps more hold uncertainty for one more hold repair, taken off again.
+set fec_sram_clocks {}
+foreach cell [get_cells -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist"] {
+    lappend fec_sram_clocks [get_pins -of_objects $cell -filter "name == A_CLK"]
+}
+if {![llength $fec_sram_clocks]} {
+    error "post_grt: no SRAM clock pin found"
+}
+set_clock_uncertainty -hold 0.15 $fec_sram_clocks
+puts "fec_grt sram_hold_before wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+fec_route_changes $::env(REPORTS_DIR)/congestion_post_sram_hold.rpt
+puts "fec_grt sram_hold_after wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+unset_clock_uncertainty -hold $fec_sram_clocks
+fec_grt_step after_sram_hold
+
 set report [open $::env(REPORTS_DIR)/5_grt_slack.rpt w]
 foreach {name value} [list setup_wns [sta::worst_slack_cmd max] setup_tns [sta::total_negative_slack_cmd max] \
     hold_wns [sta::worst_slack_cmd min] hold_tns [sta::total_negative_slack_cmd min]] {

@@ -113,6 +113,24 @@ The SRAM's clock pin had 2.7 ns of slew and arrived 1.46 ns after the registers'
 
 Each SRAM now gets a buffer of its own, of the leaf buffers' master, placed beside its clock pin on the logic side and driven from the net above the nearest register leaf (a net with room for one more load), so it sits at the leaves' depth. On trial 6's 9.4 ns database with the same change made by hand, at placement estimates, the worst setup slack went from -1.83 to -1.35 ns, now on an SRAM address path that the flow had not repaired because the late SRAM clock had hidden it, and `u_rotate.out_word[94]` from -1.83 to -0.84 ns. Trial 7 (10.0, 10.4 and 10.8 ns, chosen from trial 6's figures) was stopped in placement for this. Trial 8 runs 9.0, 9.4 and 9.8 ns with the change, taking stages 1 to 3 of trial 6 at 9.0 and 9.4 ns.
 
+## Trial 8 (9.0, 9.4 and 9.8 ns, SRAM clock buffers)
+
+All three routed clean (first detailed route, then one antenna repair of 12 to 16 diodes and a second route, about 95 minutes on 4 threads each beside other runs), and sign-off's timing check (`--only timing`, each trial's own SDC, the period in a scratch copy of the limits) read:
+
+| figure | 9.0 ns | 9.4 ns | 9.8 ns |
+|---|---|---|---|
+| global route, after the hook: setup WNS, hold WNS | -1.072 ns, +0.036 ns | -1.057 ns, +0.038 ns | -0.898 ns, +0.043 ns |
+| sign-off setup WNS, func slow (share of the period) | -0.740 ns (-8.2%) | -0.897 ns (-9.5%) | -0.842 ns (-8.6%) |
+| failing endpoints, TNS | 85, -35.1 ns | 63, -9.98 ns | 48, -10.75 ns |
+| sign-off hold, fast | -0.053 ns, 3 endpoints | -0.009 ns, 1 endpoint | -0.036 ns, 1 endpoint |
+| sign-off hold, typical | -0.0003 ns, 1 endpoint | clean | clean |
+| electrical | pass | pass | pass |
+| clock slew, typical | | `u_clkdiv.u_flop/CLK` 153.9 ps (limit 150) | |
+
+Setup now lies in the band at every period, on the SRAM read path through the rotator (`u_app.g_bank[0].g_part[3].u_ram/A_DOUT[6]` to `u_rotate.out_word[94]` at 9.4 ns). Sign-off reads it 0.16 to 0.33 ns better than the flow's global route. Every hold miss is on an SRAM data input (`A_DIN`) at the fast corner, from `u_loader.word` or `u_rotate_back.out_word`, where the flow had read at least +36 ps. The SRAM captures 0.30 ns of hold time, and the wire that the flow estimated on these short paths was longer than the routed one.
+
+The flow now gives the SRAM clock pins 150 ps more hold uncertainty for one more hold repair at the end of the global-route hook, and takes it off again before the SDC is written (`post_grt.tcl`). The divider flop's clock slew at the typical corner, a corner that the flow does not time, is 3.9 ps over. Trial 9 runs 9.0 and 9.8 ns with the change, from trial 8's clock tree.
+
 ## What is open
 
 - The period. Every figure before trial 6 came from global-route estimates that put half the extracted capacitance on Metal5, so the band between 8.3 and 8.6 ns read from trial 4 does not stand. Trial 6 brackets it at 8.6 and 9.2 ns on the fitted parasitics.
