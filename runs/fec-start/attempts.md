@@ -127,7 +127,7 @@ All three routed clean (first detailed route, then one antenna repair of 12 to 1
 | electrical | pass | pass | pass |
 | clock slew, typical | | `u_clkdiv.u_flop/CLK` 153.9 ps (limit 150) | |
 
-Setup now lies in the band at every period, on the SRAM read path through the rotator (`u_app.g_bank[0].g_part[3].u_ram/A_DOUT[6]` to `u_rotate.out_word[94]` at 9.4 ns). Sign-off reads it 0.16 to 0.33 ns better than the flow's global route. Every hold miss is on an SRAM data input (`A_DIN`) at the fast corner, from `u_loader.word` or `u_rotate_back.out_word`, where the flow had read at least +36 ps. The SRAM captures 0.30 ns of hold time, and the wire that the flow estimated on these short paths was longer than the routed one.
+Setup now lies in the band at every period, on the SRAM read path through the rotator (`u_app.g_bank[0].g_part[3].u_ram/A_DOUT[6]` to `u_rotate.out_word[94]` at 9.4 ns). Sign-off reads it 0.16 to 0.33 ns better than the flow's global route. Every hold miss is on an SRAM data input (`A_DIN`) at the fast corner, from `u_loader.word` or `u_rotate_back.out_word`, where the flow had read at least +36 ps. The SRAM needs 0.30 ns of hold time at the fast corner. Which estimate (data wire or SRAM clock branch) was off by 45 to 90 ps has not been traced.
 
 The flow now gives the SRAM clock pins 150 ps more hold uncertainty for one more hold repair at the end of the global-route hook, and takes it off again before the SDC is written (`post_grt.tcl`). The divider flop's clock slew at the typical corner, a corner that the flow does not time, is 3.9 ps over. Trial 9 runs 9.0 and 9.8 ns with the change, from trial 8's clock tree.
 
