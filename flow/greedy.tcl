@@ -46,6 +46,7 @@ proc greedy::open_session {run scene snap first_mode log} {
     fconfigure $log_channel -buffering line
     set environment [list GREEDY_RUN=$run GREEDY_SCENE=$scene GREEDY_SNAP=$snap \
         GREEDY_WORK=$run/work/scene_${mode}_$corner \
+        GREEDY_PARASITICS_LOG=$run/log/parasitics_${mode}_$corner.log \
         GREEDY_NETLIST=[expr {$mode eq $first_mode && $role eq "slow"}] \
         GREEDY_WIRES=[expr {$mode eq $first_mode}]]
     set command [list env {*}$environment openroad -no_init -no_splash -threads 1 -exit \
