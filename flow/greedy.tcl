@@ -9,6 +9,7 @@ foreach file {common.tcl spef.tcl edit.tcl run.tcl} {
 namespace eval greedy {
     variable flow_dir $::flow_dir
     variable sessions {}
+    variable first_refusals {}
     variable stage_times {}
     variable error_file ""
     variable options_allowed {--inputs --out --threads --setup-margin --hold-margin
@@ -72,13 +73,16 @@ proc greedy::receive {session} {
     recoup::abort "scene session [dict get $session name] ended without a reply (log [dict get $session log])"
 }
 
-proc greedy::broadcast {command} {
+proc greedy::broadcast {command {targets ""}} {
     variable sessions
-    foreach session $sessions {
+    if {$targets eq ""} {
+        set targets $sessions
+    }
+    foreach session $targets {
         puts [dict get $session channel] $command
     }
     set replies {}
-    foreach session $sessions {
+    foreach session $targets {
         lappend replies [list [dict get $session name] [greedy::receive $session]]
     }
     return $replies
@@ -97,18 +101,40 @@ proc greedy::close_sessions {} {
     set sessions {}
 }
 
-# A move is tried in every scene at once and stays only where all of them keep their limits
+# A move stays only where every scene keeps its limits. While the first scene refuses most moves
+# (at least half of its last 100), it tries each move alone first and the others only after it,
+# since a move it refuses then costs them nothing. Otherwise every scene tries the move at once.
+# Either way the refusal reported is the first in scene order.
 proc greedy::try_move {command} {
+    variable sessions
+    variable first_refusals
+    set groups [list $sessions]
+    if {[tcl::mathop::+ {*}$first_refusals] >= 50} {
+        set groups [list [lrange $sessions 0 0] [lrange $sessions 1 end]]
+    }
+    set first_scene [dict get [lindex $sessions 0] name]
+    set first_refused 0
     set failed ""
-    set slowest 0
-    foreach entry [greedy::broadcast $command] {
-        lassign $entry scene reply
-        set slowest [expr {max($slowest, [lindex $reply 1])}]
-        if {[lindex $reply 0] ne "ok" && $failed eq ""} {
-            set failed [list [lindex $reply 2] "$scene [lindex $reply 3] [lindex $reply 4]"]
+    set tried {}
+    foreach group $groups {
+        if {[llength $group] == 0} {
+            continue
+        }
+        lappend tried {*}$group
+        foreach entry [greedy::broadcast $command $group] {
+            lassign $entry scene reply
+            if {[lindex $reply 0] ne "ok" && $failed eq ""} {
+                set failed [list [lindex $reply 2] "$scene [lindex $reply 3] [lindex $reply 4]"]
+                set first_refused [expr {$scene eq $first_scene}]
+            }
+        }
+        if {$failed ne ""} {
+            break
         }
     }
-    greedy::broadcast [expr {$failed eq "" ? "keep" : "undo"}]
+    lappend first_refusals $first_refused
+    set first_refusals [lrange $first_refusals end-99 end]
+    greedy::broadcast [expr {$failed eq "" ? "keep" : "undo"}] $tried
     return $failed
 }
 
