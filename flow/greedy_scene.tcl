@@ -125,6 +125,10 @@ proc greedy::check {nets} {
             }
             continue
         }
+        # The timer reads an endpoint's slack from whatever arrivals and required times it holds,
+        # so both are brought up to date first, as for the start's own figures
+        sta::find_timing_cmd 0
+        sta::find_requireds
         set still 0
         set still_tns 0.0
         foreach entry $ends {
@@ -771,6 +775,9 @@ proc greedy::serve_parasitics {} {
     }
 }
 
+if {[info exists ::greedy_library_only]} {
+    return
+}
 fconfigure stdout -buffering line
 if {[catch {greedy::reply "ready [greedy::setup]"} message]} {
     puts $::errorInfo
