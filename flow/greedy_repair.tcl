@@ -181,7 +181,6 @@ proc greedy::read_libraries {inputs corners} {
             }
         }
     }
-    set_cmd_units -time ps -capacitance fF
 }
 
 proc greedy::read_parasitics {corners spef_dir {skip {}}} {
@@ -200,7 +199,9 @@ proc greedy::read_parasitics {corners spef_dir {skip {}}} {
 }
 
 # The main mode's constraints, with the parasitics read before them as in recoup's scene sessions,
-# since an SDC can take its port budgets from the layout's clock arrival
+# since an SDC can take its port budgets from the layout's clock arrival. The SDC and the platform's
+# wire figures are read in the libraries' units (ns and pF on IHP), and the margins after them in
+# ps and fF.
 proc greedy::read_constraints {inputs corners spef_dir {skip {}}} {
     greedy::read_parasitics $corners $spef_dir $skip
     set mode [lindex [dict keys [dict get $inputs modes]] 0]
@@ -211,6 +212,7 @@ proc greedy::read_constraints {inputs corners spef_dir {skip {}}} {
     if {$::env(GREEDY_RC) ne ""} {
         source $::env(GREEDY_RC)
     }
+    set_cmd_units -time ps -capacitance fF
 }
 
 # Electrical and setup repair with both corners, as the stock flow makes them
@@ -421,6 +423,9 @@ proc greedy::hold_stage {inputs out} {
     }
 }
 
+if {[info exists ::greedy_library_only]} {
+    return
+}
 set out [file normalize $::env(GREEDY_OUT)]
 file mkdir $out
 set inputs [recoup::read_inputs $::env(GREEDY_RUN)/inputs.tcl]

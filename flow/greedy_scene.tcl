@@ -51,22 +51,18 @@ proc greedy::pin_slack {pin min_max} {
     return $worst
 }
 
-# Setup and hold endpoints that fail at the start, with their slack
+# Setup and hold endpoints that fail at the start, with their slack. Every endpoint is read on its
+# own, because find_timing_paths with -slack_max skips an endpoint whose failing path runs under
+# a set_min_delay or set_max_delay bound.
 proc greedy::failing_endpoints {min_max} {
-    set slacks [dict create]
-    foreach path_end [find_timing_paths -path_delay $min_max -slack_max 0 -group_path_count 100000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set slack [$path_end slack]
-        if {$slack >= 0} {
-            continue
-        }
-        set pin [$path_end pin]
-        set name [get_full_name $pin]
-        if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 1]} {
-            dict set slacks $name [list $pin $slack]
+    set ends {}
+    foreach pin [sta::endpoints] {
+        set slack [greedy::pin_slack $pin $min_max]
+        if {$slack < 0} {
+            lappend ends [list $pin $slack]
         }
     }
-    return [dict values $slacks]
+    return $ends
 }
 
 # Slew, capacitance and fanout violations on the pins of one net, or of every net
@@ -78,10 +74,13 @@ proc greedy::violations {net} {
         sta::redirect_string_begin
         sta::$command $net 100000000 1 0 $scenes max
         set report [sta::redirect_string_end]
+        # The slack column is left blank for a fanout one over its limit
         foreach line [split $report \n] {
-            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} \
-                     $line -> pin limit value slack]} {
+            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+-?[0-9.]+)?\s+\(VIOLATED\)} \
+                     $line -> pin limit value]} {
                 lappend result [list $kind $pin $value $limit]
+            } elseif {[string match "*VIOLATED*" $line]} {
+                recoup::fail "unreadable $kind violation line: $line"
             }
         }
     }
@@ -612,7 +611,6 @@ proc greedy::load_scene {inputs mode corner} {
         catch {read_lef -library $lef}
     }
     recoup::read_corner_libs $inputs $corner
-    set_cmd_units -time ps -capacitance fF
     set block [ord::get_db_block]
 
     # Parasitics, constraints and parasitics again, in the order of recoup's scene sessions
@@ -623,6 +621,9 @@ proc greedy::load_scene {inputs mode corner} {
     }
     set_propagated_clock [all_clocks]
     read_spef $spef
+
+    # The SDC is read in the libraries' units (ns on IHP), and everything after it in ps and fF
+    set_cmd_units -time ps -capacitance fF
     return $spef
 }
 

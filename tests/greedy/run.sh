@@ -206,5 +206,14 @@ while read -r line; do
     verdict "$line"
 done < <(grep -E '^(PASS|FAIL) ' "$build/logs/edge.log")
 grep -qE '^(PASS|FAIL) ' "$build/logs/edge.log" || verdict "FAIL replay_flop_edge: the case wrote no verdict, see $build/logs/edge.log"
+
+# Unit order of the scene and repair sessions on the IHP development block
+bash "$here/units.sh" "$build/units" > "$build/logs/units.log" 2>&1
+while read -r line; do
+    verdict "$line"
+done < <(grep -E '^(PASS|FAIL) ' "$build/logs/units.log")
+for name in units_ihp units_ihp_control; do
+    grep -qE "^(PASS|FAIL) $name:" "$build/logs/units.log" || verdict "FAIL $name: the case wrote no verdict, see $build/logs/units.log"
+done
 echo "    $((SECONDS - began)) s in all"
 finish
