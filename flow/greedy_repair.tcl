@@ -228,6 +228,12 @@ proc greedy::setup_stage {inputs out} {
     greedy::read_constraints $inputs $corners $env(GREEDY_SPEF_DIR)
     lassign [greedy::protect $inputs $block [greedy::read_held $env(GREEDY_HELD)]] flagged protected
 
+    # On a detailed-routed block, repair_timing crashes (signal 11 in the global router's callback)
+    # when it makes the session's first edit, unless the incremental global route has begun. With
+    # it begun, buffering and unbuffering stop on the routes they rebuild (RSZ-0074), so setup is
+    # repaired by sizing, Vt and pin swaps only.
+    global_route -start_incremental
+
     # The resizer estimates the nets it changes from placement, and every other net keeps the
     # replay's extraction, read after the estimate so that it wins
     estimate_parasitics -placement
@@ -236,8 +242,8 @@ proc greedy::setup_stage {inputs out} {
                      [list "setup TNS before" [greedy::ps [sta::total_negative_slack_cmd max]]]]
 
     repair_design -slew_margin $env(GREEDY_SLEW_MARGIN) -cap_margin $env(GREEDY_CAP_MARGIN) -verbose
-    repair_timing -setup -setup_margin $env(GREEDY_SETUP_MARGIN) -hold_margin $env(GREEDY_HOLD_MARGIN) \
-        -repair_tns 100 -verbose
+    repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $env(GREEDY_SETUP_MARGIN) \
+        -hold_margin $env(GREEDY_HOLD_MARGIN) -repair_tns 100 -verbose
     lappend figures [list "kept cells put back after setup" [greedy::put_back $block $protected]]
     lappend figures [list "setup WNS after, estimated" [greedy::ps [sta::worst_slack_cmd max]]] \
         [list "setup TNS after, estimated" [greedy::ps [sta::total_negative_slack_cmd max]]]

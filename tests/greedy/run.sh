@@ -215,5 +215,15 @@ done < <(grep -E '^(PASS|FAIL) ' "$build/logs/units.log")
 for name in units_ihp units_ihp_control; do
     grep -qE "^(PASS|FAIL) $name:" "$build/logs/units.log" || verdict "FAIL $name: the case wrote no verdict, see $build/logs/units.log"
 done
+
+# Setup repair on the routed start, which fails setup at the slow corner under its own SDC
+bash "$here/routed_repair.sh" "$build/start" "$build/routed_repair" > "$build/logs/routed_repair.log" 2>&1
+while read -r line; do
+    verdict "$line"
+done < <(grep -E '^(PASS|FAIL) ' "$build/logs/routed_repair.log")
+for name in routed_repair routed_repair_control; do
+    grep -qE "^(PASS|FAIL) $name:" "$build/logs/routed_repair.log" \
+        || verdict "FAIL $name: the case wrote no verdict, see $build/logs/routed_repair.log"
+done
 echo "    $((SECONDS - began)) s in all"
 finish

@@ -40,11 +40,12 @@ The script is stopped once its walk is written on the clean and setup starts, an
 | repair_hold | the endpoint failing hold at the start, untouched by the walk | no hold violation in func BC after the repair, timed in a fresh session |
 | eco_route | the repaired database | every signal net routed and extracted at both corners, the repair's own net included |
 | units_ihp | the IHP development block (gcd on IHP SG13G2, `make ihpblock`, built for this suite in `build/greedy-ihp`), whose SDC and wire figures are in ns and pF | the walk's scene sessions and the repair's two sessions read the same worst setup and hold slack in every scene as a plain session in the libraries' units, within 1 fs, and the repair's placement estimate gives the same wire capacitance on 20 nets within 0.001 fF |
+| routed_repair | the repair's setup session on the routed development block under its own SDC, which fails setup at the slow corner (WNS about -368 ps) | the session ends with status 0 after at least one size or pin swap |
 | replay_flop_edge | a change list swapping a rising-edge flop to a cell with the same footprint and pins but the falling edge (`edge.sh`, the cell written at run time from the kit's own files) | replay refuses line 3 and leaves the start as it was |
 
 The figures in the table come from the plan of the run below.
 
-Every case of `check.py` is also run once on a copy of its inputs with a planted fault (a refused move marked applied, a protected cell sized, a replayed master put back, a negative hold slack, an unrouted net), and its `_control` line passes only when the case fails there. `failing_path_delay` and `replay_flop_edge` have no planted copy. `units_ihp` has a control of its own: copies of the scene and repair session files that set ps and fF before they read the SDC, as both once did, must fail it on the slow corner's setup slack, the repair's setup slack and the estimate (func slow -3,917.980 ps against -1,120.780 ps).
+Every case of `check.py` is also run once on a copy of its inputs with a planted fault (a refused move marked applied, a protected cell sized, a replayed master put back, a negative hold slack, an unrouted net), and its `_control` line passes only when the case fails there. `failing_path_delay` and `replay_flop_edge` have no planted copy. `units_ihp` has a control of its own: copies of the scene and repair session files that set ps and fF before they read the SDC, as both once did, must fail it on the slow corner's setup slack, the repair's setup slack and the estimate (func slow -3,917.980 ps against -1,120.780 ps). `routed_repair` has one too: a copy of the repair without the incremental global route and with the stock move sequence must crash with signal 11.
 
 ## Last run
 
