@@ -285,8 +285,9 @@ proc greedy::walk {run inputs} {
             lassign $row instance master leakage
             incr done
             if {$done % 250 == 0} {
+                set tried [expr {[recoup::dict_get_or $counts tried,remove 0] + [recoup::dict_get_or $counts tried,size 0]}]
                 greedy::log "walk: $done of [llength $order] cells in [expr {[clock seconds] - $started}] s,\
-                             [dict size $changes] changes"
+                             $tried moves tried, [dict size $changes] changes"
             }
             if {![dict exists $cells $instance]} {
                 continue
