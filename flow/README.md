@@ -113,7 +113,7 @@ Note that signoff scales the IHP extraction's capacitance by 1.12 at the slow co
 
 On the IHP block recoup must end below what a block owner's own greedy script reaches. `greedy.sh` is that script. It takes recoup's inputs file, knows no block by name, and runs in five steps:
 
-1. It checks and loads the block and extracts the start exactly as `recoup run` does (the same Tcl procs), then opens one OpenROAD session a scene (every mode at the slow and fast corners) on that extraction. A session at the typical corner gives each cell's leakage and one size down for each master.
+1. It checks and loads the block and extracts the start exactly as `recoup run` does (the same Tcl procs), then opens one OpenROAD session a scene (every mode at the slow and fast corners) on that extraction, each with a second session that holds the scene's RC networks. A session at the typical corner gives each cell's leakage and one size down for each master.
 2. It walks the cells once, most leakage first. A buffer (recoup's class `buffer`, which holds the hold cells) is tried for removal, and if that fails, like every other cell, for one size down. A move stays when every scene keeps it.
 3. The kept moves are written as a recoup change list, `changes.txt`, and replayed, rerouted and extracted by recoup's own replay (`recoup::reroute`).
 4. The stock flow's repair runs on the replay's extraction, followed by one more ECO route, the stock antenna loop, fill and extraction.
@@ -122,13 +122,27 @@ On the IHP block recoup must end below what a block owner's own greedy script re
     flow/greedy.sh --inputs BLOCK.tcl --out DIR [--threads N] [--setup-margin PS] [--hold-margin PS] \
         [--slew-margin PCT] [--cap-margin PCT] [--rc SETRC.tcl]
 
-The margins go to `repair_design` and `repair_timing` and default to the stock flow's defaults (all 0). A block passes its own flow settings, as `make greedy-reduced-fft` passes the FFT's `HOLD_SLACK_MARGIN`, `SLEW_MARGIN`, `CAP_MARGIN` and `SETUP_SLACK_MARGIN`. `--rc` names the platform's `setRC.tcl` (read from `$FLOW_HOME` at run time), which the resizer needs for the nets it changes. Without it those nets get the technology LEF's layer values. `--threads` sets the router's and the repair sessions' threads (default 4). The scene sessions take one thread each, so the walk uses as many cores as the block has scenes. `DIR` must be empty or absent. Bad input gives one `greedy: error:` line, exit status 2 and nothing in `DIR` but `error.txt`, and a failed session gives exit status 3.
+The margins go to `repair_design` and `repair_timing` and default to the stock flow's defaults (all 0). A block passes its own flow settings, as `make greedy-reduced-fft` passes the FFT's `HOLD_SLACK_MARGIN`, `SLEW_MARGIN`, `CAP_MARGIN` and `SETUP_SLACK_MARGIN`. `--rc` names the platform's `setRC.tcl` (read from `$FLOW_HOME` at run time), which the resizer needs for the nets it changes. Without it those nets get the technology LEF's layer values. `--threads` sets the router's and the repair sessions' threads (default 4). Each scene's two sessions take one thread each, and the second mostly waits, so the walk keeps about as many cores busy as the block has scenes. `DIR` must be empty or absent. Bad input gives one `greedy: error:` line, exit status 2 and nothing in `DIR` but `error.txt`, and a failed session gives exit status 3.
 
 ### What a move must keep
 
 A move stays when, in every scene, no endpoint goes below the smaller of zero and its start slack (within 1 fs), and no pin breaks a slew, capacitance or fanout limit that it kept at the start. The timing is OpenSTA's own after the edit. An endpoint that failed at the start is read pin by pin, and the timer's incremental worst slack and TNS show whether any other endpoint now fails. The limits are read on the moved cell's nets and on the nets that its outputs drive one and two cells on.
 
-A size is a `swapMaster` on the current parasitics, so the timer updates incrementally. A removal moves the buffer's loads onto its input net, as replay does, and the two nets' extracted RC trees are joined at the buffer's pins with `recoup::spef_merge`, the model recoup's own check pass uses. We do not leave the merge to the timer. Left alone, OpenSTA times the joined net on its pin capacitance only, with no wire at all (tried on `place1869` of the reduced FFT in run 1 of `runs/greedy-reduced`, whose two nets carried 2.6 fF of wire). The joined trees are read back with `read_spef`, which re-times the whole scene, so each removal tried costs a full timing update in every session, and a refused one costs a second to put the nets back. Removals are most of the walk's time.
+Three readings of the timer need care, and each has a case in `tests/greedy`:
+
+- The timer reads a pin's slack from the arrival and required times it holds, without updating them, so the walk brings both up to date before it reads the endpoints that failed at the start. Without that a scene read them as they were before the move, and the walk kept a size that took such an endpoint from -5.03 to -5.46 ps (`failing_setup_size`).
+- The endpoints that fail at the start are found by reading every endpoint's worst slack. `find_timing_paths` with `-slack_max` lists no endpoint whose failing path runs under a `set_min_delay` or `set_max_delay` bound, so a start failing such a bound stopped before the walk (`failing_path_delay`).
+- OpenSTA's fanout report leaves the slack column blank for a net exactly one load over its limit, and a removal that did that was kept (`fanout_by_one`). Such a line is now read without its slack, and a violation line that cannot be read stops the session.
+
+Every session reads the SDC and the platform's wire figures in the libraries' units and switches to ps and fF after them, as recoup's scene sessions do. IHP SG13G2's libraries are in ns and pF, and an SDC read after the switch took its 2.8 ns clock for 2.8 ps on the IHP development block (`units_ihp`).
+
+A size is a `swapMaster` on the current parasitics, so the timer updates incrementally. A removal moves the buffer's loads onto its input net, as replay does, and the two nets' extracted RC trees are joined at the buffer's pins with `recoup::spef_merge`, the model recoup's own check pass uses. We do not leave the merge to the timer. Left alone, OpenSTA times the joined net on its pin capacitance only, with no wire at all (tried on `place1869` of the reduced FFT in run 1 of `runs/greedy-reduced`, whose two nets carried 2.6 fF of wire). The joined trees are not read back with `read_spef` in the session that times, because `read_spef` invalidates every delay of the design. Each removal tried would then cost a full timing update in every scene, and a refused one a second to put the nets back. The first version of the walk worked that way and took 3,476 s on the reduced FFT (run 3 of `runs/greedy-reduced`).
+
+Each scene session therefore starts a parasitics session of its own, with the same database, Liberty, constraints and extraction. It makes every edit the scene session makes and never times. It reads the joined trees with `read_spef`, puts the two original trees back the same way when a removal is undone, and asks OpenSTA for the load capacitance of the net. OpenSTA then reduces the net's RC network to a pi model at the driver with an Elmore delay to each load, as its delay calculator does before every delay. The scene session sets that pi model and those Elmore delays on the driver with `sta::set_pi_model_cmd` and `sta::set_elmore_cmd`. The timer prefers them to the network and updates incrementally from the driver. They are OpenSTA's own reduction of the same network with the same pin capacitances, so the delays are those the scene session would compute from the network itself. A net takes its model from the parasitics session from the first removal that touches it on, since the scene session's own network no longer matches it, and the model is taken again after every size or removal that changes a pin on the net. The models cross in a file rather than on the console pipe, to avoid long lines on OpenROAD's console. The parasitics session writes each joined SPEF itself, with the header and name map of the start's SPEF read once, in exactly the form `recoup::spef_write_nets` writes.
+
+On the reduced FFT start the walk with models made the same change list as the walk that re-times the whole scene, 1,111 changes line for line, with the same action and reason for every one of 8,129 candidates, in 486 s against 3,476 s (runs 3 and 4 of `runs/greedy-reduced`). One refusal names its endpoint at -6.946 ps where the full re-timing read -6.947 ps, which we take to be the incremental update's rounding, so a move could flip only at an endpoint within about a femtosecond of its limit.
+
+The driver sends a move to every scene at once, and the refusal reported is the first in scene order. While the first scene (the main mode at the slow corner) has refused at least half of the last 100 moves, it tries each move alone first and the other scenes try it only when it passes, because a move it refuses then costs them nothing. A block that starts short of setup refuses most moves there, and its other scenes are spared most trials. Where most moves are kept, as on the reduced FFT, two rounds a move would cost more than they save.
 
 One size down is the master of the same Liberty library (so the same Vt), with the same pins, functions and register clock edges and a smaller area, whose output drive resistance is the smallest one above the master's own, the smaller area on a tie. The smaller area is recoup's own rule for a downsize, and it keeps a delay cell, which has a buffer's function, from counting as the buffer's smaller size. Masters in the inputs' `dont_use` or with Liberty's `dont_use` are never a target. A size is tried only when the target leaks less, as `instance_power` reads both masters on unconnected scratch cells at the typical corner (the cells' own leakage, used for the order, is read on the block). Trying the removal first gives the same result as sizing first, because nothing of a removed buffer stays.
 
@@ -136,7 +150,7 @@ The walk leaves alone what recoup leaves alone, from recoup's own snapshot class
 
 ### The repair
 
-The stock flow repairs with both corners in one session, and `setup` runs that way: `repair_design` and `repair_timing -setup` on the main mode. Hold is repaired in a second session with the fast corner alone, because with two corners loaded the timer gives a generated clock the slow corner's source latency at the fast corner too, the known issue on divided clocks. In run 1 of `runs/greedy-reduced` the two-corner session read -79.8 ps of hold slack at `stat_frames[2]` where the fast corner alone reads -1.0 ps, and `repair_timing -hold` gave up. The hold session protects setup at the fast corner only. The resizer estimates the nets it changes from placement, and every other net keeps the replay's extraction (the hold session drops from it the nets that the setup session rewired).
+The stock flow repairs with both corners in one session, and `setup` runs that way: `repair_design` and `repair_timing -setup` on the main mode. On a block with detailed routing, `repair_timing` in this OpenROAD crashes with signal 11 in the global router's database callback (`GlobalRouter::addDirtyNet` from a pin swap or a size, `getPinGridPositions` from a rebuffer) when it makes the session's first edit. We found it on the development block under its own SDC, which fails setup at the slow corner, with the 5_2_route and 6_final databases, and not with 4_cts or 5_1_grt. A `repair_design` that edits something first keeps it away, which is why the reduced FFT never met it. The setup session therefore begins the incremental global route before the repair, as the hold session does, and repairs setup with `-sequence vt_swap,sizeup,swap`. Buffering and unbuffering are left out, because with the route begun they stop on the routes they rebuild (RSZ-0074, "found route to 1 pins, expected 2"). The case `routed_repair` runs the setup session on that start, and its control shows the stock sequence still crashing. Hold is repaired in a second session with the fast corner alone, because with two corners loaded the timer gives a generated clock the slow corner's source latency at the fast corner too, the known issue on divided clocks. In run 1 of `runs/greedy-reduced` the two-corner session read -79.8 ps of hold slack at `stat_frames[2]` where the fast corner alone reads -1.0 ps, and `repair_timing -hold` gave up. The hold session protects setup at the fast corner only. The resizer estimates the nets it changes from placement, and every other net keeps the replay's extraction (the hold session drops from it the nets that the setup session rewired).
 
 The repair may not change what the judge compares with the start. Clock and dont-touch nets are flagged dont-touch for the resizer. Cells are not, because the resizer stops (RSZ-3006) when a net it repairs has a dont-touch load, such as an SRAM pin. Registers are kept from sizing with `dont_use` on their masters, and any other cell recoup leaves alone that a repair resized is put back afterwards (the report counts them). The changed cells are legalized with every other cell locked (`recoup::legalize`), the touched nets are rerouted with the held nets FIXED, and the stock post-route antenna loop (up to five rounds of `repair_antennas` and detailed route) follows, then fill and `global_connect`. Nets that the setup session made have never had wires and the incremental global route does not know them, so the hold session makes each of them again before the route.
 
@@ -162,7 +176,7 @@ Leakage is recoup's figure, `instance_power` at the typical corner with macros l
     flow/judge.sh --config signoff/NAME.toml --start START.odb --start-netlist START.v \
         --result DIR/repaired/result.odb --null NULL/result.odb --leakage-pct 0 --out GREEDY_JUDGE
 
-The leakage recoup must beat is then the judge's own figure, and recoup's judge takes it with `--baseline GREEDY_JUDGE/result/figures`. `make greedy-reduced-fft` and `make greedy-reduced-fft-judge` do all of this on the reduced FFT, with DRC left out as in CI.
+The leakage recoup must beat is then the judge's own figure, and recoup's judge takes it with `--baseline GREEDY_JUDGE/result/figures`. `make greedy-reduced-fft` and `make greedy-reduced-fft-judge` do all of this on the reduced FFT, with DRC left out as in CI. `make greedy-fec GREEDY_THREADS=4` and `make greedy-fec-judge` do it on the full-size FEC start, with the block's own margins and its fitted wire figures (`tests/cases/fec/flow/layer_rc.tcl`, which reads `PLATFORM_DIR`). The FEC flow gives its hold margin in the libraries' ns (0.05) and the script takes ps (50).
 
 ## Tests
 

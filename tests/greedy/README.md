@@ -1,6 +1,6 @@
 # Greedy baseline cases
 
-These cases test `flow/greedy.sh` against its own rules on a small block where we know the right answer in advance. `make test-greedy` runs them (about seven minutes on two threads) and prints one PASS, FAIL or MISS line a case, then `N passed, N failed`.
+These cases test `flow/greedy.sh` against its own rules on a small block where we know the right answer in advance. `make test-greedy` runs them (about eight minutes on two threads) and prints one PASS, FAIL or MISS line a case, then `N passed, N failed`.
 
 ## The fixture
 
@@ -49,15 +49,15 @@ Every case of `check.py` is also run once on a copy of its inputs with a planted
 
 ## Last run
 
-`make test-greedy` at commit 1f26198, on two threads beside other work on the machine, took 422 s, of which 239 s went to the script's full run on the hold start (replay, repair and extraction). It printed 33 passed, 0 failed and 5 listed misses: 15 cases and all 18 controls passed, and `failing_path_delay`, `failing_setup_size`, `failing_setup_removal`, `fanout_by_one` and `replay_flop_edge` failed as listed. Some lines of its output:
+`make test-greedy` at commit 6e784a5, on two threads beside three full-size stock flows (load average about 20), took 498 s and printed 42 passed, 0 failed and no listed miss: 22 cases and 20 controls. The script's full run on the hold start took 231 s of it. Some lines of its output:
 
-    MISS failing_setup_size: _405_ is in changes.txt: size _405_ AND2x4_ASAP7_75t_SL AND2x2_ASAP7_75t_SL
-    MISS failing_setup_removal: place111: not in changes.txt as a remove (rejected setup func WC - 2 new)
-    MISS fanout_by_one: place107 is in changes.txt: remove place107 BUFx3_ASAP7_75t_SL
-    MISS failing_path_delay: greedy: error: scene func BC: the timer counts 1 failing min endpoints but lists 0
-    MISS replay_flop_edge: replay accepted DFFHQx4_ASAP7_75t_L to DFFNEGx4_TEST (recoup: swaps only, no reroute)
+    PASS failing_path_delay: every scene timed a start failing a min-delay bound
+    PASS units_ihp: 28 figures compared, 0 differ; setup slack at slow -1120.7797 ps
+    PASS units_ihp_control: the old order fails it (scene slow max slack: differs by -2797.2000 (-3917.9797 against -1120.7797))
+    PASS routed_repair: 36 sizes and pin swaps at setup WNS -367.554 ps, exit 0
+    PASS routed_repair_control: the stock sequence crashes without the incremental route (status 139, signal 11)
 
-A fresh OpenSTA session confirms the first: the size of `_405_` takes `dpath.b_reg.out[2]$_DFFE_PP_/D` from -5.027 to -5.464 ps at func WC. For `replay_flop_edge`, a scratch copy of `tcl/replay.tcl` whose cell signature also holds the clock edges of the setup and hold arcs refused line 3 and the case passed. No fixed copy of the greedy script was tried, so the other four have not been seen passing.
+At commit 1f26198 the same suite had 5 listed misses. `failing_setup_size` and `failing_setup_removal` passed once the walk brought arrivals up to date before reading the start's failing endpoints, `failing_path_delay` once those endpoints were read one by one, and `fanout_by_one` once the fanout report's blank slack was read. `replay_flop_edge` passed once replay compared clock edges.
 
 ## Listed misses
 
