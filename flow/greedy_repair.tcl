@@ -181,7 +181,6 @@ proc greedy::read_libraries {inputs corners} {
             }
         }
     }
-    set_cmd_units -time ps -capacitance fF
 }
 
 proc greedy::read_parasitics {corners spef_dir {skip {}}} {
@@ -200,7 +199,9 @@ proc greedy::read_parasitics {corners spef_dir {skip {}}} {
 }
 
 # The main mode's constraints, with the parasitics read before them as in recoup's scene sessions,
-# since an SDC can take its port budgets from the layout's clock arrival
+# since an SDC can take its port budgets from the layout's clock arrival. The SDC and the platform's
+# wire figures are read in the libraries' units (ns and pF on IHP), and the margins after them in
+# ps and fF.
 proc greedy::read_constraints {inputs corners spef_dir {skip {}}} {
     greedy::read_parasitics $corners $spef_dir $skip
     set mode [lindex [dict keys [dict get $inputs modes]] 0]
@@ -211,6 +212,7 @@ proc greedy::read_constraints {inputs corners spef_dir {skip {}}} {
     if {$::env(GREEDY_RC) ne ""} {
         source $::env(GREEDY_RC)
     }
+    set_cmd_units -time ps -capacitance fF
 }
 
 # Electrical and setup repair with both corners, as the stock flow makes them
@@ -226,6 +228,12 @@ proc greedy::setup_stage {inputs out} {
     greedy::read_constraints $inputs $corners $env(GREEDY_SPEF_DIR)
     lassign [greedy::protect $inputs $block [greedy::read_held $env(GREEDY_HELD)]] flagged protected
 
+    # On a detailed-routed block, repair_timing crashes (signal 11 in the global router's callback)
+    # when it makes the session's first edit, unless the incremental global route has begun. With
+    # it begun, buffering and unbuffering stop on the routes they rebuild (RSZ-0074), so setup is
+    # repaired by sizing, Vt and pin swaps only.
+    global_route -start_incremental
+
     # The resizer estimates the nets it changes from placement, and every other net keeps the
     # replay's extraction, read after the estimate so that it wins
     estimate_parasitics -placement
@@ -234,8 +242,8 @@ proc greedy::setup_stage {inputs out} {
                      [list "setup TNS before" [greedy::ps [sta::total_negative_slack_cmd max]]]]
 
     repair_design -slew_margin $env(GREEDY_SLEW_MARGIN) -cap_margin $env(GREEDY_CAP_MARGIN) -verbose
-    repair_timing -setup -setup_margin $env(GREEDY_SETUP_MARGIN) -hold_margin $env(GREEDY_HOLD_MARGIN) \
-        -repair_tns 100 -verbose
+    repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $env(GREEDY_SETUP_MARGIN) \
+        -hold_margin $env(GREEDY_HOLD_MARGIN) -repair_tns 100 -verbose
     lappend figures [list "kept cells put back after setup" [greedy::put_back $block $protected]]
     lappend figures [list "setup WNS after, estimated" [greedy::ps [sta::worst_slack_cmd max]]] \
         [list "setup TNS after, estimated" [greedy::ps [sta::total_negative_slack_cmd max]]]
@@ -421,6 +429,9 @@ proc greedy::hold_stage {inputs out} {
     }
 }
 
+if {[info exists ::greedy_library_only]} {
+    return
+}
 set out [file normalize $::env(GREEDY_OUT)]
 file mkdir $out
 set inputs [recoup::read_inputs $::env(GREEDY_RUN)/inputs.tcl]
