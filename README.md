@@ -173,7 +173,7 @@ First block (history; its start was replaced, `runs/fft-start/first-start.md`):
 
 Each item is open. None of them is hidden by a test that passes; a suite
 listed in `tests/known_misses.txt` would still run in CI and print its
-failure. It lists four misses of the greedy baseline at present.
+failure. It lists no miss at present.
 
 1. **The rebuilt start's database is not the recorded one.** Runs 7 and 8
    rebuilt the start from RTL in clean clones, and both wrote a
@@ -239,21 +239,23 @@ failure. It lists four misses of the greedy baseline at present.
    margins is far smaller than the noise the judge allows for, and the
    prediction part does most of their work.
 8. **Not built or not run:** the FEC decoder's accepted start, frozen
-   list and start record (item 18); the greedy baseline at full size (on
-   the reduced FFT it passed 52 of 52 bars with DRC left out and 12.68%
-   less leakage, with a walk of 3,476 s that re-times the whole block for
-   each removal; a faster walk is not landed); recoup, the null run and
-   the judge on the FEC at either size; the FFT drop's start past the
-   floorplan; hold-buffer insertion in settling (the `insert` line of the
-   change list, S1); scene sessions kept alive between passes.
-   The greedy baseline's cases (`tests/greedy`) list four misses, each
-   with its reason in `tests/known_misses.txt`: a start failing a
-   `set_min_delay` bound stops the walk, a downsize may worsen an endpoint
-   that failed at the start, every removal is refused on a start that
-   fails setup, and a net one load over the fanout limit passes. The FEC
-   start fails setup by design, so the walk must be mended before it runs
-   there. Its setup repair also crashed once (signal 11 in
-   `repair_timing -setup`) on the development block.
+   list and start record (item 18); the greedy baseline at full size;
+   recoup, the null run and the judge on the FEC at either size; the FFT
+   drop's start past the floorplan; hold-buffer insertion in settling (the
+   `insert` line of the change list, S1); scene sessions kept alive
+   between passes. The greedy walk now times each removal incrementally,
+   and on the reduced FFT start it wrote the same 1,111 changes as the
+   walk that re-timed the whole block, in 486 s against 3,476 s (run 3 of
+   `runs/greedy-reduced`, the two under different load). Its four listed
+   misses are mended and off `tests/known_misses.txt`. `repair_timing
+   -setup` on a detailed-routed block crashes OpenROAD (signal 11 in the
+   global router's callback) at its first edit unless the incremental
+   global route has begun, and with it begun buffering stops (RSZ-0074), so
+   the baseline's setup repair sizes and swaps pins but does not buffer,
+   which is weaker than the stock flow's repair. On an older reduced FEC
+   trial start the baseline's replay reroute stopped converging at 10
+   Metal2 shorts and was stopped after 71 minutes, so no repair or judge
+   has run on an IHP block.
 9. **signoff** compares a start with itself in `frozen` and fails it, so
    the judge takes `equiv` and `frozen` from the result alone. Against the
    closing notes, which say that FIXED wires change nothing, the detailed
