@@ -13,7 +13,7 @@ uncertainty_ns = [0.05, 0.20]
 
 [[timing.clock]]
 name = "clk_pll"
-period_ns = 8.0
+period_ns = 9.8
 
 [[timing.clock]]
 name = "clk_ref"
@@ -22,7 +22,7 @@ period_ns = 20.0
 [[timing.clock]]
 name = "clk_div"
 modes = ["func"]
-period_ns = 16.0
+period_ns = 19.6
 
 [[timing.clock]]
 name = "clk_div"
@@ -32,7 +32,7 @@ period_ns = 40.0
 [[timing.clock]]
 name = "clk_ctrl"
 modes = ["func"]
-period_ns = 16.0
+period_ns = 19.6
 
 [[timing.clock]]
 name = "clk_ctrl"

@@ -132,6 +132,7 @@ job fft-start-reduced "fft-synth-reduced" env NUM_CORES="$cores" tests/cases/fft
     run_suite fft-rtl $low make test-fft-rtl
     run_suite fft-drop-rtl $low make test-fft-drop-rtl
     run_suite fft-frozen $low bash tests/cases/fft/check_frozen.sh
+    run_suite fec-frozen $low bash tests/cases/fec/check_frozen.sh
     run_suite fec-rtl $low make test-fec-rtl
     run_suite fec-ports $low make test-fec-ports
     run_suite size-budget $low bash tests/size_budget/run.sh
@@ -169,7 +170,7 @@ job faults "fft-start-reduced after:fft-drop-eco devblock ihpblock" $low env FAU
 
 wait
 
-for name in engine fft-rtl fft-drop-rtl fft-frozen fec-rtl fec-ports size-budget netlist-change netlist-eco \
+for name in engine fft-rtl fft-drop-rtl fft-frozen fec-frozen fec-rtl fec-ports size-budget netlist-change netlist-eco \
     devblock tcl layout judge greedy fft-ports fft-drop-eco e2e-reduced faults; do
     report_suite "$name"
 done

@@ -1,7 +1,8 @@
 # fec_top, mode func (clk_pll selected). Times in ns, loads in pF.
 
-# Placeholder periods. The flow sets each one by shortening it until the stock run's slow-corner WNS enters its band.
-set clk_period_full 8.6
+# The full size's period puts the stock start's slow-corner setup WNS at -9.8% of it (runs/fec-start/record.md).
+# The reduced size's period is not tuned.
+set clk_period_full 9.8
 set clk_period_reduced 8.0
 set clk_period [expr {[info exists ::env(FEC_SIZE)] && $::env(FEC_SIZE) eq "reduced" ? $clk_period_reduced : $clk_period_full}]
 

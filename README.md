@@ -22,7 +22,7 @@ in runs, and what covers each.
 `make test` runs `tests/run_all.sh`, and CI runs it through `.ci/run`,
 which installs what it needs first, from a clean clone with an empty
 `build/`. The run is a graph of jobs (`tests/README.md`), and a suite
-starts once the builds it needs have passed. It runs 18 suites: the
+starts once the builds it needs have passed. It runs 19 suites: the
 engine's unit tests, the FFT and FEC smoke tests, the frozen-file and port
 checks, the drop, netlist and size-budget suites, the development block,
 the Tcl layer, the layout side, the judge, the greedy baseline's cases, the

@@ -22,7 +22,7 @@ judge in `tests/e2e/run.sh fft reduced`. It starts at once, and everything else 
 | `ihpblock` | | IHP development block (`gcd`) through the stock flow |
 | `fft-synth-reduced` | | synthesis of the reduced FFT start |
 | `fft-start-reduced` | `fft-synth-reduced` | the rest of the reduced FFT start |
-| short suites | | `fft-rtl`, `fft-drop-rtl`, `fft-frozen`, `fec-rtl`, `fec-ports`, `size-budget`, `netlist-change`, `netlist-eco`, one after another |
+| short suites | | `fft-rtl`, `fft-drop-rtl`, `fft-frozen`, `fec-frozen`, `fec-rtl`, `fec-ports`, `size-budget`, `netlist-change`, `netlist-eco`, one after another |
 | `engine` | `engine-build` | engine unit tests (ctest) |
 | `tcl` | `engine-build`, `devblock` | the OpenROAD layer |
 | `layout` | `devblock`, `ihpblock` | replay, reroute, fill, antenna, parasitics and scene slack cases, the replay and fill scripts side by side |
