@@ -131,11 +131,24 @@ Setup now lies in the band at every period, on the SRAM read path through the ro
 
 The flow now gives the SRAM clock pins 150 ps more hold uncertainty for one more hold repair at the end of the global-route hook, and takes it off again before the SDC is written (`post_grt.tcl`). The divider flop's clock slew at the typical corner, a corner that the flow does not time, is 3.9 ps over. Trial 9 runs 9.0 and 9.8 ns with the change, from trial 8's clock tree.
 
+## Trial 9 (9.0 and 9.8 ns, SRAM hold repair), accepted at 9.8 ns
+
+Trial 9 took trial 8's clock trees and ran global routing again with the SRAM hold repair, then detailed routing and the final stage. At 9.8 ns the hold repair worked on 269 endpoints, all SRAM data inputs, and left them at least 25 ps above their extra 150 ps of uncertainty, for 0.9% more leakage. Sign-off then read:
+
+| figure | trial 8, 9.8 ns | trial 9, 9.8 ns |
+|---|---|---|
+| setup WNS, func slow | -0.842 ns (-8.6%) | -0.957 ns (-9.76%) |
+| failing endpoints, TNS | 48, -10.75 ns | 47, -11.50 ns |
+| hold, worst over modes and corners | -0.036 ns (fast, one SRAM input) | +0.039 ns (fast) |
+| clock slew, typical | not read | `u_clkdiv.u_flop/CLK` 182.8 ps (limit 150) |
+
+Setup lies in the band and hold is clean, so 9.8 ns was accepted and frozen (`record.md`). The 9.0 ns run of trial 9 was still routing then and was not judged. Its make run placed the block again although stages 1 to 4 had been copied, because make read a copied placement file as older than its inputs. Its first placement step gave the same database as before (the same checksum of `3_1_place_gp_skip_io.odb`); the later steps were not compared.
+
 ## What is open
 
-- The period. Every figure before trial 6 came from global-route estimates that put half the extracted capacitance on Metal5, so the band between 8.3 and 8.6 ns read from trial 4 does not stand. Trial 6 brackets it at 8.6 and 9.2 ns on the fitted parasitics.
-- Detailed routing took over two hours at 8.6 ns, most of it in iterations that could not clear two shorts at the SRAM grid, and then ran again after the antenna repair's 58 diodes. Trial 6 removes the shorts' cause. Diodes placed before global routing (as `signoff help closing` describes for hardened blocks) have not been tried.
-- The real control-to-core skew of about 2 ns costs hold buffers on those paths. Balancing the divided clock against the core tree (a delay at the divider's clock, or building its tree from the core tree's leaves) has not been tried.
+- Detailed routing took 60 minutes at 9.8 ns with one antenna repair (17 diodes) and a second route. Diodes placed before global routing have not been tried.
+- The real control-to-core skew of about 2 ns costs hold buffers on those paths. Balancing the divided clock against the core tree has not been tried.
+- The divider flop's clock pin carries 182.8 ps of slew at the typical corner, a corner the flow does not time.
 - GRT-0183 and GRT-0229 are router faults met inside the stock flow's own steps. They are listed in the README's known issues.
 
 `trial-placement.png` is the placement density of trial 4 at 8.6 ns after global routing (made by `flow/picture.tcl`): the SRAM rows along the bottom and top edges, the sixteen array blocks across the middle of the band, and the logic between them.
