@@ -88,19 +88,26 @@ every corner as signoff does (`etc/recoup.kits`), and its scene sessions
 read an SDC in the libraries' units. The greedy baseline is on main,
 tested on the development block, and not yet run at full size.
 The second release is under way and not met. Its IHP block, the FEC
-decoder, has a stock flow under trial but no accepted start: the period
-search has not yet put slow-corner setup WNS in its band, and two trial
-periods stopped in OpenROAD's global router (`runs/fec-start/attempts.md`,
-known issue 18). The greedy baseline, the FFT netlist drop's start and the
-hour's attempt are not done. Built since release 1.0 and covered by tests:
-antenna checks in replay, settling and the judge, the in-place margin set by
-what follows a round, room before the last reroute on a library with no
-variants of equal footprint, clock tree dummy loads held as clock network,
-the judge and the end-to-end driver on IHP, the netlist drop as a proven
-ECO netlist with its structural count, and a leakage budget for a one-Vt
-start. None of these changes has been run at full size. The full-size FFT
-start was rebuilt from RTL once more on a new machine with commit cf286c9's
-flow files, and its `6_final.odb` has run 7's SHA-256 (60cc5aa5...).
+decoder, now has an accepted and frozen full-size start at 9.8 ns
+(`runs/fec-start/record.md`): sign-off reads setup WNS -0.957 ns at the
+slow corner in mode func (-9.76% of the period, 47 failing endpoints) and
+clean hold at every corner. Two flow faults set the earlier trials'
+figures: the SRAM clock pins hung on register leaves up to 3 mm away
+(2.7 ns of clock slew), and sign-off read SRAM data-input hold up to 90 ps
+below the flow's estimate (`runs/fec-start/attempts.md`). The greedy
+baseline is ready for the block (incremental walk, its listed misses
+mended) but has not run at full size, and recoup has not run on the
+full-size FEC. The FFT netlist drop's start stopped in the frozen flow's
+global route (known issue 18), and the hour's attempt is not done. Built
+since release 1.0 and covered by tests: antenna checks in replay,
+settling and the judge, the in-place margin set by what follows a round,
+room before the last reroute on a library with no variants of equal
+footprint, clock tree dummy loads held as clock network, the judge and the
+end-to-end driver on IHP, the netlist drop as a proven ECO netlist with
+its structural count, and a leakage budget for a one-Vt start. None of
+these changes has been run at full size. The full-size FFT start was
+rebuilt from RTL once more on a new machine with commit cf286c9's flow
+files, and its `6_final.odb` has run 7's SHA-256 (60cc5aa5...).
 Run records are in `runs/`.
 
 ### Built and tested
@@ -112,7 +119,7 @@ Run records are in `runs/`.
 | OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), antenna check and repair after each ECO route with the start's own count as the baseline ('rules none' on ASAP7), clock tree dummy loads exported as clock network, outputs, `--version` | `tests/tcl` (23 cases), `tests/layout` (the ASAP7 cases, 7 fill cases and an antenna case on an IHP block built at test time) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; antennas compared net by net; every bar seen failing once; `--parallel` for a machine short of memory; IHP streaming, corners and bars (leakage below the start and below a greedy baseline), tried by judging the reduced FEC start against itself and hand edits of it | `tests/judge`, `tests/e2e/start_slack.py`, `tests/e2e/run.sh fft|fec reduced|full` |
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
-| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 under trial (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, mended SRAM load limit); no accepted start, frozen list or greedy baseline yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/attempts.md` |
+| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, a clock buffer beside each SRAM, wire parasitics fitted to the block's extraction, mended SRAM load limit); full-size start accepted at 9.8 ns, frozen (`frozen.sha256`, suite fec-frozen) and recorded; no greedy baseline or recoup run at full size yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/record.md`, `runs/fec-start/attempts.md` |
 | netlist drop of the FFT | stages 5 to 8 round half to even; delivered as an ECO netlist (the frozen netlist with the changed cones from a synthesis of the changed RTL), proven equal to that synthesis with Yosys, counted by structure, taken by the frozen flow through `SYNTH_NETLIST_FILES` (`make fft-drop-start`); the smoke test follows the change | `tests/cases/fft/drop`, `flow/netlist_change.py`, suites fft-drop-rtl, netlist-change, netlist-eco, fft-drop-eco |
 | leakage budget of a one-Vt start | leakage by class of cell and upper bounds of hold and repair buffer removal and downsizing | `flow/size_budget.py`, suite size-budget |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
@@ -143,7 +150,8 @@ Second block (the current one), full size:
 | the stock flow's power recovery at global routing, slow corner | TNS -1,969 to -76,356 ps and failing endpoints 129 to 2,112 at an unchanged WNS of -65.51 ps, for 3.8% less leakage; the flow's setup repair then took all of it back (-61.25 ps, 62 failing, 0.7% more than before recovery) | commit 7abac34, `runs/fft-start/record.md`; the same figures in the rebuild of commit 59fb9f5 |
 | FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,791 / 6,187 | `tests/cases/fft/README.rst` |
 | FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,728 / 4,107 with two clock gates a word (estimate about 25,000 full); 8 / 2 SRAMs | commit d5f2b15, `tests/cases/fec/README.rst` |
-| FEC stock flow trials, full size | setup WNS after global route, before recovery: -1.487 ns at 8.0 ns, -1.023 ns at 8.3 ns, -0.468 ns at 8.6 ns (band -5% to -10% of the period); about 3,000 hold buffers after the tree; 8.0 and 8.3 ns stopped in the global router after 100% recovery | commits 0c14d2e and ed327b0, `runs/fec-start/attempts.md` |
+| FEC full-size start, accepted: setup at the slow corner, mode func | -956.5 ps (-9.76% of 9.8 ns, band -980 to -490 ps), TNS -11,503.7 ps, 47 of 12,909 endpoints failing; ref +2,512.2 ps; hold clean at every corner (worst +39.1 ps, fast); no slew, capacitance or fanout violation; one clock slew miss at the typical corner (divider flop, 182.8 ps against 150) | commit f9b3609, trial 9 of `runs/fec-start/attempts.md`, `runs/fec-start/record.md` |
+| FEC full-size start: size, buffers and leakage | 54,818 standard cells (8,516 of them ties), 70.9% utilization, 8 SRAMs, 7,072 array cells; hold buffers 3,396, port 111, clock tree 1,644, repair 4,023; 13,078.8 nW at the typical corner, macros excluded; size and count moves can reach at most 16.6% (`flow/size_budget.py`) | commit f9b3609, `runs/fec-start/record.md` |
 | reduced FEC trial start at 8.0 ns, leakage budget at the typical corner | 1,652.9 nW in 7,401 cells; ties 5.2%, flops 24.8%, latches 17.0%, clock tree 16.3%, hold buffers 7.6%, repair buffers 2.3%; removing every hold and repair buffer and downsizing the rest reaches at most 10.55% | `flow/size_budget.py` on a trial start of commit 0c14d2e's flow, not a frozen start |
 | FFT netlist drop, full size | 292 cells changed by structure (122 removed, 170 added, 17 endpoints) against 29,402 for a new synthesis of the same RTL; ECO netlist proven equal to that synthesis in 4 rounds (47 min on one core); ORFS's floorplan built from it | `tests/cases/fft/drop/README.rst` |
 | reduced FFT end to end with the new settling rules and dummy loads held | 52 of 52 bars, 14,873.1 to 8,896.0 nW (40.19% less); settling made no action, so the new rules did not act | branch commit 97826e1, merged in 4529e7a |
@@ -320,23 +328,24 @@ failure. It lists no miss at present.
     since its 36 windows add over three minutes, and the full-size run
     makes it.
 
-18. **No FEC start.** The trial periods so far were judged on the flow's
-    global-route estimates, and those were wrong. Trial 4 at 8.6 ns, taken
-    through detailed routing (over two hours, most of it on two Metal5
-    shorts at the SRAM grid), read -0.199 ns at global route and -3.213 ns
-    in signoff (1,207 failing endpoints), with capacitance, SRAM input
-    slew and divider clock slew over their limits. The platform's Metal5
-    capacitance is half the extracted one, and this block routes a third of
-    its wire there. `flow/rc_fit.py` fitted each layer to the trial's
-    extraction, and with those figures the global-route estimate reads
-    -3.12 ns. Recovery now keeps the largest percentage that makes no
-    passing endpoint fail (25% at 8.4 ns, 50% on the reduced block, with
-    the 100% figures reported beside). Trial 6 (8.6 and 9.2 ns, fitted
-    parasitics, the SRAM straps moved off the pin edge, the divider on the
-    tree's first buffer) stopped in synthesis because `set_max_transition`
-    takes no pins; that line is out again, so the SRAM inputs' slew at the
-    typical corner, which the flow does not time, is still open
-    (`runs/fec-start/attempts.md`).
+18. **What the FEC start carries.** The accepted start at 9.8 ns
+    (`runs/fec-start/record.md`) has one clock slew miss, at the divider
+    flop's clock pin at the typical corner (182.8 ps against 150), a corner
+    the flow does not time. Its utilization is 70.9% against the aim of
+    about 65%, because hold repair after the tree added about 3,000 delay
+    cells to a core sized before them. It has 54,818 standard cells
+    against the estimate of about 25,000, 8,516 of them tie cells for
+    flops without a reset. One word clock gate of the arrays left the stock
+    repair after global routing as PLACED instead of FIRM, unmoved. No
+    array latch was seen borrowing time at 9.8 ns, so the start record
+    names no borrowing path. The sign-off limits now carry the full size's
+    9.8 ns, so judging the reduced FEC (8.0 ns) needs its own limits,
+    which have not been written. The FFT netlist drop's start
+    (`make fft-drop-start`, three threads) stopped in the frozen flow's
+    global-route stage after 1 h 53 min with GRT-0228 (an edge usage of
+    65,535, the router's counter overflowing, as GRT-0229 on the FEC's
+    trials) in the incremental route after the electrical repair; it has
+    not been tried again.
 19. **The stock flow's own extraction of the FEC is nominal.** recoup now
     extracts each corner as signoff does, and on the reduced FEC trial
     start its scenes read every worst setup and hold slack of the judge
