@@ -46,6 +46,17 @@ proc recoup::signal_pin_count {master} {
     return $count
 }
 
+# Cells that a netlist written by the stock flow leaves out (write_verilog -remove_cells)
+proc recoup::physical_only_master {master} {
+    set type [$master getType]
+    foreach pattern {COVER* RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP*} {
+        if {[string match $pattern $type]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Masters that need timing views: macros and standard cells with logic pins
 proc recoup::timed_master {master} {
     set type [$master getType]
@@ -209,6 +220,7 @@ proc recoup::load_main {} {
             continue
         }
         set name [recoup::plain_name [$instance getName]]
+        set optional [recoup::physical_only_master $master]
         foreach iterm [$instance getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
@@ -216,7 +228,7 @@ proc recoup::load_main {} {
             }
             set net [$iterm getNet]
             set net_name [expr {$net eq "NULL" ? "-" : [recoup::plain_name [$net getName]]}]
-            puts $handle "$name\t[$master getName]\t[$mterm getName]\t$net_name"
+            puts $handle "$name\t[$master getName]\t[$mterm getName]\t$net_name\t$optional"
         }
     }
     close $handle

@@ -213,10 +213,14 @@ proc recoup::write_settings {path settings} {
 proc recoup::compare_netlists {database_dump netlist_dump} {
     set database [dict create]
     set instances [dict create]
+    set optional [dict create]
     foreach line [recoup::read_lines $database_dump] {
-        lassign [split $line \t] instance master pin net
+        lassign [split $line \t] instance master pin net physical_only
         dict set database $instance/$pin [list $master $net]
         dict set instances $instance $master
+        if {$physical_only eq "1"} {
+            dict set optional $instance 1
+        }
     }
     set seen [dict create]
     foreach line [recoup::read_lines $netlist_dump] {
@@ -243,6 +247,10 @@ proc recoup::compare_netlists {database_dump netlist_dump} {
         lassign $value master net
         set instance [string range $key 0 [string last / $key]-1]
         if {![dict exists $seen $instance]} {
+            # Antenna diodes, taps and the like may be left out, as the stock flow's netlist does
+            if {[dict exists $optional $instance]} {
+                continue
+            }
             recoup::fail "netlist does not match the database: instance $instance is not in the netlist"
         }
         if {$net ne "-"} {

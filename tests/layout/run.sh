@@ -358,6 +358,41 @@ else
     fi
 fi
 
+# The stock flow's netlist leaves out antenna diodes, so a database that carries them must still
+# pass the netlist check. Leaving out a logic master must not.
+repaired=$build/antenna_repair/result.odb
+if [ ! -f "$repaired" ]; then
+    fail netlist_without_diodes "no repaired IHP database at $repaired"
+else
+    diode_netlist=$build/netlist_diodes
+    mkdir -p "$diode_netlist"
+    NETLIST_ODB=$repaired NETLIST_OUT=$diode_netlist/stock.v openroad_run "$here/stock_netlist.tcl" \
+        > "$diode_netlist/stock.log" 2>&1
+    diodes=$(sed -n 's/^diodes //p' "$diode_netlist/stock.log")
+    NETLIST_ODB=$repaired NETLIST_OUT=$diode_netlist/short.v NETLIST_DROP_MASTER=sg13g2_dfrbpq_1 \
+        openroad_run "$here/stock_netlist.tcl" > "$diode_netlist/short.log" 2>&1
+    START_ODB=$repaired START_NETLIST=$diode_netlist/stock.v "$here/ihp_inputs.sh" "$diode_netlist/stock"
+    START_ODB=$repaired START_NETLIST=$diode_netlist/short.v "$here/ihp_inputs.sh" "$diode_netlist/short"
+    "$root/bin/recoup" check --inputs "$diode_netlist/stock/inputs.tcl" > "$diode_netlist/check_stock.log" 2>&1
+    stock_status=$?
+    "$root/bin/recoup" check --inputs "$diode_netlist/short/inputs.tcl" > "$diode_netlist/check_short.log" 2>&1
+    short_status=$?
+    if [ -z "$diodes" ] || [ "$diodes" -eq 0 ]; then
+        fail netlist_without_diodes "the repaired database holds no diode ($diodes)"
+    elif grep -q "ANTENNA_" "$diode_netlist/stock.v" || ! grep -q "sg13g2_dfrbpq_1" "$diode_netlist/stock.v"; then
+        fail netlist_without_diodes "stock.v is not the netlist without diodes"
+    elif [ $stock_status -ne 0 ]; then
+        fail netlist_without_diodes "exit $stock_status: $(grep 'recoup: error' "$diode_netlist/check_stock.log")"
+    elif [ $short_status -ne 2 ] \
+         || ! grep -q "recoup: error: netlist does not match the database: instance .* is not in the netlist" \
+              "$diode_netlist/check_short.log"; then
+        fail netlist_without_diodes "a netlist without its flops passed (exit $short_status)"
+    else
+        pass netlist_without_diodes
+        echo "    $diodes diodes left out of the netlist"
+    fi
+fi
+
 # Footprints
 if START=$start openroad_run "$here/footprint.tcl" > "$build/footprint.log" 2>&1; then
     pass footprint
