@@ -162,6 +162,19 @@ proc recoup::fill_gaps {block master_names} {
         }
     }
 
+    # Hard placement blockages keep their rows empty, as the stock filler placement leaves them
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        foreach start $row_starts {
+            if {$start < [$box yMax] && [dict get $heights $start] > [$box yMin]} {
+                dict lappend occupied $start [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
     # Fill masters by site, widest first
     set by_site [dict create]
     foreach name $master_names {

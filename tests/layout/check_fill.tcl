@@ -73,8 +73,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Sites under hard placement blockages
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    foreach y $row_ys {
+        foreach row [dict get $rows $y] {
+            lassign $row name x width height count
+            if {$y >= [$box yMax] || $y + $height <= [$box yMin]} {
+                continue
+            }
+            set first [expr {max(0, ([$box xMin] - $x) / $width)}]
+            set last [expr {min($count, ([$box xMax] - $x + $width - 1) / $width) - 1}]
+            for {set index $first} {$index <= $last} {incr index} {
+                set blocked($name,$index) 1
+            }
+        }
+    }
+}
+
 # Free and doubly used sites, row by row
 set free 0
+set in_blockage 0
 set gap_rows 0
 set doubled 0
 foreach y $row_ys {
@@ -87,6 +109,10 @@ foreach y $row_ys {
             set used [expr {$index < $count && [info exists occupancy($name,$index)] ? $occupancy($name,$index) : 0}]
             if {$used > 1} {
                 incr doubled
+            }
+            if {[info exists blocked($name,$index)]} {
+                incr in_blockage $used
+                set used 1
             }
             if {$index < $count && $used == 0} {
                 incr row_free
@@ -107,5 +133,5 @@ foreach y $row_ys {
 }
 
 puts "CELLS $total fill $fill unplaced $unplaced offsite $offsite"
-puts "SITES doubled $doubled free $free rows_with_gaps $gap_rows rows [llength [$block getRows]]"
+puts "SITES doubled $doubled free $free rows_with_gaps $gap_rows rows [llength [$block getRows]] blocked $in_blockage"
 puts "DONE"

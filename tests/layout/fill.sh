@@ -57,8 +57,8 @@ measure() {
     cells=$(grep '^CELLS ' "$build/$1.check")
     sites=$(grep '^SITES ' "$build/$1.check")
     read -r _ total _ fill _ unplaced _ offsite <<< "$cells"
-    read -r _ _ doubled _ free _ gap_rows _ rows <<< "$sites"
-    echo "    $1: cells $total, fill $fill, unplaced $unplaced, off-site $offsite, sites used twice $doubled, free sites $free in $gap_rows of $rows rows"
+    read -r _ _ doubled _ free _ gap_rows _ rows _ blocked <<< "$sites"
+    echo "    $1: cells $total, fill $fill, unplaced $unplaced, off-site $offsite, sites used twice $doubled, free sites $free in $gap_rows of $rows rows, cells in blockages $blocked"
 }
 
 placement_message() {
@@ -81,6 +81,8 @@ check() {
         fail "$1" "$unplaced unplaced and $offsite off-site cells"
     elif [ "$doubled" != "0" ]; then
         fail "$1" "$doubled sites used by more than one cell"
+    elif [ "$blocked" != "0" ]; then
+        fail "$1" "$blocked sites under a placement blockage used"
     elif [ "$free" != "0" ]; then
         fail "$1" "$free free sites in $gap_rows rows, first $(grep -m 1 '^GAP ' "$log")"
     else
@@ -175,5 +177,59 @@ replay_check settle "$(changes fill_settle.txt "$sha")" "$first"
 # differed from the start (seen on the full-size FFT)
 replay_check flops "$(changes flop_swap.txt "$sha")"
 replay_check flop_restore "$(changes flop_restore.txt "$sha")" "$build/flops/result.odb"
+
+# A start with a hard placement blockage over a run of empty sites, as beside the FEC's SRAMs.
+# Refill must leave it empty, since the stock filler placement does and the placement check fails
+# a cell under it.
+cat > "$build/blockage.tcl" <<EOF
+read_db $start
+set block [ord::get_db_block]
+set rows [dict create]
+foreach inst [\$block getInsts] {
+    if {[[\$inst getMaster] getType] eq "CORE_SPACER"} {
+        lassign [\$inst getLocation] x y
+        dict lappend rows \$y [list \$x [\$inst getBBox] \$inst]
+    }
+}
+set best {}
+set best_width 0
+dict for {y fills} \$rows {
+    set run {}
+    set end -1
+    foreach fill [lsort -integer -index 0 \$fills] {
+        lassign \$fill x box inst
+        if {\$x != \$end} {
+            set run {}
+        }
+        lappend run \$inst
+        set end [\$box xMax]
+        set width [expr {\$end - [[[lindex \$run 0] getBBox] xMin]}]
+        if {\$width > \$best_width} {
+            set best \$run
+            set best_width \$width
+        }
+    }
+}
+set first [[lindex \$best 0] getBBox]
+set last [[lindex \$best end] getBBox]
+odb::dbBlockage_create \$block [\$first xMin] [\$first yMin] [\$last xMax] [\$last yMax]
+foreach inst \$best {
+    odb::dbInst_destroy \$inst
+}
+puts "blockage [llength \$best] fill cells, width \$best_width"
+write_db $build/blocked.odb
+EOF
+openroad_run "$build/blockage.tcl" > "$build/blockage.stdout" 2>&1
+if [ ! -f "$build/blocked.odb" ]; then
+    fail blockage "cannot write the start with a blockage: $(tail -n 3 "$build/blockage.stdout" | tr '\n' ' ')"
+else
+    echo "    $(grep '^blockage ' "$build/blockage.stdout")"
+    check blockage_start "$build/blocked.odb"
+    start_inputs=$inputs
+    START_ODB=$build/blocked.odb "$here/gcd_inputs.sh" "$build/blocked" "$cases/dont_touch.tcl"
+    inputs=$build/blocked/inputs.tcl
+    replay_check blockage "$(changes resize_remove.txt "$(sha256sum "$build/blocked.odb" | cut -d' ' -f1)")"
+    inputs=$start_inputs
+fi
 
 finish
