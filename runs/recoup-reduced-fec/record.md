@@ -112,10 +112,11 @@ The placement failure comes from refill. It fills every free site of every
 row, and the FEC's rows run on under the hard placement blockages beside the
 SRAMs, which the stock filler placement leaves empty. The 468 cells it added
 there are exactly the ones `check_placement` names, and the null run fails the
-same way. The fix makes refill leave hard blockages empty. The fill case
-`blockage` puts a blockage over a run of fill on the ASAP7 development block
-and replays a list onto it, and the fill check now counts cells under a
-blockage.
+same way. Commit 51b94dc makes refill leave hard blockages empty. The fill
+case `blockage` puts a blockage over a run of fill on the ASAP7 development
+block and replays a list onto it, and the fill check now counts cells under a
+blockage. On the refill of commit f14b2b7 the case fails with 27 sites under
+the blockage used and DPL-0004, the judge's message.
 
 The routing, DRC and LVS failures have one cause, which is not fixed. Both
 places are downsized cells whose new input pin lies under a clock net's
