@@ -69,7 +69,9 @@ command                           meaning
 ``design NAME``                   top module name
 ``odb FILE``                      routed database; or ``def FILE`` with ``lef FILE ...``
                                   (technology LEF first)
-``netlist FILE``                  Verilog netlist of the routed block
+``netlist FILE``                  Verilog netlist of the routed block; physical-only cells
+                                  (taps, antenna diodes, fill) may be left out, as the
+                                  stock flow's netlist leaves them
 ``mode NAME SDC ...``             one mode, its SDC files in order; the first mode is the main
 ``corner NAME ROLE LIB ...``      one corner; ROLE is ``slow``, ``typical`` or ``fast``;
                                   Liberty files, ``.gz`` allowed
@@ -801,7 +803,8 @@ Reroute, extraction and settling
 Replay works on the start database: fillers removed, the changes made,
 unchanged cells locked while changed ones are legalized, wires destroyed on
 every net whose pins changed or moved, incremental global route, detailed
-route, fill and global connect. The database and DEF are written straight
+route, fill and global connect. Fill leaves the rows under hard placement
+blockages empty, as the stock flow does. The database and DEF are written straight
 after detailed route, since extraction drops the router's patches, and a
 separate session loads that file to extract every corner as the judge does
 (see Extraction). Every net whose wires differ from the start's is listed in
