@@ -149,6 +149,7 @@ Second block (the current one), full size:
 | full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
 | the stock flow's power recovery at global routing, slow corner | TNS -1,969 to -76,356 ps and failing endpoints 129 to 2,112 at an unchanged WNS of -65.51 ps, for 3.8% less leakage; the flow's setup repair then took all of it back (-61.25 ps, 62 failing, 0.7% more than before recovery) | commit 7abac34, `runs/fft-start/record.md`; the same figures in the rebuild of commit 59fb9f5 |
 | FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,791 / 6,187 | `tests/cases/fft/README.rst` |
+| reduced FEC end to end, first recoup run on IHP (not bar figures) | recoup exit 0 in 5,436 s on three threads, 297 changes (156 removals, 117 of them hold cells, 141 downsizes), 4.44% less leakage; two reroutes of 2,572 s and 2,013 s; judge 49 of 54 bars: timing, hold, electrical, antenna and logic held, routing, DRC (M2.b) and LVS failed on one short where a downsized cell's pin lay under a held clock wire, and placement on fill under the SRAM blockages (mended since, not run again) | code of commit f14b2b7, `runs/recoup-reduced-fec/record.md` |
 | FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,728 / 4,107 with two clock gates a word (estimate about 25,000 full); 8 / 2 SRAMs | commit d5f2b15, `tests/cases/fec/README.rst` |
 | FEC full-size start, accepted: setup at the slow corner, mode func | -956.5 ps (-9.76% of 9.8 ns, band -980 to -490 ps), TNS -11,503.7 ps, 47 of 12,909 endpoints failing; ref +2,512.2 ps; hold clean at every corner (worst +39.1 ps, fast); no slew, capacitance or fanout violation; one clock slew miss at the typical corner (divider flop, 182.8 ps against 150) | commit f9b3609, trial 9 of `runs/fec-start/attempts.md`, `runs/fec-start/record.md` |
 | FEC full-size start: size, buffers and leakage | 54,818 standard cells (8,516 of them ties), 70.9% utilization, 8 SRAMs, 7,072 array cells; hold buffers 3,396, port 111, clock tree 1,644, repair 4,023; 13,078.8 nW at the typical corner, macros excluded; size and count moves can reach at most 16.6% (`flow/size_budget.py`) | commit f9b3609, `runs/fec-start/record.md` |
@@ -246,10 +247,9 @@ failure. It lists no miss at present.
    null run's 9.43 ps, so the noise part of the guards and of settling's
    margins is far smaller than the noise the judge allows for, and the
    prediction part does most of their work.
-8. **Not built or not run:** the FEC decoder's accepted start, frozen
-   list and start record (item 18); the greedy baseline at full size;
-   recoup, the null run and the judge on the FEC at either size; the FFT
-   drop's start past the floorplan; hold-buffer insertion in settling (the
+8. **Not built or not run:** the greedy baseline at full size; recoup,
+   the null run and the judge on the full-size FEC (the reduced FEC's run
+   is item 19); the FFT drop's start past global routing (item 18); hold-buffer insertion in settling (the
    `insert` line of the change list, S1); scene sessions kept alive
    between passes. The greedy walk now times each removal incrementally,
    and on the reduced FFT start it wrote the same 1,111 changes as the
@@ -346,18 +346,27 @@ failure. It lists no miss at present.
     65,535, the router's counter overflowing, as GRT-0229 on the FEC's
     trials) in the incremental route after the electrical repair; it has
     not been tried again.
-19. **The stock flow's own extraction of the FEC is nominal.** recoup now
+19. **A downsized cell's pin under a held wire.** On the reduced FEC,
+    two downsized cells kept their origin, their new input pins then lay
+    under a held clock net's Metal2 wire, and the router put a Via1 through
+    that wire without reporting a violation. The judge found an LVS short
+    and a spacing error, and routing, DRC and LVS failed
+    (`runs/recoup-reduced-fec/record.md`). Replay does not yet check a
+    resized cell's pins against held wires. The same run's reroutes sat at
+    3 to 5 violations for 15 to 19 iterations, which may have the same
+    cause.
+20. **The stock flow's own extraction of the FEC is nominal.** recoup now
     extracts each corner as signoff does, and on the reduced FEC trial
     start its scenes read every worst setup and hold slack of the judge
     exactly (func slow setup -323.645 ps, `runs/extraction/record.md`).
     The flow's `6_final.spef` stays at the kit's nominal capacitance, so
     its slow-corner figures are optimistic against signoff's, and the
     band is judged on signoff's figures.
-20. **Leakage no move can reach on the FEC.** On the reduced trial start,
+21. **Leakage no move can reach on the FEC.** On the reduced trial start,
     1,486 tie cells hold 5.2% of standard-cell leakage and flops, latches
     and clock gates about 45%; removing every hold and repair buffer and
     downsizing the rest would save at most 10.55% (`flow/size_budget.py`).
-21. **The drop's proof is slow.** The ECO netlist of the full-size drop
+22. **The drop's proof is slow.** The ECO netlist of the full-size drop
     was proven equal in 4 rounds and 47 minutes on one core, with cut
     points chosen by random simulation; convergence has been seen, not
     shown in general. Changed endpoints are found by simulation, so a
