@@ -314,17 +314,17 @@ failure. It lists no miss at present.
     neither padded nor cut to meet it.
 16. **Utilization of the reduced block** is 38%, well under the full
     block's 66.8%, because its core is mostly its two macros.
-17. **CI time.** The aim is twenty minutes, and it has not been met or
-    measured on an idle machine. A clean clone of 7d6acce (the job graph)
-    with `CI_CORES=4` at nice 10, beside three full-size stock flows (load
-    9 to 29), passed 18 of 18 suites in 4,715 s (`runs/ci-time/record.md`).
-    The reduced FFT start took 2,024 s and the planted faults 2,581 s after
-    it. With four cores the faults run one check at a time, and the layout
-    check takes about 19 minutes of them, once on a clean copy and once
-    planted. Earlier serial runs took 47 to 68 minutes beside other runs.
-    CI leaves out the full-size starts and runs, the greedy baseline on a
-    test block, the FFT drop's start and the reduced FEC end to end, which
-    would add a second stock start. The reduced judge also leaves DRC out,
+17. **CI time.** The aim is twenty minutes, and it is missed. A clean
+    clone of ba47741 with an empty HOME, alone on the machine with the
+    default `CI_CORES` (15), passed 19 of 19 suites in 2,596 s (run 4 of
+    `runs/ci-time/record.md`). The reduced FFT start takes 1,480 s of it
+    on its own, and the planted faults and the reduced end to end run
+    after it (1,037 s and 1,009 s side by side). The start is built from
+    RTL on every run because CI starts with an empty build folder, so the
+    aim needs a cheaper reduced start. CI leaves out the full-size starts
+    and runs, the greedy baseline on a test block, the FFT drop's start
+    and the reduced FEC end to end, which would add a second stock start
+    and a 25-minute whole-die DRC. The reduced judge also leaves DRC out,
     since its 36 windows add over three minutes, and the full-size run
     makes it.
 

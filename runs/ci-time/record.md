@@ -181,11 +181,31 @@ about 415 s in the judge. The reduced FFT again met 52 of 52 bars with DRC left 
 misses, the same cases as listed in `tests/known_misses.txt`. It took 1,116 s at nice 19 on two
 threads, against 422 s recorded for it on main beside other work.
 
+## Run 4: a clean clone alone on 15 cores
+
+A clean clone of commit ba47741 (the job graph with the fec-frozen suite, the mended greedy walk
+and its cases, and the reduced FEC's tool fixes) ran `bash .ci/run` with an empty HOME and the
+default `CI_CORES` (15) on a machine with no other runs, on 2026-12-24 from 22:31. It passed 19 of
+19 suites in 2,596 s.
+
+| job | began | took | ended |
+|---|---|---|---|
+| fft-synth-reduced | 0 | 78 s | 78 s |
+| fft-start-reduced | 78 s | 1,480 s | 1,558 s |
+| devblock, ihpblock | 0 | 480 s, 276 s | 480 s |
+| tcl, layout, greedy, judge | 481 s | 560, 970, 1,018, 126 s | 1,499 s at most |
+| e2e-reduced | 1,558 s | 1,009 s | 2,567 s |
+| faults | 1,559 s | 1,037 s | 2,596 s |
+
+The critical chain is the reduced FFT start (1,558 s with its synthesis) and then the planted
+faults or the end-to-end run, which end within 29 s of each other. The reduced start alone takes
+longer than the aim of twenty minutes, so the aim cannot be met without a cheaper start or a
+start kept between runs, which CI's empty build folder rules out. The reduced FFT met 52 of 52
+bars again (40.03% less leakage).
+
 ## Not run
 
-No run had the machine to itself, and none used more than four cores, so the effect of
-`CI_CORES` above 8 and of `FAULTS_JOBS` above 1 was not measured. Run 3 was not repeated alone, so
-the idle estimate above has not been made again with the greedy suite and main's new layout
-cases. On four cores the faults would end before the end-to-end run only if the two layout
+Runs 1 to 3 shared the machine and used at most four cores. Run 4 had it to itself on 15 cores
+and was made once. On four cores the faults would end before the end-to-end run only if the two layout
 copies ran side by side, which `FAULTS_JOBS` 2 would allow and which was not tried. On a machine shared with other
 jobs at the normal priority, the jobs at nice 10 wait for them, as run 2 shows.
