@@ -324,7 +324,7 @@ failure. It lists no miss at present.
     aim needs a cheaper reduced start. CI leaves out the full-size starts
     and runs, the greedy baseline on a test block, the FFT drop's start
     and the reduced FEC end to end, which would add a second stock start
-    and a 25-minute whole-die DRC. The reduced judge also leaves DRC out,
+    and a whole-die DRC of about 22 minutes. The reduced judge also leaves DRC out,
     since its 36 windows add over three minutes, and the full-size run
     makes it.
 
