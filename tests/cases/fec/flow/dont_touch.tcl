@@ -1,8 +1,9 @@
-# Dont-touch on the reset synchronizers and the clock mux and divider
+# Dont-touch on the reset synchronizers, the control run synchronizer and the clock mux and divider
 
 set held_cells {
     u_sync_core.u_stage0 u_sync_core.u_stage1
     u_sync_ctrl.u_stage0 u_sync_ctrl.u_stage1
+    u_sync_run.u_stage0 u_sync_run.u_stage1
     u_clkmux.u_mux
     u_clkdiv.u_flop u_clkdiv.u_buf
 }
@@ -10,7 +11,7 @@ set held_cells {
 # Only the nets inside these structures are held. The mux output, the divider output and the synchronizer
 # outputs fan out widely and must stay free for the clock tree and the reset buffering.
 set held_pins {
-    u_sync_core.u_stage1/D u_sync_ctrl.u_stage1/D
+    u_sync_core.u_stage1/D u_sync_ctrl.u_stage1/D u_sync_run.u_stage1/D
     u_clkdiv.u_buf/A
 }
 

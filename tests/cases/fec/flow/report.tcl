@@ -126,6 +126,7 @@ foreach kind {hold port clock repair synthesis} {
 # Dont-touch must survive every stage
 set held 0
 foreach name {u_sync_core.u_stage0 u_sync_core.u_stage1 u_sync_ctrl.u_stage0 u_sync_ctrl.u_stage1
+              u_sync_run.u_stage0 u_sync_run.u_stage1
               u_clkmux.u_mux u_clkdiv.u_flop u_clkdiv.u_buf} {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
@@ -133,7 +134,7 @@ foreach name {u_sync_core.u_stage0 u_sync_core.u_stage1 u_sync_ctrl.u_stage0 u_s
     }
     incr held
 }
-foreach name {u_sync_core.u_stage1/D u_sync_ctrl.u_stage1/D u_clkdiv.u_buf/A} {
+foreach name {u_sync_core.u_stage1/D u_sync_ctrl.u_stage1/D u_sync_run.u_stage1/D u_clkdiv.u_buf/A} {
     lassign [split $name /] inst_name pin_name
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     if {$net eq "NULL" || ![$net isDoNotTouch]} {

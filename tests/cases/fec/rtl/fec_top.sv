@@ -66,37 +66,48 @@ module fec_top #(
     early_stop_in_q <= cfg_early_stop;
   end
 
+  // The control run signal falls at once with rst_ctrl_n, at any time
+  // against the core clock. The configuration register and the frame's copy
+  // take the control reset only through this synchronizer, so every bit of
+  // the copy switches at one core edge.
+  logic ctrl_run_core;
+
+  fec_sync u_sync_run (.clk(clk_core), .d(ctrl_run), .q(ctrl_run_core));
+
   // Control domain
   logic frame_event, failed_event;
 
   always_ff @(posedge clk_ctrl)
-    if (!ctrl_run) begin
+    if (!ctrl_run_core) begin
       max_iterations_q <= 4'd7;
       offset_q <= 3'd1;
       early_stop_q <= 1'b1;
+    end else if (cfg_valid_q) begin
+      max_iterations_q <= max_iterations_in_q;
+      offset_q <= offset_in_q;
+      early_stop_q <= early_stop_in_q;
+    end
+
+  always_ff @(posedge clk_ctrl)
+    if (!ctrl_run) begin
       stat_frames <= '0;
       stat_failed <= '0;
     end else begin
-      if (cfg_valid_q) begin
-        max_iterations_q <= max_iterations_in_q;
-        offset_q <= offset_in_q;
-        early_stop_q <= early_stop_in_q;
-      end
       if (frame_event)
         stat_frames <= stat_frames + 16'd1;
       if (failed_event)
         stat_failed <= stat_failed + 16'd1;
     end
 
-  // The synchronizer output falls at once with rst_ctrl_n, so a frame that
-  // starts before the next clk_ctrl edge already sees the reset values.
+  // The copy takes the reset values from the core edge at which the
+  // synchronized run signal is low, before the register itself clears.
   logic [3:0] config_max_iterations;
   logic [2:0] config_offset;
   logic config_early_stop;
 
-  assign config_max_iterations = ctrl_run ? max_iterations_q : 4'd7;
-  assign config_offset = ctrl_run ? offset_q : 3'd1;
-  assign config_early_stop = ctrl_run ? early_stop_q : 1'b1;
+  assign config_max_iterations = ctrl_run_core ? max_iterations_q : 4'd7;
+  assign config_offset = ctrl_run_core ? offset_q : 3'd1;
+  assign config_early_stop = ctrl_run_core ? early_stop_q : 1'b1;
 
   // Streaming port, registered at the boundary
   logic in_valid_q;

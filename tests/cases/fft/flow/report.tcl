@@ -129,14 +129,15 @@ figure array_cells_firm $array_firm
 # Dont-touch must survive every stage
 set held 0
 foreach name {u_sync_core.u_stage0 u_sync_core.u_stage1 u_sync_ctrl.u_stage0 u_sync_ctrl.u_stage1
-              u_clkmux.u_mux u_clkmux.u_inv u_clkdiv.u_buf} {
+              u_sync_run.u_stage0 u_sync_run.u_stage1
+              u_clkmux.u_mux u_clkmux.u_inv u_clkdiv.u_flop u_clkdiv.u_buf} {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
         error "report: $name is missing or has lost its dont-touch"
     }
     incr held
 }
-foreach name {u_sync_core.u_stage1/D u_sync_ctrl.u_stage1/D u_clkmux.u_inv/Y u_clkdiv.u_buf/A} {
+foreach name {u_sync_core.u_stage1/D u_sync_ctrl.u_stage1/D u_sync_run.u_stage1/D u_clkmux.u_inv/Y u_clkdiv.u_buf/A} {
     lassign [split $name /] inst_name pin_name
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     if {$net eq "NULL" || ![$net isDoNotTouch]} {

@@ -64,18 +64,31 @@ module fft_top #(
     cfg_scale_q <= cfg_scale;
   end
 
+  // The control run signal falls at once with rst_ctrl_n, at any time
+  // against the core clock. The schedule register and the core take the
+  // control reset only through this synchronizer, so every bit of the
+  // schedule that a frame takes switches at one core edge.
+  logic ctrl_run_core;
+
+  fft_sync u_sync_run (.clk(clk_core), .d(ctrl_run), .q(ctrl_run_core));
+
   // Control domain
-  logic [LOG2N-1:0] scale_q;
+  logic [LOG2N-1:0] scale_q, core_scale;
   logic frame_event, overflow_event;
 
   always_ff @(posedge clk_ctrl)
-    if (!ctrl_run) begin
+    if (!ctrl_run_core)
       scale_q <= '1;
+    else if (cfg_valid_q)
+      scale_q <= cfg_scale_q;
+
+  assign core_scale = ctrl_run_core ? scale_q : '1;
+
+  always_ff @(posedge clk_ctrl)
+    if (!ctrl_run) begin
       stat_frames <= '0;
       stat_overflow <= 1'b0;
     end else begin
-      if (cfg_valid_q)
-        scale_q <= cfg_scale_q;
       if (frame_event)
         stat_frames <= stat_frames + 1'b1;
       if (overflow_event)
@@ -106,7 +119,7 @@ module fft_top #(
     .LOG2N(LOG2N), .WIDTH(WIDTH), .TWIDDLE_WIDTH(TWIDDLE_WIDTH), .SRAM_DELAY_MIN(SRAM_DELAY_MIN)
   ) u_core (
     .clk(clk_core), .reset(core_reset), .valid(in_valid_q),
-    .in_re(in_re_q), .in_im(in_im_q), .scale(scale_q),
+    .in_re(in_re_q), .in_im(in_im_q), .scale(core_scale),
     .wr_valid(wr_valid), .wr_pos(wr_pos), .wr_re(wr_re), .wr_im(wr_im),
     .overflow(overflow)
   );

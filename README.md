@@ -283,8 +283,8 @@ failure. It lists no miss at present.
     `runs/fft-start/attempts.md`); the stock repair itself is unchanged.
     On IHP the error was 2.1 ns and the flow's hold repair broke the
     control paths' setup by 4.1 ns, so the FEC flow clocks its divider
-    from the mux output; the roughly 2 ns of real skew that leaves costs
-    hold buffers on control-to-core paths (`runs/fec-start/attempts.md`).
+    from the net of the tree's first buffer below the mux
+    (`runs/fec-start/attempts.md`).
 11. **Latch timing in the engine.** The storage latches of the latch arrays
     sit behind the borrowing hold-row latches, and the timer's worst arrival
     at their D pins moves in ways the engine's graph does not reproduce.

@@ -24,6 +24,6 @@ IHP SG13G2 has no tap or endcap cells. `tapcell.tcl` only cuts the rows, with a 
 
 The modes and clocks are those of the block's specification (see the block's README). There is one SDC a mode; both hold `clk_sel` by case analysis, time the divided clock and derate cells and nets 5% early and late at both corners. The fanout limit is 8, the kit's own, and it holds on clock nets too: the tree's leaves take at most 8 sinks (`CTS_CLUSTER_SIZE`), and each word of an array has two clock gates.
 
-The tree is built with the SRAMs' clock pins and the array latches' gate pins cut loose (`pre_cts.tcl`). Afterwards (`post_cts.tcl`) the latches go back on their word gates, each SRAM gets a clock buffer of its own beside its clock pin, driven from the net above the nearest register leaf so that it sits at the leaves' depth, and the divider flop is clocked from the tree's first buffer below the clock mux. Hung straight on leaves with room under the fanout limit, the SRAMs had landed up to 3 mm away and read 2.7 ns of clock slew. With both corners in one session, a divider on a leaf of the core tree takes the slow corner's latency at the fast corner too, and the flow then repaired 2.1 ns of hold that a one-corner session does not see. From the mux output the error is only the mux's, and the control leaves run ahead of the core's by the core tree's insertion delay, which is real skew that both repairs see at each corner. The mode's SDC is then read again with `::clock_tree_built` set, so the port budgets count from the built tree, and setup and hold are repaired (hold margin 50 ps). `dont_touch.tcl`, `post_pdn.tcl`, `pre_gpl.tcl` and `post_gpl.tcl` handle the dont-touch cells as on the FFT.
+The tree is built with the SRAMs' clock pins and the array latches' gate pins cut loose (`pre_cts.tcl`). Afterwards (`post_cts.tcl`) the latches go back on their word gates, each SRAM gets a clock buffer of its own beside its clock pin, driven from the net above the nearest register leaf so that it sits at the leaves' depth, and the divider flop is clocked from the tree's first buffer below the clock mux. Hung straight on leaves with room under the fanout limit, the SRAMs had landed up to 3 mm away and read 2.7 ns of clock slew. With both corners in one session, a divider on a leaf of the core tree takes the slow corner's latency at the fast corner too, and the flow then repaired 2.1 ns of hold that a one-corner session does not see. From the first buffer below the mux the error is only that of the mux and one buffer. The mode's SDC is then read again with `::clock_tree_built` set, so the port budgets count from the built tree, and setup and hold are repaired (hold margin 50 ps). `dont_touch.tcl`, `post_pdn.tcl`, `pre_gpl.tcl` and `post_gpl.tcl` handle the dont-touch cells as on the FFT.
 
 Global routing cuts Metal2 by 65%, Metal3 by 50% and Metal4 and Metal5 by 15% (`pre_grt.tcl`), which moves wire off Metal2 where crowding slows the detailed router most; placement's routability estimate sees a flat 20% (`fastroute.tcl`). Power recovery runs in `post_grt.tcl`. It is tried at 100%, 50%, 25%, 10% and 5% of the paths on the same routes, and the first percentage that makes no passing endpoint fail and leaves the worst slack as it was is kept. A rejected try is undone by putting each resized cell back on its master. The figures of every try, 100% among them, go into `5_grt_slack.rpt`. The stage's own setup repair follows wherever the routes of the kept recovery made an endpoint fail, and electrical repair comes last. A last hold repair then gives the SRAM clock pins 150 ps more hold uncertainty, since sign-off read the SRAM data inputs' hold up to 90 ps below this stage's estimate, and takes it off again before the SDC is written. An incremental route that stops in the router is replaced by a whole global route, since after large repairs the router's usage counter has wrapped (GRT-0229). The filler is plain fill cells, since the kit's decap cells break M1.b in sign-off's DRC.
