@@ -110,6 +110,22 @@ else
     verdict proof-drops-wrong-point 0 "exit status $status, see $scratch/proof-wrong-point.log"
 fi
 
+# Each side numbers its cells on its own, so the gate name that a pair gives a gold flop can belong
+# to another gold cell: here the AO22 takes the name _19_ that the pair gives flop _30_
+sed 's/^  AO22x1 _31_ (/  AO22x1 _19_ (/' "$cases/new.v" > "$scratch/name_taken.v"
+if cmp -s "$cases/new.v" "$scratch/name_taken.v"; then
+    verdict proof-name-taken 0 "the edit changed nothing"
+else
+    prove proof-name-taken "$scratch/name_taken.v" "$scratch/hand-made.v" "$scratch/hand-made.pairs" \
+        "$scratch/hand-made.points"
+    status=$?
+    if [ $status = 0 ] && grep -q ' 0 unproven' "$scratch/proof-name-taken.log"; then
+        verdict proof-name-taken 1 ""
+    else
+        verdict proof-name-taken 0 "exit status $status, see $scratch/proof-name-taken.log"
+    fi
+fi
+
 # A pairing file that names a register the gold netlist lacks
 printf '_99_\t_19_\n' > "$scratch/bad.pairs"
 prove proof-bad-pairs "$cases/new.v" "$scratch/hand-made.v" "$scratch/bad.pairs" "$scratch/hand-made.points"

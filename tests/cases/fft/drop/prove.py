@@ -116,6 +116,17 @@ def main():
                 raise nc.InputError(f'no file {path}')
         cells = dict(read_pairs(args.pairs))
         points = read_pairs(args.points)
+
+        # Both sides number their cells with one running count each, so a gate name that a pair
+        # gives a gold cell can already belong to another gold cell. That one moves to a free name.
+        gold_names = {name for name, _, _, _ in nc.parse_verilog(args.gold).instances}
+        taken = gold_names | set(cells.values())
+        for name in sorted(gold_names & set(cells.values()) - set(cells)):
+            free = f'{name}gold'
+            while free in taken:
+                free += '_'
+            cells[name] = free
+            taken.add(free)
         gold_nets = {gold: f'point_{number}' for number, (gold, _) in enumerate(points, 1)}
         gate_nets = {gate: f'point_{number}' for number, (_, gate) in enumerate(points, 1)}
         if len(gold_nets) != len(points) or len(gate_nets) != len(points):
