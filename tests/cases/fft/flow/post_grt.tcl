@@ -37,6 +37,16 @@ proc fft_grt_leakage {} {
     return [format %.4e [expr {[lindex $power 2] - [lindex $power 18]}]]
 }
 
+# An incremental route that stops in the router (GRT-0228, an edge usage that wrapped at 65,535 after a
+# large repair, seen on the netlist drop) is replaced by a whole global route.
+proc fft_route_changes {report} {
+    if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+        puts "fft_grt incremental route failed ($message), routing the whole block again"
+        global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    estimate_parasitics -global_routing
+}
+
 set fft_grt_rows {}
 proc fft_grt_step {step} {
     upvar fft_grt_rows rows
@@ -51,9 +61,7 @@ set fft_before [fft_grt_step before_recovery]
 write_db $::env(RESULTS_DIR)/5_1_grt_before_recovery.odb
 global_route -start_incremental
 repair_timing -verbose -recover_power $fft_recover_percent
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-estimate_parasitics -global_routing
+fft_route_changes $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 set fft_recovered [fft_grt_step after_recovery]
 
 # Setup repair where recovery made endpoints fail
@@ -62,9 +70,7 @@ if {[dict get $fft_recovered failing] > [dict get $fft_before failing]} {
     global_route -start_incremental
     repair_timing_helper -setup
     detailed_placement
-    global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recovery_setup.rpt
-    estimate_parasitics -global_routing
+    fft_route_changes $::env(REPORTS_DIR)/congestion_post_recovery_setup.rpt
     set fft_grt_setup_repaired 1
     fft_grt_step after_setup_repair
 }
@@ -77,9 +83,7 @@ if {[dict get $fft_grt_before slew] > 0 || [dict get $fft_grt_before capacitance
     global_route -start_incremental
     repair_design_helper
     detailed_placement
-    global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recovery_repair.rpt
-    estimate_parasitics -global_routing
+    fft_route_changes $::env(REPORTS_DIR)/congestion_post_recovery_repair.rpt
     set fft_grt_repaired 1
     fft_grt_step after_electrical_repair
 }

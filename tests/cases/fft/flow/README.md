@@ -61,4 +61,5 @@ The array cells are FIRM but not dont-touch. The repair steps still resize FIRM 
 - The flow's power recovery calls `report_power` without `-scene`, which stops a two-corner run (STA-0103). `pre_grt.tcl` makes such a call report the slow corner.
 - With both corners in one session, the divided clock gets the slow corner's latency up to the divider at the fast corner too. The flow then reports hold misses of up to 177 ps on `clk_core` to `clk_div` paths and gives up on them (RSZ-0064). Timed one corner at a time, as sign-off does, those paths hold in the reduced start of the committed flow (1.1 ps at worst, at the fast corner). The reduced start before the array clock change missed by 4.3 ps on one of them (`stat_frames[4]`), and one before the divider flop was held dont-touch missed by 14.0 ps after power recovery had moved that flop to RVT.
 - `pre_grt.tcl` sets a 20% capacity cut for global routing only, so placement is not affected. With the platform's 25% the global router could not clear the overflow beside the 20-bit arrays, and with 10% the detailed router met demand that the global router had not seen.
+- An incremental global route after a large repair can stop in the router with GRT-0228, an edge usage of 65,535 where the counter wrapped. It stopped the netlist drop's first start after the electrical repair in `post_grt.tcl`, which now routes the whole block again when an incremental route fails.
 - Report metrics are off (`SKIP_REPORT_METRICS = 1`), because `report_checks -from` does not end where an input selects the clock.
