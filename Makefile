@@ -5,7 +5,7 @@ BUILD ?= build
 JOBS ?= 4
 
 .PHONY: all engine test test-engine test-fft-rtl test-fft-drop-rtl test-fec-rtl test-fec-ports test-tcl test-layout test-judge \
-	test-e2e test-netlist-change test-netlist-eco
+	test-e2e test-netlist-change test-netlist-eco test-reset-reach
 
 all: engine
 
@@ -31,6 +31,11 @@ test-fec-rtl:
 test-fec-ports:
 	bash tests/cases/fec/tb/synth.sh reduced $(BUILD)/fec-synth/reduced
 	python3 tests/cases/fec/tb/port_fanout.py $(BUILD)/fec-synth/reduced/netlist.v
+
+# The FFT's netlist comes from the flow's own synthesis, which this target builds when it is missing
+test-reset-reach:
+	tests/cases/fft/flow/flow.sh reduced synth
+	bash tests/reset_reach/run.sh
 
 test-netlist-change:
 	bash tests/netlist_change/run.sh

@@ -154,11 +154,18 @@ job greedy "devblock" $low make test-greedy
 job fft-ports "fft-synth-reduced" $low python3 tests/cases/fft/tb/port_fanout.py \
     "$(tests/cases/fft/flow/flow.sh reduced --where)/results/asap7/fft_reduced/base/1_2_yosys.v"
 
+# Registers that the control reset reaches through its synchronizer, on the reduced FFT's netlist and
+# on a synthesis of the reduced FEC made in the suite
+job reset-reach "fft-synth-reduced" $low bash tests/reset_reach/run.sh
+
 # The drop's ECO netlist, built from the reduced start's synthesis and proven. It points
 # build/fft/reduced/current at a synthesis of the changed RTL for a while, and the constraint
 # faults read the start through that link, so they wait for it.
 job fft-drop-eco "fft-synth-reduced" $low env NUM_CORES=4 bash tests/cases/fft/drop/eco.sh reduced \
     build/fft-drop/rtl build/fft-drop/eco-reduced
+
+# The start's report stops on a copy of the start whose divider flop lost its dont-touch
+job fft-report "fft-start-reduced" $low bash tests/fft_report/run.sh
 
 # The router and the noise probe set the end-to-end pace
 job e2e-reduced "engine-build fft-start-reduced" env E2E_CORES="$cores" E2E_THREADS="$cores" \
@@ -171,7 +178,7 @@ job faults "fft-start-reduced after:fft-drop-eco devblock ihpblock" $low env FAU
 wait
 
 for name in engine fft-rtl fft-drop-rtl fft-frozen fec-frozen fec-rtl fec-ports size-budget netlist-change netlist-eco \
-    devblock tcl layout judge greedy fft-ports fft-drop-eco e2e-reduced faults; do
+    devblock tcl layout judge greedy fft-ports reset-reach fft-drop-eco fft-report e2e-reduced faults; do
     report_suite "$name"
 done
 

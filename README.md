@@ -22,11 +22,13 @@ in runs, and what covers each.
 `make test` runs `tests/run_all.sh`, and CI runs it through `.ci/run`,
 which installs what it needs first, from a clean clone with an empty
 `build/`. The run is a graph of jobs (`tests/README.md`), and a suite
-starts once the builds it needs have passed. It runs 19 suites: the
+starts once the builds it needs have passed. It runs 21 suites: the
 engine's unit tests, the FFT and FEC smoke tests, the frozen-file and port
-checks, the drop, netlist and size-budget suites, the development block,
-the Tcl layer, the layout side, the judge, the greedy baseline's cases, the
-reduced FFT end to end and the planted faults. `CI_CORES` sets the threads.
+checks, the control reset's reach on both blocks, the drop, netlist and
+size-budget suites, the development block, the Tcl layer, the layout side,
+the judge, the greedy baseline's cases, the reduced FFT start's report on a
+copy that lost a dont-touch, the reduced FFT end to end and the planted
+faults. `CI_CORES` sets the threads.
 The run ends with a table of when each job began and ended, and a line
 `N passed, N failed`.
 
@@ -121,6 +123,8 @@ Run records are in `runs/`.
 | FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
 | FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, a clock buffer beside each SRAM, wire parasitics fitted to the block's extraction, mended SRAM load limit); full-size start accepted at 9.8 ns, frozen (`frozen.sha256`, suite fec-frozen) and recorded; no greedy baseline or recoup run at full size yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/record.md`, `runs/fec-start/attempts.md` |
 | netlist drop of the FFT | stages 5 to 8 round half to even; delivered as an ECO netlist (the frozen netlist with the changed cones from a synthesis of the changed RTL), proven equal to that synthesis with Yosys, counted by structure, taken by the frozen flow through `SYNTH_NETLIST_FILES` (`make fft-drop-start`); the smoke test follows the change | `tests/cases/fft/drop`, `flow/netlist_change.py`, suites fft-drop-rtl, netlist-change, netlist-eco, fft-drop-eco |
+| control reset reach | OpenSTA with preset and clear arcs follows `rst_ctrl_n` through its synchronizer on the reduced netlists of both blocks and lists every register it reaches with its clock; a core register other than the run synchronizer's first stage, or a reached register with a path to a core register, fails; seen failing on the RTL of commit 8b9ccb1 and on three hand-made netlists | `tests/reset_reach`, `make test-reset-reach`, suite reset-reach |
+| dont-touch in the FFT report | the report stops on a copy of the reduced start whose divider flop has lost its dont-touch, and finishes on the start | `tests/fft_report`, suite fft-report |
 | leakage budget of a one-Vt start | leakage by class of cell and upper bounds of hold and repair buffer removal and downsizing | `flow/size_budget.py`, suite size-budget |
 | planted faults | three rows drawn and committed before any run, all caught | `tests/faults` |
 | user guide | inputs, extraction by kit table, settings, running, report, change list, replay with antenna repair, protection, errors, the judge, one-Vt blocks, the greedy baseline, netlist drops, known limits | `doc/user_guide.rst` |
