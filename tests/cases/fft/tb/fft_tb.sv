@@ -208,31 +208,29 @@ module fft_tb;
 
   // Control side ------------------------------------------------------------
 
-  logic [LOG2N-1:0] sched_model = '1;
-  bit ctrl_write_request = 0, ctrl_reset_request = 0, ctrl_release_request = 0;
+  bit ctrl_write_request = 0, ctrl_release_request = 0;
   logic [LOG2N-1:0] ctrl_write_value;
+  int ctrl_write_edge = -1;
   bit ctrl_write_done = 0;
   bit ctrl_running_seen = 0;
   bit ctrl_write_driven = 0;
-  bit write_taken = 0;
-  logic [LOG2N-1:0] taken_value;
   int write_cycle = 0;
   int ctrl_release_edges = -1;
+  int ctrl_release_cycle = -1;
+  int ctrl_assert_edge = -1;
   int frames_since_release = 0;
 
-  // Requests are carried out at a falling edge of the divided clock. A write
-  // is accepted at the next rising edge and reaches the schedule register at
-  // the one after, where the model follows the register.
+  // A release and a write are carried out at a falling edge of the divided
+  // clock, and the write is accepted at the next rising edge. A write with
+  // ctrl_write_edge set is offered for that edge only.
   always @(negedge clk_ctrl) begin
     ctrl_write_driven = 0;
     cfg_valid <= 0;
-    if (ctrl_reset_request) begin
-      rst_ctrl_n = 0;
-      ctrl_reset_request = 0;
-    end else if (ctrl_release_request) begin
+    if (ctrl_release_request) begin
       rst_ctrl_n = 1;
       ctrl_release_request = 0;
       ctrl_release_edges = 0;
+      ctrl_release_cycle = cycle;
     end
     #1ps;
     if (!rst_ctrl_n && cfg_ready)
@@ -251,29 +249,77 @@ module fft_tb;
       // Writes offered in reset must be ignored
       cfg_valid <= 1;
       cfg_scale <= LOG2N'($urandom);
-    end else if (ctrl_write_request && cfg_ready) begin
+    end else if (ctrl_write_request && (ctrl_write_edge < 0 || ctrl_write_edge == cycle + 1)) begin
       cfg_valid <= 1;
       cfg_scale <= ctrl_write_value;
       ctrl_write_driven = 1;
     end
   end
 
-  always @(posedge clk_ctrl) begin
-    if (!ctrl_running_seen) begin
-      sched_model = '1;
-      write_taken = 0;
-    end else begin
-      if (write_taken)
-        sched_model = taken_value;
-      write_taken = 0;
-      if (ctrl_write_driven) begin
-        taken_value = ctrl_write_value;
-        write_taken = 1;
+  // The assertion is made at a falling core edge, so R is the next core edge
+  always @(negedge clk_core)
+    if (ctrl_assert_edge == cycle + 1) begin
+      rst_ctrl_n = 0;
+      ctrl_assert_edge = -1;
+    end
+
+  always @(negedge rst_ctrl_n) begin
+    #1ps;
+    if (cfg_ready)
+      fail("cfg_ready still high after rst_ctrl_n fell");
+  end
+
+  // Control domain model, stepped at every core edge with the values from
+  // before the edge. u_sync_run takes the control run signal on the core
+  // clock, and the core takes the schedule register only while its output
+  // is high. The clk_ctrl registers run after the core registers of the same
+  // edge in zero-delay simulation, so they see u_sync_run's new value.
+  bit [1:0] ctrl_sync = 0, run_sync = 0;
+  logic [LOG2N-1:0] sched_register = ALL_SCALED;
+  logic [LOG2N-1:0] write_value_q = '0;
+  bit write_valid_q = 0;
+  int ctrl_reset_cycle = -1;
+
+  // Schedule that a frame taking it at an edge gets, by edge
+  logic [LOG2N-1:0] take_log [HISTORY];
+
+  task automatic control_edge();
+    bit ctrl_run;
+    take_log[cycle % HISTORY] = run_sync[1] ? sched_register : ALL_SCALED;
+    if (!rst_ctrl_n)
+      ctrl_sync = 0;
+    ctrl_run = ctrl_sync[1];
+    if (cfg_ready != ctrl_run)
+      fail($sformatf("cfg_ready %0d, model %0d", cfg_ready, ctrl_run));
+    if (run_sync[0] && !ctrl_run)
+      ctrl_reset_cycle = cycle;
+    run_sync = {run_sync[0], ctrl_run};
+
+    // clk_ctrl still holds its value from before the edge
+    if (!clk_ctrl) begin
+      if (!run_sync[1])
+        sched_register = ALL_SCALED;
+      else if (write_valid_q)
+        sched_register = write_value_q;
+      write_valid_q = cfg_valid && ctrl_run;
+      write_value_q = cfg_scale;
+      if (write_valid_q && ctrl_write_driven) begin
         write_cycle = cycle;
         ctrl_write_request = 0;
         ctrl_write_done = 1;
       end
+      ctrl_sync = rst_ctrl_n ? {ctrl_sync[0], 1'b1} : 2'b00;
     end
+  endtask
+
+  // The schedule register against the model, from the edge where power-up
+  // values have settled, reported where it first differs
+  bit register_wrong = 0;
+
+  always @(negedge clk_core) begin
+    if (cycle >= 4 && dut.scale_q !== sched_register && !register_wrong)
+      fail($sformatf("schedule register %b, model %b", dut.scale_q, sched_register));
+    register_wrong = cycle >= 4 && dut.scale_q !== sched_register;
   end
 
   task automatic write_schedule(input logic [LOG2N-1:0] value);
@@ -300,18 +346,33 @@ module fft_tb;
   int accepted = 0;
   int accept_cycle[HISTORY];
   int frames_out = 0;
+  int take_check_cycle = -1;
+  bit take_check_due = 0;
 
   always @(posedge clk_core) begin
     cycle++;
+    take_check_due = take_check_cycle == cycle && in_ready;
     if (!rst_core_n) begin
       accepted = 0;
       if (in_ready)
         fail("in_ready high at a core edge in reset");
     end else if (in_valid && in_ready) begin
       accept_cycle[accepted % HISTORY] = cycle;
+      if (accepted % N == 0)
+        take_check_cycle = cycle + 1;
       accepted++;
     end
+    control_edge();
   end
+
+  // Stage 0 takes the schedule of each frame at the edge after sample 0
+  always @(negedge clk_core)
+    if (take_check_due) begin
+      if (dut.u_core.g_stage[0].frame_scale !== take_log[cycle % HISTORY])
+        fail($sformatf("stage 0 took schedule %b at edge %0d, model %b",
+                       dut.u_core.g_stage[0].frame_scale, cycle, take_log[cycle % HISTORY]));
+      take_check_due = 0;
+    end
 
   task automatic check_latency();
     int sample = frames_out * N + 2 * N - 2;
@@ -387,7 +448,7 @@ module fft_tb;
   int gap_percent = 25;
   int frame_re[N], frame_im[N];
   int sample_index = 0;
-  int frame_start_cycle = 0;
+  int frame_start_cycle = 0, frame_take_cycle = 0;
   logic [LOG2N-1:0] frame_sched;
 
   function automatic void make_frame(input int amplitude);
@@ -426,18 +487,13 @@ module fft_tb;
   // start_now is set. With reset_at set, a core reset is asserted before that
   // sample, the frame is started again after the release, and its first
   // sample goes in the first cycle with in_ready high. The core takes the
-  // schedule register at the edge after the one that accepts sample 0, so
-  // the frame's schedule is read from the model once that edge has passed.
+  // schedule at the edge after the one that accepts sample 0.
   task automatic send_frame(input bit flush, input int reset_at = -1, input bit start_now = 0);
     logic [LOG2N-1:0] sched;
     bit send_now = start_now;
-    bit first_sent = 0;
     sample_index = 0;
     while (sample_index < N) begin
       @(negedge clk_core);
-      if (first_sent)
-        sched = sched_model;
-      first_sent = 0;
       if (sample_index == reset_at) begin
         rst_core_n = 0;
         #1ps;
@@ -455,10 +511,8 @@ module fft_tb;
       if (!in_ready)
         offer_junk();
       else if (send_now || $urandom % 100 >= gap_percent) begin
-        if (sample_index == 0) begin
-          first_sent = 1;
+        if (sample_index == 0)
           frame_start_cycle = cycle + 1;
-        end
         in_valid = 1;
         in_re = WIDTH'(frame_re[sample_index]);
         in_im = WIDTH'(frame_im[sample_index]);
@@ -472,6 +526,10 @@ module fft_tb;
     end
     @(negedge clk_core);
     in_valid = 0;
+    frame_take_cycle = frame_start_cycle + 1;
+    if (cycle - frame_take_cycle >= HISTORY)
+      fail("frame took longer to send than the schedule log holds");
+    sched = take_log[frame_take_cycle % HISTORY];
     frame_sched = sched;
     begin
       int slot = tail % SLOTS;
@@ -565,7 +623,7 @@ module fft_tb;
   // clk_ctrl edge that accepts a write of value. The frame must keep the old
   // schedule up to offset 1 and take the new one from offset 2 on.
   task automatic cross_frame(input logic [LOG2N-1:0] value, input int offset, input int amplitude);
-    logic [LOG2N-1:0] old_value = sched_model;
+    logic [LOG2N-1:0] old_value = sched_register;
     logic [LOG2N-1:0] wanted = offset >= 2 ? value : old_value;
 
     // With clk_ctrl low at this falling edge it rises at the next core edge,
@@ -607,15 +665,126 @@ module fft_tb;
     flush_pipeline();
   endtask
 
-  // Waits until the source is in the middle half of a frame and the output
-  // is quiet
-  task automatic wait_mid_frame();
-    while (sample_index < N / 4 || sample_index > 3 * N / 4 || quiet_cycles < 8)
+  function automatic bit same_output(input int a_re[N], input int a_im[N], input int b_re[N], input int b_im[N]);
+    for (int k = 0; k < N; k++)
+      if (a_re[k] != b_re[k] || a_im[k] != b_im[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // Makes a frame whose output under wanted differs from its output under
+  // every other schedule that takes each bit from first, second or the
+  // reset value, so that a frame with wrong or mixed bits cannot pass
+  task automatic make_telling_frame(input int amplitude, input logic [LOG2N-1:0] wanted,
+                                    input logic [LOG2N-1:0] first, input logic [LOG2N-1:0] second);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int want_re[N], want_im[N];
+      bit overflow, apart = 1;
+      make_frame(amplitude);
+      reference(frame_re, frame_im, wanted, drop, want_re, want_im, overflow);
+      for (int value = 0; value < 2 ** LOG2N && apart; value++) begin
+        logic [LOG2N-1:0] sched = LOG2N'(value);
+        if (sched != wanted && (~sched & first & second) == '0) begin
+          int y_re[N], y_im[N];
+          reference(frame_re, frame_im, sched, drop, y_re, y_im, overflow);
+          apart = !same_output(want_re, want_im, y_re, y_im);
+        end
+      end
+      if (apart)
+        return;
+    end
+    fail($sformatf("no frame tells schedule %b apart", wanted));
+  endtask
+
+  // One control reset, with a frame that takes its schedule at edge
+  // R + offset. A write of new_sched is accepted 2 + phase core edges before
+  // R. With phase 0, R is the clk_ctrl edge at which the write reaches the
+  // register, so a frame at R keeps old_sched and one at R + 1 takes the
+  // write. With phase 1 the write is in the register a cycle before R.
+  task automatic reset_event(input int phase, input int offset, input logic [LOG2N-1:0] old_sched,
+                             input logic [LOG2N-1:0] new_sched);
+    logic [LOG2N-1:0] wanted;
+    int amplitude = safe_amplitude(2);
+    int write_edge, reset_edge, first_edge;
+
+    if (offset >= 2)
+      wanted = ALL_SCALED;
+    else if (phase == 1 || offset == 1)
+      wanted = new_sched;
+    else
+      wanted = old_sched;
+    repeat (3)
       @(negedge clk_core);
+    if (sched_register != old_sched)
+      fail($sformatf("schedule register %b before the reset, meant %b", sched_register, old_sched));
+    make_telling_frame(amplitude, wanted, old_sched, new_sched);
+
+    // clk_ctrl high at this falling edge means that it rose at this core edge
+    @(negedge clk_core);
+    write_edge = cycle + (clk_ctrl ? 4 : 3);
+    reset_edge = write_edge + 2 + phase;
+    first_edge = reset_edge + offset - 1;
+    ctrl_write_value = new_sched;
+    ctrl_write_edge = write_edge;
+    ctrl_write_done = 0;
+    ctrl_write_request = 1;
+    ctrl_assert_edge = reset_edge;
+    while (cycle + 2 < first_edge)
+      @(negedge clk_core);
+    send_frame(0, -1, 1);
+    ctrl_write_request = 0;
+    ctrl_write_edge = -1;
+    overflow_expected = 0;
+    if (!ctrl_write_done || write_cycle != write_edge || ctrl_reset_cycle != reset_edge
+        || frame_start_cycle != first_edge)
+      fail($sformatf("write at edge %0d, R %0d and sample 0 at %0d, meant %0d, %0d and %0d",
+                     write_cycle, ctrl_reset_cycle, frame_start_cycle, write_edge, reset_edge, first_edge));
+    else if (frame_sched != wanted)
+      fail($sformatf("frame taking its schedule at R + %0d, phase %0d, has %b, expected %b",
+                     offset, phase, frame_sched, wanted));
+    else
+      passed++;
+
+    // A frame well inside the reset
+    send_data(amplitude);
+    if (frame_sched != ALL_SCALED)
+      fail($sformatf("frame inside the control reset has schedule %b", frame_sched));
+    else
+      passed++;
+
+    // Release at a quiet point of the output, with a write of old_sched
+    // offered from the first cycle with cfg_ready high. cfg_ready rises at
+    // the second clk_ctrl edge after the release, so the write is accepted
+    // five core edges after it. The frame that follows takes its schedule
+    // two or three edges after the write, so it gets the register's reset
+    // value or the write.
+    wanted = offset % 2 ? old_sched : ALL_SCALED;
+    make_telling_frame(amplitude, wanted, old_sched, ALL_SCALED);
+    wait_quiet();
+    ctrl_write_value = old_sched;
+    ctrl_write_done = 0;
+    ctrl_write_request = 1;
+    ctrl_release_request = 1;
+    wait (!ctrl_release_request);
+    @(negedge clk_core);
+    write_edge = ctrl_release_cycle + 5;
+    first_edge = write_edge + 1 + offset % 2;
+    while (cycle + 2 < first_edge)
+      @(negedge clk_core);
+    send_frame(0, -1, 1);
+    if (!ctrl_write_done || write_cycle != write_edge || frame_start_cycle != first_edge)
+      fail($sformatf("first write at edge %0d and sample 0 at %0d, meant %0d and %0d",
+                     write_cycle, frame_start_cycle, write_edge, first_edge));
+    else if (frame_sched != wanted)
+      fail($sformatf("frame %0d edges after the first write has schedule %b, expected %b",
+                     first_edge - write_edge, frame_sched, wanted));
+    else
+      passed++;
+    check_status(0);
   endtask
 
   task automatic test_ctrl_reset();
-    logic [LOG2N-1:0] sched = ALL_SCALED;
+    logic [LOG2N-1:0] old_sched = ALL_SCALED, new_sched = ALL_SCALED;
 
     // Saturate first so that the reset has a flag to clear
     write_schedule('0);
@@ -625,31 +794,18 @@ module fft_tb;
     send_data(safe_amplitude(0));
     check_status(1);
 
-    // Reset in mid-stream, held across a frame start, and a write in the
-    // first cycle after it ends. Wider gaps leave quiet spells at the output
-    // even with short frames.
-    sched[0] = 0;
+    // Each schedule leaves two stages unhalved, and not the same two, so
+    // that it differs from the other and from the reset value. Wider gaps
+    // leave quiet spells at the output even with short frames.
+    old_sched[0] = 0;
+    old_sched[2] = 0;
+    new_sched[1] = 0;
+    new_sched[3] = 0;
     gap_percent = 50;
-    fork
-      begin
-        send_data(safe_amplitude(1));
-        send_data(safe_amplitude(1));
-        send_data(safe_amplitude(1));
-        send_data(safe_amplitude(1));
-      end
-      begin
-        wait_mid_frame();
-        ctrl_reset_request = 1;
-        wait (sample_index < N / 4);
-        wait_mid_frame();
-        ctrl_write_value = sched;
-        ctrl_write_done = 0;
-        ctrl_write_request = 1;
-        ctrl_release_request = 1;
-        wait (ctrl_write_done);
-      end
-    join
-    overflow_expected = 0;
+    write_schedule(old_sched);
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset < 4; offset++)
+        reset_event(phase, offset, old_sched, new_sched);
     flush_pipeline();
   endtask
 
