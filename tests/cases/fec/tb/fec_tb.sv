@@ -260,7 +260,6 @@ module fec_tb;
   bit serial_failed [SERIALS];
   logic [7:0] serial_config [SERIALS];
   int serial_start [SERIALS];
-  bit serial_copied_in_reset [SERIALS];
   int frames_checked = 0, frames_lost = 0;
 
   // Control domain model
@@ -277,8 +276,13 @@ module fec_tb;
   bit pending_failed [$];
   int ctrl_history [8];
 
-  // Synchronizer stages
-  bit [1:0] core_sync = 0, ctrl_sync = 0;
+  // Synchronizer stages. run_sync is u_sync_run, the control run signal on
+  // the core clock, and ctrl_reset_seen the last edge R at which its first
+  // stage took a low after a high.
+  bit [1:0] core_sync = 0, ctrl_sync = 0, run_sync = 0;
+  int ctrl_reset_seen = -1;
+  logic [7:0] copy_model;
+  bit copy_known = 0;
 
   // Edge model ------------------------------------------------------------------
 
@@ -321,7 +325,7 @@ module fec_tb;
   task automatic start_frame(input int f, input int edge_number);
     int slot = f % SLOTS;
     int serial = frame_serial[slot];
-    logic [7:0] copy = ctrl_sync[1] ? config_register : RESET_CONFIG;
+    logic [7:0] copy = run_sync[1] ? config_register : RESET_CONFIG;
     model_llr = frame_llr[slot];
     decode(int'(copy[7:4]) + 1, int'(copy[3:1]), copy[0]);
     end_edge[slot] = edge_number + ITERATION_CYCLES * model_iterations;
@@ -334,7 +338,8 @@ module fec_tb;
     serial_failed[serial] = model_failed;
     serial_config[serial] = copy;
     serial_start[serial] = edge_number + 1;
-    serial_copied_in_reset[serial] = !ctrl_sync[1];
+    copy_model = copy;
+    copy_known = 1;
   endtask
 
   task automatic model_edge();
@@ -391,28 +396,34 @@ module fec_tb;
         frames_released++;
     end
 
-    // Control domain
+    // The control run signal on the core clock
+    if (run_sync[0] && !ctrl_run)
+      ctrl_reset_seen = e;
+    run_sync = {run_sync[0], ctrl_run};
+
+    // Control domain. In zero-delay simulation its registers run after the
+    // core registers of the same edge, so the configuration register sees
+    // the new run_sync.
     ctrl_history[e % 8] = 0;
     if (ctrl_edge) begin
       ctrl_sync = sample_rst_ctrl_n ? {ctrl_sync[0], 1'b1} : 2'b00;
       ctrl_history[e % 8] = ctrl_run ? 1 : 2;
+      if (!run_sync[1])
+        config_register = RESET_CONFIG;
+      else if (write_pending)
+        config_register = pending_config;
+      write_pending = ctrl_run && sample_cfg_valid;
+      if (write_pending) begin
+        pending_config = sample_config;
+        last_write_edge = e;
+      end
       if (!ctrl_run) begin
         if (sample_cfg_valid && sample_cfg_ready)
           fail("write accepted at a clk_ctrl edge in reset");
-        config_register = RESET_CONFIG;
-        write_pending = 0;
         count_frames = 0;
         count_failed = 0;
         maybe_frames = 0;
         maybe_failed = 0;
-      end else begin
-        if (write_pending)
-          config_register = pending_config;
-        write_pending = sample_cfg_valid && sample_cfg_ready;
-        if (write_pending) begin
-          pending_config = sample_config;
-          last_write_edge = e;
-        end
       end
     end
 
@@ -439,6 +450,7 @@ module fec_tb;
 
   int quiet_cycles = 0;
   bit saw_backpressure = 0;
+  bit register_wrong, register_was_wrong = 0, copy_wrong, copy_was_wrong = 0;
 
   task automatic check_status();
     if (pending_edge.size() != 0)
@@ -464,6 +476,21 @@ module fec_tb;
       fail($sformatf("in_ready %b, expected %b", in_ready, core_sync[1] && ready_q));
     if (cfg_ready !== ctrl_sync[1])
       fail($sformatf("cfg_ready %b, expected %b", cfg_ready, ctrl_sync[1]));
+
+    // The configuration register from the edge where power-up values have
+    // settled, and the decoder's copy once a frame has taken one. Each is
+    // reported where it first differs.
+    register_wrong = e >= 3 && {dut.max_iterations_q, dut.offset_q, dut.early_stop_q} !== config_register;
+    if (register_wrong && !register_was_wrong)
+      fail($sformatf("configuration register %h, model %h",
+                     {dut.max_iterations_q, dut.offset_q, dut.early_stop_q}, config_register));
+    register_was_wrong = register_wrong;
+    copy_wrong = copy_known
+                 && {dut.u_control.max_iterations, dut.u_control.beta, dut.u_control.early_stop} !== copy_model;
+    if (copy_wrong && !copy_was_wrong)
+      fail($sformatf("decoder's copy %h, model %h",
+                     {dut.u_control.max_iterations, dut.u_control.beta, dut.u_control.early_stop}, copy_model));
+    copy_was_wrong = copy_wrong;
     if (core_sync[1] && !in_ready && beat_word.size() > 0)
       saw_backpressure = 1;
 
@@ -1009,11 +1036,136 @@ module fec_tb;
     wait_drained();
   endtask
 
+  // Makes a noisy frame whose output under wanted differs from its output
+  // under each of the other settings given
+  task automatic make_telling_frame(input logic [7:0] wanted, input logic [7:0] first,
+                                    input logic [7:0] second);
+    logic [7:0] others [3];
+    others[0] = first;
+    others[1] = second;
+    others[2] = RESET_CONFIG;
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      bit [Z-1:0] bits [INFO_COLUMNS];
+      int iterations;
+      bit frame_fails, apart = 1;
+      make_noisy(0.6);
+      model_llr = source_llr;
+      decode(int'(wanted[7:4]) + 1, int'(wanted[3:1]), wanted[0]);
+      bits = model_bits;
+      iterations = model_iterations;
+      frame_fails = model_failed;
+      foreach (others[i])
+        if (others[i] != wanted) begin
+          decode(int'(others[i][7:4]) + 1, int'(others[i][3:1]), others[i][0]);
+          if (model_bits == bits && model_iterations == iterations && model_failed == frame_fails)
+            apart = 0;
+        end
+      if (apart)
+        return;
+    end
+    fail($sformatf("no frame tells settings %h apart", wanted));
+  endtask
+
+  // One control reset, with a frame that copies the configuration at edge
+  // R + offset. A write of new_config is accepted 2 + phase core edges
+  // before R. With phase 0, R is the clk_ctrl edge at which the write
+  // reaches the register, so a copy at R keeps old_config and one at R + 1
+  // takes the write. With phase 1 the write is in the register a cycle
+  // before R.
+  task automatic reset_event(input int phase, input int offset, input logic [7:0] old_config,
+                             input logic [7:0] new_config);
+    logic [7:0] wanted;
+    int serial, held, after, write_edge, reset_edge, copy_edge, outputs_before;
+
+    if (offset >= 2)
+      wanted = RESET_CONFIG;
+    else if (phase == 1 || offset == 1)
+      wanted = new_config;
+    else
+      wanted = old_config;
+    wait_drained();
+    if (config_register != old_config)
+      fail($sformatf("configuration register %h before the reset, meant %h", config_register, old_config));
+
+    // The last beat is held back so that the idle decoder copies at R + offset
+    make_telling_frame(wanted, old_config, new_config);
+    hold_beats = 1;
+    serial = push_frame();
+    while (beat_word.size() > 1)
+      @(driven);
+    @(driven);
+    write_edge = ctrl_edge_from(edge_count + 2) + 2;
+    reset_edge = write_edge + 2 + phase;
+    copy_edge = reset_edge + offset;
+    write_value = new_config;
+    write_at_edge = write_edge;
+    write_requested = 1;
+    ctrl_reset_edge = reset_edge;
+    last_beat_edge = copy_edge - 3;
+    outputs_before = outputs_in_ctrl_reset;
+    wait_decided(serial);
+    hold_beats = 0;
+    last_beat_edge = -1;
+    write_at_edge = -1;
+    write_requested = 0;
+    if (last_write_edge != write_edge || ctrl_reset_seen != reset_edge || serial_start[serial] - 1 != copy_edge)
+      fail($sformatf("write at edge %0d, R %0d and copy at %0d, meant %0d, %0d and %0d", last_write_edge,
+                     ctrl_reset_seen, serial_start[serial] - 1, write_edge, reset_edge, copy_edge));
+    else if (serial_config[serial] != wanted)
+      fail($sformatf("frame copying at R + %0d, phase %0d, has %h, expected %h", offset, phase,
+                     serial_config[serial], wanted));
+    else
+      passed++;
+
+    // A frame well inside the reset, and both output before the release
+    make_telling_frame(RESET_CONFIG, old_config, new_config);
+    held = push_frame();
+    wait_drained();
+    if (serial_config[held] != RESET_CONFIG)
+      fail($sformatf("frame inside the control reset copied %h", serial_config[held]));
+    else if (outputs_in_ctrl_reset < outputs_before + 2)
+      fail("fewer than two frames output in control reset");
+    else
+      passed++;
+
+    // Release with a write of old_config offered from the first cycle with
+    // cfg_ready high. cfg_ready rises at the second clk_ctrl edge after the
+    // release and the write is accepted at the next. The frame that follows
+    // copies two or three edges after the write, so it gets the register's
+    // reset values or the write.
+    wanted = offset % 2 ? old_config : RESET_CONFIG;
+    make_telling_frame(wanted, old_config, new_config);
+    hold_beats = 1;
+    after = push_frame();
+    while (beat_word.size() > 1)
+      @(driven);
+    @(driven);
+    ctrl_release_edge = edge_count + 2;
+    write_edge = ctrl_edge_from(ctrl_release_edge) + 4;
+    copy_edge = write_edge + 2 + offset % 2;
+    write_value = old_config;
+    write_requested = 1;
+    last_beat_edge = copy_edge - 3;
+    wait_decided(after);
+    hold_beats = 0;
+    last_beat_edge = -1;
+    write_requested = 0;
+    if (last_write_edge != write_edge || serial_start[after] - 1 != copy_edge)
+      fail($sformatf("first write at edge %0d and copy at %0d, meant %0d and %0d", last_write_edge,
+                     serial_start[after] - 1, write_edge, copy_edge));
+    else if (serial_config[after] != wanted)
+      fail($sformatf("frame copying %0d edges after the first write has %h, expected %h",
+                     copy_edge - write_edge, serial_config[after], wanted));
+    else
+      passed++;
+    wait_drained();
+    check_status();
+  endtask
+
   task automatic test_ctrl_reset();
-    int write_edge, limit, frames_before, reset_serial;
-    logic [7:0] first_config = {4'd2, 3'd3, 1'b0};
+    logic [7:0] old_config = {4'd2, 3'd2, 1'b0};
+    logic [7:0] new_config = {4'd4, 3'd3, 1'b0};
     logic [7:0] after_config = {4'd4, 3'd2, 1'b1};
-    int serials [$];
 
     write_config(3, 3, 0);
     repeat (2) begin
@@ -1023,56 +1175,12 @@ module fec_tb;
     wait_drained();
     check_status();
 
-    // Reset in mid-stream, just after the edge that accepts a write, held
-    // across a frame start and a frame output
-    repeat (6) begin
-      make_noisy(0.6);
-      serials.push_back(push_frame());
-    end
-    while (frames_started == 0 || beat_index.size() == 0 || beat_index[0] < BEATS / 4)
-      @(driven);
-    write_edge = ctrl_edge_from(edge_count + 2);
-    write_value = {4'd9, 3'd5, 1'b1};
-    write_at_edge = write_edge;
-    write_requested = 1;
-    ctrl_reset_edge = write_edge + 1;
-    limit = edge_count + 6 * BEATS + 8 * ITERATION_CYCLES * 8;
-    frames_before = outputs_in_ctrl_reset;
-    reset_serial = -1;
-    while (edge_count < limit) begin
-      @(driven);
-      foreach (serials[i])
-        if (serial_decided[serials[i]] && serial_copied_in_reset[serials[i]] && reset_serial < 0)
-          reset_serial = serials[i];
-      if (reset_serial >= 0 && outputs_in_ctrl_reset > frames_before + 1 && !out_valid)
-        break;
-    end
-    if (last_write_edge != write_edge)
-      fail("write before the reset was not accepted");
-    if (reset_serial < 0)
-      fail("no frame started in control reset");
-    if (outputs_in_ctrl_reset < frames_before + 2)
-      fail("fewer than two frames output in control reset");
-
-    // A write in the first cycle with cfg_ready high
-    write_value = first_config;
-    write_at_edge = -1;
-    write_requested = 1;
-    ctrl_release_edge = edge_count + 2;
-    while (!cfg_ready)
-      @(driven);
-    write_edge = edge_count + 2;
-    while (write_requested && edge_count < write_edge + 4)
-      @(driven);
-    if (last_write_edge != write_edge)
-      fail($sformatf("first write accepted at edge %0d, expected %0d", last_write_edge, write_edge));
-    write_requested = 0;
-    wait_drained();
-    check_status();
-    if (reset_serial >= 0 && serial_config[reset_serial] != RESET_CONFIG)
-      fail($sformatf("frame started in control reset copied %h", serial_config[reset_serial]));
-    if (config_register != first_config)
-      fail("first write after the reset did not reach the register");
+    // Every field differs between the two settings and the reset values,
+    // early stop aside, which is off in both
+    write_config(3, 2, 0);
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset < 4; offset++)
+        reset_event(phase, offset, old_config, new_config);
 
     // A short reset with a write waiting, then frames on the new settings
     write_value = after_config;

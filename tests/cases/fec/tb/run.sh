@@ -1,18 +1,26 @@
 #!/usr/bin/env bash
-# Smoke test of the FEC block in Verilator: run.sh [full|reduced]
+# Smoke test of the FEC block in Verilator: run.sh [full|reduced] [RTL_DIR]
 set -u
 
+usage="usage: $0 [full|reduced] [RTL_DIR]"
 config=${1:-reduced}
 case "$config" in
   full)    defines=() ;;
   reduced) defines=(-DFEC_REDUCED) ;;
-  *) echo "usage: $0 [full|reduced]" >&2; exit 2 ;;
+  *) echo "$usage" >&2; exit 2 ;;
 esac
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../../.." && pwd)
 out=${FEC_SIM_DIR:-$root/build/fec-rtl/sim}/$config
 rtl=$here/../rtl
+
+# Another RTL folder, with its own cell and macro models, so that the
+# testbench can be seen to fail on a revision that breaks a rule
+if [ -n "${2:-}" ]; then
+  rtl=$(cd "$2" && pwd) || exit 2
+  out=$out-given
+fi
 mkdir -p "$out"
 
 sim_jobs=${FEC_SIM_JOBS:-4}
