@@ -387,14 +387,17 @@ module fft_tb;
 
   bit core_reset_seen = 0, core_reset_seen_last = 0;
 
+  // The source asserts rst_core_n at a falling edge too, so the outputs are
+  // taken as in reset only from the first core edge in reset. A last bin
+  // registered at the edge before the assertion is still checked and counted.
   always @(negedge clk_core) begin
     quiet_cycles = out_valid ? 0 : quiet_cycles + 1;
     core_reset_seen = !rst_core_n && core_reset_seen_last;
     core_reset_seen_last = !rst_core_n;
-    if (!rst_core_n) begin
-      if (core_reset_seen && in_ready)
-        fail("in_ready high in core reset");
-      if (edges_in_reset > 0 && out_valid)
+    if (core_reset_seen && in_ready)
+      fail("in_ready high in core reset");
+    if (edges_in_reset > 0) begin
+      if (out_valid)
         fail("out_valid high in core reset");
       out_count = 0;
       frames_out = 0;
