@@ -1,9 +1,11 @@
 # Dont-touch on the reset synchronizers, the control run synchronizer and the clock mux and divider
 
+# The control run synchronizer's first stage is left free. Its input comes from the control domain, and
+# hold repair cannot buffer a dont-touch cell's pin (RSZ-3009).
 set held_cells {
     u_sync_core.u_stage0 u_sync_core.u_stage1
     u_sync_ctrl.u_stage0 u_sync_ctrl.u_stage1
-    u_sync_run.u_stage0 u_sync_run.u_stage1
+    u_sync_run.u_stage1
     u_clkmux.u_mux u_clkmux.u_inv
     u_clkdiv.u_flop u_clkdiv.u_buf
 }

@@ -129,7 +129,7 @@ figure array_cells_firm $array_firm
 # Dont-touch must survive every stage
 set held 0
 foreach name {u_sync_core.u_stage0 u_sync_core.u_stage1 u_sync_ctrl.u_stage0 u_sync_ctrl.u_stage1
-              u_sync_run.u_stage0 u_sync_run.u_stage1
+              u_sync_run.u_stage1
               u_clkmux.u_mux u_clkmux.u_inv u_clkdiv.u_flop u_clkdiv.u_buf} {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![$inst isDoNotTouch]} {

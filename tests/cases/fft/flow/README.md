@@ -50,7 +50,7 @@ The tree is built from `BUFx12_ASAP7_75t_L` with clock wires estimated on M5. Th
 
 ## Dont-touch
 
-`dont_touch.tcl` holds the four synchronizer flops, the mux, its select inverter and the divider's output buffer, with the nets between the synchronizer stages, from the inverter to the mux and from the divider flop to its buffer. Nets that fan out to the tree or the reset logic are left free. `report.tcl` fails if any of these flags is missing in `6_final.odb`.
+`dont_touch.tcl` holds the four flops of the reset synchronizers, the second stage of the control run synchronizer, the mux, its select inverter, the divider flop and its output buffer, with the nets between the synchronizer stages, from the inverter to the mux and from the divider flop to its buffer. The control run synchronizer's first stage takes its input from the control domain and needs hold buffers there, and the repair stops with RSZ-3009 when the only load it could buffer is a dont-touch pin, so that stage is left free. Nets that fan out to the tree or the reset logic are left free. `report.tcl` fails if any of these flags is missing in `6_final.odb`.
 
 The flags need care in three places. `global_connect` skips dont-touch cells, so `post_pdn.tcl` joins their supply pins by hand. `buffer_ports` leaves out a port whose net meets a dont-touch cell, which would leave `in_ready` and both resets without a buffer, so `pre_gpl.tcl` lifts the synchronizer flops' flags for that step and `post_gpl.tcl` sets them again. The tree builder reconnects clock pins, which odb refuses on a dont-touch cell (ODB-0370), so `pre_cts.tcl` lifts every flag and `post_cts.tcl` sets them again straight after the tree.
 
