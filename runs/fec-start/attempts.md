@@ -144,11 +144,46 @@ Trial 9 took trial 8's clock trees and ran global routing again with the SRAM ho
 
 Setup lies in the band and hold is clean, so 9.8 ns was accepted and frozen (`record.md`). The 9.0 ns run of trial 9 was still routing then and was not judged. Its make run placed the block again although stages 1 to 4 had been copied, because make read a copied placement file as older than its inputs. Its first placement step gave the same database as before (the same checksum of `3_1_place_gp_skip_io.odb`); the later steps were not compared.
 
+## Trials 10 and 11 (9.8 ns, after the control reset change)
+
+The control run signal now reaches the configuration register and the
+frame's copy through a two-stage synchronizer on the core clock
+(`u_sync_run`), so the block was laid out again from RTL at the frozen
+period and settings.
+
+Trial 10 (commit e3698ec, work folder `34715b873b13`) stopped in the tree
+step's timing repair. Hold at `u_sync_run.u_stage0/D` read -1.614 ns at
+the first iteration and stayed there through 1,530 iterations while the
+repair fixed every other endpoint, then the repair stopped:
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_sync_ctrl.u_stage1/Q'.
+
+The path comes from the control domain, whose leaves run ahead of the
+core's, and needs about 1.6 ns of delay in front of the first stage. That
+cell was dont-touch, so the repair had no load it could buffer and gave
+up. The first stage is now left free (commit be04ddf); the second stage
+and the net between them stay held.
+
+Trial 11 (work folder `17c48c452a47`, synthesis from trial 10) ran through
+on 7 threads in 37 minutes, and sign-off read:
+
+| figure | trial 9, 9.8 ns | trial 11, 9.8 ns |
+|---|---|---|
+| setup WNS, func slow | -0.957 ns (-9.76%) | -0.761 ns (-7.76%) |
+| failing endpoints, TNS | 47, -11.50 ns | 28, -9.67 ns |
+| hold, worst over modes and corners | +0.039 ns (fast) | +0.033 ns (fast) |
+| clock slew, typical | `u_clkdiv.u_flop/CLK` 182.8 ps | `u_clkdiv.u_flop/CLK` 178.8 ps |
+| detailed route, antenna repair and second route | 60 min 30 s | 17 min 57 s |
+
+Setup lies in the band and hold is clean, so trial 11 was accepted and
+recorded (`record.md`).
+
 ## What is open
 
-- Detailed routing took 60 minutes at 9.8 ns with one antenna repair (17 diodes) and a second route. Diodes placed before global routing have not been tried.
-- The real control-to-core skew of about 2 ns costs hold buffers on those paths. Balancing the divided clock against the core tree has not been tried.
-- The divider flop's clock pin carries 182.8 ps of slew at the typical corner, a corner the flow does not time.
+- Detailed routing took 60 minutes in trial 9 and 18 in trial 11, each with one antenna repair and a second route. Diodes placed before global routing have not been tried.
+- The control leaves run ahead of the core's, so control-to-core paths need hold buffers (1.6 ns of delay in front of `u_sync_run.u_stage0` in trial 10). Balancing the divided clock against the core tree has not been tried.
+- The divider flop's clock pin carries 178.8 ps of slew at the typical corner in trial 11, a corner the flow does not time.
 - GRT-0183 and GRT-0229 are router faults met inside the stock flow's own steps. They are listed in the README's known issues.
 
 `trial-placement.png` is the placement density of trial 4 at 8.6 ns after global routing (made by `flow/picture.tcl`): the SRAM rows along the bottom and top edges, the sixteen array blocks across the middle of the band, and the logic between them.

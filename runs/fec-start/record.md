@@ -1,15 +1,19 @@
 # FEC start at full size: record before the greedy baseline and recoup
 
-This is the accepted full-size start of the FEC decoder, trial 9 at 9.8 ns
-in `attempts.md`. It was built by the stock flow from the sources and
-settings that `tests/cases/fec/frozen.sha256` lists at commit 2f31147
-(work folder `build/fec/full/bfd92b9dce33`, stages 1 to 4 taken from trial
-8's folder `dcfefc6c70a5`, whose inputs to them match). Sign-off ran
-`--only timing` and `--only placement,routing,logic` on it with the same
-SDC, period and limits that are now committed, and `flow/measure.sh` read
-every mode and corner on sign-off's parasitics. Neither the greedy
-baseline nor recoup had been run on this block when these figures were
-taken.
+This is the accepted full-size start of the FEC decoder after the control
+reset change (the control run signal reaches the configuration register
+and the frame's copy only through the core-clock synchronizer
+`u_sync_run`). It is trial 11 at 9.8 ns in `attempts.md`, built by
+`make fec-start FEC_FULL_CORES=7` from the sources and settings that
+`tests/cases/fec/frozen.sha256` lists at commit be04ddf (work folder
+`build/fec/full/17c48c452a47`, synthesis taken from trial 10's folder,
+whose inputs to it match). Sign-off ran `--only timing` and `--only
+placement,routing,logic` on it with the committed SDC, period and limits,
+and `flow/measure.sh` read every mode and corner on sign-off's parasitics.
+Neither the greedy baseline nor recoup has been run on this start. The
+start before the change (commit 2f31147, work folder `bfd92b9dce33`, setup
+WNS -0.957 ns) is described in trial 9 of `attempts.md`; no full-size run
+of either tool was made on it.
 
 Corners: standard cells slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C). The SRAM has no -40 C view, so its fast view at
@@ -23,8 +27,8 @@ corner in mode func is -0.98 to -0.49 ns.
 
 | rule | figure | from |
 |---|---|---|
-| setup WNS at the slow corner, mode func, within -10% to -5% of the period | -0.957 ns, -9.76% | sign-off `slack`, the same in `measure.sh` |
-| hold clean in both modes at every corner | worst +39.1 ps (fast) | sign-off `slack` (35 of 36 items pass, the one miss is the setup above) |
+| setup WNS at the slow corner, mode func, within -10% to -5% of the period | -0.761 ns, -7.76% | sign-off `slack`, the same in `measure.sh` |
+| hold clean in both modes at every corner | worst +33.5 ps (fast) | sign-off `slack` (35 of 36 items pass, the one miss is the setup above) |
 | utilization about 65% | 70.9% | `measure.sh`, the flow's report |
 
 Utilization came out above the aim: the hold repair after the tree added
@@ -35,26 +39,26 @@ it is, since a new floorplan would mean a new period search.
 
 Setup at the slow corner, per mode (`measure.sh`):
 
-| mode | WNS | TNS | failing endpoints of 12,909 |
+| mode | WNS | TNS | failing endpoints of 12,911 |
 |---|---|---|---|
-| func | -956.5 ps | -11,503.7 ps | 47 |
-| ref | +2,512.2 ps | 0 | 0 |
+| func | -760.6 ps | -9,666.1 ps | 28 |
+| ref | +2,539.0 ps | 0 | 0 |
 
-No setup endpoint fails at the typical and fast corners (worst +2,076.3 ps
-func typical, +2,816.9 ps fast).
+No setup endpoint fails at the typical and fast corners (worst +2,355.7 ps
+func typical, +2,825.4 ps fast).
 
 Hold, worst slack per mode and corner (no endpoint fails anywhere):
 
 | mode | slow | typical | fast |
 |---|---|---|---|
-| func | 157.7 ps | 84.4 ps | 39.1 ps |
-| ref | 157.7 ps | 84.4 ps | 39.1 ps |
+| func | 152.3 ps | 78.6 ps | 33.5 ps |
+| ref | 152.3 ps | 78.6 ps | 33.5 ps |
 
 The worst setup path runs from an SRAM's read data through the rotator:
 
-    fail setup/func/slow_1p08V_125C: -0.95654 ns (at least 0),
-      u_app.g_bank[0].g_part[2].u_ram/A_DOUT[56] to u_rotate.out_word[160]$_DFF_P_/D;
-      47 of 12830 endpoints miss, by 11.5 ns in all
+    fail setup/func/slow_1p08V_125C: -0.76061 ns (at least 0),
+      u_app.g_bank[1].g_part[3].u_ram/A_DOUT[25] to u_rotate.out_word[129]$_DFF_P_/D;
+      28 of 12832 endpoints miss, by 9.666 ns in all
 
 No port path is among the failing endpoints.
 
@@ -64,40 +68,39 @@ No port path is among the failing endpoints.
 |---|---|---|---|
 | slew violations | 0 | 0 | 0 |
 | capacitance violations | 0 | 0 | 0 |
-| fanout violations (limit 8, the kit's) | 0 | 0 | 0 |
+| fanout violations (limit 8, the kit's), timer's count | 2 | 2 | 2 |
 
-Sign-off's `electrical` check passes (19 of 19 items). Its `clocks` check
-fails on one pin in both modes: the divider flop's clock pin
-(`u_clkdiv.u_flop/CLK`) has 182.8 ps of slew at the typical corner,
-against 150 ps. The flow times no typical corner, and the flop hangs on the
-net of the tree's first buffer below the clock mux (`post_cts.tcl`). The
-start carries it, and the judge's bars compare with it.
+Sign-off's `electrical` check passes (19 of 19 items). The timer's count
+of 2 fanout violations (`measure.sh`, the flow's report) is two repair
+buffers, `place23000` (14 loads) and `place23362` (11 loads), whose nets
+also carry 6 and 3 of the antenna diodes that the flow's antenna repair
+added. Without the diodes each net has 8 loads, and sign-off counts diodes
+as capacitance and not as fanout. The judge's bars compare with this start,
+so the two stay as they are. Sign-off's `clocks` check fails on one pin in
+both modes: the divider flop's clock pin (`u_clkdiv.u_flop/CLK`) has
+178.8 ps of slew at the typical corner, against 150 ps. The flow times no
+typical corner, and the flop hangs on the net of the tree's first buffer
+below the clock mux (`post_cts.tcl`). The start carries it, and the judge's
+bars compare with it.
 
 ## Size, placement and buffers
 
 | figure | value |
 |---|---|
-| standard cells, fill and diodes excluded, ties included (the flow's report) | 54,818 |
-| the same without the 8,516 tie cells (`measure.sh`) | 46,302 |
+| standard cells, fill and diodes excluded, ties included (the flow's report) | 55,023 |
+| the same without the 8,517 tie cells (`measure.sh`) | 46,506 |
 | utilization | 70.9% of a 3,240 x 585.9 um core |
 | SRAMs (RM_IHPSG13_1P_64x64_c2_bm_bist) | 8 |
-| array cells (storage and hold latches, word clock gates) | 7,072, of them 7,071 FIRM |
-| hold buffers (`hold*`, delay cells) | 3,396 |
-| port buffers (`input*`, `output*`) | 111 |
-| clock tree buffers (`clkbuf*`, `clkload*`) | 1,644 |
-| repair buffers | 4,023 |
+| array cells (storage and hold latches, word clock gates), all FIRM | 7,072 |
+| hold buffers (`hold*`, delay cells) | 3,284 |
+| port buffers (`input*`, `output*`) | 110 |
+| clock tree buffers (`clkbuf*`, `clkload*`) | 1,641 |
+| repair buffers | 4,362 |
 
 The cell count is well above the specification's estimate of about 25,000:
 every IHP flop has a reset pin, so each flop without a reset gets a tie
-cell, and hold repair added 3,396 delay cells. The design was neither
-padded nor cut.
-
-One word clock gate of the arrays
-(`u_msg.g_lane[22].u_sign_array.g_word[6].g_half[1].u_gate`) left the
-stock repair after global routing as PLACED instead of FIRM, at the place
-and orientation the floorplan gave it. The flow's report now holds such a
-cell to its floorplan place (`report.tcl`). It is a clock gate, which
-recoup and the greedy baseline leave alone as clock network.
+cell, and hold repair added 3,284 delay cells. The design was neither
+padded nor cut. Every array cell left the flow FIRM.
 
 ![placement](placement.png)
 
@@ -113,49 +116,54 @@ at the slow corner (`5_grt_slack.rpt`):
 
 | step | setup WNS | setup TNS | failing | endpoints it made fail | leakage |
 |---|---|---|---|---|---|
-| before recovery | -0.898 ns | -8.64 ns | 34 | | 57.207 uW |
-| recovery at 100% (undone) | -0.898 ns | -207.23 ns | 712 | 678 | 56.687 uW |
-| recovery at 50% (undone) | -0.898 ns | -77.90 ns | 270 | 236 | 56.977 uW |
-| recovery at 25% (undone) | -0.898 ns | -39.36 ns | 133 | 99 | 57.077 uW |
-| recovery at 10%, kept | -0.898 ns | -7.67 ns | 34 | 0 | 57.207 uW |
-| after the electrical repair | -0.898 ns | -8.68 ns | 34 | | 57.207 uW |
-| after the SRAM hold repair | -0.898 ns | -8.77 ns | 34 | | 57.718 uW |
+| before recovery | -0.631 ns | -10.30 ns | 42 | | 57.208 uW |
+| recovery at 100% (undone) | -0.631 ns | -111.62 ns | 549 | 507 | 56.650 uW |
+| recovery at 50% (undone) | -0.670 ns | -31.59 ns | 144 | 110 | 56.972 uW |
+| recovery at 25% (undone) | -0.631 ns | -10.32 ns | 42 | 8 | 57.112 uW |
+| recovery at 10%, kept | -0.631 ns | -8.36 ns | 34 | 0 | 57.208 uW |
+| after the incremental route | -0.631 ns | -11.30 ns | 49 | | 57.208 uW |
+| after the setup repair | -0.629 ns | -12.00 ns | 46 | | 57.233 uW |
+| after the electrical repair | -0.707 ns | -15.62 ns | 62 | | 57.241 uW |
+| after the SRAM hold repair | -0.707 ns | -15.85 ns | 62 | | 57.676 uW |
 
 Recovery at 10% saved nothing that the leakage figure shows. The hold repair
-with 150 ps more uncertainty at the SRAM clock pins added 0.9% of leakage.
+with 150 ps more uncertainty at the SRAM clock pins added 0.8% of leakage.
+Sign-off read setup 0.05 ns better than the flow's last global-route
+figure.
 
 ## Leakage and what size and count moves can reach
 
 Standard-cell leakage at the typical corner, macros excluded, mode func
-(`measure.sh`): 13,078.8 nW (mode ref the same). The array cells leak
-2,593.4 nW of it (19.8%).
+(`measure.sh`): 13,057.6 nW (mode ref the same). The array cells leak
+2,593.8 nW of it (19.9%).
 
-`flow/size_budget.py` on `6_final.v` with the typical-corner Liberty
-(13,202.4 nW, 0.9% above the judge's figure since it takes each cell's mean
+`flow/size_budget.py` on `6_final.v` with the typical-corner Liberty, scaled
+to the judge's figure (x0.9892, since the script takes each cell's mean
 leakage over its states):
 
 | class | cells | leakage | share |
 |---|---|---|---|
-| hold buffers | 3,396 | 1,357.9 nW | 10.29% |
-| port buffers | 111 | 12.2 nW | 0.09% |
-| clock tree buffers | 1,644 | 2,272.4 nW | 17.21% |
-| repair buffers | 4,023 | 628.8 nW | 4.76% |
-| inverters | 2,561 | 191.3 nW | 1.45% |
-| combinational, size 1 | 20,283 | 2,561.3 nW | 19.40% |
-| combinational, size 2 | 2,027 | 363.6 nW | 2.75% |
-| flip-flops | 5,184 | 2,646.8 nW | 20.05% |
-| latches | 6,048 | 2,248.2 nW | 17.03% |
-| clock gates | 1,024 | 425.6 nW | 3.22% |
-| ties | 8,516 | 494.0 nW | 3.74% |
+| hold buffers | 3,284 | 1,299.0 nW | 9.95% |
+| port buffers | 110 | 12.0 nW | 0.09% |
+| clock tree buffers | 1,641 | 2,245.8 nW | 17.20% |
+| repair buffers | 4,362 | 708.6 nW | 5.43% |
+| synthesis buffers | 1 | 0.3 nW | 0.00% |
+| inverters | 2,535 | 182.3 nW | 1.40% |
+| combinational, size 1 | 20,832 | 2,594.4 nW | 19.87% |
+| combinational, size 2 | 1,483 | 262.2 nW | 2.01% |
+| flip-flops | 5,186 | 2,619.2 nW | 20.06% |
+| latches | 6,048 | 2,223.9 nW | 17.03% |
+| clock gates | 1,024 | 421.0 nW | 3.22% |
+| ties | 8,517 | 488.8 nW | 3.74% |
 
 Upper bounds, each of which timing would mostly forbid:
 
 | move | cells | leakage | share |
 |---|---|---|---|
-| every hold buffer removed | 3,396 | 1,357.9 nW | 10.29% |
-| every repair buffer removed | 4,023 | 628.8 nW | 4.76% |
-| every combinational cell and buffer outside the clock tree downsized | 6,642 | 1,373.7 nW | 10.40% |
-| all three, downsizing only what the removals keep | | 2,192.1 nW | 16.60% |
+| every hold buffer removed | 3,284 | 1,299.0 nW | 9.95% |
+| every repair buffer removed | 4,362 | 708.6 nW | 5.43% |
+| every combinational cell and buffer outside the clock tree downsized | 6,185 | 1,324.2 nW | 10.14% |
+| all three, downsizing only what the removals keep | | 2,158.6 nW | 16.53% |
 
 So recoup can reach at most about a sixth of the standard-cell leakage on
 this block. Flops, latches, clock gates, ties and the clock tree, 61% of
@@ -164,41 +172,43 @@ it, have no move. The hold delay cells are the largest single share, and
 
 ## Time per stage
 
-Stages 1 to 4 ran in trial 8's folder, stages 5 and 6 here, each on 5
-threads beside two other flows, a CI run and other engineers' runs (ORFS
-logs, `genElapsedTime.py`):
+On 7 threads, beside the FFT's start, the netlist drop's start and a CI run
+(ORFS logs, `genElapsedTime.py`):
 
 | stage | time |
 |---|---|
-| synthesis | 1 min 17 s |
-| floorplan | 22 s |
-| placement | 6 min 52 s |
-| clock tree and its repair (`post_cts.tcl`) | 3 min 5 s |
-| global route, repair, recovery, SRAM hold repair | 32 min 16 s |
-| detailed route, one antenna repair and a second route | 60 min 30 s |
-| fill and final report | 5 min |
+| synthesis (trial 10) | 42 s |
+| floorplan | 7 s |
+| placement | 4 min 44 s |
+| clock tree and its repair (`post_cts.tcl`) | 59 s |
+| global route, repair, recovery, SRAM hold repair | 10 min 22 s |
+| detailed route, one antenna repair (31 violations) and a second route | 17 min 57 s |
+| fill and final report | 2 min 9 s |
 
-Sign-off's timing check took 7 min 38 s of wall time on 4 jobs, its
-placement, routing and logic checks 13 min 32 s on 2 jobs.
+The first detailed route converged in 7 iterations (11,802 violations in
+the first, none in the seventh), against 60 minutes for the whole stage in
+trial 9 beside more runs. Sign-off's timing
+check took about 5 minutes of wall time on 4 jobs.
 
 ## Latch borrowing
 
 No array latch was seen borrowing. At the slow corner in mode func the
 worst paths into the hold-row latches (`g_bit[b].u_hold`, from
-`u_control.beta`) have 0.453 ns of slack with no time
-borrowed (max time borrow 4.627 ns, `flow.sh full report`), and the path
-from a hold-row latch into its storage latch
-(`u_msg.g_lane[0].u_mag_array.g_word[0].g_bit[0].u_store`) has 3.711 ns of
-slack with no time borrowed (one session on sign-off's parasitics). Only
-these paths were read, not every latch endpoint. At 9.8 ns the array's
-paths are short against the half period, so the borrowing path that the
-FFT's start shows has no counterpart here.
+`u_control.beta`) have 1.090 ns of slack with no time borrowed (max time
+borrow 4.563 ns), and the path from a hold-row latch into its storage
+latch (`u_msg.g_lane[17].u_sign_array.g_word[7].g_bit[6].u_store`) has
+3.619 ns of slack with no time borrowed (`flow.sh full report`, on the
+flow's parasitics). Only these paths were read, not every latch endpoint.
+At 9.8 ns the array's paths are short against the half period, so the
+borrowing path that the FFT's start shows has no counterpart here.
 
 ## Sign-off excerpt
 
     FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.76061 ns (at least 0), u_app.g_bank[1].g_part[3].u_ram/A_DOUT[25]
+            to u_rotate.out_word[129]$_DFF_P_/D; 28 of 12832 endpoints miss, by 9.666 ns in all
     FAIL  clocks       14 of 16 items passed
-            fail slew/func/typ_1p20V_25C: 182.82 ps (at most 150), u_clkdiv.u_flop/CLK
+            fail slew/func/typ_1p20V_25C: 178.78 ps (at most 150), u_clkdiv.u_flop/CLK; 1 of 11234 pins over
     PASS  parasitics, electrical, corners, exceptions, constrained, sdc
     PASS  size, placement, structure, equiv, crossings, routing, rtl
 
