@@ -155,8 +155,9 @@ Second block (the current one), full size:
 | FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,791 / 6,187 | `tests/cases/fft/README.rst` |
 | reduced FEC end to end, first recoup run on IHP (not bar figures) | recoup exit 0 in 5,436 s on three threads, 297 changes (156 removals, 117 of them hold cells, 141 downsizes), 4.44% less leakage; two reroutes of 2,572 s and 2,013 s; judge 49 of 54 bars: timing, hold, electrical, antenna and logic held, routing, DRC (M2.b) and LVS failed on one short where a downsized cell's pin lay under a held clock wire, and placement on fill under the SRAM blockages (mended since, not run again) | code of commit f14b2b7, `runs/recoup-reduced-fec/record.md` |
 | FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,728 / 4,107 with two clock gates a word (estimate about 25,000 full); 8 / 2 SRAMs | commit d5f2b15, `tests/cases/fec/README.rst` |
-| FEC full-size start, accepted: setup at the slow corner, mode func | -956.5 ps (-9.76% of 9.8 ns, band -980 to -490 ps), TNS -11,503.7 ps, 47 of 12,909 endpoints failing; ref +2,512.2 ps; hold clean at every corner (worst +39.1 ps, fast); no slew, capacitance or fanout violation; one clock slew miss at the typical corner (divider flop, 182.8 ps against 150) | commit f9b3609, trial 9 of `runs/fec-start/attempts.md`, `runs/fec-start/record.md` |
-| FEC full-size start: size, buffers and leakage | 54,818 standard cells (8,516 of them ties), 70.9% utilization, 8 SRAMs, 7,072 array cells; hold buffers 3,396, port 111, clock tree 1,644, repair 4,023; 13,078.8 nW at the typical corner, macros excluded; size and count moves can reach at most 16.6% (`flow/size_budget.py`) | commit f9b3609, `runs/fec-start/record.md` |
+| FEC full-size start after the control reset change, accepted: setup at the slow corner, mode func | -760.6 ps (-7.76% of 9.8 ns, band -980 to -490 ps), TNS -9,666.1 ps, 28 of 12,911 endpoints failing; ref +2,539.0 ps; hold clean at every corner (worst +33.5 ps, fast); no slew or capacitance violation, and sign-off's electrical check passes (the timer counts two fanout violations, from antenna diodes on two nets of 8 loads); one clock slew miss at the typical corner (divider flop, 178.8 ps against 150) | commit be04ddf, trial 11 of `runs/fec-start/attempts.md`, `runs/fec-start/record.md` |
+| FEC full-size start: size, buffers and leakage | 55,023 standard cells (8,517 of them ties), 70.9% utilization, 8 SRAMs, 7,072 array cells, all FIRM; hold buffers 3,284, port 110, clock tree 1,641, repair 4,362; 13,057.6 nW at the typical corner, macros excluded; size and count moves can reach at most 16.5% (`flow/size_budget.py`); the flow took 37 minutes on 7 threads | commit be04ddf, `runs/fec-start/record.md` |
+| FEC full-size start before the control reset change (replaced, no tool run on it) | -956.5 ps (-9.76%), 47 failing; hold worst +39.1 ps; 54,818 cells; 13,078.8 nW | commit f9b3609, trial 9 of `runs/fec-start/attempts.md` |
 | reduced FEC trial start at 8.0 ns, leakage budget at the typical corner | 1,652.9 nW in 7,401 cells; ties 5.2%, flops 24.8%, latches 17.0%, clock tree 16.3%, hold buffers 7.6%, repair buffers 2.3%; removing every hold and repair buffer and downsizing the rest reaches at most 10.55% | `flow/size_budget.py` on a trial start of commit 0c14d2e's flow, not a frozen start |
 | FFT netlist drop, full size | 292 cells changed by structure (122 removed, 170 added, 17 endpoints) against 29,402 for a new synthesis of the same RTL; ECO netlist proven equal to that synthesis in 4 rounds (47 min on one core); ORFS's floorplan built from it | `tests/cases/fft/drop/README.rst` |
 | reduced FFT end to end with the new settling rules and dummy loads held | 52 of 52 bars, 14,873.1 to 8,896.0 nW (40.19% less); settling made no action, so the new rules did not act | branch commit 97826e1, merged in 4529e7a |
@@ -334,13 +335,13 @@ failure. It lists no miss at present.
 
 18. **What the FEC start carries.** The accepted start at 9.8 ns
     (`runs/fec-start/record.md`) has one clock slew miss, at the divider
-    flop's clock pin at the typical corner (182.8 ps against 150), a corner
-    the flow does not time. Its utilization is 70.9% against the aim of
+    flop's clock pin at the typical corner (178.8 ps against 150), a corner
+    the flow does not time, and two nets whose loads the timer counts over
+    the fanout limit of 8 because antenna diodes are among them. Its utilization is 70.9% against the aim of
     about 65%, because hold repair after the tree added about 3,000 delay
-    cells to a core sized before them. It has 54,818 standard cells
-    against the estimate of about 25,000, 8,516 of them tie cells for
-    flops without a reset. One word clock gate of the arrays left the stock
-    repair after global routing as PLACED instead of FIRM, unmoved. No
+    cells to a core sized before them. It has 55,023 standard cells
+    against the estimate of about 25,000, 8,517 of them tie cells for
+    flops without a reset. No
     array latch was seen borrowing time at 9.8 ns, so the start record
     names no borrowing path. The sign-off limits now carry the full size's
     9.8 ns, so judging the reduced FEC (8.0 ns) needs its own limits,

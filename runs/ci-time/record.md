@@ -203,6 +203,31 @@ longer than the aim of twenty minutes, so the aim cannot be met without a cheape
 start kept between runs, which CI's empty build folder rules out. The reduced FFT met 52 of 52
 bars again (40.03% less leakage).
 
+## Run 5: a clean clone on four cores after the control reset change
+
+A clean clone of commit 8c0dcd5 (both blocks' control run synchronizer, the suites reset-reach and
+fft-report, the tightened control-reset cases) ran `bash .ci/run` with an empty HOME and `CI_CORES`
+4, at nice 5, on 2026-12-25 from 09:40, beside the FFT's and the FEC's full-size starts and the
+netlist drop's start (18 threads). It passed 21 of 21 suites in 2,031 s.
+
+| job | began | took | ended |
+|---|---|---|---|
+| fft-synth-reduced | 0 | 50 s | 50 s |
+| fft-start-reduced | 51 s | 847 s | 898 s |
+| devblock, ihpblock | 0 | 239 s, 150 s | 239 s |
+| tcl, layout, greedy, judge | 240 s | 247, 390, 443, 77 s | 683 s at most |
+| e2e-reduced | 898 s | 1,133 s | 2,031 s |
+| faults | 898 s | 1,059 s | 1,957 s |
+| fft-report, reset-reach | 898 s, 51 s | 13 s, 40 s | 911 s |
+
+The reduced FFT start took 847 s on four threads against 1,480 s on fifteen in run 4, so the
+start built from the changed RTL is cheaper to route; its database was not compared with run 4's,
+which is gone with that machine. Its standard-cell leakage is 19,603.5 nW against 14,873.1 nW
+before the change, and the reduced FFT met 52 of 52 bars with 42.22% less. Where that leakage
+comes from was not traced; recoup's report gives 1,832.2 nW of the start to 78 cells of the SLVT
+sequential library and 3,558.4 nW to 280 SLVT buffers and inverters. The aim of twenty minutes is still missed: the start and then the end-to-end run take
+2,031 s here.
+
 ## Not run
 
 Runs 1 to 3 shared the machine and used at most four cores. Run 4 had it to itself on 15 cores
