@@ -322,9 +322,12 @@ failure. It lists no miss at present.
 17. **CI time.** The aim is twenty minutes, and it is missed. A clean
     clone of ba47741 with an empty HOME, alone on the machine with the
     default `CI_CORES` (15), passed 19 of 19 suites in 2,596 s (run 4 of
-    `runs/ci-time/record.md`). The reduced FFT start takes 1,480 s of it
+    `runs/ci-time/record.md`). The reduced FFT start took 1,480 s of it
     on its own, and the planted faults and the reduced end to end run
-    after it (1,037 s and 1,009 s side by side). The start is built from
+    after it (1,037 s and 1,009 s side by side). After the control reset
+    change a clean clone of 8c0dcd5 on four cores, beside three full-size
+    starts, passed 21 of 21 suites in 2,031 s, its reduced start taking
+    847 s (run 5); it has not been measured alone. The start is built from
     RTL on every run because CI starts with an empty build folder, so the
     aim needs a cheaper reduced start. CI leaves out the full-size starts
     and runs, the greedy baseline on a test block, the FFT drop's start
