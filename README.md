@@ -336,23 +336,23 @@ failure. It lists no miss at present.
     since its 36 windows add over three minutes, and the full-size run
     makes it.
 
-18. **What the FEC start carries.** The accepted start at 9.8 ns (`runs/fec-
-    start/record.md`) has one clock slew miss, at the divider flop's clock
-    pin at the typical corner (178.8 ps against 150), a corner the flow does
-    not time, and two nets whose loads the timer counts over the fanout
-    limit of 8 because antenna diodes are among them. Its utilization is
-    70.9% against the aim of about 65%, because hold repair after the tree
-    added about 3,000 delay cells to a core sized before them. It has 55,023
-    standard cells against the estimate of about 25,000, 8,517 of them tie
-    cells for flops without a reset. No array latch was seen borrowing time
-    at 9.8 ns, so the start record names no borrowing path. The sign-off
-    limits now carry the full size's 9.8 ns, so judging the reduced FEC (8.0
-    ns) needs its own limits, which have not been written. The FFT netlist
-    drop's start (`make fft-drop-start`, three threads) stopped in the
-    frozen flow's global-route stage after 1 h 53 min with GRT-0228 (an edge
-    usage of 65,535, the router's counter overflowing, as GRT-0229 on the
-    FEC's trials) in the incremental route after the electrical repair; it
-    has not been tried again.
+18. **What the FEC start carries.** The accepted start at 9.8 ns
+    (`runs/fec-start/record.md`) has one clock slew miss, at the divider
+    flop's clock pin at the typical corner (178.8 ps against 150), a corner
+    the flow does not time, and two nets whose loads the timer counts over
+    the fanout limit of 8 because antenna diodes are among them. Its
+    utilization is 70.9% against the aim of about 65%, because hold repair
+    after the tree added about 3,000 delay cells to a core sized before
+    them. It has 55,023 standard cells against the estimate of about 25,000,
+    8,517 of them tie cells for flops without a reset. No array latch was
+    seen borrowing time at 9.8 ns, so the start record names no borrowing
+    path. The sign-off limits now carry the full size's 9.8 ns, so judging
+    the reduced FEC (8.0 ns) needs its own limits, which have not been
+    written. The FFT netlist drop's start (`make fft-drop-start`, three
+    threads) stopped in the frozen flow's global-route stage after 1 h 53
+    min with GRT-0228 (an edge usage of 65,535, the router's counter
+    overflowing, as GRT-0229 on the FEC's trials) in the incremental route
+    after the electrical repair; it has not been tried again.
 19. **A downsized cell's pin under a held wire.** On the reduced FEC,
     two downsized cells kept their origin, their new input pins then lay
     under a held clock net's Metal2 wire, and the router put a Via1 through
