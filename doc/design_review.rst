@@ -274,7 +274,7 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        until the core's logic set the slack.
      - ``tests/cases/fft/tb/port_fanout.py`` on the synthesized netlist (one
        flop a port bit; the previous netlist fails with 4,708); exact
-       latency and crossing checks in ``fft_tb``; ``runs/fft-start/record.md``
+       latency and crossing checks in ``fft_tb``; ``runs/fft-start/before-reset-change.md``
    * - T2
      - The flow's power recovery keeps a resize whenever the worst slack is
        unchanged, whatever it does to other endpoints. On a start whose
@@ -287,7 +287,7 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        setup is repaired with the stage's own settings wherever it made an
        endpoint fail. The figures before and after each step are logged
        and reported.
-     - ``runs/fft-start/record.md`` (recovery table)
+     - ``runs/fft-start/before-reset-change.md`` (recovery table)
    * - T3
      - Neither the ASAP7 Liberty files nor the block's SDC set a fanout
        limit, so the fanout bar read 0 on start, result and null run by
@@ -298,7 +298,7 @@ missed bar, *moderate* where it costs time or leaves a check without force.
        the judge counts pin by pin. ``sta::max_fanout_violation_count``
        still crashes with the limit set, so the flow and the judge count
        the rows of ``report_check_types -max_fanout``.
-     - ``runs/fft-start/record.md`` (electrical table); the judge's fanout
+     - ``runs/fft-start/before-reset-change.md`` (electrical table); the judge's fanout
        bar on the full-size run
    * - T4
      - The start's record did not say how many hold, repair and port
@@ -308,7 +308,7 @@ missed bar, *moderate* where it costs time or leaves a check without force.
      - The flow's report counts buffers by the step that inserted them,
        from the names the stock flow gives, and the run record gives what
        recoup did with each class.
-     - ``runs/fft-start/record.md``, ``runs/recoup-full/record.md``
+     - ``runs/fft-start/before-reset-change.md``, ``runs/recoup-full/record.md``
    * - T5
      - The judge never ran DRC, LVS, the supply grid or the macro checks on
        the start, the result or the null run, so a short or an unpowered

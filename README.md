@@ -89,12 +89,26 @@ reroute, 53 of 53 bars, 29.70% less leakage, setup TNS -425.6 to
 every corner as signoff does (`etc/recoup.kits`), and its scene sessions
 read an SDC in the libraries' units. The greedy baseline is on main,
 tested on the development block, and not yet run at full size.
+Both test blocks have since changed. A control reset's assertion reached
+registers that outlive the reset through the control run signal, which
+falls at any time against the core clock: the FEC's copy of the
+configuration and the FFT's schedule register. Each block now takes that
+signal into the core through a two-stage synchronizer on the core clock,
+a timing check with the timer's preset and clear arcs (suite reset-reach)
+fails on the old RTL of both blocks, and both full-size starts were laid
+out again by their frozen flows at the same periods and settings. The
+FFT's new start reads setup WNS -57.6 ps at the slow corner in mode func
+(-8.23% of 700 ps, 37 failing endpoints) and the FEC's -0.761 ns (-7.76%
+of 9.8 ns, 28 failing), both with clean hold at every corner
+(`runs/fft-start/record.md`, `runs/fec-start/record.md`). Every recoup
+figure above and in the tables below was measured on the FFT start
+before the change (`runs/fft-start/before-reset-change.md`, commit
+7abac34's sources), which the current RTL no longer builds; recoup has
+not been run on either new start.
+
 The second release is under way and not met. Its IHP block, the FEC
-decoder, now has an accepted and frozen full-size start at 9.8 ns
-(`runs/fec-start/record.md`): sign-off reads setup WNS -0.957 ns at the
-slow corner in mode func (-9.76% of the period, 47 failing endpoints) and
-clean hold at every corner. Two flow faults set the earlier trials'
-figures: the SRAM clock pins hung on register leaves up to 3 mm away
+decoder, has an accepted and frozen full-size start at 9.8 ns. Two flow
+faults set the earlier trials' figures: the SRAM clock pins hung on register leaves up to 3 mm away
 (2.7 ns of clock slew), and sign-off read SRAM data-input hold up to 90 ps
 below the flow's estimate (`runs/fec-start/attempts.md`). The greedy
 baseline is ready for the block (incremental walk, its listed misses
@@ -107,9 +121,10 @@ room before the last reroute on a library with no variants of equal
 footprint, clock tree dummy loads held as clock network, the judge and the
 end-to-end driver on IHP, the netlist drop as a proven ECO netlist with
 its structural count, and a leakage budget for a one-Vt start. None of
-these changes has been run at full size. The full-size FFT start was
-rebuilt from RTL once more on a new machine with commit cf286c9's flow
-files, and its `6_final.odb` has run 7's SHA-256 (60cc5aa5...).
+these changes has been run at full size. Before the control reset
+change, the full-size FFT start was rebuilt from RTL once more on a new
+machine with commit cf286c9's flow files, and its `6_final.odb` had run
+7's SHA-256 (60cc5aa5...).
 Run records are in `runs/`.
 
 ### Built and tested
@@ -148,13 +163,16 @@ Second block (the current one), full size:
 | earlier run on the same start | exit 1 and the start written (0% saved): one endpoint 0.345 ps clear at the start read -2.673 ps after two reroutes, so the failing count was 26 against 25; 5,423 s on ten threads | commit 59fb9f5, run 3 of `runs/recoup-full` |
 | start rebuilt from a clean clone | `6_final.odb` byte for byte the same as the recorded start, the first two change lists the same as run 3's; stopped before recoup ended | commit 59fb9f5, run 4 of `runs/recoup-full` |
 | run 5 repeated from a clean clone | start byte for byte the recorded one (3 h 28 min beside other runs); the three pass lists, the first reroute's database and settle round 0 the same as run 5's; result database byte for byte run 5's, exit 0 in 4,926 s; stopped in the null run | commit 8eea305, run 6 of `runs/recoup-full` |
-| full-size start: setup at the slow corner, mode func | -40.187 ps (-5.74% of 700 ps, band -70 to -35 ps), TNS -425.6 ps, 25 of 10,552 endpoints failing; ref +278.8 ps; hold clean at every corner (worst 8.413 ps, fast) | commit 7abac34, `runs/fft-start/record.md` |
-| full-size start: electrical, size, buffers | 0 slew, capacitance and fanout violations (fanout limit 32); 59,904 standard cells, 66.8% utilization, 12 SRAMs, 5,652 array cells; hold buffers 1,295, port buffers 75, clock tree buffers 615, repair buffers 7,728 | commit 7abac34, `runs/fft-start/record.md` |
-| full-size start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/record.md` |
-| the stock flow's power recovery at global routing, slow corner | TNS -1,969 to -76,356 ps and failing endpoints 129 to 2,112 at an unchanged WNS of -65.51 ps, for 3.8% less leakage; the flow's setup repair then took all of it back (-61.25 ps, 62 failing, 0.7% more than before recovery) | commit 7abac34, `runs/fft-start/record.md`; the same figures in the rebuild of commit 59fb9f5 |
-| FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,791 / 6,187 | `tests/cases/fft/README.rst` |
+| full-size start before the control reset change, on which recoup's full-size runs 3 to 9 were made: setup at the slow corner, mode func | -40.187 ps (-5.74% of 700 ps, band -70 to -35 ps), TNS -425.6 ps, 25 of 10,552 endpoints failing; ref +278.8 ps; hold clean at every corner (worst 8.413 ps, fast) | commit 7abac34, `runs/fft-start/before-reset-change.md` |
+| the same start: electrical, size, buffers | 0 slew, capacitance and fanout violations (fanout limit 32); 59,904 standard cells, 66.8% utilization, 12 SRAMs, 5,652 array cells; hold buffers 1,295, port buffers 75, clock tree buffers 615, repair buffers 7,728 | commit 7abac34, `runs/fft-start/before-reset-change.md` |
+| the same start: standard-cell leakage at the typical corner, macros excluded, and Vt mix | 189,484.2 nW; SLVT 8,490 cells and 67.1% of leakage, LVT 46,141 and 32.5%, RVT 5,273 and 0.4%; the 25% bar needs about 2,300 SLVT-to-LVT swaps | commit 7abac34, `runs/fft-start/before-reset-change.md` |
+| full-size start after the control reset change, accepted (no recoup run on it yet): setup at the slow corner, mode func | -57.606 ps (-8.23% of 700 ps, band -70 to -35 ps), TNS -791.2 ps, 37 of 10,554 endpoints failing; ref +264.4 ps; hold clean at every corner (worst 2.325 ps, fast) | commit 8c0dcd5, attempt 22 of `runs/fft-start/attempts.md`, `runs/fft-start/record.md` |
+| the same start: electrical, size, buffers, leakage | 0 slew, capacitance and fanout violations; 59,118 standard cells, 66.7% utilization, 12 SRAMs, 5,652 array cells; hold buffers 1,345, port 75, clock tree 613, repair 7,349; 187,876.3 nW at the typical corner (SLVT 8,448 cells and 67.3% of it), the 25% bar needing about 2,300 SLVT-to-LVT swaps; 89 minutes on 7 threads | commit 8c0dcd5, `runs/fft-start/record.md` |
+| the stock flow's power recovery at global routing, slow corner, on the start before the change | TNS -1,969 to -76,356 ps and failing endpoints 129 to 2,112 at an unchanged WNS of -65.51 ps, for 3.8% less leakage; the flow's setup repair then took all of it back (-61.25 ps, 62 failing, 0.7% more than before recovery) | commit 7abac34, `runs/fft-start/before-reset-change.md`; the same figures in the rebuild of commit 59fb9f5 |
+| the same on the start after the change | TNS -2,180 to -96,461 ps and failing endpoints 119 to 2,310 at an unchanged WNS of -78.93 ps, for 4.1% less leakage; the setup and electrical repairs then ended 1.5% above the leakage before recovery (-76.12 ps, 65 failing) | commit 8c0dcd5, `runs/fft-start/record.md` |
+| FFT cells after synthesis, full / reduced, buffers, ties and macros not counted | 49,354 / 6,073 after the control reset change (49,791 / 6,187 before) | commit 8c0dcd5, `tests/cases/fft/README.rst` |
 | reduced FEC end to end, first recoup run on IHP (not bar figures) | recoup exit 0 in 5,436 s on three threads, 297 changes (156 removals, 117 of them hold cells, 141 downsizes), 4.44% less leakage; two reroutes of 2,572 s and 2,013 s; judge 49 of 54 bars: timing, hold, electrical, antenna and logic held, routing, DRC (M2.b) and LVS failed on one short where a downsized cell's pin lay under a held clock wire, and placement on fill under the SRAM blockages (mended since, not run again) | code of commit f14b2b7, `runs/recoup-reduced-fec/record.md` |
-| FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,728 / 4,107 with two clock gates a word (estimate about 25,000 full); 8 / 2 SRAMs | commit d5f2b15, `tests/cases/fec/README.rst` |
+| FEC cells after Yosys synthesis (`tests/cases/fec/tb/synth.sh`), full / reduced, macros not counted | 29,650 / 4,109 after the control reset change (29,728 / 4,107 before), with two clock gates a word (estimate about 25,000 full); 8 / 2 SRAMs | commit 8c0dcd5's RTL, `tests/cases/fec/README.rst` |
 | FEC full-size start after the control reset change, accepted: setup at the slow corner, mode func | -760.6 ps (-7.76% of 9.8 ns, band -980 to -490 ps), TNS -9,666.1 ps, 28 of 12,911 endpoints failing; ref +2,539.0 ps; hold clean at every corner (worst +33.5 ps, fast); no slew or capacitance violation, and sign-off's electrical check passes (the timer counts two fanout violations, from antenna diodes on two nets of 8 loads); one clock slew miss at the typical corner (divider flop, 178.8 ps against 150) | commit be04ddf, trial 11 of `runs/fec-start/attempts.md`, `runs/fec-start/record.md` |
 | FEC full-size start: size, buffers and leakage | 55,023 standard cells (8,517 of them ties), 70.9% utilization, 8 SRAMs, 7,072 array cells, all FIRM; hold buffers 3,284, port 110, clock tree 1,641, repair 4,362; 13,057.6 nW at the typical corner, macros excluded; size and count moves can reach at most 16.5% (`flow/size_budget.py`); the flow took 37 minutes on 7 threads | commit be04ddf, `runs/fec-start/record.md` |
 | FEC full-size start before the control reset change (replaced, no tool run on it) | -956.5 ps (-9.76%), 47 failing; hold worst +39.1 ps; 54,818 cells; 13,078.8 nW | commit f9b3609, trial 9 of `runs/fec-start/attempts.md` |
@@ -306,16 +324,17 @@ failure. It lists no miss at present.
     by each cell's unconditioned Liberty leakage (the mean over states),
     while the judge's timer weighs each `when` state by its pins'
     probabilities taken as independent, which reads 8% to 16% less at the
-    typical corner on the second start (`flow/vt_budget.py`,
-    `runs/fft-start/record.md`). The bar compares the judge's own figures,
+    typical corner on the second start before the control reset change
+    (`flow/vt_budget.py`, `runs/fft-start/before-reset-change.md`). The bar compares the judge's own figures,
     but the engine's order of moves by saving can differ from the judge's.
 14. **`sta::max_fanout_violation_count`** still crashes OpenROAD (signal 11
     in `CheckFanouts::check`) on the FFT block with its fanout limit of 32
     set, so the flow and the judge count the rows of
     `report_check_types -max_fanout` instead.
-15. **Cell count.** The full-size FFT has 49,791 cells after synthesis
-    (buffers, ties and macros not counted) and 59,904 standard cells at
-    the start, against an estimate of about 45,000. The design was
+15. **Cell count.** The full-size FFT has 49,354 cells after synthesis
+    (buffers, ties and macros not counted) and 59,118 standard cells at
+    the start (`runs/fft-start/record.md`), against an estimate of about
+    45,000. The design was
     neither padded nor cut to meet it.
 16. **Utilization of the reduced block** is 38%, well under the full
     block's 66.8%, because its core is mostly its two macros.

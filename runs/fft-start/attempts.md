@@ -29,6 +29,8 @@ The start is `fft_top` at full size through the stock ORFS flow (`make fft-start
 | 18 | 680 ps | second block | 49,791 | stopped at global routing, setup -102.4 ps there, below the band | 30 min to the stop |
 | 19 | 700 ps | second block, divider two tree levels up | 49,791 | see below | see below |
 | 20 | 690 ps | second block, divider two tree levels up | 49,791 | stopped at global routing, setup -100.4 ps there, below the band | 49 min to the stop on 4 threads |
+| 21 | 700 ps | control run synchronizer | 49,354 | stopped in the stock repair after global routing (RSZ-3009) | 17 min of global routing |
+| 22 | 700 ps | control run synchronizer, its first stage free | 49,354 | routed: setup -57.6 ps (-8.2%), hold clean: accepted | 89 min on 7 threads |
 
 ### 1: array cells resized in place
 
@@ -320,6 +322,36 @@ The recovery step of each run, as `post_grt.tcl` logs it (standard-cell leakage 
 | | after recovery at 100% | -100.40 ps | -133,140.8 ps | 2,626 | 1.2632 mW |
 
 Recovery at 100% saved 3.8 to 4.0% of slow-corner leakage and left about 2,000 new failing endpoints at an unchanged worst slack, as it did on the first block. OpenROAD's recovery (`RecoverPower::recoverPower`) keeps a resize when the worst slack is unchanged, or, with a positive worst slack, when it keeps at least half of it; the endpoint's own slack after the resize is computed but not used, and the delay check of each downsize looks only at the path being walked. With the worst slack negative, as a start in the band must have, nothing stops a resize from taking another endpoint below zero. The corner and parasitics were not the cause: the run had both corners and global-route parasitics throughout. The setup repair after it, with the stage's own settings, took back the endpoints and, here, all of the saving (attempts 17 and 19 ended the step 0.4% and 0.7% above their leakage before recovery). Recovery stays on, since the flow's recovery is part of the start the bars compare against, but at this block's slack it buys nothing that the repair lets stand.
+
+
+## The control reset change: attempts 21 and 22
+
+The control run signal falls with `rst_ctrl_n` at any time against the core clock, and the
+schedule register reset synchronously from it, so a frame could take a schedule mixed of old and
+reset bits. It now reaches the schedule register and the core only through a two-stage
+synchronizer on the core clock (`u_sync_run`, `tests/cases/fft/README.rst`, Resets). The start was
+laid out again from RTL at 700 ps with the frozen settings, and `post_grt.tcl` now routes the whole
+block again when an incremental route stops in the router, which had stopped the netlist drop's
+first start (GRT-0228); in attempts 21 and 22 every incremental route succeeded, so that branch
+did not run.
+
+Attempt 21 (commit 0907d2b, work folder `build/fft/full/4b45140c9a62`, stages 1 to 4 from
+`d9860c6f495c`) held both stages of the new synchronizer dont-touch. Its tree step passed, but the
+stock repair after global routing stopped in its hold repair:
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_sync_ctrl.u_stage1/QN'.
+
+The path from the control synchronizer into `u_sync_run.u_stage0/D` crosses from the control
+domain and needed hold delay, and the only load the repair could have buffered was a dont-touch
+cell. The FEC's first run after the change had stopped the same way in its tree step. The first
+stage is now free on both blocks, and the second stage and the net between them stay held.
+
+Attempt 22 (commit 8c0dcd5, work folder `build/fft/full/50d9e6dbe4c0`, synthesis from attempt 21)
+ran through on 7 threads beside the FEC's start and the drop's start. Global routing ended at
+-78.9 ps before recovery; recovery at 100% again took TNS to -96.5 ns on 2,310 endpoints, and the
+setup repair after it took them back to 55 failing at -76.1 ps. Sign-off read -57.6 ps (-8.2%),
+37 failing endpoints, hold clean (worst 2.3 ps), so the start was accepted (`record.md`).
 
 
 ## Reduced configuration

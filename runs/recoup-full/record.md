@@ -5,7 +5,7 @@ full-size start (`runs/fft-start/first-start.md`, work folder
 `build/fft/full/6b03b427fcf9`): recoup with `threads 12`, then the null
 run, then the judge. The machine has 15 cores; during run 2's null run
 and judge, a clean-clone CI run shared it, but not during recoup itself.
-Runs 3 to 8 are on the second block's start (`runs/fft-start/record.md`),
+Runs 3 to 8 are on the second block's start before the control reset change (`runs/fft-start/before-reset-change.md`),
 which replaced the first because a port's buffer tree, not the core's
 logic, set the first start's period. Paths in the report lines below are
 relative to the checkout that made the run.
