@@ -24,7 +24,8 @@ the engine's own prediction errors, so nothing is tuned for a block.
 Every figure below names the run in ``runs/`` it comes from. The full-size
 example throughout is run 5 of ``runs/recoup-full``, which is
 ``make fft-recoup`` on the second full-size start of the FFT block in
-``tests/cases/fft`` (59,904 standard cells, 12 SRAMs), with recoup at commit
+``tests/cases/fft`` (59,904 standard cells, 12 SRAMs), the start before the
+block's control reset change, with recoup at commit
 201b23f and the settling of commit 8eea305. Run 6, from a clean clone of
 8eea305, wrote a ``changes.txt`` and ``result.odb`` byte for byte the same as
 run 5's, and runs 7 and 8, release runs from clean clones of 9a6059f and

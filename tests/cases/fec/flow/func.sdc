@@ -1,6 +1,6 @@
 # fec_top, mode func (clk_pll selected). Times in ns, loads in pF.
 
-# The full size's period puts the stock start's slow-corner setup WNS at -9.8% of it (runs/fec-start/record.md).
+# The full size's period puts the stock start's slow-corner setup WNS at -7.8% of it (runs/fec-start/record.md).
 # The reduced size's period is not tuned.
 set clk_period_full 9.8
 set clk_period_reduced 8.0
