@@ -5,7 +5,8 @@ reset change (the control run signal reaches the configuration register
 and the frame's copy only through the core-clock synchronizer
 `u_sync_run`). It is trial 11 at 9.8 ns in `attempts.md`, built by
 `make fec-start FEC_FULL_CORES=7` from the sources and settings that
-`tests/cases/fec/frozen.sha256` lists at commit be04ddf (work folder
+`tests/cases/fec/frozen.sha256` lists at commit be04ddf (since then only a
+comment line of `func.sdc` changed, which no stage's hash counts; work folder
 `build/fec/full/17c48c452a47`, synthesis taken from trial 10's folder,
 whose inputs to it match). Sign-off ran `--only timing` and `--only
 placement,routing,logic` on it with the committed SDC, period and limits,
