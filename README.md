@@ -135,8 +135,8 @@ Run records are in `runs/`.
 | engine | plan, settle, predict and accuracy subcommands; early and late delays scaled to the timer's derates, clock arrivals held, guards from optimistic errors only, cones held only beyond the guard; merged nets timed with the first wire driving the second net, their slew, capacitance and fanout limits held against the start; a removal whose loads hang on a net driven from a cone counts as in it; in-place repairs in settling aim at the bar plus the prediction part, and in a round that restores anything also the probe's noise; before the last reroute, the cones of endpoints within the noise of their bar and with no in-place variant (every cone on IHP) are restored; a net with more antenna violations than at the start fails settling like an electrical violation | `make test-engine` (66 ctest tests, seven of them written from the specification by a second engineer), `engine/tools/accuracy.py` |
 | OpenROAD layer | load and input checks, start extraction, one session a scene, check passes, replay with an in-memory check, ECO reroute holding clock and dont-touch wires, refill, extraction, noise probe, settling with the fallback to the start (seen at full size in run 3, and not needed in run 5), antenna check and repair after each ECO route with the start's own count as the baseline ('rules none' on ASAP7), clock tree dummy loads exported as clock network, outputs, `--version` | `tests/tcl` (23 cases), `tests/layout` (the ASAP7 cases, 7 fill cases and an antenna case on an IHP block built at test time) |
 | judge | signoff plus one OpenSTA session a scene on signoff's parasitics; GDS streamed as the stock flow does, with sign-off's drc, lvs, grid and macros on start, result and null run; fanout counted pin by pin; antennas compared net by net; every bar seen failing once; `--parallel` for a machine short of memory; IHP streaming, corners and bars (leakage below the start and below a greedy baseline), tried by judging the reduced FEC start against itself and hand edits of it | `tests/judge`, `tests/e2e/start_slack.py`, `tests/e2e/run.sh fft|fec reduced|full` |
-| FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone; full-size start at 700 ps accepted, frozen and recorded before recoup | `tests/cases/fft`, `runs/fft-start/record.md` |
-| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, a clock buffer beside each SRAM, wire parasitics fitted to the block's extraction, mended SRAM load limit); full-size start accepted at 9.8 ns, frozen (`frozen.sha256`, suite fec-frozen) and recorded; no greedy baseline or recoup run at full size yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/record.md`, `runs/fec-start/attempts.md` |
+| FFT test block | second version: registered streaming interface, an accept that travels with the sample, a fanout limit of 32, standard-cell arrays, own SRAM models, smoke test with a reset of each domain alone, the control reset taken into the core through a synchronizer; full-size start at 700 ps accepted, frozen and recorded before recoup, laid out again after the control reset change and accepted again | `tests/cases/fft`, `runs/fft-start/record.md` |
+| FEC test block | specification, RTL (LDPC layered offset min-sum, 32 lanes full and 4 reduced, 8 and 2 IHP SRAMs, latch-array message memories), SDC of both modes, smoke test against a bit-exact model written from the specification alone (18 runs, each reset alone, both divider phases, both clocks), port check on a Yosys netlist; two clock gates a word for the fanout limit of 8; stock flow on IHP SG13G2 (SRAM rows on the bottom and top edges, arrays in rows, Metal5 straps over the SRAMs, a clock buffer beside each SRAM, wire parasitics fitted to the block's extraction, mended SRAM load limit); full-size start accepted at 9.8 ns, frozen (`frozen.sha256`, suite fec-frozen) and recorded, laid out again after the control reset change and accepted again; no greedy baseline or recoup run at full size yet | `tests/cases/fec`, `make test-fec-rtl`, `make test-fec-ports`, `runs/fec-start/record.md`, `runs/fec-start/attempts.md` |
 | netlist drop of the FFT | stages 5 to 8 round half to even; delivered as an ECO netlist (the frozen netlist with the changed cones from a synthesis of the changed RTL), proven equal to that synthesis with Yosys, counted by structure, taken by the frozen flow through `SYNTH_NETLIST_FILES` (`make fft-drop-start`); the smoke test follows the change | `tests/cases/fft/drop`, `flow/netlist_change.py`, suites fft-drop-rtl, netlist-change, netlist-eco, fft-drop-eco |
 | control reset reach | OpenSTA with preset and clear arcs follows `rst_ctrl_n` through its synchronizer on the reduced netlists of both blocks and lists every register it reaches with its clock; a core register other than the run synchronizer's first stage, or a reached register with a path to a core register, fails; seen failing on the RTL of commit 8b9ccb1 and on three hand-made netlists | `tests/reset_reach`, `make test-reset-reach`, suite reset-reach |
 | dont-touch in the FFT report | the report stops on a copy of the reduced start whose divider flop has lost its dont-touch, and finishes on the start | `tests/fft_report`, suite fft-report |
