@@ -113,8 +113,10 @@ faults set the earlier trials' figures: the SRAM clock pins hung on register lea
 below the flow's estimate (`runs/fec-start/attempts.md`). The greedy
 baseline is ready for the block (incremental walk, its listed misses
 mended) but has not run at full size, and recoup has not run on the
-full-size FEC. The FFT netlist drop's start stopped in the frozen flow's
-global route (known issue 18), and the hour's attempt is not done. Built
+full-size FEC. The FFT netlist drop's start has been built by the frozen
+flow on the new FFT start (setup -93.4 ps at func slow, hold clean,
+`runs/fft-drop-start/record.md`), and recoup has not run on it. The
+hour's attempt is not done. Built
 since release 1.0 and covered by tests: antenna checks in replay,
 settling and the judge, the in-place margin set by what follows a round,
 room before the last reroute on a library with no variants of equal
@@ -177,7 +179,8 @@ Second block (the current one), full size:
 | FEC full-size start: size, buffers and leakage | 55,023 standard cells (8,517 of them ties), 70.9% utilization, 8 SRAMs, 7,072 array cells, all FIRM; hold buffers 3,284, port 110, clock tree 1,641, repair 4,362; 13,057.6 nW at the typical corner, macros excluded; size and count moves can reach at most 16.5% (`flow/size_budget.py`); the flow took 37 minutes on 7 threads | commit be04ddf, `runs/fec-start/record.md` |
 | FEC full-size start before the control reset change (replaced, no tool run on it) | -956.5 ps (-9.76%), 47 failing; hold worst +39.1 ps; 54,818 cells; 13,078.8 nW | commit f9b3609, trial 9 of `runs/fec-start/attempts.md` |
 | reduced FEC trial start at 8.0 ns, leakage budget at the typical corner | 1,652.9 nW in 7,401 cells; ties 5.2%, flops 24.8%, latches 17.0%, clock tree 16.3%, hold buffers 7.6%, repair buffers 2.3%; removing every hold and repair buffer and downsizing the rest reaches at most 10.55% | `flow/size_budget.py` on a trial start of commit 0c14d2e's flow, not a frozen start |
-| FFT netlist drop, full size | 292 cells changed by structure (122 removed, 170 added, 17 endpoints) against 29,402 for a new synthesis of the same RTL; ECO netlist proven equal to that synthesis in 4 rounds (47 min on one core); ORFS's floorplan built from it | `tests/cases/fft/drop/README.rst` |
+| FFT netlist drop on the start before the change, full size | 292 cells changed by structure (122 removed, 170 added, 17 endpoints) against 29,402 for a new synthesis of the same RTL; ECO netlist proven equal to that synthesis in 4 rounds (47 min on one core); ORFS's floorplan built from it | `tests/cases/fft/drop/README.rst` |
+| FFT netlist drop on the start after the control reset change | 283 cells changed by structure (122 removed, 161 added, 16 endpoints) against 29,918 for a new synthesis; proven in 2 rounds; its start by the frozen flow: setup -93.416 ps at func slow (46 failing, TNS -1,299.7 ps), hold clean (worst 8.048 ps, fast), no electrical violation, 191,708.9 nW at typical; 1 h 56 min on 4 threads | commit 8c0dcd5, `runs/fft-drop-start/record.md`, `tests/cases/fft/drop/README.rst` |
 | reduced FFT end to end with the new settling rules and dummy loads held | 52 of 52 bars, 14,873.1 to 8,896.0 nW (40.19% less); settling made no action, so the new rules did not act | branch commit 97826e1, merged in 4529e7a |
 
 Second block, reduced size (not bar figures):
@@ -270,13 +273,14 @@ failure. It lists no miss at present.
    null run's 9.43 ps, so the noise part of the guards and of settling's
    margins is far smaller than the noise the judge allows for, and the
    prediction part does most of their work.
-8. **Not built or not run:** the greedy baseline at full size; recoup,
-   the null run and the judge on the full-size FEC (the reduced FEC's run
-   is item 19); the FFT drop's start past global routing (item 18); hold-buffer insertion in settling (the
-   `insert` line of the change list, S1); scene sessions kept alive
-   between passes. The greedy walk now times each removal incrementally,
-   and on the reduced FFT start it wrote the same 1,111 changes as the
-   walk that re-timed the whole block, in 486 s against 3,476 s (run 3 of
+8. **Not built or not run:** the greedy baseline at full size; recoup, the
+   null run and the judge on the full-size FEC (the reduced FEC's run is
+   item 19); recoup on the FFT drop's start and on both starts laid out
+   after the control reset change; hold-buffer insertion in settling (the
+   `insert` line of the change list, S1); scene sessions kept alive between
+   passes. The greedy walk now times each removal incrementally, and on the
+   reduced FFT start it wrote the same 1,111 changes as the walk that
+   re-timed the whole block, in 486 s against 3,476 s (run 3 of
    `runs/greedy-reduced`, the two under different load). Its four listed
    misses are mended and off `tests/known_misses.txt`. `repair_timing
    -setup` on a detailed-routed block crashes OpenROAD (signal 11 in the
@@ -367,11 +371,11 @@ failure. It lists no miss at present.
     seen borrowing time at 9.8 ns, so the start record names no borrowing
     path. The sign-off limits now carry the full size's 9.8 ns, so judging
     the reduced FEC (8.0 ns) needs its own limits, which have not been
-    written. The FFT netlist drop's start (`make fft-drop-start`, three
-    threads) stopped in the frozen flow's global-route stage after 1 h 53
-    min with GRT-0228 (an edge usage of 65,535, the router's counter
-    overflowing, as GRT-0229 on the FEC's trials) in the incremental route
-    after the electrical repair; it has not been tried again.
+    written. The FFT netlist drop's first start stopped with GRT-0228 in an
+    incremental route of `post_grt.tcl`, which now routes the whole block
+    again in that case; on the FFT start after the control reset change the
+    drop's start ran through without needing it
+    (`runs/fft-drop-start/record.md`), so that branch has not run.
 19. **A downsized cell's pin under a held wire.** On the reduced FEC,
     two downsized cells kept their origin, their new input pins then lay
     under a held clock net's Metal2 wire, and the router put a Via1 through
