@@ -228,6 +228,13 @@ comes from was not traced; recoup's report gives 1,832.2 nW of the start to 78 c
 sequential library and 3,558.4 nW to 280 SLVT buffers and inverters. The aim of twenty minutes is still missed: the start and then the end-to-end run take
 2,031 s here.
 
+## Run 6: the same on commit 9567930
+
+A clean clone of commit 9567930 (run 5's code with the start records and documents that followed)
+ran `bash .ci/run` the same way, with `CI_CORES` 4 at nice 5, on 2026-12-25 from 12:00, beside the
+full-size recoup run on the new FFT start (10 threads). It passed 21 of 21 suites in 2,319 s: the
+reduced start 956 s, then the planted faults 1,317 s and the end-to-end run 1,169 s.
+
 ## Not run
 
 Runs 1 to 3 shared the machine and used at most four cores. Run 4 had it to itself on 15 cores
