@@ -103,8 +103,14 @@ of 9.8 ns, 28 failing), both with clean hold at every corner
 (`runs/fft-start/record.md`, `runs/fec-start/record.md`). Every recoup
 figure above and in the tables below was measured on the FFT start
 before the change (`runs/fft-start/before-reset-change.md`, commit
-7abac34's sources), which the current RTL no longer builds; recoup has
-not been run on either new start.
+7abac34's sources), which the current RTL no longer builds, except run 10
+of `runs/recoup-full`. That run is `make fft-recoup FFT_FULL_CORES=10` at
+commit 2855362 on the new FFT start: recoup exited 0 in 3,377 s with
+33,238 changes and two reroutes, and the judge passed 53 of 53 bars with
+32.98% less leakage (187,876.3 to 125,919.6 nW), func slow TNS -791.2 to
+-783.6 ps and failing endpoints 37 to 35, in 93 minutes for the whole
+target beside a four-core CI run. recoup has not run on the new FEC start
+or on the drop's start.
 
 The second release is under way and not met. Its IHP block, the FEC
 decoder, has an accepted and frozen full-size start at 9.8 ns. Two flow
@@ -156,6 +162,7 @@ Second block (the current one), full size:
 
 | figure | value | from |
 |---|---|---|
+| judged on the full-size FFT start after the control reset change | 53 of 53 bars: leakage at the typical corner, macros excluded, 187,876.3 to 125,919.6 nW, 32.98% less (bar: 25%); func slow TNS -791.2 to -783.6 ps and failing endpoints 37 to 35; no endpoint that met setup newly failing beyond the null run's noise (3.52 ps slow, 2.77 ps fast); no hold violation; no new slew, capacitance or fanout violation; placement, routing, router markers, equiv, frozen, DRC, LVS, grid and macros pass; clock and dont-touch wires identical; recoup 3,377 s on ten threads, 33,238 changes, two reroutes; 704 of 1,345 hold buffers removed | commit 2855362, run 10 of `runs/recoup-full` |
 | judged on the full-size FFT, second block | 53 of 53 bars: leakage at the typical corner, macros excluded, 189,484.2 to 133,356.3 nW, 29.62% less (bar: 25%); func slow TNS -425.6 to -371.3 ps and failing endpoints 25 to 22; no endpoint that met setup newly failing beyond the null run's noise (9.43 ps slow, 7.45 ps fast); no hold violation in any mode or corner; no new slew, capacitance or fanout violation; placement, routing, router markers, equiv, frozen, DRC, LVS, grid and macros pass; clock and dont-touch wires identical | commit 201b23f with 8eea305's settling, judge of commit f53798d, run 5 of `runs/recoup-full` |
 | the whole target from a clean clone in one go, on an otherwise idle machine | start rebuilt from RTL in 1 h 17 min (`6_final.odb` the same as run 7's, SHA-256 60cc5aa5...); recoup exit 0 in 3,185 s with 34,012 changes (reroutes 787 s and 702 s, probe wait 423 s); judge 53 of 53 bars with run 5's figures (29.62% less leakage, func slow TNS -425.6 to -371.3 ps, failing endpoints 25 to 22, noise allowance 9.428 ps slow and 7.452 ps fast); 2 h 38 min in all | clean clone of commit cf286c9, run 8 of `runs/recoup-full` |
 | release run from a clean clone, judged again after the memory fix | start rebuilt from RTL in 2 h 13 min, same DEF and netlist as the recorded start; recoup exit 0 in 4,979 s beside other work (reroutes 1,391 s and 1,317 s, probe wait 559 s) with a change list, result DEF and netlist line for line run 5's; judge 53 of 53 bars with `bars.tsv` the same as run 5's; the target's own judge had failed `routing markers` after an out-of-memory kill | clean clone of commit 9a6059f, judge of commit 477ac50, run 7 of `runs/recoup-full` |
@@ -240,7 +247,10 @@ failure. It lists no miss at present.
    and 7 (U1 of the design review) no longer fail in run 9, but its
    second reroute still came, for one setup endpoint and 12 slew pins.
    Run 9 was made on a shared machine with six threads and took far
-   longer than run 8, so the hour has not been measured since.
+   longer than run 8. Run 10, on the start after the control reset
+   change, took 3,377 s on ten threads with a four-core CI run beside it
+   for its second half (reroutes 890 s and 844 s, probe wait 483 s), one
+   run on a changed start and no measure of the spread with load.
 3. **The in-place margin has not run at full size in its new form.** In
    run 5 settling restored 1,070 removals and sizes for endpoints already
    predicted inside their bars. Only a round that restores anything now
@@ -275,7 +285,7 @@ failure. It lists no miss at present.
    prediction part does most of their work.
 8. **Not built or not run:** the greedy baseline at full size; recoup, the
    null run and the judge on the full-size FEC (the reduced FEC's run is
-   item 19); recoup on the FFT drop's start and on both starts laid out
+   item 19); recoup on the FFT drop's start and on the FEC start laid out
    after the control reset change; hold-buffer insertion in settling (the
    `insert` line of the change list, S1); scene sessions kept alive between
    passes. The greedy walk now times each removal incrementally, and on the

@@ -639,3 +639,40 @@ The first reroute left no hold miss at any SRAM pin, so the cause named by the d
 | write | 60 |
 
 The run took far longer than run 8 (the reroutes 2,496 s and 2,267 s against 787 s and 702 s) because the machine was shared, with six threads. It says nothing about the hour. The null run rerouted 5,028 nets, and 3,392 of them differ from the start.
+
+## Run 10: the start after the control reset change
+
+`make fft-recoup FFT_FULL_CORES=10` at commit 2855362, on the FFT start laid out again after the control reset change (`runs/fft-start/record.md`, work folder `50d9e6dbe4c0`), with the default settings. Since run 9 (96751eb) the tool also accepts physical-only cells that the netlist leaves out and keeps refill out of hard placement blockages, both from the reduced FEC's run; whether either acted here was not checked. The machine also ran the drop start's sign-off (at the start) and a clean-clone CI run on four cores (from 12:00). The whole target took 93 min: recoup 3,377 s, the null run about 14 min and the judge about 20 min, two databases at a time.
+
+| figure | run 9 (start before the change) | run 10 |
+|---|---|---|
+| changes | 34,169 | 33,238 (30,791 swaps, 2,168 removals, 279 sizes) |
+| reroutes, settling | 2; round 0 restored 6 cells for 1 setup endpoint and 12 slew pins, 1,089 for the in-place margin | 2; round 0 restored 2 cells for slew, round 1 found nothing failing |
+| judge | 53 of 53 bars | 53 of 53 bars, `JUDGE PASS` |
+| leakage, func and ref at TT | 29.70% less (189,484.2 to 133,204.9 nW) | 32.98% less (187,876.3 to 125,919.6 nW) |
+| setup TNS, func SS | -425.6 to -386.9 ps | -791.2 to -783.6 ps |
+| failing setup endpoints, func SS | 25 to 24 | 37 to 35 |
+| null run's noise allowance, slow and fast | | 3.524 ps and 2.774 ps (4,286 nets rerouted, 2,500 differ from the start) |
+| start slack, every scene | within 1 ps of the judge | within 1 ps of the judge |
+| stock-rule DRC markers at places the start lacks (not judged) | | 114 in the result, 64 in the null run |
+
+Buffers the stock flow inserted (`flow/buffer_classes.py`): 704 of 1,345 hold buffers removed and none restored (left: 418 for hold, 88 mispredicted, 62 in held cones, 45 port buffers); 36 of 75 port buffers; 1,428 of 7,349 repair buffers, 2 restored for slew.
+
+| stage | run 10, s |
+|---|---|
+| load, extract, time | 38, 51, 361 |
+| plan, check (three passes) | 237, 386 |
+| waiting for the noise probe | 483 |
+| reroutes 0 and 1 | 890, 844 |
+| settle, write | 29, 41 |
+| total | 3,377 |
+
+The run stayed under an hour on ten threads with one CI job beside it for its second half, with no restore for the in-place margin, so only one electrical restore forced the second reroute. This is one run on a changed start and says little about the hour's spread with load (README known issue 2).
+
+    leakage   func/TT   187876.3096   125919.5948   at least 25% less   PASS   32.98% less
+    new_setup func/SS   10517   0   none below -3.524 ps   PASS   worst met-at-start -0.271 ps
+    drc       result    0       0   no item or marker the start lacks   PASS
+    lvs       result    0       0   no item the start lacks             PASS
+    wires     clock     1639    0   identical                           PASS
+    53 bars passed, 0 failed, 9 rows for the record or not applicable
+    JUDGE PASS
