@@ -194,6 +194,7 @@ Second block, reduced size (not bar figures):
 
 | figure | value | from |
 |---|---|---|
+| judged on the reduced FFT in a clean-clone CI run after the control reset change | 19,603.5 to 11,327.5 nW, 42.22% less; 52 of 52 bars; the reduced start rebuilt in 847 s on four threads; 21 of 21 suites in 2,031 s beside three full-size starts | commit 8c0dcd5, run 5 of `runs/ci-time/record.md` |
 | judged on the reduced FFT in a clean-clone CI run, DRC left out | 14,873.1 to 8,986.0 nW, 39.58% less; 52 of 52 bars; 4,293 changes, one settle round and one reroute, 406 s on eight threads | commit 756f432, run 14 of `runs/recoup-reduced` |
 | the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, run 15 of `runs/recoup-reduced` |
 | the same with the engine change of commit c597559, in a clean-clone CI run | 14,873.1 to 9,012.9 nW, 39.40% less; 52 of 52 bars | code of commit c597559 before its test case, run 16 of `runs/recoup-reduced` |
