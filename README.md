@@ -89,6 +89,7 @@ reroute, 53 of 53 bars, 29.70% less leakage, setup TNS -425.6 to
 every corner as signoff does (`etc/recoup.kits`), and its scene sessions
 read an SDC in the libraries' units. The greedy baseline is on main,
 tested on the development block, and not yet run at full size.
+
 Both test blocks have since changed. A control reset's assertion reached
 registers that outlive the reset through the control run signal, which
 falls at any time against the core clock: the FEC's copy of the
@@ -114,22 +115,24 @@ or on the drop's start.
 
 The second release is under way and not met. Its IHP block, the FEC
 decoder, has an accepted and frozen full-size start at 9.8 ns. Two flow
-faults set the earlier trials' figures: the SRAM clock pins hung on register leaves up to 3 mm away
-(2.7 ns of clock slew), and sign-off read SRAM data-input hold up to 90 ps
-below the flow's estimate (`runs/fec-start/attempts.md`). The greedy
-baseline is ready for the block (incremental walk, its listed misses
-mended) but has not run at full size, and recoup has not run on the
-full-size FEC. The FFT netlist drop's start has been built by the frozen
-flow on the new FFT start (setup -93.4 ps at func slow, hold clean,
+faults set the earlier trials' figures: the SRAM clock pins hung on
+register leaves up to 3 mm away (2.7 ns of clock slew), and sign-off
+read SRAM data-input hold up to 90 ps below the flow's estimate
+(`runs/fec-start/attempts.md`). The greedy baseline is ready for the
+block (incremental walk, its listed misses mended) but has not run at
+full size, and recoup has not run on the full-size FEC. The FFT netlist
+drop's start has been built by the frozen flow on the new FFT start
+(setup -93.4 ps at func slow, hold clean,
 `runs/fft-drop-start/record.md`), and recoup has not run on it. The
-hour's attempt is not done. Built
-since release 1.0 and covered by tests: antenna checks in replay,
-settling and the judge, the in-place margin set by what follows a round,
-room before the last reroute on a library with no variants of equal
-footprint, clock tree dummy loads held as clock network, the judge and the
-end-to-end driver on IHP, the netlist drop as a proven ECO netlist with
-its structural count, and a leakage budget for a one-Vt start. None of
-these changes has been run at full size. Before the control reset
+hour's attempt is not done. Built since release 1.0 and covered by
+tests: antenna checks in replay, settling and the judge, the in-place
+margin set by what follows a round, room before the last reroute on a
+library with no variants of equal footprint, clock tree dummy loads held
+as clock network, the judge and the end-to-end driver on IHP, the
+netlist drop as a proven ECO netlist with its structural count, and a
+leakage budget for a one-Vt start. Run 10 of `runs/recoup-full` is the
+first full-size run of the tool with these changes; on ASAP7 the antenna
+and one-footprint parts have nothing to act on. Before the control reset
 change, the full-size FFT start was rebuilt from RTL once more on a new
 machine with commit cf286c9's flow files, and its `6_final.odb` had run
 7's SHA-256 (60cc5aa5...).
@@ -252,14 +255,16 @@ failure. It lists no miss at present.
    change, took 3,377 s on ten threads with a four-core CI run beside it
    for its second half (reroutes 890 s and 844 s, probe wait 483 s), one
    run on a changed start and no measure of the spread with load.
-3. **The in-place margin has not run at full size in its new form.** In
-   run 5 settling restored 1,070 removals and sizes for endpoints already
-   predicted inside their bars. Only a round that restores anything now
-   restores for the margin, and its margin adds the probe's noise
-   (specification, "In-place margin"). Run 5's round 0 also had 24 forced
-   restores, so the new rule alone would not have spared those 1,070. In
-   run 9 round 0 restored 1,089 for the margin, since it restored 6 cells
-   for what still failed.
+3. **The in-place margin at full size.** In run 5 settling restored
+   1,070 removals and sizes for endpoints already predicted inside their
+   bars. Only a round that restores anything now restores for the margin,
+   and its margin adds the probe's noise (specification, "In-place
+   margin"). Run 5's round 0 also had 24 forced restores, so the new rule
+   alone would not have spared those 1,070. In run 9 round 0 restored
+   1,089 for the margin, since it restored 6 cells for what still failed.
+   In run 10, on the start after the control reset change, round 0
+   restored 2 cells for slew and none for the margin, and a second
+   reroute still followed for those 2.
 4. **Stock-rule DRC markers.** The judge runs the kit's DRC deck on 40 of
    196 windows of 10 um, not on the whole die. Besides signoff's own items
    it counts markers under rules that stock blocks also break, which
