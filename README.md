@@ -197,6 +197,7 @@ Second block, reduced size (not bar figures):
 
 | figure | value | from |
 |---|---|---|
+| clean-clone `bash .ci/run` with an empty HOME, alone on 15 cores | 21 suites passed, 0 failed, in 1,171 s; the reduced FFT again 42.22% less leakage, 52 of 52 bars | commit 61e622f, run 7 of `runs/ci-time/record.md` |
 | judged on the reduced FFT in a clean-clone CI run after the control reset change | 19,603.5 to 11,327.5 nW, 42.22% less; 52 of 52 bars; the reduced start rebuilt in 847 s on four threads; 21 of 21 suites in 2,031 s beside three full-size starts | commit 8c0dcd5, run 5 of `runs/ci-time/record.md` |
 | judged on the reduced FFT in a clean-clone CI run, DRC left out | 14,873.1 to 8,986.0 nW, 39.58% less; 52 of 52 bars; 4,293 changes, one settle round and one reroute, 406 s on eight threads | commit 756f432, run 14 of `runs/recoup-reduced` |
 | the same in the clean-clone CI run | 14,873.1 to 8,986.0 nW, 39.58% less again; 52 of 52 bars | commit 59fb9f5, run 15 of `runs/recoup-reduced` |
@@ -358,23 +359,20 @@ failure. It lists no miss at present.
     neither padded nor cut to meet it.
 16. **Utilization of the reduced block** is 38%, well under the full
     block's 66.8%, because its core is mostly its two macros.
-17. **CI time.** The aim is twenty minutes, and it is missed. A clean
-    clone of ba47741 with an empty HOME, alone on the machine with the
-    default `CI_CORES` (15), passed 19 of 19 suites in 2,596 s (run 4 of
-    `runs/ci-time/record.md`). The reduced FFT start took 1,480 s of it
-    on its own, and the planted faults and the reduced end to end run
-    after it (1,037 s and 1,009 s side by side). After the control reset
-    change a clean clone of 8c0dcd5 on four cores, beside three full-size
-    starts, passed 21 of 21 suites in 2,031 s, its reduced start taking
-    847 s (run 5); it has not been measured alone. The start is built from
-    RTL on every run because CI starts with an empty build folder, so the
-    aim needs a cheaper reduced start. CI leaves out the full-size starts
-    and runs, the greedy baseline on a test block, the FFT drop's start
-    and the reduced FEC end to end, which would add a second stock start
-    and a whole-die DRC of about 22 minutes. The reduced judge also leaves DRC out,
-    since its 36 windows add over three minutes, and the full-size run
-    makes it.
-
+17. **CI time.** The aim is twenty minutes. A clean clone of 61e622f with an
+    empty HOME, alone on the machine with the default `CI_CORES` (15),
+    passed 21 of 21 suites in 1,171 s (run 7 of `runs/ci-time/record.md`),
+    29 s inside the aim, in the one run made alone since the control reset
+    change. The reduced FFT start took 587 s of it, then the reduced end to
+    end (547 s) and the planted faults (452 s) ran side by side. Before the
+    change a clean clone of ba47741 took 2,596 s alone (run 4), 1,480 s of
+    it in the reduced start; why the start built from the changed RTL routes
+    in less than half the time was not traced, so the margin is thin and
+    untested against load. CI leaves out the full-size starts and runs, the
+    greedy baseline on a test block, the FFT drop's start and the reduced
+    FEC end to end, which would add a second stock start and a whole-die DRC
+    of about 22 minutes. The reduced judge also leaves DRC out, since its 36
+    windows add over three minutes, and the full-size run makes it.
 18. **What the FEC start carries.** The accepted start at 9.8 ns
     (`runs/fec-start/record.md`) has one clock slew miss, at the divider
     flop's clock pin at the typical corner (178.8 ps against 150), a corner

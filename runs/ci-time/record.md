@@ -235,9 +235,31 @@ ran `bash .ci/run` the same way, with `CI_CORES` 4 at nice 5, on 2026-12-25 from
 full-size recoup run on the new FFT start (10 threads). It passed 21 of 21 suites in 2,319 s: the
 reduced start 956 s, then the planted faults 1,317 s and the end-to-end run 1,169 s.
 
+## Run 7: a clean clone alone on 15 cores after the control reset change
+
+A clean clone of commit 61e622f ran `bash .ci/run` with an empty HOME and the default `CI_CORES`
+(15) on a machine with no other runs, on 2026-12-25 from 12:52. It passed 21 of 21 suites in
+1,171 s, within the aim of twenty minutes (1,200 s).
+
+| job | began | took | ended |
+|---|---|---|---|
+| fft-synth-reduced | 0 | 36 s | 36 s |
+| fft-start-reduced | 36 s | 587 s | 623 s |
+| devblock, ihpblock | 0 | 177 s, 103 s | 177 s |
+| tcl, layout, greedy, judge | 177 s | 210, 360, 390, 45 s | 567 s at most |
+| e2e-reduced | 624 s | 547 s | 1,171 s |
+| faults | 624 s | 452 s | 1,076 s |
+| reset-reach, fft-report | 37 s, 624 s | 28 s, 16 s | 640 s |
+
+Against run 4 (ba47741, the same machine kind alone) the reduced start took 587 s instead of
+1,480 s, the end-to-end run 547 s instead of 1,009 s and the faults 452 s instead of 1,037 s. The
+reduced start is now built from the RTL with the control run synchronizer; why its flow takes
+less than half the time was not traced. The reduced FFT met 52 of 52 bars with 42.22% less
+leakage (19,603.5 to 11,327.5 nW), as in runs 5 and 6. This is one run, 29 s inside the aim.
+
 ## Not run
 
-Runs 1 to 3 shared the machine and used at most four cores. Run 4 had it to itself on 15 cores
-and was made once. On four cores the faults would end before the end-to-end run only if the two layout
+Runs 1 to 3, 5 and 6 shared the machine and used at most four cores. Runs 4 and 7 had it to
+themselves on 15 cores, and each was made once. On four cores the faults would end before the end-to-end run only if the two layout
 copies ran side by side, which `FAULTS_JOBS` 2 would allow and which was not tried. On a machine shared with other
 jobs at the normal priority, the jobs at nice 10 wait for them, as run 2 shows.
